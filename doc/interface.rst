@@ -1,0 +1,241 @@
+Interface
+=========
+
+The engine is one hard macro, ``doa_engine``, with two clocks, two streams and a register port. Every port is registered at its edge of the block.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - west
+     - s_axis_tdata
+     - in
+     - 128
+     - clk
+     - snapshot beat, four channels
+   * - west
+     - s_axis_tvalid, s_axis_tlast
+     - in
+     - 1
+     - clk
+     - beat valid, last beat of a snapshot
+   * - west
+     - s_axis_tuser
+     - in
+     - 16
+     - clk
+     - cell tag
+   * - west
+     - s_axis_tready
+     - out
+     - 1
+     - clk
+     - beat accepted when valid and ready are both 1
+   * - east
+     - m_axis_tdata
+     - out
+     - 64
+     - clk
+     - result beat
+   * - east
+     - m_axis_tvalid, m_axis_tlast
+     - out
+     - 1
+     - clk
+     - beat valid, last beat of a result
+   * - east
+     - m_axis_tuser
+     - out
+     - 16
+     - clk
+     - cell tag of the result
+   * - east
+     - m_axis_tready
+     - in
+     - 1
+     - clk
+     - beat taken when valid and ready are both 1
+   * - south
+     - reg_req, reg_we
+     - in
+     - 1
+     - reg_clk
+     - request and write select of the four-phase handshake
+   * - south
+     - reg_addr
+     - in
+     - 14
+     - reg_clk
+     - word address
+   * - south
+     - reg_wdata
+     - in
+     - 32
+     - reg_clk
+     - write data
+   * - south
+     - reg_ack, reg_err
+     - out
+     - 1
+     - reg_clk
+     - acknowledge, and error with the acknowledge
+   * - south
+     - reg_rdata
+     - out
+     - 32
+     - reg_clk
+     - read data, valid while reg_ack is 1
+   * - south
+     - irq
+     - out
+     - 1
+     - clk
+     - interrupt, level
+   * - south
+     - clk, reg_clk
+     - in
+     - 1
+     -
+     - core clock and register clock
+   * - south
+     - rst_n, reg_rst_n
+     - in
+     - 1
+     -
+     - active-low asynchronous resets of the two domains
+   * - south
+     - scan_en, test_mode
+     - in
+     - 1
+     -
+     - scan shift enable, test mode
+   * - south
+     - scan_in
+     - in
+     - 8
+     -
+     - scan chain inputs
+   * - south
+     - scan_out
+     - out
+     - 8
+     -
+     - scan chain outputs
+
+Snapshot stream
+---------------
+
+A snapshot is four beats of 128 bits. Beat b carries channels 4b to 4b+3, and channel c occupies bits 32(c mod 4)+31 down to 32(c mod 4), with the 16-bit I sample in the low half and the 16-bit Q sample in the high half. Samples are two's complement. s_axis_tlast is 1 on the fourth beat and 0 on the others. The cell tag is taken from the first beat.
+
+A tlast on any of the first three beats, or a fourth beat without tlast, is a framing error. The ingest then drops every beat up to and including the next beat with tlast, sets STATUS.framing_error and waits for a new first beat. The same rule resynchronizes the ingest after a core reset in the middle of a snapshot.
+
+The ingest holds two snapshots. s_axis_tready is 1 while a buffer is free, and it never depends on s_axis_tvalid in the same cycle.
+
+Result stream
+-------------
+
+A result is 129 beats of 64 bits, m_axis_tlast on the last, and m_axis_tuser carries the cell tag on every beat. Beat 0 is the header and beats 1 to 128 hold bins 0 to 127 in order. The bit layout of the header and of a bin beat is given in the arithmetic section of the specification. m_axis_tvalid never depends on m_axis_tready in the same cycle, and once raised it stays 1 with the same data until the beat is taken.
+
+Register port
+-------------
+
+The port uses a four-phase handshake on reg_clk. The host sets reg_addr, reg_we and reg_wdata and raises reg_req, and holds all of them until reg_ack rises. reg_rdata and reg_err are valid while reg_ack is 1. The host then lowers reg_req, and the engine lowers reg_ack. A new request may start once reg_ack is 0. Requests are executed in the clk domain, so one access takes about four reg_clk cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ID
+     - RO
+     - 0x444F4104
+     - [31:8] 0x444F41, [7:0] number of lanes
+   * - 0x0001
+     - CTRL
+     - RW
+     - 0x0
+     - [0] enable, [1] dict_lock
+   * - 0x0002
+     - STATUS
+     - RO, W1C
+     - 0x0
+     - [0] busy, [1] dict_loaded, [2] result_pending (RO); [8] cell_done, [9] framing_error, [10] pivot_clamped, [11] saturated (sticky, write 1 to clear)
+   * - 0x0003
+     - IRQ_ENABLE
+     - RW
+     - 0x0
+     - [11:8] enables for the sticky STATUS bits
+   * - 0x0004
+     - ITERATIONS
+     - RW
+     - 0x4
+     - [3:0] iterations per cell, 0 to 15
+   * - 0x0005
+     - LOADING
+     - RW
+     - 0x0040
+     - [15:0] diagonal loading, as a fraction of the covariance bound in units of 2^-16
+   * - 0x0006
+     - PIVOT_FLOOR
+     - RW
+     - 0x0010
+     - [15:0] pivot floor in covariance LSBs; 0 acts as 1
+   * - 0x0007
+     - CELL_COUNT
+     - RO
+     - 0x0
+     - [15:0] cells completed, wrapping
+   * - 0x0008
+     - DICT_PEAK
+     - RO
+     - 0x0
+     - [15:0] largest magnitude of any I or Q value written to the dictionary since dict_lock was set
+   * - 0x1000 to 0x17FF
+     - DICT
+     - RW
+     - kept
+     - dictionary entry of bin k, channel c at 0x1000 + 16k + c; [15:0] I, [31:16] Q
+
+Unused bits read as 0 and ignore writes. Writes to RO registers are ignored without an error. An access to an address outside the table is acknowledged with reg_err = 1, reads 0 and changes nothing.
+
+irq is the OR of STATUS[11:8] and IRQ_ENABLE[11:8], registered on clk.
+
+Cells and the dictionary
+------------------------
+
+A cell starts when a whole snapshot is buffered, CTRL.enable is 1, CTRL.dict_lock is 0, STATUS.dict_loaded is 1 and the engine is idle. Otherwise snapshots wait in the ingest and s_axis_tready falls once both buffers are full. STATUS.busy is 1 from the start of a cell until its last bin is written.
+
+The dictionary is written only while it is locked. Setting CTRL.dict_lock from 0 to 1 clears STATUS.dict_loaded and DICT_PEAK; a cell in progress still finishes. A DICT access while dict_lock is 0 or STATUS.busy is 1 is refused with reg_err = 1: a write changes nothing and a read returns 0. Clearing dict_lock from 1 to 0 sets STATUS.dict_loaded. The host must then have written all 2,048 entries, because DICT_PEAK is formed from the writes alone.
+
+Writes pass through a 128-bit staging register. A write to channel c places its data in lane c mod 4 of the staging register, and a write to a channel with c mod 4 = 3 stores the whole staging register as word c div 4 of bin k. The host therefore writes the four channels of a word in order, ending with the one whose c mod 4 is 3. A DICT read returns the stored entry.
+
+Bin k lives in dictionary bank k mod 2 (u_dict0 or u_dict1) at word address 4(k div 2) + (c div 4).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Behaviour
+   * - rst_n alone
+     - The cell in progress is abandoned. Snapshot buffers empty, s_axis_tready and m_axis_tvalid fall, irq falls, and every clk-domain register except the register handshake takes its reset value. SRAM contents are kept, but STATUS.dict_loaded falls. A register request that the core had already taken completes with its own acknowledge and data. A request that arrives during the reset waits without an acknowledge until the core's reset has been released.
+   * - reg_rst_n alone
+     - Only the reg_clk front end and the clk-domain half of the handshake reset, and the engine keeps running. A request already taken by the core completes there and its acknowledge is dropped.
+   * - both
+     - Either order of release is legal and ends in the reset state of both domains.
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer in its domain, followed by two plain flops, so that every register sees both edges of its reset synchronously. The clk-domain half of the handshake takes reg_rst_n through a third synchronizer in the clk domain. In test_mode the reset ports drive the reset nets directly past the synchronizers.
