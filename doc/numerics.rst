@@ -298,7 +298,7 @@ For column j from 0 to 15, in C LSBs with F_L fractional bits:
 
 In column 0 no product terms exist, so d_0 and G16_i0 are C_00 and C_i0 (clamped to the floor for d_0). The load term C 2^F_L is the product of C and the constant 2^F_L. Every accumulator stays below 2^35.
 
-A floor of 0 acts as 1, so a zero or negative pivot of a rank-deficient covariance is clamped to 1 and flagged rather than reaching the reciprocal unit. The clamps of G16 and L16 are reachable only through rounding at the edge of the bound.
+A floor of 0 acts as 1, so a zero or negative pivot of a rank-deficient covariance is clamped to 1 and flagged rather than reaching the reciprocal unit. The bounds on G and L assume that every computed Schur complement is positive semidefinite. That holds while the loading dominates the rounding of C, but a rank-deficient covariance without loading loses it, and the pivots, G16 and L16 can then clamp.
 
 Reciprocal unit
 ---------------
@@ -376,12 +376,9 @@ Saturation points
    * - covariance C
      - sat16
      - no, by the exponent bound
-   * - pivot dr
+   * - pivot dr, G16, L16
      - sat16
-     - only through rounding at the bound
-   * - G16, L16
-     - sat16
-     - only through rounding at the bound
+     - yes, when the covariance is rank-deficient and the loading does not dominate its rounding
    * - w16, z16
      - sat16
      - yes, when the loading does not bound lambda_min
