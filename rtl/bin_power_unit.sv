@@ -1,0 +1,288 @@
+module bin_power_unit #(
+  parameter int LANES = 4
+) (
+  input  logic                   clk,
+  input  logic                   rst_sync_n,
+
+  // numerator totals of the lanes
+  input  logic [LANES-1:0]       capture,
+  input  logic [LANES-1:0][47:0] capture_re,
+  input  logic [LANES-1:0][47:0] capture_im,
+
+  // one bin a cycle, with its denominator reciprocal
+  input  logic                   start_valid,
+  input  logic [1:0]             start_lane,
+  input  logic [6:0]             start_bin,
+  input  logic [23:0]            start_multiplier,
+  input  logic [10:0]            start_offset,
+
+  // complex product through the scale unit
+  output logic                   scale_valid,
+  output logic [15:0]            scale_re,
+  output logic [15:0]            scale_im,
+  output logic [23:0]            scale_multiplier,
+  output logic [17:0]            scale_tag,
+  input  logic                   product_valid,
+  input  logic [39:0]            product_re,
+  input  logic [39:0]            product_im,
+  input  logic [17:0]            product_tag,
+
+  // bin word
+  output logic                   write_valid,
+  output logic [6:0]             write_bin,
+  output logic [63:0]            write_word,
+  output logic                   saturated,
+  output logic                   busy,
+
+  // bounds for the next covariance
+  input  logic                   track_clear,
+  input  logic [4:0]             dict_bits,
+  output logic                   track_any,
+  output logic [11:0]            track_maximum,
+  output logic [8:0][7:0]        track_counts
+);
+
+  // numerator totals, below 2^35 by the arithmetic bounds
+  logic [LANES-1:0][39:0] raw_re_q;
+  logic [LANES-1:0][39:0] raw_im_q;
+  logic [LANES-1:0]       raw_full_q;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_raw
+    always_ff @(posedge clk) begin
+      if (capture[l]) begin
+        raw_re_q[l] <= capture_re[l][39:0];
+        raw_im_q[l] <= capture_im[l][39:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        raw_full_q[l] <= 1'b0;
+      end else if (capture[l]) begin
+        raw_full_q[l] <= 1'b1;
+      end else if (start_valid && start_lane == 2'(l)) begin
+        raw_full_q[l] <= 1'b0;
+      end
+    end
+
+    // a total must be taken before the lane delivers the next one
+    always_ff @(posedge clk) begin
+      if (rst_sync_n && capture[l]) begin
+        assert (!raw_full_q[l] || (start_valid && start_lane == 2'(l)));
+      end
+    end
+  end
+
+  // first normalization of the numerator
+  logic [15:0] numerator_re;
+  logic [15:0] numerator_im;
+  logic [7:0]  numerator_exponent;
+  logic        numerator_saturated;
+
+  amplitude_normalizer #(.WIDTH(40)) u_numerator (
+    .clk           (clk),
+    .in_re         (raw_re_q[start_lane]),
+    .in_im         (raw_im_q[start_lane]),
+    .in_offset     (11'd0),
+    .out_re        (numerator_re),
+    .out_im        (numerator_im),
+    .out_exponent  (numerator_exponent),
+    .out_saturated (numerator_saturated)
+  );
+
+  logic [2:0]        front_valid_q;
+  logic [2:0][6:0]   front_bin_q;
+  logic [2:0][23:0]  front_multiplier_q;
+  logic [2:0][10:0]  front_offset_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      front_valid_q <= 3'd0;
+    end else begin
+      front_valid_q <= {front_valid_q[1:0], start_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    front_bin_q <= {front_bin_q[1:0], start_bin};
+    front_multiplier_q <= {front_multiplier_q[1:0], start_multiplier};
+    front_offset_q <= {front_offset_q[1:0], start_offset};
+  end
+
+  // P = (nI + j nQ) rmD through the scale unit
+  logic [10:0] total_offset;
+
+  assign total_offset = front_offset_q[2] + {{3{numerator_exponent[7]}}, numerator_exponent};
+  assign scale_valid = front_valid_q[2];
+  assign scale_re = numerator_re;
+  assign scale_im = numerator_im;
+  assign scale_multiplier = front_multiplier_q[2];
+  assign scale_tag = {front_bin_q[2], total_offset};
+
+  // second normalization gives the bin amplitude
+  logic [15:0] amplitude_re;
+  logic [15:0] amplitude_im;
+  logic [7:0]  amplitude_exponent;
+  logic        amplitude_saturated;
+
+  amplitude_normalizer #(.WIDTH(40)) u_amplitude (
+    .clk           (clk),
+    .in_re         (product_re),
+    .in_im         (product_im),
+    .in_offset     (product_tag[10:0]),
+    .out_re        (amplitude_re),
+    .out_im        (amplitude_im),
+    .out_exponent  (amplitude_exponent),
+    .out_saturated (amplitude_saturated)
+  );
+
+  logic [2:0]      back_valid_q;
+  logic [2:0][6:0] back_bin_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      back_valid_q <= 3'd0;
+    end else begin
+      back_valid_q <= {back_valid_q[1:0], product_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    back_bin_q <= {back_bin_q[1:0], product_tag[17:11]};
+  end
+
+  // power mantissa p24 = rne(I^2 + Q^2, 7)
+  logic        square_valid_q;
+  logic [6:0]  square_bin_q;
+  logic [31:0] square_re_q;
+  logic [31:0] square_im_q;
+  logic signed [31:0] square_re;
+  logic signed [31:0] square_im;
+  logic [15:0] square_amplitude_re_q;
+  logic [15:0] square_amplitude_im_q;
+  logic [7:0]  square_exponent_q;
+  logic        square_saturated_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      square_valid_q <= 1'b0;
+    end else begin
+      square_valid_q <= back_valid_q[2];
+    end
+  end
+
+  assign square_re = $signed(amplitude_re) * $signed(amplitude_re);
+  assign square_im = $signed(amplitude_im) * $signed(amplitude_im);
+
+  always_ff @(posedge clk) begin
+    square_bin_q <= back_bin_q[2];
+    square_re_q <= square_re;
+    square_im_q <= square_im;
+    square_amplitude_re_q <= amplitude_re;
+    square_amplitude_im_q <= amplitude_im;
+    square_exponent_q <= amplitude_exponent;
+    square_saturated_q <= amplitude_saturated;
+  end
+
+  logic [31:0] power_sum;
+  logic [31:0] power_rounded;
+
+  assign power_sum = square_re_q + square_im_q;
+
+  round_nearest_even #(.WIDTH(32), .SHIFT_WIDTH(3)) u_power_round (
+    .value  (power_sum),
+    .shift  (3'd7),
+    .result (power_rounded)
+  );
+
+  logic [23:0] power;
+  logic [7:0]  exponent_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      write_valid <= 1'b0;
+      saturated <= 1'b0;
+    end else begin
+      write_valid <= square_valid_q;
+      saturated <= square_valid_q & square_saturated_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_bin <= square_bin_q;
+    write_word <= {power_rounded[23:0], square_exponent_q, square_amplitude_im_q, square_amplitude_re_q};
+  end
+
+  assign power = write_word[63:40];
+  assign exponent_q = write_word[39:32];
+  assign busy = (|front_valid_q) | (|back_valid_q) | square_valid_q | write_valid;
+
+  // T = 2E + 7 + max(0, blen(p24) + la - 15) of every written bin
+  logic [4:0]         power_bits;
+  logic signed [11:0] trim;
+  logic signed [11:0] bound;
+
+  always_comb begin
+    power_bits = 5'd0;
+    for (int i = 0; i < 24; i++) begin
+      if (power[i]) begin
+        power_bits = 5'(i + 1);
+      end
+    end
+  end
+
+  assign trim = $signed({7'd0, power_bits}) + $signed({7'd0, dict_bits}) - 12'sd15;
+  assign bound = $signed({{3{exponent_q[7]}}, exponent_q, 1'b0}) + 12'sd7 + ((trim > 12'sd0) ? trim : 12'sd0);
+
+  // counts of L = T - (T_max - 8) from 0 to 8, kept against the running maximum
+  logic signed [11:0] rise;
+  logic signed [11:0] level;
+  logic [8:0][7:0]    shifted_counts;
+
+  assign rise = bound - $signed(track_maximum);
+  assign level = rise + 12'sd8;
+
+  always_comb begin
+    shifted_counts[0] = 8'd0;
+    for (int u = 0; u < 9; u++) begin
+      if ($signed(12'(u)) <= rise) begin
+        shifted_counts[0] = shifted_counts[0] + track_counts[u];
+      end
+    end
+    for (int v = 1; v < 9; v++) begin
+      shifted_counts[v] = 8'd0;
+      for (int u = 1; u < 9; u++) begin
+        if ($signed(12'(u - v)) == rise) begin
+          shifted_counts[v] = track_counts[u];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || track_clear) begin
+      track_any <= 1'b0;
+    end else if (write_valid) begin
+      track_any <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      if (!track_any) begin
+        track_maximum <= bound;
+        track_counts <= '0;
+        track_counts[8] <= 8'd1;
+      end else if (rise > 12'sd0) begin
+        track_maximum <= bound;
+        track_counts <= shifted_counts;
+        track_counts[8] <= shifted_counts[8] + 8'd1;
+      end else if (level > 12'sd0) begin
+        track_counts[level[3:0]] <= track_counts[level[3:0]] + 8'd1;
+      end else begin
+        track_counts[0] <= track_counts[0] + 8'd1;
+      end
+    end
+  end
+
+endmodule

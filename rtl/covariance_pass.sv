@@ -1,0 +1,142 @@
+module covariance_pass #(
+  parameter int LANES = 4
+) (
+  input  logic                  clk,
+  input  logic                  rst_sync_n,
+  input  logic                  start,
+  output logic                  busy,
+
+  // dictionary reads: word one of a bin, then word two, the banks alternating
+  output logic [1:0]            read_ce,
+  output logic [1:0][7:0]       read_addr,
+  output logic [1:0]            hold_load,
+
+  // bin pair into the scale unit and the lanes' delay registers
+  output logic                  pair_bank,
+  output logic                  row_second,
+  output logic [1:0]            row_channel,
+  output logic [LANES-1:0]      column_second,
+  output logic [LANES-1:0][1:0] column_channel,
+  output logic                  column_shift,
+  output logic                  scale_valid,
+
+  // previous bin words
+  output logic                  bin_read,
+  output logic [6:0]            bin_addr,
+
+  // term of the next cycle
+  output logic                  issue_valid,
+  output logic                  issue_first,
+  output logic                  issue_last,
+  output logic [5:0]            issue_group
+);
+
+  import core_tables::*;
+
+  localparam int TERMS = GROUPS * 128;
+  localparam int LAST_STEP = TERMS + 5;
+
+  logic [12:0] step_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      busy <= 1'b0;
+      step_q <= 13'd0;
+    end else if (start) begin
+      busy <= 1'b1;
+      step_q <= 13'd0;
+    end else if (busy) begin
+      if (step_q == 13'(LAST_STEP)) begin
+        busy <= 1'b0;
+      end
+      step_q <= step_q + 13'd1;
+    end
+  end
+
+  // term index at each stage of the read pipeline
+  logic [12:0] first_term;
+  logic [12:0] second_term;
+  logic [12:0] hold_term;
+  logic [12:0] pair_term;
+  logic [12:0] issue_term;
+  logic        first_active;
+  logic        second_active;
+  logic        hold_active;
+  logic        pair_active;
+  logic        issue_active;
+
+  assign first_term = step_q;
+  assign second_term = step_q - 13'd1;
+  assign hold_term = step_q - 13'd2;
+  assign pair_term = step_q - 13'd3;
+  assign issue_term = step_q - 13'd6;
+  assign first_active = busy & (step_q < 13'(TERMS));
+  assign second_active = busy & (step_q >= 13'd1) & (step_q <= 13'(TERMS));
+  assign hold_active = busy & (step_q >= 13'd2) & (step_q <= 13'(TERMS + 1));
+  assign pair_active = busy & (step_q >= 13'd3) & (step_q <= 13'(TERMS + 2));
+  assign issue_active = busy & (step_q >= 13'd6);
+
+  // dictionary reads
+  logic [5:0] first_group;
+  logic [5:0] second_group;
+  logic [7:0] first_address;
+  logic [7:0] second_address;
+
+  assign first_group = first_term[12:7];
+  assign second_group = second_term[12:7];
+  assign first_address = {first_term[6:1], group_first_word(int'(first_group))};
+  assign second_address = {second_term[6:1], group_second_word(int'(second_group))};
+
+  always_comb begin
+    read_ce = 2'b00;
+    read_addr[0] = 8'd0;
+    read_addr[1] = 8'd0;
+    if (first_active) begin
+      read_ce[first_term[0]] = 1'b1;
+      read_addr[first_term[0]] = first_address;
+    end
+    if (second_active) begin
+      read_ce[second_term[0]] = 1'b1;
+      read_addr[second_term[0]] = second_address;
+    end
+  end
+
+  assign bin_read = second_active;
+  assign bin_addr = second_term[6:0];
+
+  always_comb begin
+    hold_load = 2'b00;
+    if (hold_active) begin
+      hold_load[hold_term[0]] = 1'b1;
+    end
+  end
+
+  // channel selects of the pair
+  logic [5:0] pair_group;
+  logic [1:0] pair_first_word;
+  logic [3:0] row;
+
+  assign pair_group = pair_term[12:7];
+  assign pair_first_word = group_first_word(int'(pair_group));
+  assign row = group_row(int'(pair_group));
+  assign pair_bank = pair_term[0];
+  assign row_second = row[3:2] != pair_first_word;
+  assign row_channel = row[1:0];
+  assign column_shift = pair_active;
+  assign scale_valid = pair_active;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_column
+    logic [3:0] column;
+
+    assign column = group_column(int'(pair_group), l);
+    assign column_second[l] = column[3:2] != pair_first_word;
+    assign column_channel[l] = column[1:0];
+  end
+
+  // term
+  assign issue_valid = issue_active;
+  assign issue_first = issue_term[6:0] == 7'd0;
+  assign issue_last = issue_term[6:0] == 7'd127;
+  assign issue_group = issue_term[12:7];
+
+endmodule

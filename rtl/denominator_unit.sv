@@ -1,0 +1,224 @@
+module denominator_unit #(
+  parameter int LANES = 4,
+  parameter int DEPTH = 4
+) (
+  input  logic                   clk,
+  input  logic                   rst_sync_n,
+
+  // one row of every lane's bin
+  input  logic                   push_valid,
+  input  logic [LANES-1:0][31:0] push_values,
+  input  logic [3:0]             push_row,
+  input  logic                   push_set,
+  input  logic [3:0]             push_pair,
+
+  input  logic [15:0][23:0]      pivot_mantissa,
+  input  logic [15:0][5:0]       pivot_shift,
+
+  output logic                   out_valid,
+  output logic [47:0]            out_value,
+  output logic [6:0]             out_bin,
+  output logic                   busy
+);
+
+  localparam int POINTER = $clog2(DEPTH);
+
+  // queue of rows, one lane taken a cycle
+  logic [DEPTH-1:0][LANES-1:0][31:0] values_q;
+  logic [DEPTH-1:0][3:0]             row_q;
+  logic [DEPTH-1:0]                  set_q;
+  logic [DEPTH-1:0][3:0]             pair_q;
+  logic [POINTER-1:0]                head_q;
+  logic [POINTER-1:0]                tail_q;
+  logic [POINTER:0]                  count_q;
+  logic [1:0]                        lane_q;
+  logic                              take;
+  logic                              pop;
+
+  assign take = count_q != '0;
+  assign pop = take & (lane_q == 2'(LANES - 1));
+
+  always_ff @(posedge clk) begin
+    if (push_valid) begin
+      values_q[tail_q] <= push_values;
+      row_q[tail_q] <= push_row;
+      set_q[tail_q] <= push_set;
+      pair_q[tail_q] <= push_pair;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      head_q <= '0;
+      tail_q <= '0;
+      count_q <= '0;
+      lane_q <= 2'd0;
+    end else begin
+      if (push_valid) begin
+        tail_q <= tail_q + POINTER'(1);
+      end
+      if (pop) begin
+        head_q <= head_q + POINTER'(1);
+      end
+      count_q <= count_q + (POINTER+1)'(push_valid) - (POINTER+1)'(pop);
+      if (take) begin
+        lane_q <= pop ? 2'd0 : lane_q + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_sync_n && push_valid) begin
+      assert (count_q != (POINTER+1)'(DEPTH) || pop);
+    end
+  end
+
+  // stage 1: squares of one value
+  logic [31:0]        value;
+  logic signed [31:0] square_re;
+  logic signed [31:0] square_im;
+  logic               valid_s1_q;
+  logic [31:0]        square_re_s1_q;
+  logic [31:0]        square_im_s1_q;
+  logic [3:0]         row_s1_q;
+  logic [1:0]         lane_s1_q;
+  logic               set_s1_q;
+  logic [3:0]         pair_s1_q;
+
+  assign value = values_q[head_q][lane_q];
+  assign square_re = $signed(value[15:0]) * $signed(value[15:0]);
+  assign square_im = $signed(value[31:16]) * $signed(value[31:16]);
+
+  always_ff @(posedge clk) begin
+    square_re_s1_q <= square_re;
+    square_im_s1_q <= square_im;
+    row_s1_q <= row_q[head_q];
+    lane_s1_q <= lane_q;
+    set_s1_q <= set_q[head_q];
+    pair_s1_q <= pair_q[head_q];
+  end
+
+  // stage 2: |w|^2 and the pivot reciprocal of the row
+  logic        valid_s2_q;
+  logic [31:0] magnitude_s2_q;
+  logic [23:0] mantissa_s2_q;
+  logic [5:0]  round_s2_q;
+  logic [3:0]  row_s2_q;
+  logic [1:0]  lane_s2_q;
+  logic        set_s2_q;
+  logic [3:0]  pair_s2_q;
+
+  always_ff @(posedge clk) begin
+    magnitude_s2_q <= square_re_s1_q + square_im_s1_q;
+    mantissa_s2_q <= pivot_mantissa[row_s1_q];
+    round_s2_q <= 6'd58 - pivot_shift[row_s1_q];
+    row_s2_q <= row_s1_q;
+    lane_s2_q <= lane_s1_q;
+    set_s2_q <= set_s1_q;
+    pair_s2_q <= pair_s1_q;
+  end
+
+  // stage 3 and 4: product in two halves
+  logic        valid_s3_q;
+  logic [43:0] low_s3_q;
+  logic [43:0] high_s3_q;
+  logic [5:0]  round_s3_q;
+  logic [3:0]  row_s3_q;
+  logic [1:0]  lane_s3_q;
+  logic        set_s3_q;
+  logic [3:0]  pair_s3_q;
+
+  always_ff @(posedge clk) begin
+    low_s3_q <= magnitude_s2_q * mantissa_s2_q[11:0];
+    high_s3_q <= magnitude_s2_q * mantissa_s2_q[23:12];
+    round_s3_q <= round_s2_q;
+    row_s3_q <= row_s2_q;
+    lane_s3_q <= lane_s2_q;
+    set_s3_q <= set_s2_q;
+    pair_s3_q <= pair_s2_q;
+  end
+
+  logic        valid_s4_q;
+  logic [56:0] product_s4_q;
+  logic [5:0]  round_s4_q;
+  logic [3:0]  row_s4_q;
+  logic [1:0]  lane_s4_q;
+  logic        set_s4_q;
+  logic [3:0]  pair_s4_q;
+
+  always_ff @(posedge clk) begin
+    product_s4_q <= {1'b0, high_s3_q, 12'd0} + {13'd0, low_s3_q};
+    round_s4_q <= round_s3_q;
+    row_s4_q <= row_s3_q;
+    lane_s4_q <= lane_s3_q;
+    set_s4_q <= set_s3_q;
+    pair_s4_q <= pair_s3_q;
+  end
+
+  // stage 5: term rounded at 58 - s
+  logic [56:0] term;
+  logic        valid_s5_q;
+  logic [47:0] term_s5_q;
+  logic [3:0]  row_s5_q;
+  logic [1:0]  lane_s5_q;
+  logic        set_s5_q;
+  logic [3:0]  pair_s5_q;
+
+  round_nearest_even #(.WIDTH(57), .SHIFT_WIDTH(6)) u_term_round (
+    .value  (product_s4_q),
+    .shift  (round_s4_q),
+    .result (term)
+  );
+
+  always_ff @(posedge clk) begin
+    term_s5_q <= term[47:0];
+    row_s5_q <= row_s4_q;
+    lane_s5_q <= lane_s4_q;
+    set_s5_q <= set_s4_q;
+    pair_s5_q <= pair_s4_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      valid_s1_q <= 1'b0;
+      valid_s2_q <= 1'b0;
+      valid_s3_q <= 1'b0;
+      valid_s4_q <= 1'b0;
+      valid_s5_q <= 1'b0;
+    end else begin
+      valid_s1_q <= take;
+      valid_s2_q <= valid_s1_q;
+      valid_s3_q <= valid_s2_q;
+      valid_s4_q <= valid_s3_q;
+      valid_s5_q <= valid_s4_q;
+    end
+  end
+
+  // stage 6: per-bin totals, two bins a lane
+  logic [LANES-1:0][1:0][47:0] total_q;
+  logic [47:0]                 total;
+
+  assign total = (row_s5_q == 4'd0) ? term_s5_q : total_q[lane_s5_q][set_s5_q] + term_s5_q;
+
+  always_ff @(posedge clk) begin
+    if (valid_s5_q) begin
+      total_q[lane_s5_q][set_s5_q] <= total;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= valid_s5_q & (row_s5_q == 4'd15);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_value <= total;
+    out_bin <= {pair_s5_q, set_s5_q, lane_s5_q};
+  end
+
+  assign busy = take | valid_s1_q | valid_s2_q | valid_s3_q | valid_s4_q | valid_s5_q | out_valid;
+
+endmodule

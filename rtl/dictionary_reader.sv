@@ -1,0 +1,124 @@
+module dictionary_reader #(
+  parameter int LANES = 4
+) (
+  input  logic                           clk,
+
+  // engine reads, one port a bank
+  input  logic [1:0]                     read_ce,
+  input  logic [1:0][7:0]                read_addr,
+
+  // register access, only while the engine is idle
+  input  logic                           access_ce,
+  input  logic                           access_we,
+  input  logic                           access_select,
+  input  logic [7:0]                     access_addr,
+  input  logic [127:0]                   access_wdata,
+
+  output logic                           dict0_ce,
+  output logic                           dict0_we,
+  output logic [7:0]                     dict0_addr,
+  output logic [127:0]                   dict0_wdata,
+  input  logic [127:0]                   dict0_rdata,
+  output logic                           dict1_ce,
+  output logic                           dict1_we,
+  output logic [7:0]                     dict1_addr,
+  output logic [127:0]                   dict1_wdata,
+  input  logic [127:0]                   dict1_rdata,
+
+  // holding registers and the bin pair of the covariance pass
+  input  logic [1:0]                     hold_load,
+  input  logic                           pair_bank,
+  input  logic                           row_second,
+  input  logic [1:0]                     row_channel,
+  output logic [31:0]                    row_value,
+  input  logic [LANES-1:0]               column_second,
+  input  logic [LANES-1:0][1:0]          column_channel,
+  input  logic                           column_shift,
+
+  // initial power: whole words into the lanes' registers
+  input  logic                           word_load,
+
+  // solve: one channel into one register of a lane
+  input  logic [1:0]                     value_load,
+  input  logic [1:0]                     value_upper,
+  input  logic [1:0][1:0]                value_slot,
+  input  logic [1:0][1:0]                value_channel,
+
+  // factor: covariance entries from the register file
+  input  logic [LANES-1:0]               entry_load,
+  input  logic [1:0]                     entry_slot,
+  input  logic [31:0]                    entry_value,
+
+  output logic [LANES-1:0][3:0][31:0]    lane_values
+);
+
+  // bank ports
+  logic access0;
+  logic access1;
+
+  assign access0 = access_ce & ~access_select;
+  assign access1 = access_ce & access_select;
+
+  assign dict0_ce = read_ce[0] | access0;
+  assign dict0_we = access0 & access_we;
+  assign dict0_addr = access0 ? access_addr : read_addr[0];
+  assign dict0_wdata = access_wdata;
+  assign dict1_ce = read_ce[1] | access1;
+  assign dict1_we = access1 & access_we;
+  assign dict1_addr = access1 ? access_addr : read_addr[1];
+  assign dict1_wdata = access_wdata;
+
+  // holding registers at the bank pins
+  logic [1:0][127:0] rdata;
+  logic [1:0][127:0] hold_q;
+
+  assign rdata[0] = dict0_rdata;
+  assign rdata[1] = dict1_rdata;
+
+  for (genvar b = 0; b < 2; b++) begin : g_hold
+    always_ff @(posedge clk) begin
+      if (hold_load[b]) begin
+        hold_q[b] <= rdata[b];
+      end
+    end
+  end
+
+  // bin pair: first word held, second word still at the pins
+  logic [127:0] pair_first;
+  logic [127:0] pair_second;
+
+  assign pair_first = hold_q[pair_bank];
+  assign pair_second = rdata[pair_bank];
+  assign row_value = row_second ? pair_second[32*row_channel+:32] : pair_first[32*row_channel+:32];
+
+  // lane registers
+  logic [LANES-1:0][3:0][31:0] values_q;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    localparam int BANK = l % 2;
+    localparam bit UPPER = (l >= 2);
+
+    logic [31:0]  column_value;
+    logic [127:0] lane_word;
+    logic [127:0] solve_word;
+
+    assign column_value = column_second[l] ? pair_second[32*column_channel[l]+:32] : pair_first[32*column_channel[l]+:32];
+    assign lane_word = UPPER ? rdata[BANK] : hold_q[BANK];
+    assign solve_word = rdata[BANK];
+
+    always_ff @(posedge clk) begin
+      if (word_load) begin
+        values_q[l] <= lane_word;
+      end else if (column_shift) begin
+        values_q[l] <= {values_q[l][2:0], column_value};
+      end else if (value_load[BANK] && value_upper[BANK] == UPPER) begin
+        values_q[l][value_slot[BANK]] <= solve_word[32*value_channel[BANK]+:32];
+      end else if (entry_load[l]) begin
+        values_q[l][entry_slot] <= entry_value;
+      end
+    end
+  end
+
+  assign lane_values = values_q;
+
+endmodule

@@ -1,0 +1,706 @@
+module factor_pass (
+  input  logic                  clk,
+  input  logic                  rst_sync_n,
+  input  logic                  start,
+  output logic                  busy,
+
+  input  logic [3:0]            factor_bits,
+  input  logic [15:0]           floor,
+  input  logic [3:0]            z_load_shift,
+  input  logic [3:0]            z_product_shift,
+  input  logic [5:0]            z_round_shift,
+  input  logic [5:0]            quotient_bits,
+
+  // terms, three cycles ahead of the lanes
+  output core_tables::term_t    term,
+  output logic                  fac_re,
+  output logic [6:0]            fac_raddr,
+
+  // lane outputs with their term tag
+  input  logic [3:0]            out_valid,
+  input  logic [2:0]            out_kind,
+  input  logic [11:0]           out_tag,
+  input  logic [3:0][15:0]      out_re,
+  input  logic [3:0][15:0]      out_im,
+  input  logic [3:0]            out_sat,
+  input  logic [3:0][47:0]      acc_re,
+  output logic [3:0]            store_write,
+  output logic [3:0][4:0]       store_write_index,
+
+  // covariance entries in, G = L D out
+  output logic                  cov_re,
+  output logic [6:0]            cov_raddr,
+  input  logic [63:0]           cov_rdata,
+  output logic                  cov_we,
+  output logic [6:0]            cov_waddr,
+  output logic [63:0]           cov_wdata,
+  output logic [3:0]            entry_load,
+  output logic [1:0]            entry_slot,
+  output logic [31:0]           entry_value,
+
+  // pivots and their reciprocals
+  input  logic [15:0][15:0]     diagonals,
+  input  logic [15:0][23:0]     mantissas,
+  input  logic [15:0][5:0]      shifts,
+  output logic                  pivot_write,
+  output logic [3:0]            pivot_index,
+  output logic [15:0]           pivot_value,
+  output logic                  reciprocal_in_valid,
+  output logic [47:0]           reciprocal_in_value,
+  output logic [3:0]            reciprocal_in_index,
+  input  logic                  reciprocal_early,
+  input  logic [3:0]            reciprocal_early_index,
+  input  logic                  reciprocal_out,
+  input  logic [3:0]            reciprocal_out_index,
+  input  logic [23:0]           reciprocal_mantissa,
+  input  logic [5:0]            reciprocal_shift,
+
+  // L16 and q16 through the scale unit
+  output logic                  scale_valid,
+  output logic [15:0]           scale_re,
+  output logic [15:0]           scale_im,
+  output logic [23:0]           scale_multiplier,
+  output logic [5:0]            scale_shift,
+  output logic [8:0]            scale_tag,
+  input  logic                  scale_out_valid,
+  input  logic [15:0]           scale_out_re,
+  input  logic [15:0]           scale_out_im,
+  input  logic                  scale_out_saturated,
+  input  logic [8:0]            scale_out_tag,
+  output logic                  last_capture,
+  output logic                  fac_we,
+  output logic [6:0]            fac_waddr,
+  output logic [63:0]           fac_wdata,
+
+  // z16, then q16
+  input  logic [15:0][31:0]     quotients,
+  output logic                  quotient_write,
+  output logic [3:0]            quotient_index,
+  output logic [31:0]           quotient_value,
+  output logic                  quotients_ready,
+
+  output logic                  saturated,
+  output logic                  pivot_clamped
+);
+
+  import core_tables::*;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    EARLY,
+    WAIT_LAST,
+    ROUNDS,
+    SNAPSHOT,
+    FINISHED
+  } state_t;
+
+  state_t     state_q;
+  logic [3:0] column_q;
+  logic [1:0] round_q;
+  logic [3:0] step_q;
+  logic       emit;
+
+  // column schedule
+  logic [3:0][2:0] first_position;
+  logic [2:0]      rounds;
+
+  for (genvar l = 0; l < 4; l++) begin : g_position
+    assign first_position[l] = rows_below(2'(l), column_q);
+  end
+
+  always_comb begin
+    rounds = 3'd0;
+    for (int l = 0; l < 4; l++) begin
+      if (3'd4 - first_position[l] > rounds) begin
+        rounds = 3'd4 - first_position[l];
+      end
+    end
+  end
+
+  // prefetch of column entries C_ij into the lanes' dictionary registers
+  logic       fetch_start;
+  logic       fetch_busy_q;
+  logic [3:0] fetch_column_q;
+  logic [3:0] fetch_row_q;
+  logic       fetch_done_q;
+  logic       fetch_issue;
+  logic       scale_read;
+
+  // critical L16 of the next column, captured in the last register
+  logic       last_ready_q;
+  logic [1:0] last_pipe_q;
+
+  // term generation
+  logic       last_round;
+  logic [3:0] row_of_lane [4];
+
+  for (genvar l = 0; l < 4; l++) begin : g_row
+    assign row_of_lane[l] = lane_row(l, int'(3'(first_position[l] + {1'b0, round_q})));
+  end
+
+  assign last_round = 3'(round_q) + 3'd1 >= rounds;
+
+  logic       load;
+  logic [3:0] product;
+  logic       ready;
+
+  assign load = step_q == 4'd0;
+  assign product = step_q - 4'd1;
+
+  always_comb begin
+    term = '0;
+    emit = 1'b0;
+    fac_re = 1'b0;
+    fac_raddr = 7'd0;
+    fetch_start = 1'b0;
+    ready = 1'b0;
+    case (state_q)
+      EARLY, WAIT_LAST, ROUNDS: begin
+        if (state_q == EARLY) begin
+          ready = fetch_done_q | ~load;
+        end else if (state_q == WAIT_LAST) begin
+          ready = last_ready_q;
+        end else begin
+          ready = 1'b1;
+        end
+        if (ready) begin
+          emit = 1'b1;
+          for (int l = 0; l < 4; l++) begin
+            term.valid[l] = first_position[l] + 3'(round_q) < 3'd4;
+            term.store_index[l] = row_base(row_of_lane[l]) + 5'(product);
+            if (load && row_of_lane[l] == column_q) begin
+              term.own_source[l] = OWN_AUX;
+            end else if (load) begin
+              term.own_source[l] = OWN_DICTIONARY;
+            end else begin
+              term.own_source[l] = OWN_STORE;
+            end
+            term.own_slot[l] = round_q;
+          end
+          term.first = load;
+          term.last = step_q == column_q;
+          term.negate = ~load;
+          term.round_shift = 6'(factor_bits);
+          term.shared_conj = 1'b1;
+          term.aux_source = AUX_DIAGONAL;
+          term.aux_index = column_q;
+          term.kind = KIND_FACTOR;
+          term.tag = {6'd0, round_q, column_q};
+          if (load) begin
+            term.shared_source = SHARED_CONSTANT;
+            term.shared_index = factor_bits;
+          end else if (product == column_q - 4'd1) begin
+            term.shared_source = SHARED_LAST;
+          end else begin
+            term.shared_source = SHARED_FACTOR;
+            term.shared_half = factor_half(column_q, product);
+            fac_re = 1'b1;
+            fac_raddr = factor_address(column_q, product);
+          end
+          if (state_q == ROUNDS && load && last_round && column_q != 4'd15) begin
+            fetch_start = 1'b1;
+          end
+          if (state_q == WAIT_LAST && rounds == 3'd1 && column_q != 4'd15) begin
+            fetch_start = 1'b1;
+          end
+        end
+      end
+      SNAPSHOT: begin
+        emit = 1'b1;
+        term.valid = 4'b0001;
+        term.own_source[0] = OWN_AUX;
+        term.first = load;
+        term.last = step_q == column_q;
+        term.negate = ~load;
+        term.shift = load ? 4'd0 : z_product_shift;
+        term.round_shift = z_round_shift;
+        term.kind = KIND_SNAPSHOT;
+        term.tag = {8'd0, column_q};
+        if (load) begin
+          term.aux_source = AUX_SNAPSHOT;
+          term.aux_index = column_q;
+          term.shared_source = SHARED_CONSTANT;
+          term.shared_index = z_load_shift;
+        end else begin
+          term.aux_source = AUX_QUOTIENT;
+          term.aux_index = product;
+          if (product == column_q - 4'd1) begin
+            term.shared_source = SHARED_LAST;
+          end else begin
+            term.shared_source = SHARED_FACTOR;
+            term.shared_half = factor_half(column_q, product);
+            fac_re = 1'b1;
+            fac_raddr = factor_address(column_q, product);
+          end
+        end
+      end
+      default: ;
+    endcase
+  end
+
+  // column state machine
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      state_q <= IDLE;
+      column_q <= 4'd0;
+      round_q <= 2'd0;
+      step_q <= 4'd0;
+    end else if (start) begin
+      state_q <= SNAPSHOT;
+      column_q <= 4'd0;
+      round_q <= 2'd0;
+      step_q <= 4'd0;
+    end else if (emit) begin
+      case (state_q)
+        EARLY: begin
+          if (step_q + 4'd1 == column_q) begin
+            state_q <= WAIT_LAST;
+          end
+          step_q <= step_q + 4'd1;
+        end
+        WAIT_LAST: begin
+          if (rounds == 3'd1) begin
+            state_q <= SNAPSHOT;
+          end else begin
+            state_q <= ROUNDS;
+            round_q <= 2'd1;
+          end
+          step_q <= 4'd0;
+        end
+        ROUNDS: begin
+          if (step_q == column_q) begin
+            step_q <= 4'd0;
+            if (last_round) begin
+              state_q <= SNAPSHOT;
+              round_q <= 2'd0;
+            end else begin
+              round_q <= round_q + 2'd1;
+            end
+          end else begin
+            step_q <= step_q + 4'd1;
+          end
+        end
+        SNAPSHOT: begin
+          if (step_q == column_q) begin
+            step_q <= 4'd0;
+            if (column_q == 4'd15) begin
+              state_q <= FINISHED;
+            end else begin
+              state_q <= EARLY;
+              column_q <= column_q + 4'd1;
+            end
+          end else begin
+            step_q <= step_q + 4'd1;
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  assign busy = (state_q != IDLE) & (state_q != FINISHED);
+
+  // prefetch engine, yielding the read port to the scaling reads
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      fetch_busy_q <= 1'b0;
+      fetch_done_q <= 1'b0;
+      fetch_column_q <= 4'd0;
+      fetch_row_q <= 4'd0;
+    end else if (start) begin
+      fetch_busy_q <= 1'b1;
+      fetch_done_q <= 1'b0;
+      fetch_column_q <= 4'd1;
+      fetch_row_q <= 4'd2;
+    end else if (fetch_start) begin
+      // column 15 has no entry below its pivot
+      fetch_busy_q <= column_q != 4'd14;
+      fetch_done_q <= column_q == 4'd14;
+      fetch_column_q <= column_q + 4'd1;
+      fetch_row_q <= column_q + 4'd2;
+    end else if (fetch_issue) begin
+      fetch_row_q <= fetch_row_q + 4'd1;
+      if (fetch_row_q == 4'd15) begin
+        fetch_busy_q <= 1'b0;
+        fetch_done_q <= 1'b1;
+      end
+    end else if (emit && state_q == EARLY && step_q == 4'd0) begin
+      fetch_done_q <= 1'b0;
+    end
+  end
+
+  assign fetch_issue = fetch_busy_q & ~scale_read;
+
+  logic [1:0]       fetch_pipe_q;
+  logic [1:0][3:0]  fetch_pipe_row_q;
+  logic [1:0][3:0]  fetch_pipe_column_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      fetch_pipe_q <= 2'd0;
+    end else begin
+      fetch_pipe_q <= {fetch_pipe_q[0], fetch_issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_pipe_row_q <= {fetch_pipe_row_q[0], fetch_row_q};
+    fetch_pipe_column_q <= {fetch_pipe_column_q[0], fetch_column_q};
+  end
+
+  logic [3:0] arrived_row;
+  logic [3:0] arrived_column;
+  logic       arrived_half;
+
+  assign arrived_row = fetch_pipe_row_q[1];
+  assign arrived_column = fetch_pipe_column_q[1];
+  assign arrived_half = ENTRY_HALF[{arrived_row, arrived_column}];
+
+  always_comb begin
+    entry_load = 4'd0;
+    if (fetch_pipe_q[1]) begin
+      entry_load[row_lane(arrived_row)] = 1'b1;
+    end
+  end
+
+  assign entry_slot = row_round(arrived_row, arrived_column);
+  assign entry_value = arrived_half ? cov_rdata[63:32] : cov_rdata[31:0];
+
+  // pivot: round, saturate, clamp to the floor, then the reciprocal
+  logic        pivot_lane_valid;
+  logic [47:0] pivot_total;
+  logic [3:0]  out_column;
+  logic [1:0]  out_round;
+  logic [3:0]  out_rows [4];
+
+  assign out_column = out_tag[3:0];
+  assign out_round = out_tag[5:4];
+
+  for (genvar l = 0; l < 4; l++) begin : g_out_row
+    logic [2:0] position;
+
+    assign position = rows_below(2'(l), out_column) + 3'(out_round);
+    assign out_rows[l] = lane_row(l, int'(position));
+  end
+
+  assign pivot_lane_valid = (out_kind == KIND_FACTOR) & out_valid[row_lane(out_column)] & (out_round == 2'd0);
+  assign pivot_total = acc_re[row_lane(out_column)];
+
+  logic [47:0] pivot_rounded;
+  logic [15:0] pivot_saturated;
+  logic        pivot_overflow;
+
+  round_nearest_even #(.WIDTH(48), .SHIFT_WIDTH(6)) u_pivot_round (
+    .value  (pivot_total),
+    .shift  (6'(factor_bits)),
+    .result (pivot_rounded)
+  );
+
+  saturate16 #(.WIDTH(48)) u_pivot_saturate (
+    .value     (pivot_rounded),
+    .result    (pivot_saturated),
+    .saturated (pivot_overflow)
+  );
+
+  logic        rounded_valid_q;
+  logic [15:0] rounded_q;
+  logic [3:0]  rounded_index_q;
+  logic        rounded_overflow_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      rounded_valid_q <= 1'b0;
+    end else begin
+      rounded_valid_q <= start | pivot_lane_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      rounded_q <= diagonals[0];
+      rounded_index_q <= 4'd0;
+      rounded_overflow_q <= 1'b0;
+    end else begin
+      rounded_q <= pivot_saturated;
+      rounded_index_q <= out_column;
+      rounded_overflow_q <= pivot_overflow;
+    end
+  end
+
+  logic clamp;
+
+  assign clamp = rounded_q[15] | (rounded_q <= floor);
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      pivot_write <= 1'b0;
+    end else begin
+      pivot_write <= rounded_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pivot_index <= rounded_index_q;
+    pivot_value <= clamp ? floor : rounded_q;
+  end
+
+  assign reciprocal_in_valid = pivot_write;
+  assign reciprocal_in_value = {32'd0, pivot_value};
+  assign reciprocal_in_index = pivot_index;
+
+  // scaling pass of a column after its pivot reciprocal
+  logic       scaling_q;
+  logic [3:0] scaling_column_q;
+  logic [3:0] scaling_row_q;
+  logic       quotient_pass_q;
+  logic [4:0] quotient_row_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      scaling_q <= 1'b0;
+      scaling_column_q <= 4'd0;
+      scaling_row_q <= 4'd0;
+    end else if (reciprocal_early && reciprocal_early_index != 4'd15) begin
+      scaling_q <= reciprocal_early_index < 4'd14;
+      scaling_column_q <= reciprocal_early_index;
+      scaling_row_q <= reciprocal_early_index + 4'd2;
+    end else if (scaling_q) begin
+      if (scaling_row_q == 4'd15) begin
+        scaling_q <= 1'b0;
+      end
+      scaling_row_q <= scaling_row_q + 4'd1;
+    end
+  end
+
+  // the early signal itself issues the first read of the column
+  logic       scale_read_first;
+  logic [3:0] read_row;
+  logic [3:0] read_column;
+
+  assign scale_read_first = reciprocal_early & (reciprocal_early_index != 4'd15);
+  assign scale_read = scale_read_first | scaling_q;
+  assign read_column = scale_read_first ? reciprocal_early_index : scaling_column_q;
+  assign read_row = scale_read_first ? reciprocal_early_index + 4'd1 : scaling_row_q;
+
+  // G of column 0 is C itself; later columns sit in two areas from word 64
+  logic [6:0] g_address;
+
+  assign g_address = {1'b1, 2'd0, read_column[0], row_round(read_row, read_column), row_lane(read_row)[1]};
+
+  always_comb begin
+    cov_re = 1'b0;
+    cov_raddr = 7'd0;
+    if (scale_read) begin
+      cov_re = 1'b1;
+      cov_raddr = (read_column == 4'd0) ? ENTRY_WORD[{read_row, 4'd0}] : g_address;
+    end else if (fetch_issue) begin
+      cov_re = 1'b1;
+      cov_raddr = ENTRY_WORD[{fetch_row_q, fetch_column_q}];
+    end
+  end
+
+  logic [1:0]      scale_pipe_q;
+  logic [1:0][3:0] scale_pipe_row_q;
+  logic [1:0][3:0] scale_pipe_column_q;
+  logic [1:0]      scale_pipe_first_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      scale_pipe_q <= 2'd0;
+    end else begin
+      scale_pipe_q <= {scale_pipe_q[0], scale_read};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scale_pipe_row_q <= {scale_pipe_row_q[0], read_row};
+    scale_pipe_column_q <= {scale_pipe_column_q[0], read_column};
+    scale_pipe_first_q <= {scale_pipe_first_q[0], scale_read_first};
+  end
+
+  logic [3:0] scale_row;
+  logic [3:0] scale_column;
+  logic       scale_half;
+  logic [23:0] column_mantissa;
+  logic [5:0]  column_shift;
+
+  assign scale_row = scale_pipe_row_q[1];
+  assign scale_column = scale_pipe_column_q[1];
+  assign scale_half = (scale_column == 4'd0) ? ENTRY_HALF[{scale_row, 4'd0}] : row_lane(scale_row)[0];
+
+  // the first entry of a column meets the reciprocal at the unit's output
+  assign column_mantissa = scale_pipe_first_q[1] ? reciprocal_mantissa : mantissas[scale_column];
+  assign column_shift = scale_pipe_first_q[1] ? reciprocal_shift : shifts[scale_column];
+
+  // quotients q16_i once the last pivot reciprocal is written
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || start) begin
+      quotient_pass_q <= 1'b0;
+      quotient_row_q <= 5'd0;
+      quotients_ready <= 1'b0;
+    end else begin
+      if (reciprocal_out && reciprocal_out_index == 4'd15) begin
+        quotient_pass_q <= 1'b1;
+        quotient_row_q <= 5'd0;
+      end else if (quotient_pass_q) begin
+        quotient_row_q <= quotient_row_q + 5'd1;
+        if (quotient_row_q == 5'd15) begin
+          quotient_pass_q <= 1'b0;
+        end
+      end
+      if (scale_out_valid && scale_out_tag[8] && scale_out_tag[3:0] == 4'd15) begin
+        quotients_ready <= 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    scale_valid = 1'b0;
+    scale_re = 16'd0;
+    scale_im = 16'd0;
+    scale_multiplier = 24'd0;
+    scale_shift = 6'd0;
+    scale_tag = 9'd0;
+    if (scale_pipe_q[1]) begin
+      scale_valid = 1'b1;
+      scale_re = scale_half ? cov_rdata[47:32] : cov_rdata[15:0];
+      scale_im = scale_half ? cov_rdata[63:48] : cov_rdata[31:16];
+      scale_multiplier = column_mantissa;
+      scale_shift = 6'(7'd70 - {1'b0, column_shift} - {3'd0, factor_bits});
+      scale_tag = {1'b0, scale_row, scale_column};
+    end else if (quotient_pass_q) begin
+      scale_valid = 1'b1;
+      scale_re = quotients[quotient_row_q[3:0]][15:0];
+      scale_im = quotients[quotient_row_q[3:0]][31:16];
+      scale_multiplier = mantissas[quotient_row_q[3:0]];
+      scale_shift = 6'(7'd71 - {1'b0, shifts[quotient_row_q[3:0]]} - {1'b0, quotient_bits});
+      scale_tag = {1'b1, 4'd0, quotient_row_q[3:0]};
+    end
+  end
+
+  // critical entry L16 of the next column: captured when it leaves the unit
+  logic [3:0] scaled_row;
+  logic [3:0] scaled_column;
+  logic       scaled_factor;
+
+  assign scaled_row = scale_out_tag[7:4];
+  assign scaled_column = scale_out_tag[3:0];
+  assign scaled_factor = scale_out_valid & ~scale_out_tag[8];
+  assign last_capture = scaled_factor & (scaled_row == scaled_column + 4'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || start) begin
+      last_ready_q <= 1'b0;
+      last_pipe_q <= 2'd0;
+    end else begin
+      last_pipe_q <= {last_pipe_q[0], scale_pipe_q[1] & scale_pipe_first_q[1]};
+      if (emit && state_q == WAIT_LAST) begin
+        last_ready_q <= 1'b0;
+      end else if (last_pipe_q[0]) begin
+        last_ready_q <= 1'b1;
+      end
+    end
+  end
+
+  // L16 words, rows i and i + 1 of a column together
+  logic [31:0] held_q;
+
+  always_ff @(posedge clk) begin
+    if (scaled_factor) begin
+      held_q <= {scale_out_im, scale_out_re};
+    end
+  end
+
+  logic [3:0] scaled_offset;
+
+  assign scaled_offset = scaled_row - scaled_column - 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      fac_we <= 1'b0;
+    end else begin
+      fac_we <= scaled_factor & (scaled_offset[0] | (scaled_row == 4'd15));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fac_waddr <= factor_address(scaled_row, scaled_column);
+    if (scaled_offset[0]) begin
+      fac_wdata <= {scale_out_im, scale_out_re, held_q};
+    end else begin
+      fac_wdata <= {32'd0, scale_out_im, scale_out_re};
+    end
+  end
+
+  // z16 from lane 0, q16 from the scale unit
+  logic snapshot_out;
+  logic quotient_out;
+
+  assign snapshot_out = (out_kind == KIND_SNAPSHOT) & out_valid[0];
+  assign quotient_out = scale_out_valid & scale_out_tag[8];
+
+  always_comb begin
+    quotient_write = snapshot_out | quotient_out;
+    quotient_index = snapshot_out ? out_tag[3:0] : scale_out_tag[3:0];
+    quotient_value = snapshot_out ? {out_im[0], out_re[0]} : {scale_out_im, scale_out_re};
+  end
+
+  // G16 to the lane's own store and to u_cov
+  logic [3:0] g_lane;
+  logic       g_pending_q;
+  logic [6:0] g_pending_address_q;
+  logic [63:0] g_pending_data_q;
+
+  for (genvar l = 0; l < 4; l++) begin : g_store
+    assign g_lane[l] = (out_kind == KIND_FACTOR) & out_valid[l] & (out_rows[l] != out_column);
+    assign store_write[l] = g_lane[l];
+    assign store_write_index[l] = row_base(out_rows[l]) + 5'(out_column);
+  end
+
+  logic [6:0] g_word;
+
+  assign g_word = 7'd64 + {3'd0, out_column[0], 3'd0} + {4'd0, out_round, 1'b0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      g_pending_q <= 1'b0;
+    end else begin
+      g_pending_q <= (out_kind == KIND_FACTOR) & (|out_valid[3:2]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    g_pending_address_q <= g_word + 7'd1;
+    g_pending_data_q <= {out_im[3], out_re[3], out_im[2], out_re[2]};
+  end
+
+  always_comb begin
+    cov_we = 1'b0;
+    cov_waddr = 7'd0;
+    cov_wdata = 64'd0;
+    if ((out_kind == KIND_FACTOR) && (|out_valid[1:0])) begin
+      cov_we = 1'b1;
+      cov_waddr = g_word;
+      cov_wdata = {out_im[1], out_re[1], out_im[0], out_re[0]};
+    end else if (g_pending_q) begin
+      cov_we = 1'b1;
+      cov_waddr = g_pending_address_q;
+      cov_wdata = g_pending_data_q;
+    end
+  end
+
+  // events
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      saturated <= 1'b0;
+      pivot_clamped <= 1'b0;
+    end else begin
+      saturated <= (|(g_lane & out_sat))
+        | (snapshot_out & out_sat[0])
+        | (rounded_valid_q & rounded_overflow_q)
+        | (scale_out_valid & scale_out_saturated);
+      pivot_clamped <= rounded_valid_q & clamp;
+    end
+  end
+
+endmodule
