@@ -1,0 +1,33 @@
+module sram_1rw_128x64 (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [6:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic [63:0] macro_rdata;
+  logic        read_q;
+
+  fakeram7_128x64 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (macro_rdata)
+  );
+
+  // read register at the macro pins, loaded only for a read
+  always_ff @(posedge clk) begin
+    read_q <= ce & ~we;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_q) begin
+      rdata <= macro_rdata;
+    end
+  end
+
+endmodule
