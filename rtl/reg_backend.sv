@@ -1,0 +1,233 @@
+module reg_backend #(
+  parameter int LANES = 4
+) (
+  input  logic        clk,
+  input  logic        rst_sync_n,
+  input  logic        handshake_rst_sync_n,
+
+  input  logic        cross_req,
+  input  logic        cross_we,
+  input  logic [13:0] cross_addr,
+  input  logic [31:0] cross_wdata,
+  output logic        cross_ack,
+  output logic        cross_err,
+  output logic [31:0] cross_rdata,
+
+  output logic        cfg_enable,
+  output logic        cfg_dict_lock,
+  output logic [3:0]  cfg_iterations,
+  output logic [15:0] cfg_loading,
+  output logic [15:0] cfg_pivot_floor,
+
+  input  logic        core_busy,
+  input  logic        dict_loaded,
+  input  logic [15:0] dict_peak,
+  input  logic        result_pending,
+  input  logic        evt_cell_done,
+  input  logic        evt_framing_error,
+  input  logic        evt_pivot_clamped,
+  input  logic        evt_saturated,
+
+  output logic        dict_req,
+  output logic        dict_we,
+  output logic [10:0] dict_addr,
+  output logic [31:0] dict_wdata,
+  input  logic        dict_ack,
+  input  logic        dict_err,
+  input  logic [31:0] dict_rdata,
+
+  output logic        irq
+);
+
+  localparam logic [13:0] ADDR_ID          = 14'h0000;
+  localparam logic [13:0] ADDR_CTRL        = 14'h0001;
+  localparam logic [13:0] ADDR_STATUS      = 14'h0002;
+  localparam logic [13:0] ADDR_IRQ_ENABLE  = 14'h0003;
+  localparam logic [13:0] ADDR_ITERATIONS  = 14'h0004;
+  localparam logic [13:0] ADDR_LOADING     = 14'h0005;
+  localparam logic [13:0] ADDR_PIVOT_FLOOR = 14'h0006;
+  localparam logic [13:0] ADDR_CELL_COUNT  = 14'h0007;
+  localparam logic [13:0] ADDR_DICT_PEAK   = 14'h0008;
+  localparam logic [7:0]  LANE_COUNT       = 8'(LANES);
+
+  logic        write;
+  logic [1:0]  ctrl_q;
+  logic [3:0]  irq_enable_q;
+  logic [3:0]  iterations_q;
+  logic [15:0] loading_q;
+  logic [15:0] pivot_floor_q;
+  logic [15:0] cell_count_q;
+  logic [3:0]  sticky_q;
+  logic [3:0]  events;
+  logic [3:0]  clear;
+  logic [31:0] status;
+  logic [31:0] read_value;
+
+  // the handshake half below is reset from reg_rst_n alone. It executes a
+  // request only while the core is out of reset, and once executed the request
+  // is answered with its own data whatever happens to rst_n afterwards.
+
+  // request from the reg_clk domain, without reset because the four-cycle
+  // minimum of reg_rst_n flushes it
+  logic req_sync;
+
+  sync2 #(
+    .RESET (1'b0)
+  ) u_req_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (cross_req),
+    .q     (req_sync)
+  );
+
+  logic        captured_q;
+  logic        waiting_q;
+  logic        command_we_q;
+  logic [13:0] command_addr_q;
+  logic [31:0] command_wdata_q;
+  logic        dict_outstanding_q;
+
+  logic capture;
+  logic execute;
+  logic register_hit;
+  logic dict_hit;
+  logic dict_done;
+  logic dict_abandoned;
+
+  assign capture = req_sync & ~captured_q & ~waiting_q & ~cross_ack & ~dict_outstanding_q & ~dict_req;
+  assign execute = captured_q & rst_sync_n;
+  assign register_hit = command_addr_q <= ADDR_DICT_PEAK;
+  assign dict_hit = command_addr_q[13:11] == 3'b010;
+  assign dict_done = waiting_q & dict_ack;
+  assign dict_abandoned = waiting_q & ~dict_ack & ~rst_sync_n;
+
+  // address and data cross here, qualified by the synchronized request
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      command_we_q <= cross_we;
+      command_addr_q <= cross_addr;
+      command_wdata_q <= cross_wdata;
+    end
+  end
+
+  // register file read
+  always_comb begin
+    case (command_addr_q)
+      ADDR_ID:          read_value = {24'h444F41, LANE_COUNT};
+      ADDR_CTRL:        read_value = {30'd0, cfg_dict_lock, cfg_enable};
+      ADDR_STATUS:      read_value = status;
+      ADDR_IRQ_ENABLE:  read_value = {20'd0, irq_enable_q, 8'd0};
+      ADDR_ITERATIONS:  read_value = {28'd0, cfg_iterations};
+      ADDR_LOADING:     read_value = {16'd0, cfg_loading};
+      ADDR_PIVOT_FLOOR: read_value = {16'd0, cfg_pivot_floor};
+      ADDR_CELL_COUNT:  read_value = {16'd0, cell_count_q};
+      ADDR_DICT_PEAK:   read_value = {16'd0, dict_peak};
+      default:          read_value = 32'd0;
+    endcase
+  end
+
+  // handshake state
+  always_ff @(posedge clk) begin
+    if (!handshake_rst_sync_n) begin
+      captured_q <= 1'b0;
+      waiting_q <= 1'b0;
+      dict_req <= 1'b0;
+      cross_ack <= 1'b0;
+      cross_err <= 1'b0;
+      cross_rdata <= 32'd0;
+    end else begin
+      if (capture) begin
+        captured_q <= 1'b1;
+      end else if (execute) begin
+        captured_q <= 1'b0;
+      end
+
+      if (execute & dict_hit) begin
+        waiting_q <= 1'b1;
+      end else if (dict_done | dict_abandoned) begin
+        waiting_q <= 1'b0;
+      end
+
+      dict_req <= execute & dict_hit;
+
+      if (execute & ~dict_hit) begin
+        cross_ack <= 1'b1;
+        cross_err <= ~register_hit;
+        cross_rdata <= read_value;
+      end else if (dict_done) begin
+        cross_ack <= 1'b1;
+        cross_err <= dict_err;
+        cross_rdata <= dict_rdata;
+      end else if (dict_abandoned) begin
+        cross_ack <= 1'b1;
+        cross_err <= 1'b1;
+        cross_rdata <= 32'd0;
+      end else if (~req_sync) begin
+        cross_ack <= 1'b0;
+      end
+    end
+  end
+
+  // dictionary window, held until the core answers
+  assign dict_we = command_we_q;
+  assign dict_addr = command_addr_q[10:0];
+  assign dict_wdata = command_wdata_q;
+
+  // a dictionary access stays outstanding in the core across a reset of the
+  // handshake alone. No new request is captured until its answer is back,
+  // because the command registers drive the dictionary request.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      dict_outstanding_q <= 1'b0;
+    end else if (dict_req) begin
+      dict_outstanding_q <= 1'b1;
+    end else if (dict_ack) begin
+      dict_outstanding_q <= 1'b0;
+    end
+  end
+
+  // configuration and status registers, reset with the core
+  assign write = execute & command_we_q;
+  assign events = {evt_saturated, evt_pivot_clamped, evt_framing_error, evt_cell_done};
+  assign clear = (write & (command_addr_q == ADDR_STATUS)) ? command_wdata_q[11:8] : 4'd0;
+  assign status = {20'd0, sticky_q, 5'd0, result_pending, dict_loaded, core_busy};
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      ctrl_q <= 2'd0;
+      irq_enable_q <= 4'd0;
+      iterations_q <= 4'd4;
+      loading_q <= 16'h0040;
+      pivot_floor_q <= 16'h0010;
+    end else if (write) begin
+      case (command_addr_q)
+        ADDR_CTRL:        ctrl_q <= command_wdata_q[1:0];
+        ADDR_IRQ_ENABLE:  irq_enable_q <= command_wdata_q[11:8];
+        ADDR_ITERATIONS:  iterations_q <= command_wdata_q[3:0];
+        ADDR_LOADING:     loading_q <= command_wdata_q[15:0];
+        ADDR_PIVOT_FLOOR: pivot_floor_q <= command_wdata_q[15:0];
+        default:          ;
+      endcase
+    end
+  end
+
+  // an event in the cycle of its write-one-to-clear keeps the bit set
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      sticky_q <= 4'd0;
+      cell_count_q <= 16'd0;
+      irq <= 1'b0;
+    end else begin
+      sticky_q <= (sticky_q & ~clear) | events;
+      cell_count_q <= cell_count_q + {15'd0, evt_cell_done};
+      irq <= |(sticky_q & irq_enable_q);
+    end
+  end
+
+  assign cfg_enable = ctrl_q[0];
+  assign cfg_dict_lock = ctrl_q[1];
+  assign cfg_iterations = iterations_q;
+  assign cfg_loading = loading_q;
+  assign cfg_pivot_floor = pivot_floor_q;
+
+endmodule

@@ -1,0 +1,124 @@
+module result_stream (
+  input  logic        clk,
+  input  logic        rst_sync_n,
+
+  input  logic        res_valid,
+  input  logic [63:0] res_header,
+  input  logic [15:0] res_tag,
+  output logic        res_rd_en,
+  output logic [6:0]  res_rd_addr,
+  input  logic [63:0] res_rd_data,
+  output logic        res_done,
+
+  output logic [63:0] m_axis_tdata,
+  output logic        m_axis_tvalid,
+  output logic        m_axis_tlast,
+  output logic [15:0] m_axis_tuser,
+  input  logic        m_axis_tready
+);
+
+  // beat 0 is the header and beat n is bin n-1. Every beat carries its number
+  // through the two-cycle read, and only the next beat in order enters the
+  // skid buffer. A beat that meets a full skid buffer is read again, so the
+  // reads in flight need no storage.
+  localparam logic [7:0] LAST_BEAT = 8'd128;
+
+  logic       active_q;
+  logic [7:0] issue_beat_q;
+  logic [7:0] deliver_beat_q;
+  logic       issue_valid_q;
+  logic [7:0] issue_number_q;
+  logic       wait_valid_q;
+  logic [7:0] wait_number_q;
+  logic       return_valid_q;
+  logic [7:0] return_number_q;
+  logic [15:0] tag_q;
+
+  logic       start;
+  logic       in_order;
+  logic       push;
+  logic       rewind;
+  logic       issue;
+  logic       skid_ready;
+  logic       taken_last;
+
+  assign start = ~active_q & res_valid & ~res_done;
+  assign in_order = return_valid_q & (return_number_q == deliver_beat_q);
+  assign push = in_order & skid_ready;
+  assign rewind = in_order & ~skid_ready;
+  assign issue = active_q & skid_ready & ~rewind & (issue_beat_q <= LAST_BEAT);
+  assign taken_last = m_axis_tvalid & m_axis_tready & m_axis_tlast;
+
+  // beat sequencing
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      active_q <= 1'b0;
+      issue_valid_q <= 1'b0;
+      wait_valid_q <= 1'b0;
+      return_valid_q <= 1'b0;
+      res_rd_en <= 1'b0;
+      res_done <= 1'b0;
+    end else begin
+      if (start) begin
+        active_q <= 1'b1;
+      end else if (taken_last) begin
+        active_q <= 1'b0;
+      end
+      issue_valid_q <= issue;
+      wait_valid_q <= issue_valid_q;
+      return_valid_q <= wait_valid_q;
+      res_rd_en <= issue & (issue_beat_q != 8'd0);
+      res_done <= taken_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      issue_beat_q <= 8'd0;
+      deliver_beat_q <= 8'd0;
+      tag_q <= res_tag;
+    end else begin
+      if (rewind) begin
+        issue_beat_q <= deliver_beat_q;
+      end else if (issue) begin
+        issue_beat_q <= issue_beat_q + 8'd1;
+      end
+      if (push) begin
+        deliver_beat_q <= deliver_beat_q + 8'd1;
+      end
+    end
+  end
+
+  // read pipeline
+  always_ff @(posedge clk) begin
+    issue_number_q <= issue_beat_q;
+    wait_number_q <= issue_number_q;
+    return_number_q <= wait_number_q;
+    res_rd_addr <= issue_beat_q[6:0] - 7'd1;
+  end
+
+  // output registers
+  logic [64:0] beat;
+  logic [64:0] beat_out;
+
+  assign beat[63:0] = (return_number_q == 8'd0) ? res_header : res_rd_data;
+  assign beat[64] = return_number_q == LAST_BEAT;
+
+  skid_buffer #(
+    .WIDTH (65)
+  ) u_skid (
+    .clk        (clk),
+    .rst_sync_n (rst_sync_n),
+    .in_valid   (push),
+    .in_ready   (skid_ready),
+    .in_data    (beat),
+    .out_valid  (m_axis_tvalid),
+    .out_ready  (m_axis_tready),
+    .out_data   (beat_out)
+  );
+
+  assign m_axis_tdata = beat_out[63:0];
+  assign m_axis_tlast = beat_out[64];
+  assign m_axis_tuser = tag_q;
+
+endmodule
