@@ -137,17 +137,17 @@ A snapshot is four beats of 128 bits. Beat b carries channels 4b to 4b+3, and ch
 
 A tlast on any of the first three beats, or a fourth beat without tlast, is a framing error. The ingest then drops every beat up to and including the next beat with tlast, sets STATUS.framing_error and waits for a new first beat. The same rule resynchronizes the ingest after a core reset in the middle of a snapshot.
 
-The ingest holds two snapshots. s_axis_tready is 1 while a buffer is free, and it never depends on s_axis_tvalid in the same cycle.
+Every s_axis input goes straight into a port register, and s_axis_tready comes from a flop, so it never depends on s_axis_tvalid in the same cycle. The ingest holds two snapshots. Because tready is decided a cycle before the beat it admits is seen, it falls as soon as the buffers have room only for the beat that may already be in flight, and it stays 0 while both buffers are full. With both buffers full and none released, the ingest takes exactly eight beats.
 
 Result stream
 -------------
 
-A result is 129 beats of 64 bits, m_axis_tlast on the last, and m_axis_tuser carries the cell tag on every beat. Beat 0 is the header and beats 1 to 128 hold bins 0 to 127 in order. The bit layout of the header and of a bin beat is given in the arithmetic section of the specification. m_axis_tvalid never depends on m_axis_tready in the same cycle, and once raised it stays 1 with the same data until the beat is taken.
+A result is 129 beats of 64 bits, m_axis_tlast on the last, and m_axis_tuser carries the cell tag on every beat. Beat 0 is the header and beats 1 to 128 hold bins 0 to 127 in order. The bit layout of the header and of a bin beat is given in the arithmetic section of the specification. m_axis_tvalid never depends on m_axis_tready in the same cycle, and once raised it stays 1 with the same data until the beat is taken. Without back-pressure the 129 beats leave on 129 consecutive cycles. The result bank stays locked until the last beat has been taken.
 
 Register port
 -------------
 
-The port uses a four-phase handshake on reg_clk. The host sets reg_addr, reg_we and reg_wdata and raises reg_req, and holds all of them until reg_ack rises. reg_rdata and reg_err are valid while reg_ack is 1. The host then lowers reg_req, and the engine lowers reg_ack. A new request may start once reg_ack is 0. Requests are executed in the clk domain, so one access takes about four reg_clk cycles.
+The port uses a four-phase handshake on reg_clk. The host sets reg_addr, reg_we and reg_wdata and raises reg_req, and holds all of them until reg_ack rises. reg_rdata and reg_err are valid while reg_ack is 1. The host then lowers reg_req, and the engine lowers reg_ack. A new request may start once reg_ack is 0. Requests are executed in the clk domain, so a register access takes about five reg_clk cycles from reg_req to reg_ack, and a DICT access takes longer by the core's answer time. For a write, reg_rdata has no defined value.
 
 .. list-table::
    :header-rows: 1
@@ -210,14 +210,16 @@ The port uses a four-phase handshake on reg_clk. The host sets reg_addr, reg_we 
 
 Unused bits read as 0 and ignore writes. Writes to RO registers are ignored without an error. An access to an address outside the table is acknowledged with reg_err = 1, reads 0 and changes nothing.
 
-irq is the OR of STATUS[11:8] and IRQ_ENABLE[11:8], registered on clk.
+A sticky STATUS bit is set by its event and cleared by writing 1 to it. An event in the same clk cycle as the write that clears its bit leaves the bit set. CELL_COUNT counts the same event as STATUS.cell_done.
+
+irq is 1 while any of STATUS[11:8] is set together with its bit in IRQ_ENABLE[11:8]. It is registered on clk, so it follows the bits by one cycle.
 
 Cells and the dictionary
 ------------------------
 
 A cell starts when a whole snapshot is buffered, CTRL.enable is 1, CTRL.dict_lock is 0, STATUS.dict_loaded is 1 and the engine is idle. Otherwise snapshots wait in the ingest and s_axis_tready falls once both buffers are full. STATUS.busy is 1 from the start of a cell until its last bin is written.
 
-The dictionary is written only while it is locked. Setting CTRL.dict_lock from 0 to 1 clears STATUS.dict_loaded and DICT_PEAK; a cell in progress still finishes. A DICT access while dict_lock is 0 or STATUS.busy is 1 is refused with reg_err = 1: a write changes nothing and a read returns 0. Clearing dict_lock from 1 to 0 sets STATUS.dict_loaded. The host must then have written all 2,048 entries, because DICT_PEAK is formed from the writes alone.
+The dictionary is written only while it is locked. Setting CTRL.dict_lock from 0 to 1 clears STATUS.dict_loaded and DICT_PEAK, and a cell in progress still finishes. A DICT access while dict_lock is 0 or STATUS.busy is 1 is refused with reg_err = 1, so a write changes nothing and a read returns 0. Clearing dict_lock from 1 to 0 sets STATUS.dict_loaded. The host must then have written all 2,048 entries, because DICT_PEAK is formed from the writes alone.
 
 Writes pass through a 128-bit staging register. A write to channel c places its data in lane c mod 4 of the staging register, and a write to a channel with c mod 4 = 3 stores the whole staging register as word c div 4 of bin k. The host therefore writes the four channels of a word in order, ending with the one whose c mod 4 is 3. A DICT read returns the stored entry.
 
@@ -234,8 +236,12 @@ Resets
    * - rst_n alone
      - The cell in progress is abandoned. Snapshot buffers empty, s_axis_tready and m_axis_tvalid fall, irq falls, and every clk-domain register except the register handshake takes its reset value. SRAM contents are kept, but STATUS.dict_loaded falls. A register request that the core had already taken completes with its own acknowledge and data. A request that arrives during the reset waits without an acknowledge until the core's reset has been released.
    * - reg_rst_n alone
-     - Only the reg_clk front end and the clk-domain half of the handshake reset, and the engine keeps running. A request already taken by the core completes there and its acknowledge is dropped.
+     - Only the reg_clk front end and the clk-domain half of the handshake reset, and the engine keeps running. A request already taken by the core completes there and its acknowledge is dropped. A request not yet taken is discarded.
    * - both
      - Either order of release is legal and ends in the reset state of both domains.
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer in its domain, followed by two plain flops, so that every register sees both edges of its reset synchronously. The clk-domain half of the handshake takes reg_rst_n through a third synchronizer in the clk domain. In test_mode the reset ports drive the reset nets directly past the synchronizers.
+Each reset is asserted asynchronously and released through a two-flop synchronizer in its domain, followed by two plain flops, so that every register sees both edges of its reset synchronously. The registers of a domain therefore take their reset values at the third edge of its clock after the port falls, and the first edge at which they run again is the fifth after the port rises, or the sixth where the rising port meets the synchronizer's setup window. Each reset port must stay low for at least four cycles of its clock, so that reg_rst_n is low for at least 20 ns. The clk-domain half of the handshake takes reg_rst_n through a third synchronizer in the clk domain. In test_mode the reset ports drive the reset nets directly past the synchronizers.
+
+A register access is taken when the clk-domain half executes it, which happens only while the core is out of reset. A register read returns the value at that cycle and a write takes effect in it, so a write taken before a core reset is then overwritten by the reset value. A DICT access stays in the core until the core answers. If rst_n is asserted before that answer, the access is acknowledged with reg_err = 1 and reads 0, and the dictionary is marked unloaded by the reset in any case. A DICT access in the core across a reset of reg_rst_n alone is completed by the core, and the next request waits until it has been.
+
+s_axis_tready is 0 and m_axis_tvalid falls from the clk edge at which the core reset takes effect. Every snapshot beat transferred up to and including that edge is lost with the buffers, and the remaining beats of an interrupted packet are dropped as a framing error. A result cut by the reset ends without m_axis_tlast, and the next beat on the stream is the header of a later result.
