@@ -1,0 +1,27 @@
+set results $::env(SYNTH_RESULTS)
+set_thread_count $::env(NUM_CORES)
+
+# slow corner, LVT first so that flops take it; macros last, since the first file sets the units
+read_liberty {*}$::env(SYNTH_LIBS)
+read_liberty {*}$::env(SYNTH_MACRO_LIBS)
+set_dont_use $::env(SYNTH_DONT_USE)
+
+read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_RTL)
+
+# registers as written, so that the RTL check and the scan swap find them
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# clock gates of the RTL stay, also those that are always open in some mode
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+
+synthesize -stages $results/stages
+
+report_results > $results/synth_results.txt
+report_cell_usage > $results/synth_cells.txt
+report_checks -path_count 20 > $results/synth_paths.txt
+write_register_record -flat $results/synth_registers.tsv
+write_netlist -flat $results/synth.v

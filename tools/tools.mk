@@ -1,0 +1,9 @@
+# synthesis: gatesyn; place and route: laypnr, which takes OpenROAD's commands
+export OPENROAD_EXE = laypnr
+PNR = $(OPENROAD_EXE) -exit
+
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_RUN = env SYNTH_RESULTS=$(B)/synth SYNTH_TOP=$(DESIGN_NAME) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SDC_FILE) \
+    SYNTH_LIBS="$(SLOW_LIB_FILES)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+    SYNTH_DONT_USE="$(DONT_USE_CELLS) $(SEQUENTIAL_OTHER_VT)" TMPDIR=/tmp \
+    gatesyn $(SYNTH_SCRIPT)
