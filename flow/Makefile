@@ -1,0 +1,102 @@
+include flow/config.mk
+
+FLOW_BUILD ?= build/flow
+export RESULTS_DIR = $(FLOW_BUILD)
+export REPORTS_DIR = $(FLOW_BUILD)/reports
+export LOG_DIR = $(FLOW_BUILD)/logs
+export FLOW_DIR = flow
+B = $(FLOW_BUILD)
+
+SETUP = flow/setup.tcl flow/gate.tcl flow/config.mk tools/tools.mk
+FLOORPLAN = flow/floorplan.tcl flow/derive_outline.tcl $(wildcard flow/outline.tcl) flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+LIBRARIES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(MACRO_LIBS)
+
+.PHONY: check-floorplan-fails inspect synth floorplan scan_swap global_place scan_stitch repair detail_place place flow-ci check-floorplan FORCE
+
+synth: $(B)/1_synth.v
+floorplan: $(B)/2_floorplan.odb
+scan_swap: $(B)/3_scan_swap.odb
+global_place: $(B)/4_global_place.odb
+scan_stitch: $(B)/5_scan_stitch.odb
+repair: $(B)/6_repair.odb
+detail_place place: $(B)/7_detail_place.odb
+
+# A stage reruns when the sums of its inputs change, not their dates.
+define refresh
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^) $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
+endef
+
+# Runs one stage of the router, and keeps its database only if the stage passed and no constraint matched nothing.
+define stage
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	@echo "stage $(1)"
+	@rm -f $@
+	@env $(2) OUTPUT_DB=$@ $(PNR) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
+	    || { rm -f $@; tail -n 40 $(LOG_DIR)/$(1).log; echo "FLOW FAIL: stage $(1), log in $(LOG_DIR)/$(1).log"; exit 1; }
+	@if grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(LOG_DIR)/$(1).log; then \
+	    rm -f $@; echo "FLOW FAIL: a constraint matches nothing in stage $(1)"; exit 1; fi
+endef
+
+$(B)/1_synth.inputs: FORCE
+	$(call refresh,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(LIBRARIES),$(DONT_USE_CELLS) $(SEQUENTIAL_OTHER_VT) $(NUM_CORES))
+$(B)/1_synth.v: $(B)/1_synth.inputs
+	@mkdir -p $(LOG_DIR) $(B)/synth
+	@echo "stage synth"
+	@$(SYNTH_RUN) > $(LOG_DIR)/1_synth.log 2>&1 \
+	    || { tail -n 40 $(LOG_DIR)/1_synth.log; echo "FLOW FAIL: synthesis, log in $(LOG_DIR)/1_synth.log"; exit 1; }
+	@cp $(B)/synth/synth.v $@
+
+$(B)/2_floorplan.inputs: $(B)/1_synth.v FORCE
+	$(call refresh,$(SETUP) $(FLOORPLAN) $(SDC_FILE) $(LIBRARIES),$(CORE_UTILIZATION) $(CORE_ASPECT_RATIO))
+$(B)/2_floorplan.odb: $(B)/2_floorplan.inputs
+	$(call stage,floorplan,INPUT_NETLIST=$(B)/1_synth.v)
+
+$(B)/3_scan_swap.inputs: $(B)/2_floorplan.odb FORCE
+	$(call refresh,$(SETUP) flow/scan_swap.tcl flow/scan.tcl $(SDC_FILE))
+$(B)/3_scan_swap.odb: $(B)/3_scan_swap.inputs
+	$(call stage,scan_swap,INPUT_DB=$(B)/2_floorplan.odb)
+
+$(B)/4_global_place.inputs: $(B)/3_scan_swap.odb FORCE
+	$(call refresh,$(SETUP) flow/global_place.tcl $(SDC_FILE),$(PLACE_DENSITY))
+$(B)/4_global_place.odb: $(B)/4_global_place.inputs
+	$(call stage,global_place,INPUT_DB=$(B)/3_scan_swap.odb)
+
+$(B)/5_scan_stitch.inputs: $(B)/4_global_place.odb FORCE
+	$(call refresh,$(SETUP) flow/scan_stitch.tcl flow/scan.tcl $(SDC_FILE))
+$(B)/5_scan_stitch.odb: $(B)/5_scan_stitch.inputs
+	$(call stage,scan_stitch,INPUT_DB=$(B)/4_global_place.odb)
+
+$(B)/6_repair.inputs: $(B)/5_scan_stitch.odb FORCE
+	$(call refresh,$(SETUP) flow/repair.tcl $(SDC_FILE))
+$(B)/6_repair.odb: $(B)/6_repair.inputs
+	$(call stage,repair,INPUT_DB=$(B)/5_scan_stitch.odb)
+
+$(B)/7_detail_place.inputs: $(B)/6_repair.odb FORCE
+	$(call refresh,$(SETUP) flow/detail_place.tcl flow/report.tcl $(SDC_FILE))
+$(B)/7_detail_place.odb: $(B)/7_detail_place.inputs
+	$(call stage,detail_place,INPUT_DB=$(B)/6_repair.odb)
+
+# the floorplan and scan targets, on the DEF of the stitched or the placed design
+CHECK_STAGE ?= 5_scan_stitch
+CHECK_OUTLINE = $(or $(wildcard flow/outline.tcl),$(B)/outline.tcl)
+CHECK_RUN = env CHECK_OUTLINE=$(CHECK_OUTLINE) openroad -exit -no_init -no_splash flow/check_floorplan.tcl
+check-floorplan: $(B)/$(CHECK_STAGE).odb
+	@CHECK_DEF=$(B)/$(CHECK_STAGE).def $(CHECK_RUN) > $(LOG_DIR)/check_floorplan.log 2>&1 \
+	    || { grep -v '^\[INFO' $(LOG_DIR)/check_floorplan.log | tail -n 45; exit 1; }
+	@grep -E '^(chain|reset|FLOORPLAN)' $(LOG_DIR)/check_floorplan.log
+
+# the same check on a copy with a turned macro, a pin on the wrong layer and a cut chain: it has to fail on each
+check-floorplan-fails: $(B)/$(CHECK_STAGE).odb
+	@sed -f tests/cases/floorplan_faults.sed $(B)/$(CHECK_STAGE).def > $(B)/faulty.def
+	@if CHECK_DEF=$(B)/faulty.def $(CHECK_RUN) > $(LOG_DIR)/check_faulty.log 2>&1; then \
+	    echo "FLOORPLAN CHECK passed a faulty DEF"; exit 1; fi
+	@for miss in 'u_dict0.u_macro is R0, not MY' 's_axis_tdata\[0\] is on M5' 'chain 3 breaks after 0 flops'; do \
+	    grep -q "$$miss" $(LOG_DIR)/check_faulty.log || { echo "FLOORPLAN CHECK missed: $$miss"; exit 1; }; done
+	@echo "FLOORPLAN CHECK fails as it should on $(B)/faulty.def:"
+	@grep -A4 'FLOORPLAN CHECK FAIL' $(LOG_DIR)/check_faulty.log
+
+# an own script on a saved stage, for a look: make inspect STAGE=7_detail_place SCRIPT=look.tcl
+inspect:
+	env INPUT_DB=$(B)/$(STAGE).odb $(PNR) $(SCRIPT)

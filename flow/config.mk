@@ -1,0 +1,34 @@
+export DESIGN_NAME = doa_engine
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export NUM_CORES = 8
+
+# sources
+export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+export SDC_FILE = constraints/doa_engine_func.sdc
+export SHIFT_SDC_FILE = constraints/doa_engine_shift.sdc
+
+# libraries, slow corner; LVT first so that flops and clock cells take it
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+VT_TAGS = L R SL
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export SLOW_LIB_FILES = $(foreach vt,$(VT_TAGS),$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))
+MACROS = fakeram_256x128 fakeram7_128x64 fakeregfile_128x64
+export MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# synthesis
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
+export SEQUENTIAL_OTHER_VT = $(foreach cell,DFF* DHL* DLL* ICG*,$(foreach vt,R SL,$(cell)_ASAP7_75t_$(vt)))
+
+# floorplan
+export PLACE_SITE = asap7sc7p5t
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 1.4
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export HOLD_BUF_CELL = BUFx2_ASAP7_75t_L
