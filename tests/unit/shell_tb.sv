@@ -388,9 +388,9 @@ module shell_tb;
     end else if (u_reg_backend.execute && u_reg_backend.command_addr_q[13:11] != 3'b010) begin
       executions++;
       if (u_reg_backend.command_addr_q < 14'd9) begin
-        executed_value = shadow[u_reg_backend.command_addr_q];
+        executed_value = shadow[u_reg_backend.command_addr_q[3:0]];
         if (u_reg_backend.command_we_q && write_mask(int'(u_reg_backend.command_addr_q)) != 0) begin
-          shadow[u_reg_backend.command_addr_q] = u_reg_backend.command_wdata_q & write_mask(int'(u_reg_backend.command_addr_q));
+          shadow[u_reg_backend.command_addr_q[3:0]] = u_reg_backend.command_wdata_q & write_mask(int'(u_reg_backend.command_addr_q));
         end
       end
     end
@@ -471,24 +471,28 @@ module shell_tb;
     ack_err = reg_err;
   end
 
-  // access time from reg_req to reg_ack, in reg_clk cycles
-  int access_cycles = 0;
-  int access_fastest = 1000;
-  int access_slowest = 0;
+  // access time from reg_req to reg_ack for register addresses, in reg_clk
+  // cycles, over accesses that met no reset
+  int   access_cycles = 0;
+  int   access_fastest = 1000;
+  int   access_slowest = 0;
+  logic access_disturbed = 1'b0;
 
   always @(posedge reg_clk) begin
-    if (reg_req && !reg_ack && reg_rst_sync_n && rst_sync_n) begin
+    if (!rst_sync_n || !reg_rst_sync_n || !handshake_rst_sync_n || !rst_n || !reg_rst_n) begin
+      access_disturbed = 1'b1;
+    end
+    if (reg_req && !reg_ack) begin
       access_cycles++;
     end else if (reg_ack && access_cycles != 0) begin
-      if (access_cycles < access_fastest) begin
-        access_fastest = access_cycles;
-      end
-      if (access_cycles > access_slowest && access_cycles < 20) begin
-        access_slowest = access_cycles;
+      if (!access_disturbed && reg_addr < 14'h1000) begin
+        access_fastest = (access_cycles < access_fastest) ? access_cycles : access_fastest;
+        access_slowest = (access_cycles > access_slowest) ? access_cycles : access_slowest;
       end
       access_cycles = 0;
     end else if (!reg_req) begin
       access_cycles = 0;
+      access_disturbed = 1'b0;
     end
   end
 
@@ -565,7 +569,7 @@ module shell_tb;
     end
   end
 
-  int tag_counter = 16'h100;
+  int tag_counter = 256;
 
   task automatic send_packet(input int beats, input logic expect_good);
     logic [511:0] data;
@@ -916,7 +920,8 @@ module shell_tb;
             @(posedge reg_req);
             @(negedge clk);
             repeat (offset) @(negedge clk);
-            #(100 + 37 * (offset % 7));
+            #100;
+            repeat (offset % 7) #37;
             rst_n = 1'b0;
             repeat (3 + offset % 4) @(negedge clk);
             rst_n = 1'b1;
@@ -1011,12 +1016,13 @@ module shell_tb;
           @(posedge reg_req);
           @(negedge clk);
           repeat (offset) @(negedge clk);
-          #(50 + 61 * (offset % 5));
+          #50;
+          repeat (offset % 5) #61;
           reg_rst_n = 1'b0;
           reg_req = 1'b0;
           repeat (4 + offset % 3) @(negedge reg_clk);
           check(!reg_ack, "reg_ack during the register reset");
-          #(1 + 333 * (offset % 4));
+          repeat (offset % 4) #333;
           reg_rst_n = 1'b1;
         end
       join
@@ -1173,7 +1179,7 @@ module shell_tb;
             $sformatf("reset after beat %0d: %0d framing errors", j, framing_events - errors_before));
     end
 
-    // a core reset at any cycle of a packet sent back to back; beats taken
+    // a core reset at any cycle of a packet sent back to back, where beats taken
     // up to the reset edge are lost with it
     for (int trigger = -3; trigger < 6; trigger++) begin
       int taken;
