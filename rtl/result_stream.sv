@@ -23,37 +23,37 @@ module result_stream (
   // reads in flight need no storage.
   localparam logic [7:0] LAST_BEAT = 8'd128;
 
-  logic       active_q;
-  logic [7:0] issue_beat_q;
-  logic [7:0] deliver_beat_q;
-  logic       issue_valid_q;
-  logic [7:0] issue_number_q;
-  logic       wait_valid_q;
-  logic [7:0] wait_number_q;
-  logic       return_valid_q;
-  logic [7:0] return_number_q;
+  logic        active_q;
+  logic [7:0]  fetch_beat_q;
+  logic [7:0]  deliver_beat_q;
+  logic        fetch_valid_q;
+  logic [7:0]  fetch_number_q;
+  logic        wait_valid_q;
+  logic [7:0]  wait_number_q;
+  logic        return_valid_q;
+  logic [7:0]  return_number_q;
   logic [15:0] tag_q;
 
-  logic       start;
-  logic       in_order;
-  logic       push;
-  logic       rewind;
-  logic       issue;
-  logic       skid_ready;
-  logic       taken_last;
+  logic        start;
+  logic        in_order;
+  logic        push;
+  logic        rewind;
+  logic        fetch;
+  logic        skid_ready;
+  logic        taken_last;
 
   assign start = ~active_q & res_valid & ~res_done;
   assign in_order = return_valid_q & (return_number_q == deliver_beat_q);
   assign push = in_order & skid_ready;
   assign rewind = in_order & ~skid_ready;
-  assign issue = active_q & skid_ready & ~rewind & (issue_beat_q <= LAST_BEAT);
+  assign fetch = active_q & skid_ready & ~rewind & (fetch_beat_q <= LAST_BEAT);
   assign taken_last = m_axis_tvalid & m_axis_tready & m_axis_tlast;
 
   // beat sequencing
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       active_q <= 1'b0;
-      issue_valid_q <= 1'b0;
+      fetch_valid_q <= 1'b0;
       wait_valid_q <= 1'b0;
       return_valid_q <= 1'b0;
       res_rd_en <= 1'b0;
@@ -64,24 +64,24 @@ module result_stream (
       end else if (taken_last) begin
         active_q <= 1'b0;
       end
-      issue_valid_q <= issue;
-      wait_valid_q <= issue_valid_q;
+      fetch_valid_q <= fetch;
+      wait_valid_q <= fetch_valid_q;
       return_valid_q <= wait_valid_q;
-      res_rd_en <= issue & (issue_beat_q != 8'd0);
+      res_rd_en <= fetch & (fetch_beat_q != 8'd0);
       res_done <= taken_last;
     end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      issue_beat_q <= 8'd0;
+      fetch_beat_q <= 8'd0;
       deliver_beat_q <= 8'd0;
       tag_q <= res_tag;
     end else begin
       if (rewind) begin
-        issue_beat_q <= deliver_beat_q;
-      end else if (issue) begin
-        issue_beat_q <= issue_beat_q + 8'd1;
+        fetch_beat_q <= deliver_beat_q;
+      end else if (fetch) begin
+        fetch_beat_q <= fetch_beat_q + 8'd1;
       end
       if (push) begin
         deliver_beat_q <= deliver_beat_q + 8'd1;
@@ -91,10 +91,10 @@ module result_stream (
 
   // read pipeline
   always_ff @(posedge clk) begin
-    issue_number_q <= issue_beat_q;
-    wait_number_q <= issue_number_q;
+    fetch_number_q <= fetch_beat_q;
+    wait_number_q <= fetch_number_q;
     return_number_q <= wait_number_q;
-    res_rd_addr <= issue_beat_q[6:0] - 7'd1;
+    res_rd_addr <= fetch_beat_q[6:0] - 7'd1;
   end
 
   // output registers
