@@ -1,5 +1,8 @@
 package core_tables;
 
+  // cycles from a lane's last term to its output, the localparam LATENCY of lane
+  localparam int LANE_LATENCY = 5;
+
   // one term of the lanes, from the pass that owns the cycle
   typedef struct packed {
     logic [3:0]      valid;

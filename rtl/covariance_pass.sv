@@ -122,7 +122,8 @@ module covariance_pass #(
   assign pair_bank = pair_term[0];
   assign row_second = row[3:2] != pair_first_word;
   assign row_channel = row[1:0];
-  assign column_shift = pair_active;
+  // the delay registers keep shifting until the last bin reaches the lanes
+  assign column_shift = busy & (step_q >= 13'd3);
   assign scale_valid = pair_active;
 
   for (genvar l = 0; l < LANES; l++) begin : g_column

@@ -1029,7 +1029,7 @@ module engine_core #(
   );
 
   // tag of every term, from the issue to the lane output
-  localparam int TAG_DELAY = 7;
+  localparam int TAG_DELAY = LANE_LATENCY + 1;
 
   logic [TAG_DELAY-1:0]        tag_valid_q;
   logic [TAG_DELAY-1:0][2:0]   tag_kind_q;

@@ -105,7 +105,7 @@ module lane_array #(
       end else begin
         valid_q <= issue_valid[l];
         if (valid_q) begin
-          activity_q <= 3'd6;
+          activity_q <= 3'(core_tables::LANE_LATENCY);
         end else if (activity_q != 3'd0) begin
           activity_q <= activity_q - 3'd1;
         end

@@ -83,9 +83,9 @@ module solve_pass (
   always_comb begin
     ready = 1'b1;
     if (numerator && step_q == 4'd15) begin
-      ready = since_q[term_set] >= 3'd6;
+      ready = since_q[term_set] >= 3'(LANE_LATENCY);
     end else if (state_q == ROWS && step_q == row_q) begin
-      ready = since_q[term_set] >= 3'd6;
+      ready = since_q[term_set] >= 3'(LANE_LATENCY);
     end
   end
 
@@ -225,30 +225,47 @@ module solve_pass (
 
   // Dictionary values: each row's last term fetches the values of row + 2 of
   // the same set, lanes 0 and 1 in one cycle and lanes 2 and 3 in the next.
-  // The prologue fetches rows 0 and 1 of the first pair.
+  // The prologue fetches rows 0 and 1 of the first pair. The request waits a
+  // cycle, because the value of a row 0 is still to be taken when its only
+  // term is issued.
+  logic       request;
+  logic [3:0] request_row;
+  logic       request_set;
+  logic [4:0] request_pair;
   logic       fetch;
   logic [3:0] fetch_row;
   logic       fetch_set;
   logic [4:0] fetch_pair;
-  logic [3:0] next_row;
-
-  assign next_row = term_row + 4'd2;
 
   always_comb begin
-    fetch = 1'b0;
-    fetch_row = 4'd0;
-    fetch_set = 1'b0;
-    fetch_pair = pair_q;
+    request = 1'b0;
+    request_row = 4'd0;
+    request_set = 1'b0;
+    request_pair = pair_q;
     if (state_q == PROLOGUE && !prologue_q[0] && prologue_q < 4'd8) begin
-      fetch = 1'b1;
-      fetch_row = {3'd0, prologue_q[2]};
-      fetch_set = prologue_q[1];
+      request = 1'b1;
+      request_row = {3'd0, prologue_q[2]};
+      request_set = prologue_q[1];
     end else if (finish_row && !numerator) begin
-      fetch = (term_row < 4'd14) | (pair_q != 5'd15);
-      fetch_row = next_row;
-      fetch_set = term_set;
-      fetch_pair = pair_q + {4'd0, term_row >= 4'd14};
+      request = (term_row < 4'd14) | (pair_q != 5'd15);
+      request_row = term_row + 4'd2;
+      request_set = term_set;
+      request_pair = pair_q + {4'd0, term_row >= 4'd14};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      fetch <= 1'b0;
+    end else begin
+      fetch <= request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_row <= request_row;
+    fetch_set <= request_set;
+    fetch_pair <= request_pair;
   end
 
   // pending fetch for the cycle after, one at most
