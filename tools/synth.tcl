@@ -9,6 +9,7 @@ set_dont_use $::env(SYNTH_DONT_USE)
 read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_RTL)
 
 # registers as written, so that the RTL check and the scan swap find them
+set_reset_inputs {rst_n reg_rst_n}
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
@@ -17,6 +18,10 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # clock gates of the RTL stay, also those that are always open in some mode
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+
+# each reset bypass stays a gate of its own, so that test_mode held low cuts the raw reset off in timing and in the
+# crossing check; merged into the logic behind it, the raw reset would seem to reach every register
+set_dont_touch [get_nets *.rst_out_n]
 
 synthesize -stages $results/stages
 
