@@ -11,7 +11,7 @@ SETUP = flow/setup.tcl flow/gate.tcl flow/config.mk tools/tools.mk
 FLOORPLAN = flow/floorplan.tcl flow/derive_outline.tcl $(wildcard flow/outline.tcl) flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 LIBRARIES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(MACRO_LIBS)
 
-.PHONY: check-floorplan-fails inspect synth floorplan scan_swap global_place scan_stitch repair detail_place place flow-ci check-floorplan FORCE
+.PHONY: check-gate-fails check-floorplan-fails inspect synth floorplan scan_swap global_place scan_stitch repair detail_place place check-floorplan FORCE
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
@@ -19,7 +19,9 @@ scan_swap: $(B)/3_scan_swap.odb
 global_place: $(B)/4_global_place.odb
 scan_stitch: $(B)/5_scan_stitch.odb
 repair: $(B)/6_repair.odb
-detail_place place: $(B)/7_detail_place.odb
+detail_place: $(B)/7_detail_place.odb
+place: $(REPORTS_DIR)/placed_summary.txt
+	@cat $<
 
 # A stage reruns when the sums of its inputs change, not their dates.
 define refresh
@@ -29,13 +31,14 @@ define refresh
 endef
 
 # Runs one stage of the router, and keeps its database only if the stage passed and no constraint matched nothing.
+UNMATCHED = '\[WARNING STA-[0-9]+\] .*(not found|does nothing)'
 define stage
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	@echo "stage $(1)"
 	@rm -f $@
-	@env $(2) OUTPUT_DB=$@ $(PNR) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
+	@env $(2) OUTPUT_DB=$@ $(PNR) $(FLOW_DIR)/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
 	    || { rm -f $@; tail -n 40 $(LOG_DIR)/$(1).log; echo "FLOW FAIL: stage $(1), log in $(LOG_DIR)/$(1).log"; exit 1; }
-	@if grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(LOG_DIR)/$(1).log; then \
+	@if grep -E $(UNMATCHED) $(LOG_DIR)/$(1).log; then \
 	    rm -f $@; echo "FLOW FAIL: a constraint matches nothing in stage $(1)"; exit 1; fi
 endef
 
@@ -78,6 +81,14 @@ $(B)/7_detail_place.inputs: $(B)/6_repair.odb FORCE
 $(B)/7_detail_place.odb: $(B)/7_detail_place.inputs
 	$(call stage,detail_place,INPUT_DB=$(B)/6_repair.odb)
 
+$(REPORTS_DIR)/placed_summary.txt: $(B)/7_detail_place.odb
+	@{ echo "setup, functional mode at SS (ps)"; cat $(REPORTS_DIR)/placed_wns.txt; \
+	   echo "area"; cat $(REPORTS_DIR)/placed_area.txt; \
+	   echo "cells by Vt"; cat $(REPORTS_DIR)/placed_vt.txt; \
+	   echo "global placement"; grep -h 'GPL-1019' $(LOG_DIR)/global_place.log; \
+	   echo "trial global route"; grep -h -A 12 'GRT-0096' $(LOG_DIR)/detail_place.log | grep -E '^(Layer|Total)'; \
+	   grep -h 'GRT-9038' $(LOG_DIR)/detail_place.log | tail -n 1; } > $@
+
 # the floorplan and scan targets, on the DEF of the stitched or the placed design
 CHECK_STAGE ?= 5_scan_stitch
 CHECK_OUTLINE = $(or $(wildcard flow/outline.tcl),$(B)/outline.tcl)
@@ -100,3 +111,19 @@ check-floorplan-fails: $(B)/$(CHECK_STAGE).odb
 # an own script on a saved stage, for a look: make inspect STAGE=7_detail_place SCRIPT=look.tcl
 inspect:
 	env INPUT_DB=$(B)/$(STAGE).odb $(PNR) $(SCRIPT)
+
+# the floorplan stage on copies of the scripts with one fault each, from tests/cases/gate_faults: each has to stop it
+check-gate-fails: $(B)/1_synth.v
+	@for fault in tests/cases/gate_faults/*.sed; do \
+	    case=$(B)/gate_faults/$$(basename $$fault .sed); file=$$(sed -n 's/^# file: //p' $$fault); \
+	    expect=$$(sed -n 's/^# expect: //p' $$fault); \
+	    rm -rf $$case; mkdir -p $$case; cp -r flow constraints $$case/; sed -i -f $$fault $$case/$$file; \
+	    if env FLOW_DIR=$$case/flow SDC_FILE=$$case/constraints/$$(basename $(SDC_FILE)) RESULTS_DIR=$$case \
+	        INPUT_NETLIST=$(B)/1_synth.v OUTPUT_DB=$$case/2_floorplan.odb $(PNR) $$case/flow/floorplan.tcl > $$case/floorplan.log 2>&1 \
+	        && ! grep -qE $(UNMATCHED) $$case/floorplan.log; then \
+	        echo "GATE passed a floorplan with a fault: $$fault"; exit 1; fi; \
+	    if [ "$$expect" = "a constraint matches nothing" ]; then grep -qE $(UNMATCHED) $$case/floorplan.log; \
+	    else grep -q "$$expect" $$case/floorplan.log; fi \
+	        || { echo "GATE stopped $$fault, but not for '$$expect'"; exit 1; }; \
+	    echo "GATE stops on $$(basename $$fault .sed): $$(grep -m1 -E "$$expect|STA-[0-9]+\\] .*(not found|does nothing)" $$case/floorplan.log)"; \
+	done
