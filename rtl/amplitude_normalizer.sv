@@ -54,7 +54,7 @@ module amplitude_normalizer #(
     offset_s2_q <= offset_s1_q;
   end
 
-  // stage 3: round at sh, or at sh + 1 when a part reaches 32768
+  // stage 3: shift at sh and at sh + 1, keeping guard and sticky
   logic             shift_positive;
   logic [5:0]       shift_near;
   logic [5:0]       shift_far;
@@ -62,11 +62,12 @@ module amplitude_normalizer #(
   logic [WIDTH-1:0] near_im;
   logic [WIDTH-1:0] far_re;
   logic [WIDTH-1:0] far_im;
+  logic             near_up_re;
+  logic             near_up_im;
+  logic             far_up_re;
+  logic             far_up_im;
   logic [WIDTH-1:0] left_re;
   logic [WIDTH-1:0] left_im;
-  logic [WIDTH-1:0] first_re;
-  logic [WIDTH-1:0] first_im;
-  logic             overflow;
 
   assign shift_positive = ~shift_s2_q[6] & (shift_s2_q != 7'd0);
   assign shift_near = shift_positive ? shift_s2_q[5:0] : 6'd0;
@@ -75,49 +76,86 @@ module amplitude_normalizer #(
   assign left_im = im_s2_q << (-shift_s2_q);
 
   round_nearest_even #(.WIDTH(WIDTH), .SHIFT_WIDTH(6)) u_near_re (
-    .value  (re_s2_q),
-    .shift  (shift_near),
-    .result (near_re)
+    .value     (re_s2_q),
+    .shift     (shift_near),
+    .truncated (near_re),
+    .round_up  (near_up_re)
   );
 
   round_nearest_even #(.WIDTH(WIDTH), .SHIFT_WIDTH(6)) u_near_im (
-    .value  (im_s2_q),
-    .shift  (shift_near),
-    .result (near_im)
+    .value     (im_s2_q),
+    .shift     (shift_near),
+    .truncated (near_im),
+    .round_up  (near_up_im)
   );
 
   round_nearest_even #(.WIDTH(WIDTH), .SHIFT_WIDTH(6)) u_far_re (
-    .value  (re_s2_q),
-    .shift  (shift_far),
-    .result (far_re)
+    .value     (re_s2_q),
+    .shift     (shift_far),
+    .truncated (far_re),
+    .round_up  (far_up_re)
   );
 
   round_nearest_even #(.WIDTH(WIDTH), .SHIFT_WIDTH(6)) u_far_im (
-    .value  (im_s2_q),
-    .shift  (shift_far),
-    .result (far_im)
+    .value     (im_s2_q),
+    .shift     (shift_far),
+    .truncated (far_im),
+    .round_up  (far_up_im)
   );
 
-  assign first_re = shift_positive ? near_re : left_re;
-  assign first_im = shift_positive ? near_im : left_im;
-  assign overflow = ~fits15(first_re) | ~fits15(first_im);
+  // both candidates fit 17 bits before the increment
+  logic [16:0]        near_re_q;
+  logic [16:0]        near_im_q;
+  logic [16:0]        far_re_q;
+  logic [16:0]        far_im_q;
+  logic               near_up_re_q;
+  logic               near_up_im_q;
+  logic               far_up_re_q;
+  logic               far_up_im_q;
+  logic               zero_s3_q;
+  logic signed [11:0] exponent_s3_q;
 
-  function automatic logic fits15(input logic [WIDTH-1:0] value);
-    logic signed [WIDTH-1:0] signed_value;
-    signed_value = value;
-    fits15 = (signed_value <= 32767) && (signed_value >= -32767);
-  endfunction
+  always_ff @(posedge clk) begin
+    near_re_q <= shift_positive ? near_re[16:0] : left_re[16:0];
+    near_im_q <= shift_positive ? near_im[16:0] : left_im[16:0];
+    near_up_re_q <= shift_positive & near_up_re;
+    near_up_im_q <= shift_positive & near_up_im;
+    far_re_q <= far_re[16:0];
+    far_im_q <= far_im[16:0];
+    far_up_re_q <= far_up_re;
+    far_up_im_q <= far_up_im;
+    zero_s3_q <= zero_s2_q;
+    exponent_s3_q <= $signed({offset_s2_q[10], offset_s2_q}) + $signed({{5{shift_s2_q[6]}}, shift_s2_q});
+  end
 
+  // stage 4: round at sh, or at sh + 1 when a part reaches 32768
+  logic [16:0]        first_re;
+  logic [16:0]        first_im;
+  logic [16:0]        second_re;
+  logic [16:0]        second_im;
+  logic               overflow;
   logic [15:0]        chosen_re;
   logic [15:0]        chosen_im;
   logic signed [11:0] exponent;
 
-  assign chosen_re = overflow ? far_re[15:0] : first_re[15:0];
-  assign chosen_im = overflow ? far_im[15:0] : first_im[15:0];
-  assign exponent = $signed({offset_s2_q[10], offset_s2_q}) + $signed({{5{shift_s2_q[6]}}, shift_s2_q}) + (overflow ? 12'sd1 : 12'sd0);
+  assign first_re = near_re_q + {16'd0, near_up_re_q};
+  assign first_im = near_im_q + {16'd0, near_up_im_q};
+  assign second_re = far_re_q + {16'd0, far_up_re_q};
+  assign second_im = far_im_q + {16'd0, far_up_im_q};
+  assign overflow = ~fits15(first_re) | ~fits15(first_im);
+
+  function automatic logic fits15(input logic [16:0] value);
+    logic signed [16:0] signed_value;
+    signed_value = value;
+    fits15 = (signed_value <= 17'sd32767) && (signed_value >= -17'sd32767);
+  endfunction
+
+  assign chosen_re = overflow ? second_re[15:0] : first_re[15:0];
+  assign chosen_im = overflow ? second_im[15:0] : first_im[15:0];
+  assign exponent = exponent_s3_q + (overflow ? 12'sd1 : 12'sd0);
 
   always_ff @(posedge clk) begin
-    if (zero_s2_q) begin
+    if (zero_s3_q) begin
       out_re <= 16'd0;
       out_im <= 16'd0;
       out_exponent <= 8'h80;

@@ -90,34 +90,36 @@ module bin_power_unit #(
     .out_saturated (numerator_saturated)
   );
 
-  logic [2:0]        front_valid_q;
-  logic [2:0][6:0]   front_bin_q;
-  logic [2:0][23:0]  front_multiplier_q;
-  logic [2:0][10:0]  front_offset_q;
+  localparam int NORMALIZE = 4;
+
+  logic [NORMALIZE-1:0]        front_valid_q;
+  logic [NORMALIZE-1:0][6:0]   front_bin_q;
+  logic [NORMALIZE-1:0][23:0]  front_multiplier_q;
+  logic [NORMALIZE-1:0][10:0]  front_offset_q;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      front_valid_q <= 3'd0;
+      front_valid_q <= '0;
     end else begin
-      front_valid_q <= {front_valid_q[1:0], start_valid};
+      front_valid_q <= {front_valid_q[NORMALIZE-2:0], start_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    front_bin_q <= {front_bin_q[1:0], start_bin};
-    front_multiplier_q <= {front_multiplier_q[1:0], start_multiplier};
-    front_offset_q <= {front_offset_q[1:0], start_offset};
+    front_bin_q <= {front_bin_q[NORMALIZE-2:0], start_bin};
+    front_multiplier_q <= {front_multiplier_q[NORMALIZE-2:0], start_multiplier};
+    front_offset_q <= {front_offset_q[NORMALIZE-2:0], start_offset};
   end
 
   // P = (nI + j nQ) rmD through the scale unit
   logic [10:0] total_offset;
 
-  assign total_offset = front_offset_q[2] + {{3{numerator_exponent[7]}}, numerator_exponent};
-  assign scale_valid = front_valid_q[2];
+  assign total_offset = front_offset_q[NORMALIZE-1] + {{3{numerator_exponent[7]}}, numerator_exponent};
+  assign scale_valid = front_valid_q[NORMALIZE-1];
   assign scale_re = numerator_re;
   assign scale_im = numerator_im;
-  assign scale_multiplier = front_multiplier_q[2];
-  assign scale_tag = {front_bin_q[2], total_offset};
+  assign scale_multiplier = front_multiplier_q[NORMALIZE-1];
+  assign scale_tag = {front_bin_q[NORMALIZE-1], total_offset};
 
   // second normalization gives the bin amplitude
   logic [15:0] amplitude_re;
@@ -136,19 +138,19 @@ module bin_power_unit #(
     .out_saturated (amplitude_saturated)
   );
 
-  logic [2:0]      back_valid_q;
-  logic [2:0][6:0] back_bin_q;
+  logic [NORMALIZE-1:0]      back_valid_q;
+  logic [NORMALIZE-1:0][6:0] back_bin_q;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      back_valid_q <= 3'd0;
+      back_valid_q <= '0;
     end else begin
-      back_valid_q <= {back_valid_q[1:0], product_valid};
+      back_valid_q <= {back_valid_q[NORMALIZE-2:0], product_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    back_bin_q <= {back_bin_q[1:0], product_tag[17:11]};
+    back_bin_q <= {back_bin_q[NORMALIZE-2:0], product_tag[17:11]};
   end
 
   // power mantissa p24 = rne(I^2 + Q^2, 7)
@@ -167,7 +169,7 @@ module bin_power_unit #(
     if (!rst_sync_n) begin
       square_valid_q <= 1'b0;
     end else begin
-      square_valid_q <= back_valid_q[2];
+      square_valid_q <= back_valid_q[NORMALIZE-1];
     end
   end
 
@@ -175,7 +177,7 @@ module bin_power_unit #(
   assign square_im = $signed(amplitude_im) * $signed(amplitude_im);
 
   always_ff @(posedge clk) begin
-    square_bin_q <= back_bin_q[2];
+    square_bin_q <= back_bin_q[NORMALIZE-1];
     square_re_q <= square_re;
     square_im_q <= square_im;
     square_amplitude_re_q <= amplitude_re;
@@ -184,19 +186,19 @@ module bin_power_unit #(
     square_saturated_q <= amplitude_saturated;
   end
 
+  logic        track_valid_q;
   logic [31:0] power_sum;
-  logic [31:0] power_rounded;
+  logic [31:0] power_truncated;
+  logic        power_round_up;
 
   assign power_sum = square_re_q + square_im_q;
 
   round_nearest_even #(.WIDTH(32), .SHIFT_WIDTH(3)) u_power_round (
-    .value  (power_sum),
-    .shift  (3'd7),
-    .result (power_rounded)
+    .value     (power_sum),
+    .shift     (3'd7),
+    .truncated (power_truncated),
+    .round_up  (power_round_up)
   );
-
-  logic [23:0] power;
-  logic [7:0]  exponent_q;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -210,17 +212,21 @@ module bin_power_unit #(
 
   always_ff @(posedge clk) begin
     write_bin <= square_bin_q;
-    write_word <= {power_rounded[23:0], square_exponent_q, square_amplitude_im_q, square_amplitude_re_q};
+    write_word <= {power_truncated[23:0] + {23'd0, power_round_up}, square_exponent_q, square_amplitude_im_q, square_amplitude_re_q};
   end
 
-  assign power = write_word[63:40];
-  assign exponent_q = write_word[39:32];
-  assign busy = (|front_valid_q) | (|back_valid_q) | square_valid_q | write_valid;
+  assign busy = (|front_valid_q) | (|back_valid_q) | square_valid_q | write_valid | track_valid_q;
 
   // T = 2E + 7 + max(0, blen(p24) + la - 15) of every written bin
+  logic [23:0]        power;
+  logic [7:0]         exponent_q;
   logic [4:0]         power_bits;
   logic signed [11:0] trim;
   logic signed [11:0] bound;
+  logic signed [11:0] bound_q;
+
+  assign power = write_word[63:40];
+  assign exponent_q = write_word[39:32];
 
   always_comb begin
     power_bits = 5'd0;
@@ -234,12 +240,24 @@ module bin_power_unit #(
   assign trim = $signed({7'd0, power_bits}) + $signed({7'd0, dict_bits}) - 12'sd15;
   assign bound = $signed({{3{exponent_q[7]}}, exponent_q, 1'b0}) + 12'sd7 + ((trim > 12'sd0) ? trim : 12'sd0);
 
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      track_valid_q <= 1'b0;
+    end else begin
+      track_valid_q <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bound_q <= bound;
+  end
+
   // counts of L = T - (T_max - 8) from 0 to 8, kept against the running maximum
   logic signed [11:0] rise;
   logic signed [11:0] level;
   logic [8:0][7:0]    shifted_counts;
 
-  assign rise = bound - $signed(track_maximum);
+  assign rise = bound_q - $signed(track_maximum);
   assign level = rise + 12'sd8;
 
   always_comb begin
@@ -262,19 +280,19 @@ module bin_power_unit #(
   always_ff @(posedge clk) begin
     if (!rst_sync_n || track_clear) begin
       track_any <= 1'b0;
-    end else if (write_valid) begin
+    end else if (track_valid_q) begin
       track_any <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_valid) begin
+    if (track_valid_q) begin
       if (!track_any) begin
-        track_maximum <= bound;
+        track_maximum <= bound_q;
         track_counts <= '0;
         track_counts[8] <= 8'd1;
       end else if (rise > 12'sd0) begin
-        track_maximum <= bound;
+        track_maximum <= bound_q;
         track_counts <= shifted_counts;
         track_counts[8] <= shifted_counts[8] + 8'd1;
       end else if (level > 12'sd0) begin

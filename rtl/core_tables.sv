@@ -3,6 +3,9 @@ package core_tables;
   // cycles from a lane's last term to its output, the localparam LATENCY of lane
   localparam int LANE_LATENCY = 5;
 
+  // cycles from a scale unit input to its registered output
+  localparam int SCALE_LATENCY = 4;
+
   // one term of the lanes, from the pass that owns the cycle
   typedef struct packed {
     logic [3:0]      valid;

@@ -33,8 +33,11 @@ module covariance_pass #(
 
   import core_tables::*;
 
+  // a bin pair is complete three steps after its first read, and its term
+  // reaches the lanes once the scale unit has formed the shared operand
   localparam int TERMS = GROUPS * 128;
-  localparam int LAST_STEP = TERMS + 5;
+  localparam int ISSUE = 3 + SCALE_LATENCY;
+  localparam int LAST_STEP = TERMS + ISSUE - 1;
 
   logic [12:0] step_q;
 
@@ -69,12 +72,12 @@ module covariance_pass #(
   assign second_term = step_q - 13'd1;
   assign hold_term = step_q - 13'd2;
   assign pair_term = step_q - 13'd3;
-  assign issue_term = step_q - 13'd6;
+  assign issue_term = step_q - 13'(ISSUE);
   assign first_active = busy & (step_q < 13'(TERMS));
   assign second_active = busy & (step_q >= 13'd1) & (step_q <= 13'(TERMS));
   assign hold_active = busy & (step_q >= 13'd2) & (step_q <= 13'(TERMS + 1));
   assign pair_active = busy & (step_q >= 13'd3) & (step_q <= 13'(TERMS + 2));
-  assign issue_active = busy & (step_q >= 13'd6);
+  assign issue_active = busy & (step_q >= 13'(ISSUE));
 
   // dictionary reads
   logic [5:0] first_group;

@@ -73,8 +73,23 @@ module denominator_unit #(
     end
   end
 
-  // stage 1: squares of one value
-  logic [31:0]        value;
+  // stage 0: one value out of the queue
+  logic        valid_s0_q;
+  logic [31:0] value_s0_q;
+  logic [3:0]  row_s0_q;
+  logic [1:0]  lane_s0_q;
+  logic        set_s0_q;
+  logic [3:0]  pair_s0_q;
+
+  always_ff @(posedge clk) begin
+    value_s0_q <= values_q[head_q][lane_q];
+    row_s0_q <= row_q[head_q];
+    lane_s0_q <= lane_q;
+    set_s0_q <= set_q[head_q];
+    pair_s0_q <= pair_q[head_q];
+  end
+
+  // stage 1: squares
   logic signed [31:0] square_re;
   logic signed [31:0] square_im;
   logic               valid_s1_q;
@@ -85,17 +100,16 @@ module denominator_unit #(
   logic               set_s1_q;
   logic [3:0]         pair_s1_q;
 
-  assign value = values_q[head_q][lane_q];
-  assign square_re = $signed(value[15:0]) * $signed(value[15:0]);
-  assign square_im = $signed(value[31:16]) * $signed(value[31:16]);
+  assign square_re = $signed(value_s0_q[15:0]) * $signed(value_s0_q[15:0]);
+  assign square_im = $signed(value_s0_q[31:16]) * $signed(value_s0_q[31:16]);
 
   always_ff @(posedge clk) begin
     square_re_s1_q <= square_re;
     square_im_s1_q <= square_im;
-    row_s1_q <= row_q[head_q];
-    lane_s1_q <= lane_q;
-    set_s1_q <= set_q[head_q];
-    pair_s1_q <= pair_q[head_q];
+    row_s1_q <= row_s0_q;
+    lane_s1_q <= lane_s0_q;
+    set_s1_q <= set_s0_q;
+    pair_s1_q <= pair_s0_q;
   end
 
   // stage 2: |w|^2 and the pivot reciprocal of the row
@@ -155,23 +169,27 @@ module denominator_unit #(
     pair_s4_q <= pair_s3_q;
   end
 
-  // stage 5: term rounded at 58 - s
+  // stage 5: term shifted to 58 - s, rounded into the total
   logic [56:0] term;
+  logic        term_up;
   logic        valid_s5_q;
   logic [47:0] term_s5_q;
+  logic        term_up_s5_q;
   logic [3:0]  row_s5_q;
   logic [1:0]  lane_s5_q;
   logic        set_s5_q;
   logic [3:0]  pair_s5_q;
 
   round_nearest_even #(.WIDTH(57), .SHIFT_WIDTH(6)) u_term_round (
-    .value  (product_s4_q),
-    .shift  (round_s4_q),
-    .result (term)
+    .value     (product_s4_q),
+    .shift     (round_s4_q),
+    .truncated (term),
+    .round_up  (term_up)
   );
 
   always_ff @(posedge clk) begin
     term_s5_q <= term[47:0];
+    term_up_s5_q <= term_up;
     row_s5_q <= row_s4_q;
     lane_s5_q <= lane_s4_q;
     set_s5_q <= set_s4_q;
@@ -180,13 +198,15 @@ module denominator_unit #(
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
+      valid_s0_q <= 1'b0;
       valid_s1_q <= 1'b0;
       valid_s2_q <= 1'b0;
       valid_s3_q <= 1'b0;
       valid_s4_q <= 1'b0;
       valid_s5_q <= 1'b0;
     end else begin
-      valid_s1_q <= take;
+      valid_s0_q <= take;
+      valid_s1_q <= valid_s0_q;
       valid_s2_q <= valid_s1_q;
       valid_s3_q <= valid_s2_q;
       valid_s4_q <= valid_s3_q;
@@ -198,7 +218,7 @@ module denominator_unit #(
   logic [LANES-1:0][1:0][47:0] total_q;
   logic [47:0]                 total;
 
-  assign total = (row_s5_q == 4'd0) ? term_s5_q : total_q[lane_s5_q][set_s5_q] + term_s5_q;
+  assign total = ((row_s5_q == 4'd0) ? 48'd0 : total_q[lane_s5_q][set_s5_q]) + term_s5_q + {47'd0, term_up_s5_q};
 
   always_ff @(posedge clk) begin
     if (valid_s5_q) begin
@@ -219,6 +239,6 @@ module denominator_unit #(
     out_bin <= {pair_s5_q, set_s5_q, lane_s5_q};
   end
 
-  assign busy = take | valid_s1_q | valid_s2_q | valid_s3_q | valid_s4_q | valid_s5_q | out_valid;
+  assign busy = take | valid_s0_q | valid_s1_q | valid_s2_q | valid_s3_q | valid_s4_q | valid_s5_q | out_valid;
 
 endmodule

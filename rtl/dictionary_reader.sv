@@ -91,8 +91,9 @@ module dictionary_reader #(
   assign pair_second = rdata[pair_bank];
   assign row_value = row_second ? pair_second[32*row_channel+:32] : pair_first[32*row_channel+:32];
 
-  // lane registers
+  // lane registers, with one more stage ahead of them for the covariance
   logic [LANES-1:0][3:0][31:0] values_q;
+  logic [LANES-1:0][31:0]      column_q;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     localparam int BANK = l % 2;
@@ -107,10 +108,16 @@ module dictionary_reader #(
     assign solve_word = rdata[BANK];
 
     always_ff @(posedge clk) begin
+      if (column_shift) begin
+        column_q[l] <= column_value;
+      end
+    end
+
+    always_ff @(posedge clk) begin
       if (word_load) begin
         values_q[l] <= lane_word;
       end else if (column_shift) begin
-        values_q[l] <= {values_q[l][2:0], column_value};
+        values_q[l] <= {values_q[l][2:0], column_q[l]};
       end else if (value_load[BANK] && value_upper[BANK] == UPPER) begin
         values_q[l][value_slot[BANK]] <= solve_word[32*value_channel[BANK]+:32];
       end else if (entry_load[l]) begin

@@ -1151,10 +1151,33 @@ module engine_core #(
     end
   end
 
+  // u_cov writes are registered at the macro
+  logic            covariance_written_q;
+  logic [1:0][7:0] written_position_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      cov_we <= 1'b0;
+      covariance_written_q <= 1'b0;
+    end else begin
+      cov_we <= covariance_cov_we | factor_cov_we;
+      covariance_written_q <= covariance_cov_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cov_waddr <= covariance_cov_we ? covariance_cov_waddr : factor_cov_waddr;
+    cov_wdata <= covariance_cov_we ? covariance_cov_wdata : factor_cov_wdata;
+    written_position_q <= written_position;
+  end
+
+  assign cov_re = factor_cov_re;
+  assign cov_raddr = factor_cov_raddr;
+
   // entries of column 0 go to the store of their row's lane, never two to one lane
   always_ff @(posedge clk) begin
-    if (rst_sync_n && covariance_cov_we && written_position[0][3:0] == 4'd0 && written_position[1][3:0] == 4'd0) begin
-      assert (row_lane(written_position[0][7:4]) != row_lane(written_position[1][7:4]));
+    if (rst_sync_n && covariance_written_q && written_position_q[0][3:0] == 4'd0 && written_position_q[1][3:0] == 4'd0) begin
+      assert (row_lane(written_position_q[0][7:4]) != row_lane(written_position_q[1][7:4]));
     end
   end
 
@@ -1163,33 +1186,36 @@ module engine_core #(
     covariance_store_index = '0;
     covariance_store_data = '0;
     for (int h = 0; h < 2; h++) begin
-      if (covariance_cov_we && written_position[h][3:0] == 4'd0) begin
-        covariance_store_write[row_lane(written_position[h][7:4])] = 1'b1;
-        covariance_store_index[row_lane(written_position[h][7:4])] = row_base(written_position[h][7:4]);
-        covariance_store_data[row_lane(written_position[h][7:4])] = (h == 1) ? covariance_cov_wdata[63:32] : covariance_cov_wdata[31:0];
+      if (covariance_written_q && written_position_q[h][3:0] == 4'd0) begin
+        covariance_store_write[row_lane(written_position_q[h][7:4])] = 1'b1;
+        covariance_store_index[row_lane(written_position_q[h][7:4])] = row_base(written_position_q[h][7:4]);
+        covariance_store_data[row_lane(written_position_q[h][7:4])] = (h == 1) ? cov_wdata[63:32] : cov_wdata[31:0];
       end
     end
   end
-
-  assign cov_we = covariance_cov_we | factor_cov_we;
-  assign cov_waddr = covariance_cov_we ? covariance_cov_waddr : factor_cov_waddr;
-  assign cov_wdata = covariance_cov_we ? covariance_cov_wdata : factor_cov_wdata;
-  assign cov_re = factor_cov_re;
-  assign cov_raddr = factor_cov_raddr;
 
   // loaded diagonal C_ii = sat16(rne(re(acc) + lam, e_R))
   logic        diagonal_sum_valid_q;
   logic [49:0] diagonal_sum_q;
   logic [3:0]  diagonal_row_q;
-  logic [49:0] diagonal_rounded;
+  logic [49:0] diagonal_truncated;
+  logic        diagonal_round_up;
+  logic        diagonal_shift_valid_q;
+  logic [49:0] diagonal_truncated_q;
+  logic        diagonal_round_up_q;
+  logic [3:0]  diagonal_shift_row_q;
   logic [15:0] diagonal_saturated;
   logic        diagonal_overflow;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       diagonal_sum_valid_q <= 1'b0;
+      diagonal_shift_valid_q <= 1'b0;
+      diagonal_write <= 1'b0;
     end else begin
       diagonal_sum_valid_q <= covariance_out & group_diagonal;
+      diagonal_shift_valid_q <= diagonal_sum_valid_q;
+      diagonal_write <= diagonal_shift_valid_q;
     end
   end
 
@@ -1199,27 +1225,26 @@ module engine_core #(
   end
 
   round_nearest_even #(.WIDTH(50), .SHIFT_WIDTH(6)) u_diagonal_round (
-    .value  (diagonal_sum_q),
-    .shift  (covariance_shift),
-    .result (diagonal_rounded)
+    .value     (diagonal_sum_q),
+    .shift     (covariance_shift),
+    .truncated (diagonal_truncated),
+    .round_up  (diagonal_round_up)
   );
 
+  always_ff @(posedge clk) begin
+    diagonal_truncated_q <= diagonal_truncated;
+    diagonal_round_up_q <= diagonal_round_up;
+    diagonal_shift_row_q <= diagonal_row_q;
+  end
+
   saturate16 #(.WIDTH(50)) u_diagonal_saturate (
-    .value     (diagonal_rounded),
+    .value     (diagonal_truncated_q + {49'd0, diagonal_round_up_q}),
     .result    (diagonal_saturated),
     .saturated (diagonal_overflow)
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      diagonal_write <= 1'b0;
-    end else begin
-      diagonal_write <= diagonal_sum_valid_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    diagonal_index <= diagonal_row_q;
+    diagonal_index <= diagonal_shift_row_q;
     diagonal_value <= diagonal_saturated;
   end
 
@@ -1231,7 +1256,7 @@ module engine_core #(
       covariance_saturated_q <= 1'b0;
     end else begin
       covariance_saturated_q <= (covariance_out & |(lane_out_sat & (group_diagonal ? 4'b1110 : 4'b1111)))
-        | (diagonal_sum_valid_q & diagonal_overflow);
+        | (diagonal_shift_valid_q & diagonal_overflow);
     end
   end
 
@@ -1241,6 +1266,6 @@ module engine_core #(
   // work still in flight
   assign engine_busy = (|tag_valid_q) | (|delayed_q.valid) | (|fetch_q.valid) | (|lane_out_valid)
     | denominator_busy | reciprocal_busy | bin_busy | (power_start_count_q != 3'd0)
-    | diagonal_sum_valid_q | diagonal_write | second_word_q | scale_busy;
+    | diagonal_sum_valid_q | diagonal_shift_valid_q | diagonal_write | second_word_q | cov_we | scale_busy;
 
 endmodule

@@ -128,7 +128,9 @@ module factor_pass (
 
   // critical L16 of the next column, captured in the last register
   logic       last_ready_q;
-  logic [1:0] last_pipe_q;
+  localparam int LAST_DELAY = SCALE_LATENCY - 2;
+
+  logic [LAST_DELAY-1:0] last_pipe_q;
 
   // term generation
   logic       last_round;
@@ -386,22 +388,44 @@ module factor_pass (
   assign pivot_lane_valid = (out_kind == KIND_FACTOR) & out_valid[row_lane(out_column)] & (out_round == 2'd0);
   assign pivot_total = acc_re[row_lane(out_column)];
 
-  logic [47:0] pivot_rounded;
+  logic [47:0] pivot_truncated;
+  logic        pivot_round_up;
+  logic        shifted_valid_q;
+  logic [47:0] shifted_q;
+  logic        shifted_round_up_q;
+  logic [3:0]  shifted_index_q;
+
+  round_nearest_even #(.WIDTH(48), .SHIFT_WIDTH(6)) u_pivot_round (
+    .value     (pivot_total),
+    .shift     (6'(factor_bits)),
+    .truncated (pivot_truncated),
+    .round_up  (pivot_round_up)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      shifted_valid_q <= 1'b0;
+    end else begin
+      shifted_valid_q <= pivot_lane_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    shifted_q <= pivot_truncated;
+    shifted_round_up_q <= pivot_round_up;
+    shifted_index_q <= out_column;
+  end
+
   logic [15:0] pivot_saturated;
   logic        pivot_overflow;
 
-  round_nearest_even #(.WIDTH(48), .SHIFT_WIDTH(6)) u_pivot_round (
-    .value  (pivot_total),
-    .shift  (6'(factor_bits)),
-    .result (pivot_rounded)
-  );
-
   saturate16 #(.WIDTH(48)) u_pivot_saturate (
-    .value     (pivot_rounded),
+    .value     (shifted_q + {47'd0, shifted_round_up_q}),
     .result    (pivot_saturated),
     .saturated (pivot_overflow)
   );
 
+  // the pivot of column 0 is C_00 itself
   logic        rounded_valid_q;
   logic [15:0] rounded_q;
   logic [3:0]  rounded_index_q;
@@ -411,7 +435,7 @@ module factor_pass (
     if (!rst_sync_n) begin
       rounded_valid_q <= 1'b0;
     end else begin
-      rounded_valid_q <= start | pivot_lane_valid;
+      rounded_valid_q <= start | shifted_valid_q;
     end
   end
 
@@ -422,7 +446,7 @@ module factor_pass (
       rounded_overflow_q <= 1'b0;
     end else begin
       rounded_q <= pivot_saturated;
-      rounded_index_q <= out_column;
+      rounded_index_q <= shifted_index_q;
       rounded_overflow_q <= pivot_overflow;
     end
   end
@@ -591,12 +615,13 @@ module factor_pass (
   always_ff @(posedge clk) begin
     if (!rst_sync_n || start) begin
       last_ready_q <= 1'b0;
-      last_pipe_q <= 2'd0;
+      last_pipe_q <= '0;
     end else begin
-      last_pipe_q <= {last_pipe_q[0], scale_pipe_q[1] & scale_pipe_first_q[1]};
+      // ready two cycles ahead of the captured entry, as the term needs it
+      last_pipe_q <= {last_pipe_q, scale_pipe_q[1] & scale_pipe_first_q[1]};
       if (emit && state_q == WAIT_LAST) begin
         last_ready_q <= 1'b0;
-      end else if (last_pipe_q[0]) begin
+      end else if (last_pipe_q[LAST_DELAY-1]) begin
         last_ready_q <= 1'b1;
       end
     end

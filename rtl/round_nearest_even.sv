@@ -4,14 +4,14 @@ module round_nearest_even #(
 ) (
   input  logic [WIDTH-1:0]       value,
   input  logic [SHIFT_WIDTH-1:0] shift,
-  output logic [WIDTH-1:0]       result
+  output logic [WIDTH-1:0]       truncated,
+  output logic                   round_up
 );
 
   // the guard bit rides below the value through the shifter
   logic signed [WIDTH:0] extended;
   logic signed [WIDTH:0] shifted;
   logic                  guard;
-  logic [WIDTH-1:0]      truncated;
 
   assign extended = {value, 1'b0};
   assign shifted = extended >>> shift;
@@ -27,10 +27,6 @@ module round_nearest_even #(
   end
 
   assign sticky = |below_guard;
-
-  logic round_up;
-
   assign round_up = guard & (sticky | truncated[0]);
-  assign result = truncated + {{(WIDTH-1){1'b0}}, round_up};
 
 endmodule

@@ -28,35 +28,34 @@ module scale_unit #(
 );
 
   // valid and tag
-  logic [2:0]                valid_q;
-  logic [2:0][TAG_WIDTH-1:0] tag_q;
+  localparam int LATENCY = core_tables::SCALE_LATENCY;
+
+  logic [LATENCY-1:0]                valid_q;
+  logic [LATENCY-1:0][TAG_WIDTH-1:0] tag_q;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      valid_q <= 3'd0;
+      valid_q <= '0;
     end else begin
-      valid_q <= {valid_q[1:0], in_valid};
+      valid_q <= {valid_q[LATENCY-2:0], in_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    tag_q <= {tag_q[1:0], in_tag};
+    tag_q <= {tag_q[LATENCY-2:0], in_tag};
   end
 
-  assign out_valid = valid_q[2];
-  assign out_tag = tag_q[2];
+  assign out_valid = valid_q[LATENCY-1];
+  assign out_tag = tag_q[LATENCY-1];
   assign busy = |valid_q;
 
-  // covariance operand shift t' and lane shift L of the bin
+  // covariance operand shift t' and lane shift L of the bin, over two stages
   logic [4:0]         power_bits;
   logic signed [11:0] trim;
   logic signed [11:0] kept;
   logic signed [11:0] power_exponent;
-  logic signed [11:0] total;
   logic signed [11:0] raised;
   logic signed [11:0] base;
-  logic [5:0]         operand_shift;
-  logic [3:0]         lane_shift;
 
   always_comb begin
     power_bits = 5'd0;
@@ -71,41 +70,58 @@ module scale_unit #(
   assign trim = $signed({7'd0, power_bits}) + $signed({7'd0, dict_bits}) - 12'sd15;
   assign kept = (trim > 12'sd0) ? trim : 12'sd0;
   assign power_exponent = $signed({{3{in_exponent[7]}}, in_exponent, 1'b0}) + 12'sd7;
-  assign total = power_exponent + kept;
   assign raised = base - power_exponent;
+
+  logic               operand_scale_s1_q;
+  logic signed [11:0] kept_s1_q;
+  logic signed [11:0] power_exponent_s1_q;
+  logic signed [11:0] raised_s1_q;
+  logic [5:0]         direct_shift_s1_q;
+
+  always_ff @(posedge clk) begin
+    operand_scale_s1_q <= in_operand_scale;
+    kept_s1_q <= kept;
+    power_exponent_s1_q <= power_exponent;
+    raised_s1_q <= raised;
+    direct_shift_s1_q <= in_shift;
+  end
+
+  logic signed [11:0] total;
+  logic [5:0]         operand_shift;
+  logic [3:0]         lane_shift;
+
+  assign total = power_exponent_s1_q + kept_s1_q;
 
   always_comb begin
     if (total >= base) begin
-      operand_shift = 6'(kept);
+      operand_shift = 6'(kept_s1_q);
       lane_shift = 4'(total - base);
     end else begin
-      operand_shift = (raised > 12'sd41) ? 6'd41 : 6'(raised);
+      operand_shift = (raised_s1_q > 12'sd41) ? 6'd41 : 6'(raised_s1_q);
       lane_shift = 4'd0;
     end
   end
 
-  // stage 1: two 24 x 8 partial products a part
-  logic [5:0]  shift_s1_q;
-  logic [3:0]  lane_shift_s1_q;
-  logic signed [24:0] multiplier;
-  logic signed [31:0] high_re;
-  logic signed [31:0] high_im;
-  logic [31:0]        low_re_q;
-  logic [31:0]        high_re_q;
-  logic [31:0]        low_im_q;
-  logic [31:0]        high_im_q;
+  // stage 1: four 24 x 4 partial products a part, the top one signed
+  logic [3:0][28:0]        partial_re_q;
+  logic [3:0][28:0]        partial_im_q;
 
-  assign multiplier = $signed({1'b0, in_multiplier});
-  assign high_re = multiplier * $signed(in_re[15:8]);
-  assign high_im = multiplier * $signed(in_im[15:8]);
+  for (genvar n = 0; n < 4; n++) begin : g_partial
+    logic signed [28:0] digit_re;
+    logic signed [28:0] digit_im;
 
-  always_ff @(posedge clk) begin
-    shift_s1_q <= in_operand_scale ? operand_shift : in_shift;
-    lane_shift_s1_q <= in_operand_scale ? lane_shift : 4'd0;
-    low_re_q <= in_multiplier * in_re[7:0];
-    high_re_q <= high_re;
-    low_im_q <= in_multiplier * in_im[7:0];
-    high_im_q <= high_im;
+    if (n == 3) begin : g_signed
+      assign digit_re = $signed({1'b0, in_multiplier}) * $signed(in_re[15:12]);
+      assign digit_im = $signed({1'b0, in_multiplier}) * $signed(in_im[15:12]);
+    end else begin : g_unsigned
+      assign digit_re = $signed({1'b0, in_multiplier}) * $signed({1'b0, in_re[4*n+3:4*n]});
+      assign digit_im = $signed({1'b0, in_multiplier}) * $signed({1'b0, in_im[4*n+3:4*n]});
+    end
+
+    always_ff @(posedge clk) begin
+      partial_re_q[n] <= digit_re;
+      partial_im_q[n] <= digit_im;
+    end
   end
 
   // stage 2: exact product
@@ -114,41 +130,68 @@ module scale_unit #(
   logic [39:0] product_re_q;
   logic [39:0] product_im_q;
 
+  function automatic logic [39:0] combine(input logic [3:0][28:0] partial);
+    combine = 40'($signed(partial[0])) + (40'($signed(partial[1])) << 4) + (40'($signed(partial[2])) << 8) + (40'($signed(partial[3])) << 12);
+  endfunction
+
   always_ff @(posedge clk) begin
-    shift_s2_q <= shift_s1_q;
-    lane_shift_s2_q <= lane_shift_s1_q;
-    product_re_q <= {high_re_q[31:0], 8'd0} + {8'd0, low_re_q};
-    product_im_q <= {high_im_q[31:0], 8'd0} + {8'd0, low_im_q};
+    shift_s2_q <= operand_scale_s1_q ? operand_shift : direct_shift_s1_q;
+    lane_shift_s2_q <= operand_scale_s1_q ? lane_shift : 4'd0;
+    product_re_q <= combine(partial_re_q);
+    product_im_q <= combine(partial_im_q);
   end
 
-  // stage 3: round to nearest even and saturate
-  logic [39:0] rounded_re;
-  logic [39:0] rounded_im;
+  // stage 3: shift with guard and sticky bits
+  logic [39:0] truncated_re;
+  logic [39:0] truncated_im;
+  logic        round_up_re;
+  logic        round_up_im;
+  logic [39:0] truncated_re_q;
+  logic [39:0] truncated_im_q;
+  logic        round_up_re_q;
+  logic        round_up_im_q;
+  logic [3:0]  lane_shift_s3_q;
+  logic [39:0] product_re_s3_q;
+  logic [39:0] product_im_s3_q;
+
+  round_nearest_even #(.WIDTH(40), .SHIFT_WIDTH(6)) u_round_re (
+    .value     (product_re_q),
+    .shift     (shift_s2_q),
+    .truncated (truncated_re),
+    .round_up  (round_up_re)
+  );
+
+  round_nearest_even #(.WIDTH(40), .SHIFT_WIDTH(6)) u_round_im (
+    .value     (product_im_q),
+    .shift     (shift_s2_q),
+    .truncated (truncated_im),
+    .round_up  (round_up_im)
+  );
+
+  always_ff @(posedge clk) begin
+    truncated_re_q <= truncated_re;
+    truncated_im_q <= truncated_im;
+    round_up_re_q <= round_up_re;
+    round_up_im_q <= round_up_im;
+    lane_shift_s3_q <= lane_shift_s2_q;
+    product_re_s3_q <= product_re_q;
+    product_im_s3_q <= product_im_q;
+  end
+
+  // stage 4: round to nearest even and saturate
   logic [15:0] result_re;
   logic [15:0] result_im;
   logic        saturated_re;
   logic        saturated_im;
 
-  round_nearest_even #(.WIDTH(40), .SHIFT_WIDTH(6)) u_round_re (
-    .value  (product_re_q),
-    .shift  (shift_s2_q),
-    .result (rounded_re)
-  );
-
-  round_nearest_even #(.WIDTH(40), .SHIFT_WIDTH(6)) u_round_im (
-    .value  (product_im_q),
-    .shift  (shift_s2_q),
-    .result (rounded_im)
-  );
-
   saturate16 #(.WIDTH(40)) u_saturate_re (
-    .value     (rounded_re),
+    .value     (truncated_re_q + {39'd0, round_up_re_q}),
     .result    (result_re),
     .saturated (saturated_re)
   );
 
   saturate16 #(.WIDTH(40)) u_saturate_im (
-    .value     (rounded_im),
+    .value     (truncated_im_q + {39'd0, round_up_im_q}),
     .result    (result_im),
     .saturated (saturated_im)
   );
@@ -157,9 +200,9 @@ module scale_unit #(
     out_re <= result_re;
     out_im <= result_im;
     out_saturated <= saturated_re | saturated_im;
-    out_lane_shift <= lane_shift_s2_q;
-    out_product_re <= product_re_q;
-    out_product_im <= product_im_q;
+    out_lane_shift <= lane_shift_s3_q;
+    out_product_re <= product_re_s3_q;
+    out_product_im <= product_im_s3_q;
   end
 
 endmodule

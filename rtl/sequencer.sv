@@ -67,6 +67,7 @@ module sequencer (
   localparam logic [3:0] SOLVE = 4'd8;
   localparam logic [3:0] SOLVE_DRAIN = 4'd9;
   localparam logic [3:0] FINISH = 4'd10;
+  localparam logic [3:0] FACTOR_SETUP = 4'd11;
 
   logic [3:0]  state_q;
   logic [3:0]  iterations_q;
@@ -156,6 +157,13 @@ module sequencer (
         end
         COVARIANCE_DRAIN: begin
           if (drained) begin
+            state_q <= FACTOR_SETUP;
+            wait_q <= 5'd3;
+          end
+        end
+        FACTOR_SETUP: begin
+          // the substitution exponents follow the last diagonal
+          if (wait_q == 5'd0) begin
             state_q <= FACTOR;
           end
         end

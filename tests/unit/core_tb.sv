@@ -366,10 +366,10 @@ module core_tb;
   endtask
 
   // cycles per phase, taken from the sequencer state
-  localparam int PHASES = 11;
+  localparam int PHASES = 12;
 
   string phase_names [PHASES] = '{"idle", "initial power", "initial drain", "exponent", "covariance",
-    "covariance drain", "factor", "locked-bank wait", "solve", "solve drain", "finish"};
+    "covariance drain", "factor", "locked-bank wait", "solve", "solve drain", "finish", "factor setup"};
   longint phase_cycles [PHASES];
   int     iteration_start = -1;
   int     iteration_count = 0;
