@@ -54,76 +54,60 @@ module amplitude_normalizer #(
     offset_s2_q <= offset_s1_q;
   end
 
-  // stage 3: shift at sh and at sh + 1, keeping guard and sticky
+  // stage 3: shift at sh, keeping guard and sticky for sh and sh + 1
   logic             shift_positive;
   logic [5:0]       shift_near;
-  logic [5:0]       shift_far;
   logic [WIDTH-1:0] near_re;
   logic [WIDTH-1:0] near_im;
-  logic [WIDTH-1:0] far_re;
-  logic [WIDTH-1:0] far_im;
-  logic             near_up_re;
-  logic             near_up_im;
-  logic             far_up_re;
-  logic             far_up_im;
+  logic             guard_re;
+  logic             guard_im;
+  logic             sticky_re;
+  logic             sticky_im;
+  logic             unused_re;
+  logic             unused_im;
   logic [WIDTH-1:0] left_re;
   logic [WIDTH-1:0] left_im;
 
   assign shift_positive = ~shift_s2_q[6] & (shift_s2_q != 7'd0);
   assign shift_near = shift_positive ? shift_s2_q[5:0] : 6'd0;
-  assign shift_far = shift_near + 6'd1;
   assign left_re = re_s2_q << (-shift_s2_q);
   assign left_im = im_s2_q << (-shift_s2_q);
 
-  round_nearest_even #(.WIDTH(WIDTH), .SHIFT_WIDTH(6)) u_near_re (
+  round_nearest_even #(.WIDTH(WIDTH), .SHIFT_WIDTH(6)) u_shift_re (
     .value     (re_s2_q),
     .shift     (shift_near),
     .truncated (near_re),
-    .round_up  (near_up_re)
+    .guard     (guard_re),
+    .sticky    (sticky_re),
+    .round_up  (unused_re)
   );
 
-  round_nearest_even #(.WIDTH(WIDTH), .SHIFT_WIDTH(6)) u_near_im (
+  round_nearest_even #(.WIDTH(WIDTH), .SHIFT_WIDTH(6)) u_shift_im (
     .value     (im_s2_q),
     .shift     (shift_near),
     .truncated (near_im),
-    .round_up  (near_up_im)
+    .guard     (guard_im),
+    .sticky    (sticky_im),
+    .round_up  (unused_im)
   );
 
-  round_nearest_even #(.WIDTH(WIDTH), .SHIFT_WIDTH(6)) u_far_re (
-    .value     (re_s2_q),
-    .shift     (shift_far),
-    .truncated (far_re),
-    .round_up  (far_up_re)
-  );
-
-  round_nearest_even #(.WIDTH(WIDTH), .SHIFT_WIDTH(6)) u_far_im (
-    .value     (im_s2_q),
-    .shift     (shift_far),
-    .truncated (far_im),
-    .round_up  (far_up_im)
-  );
-
-  // both candidates fit 17 bits before the increment
+  // the shifted value fits 17 bits
   logic [16:0]        near_re_q;
   logic [16:0]        near_im_q;
-  logic [16:0]        far_re_q;
-  logic [16:0]        far_im_q;
-  logic               near_up_re_q;
-  logic               near_up_im_q;
-  logic               far_up_re_q;
-  logic               far_up_im_q;
+  logic               guard_re_q;
+  logic               guard_im_q;
+  logic               sticky_re_q;
+  logic               sticky_im_q;
   logic               zero_s3_q;
   logic signed [11:0] exponent_s3_q;
 
   always_ff @(posedge clk) begin
     near_re_q <= shift_positive ? near_re[16:0] : left_re[16:0];
     near_im_q <= shift_positive ? near_im[16:0] : left_im[16:0];
-    near_up_re_q <= shift_positive & near_up_re;
-    near_up_im_q <= shift_positive & near_up_im;
-    far_re_q <= far_re[16:0];
-    far_im_q <= far_im[16:0];
-    far_up_re_q <= far_up_re;
-    far_up_im_q <= far_up_im;
+    guard_re_q <= shift_positive & guard_re;
+    guard_im_q <= shift_positive & guard_im;
+    sticky_re_q <= shift_positive & sticky_re;
+    sticky_im_q <= shift_positive & sticky_im;
     zero_s3_q <= zero_s2_q;
     exponent_s3_q <= $signed({offset_s2_q[10], offset_s2_q}) + $signed({{5{shift_s2_q[6]}}, shift_s2_q});
   end
@@ -138,10 +122,10 @@ module amplitude_normalizer #(
   logic [15:0]        chosen_im;
   logic signed [11:0] exponent;
 
-  assign first_re = near_re_q + {16'd0, near_up_re_q};
-  assign first_im = near_im_q + {16'd0, near_up_im_q};
-  assign second_re = far_re_q + {16'd0, far_up_re_q};
-  assign second_im = far_im_q + {16'd0, far_up_im_q};
+  assign first_re = near_re_q + {16'd0, guard_re_q & (sticky_re_q | near_re_q[0])};
+  assign first_im = near_im_q + {16'd0, guard_im_q & (sticky_im_q | near_im_q[0])};
+  assign second_re = {near_re_q[16], near_re_q[16:1]} + {16'd0, near_re_q[0] & (guard_re_q | sticky_re_q | near_re_q[1])};
+  assign second_im = {near_im_q[16], near_im_q[16:1]} + {16'd0, near_im_q[0] & (guard_im_q | sticky_im_q | near_im_q[1])};
   assign overflow = ~fits15(first_re) | ~fits15(first_im);
 
   function automatic logic fits15(input logic [16:0] value);

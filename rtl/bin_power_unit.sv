@@ -73,85 +73,80 @@ module bin_power_unit #(
     end
   end
 
-  // first normalization of the numerator
-  logic [15:0] numerator_re;
-  logic [15:0] numerator_im;
-  logic [7:0]  numerator_exponent;
-  logic        numerator_saturated;
+  // One normalizer serves both normalizations. A burst of at most four bins
+  // normalizes its numerators first, and their products return from the
+  // scale unit after the burst, so the two uses never meet.
+  logic        product;
+  logic [39:0] normalize_re;
+  logic [39:0] normalize_im;
+  logic [10:0] normalize_offset;
+  logic [15:0] normalized_re;
+  logic [15:0] normalized_im;
+  logic [7:0]  normalized_exponent;
+  logic        normalized_saturated;
 
-  amplitude_normalizer #(.WIDTH(40)) u_numerator (
+  assign product = product_valid;
+  assign normalize_re = product ? product_re : raw_re_q[start_lane];
+  assign normalize_im = product ? product_im : raw_im_q[start_lane];
+  assign normalize_offset = product ? product_tag[10:0] : 11'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst_sync_n) begin
+      assert (!(product_valid && start_valid));
+    end
+  end
+
+  amplitude_normalizer #(.WIDTH(40)) u_normalizer (
     .clk           (clk),
-    .in_re         (raw_re_q[start_lane]),
-    .in_im         (raw_im_q[start_lane]),
-    .in_offset     (11'd0),
-    .out_re        (numerator_re),
-    .out_im        (numerator_im),
-    .out_exponent  (numerator_exponent),
-    .out_saturated (numerator_saturated)
+    .in_re         (normalize_re),
+    .in_im         (normalize_im),
+    .in_offset     (normalize_offset),
+    .out_re        (normalized_re),
+    .out_im        (normalized_im),
+    .out_exponent  (normalized_exponent),
+    .out_saturated (normalized_saturated)
   );
 
   localparam int NORMALIZE = 4;
 
-  logic [NORMALIZE-1:0]        front_valid_q;
-  logic [NORMALIZE-1:0][6:0]   front_bin_q;
-  logic [NORMALIZE-1:0][23:0]  front_multiplier_q;
-  logic [NORMALIZE-1:0][10:0]  front_offset_q;
+  logic [NORMALIZE-1:0]        numerator_valid_q;
+  logic [NORMALIZE-1:0]        amplitude_valid_q;
+  logic [NORMALIZE-1:0][6:0]   bin_q;
+  logic [NORMALIZE-1:0][23:0]  multiplier_q;
+  logic [NORMALIZE-1:0][10:0]  offset_q;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      front_valid_q <= '0;
+      numerator_valid_q <= '0;
+      amplitude_valid_q <= '0;
     end else begin
-      front_valid_q <= {front_valid_q[NORMALIZE-2:0], start_valid};
+      numerator_valid_q <= {numerator_valid_q[NORMALIZE-2:0], start_valid};
+      amplitude_valid_q <= {amplitude_valid_q[NORMALIZE-2:0], product_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    front_bin_q <= {front_bin_q[NORMALIZE-2:0], start_bin};
-    front_multiplier_q <= {front_multiplier_q[NORMALIZE-2:0], start_multiplier};
-    front_offset_q <= {front_offset_q[NORMALIZE-2:0], start_offset};
+    bin_q <= {bin_q[NORMALIZE-2:0], product ? product_tag[17:11] : start_bin};
+    multiplier_q <= {multiplier_q[NORMALIZE-2:0], start_multiplier};
+    offset_q <= {offset_q[NORMALIZE-2:0], start_offset};
   end
 
   // P = (nI + j nQ) rmD through the scale unit
-  logic [10:0] total_offset;
+  assign scale_valid = numerator_valid_q[NORMALIZE-1];
+  assign scale_re = normalized_re;
+  assign scale_im = normalized_im;
+  assign scale_multiplier = multiplier_q[NORMALIZE-1];
+  assign scale_tag = {bin_q[NORMALIZE-1], offset_q[NORMALIZE-1] + {{3{normalized_exponent[7]}}, normalized_exponent}};
 
-  assign total_offset = front_offset_q[NORMALIZE-1] + {{3{numerator_exponent[7]}}, numerator_exponent};
-  assign scale_valid = front_valid_q[NORMALIZE-1];
-  assign scale_re = numerator_re;
-  assign scale_im = numerator_im;
-  assign scale_multiplier = front_multiplier_q[NORMALIZE-1];
-  assign scale_tag = {front_bin_q[NORMALIZE-1], total_offset};
-
-  // second normalization gives the bin amplitude
   logic [15:0] amplitude_re;
   logic [15:0] amplitude_im;
   logic [7:0]  amplitude_exponent;
   logic        amplitude_saturated;
 
-  amplitude_normalizer #(.WIDTH(40)) u_amplitude (
-    .clk           (clk),
-    .in_re         (product_re),
-    .in_im         (product_im),
-    .in_offset     (product_tag[10:0]),
-    .out_re        (amplitude_re),
-    .out_im        (amplitude_im),
-    .out_exponent  (amplitude_exponent),
-    .out_saturated (amplitude_saturated)
-  );
-
-  logic [NORMALIZE-1:0]      back_valid_q;
-  logic [NORMALIZE-1:0][6:0] back_bin_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      back_valid_q <= '0;
-    end else begin
-      back_valid_q <= {back_valid_q[NORMALIZE-2:0], product_valid};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    back_bin_q <= {back_bin_q[NORMALIZE-2:0], product_tag[17:11]};
-  end
+  assign amplitude_re = normalized_re;
+  assign amplitude_im = normalized_im;
+  assign amplitude_exponent = normalized_exponent;
+  assign amplitude_saturated = normalized_saturated;
 
   // power mantissa p24 = rne(I^2 + Q^2, 7)
   logic        square_valid_q;
@@ -169,7 +164,7 @@ module bin_power_unit #(
     if (!rst_sync_n) begin
       square_valid_q <= 1'b0;
     end else begin
-      square_valid_q <= back_valid_q[NORMALIZE-1];
+      square_valid_q <= amplitude_valid_q[NORMALIZE-1];
     end
   end
 
@@ -177,7 +172,7 @@ module bin_power_unit #(
   assign square_im = $signed(amplitude_im) * $signed(amplitude_im);
 
   always_ff @(posedge clk) begin
-    square_bin_q <= back_bin_q[NORMALIZE-1];
+    square_bin_q <= bin_q[NORMALIZE-1];
     square_re_q <= square_re;
     square_im_q <= square_im;
     square_amplitude_re_q <= amplitude_re;
@@ -197,6 +192,8 @@ module bin_power_unit #(
     .value     (power_sum),
     .shift     (3'd7),
     .truncated (power_truncated),
+    .guard     (),
+    .sticky    (),
     .round_up  (power_round_up)
   );
 
@@ -215,7 +212,7 @@ module bin_power_unit #(
     write_word <= {power_truncated[23:0] + {23'd0, power_round_up}, square_exponent_q, square_amplitude_im_q, square_amplitude_re_q};
   end
 
-  assign busy = (|front_valid_q) | (|back_valid_q) | square_valid_q | write_valid | track_valid_q;
+  assign busy = (|numerator_valid_q) | (|amplitude_valid_q) | square_valid_q | write_valid | track_valid_q;
 
   // T = 2E + 7 + max(0, blen(p24) + la - 15) of every written bin
   logic [23:0]        power;

@@ -125,7 +125,7 @@ module denominator_unit #(
   always_ff @(posedge clk) begin
     magnitude_s2_q <= square_re_s1_q + square_im_s1_q;
     mantissa_s2_q <= pivot_mantissa[row_s1_q];
-    round_s2_q <= 6'd58 - pivot_shift[row_s1_q];
+    round_s2_q <= 6'd49 - pivot_shift[row_s1_q];
     row_s2_q <= row_s1_q;
     lane_s2_q <= lane_s1_q;
     set_s2_q <= set_s1_q;
@@ -153,15 +153,19 @@ module denominator_unit #(
   end
 
   logic        valid_s4_q;
-  logic [56:0] product_s4_q;
+  logic [47:0] product_s4_q;
+  logic [56:0] product;
   logic [5:0]  round_s4_q;
   logic [3:0]  row_s4_q;
   logic [1:0]  lane_s4_q;
   logic        set_s4_q;
   logic [3:0]  pair_s4_q;
 
+  // every shift 58 - s is at least 11, so the low ten bits only feed the sticky bit
+  assign product = {1'b0, high_s3_q, 12'd0} + {13'd0, low_s3_q};
+
   always_ff @(posedge clk) begin
-    product_s4_q <= {1'b0, high_s3_q, 12'd0} + {13'd0, low_s3_q};
+    product_s4_q <= {product[56:10], |product[9:0]};
     round_s4_q <= round_s3_q;
     row_s4_q <= row_s3_q;
     lane_s4_q <= lane_s3_q;
@@ -169,8 +173,8 @@ module denominator_unit #(
     pair_s4_q <= pair_s3_q;
   end
 
-  // stage 5: term shifted to 58 - s, rounded into the total
-  logic [56:0] term;
+  // stage 5: term shifted by 58 - s, rounded into the total
+  logic [47:0] term;
   logic        term_up;
   logic        valid_s5_q;
   logic [47:0] term_s5_q;
@@ -180,10 +184,12 @@ module denominator_unit #(
   logic        set_s5_q;
   logic [3:0]  pair_s5_q;
 
-  round_nearest_even #(.WIDTH(57), .SHIFT_WIDTH(6)) u_term_round (
+  round_nearest_even #(.WIDTH(48), .SHIFT_WIDTH(6)) u_term_round (
     .value     (product_s4_q),
     .shift     (round_s4_q),
     .truncated (term),
+    .guard     (),
+    .sticky    (),
     .round_up  (term_up)
   );
 

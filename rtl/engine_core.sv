@@ -682,10 +682,19 @@ module engine_core #(
     end
   end
 
-  // z16 and then q16 of the snapshot
-  always_ff @(posedge clk) begin
-    if (quotient_write) begin
-      quotients_q[quotient_index] <= quotient_value;
+  // z16 and then q16 of the snapshot, one clock gate an entry
+  for (genvar i = 0; i < 16; i++) begin : g_quotient
+    logic quotient_clk;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (quotient_write && quotient_index == 4'(i)),
+      .test_enable (scan_en),
+      .gclk        (quotient_clk)
+    );
+
+    always_ff @(posedge quotient_clk) begin
+      quotients_q[i] <= quotient_value;
     end
   end
 
@@ -1228,6 +1237,8 @@ module engine_core #(
     .value     (diagonal_sum_q),
     .shift     (covariance_shift),
     .truncated (diagonal_truncated),
+    .guard     (),
+    .sticky    (),
     .round_up  (diagonal_round_up)
   );
 

@@ -399,6 +399,8 @@ module factor_pass (
     .value     (pivot_total),
     .shift     (6'(factor_bits)),
     .truncated (pivot_truncated),
+    .guard     (),
+    .sticky    (),
     .round_up  (pivot_round_up)
   );
 

@@ -21,25 +21,44 @@ module pivot_registers (
   output logic [15:0][5:0]  shifts
 );
 
-  logic gated_clk;
+  // one clock gate for each register of each channel
+  for (genvar i = 0; i < 16; i++) begin : g_channel
+    logic diagonal_clk;
+    logic pivot_clk;
+    logic reciprocal_clk;
 
-  clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (diagonal_write | pivot_write | reciprocal_write),
-    .test_enable (scan_en),
-    .gclk        (gated_clk)
-  );
+    clock_gate u_diagonal_gate (
+      .clk         (clk),
+      .enable      (diagonal_write && diagonal_index == 4'(i)),
+      .test_enable (scan_en),
+      .gclk        (diagonal_clk)
+    );
 
-  always_ff @(posedge gated_clk) begin
-    if (diagonal_write) begin
-      diagonals[diagonal_index] <= diagonal_value;
+    clock_gate u_pivot_gate (
+      .clk         (clk),
+      .enable      (pivot_write && pivot_index == 4'(i)),
+      .test_enable (scan_en),
+      .gclk        (pivot_clk)
+    );
+
+    clock_gate u_reciprocal_gate (
+      .clk         (clk),
+      .enable      (reciprocal_write && reciprocal_index == 4'(i)),
+      .test_enable (scan_en),
+      .gclk        (reciprocal_clk)
+    );
+
+    always_ff @(posedge diagonal_clk) begin
+      diagonals[i] <= diagonal_value;
     end
-    if (pivot_write) begin
-      pivots[pivot_index] <= pivot_value;
+
+    always_ff @(posedge pivot_clk) begin
+      pivots[i] <= pivot_value;
     end
-    if (reciprocal_write) begin
-      mantissas[reciprocal_index] <= reciprocal_mantissa;
-      shifts[reciprocal_index] <= reciprocal_shift;
+
+    always_ff @(posedge reciprocal_clk) begin
+      mantissas[i] <= reciprocal_mantissa;
+      shifts[i] <= reciprocal_shift;
     end
   end
 

@@ -5,13 +5,14 @@ module round_nearest_even #(
   input  logic [WIDTH-1:0]       value,
   input  logic [SHIFT_WIDTH-1:0] shift,
   output logic [WIDTH-1:0]       truncated,
+  output logic                   guard,
+  output logic                   sticky,
   output logic                   round_up
 );
 
   // the guard bit rides below the value through the shifter
   logic signed [WIDTH:0] extended;
   logic signed [WIDTH:0] shifted;
-  logic                  guard;
 
   assign extended = {value, 1'b0};
   assign shifted = extended >>> shift;
@@ -20,7 +21,6 @@ module round_nearest_even #(
 
   // sticky bits below the guard
   logic [WIDTH-1:0] below_guard;
-  logic             sticky;
 
   for (genvar i = 0; i < WIDTH; i++) begin : g_mask
     assign below_guard[i] = value[i] & (int'(shift) > i + 1);

@@ -158,6 +158,8 @@ module scale_unit #(
     .value     (product_re_q),
     .shift     (shift_s2_q),
     .truncated (truncated_re),
+    .guard     (),
+    .sticky    (),
     .round_up  (round_up_re)
   );
 
@@ -165,6 +167,8 @@ module scale_unit #(
     .value     (product_im_q),
     .shift     (shift_s2_q),
     .truncated (truncated_im),
+    .guard     (),
+    .sticky    (),
     .round_up  (round_up_im)
   );
 

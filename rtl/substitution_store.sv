@@ -8,20 +8,21 @@ module substitution_store (
   output logic [31:0] read_data
 );
 
-  logic gated_clk;
-
-  clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (write_enable),
-    .test_enable (scan_en),
-    .gclk        (gated_clk)
-  );
-
+  // one clock gate an entry stands in for the write enables of its flops
   logic [31:0][31:0] entries_q;
 
-  always_ff @(posedge gated_clk) begin
-    if (write_enable) begin
-      entries_q[write_index] <= write_data;
+  for (genvar e = 0; e < 32; e++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (write_enable && write_index == 5'(e)),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries_q[e] <= write_data;
     end
   end
 
