@@ -11,7 +11,7 @@ SETUP = flow/setup.tcl flow/gate.tcl flow/config.mk tools/tools.mk
 FLOORPLAN = flow/floorplan.tcl flow/derive_outline.tcl $(wildcard flow/outline.tcl) flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 LIBRARIES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(MACRO_LIBS)
 
-.PHONY: check-gate-fails check-floorplan-fails inspect synth floorplan scan_swap global_place scan_stitch repair detail_place place check-floorplan FORCE
+.PHONY: freeze-outline check-gate-fails check-floorplan-fails inspect synth floorplan scan_swap global_place scan_stitch repair detail_place place check-floorplan FORCE
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
@@ -88,6 +88,11 @@ $(REPORTS_DIR)/placed_summary.txt: $(B)/7_detail_place.odb
 	   echo "global placement"; grep -h 'GPL-1019' $(LOG_DIR)/global_place.log; \
 	   echo "trial global route"; grep -h -A 12 'GRT-0096' $(LOG_DIR)/detail_place.log | grep -E '^(Layer|Total)'; \
 	   grep -h 'GRT-9038' $(LOG_DIR)/detail_place.log | tail -n 1; } > $@
+
+# at RTL freeze the derived outline becomes a setting of the flow, which the floorplan takes from then on
+freeze-outline: $(B)/2_floorplan.odb
+	@{ echo "# frozen from $(B)/outline.tcl by make freeze-outline"; grep -v '^# generated' $(B)/outline.tcl; } > flow/outline.tcl
+	@cat flow/outline.tcl
 
 # the floorplan and scan targets, on the DEF of the stitched or the placed design
 CHECK_STAGE ?= 5_scan_stitch

@@ -31,4 +31,4 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.60
-export HOLD_BUF_CELL = BUFx2_ASAP7_75t_L
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L

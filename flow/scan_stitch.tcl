@@ -9,6 +9,9 @@ set micron [expr {double([$block getDbUnitsPerMicron])}]
 set domains {clk {} reg_clk {}}
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[string match SDFL* [[$inst getMaster] getName]]} {
+        error "[$inst getName] takes the falling edge: the chain order has no place for it yet"
+    }
     set x [[$inst getBBox] xCenter]
     set y [[$inst getBBox] yCenter]
     dict lappend domains [source_port [$inst findITerm CLK]] [list $inst [expr {$x / $micron}] [expr {$y / $micron}]]
