@@ -306,6 +306,32 @@ module core_tb;
     snap_valid <= 1'b0;
   endtask
 
+  // Once the last cell runs, the dictionary is locked: the cell must still
+  // finish, and a dictionary access while it runs is refused.
+  int cell_starts = 0;
+  logic busy_previous = 1'b0;
+
+  always @(posedge clk) begin
+    busy_previous <= core_busy;
+    if (core_busy && !busy_previous) begin
+      cell_starts <= cell_starts + 1;
+    end
+  end
+
+  task automatic lock_during_last_cell();
+    logic        error;
+    logic [31:0] value;
+    wait (cell_starts == cells);
+    repeat (50) @(posedge clk);
+    cfg_dict_lock <= 1'b1;
+    repeat (3) @(posedge clk);
+    check(core_busy, "last cell no longer busy when the dictionary was locked");
+    dict_access(1'b0, 11'd17, 32'd0, error, value);
+    check(error && value == 32'd0, "dictionary read while busy was not refused");
+    dict_access(1'b1, 11'd19, 32'h12345678, error, value);
+    check(error, "dictionary write while busy was not refused");
+  endtask
+
   // result reader: header, then every bin word of the bank
   int cells_checked = 0;
   int bins_matched = 0;
@@ -440,6 +466,7 @@ module core_tb;
     fork
       offer_cells();
       read_results();
+      lock_during_last_cell();
       begin
         timeout = 200000 * cells;
         repeat (timeout) @(posedge clk);
