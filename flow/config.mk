@@ -3,7 +3,8 @@ export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 export NUM_CORES = 8
 
 # sources
-export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+# the SRAMs come from their Liberty views, never from their behavioural models
+export RTL_FILES := $(filter-out models/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv))
 export SDC_FILE = constraints/doa_engine_func.sdc
 export SHIFT_SDC_FILE = constraints/doa_engine_shift.sdc
 
