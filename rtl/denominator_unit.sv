@@ -4,6 +4,7 @@ module denominator_unit #(
 ) (
   input  logic                   clk,
   input  logic                   rst_sync_n,
+  input  logic                   scan_en,
 
   // one row of every lane's bin
   input  logic                   push_valid,
@@ -38,12 +39,21 @@ module denominator_unit #(
   assign take = count_q != '0;
   assign pop = take & (lane_q == 2'(LANES - 1));
 
-  always_ff @(posedge clk) begin
-    if (push_valid) begin
-      values_q[tail_q] <= push_values;
-      row_q[tail_q] <= push_row;
-      set_q[tail_q] <= push_set;
-      pair_q[tail_q] <= push_pair;
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (push_valid && tail_q == POINTER'(e)),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      values_q[e] <= push_values;
+      row_q[e] <= push_row;
+      set_q[e] <= push_set;
+      pair_q[e] <= push_pair;
     end
   end
 
@@ -226,9 +236,18 @@ module denominator_unit #(
 
   assign total = ((row_s5_q == 4'd0) ? 48'd0 : total_q[lane_s5_q][set_s5_q]) + term_s5_q + {47'd0, term_up_s5_q};
 
-  always_ff @(posedge clk) begin
-    if (valid_s5_q) begin
-      total_q[lane_s5_q][set_s5_q] <= total;
+  for (genvar b = 0; b < 2 * LANES; b++) begin : g_total
+    logic total_clk;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (valid_s5_q && {lane_s5_q, set_s5_q} == 3'(b)),
+      .test_enable (scan_en),
+      .gclk        (total_clk)
+    );
+
+    always_ff @(posedge total_clk) begin
+      total_q[b / 2][b % 2] <= total;
     end
   end
 

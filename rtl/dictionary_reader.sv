@@ -2,6 +2,7 @@ module dictionary_reader #(
   parameter int LANES = 4
 ) (
   input  logic                           clk,
+  input  logic                           scan_en,
 
   // engine reads, one port a bank
   input  logic [1:0]                     read_ce,
@@ -76,10 +77,17 @@ module dictionary_reader #(
   assign rdata[1] = dict1_rdata;
 
   for (genvar b = 0; b < 2; b++) begin : g_hold
-    always_ff @(posedge clk) begin
-      if (hold_load[b]) begin
-        hold_q[b] <= rdata[b];
-      end
+    logic hold_clk;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (hold_load[b]),
+      .test_enable (scan_en),
+      .gclk        (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      hold_q[b] <= rdata[b];
     end
   end
 
@@ -91,7 +99,9 @@ module dictionary_reader #(
   assign pair_second = rdata[pair_bank];
   assign row_value = row_second ? pair_second[32*row_channel+:32] : pair_first[32*row_channel+:32];
 
-  // lane registers, with one more stage ahead of them for the covariance
+  // Lane registers, with one more stage ahead of them for the covariance. A
+  // register takes a whole word, the next value of the delay chain, or one
+  // value from the lane's load path, under its own clock gate.
   logic [LANES-1:0][3:0][31:0] values_q;
   logic [LANES-1:0][31:0]      column_q;
 
@@ -101,27 +111,55 @@ module dictionary_reader #(
 
     logic [31:0]  column_value;
     logic [127:0] lane_word;
-    logic [127:0] solve_word;
+    logic         value_here;
+    logic         load;
+    logic [1:0]   load_slot;
+    logic [31:0]  load_value;
+    logic         column_clk;
 
     assign column_value = column_second[l] ? pair_second[32*column_channel[l]+:32] : pair_first[32*column_channel[l]+:32];
     assign lane_word = UPPER ? rdata[BANK] : hold_q[BANK];
-    assign solve_word = rdata[BANK];
+    assign value_here = value_load[BANK] & (value_upper[BANK] == UPPER);
+    assign load = value_here | entry_load[l];
+    assign load_slot = value_here ? value_slot[BANK] : entry_slot;
+    assign load_value = value_here ? rdata[BANK][32*value_channel[BANK]+:32] : entry_value;
 
-    always_ff @(posedge clk) begin
-      if (column_shift) begin
-        column_q[l] <= column_value;
-      end
+    clock_gate u_column_gate (
+      .clk         (clk),
+      .enable      (column_shift),
+      .test_enable (scan_en),
+      .gclk        (column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
+      column_q[l] <= column_value;
     end
 
-    always_ff @(posedge clk) begin
-      if (word_load) begin
-        values_q[l] <= lane_word;
-      end else if (column_shift) begin
-        values_q[l] <= {values_q[l][2:0], column_q[l]};
-      end else if (value_load[BANK] && value_upper[BANK] == UPPER) begin
-        values_q[l][value_slot[BANK]] <= solve_word[32*value_channel[BANK]+:32];
-      end else if (entry_load[l]) begin
-        values_q[l][entry_slot] <= entry_value;
+    for (genvar v = 0; v < 4; v++) begin : g_value
+      logic        value_clk;
+      logic [31:0] chain_value;
+
+      if (v == 0) begin : g_first
+        assign chain_value = column_q[l];
+      end else begin : g_next
+        assign chain_value = values_q[l][v-1];
+      end
+
+      clock_gate u_value_gate (
+        .clk         (clk),
+        .enable      (word_load | column_shift | (load && load_slot == 2'(v))),
+        .test_enable (scan_en),
+        .gclk        (value_clk)
+      );
+
+      always_ff @(posedge value_clk) begin
+        if (word_load) begin
+          values_q[l][v] <= lane_word[32*v+:32];
+        end else if (column_shift) begin
+          values_q[l][v] <= chain_value;
+        end else begin
+          values_q[l][v] <= load_value;
+        end
       end
     end
   end

@@ -317,7 +317,6 @@ module engine_core #(
   logic [1:0]       entry_slot;
   logic [31:0]      entry_value;
   logic [15:0][15:0] diagonals;
-  logic [15:0][15:0] pivots;
   logic [15:0][23:0] mantissas;
   logic [15:0][5:0]  shifts;
   logic             pivot_write;
@@ -511,6 +510,7 @@ module engine_core #(
 
   dictionary_reader #(.LANES(4)) u_reader (
     .clk               (clk),
+    .scan_en           (scan_en),
     .read_ce           (read_ce),
     .read_addr         (read_addr),
     .access_ce         (access_ce),
@@ -751,15 +751,11 @@ module engine_core #(
     .diagonal_write      (diagonal_write),
     .diagonal_index      (diagonal_index),
     .diagonal_value      (diagonal_value),
-    .pivot_write         (pivot_write),
-    .pivot_index         (pivot_index),
-    .pivot_value         (pivot_value),
     .reciprocal_write    (reciprocal_out & ~reciprocal_tag[7]),
     .reciprocal_index    (reciprocal_tag[3:0]),
     .reciprocal_mantissa (reciprocal_mantissa),
     .reciprocal_shift    (reciprocal_shift),
     .diagonals           (diagonals),
-    .pivots              (pivots),
     .mantissas           (mantissas),
     .shifts              (shifts)
   );
@@ -784,6 +780,7 @@ module engine_core #(
   denominator_unit #(.LANES(4), .DEPTH(4)) u_denominator (
     .clk            (clk),
     .rst_sync_n     (rst_sync_n),
+    .scan_en        (scan_en),
     .push_valid     (denominator_push),
     .push_values    (denominator_values),
     .push_row       (denominator_row),

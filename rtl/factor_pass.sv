@@ -508,7 +508,7 @@ module factor_pass (
   assign read_column = scale_read_first ? reciprocal_early_index : scaling_column_q;
   assign read_row = scale_read_first ? reciprocal_early_index + 4'd1 : scaling_row_q;
 
-  // G of column 0 is C itself; later columns sit in two areas from word 64
+  // G of column 0 is C itself, and later columns alternate between two areas from word 64
   logic [6:0] g_address;
 
   assign g_address = {1'b1, 2'd0, read_column[0], row_round(read_row, read_column), row_lane(read_row)[1]};

@@ -6,25 +6,20 @@ module pivot_registers (
   input  logic [3:0]        diagonal_index,
   input  logic [15:0]       diagonal_value,
 
-  input  logic              pivot_write,
-  input  logic [3:0]        pivot_index,
-  input  logic [15:0]       pivot_value,
-
   input  logic              reciprocal_write,
   input  logic [3:0]        reciprocal_index,
   input  logic [23:0]       reciprocal_mantissa,
   input  logic [5:0]        reciprocal_shift,
 
   output logic [15:0][15:0] diagonals,
-  output logic [15:0][15:0] pivots,
   output logic [15:0][23:0] mantissas,
   output logic [15:0][5:0]  shifts
 );
 
-  // one clock gate for each register of each channel
+  // The pivots themselves go straight to the reciprocal unit and the minimum,
+  // so only the diagonals and the reciprocals are kept, one clock gate each.
   for (genvar i = 0; i < 16; i++) begin : g_channel
     logic diagonal_clk;
-    logic pivot_clk;
     logic reciprocal_clk;
 
     clock_gate u_diagonal_gate (
@@ -32,13 +27,6 @@ module pivot_registers (
       .enable      (diagonal_write && diagonal_index == 4'(i)),
       .test_enable (scan_en),
       .gclk        (diagonal_clk)
-    );
-
-    clock_gate u_pivot_gate (
-      .clk         (clk),
-      .enable      (pivot_write && pivot_index == 4'(i)),
-      .test_enable (scan_en),
-      .gclk        (pivot_clk)
     );
 
     clock_gate u_reciprocal_gate (
@@ -50,10 +38,6 @@ module pivot_registers (
 
     always_ff @(posedge diagonal_clk) begin
       diagonals[i] <= diagonal_value;
-    end
-
-    always_ff @(posedge pivot_clk) begin
-      pivots[i] <= pivot_value;
     end
 
     always_ff @(posedge reciprocal_clk) begin
