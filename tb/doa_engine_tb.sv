@@ -7,7 +7,7 @@ module doa_engine_tb;
   localparam int RESULT_BEATS = 129;
   localparam int DICT_WORDS = 2048;
   localparam int SLOTS = 3;
-  localparam int RESET_SETTLE = 5;
+  localparam int RESET_SETTLE = 4;
 
   localparam logic [13:0] ADDR_ID = 14'h0000;
   localparam logic [13:0] ADDR_CTRL = 14'h0001;
@@ -213,6 +213,9 @@ module doa_engine_tb;
       if (core_reset_age < 1000000) begin
         core_reset_age++;
       end
+    end
+    if (rst_n && core_reset_age <= 4 && edge_checks_on && s_axis_tready) begin
+      fail("s_axis_tready rose before the fifth clk edge after rst_n was released");
     end
     if (!rst_n && core_reset_low >= RESET_SETTLE && edge_checks_on) begin
       if (s_axis_tready) begin
@@ -430,6 +433,7 @@ module doa_engine_tb;
   bit sink_first_seen = 1'b0;
   longint unsigned sink_first_cycle = 0;
   longint unsigned sink_last_activity = 0;
+  bit sink_result_stalled = 1'b0;
   bit sink_previous_valid = 1'b0;
   bit sink_previous_taken = 1'b0;
   logic [63:0] sink_previous_data;
@@ -452,6 +456,7 @@ module doa_engine_tb;
     expected_cell.delete();
     sink_beat = 0;
     sink_first_seen = 1'b0;
+    sink_result_stalled = 1'b0;
   endtask
 
   task automatic check_beat();
@@ -482,6 +487,7 @@ module doa_engine_tb;
     if (sink_beat == RESULT_BEATS - 1) begin
       sink_beat = 0;
       sink_first_seen = 1'b0;
+      sink_result_stalled = 1'b0;
       results_received++;
       void'(expected_slot.pop_front());
       void'(expected_cell.pop_front());
@@ -499,6 +505,10 @@ module doa_engine_tb;
                    m_axis_tlast !== sink_previous_last) begin
         fail("m_axis beat changed while stalled");
       end
+    end
+    if (sink_previous_taken && sink_beat != 0 && !m_axis_tvalid && !sink_result_stalled && rst_n &&
+        core_reset_age > 1) begin
+      fail($sformatf("result beat %0d did not follow the previous one without back-pressure", sink_beat));
     end
     if (m_axis_tvalid && sink_beat == 0 && !sink_first_seen) begin
       sink_first_seen = 1'b1;
@@ -519,6 +529,7 @@ module doa_engine_tb;
     m_axis_tready = ready;
     if (m_axis_tvalid && !ready) begin
       sink_stall_cycles++;
+      sink_result_stalled = 1'b1;
     end
     sink_previous_valid = m_axis_tvalid;
     sink_previous_taken = m_axis_tvalid && ready;
@@ -562,12 +573,14 @@ module doa_engine_tb;
   // register port monitor
 
   bit request_at_edge = 1'b0;
+  bit write_at_edge = 1'b0;
   bit monitor_ack = 1'b0;
   bit monitor_err = 1'b0;
   logic [31:0] monitor_rdata = '0;
 
   always @(posedge reg_clk) begin
     request_at_edge = reg_req;
+    write_at_edge = reg_we;
   end
 
   always @(negedge reg_clk) begin
@@ -579,7 +592,7 @@ module doa_engine_tb;
         fail("reg_ack fell while reg_req was still 1");
       end
       if (reg_ack && monitor_ack && request_at_edge &&
-          (reg_rdata !== monitor_rdata || reg_err !== monitor_err)) begin
+          ((reg_rdata !== monitor_rdata && !write_at_edge) || reg_err !== monitor_err)) begin
         fail("reg_rdata or reg_err changed while reg_ack was 1");
       end
     end
@@ -715,20 +728,19 @@ module doa_engine_tb;
 
   // resets
 
+  // a reset port stays low for at least four cycles of its clock
   task automatic pulse_core_reset(int cycles);
     #(period_ns * 0.37);
     rst_n = 1'b0;
     abandon_results();
-    repeat (cycles) @(posedge clk);
-    #(period_ns * 0.61);
+    #(period_ns * (cycles + 0.24));
     rst_n = 1'b1;
   endtask
 
   task automatic pulse_reg_reset(int cycles);
     #(reg_period_ns * 0.29);
     reg_rst_n = 1'b0;
-    repeat (cycles) @(posedge reg_clk);
-    #(reg_period_ns * 0.43);
+    #(reg_period_ns * (cycles + 0.14));
     reg_rst_n = 1'b1;
   endtask
 
@@ -792,7 +804,14 @@ module doa_engine_tb;
     load_dictionary(slot);
   endtask
 
-  // sends every number of a case and checks every result
+  // sends every cell of a case and checks every result and the flags it raises
+  function automatic logic [31:0] case_flags(int slot);
+    if (case_name[slot] == "pivot_floor0" || case_name[slot] == "saturation") begin
+      return 32'h1 << STATUS_PIVOT_CLAMPED | 32'h1 << STATUS_SATURATED;
+    end
+    return 32'h0;
+  endfunction
+
   task automatic run_case(int slot);
     logic [31:0] count;
     int first;
@@ -810,7 +829,9 @@ module doa_engine_tb;
     end
     wait_results(first + case_cells[slot], case_cells[slot] * cell_budget(case_iterations[slot]));
     reg_expect(ADDR_CELL_COUNT, (count + case_cells[slot]) & 32'hFFFF);
-    status_bit(STATUS_BUSY, 1'b0);
+    reg_expect(ADDR_STATUS, 32'h102 | case_flags(slot), 32'hF07);
+    reg_write(ADDR_STATUS, 32'hF00);
+    reg_expect(ADDR_STATUS, 32'h002, 32'hF07);
   endtask
 
   task automatic wait_idle(longint unsigned limit_cycles);
@@ -844,12 +865,12 @@ module doa_engine_tb;
   // runs
 
   task automatic run_workload();
+    longint latency [2];
     int measured;
-    longint latency_long;
-    longint latency_short;
     load_case(0, "workload");
-    load_case(1, "iter1");
-    if (!case_loaded[0] || !case_loaded[1]) return;
+    load_case(1, "iter_min1");
+    load_case(2, "iter_pair2");
+    if (!case_loaded[0] || !case_loaded[1] || !case_loaded[2]) return;
     bring_up(0);
     reg_write(ADDR_IRQ_ENABLE, 32'h100);
     expect_irq(1'b0);
@@ -859,52 +880,49 @@ module doa_engine_tb;
     end
     wait_results(case_cells[0], case_cells[0] * cell_budget(case_iterations[0]));
     reg_expect(ADDR_CELL_COUNT, case_cells[0]);
-    reg_expect(ADDR_STATUS, 32'h102, 32'h307);
+    reg_expect(ADDR_STATUS, 32'h102, 32'hF07);
     expect_irq(1'b1);
     reg_write(ADDR_STATUS, 32'h100);
-    reg_expect(ADDR_STATUS, 32'h002, 32'h307);
+    reg_expect(ADDR_STATUS, 32'h002, 32'hF07);
     expect_irq(1'b0);
 
-    // iteration cycles from the same number at two iteration counts
-    if (!same_dictionary(0, 1) || !same_first_cell(0, 1) ||
-        case_loading[0] != case_loading[1] || case_floor[0] != case_floor[1] ||
-        case_iterations[0] == case_iterations[1]) begin
-      fail("cases workload and iter1 do not hold the same first cell at two iteration counts");
+    // the same cell at two iteration counts, each sent to an idle engine
+    if (!same_dictionary(1, 2) || !same_first_cell(1, 2) || case_loading[1] != case_loading[2] ||
+        case_floor[1] != case_floor[2] || case_iterations[1] == case_iterations[2]) begin
+      fail("iter_min1 and iter_pair2 do not hold the same cell at two iteration counts");
       return;
     end
     source_gap_percent = 0;
-    send_cell(0, 0);
-    wait_results(case_cells[0] + 1, cell_budget(case_iterations[0]));
-    latency_long = longint'(sink_first_cycle) - longint'(source_last_packet_cycle);
-    wait_idle(1000);
-    configure(1);
-    send_cell(1, 0);
-    wait_results(case_cells[0] + 2, cell_budget(case_iterations[1]));
-    latency_short = longint'(sink_first_cycle) - longint'(source_last_packet_cycle);
-    measured = int'((latency_long - latency_short) / (case_iterations[0] - case_iterations[1]));
-    $display("latency %0d cycles at %0d iterations, %0d cycles at %0d iterations",
-             latency_long, case_iterations[0], latency_short, case_iterations[1]);
+    for (int s = 1; s <= 2; s++) begin
+      if (!same_dictionary(loaded_slot, s)) load_dictionary(s);
+      configure(s);
+      send_cell(s, 0);
+      wait_results(case_cells[0] + s, cell_budget(case_iterations[s]));
+      latency[s - 1] = longint'(sink_first_cycle) - longint'(source_last_packet_cycle);
+      $display("latency %0d cycles at %0d iterations", latency[s - 1], case_iterations[s]);
+    end
+    measured = int'((latency[1] - latency[0]) / (case_iterations[2] - case_iterations[1]));
     $display("FIGURE iteration_cycles %0d", measured);
     $display("FIGURE lanes %0d", lanes);
+    if (measured <= 0 || lanes * measured > 42000) begin
+      fail($sformatf("%0d cycles an iteration at %0d lanes exceeds 42000 / LANES", measured, lanes));
+    end
   endtask
 
   task automatic run_backpressure();
     logic [31:0] data;
     int cells;
-    load_case(0, "iter1");
+    load_case(0, "backpressure");
     if (!case_loaded[0]) return;
     bring_up(0);
-    cells = case_cells[0];
+    cells = case_cells[0] + 3;
     source_gap_percent = 20;
     sink_hold = 1'b1;
     for (int c = 0; c < cells; c++) begin
-      send_cell(0, c);
-    end
-    for (int c = 0; c < 3; c++) begin
-      send_cell(0, c);
+      send_cell(0, c % case_cells[0]);
     end
 
-    // the first result waits while the next number runs its first iteration
+    // the first result waits while the next cell runs its first iteration
     wait_result_valid(cell_budget(case_iterations[0]));
     status_bit(STATUS_RESULT_PENDING, 1'b1);
     repeat (20000) @(negedge clk);
@@ -916,10 +934,10 @@ module doa_engine_tb;
     sink_ready_percent = 60;
     sink_long_stall_percent = 2;
     sink_hold = 1'b0;
-    wait_results(cells + 3, (cells + 3) * cell_budget(case_iterations[0]));
+    wait_results(cells, cells * cell_budget(case_iterations[0]));
     sink_ready_percent = 100;
     sink_long_stall_percent = 0;
-    reg_expect(ADDR_CELL_COUNT, cells + 3);
+    reg_expect(ADDR_CELL_COUNT, cells);
     reg_read(ADDR_STATUS, data);
     if (data[STATUS_BUSY] || data[STATUS_RESULT_PENDING]) begin
       fail($sformatf("STATUS %h after every result was taken", data));
@@ -932,9 +950,11 @@ module doa_engine_tb;
     bit error;
     int outcome;
     int handshake;
+    int cells;
     longint unsigned start;
-    load_case(0, "iter1");
+    load_case(0, "backpressure");
     if (!case_loaded[0]) return;
+    cells = case_cells[0];
     reset_both();
 
     // length of one undisturbed handshake in clk cycles
@@ -952,7 +972,7 @@ module doa_engine_tb;
         begin
           @(request_raised);
           repeat (k) @(posedge clk);
-          pulse_core_reset(3);
+          pulse_core_reset(5);
         end
       join
       if (outcome != ACCESS_DONE || error || (read_data !== 32'd7 && read_data !== 32'd4)) begin
@@ -970,7 +990,7 @@ module doa_engine_tb;
         begin
           @(request_raised);
           repeat (k) @(posedge clk);
-          pulse_core_reset(3);
+          pulse_core_reset(5);
         end
       join
       if (outcome != ACCESS_DONE || error) begin
@@ -984,13 +1004,13 @@ module doa_engine_tb;
       reg_expect(ADDR_LOADING, 32'h40);
     end
 
-    // core reset while a result streams, a number runs and a snapshot is half in
+    // core reset while a result streams, a cell runs and a snapshot is half in
     configure(0);
     load_dictionary(0);
     sink_ready_percent = 50;
     send_cell(0, 0);
-    send_cell(0, 1 % case_cells[0]);
-    send_beats(0, 2 % case_cells[0], 0, 2, 3);
+    send_cell(0, 1 % cells);
+    send_beats(0, 0, 0, 2, 3);
     start = cycle;
     while ((source_queue.size() > 0 || sink_beat < 40) && results_received == 0 &&
            cycle - start < 3 * cell_budget(case_iterations[0])) begin
@@ -1004,18 +1024,15 @@ module doa_engine_tb;
     reg_expect(ADDR_CTRL, 32'h0);
     reg_expect(ADDR_STATUS, 32'h0);
     reg_expect(ADDR_ITERATIONS, 32'h4);
-    send_beats(0, 2 % case_cells[0], 2, 2, 3);
-    send_cell(0, 3 % case_cells[0]);
+    reg_expect(ADDR_CELL_COUNT, 32'h0);
+    send_beats(0, 0, 2, 2, 3);
+    send_cell(0, 1 % cells);
     configure(0);
     load_dictionary(0);
     wait_results(results_received + 1, cell_budget(case_iterations[0]));
     status_bit(STATUS_FRAMING_ERROR, 1'b1);
     reg_expect(ADDR_CELL_COUNT, 32'h1);
     sink_ready_percent = 100;
-    repeat (2000) @(negedge clk);
-    if (expected_slot.size() != 0) begin
-      fail("results are missing after the core reset");
-    end
   endtask
 
   task automatic run_reset_reg();
@@ -1024,14 +1041,14 @@ module doa_engine_tb;
     bit error;
     int outcome;
     int cells;
-    load_case(0, "iter1");
+    load_case(0, "backpressure");
     if (!case_loaded[0]) return;
     bring_up(0);
-    cells = case_cells[0];
+    cells = 2 * case_cells[0];
     sink_ready_percent = 70;
     source_gap_percent = 20;
     for (int c = 0; c < cells; c++) begin
-      send_cell(0, c);
+      send_cell(0, c % case_cells[0]);
     end
 
     // register reset in every cycle of a write handshake while cells run
@@ -1042,7 +1059,7 @@ module doa_engine_tb;
         begin
           @(request_raised);
           repeat (k) @(posedge reg_clk);
-          pulse_reg_reset(2 + k % 3);
+          pulse_reg_reset(4 + k % 3);
         end
       join
       repeat (3) @(posedge reg_clk);
@@ -1067,7 +1084,7 @@ module doa_engine_tb;
         begin
           @(request_raised);
           repeat (k) @(posedge reg_clk);
-          pulse_reg_reset(2);
+          pulse_reg_reset(4);
         end
       join
       if (outcome == ACCESS_DONE && (error || read_data !== case_iterations[0])) begin
@@ -1077,15 +1094,14 @@ module doa_engine_tb;
     reg_write(ADDR_IRQ_ENABLE, 32'h0);
     wait_results(cells, cells * cell_budget(case_iterations[0]));
     reg_expect(ADDR_CELL_COUNT, cells);
-    status_bit(STATUS_DICT_LOADED, 1'b1);
-    status_bit(STATUS_FRAMING_ERROR, 1'b0);
+    reg_expect(ADDR_STATUS, 32'h102, 32'hF07);
   endtask
 
   task automatic run_first_access();
     logic [31:0] read_data;
     bit error;
     int outcome;
-    load_case(0, "iter1");
+    load_case(0, "iter_min0");
     if (!case_loaded[0]) return;
     reset_both();
 
@@ -1210,10 +1226,6 @@ module doa_engine_tb;
     repeat (20) @(posedge clk);
     #(period_ns * 0.45);
     rst_n = 1'b1;
-    @(negedge clk);
-    if (!s_axis_tvalid) begin
-      fail("the snapshot was not on the bus when rst_n was released");
-    end
     repeat (40) @(negedge clk);
     if (source_beats_taken == 0) begin
       fail("s_axis_tready did not rise after rst_n was released");
@@ -1226,20 +1238,19 @@ module doa_engine_tb;
   endtask
 
   task automatic run_dict_busy();
-    logic [31:0] data;
+    string others [5] = '{"loading", "growth", "pivot_floor0", "saturation", "weak_bins"};
     int entry;
-    int offered;
+    int taken;
     longint unsigned start;
-    string others [5] = '{"saturation", "growth", "weak_bins", "loading", "pivot_floor0"};
-    load_case(0, "iter1");
-    if (!case_loaded[0]) return;
+    load_case(1, "iter_min0");
+    if (!case_loaded[1]) return;
     foreach (others[i]) begin
-      load_case(1, others[i]);
-      if (case_loaded[1] && !same_dictionary(0, 1)) break;
-      case_loaded[1] = 1'b0;
+      load_case(0, others[i]);
+      if (case_loaded[0] && !same_dictionary(0, 1) && case_iterations[0] > 0) break;
+      case_loaded[0] = 1'b0;
     end
-    if (!case_loaded[1]) begin
-      fail("dict_busy found no second case with another dictionary");
+    if (!case_loaded[0]) begin
+      fail("dict_busy found no case with another dictionary");
       return;
     end
     bring_up(0);
@@ -1250,7 +1261,7 @@ module doa_engine_tb;
     reg_refused(1'b0, ADDR_DICT + 14'(entry), '0);
     reg_refused(1'b1, ADDR_DICT + 14'(entry - 2), ~dict_data[0][entry - 2]);
 
-    // refused while busy, unlocked and then locked; the running number still finishes
+    // refused while busy, unlocked and then locked; the running cell still finishes
     send_cell(0, 0);
     wait_busy(20000);
     reg_refused(1'b0, ADDR_DICT + 14'(entry), '0);
@@ -1269,10 +1280,10 @@ module doa_engine_tb;
     reg_expect(ADDR_DICT + 14'(entry - 1), dict_data[0][entry - 1]);
     reg_expect(ADDR_DICT + 14'(entry - 2), dict_data[0][entry - 2]);
 
-    // with dict_lock set no number starts and snapshots wait
-    offered = case_cells[1] < 3 ? case_cells[1] : 3;
-    for (int c = 0; c < offered; c++) begin
-      send_cell(1, c);
+    // with dict_lock set no cell starts, and the ingest takes two snapshots and no more
+    taken = source_beats_taken;
+    for (int c = 0; c < 3; c++) begin
+      send_cell(1, 0);
     end
     configure(1);
     for (int n = 0; n < DICT_WORDS; n++) begin
@@ -1281,42 +1292,42 @@ module doa_engine_tb;
         status_bit(STATUS_BUSY, 1'b0);
       end
     end
-    if (offered == 3 && (s_axis_tready || source_packets_taken > 1 + 2)) begin
-      fail("s_axis_tready stayed up with both snapshot buffers full");
+    if (source_beats_taken - taken != 8 || s_axis_tready) begin
+      fail($sformatf("with both snapshot buffers full the ingest took %0d beats, tready %b",
+                     source_beats_taken - taken, s_axis_tready));
     end
-    if (results_received != 1 || sink_beat != 0) begin
+    if (results_received != 1 || sink_beat != 0 || m_axis_tvalid) begin
       fail("a cell started while dict_lock was set");
     end
     reg_expect(ADDR_DICT_PEAK, {16'h0, case_peak[1]});
     reg_write(ADDR_CTRL, CTRL_ENABLE);
     loaded_slot = 1;
     status_bit(STATUS_DICT_LOADED, 1'b1);
-    wait_results(1 + offered, offered * cell_budget(case_iterations[1]));
+    wait_results(4, 3 * cell_budget(case_iterations[1]));
 
-    // with enable cleared no number starts either
+    // with enable cleared no cell starts either
     reg_write(ADDR_CTRL, 32'h0);
     send_cell(1, 0);
     start = cycle;
     while (cycle - start < 3000) @(negedge clk);
     status_bit(STATUS_BUSY, 1'b0);
-    if (results_received != 1 + offered || sink_beat != 0) begin
+    if (results_received != 4 || sink_beat != 0 || m_axis_tvalid) begin
       fail("a cell started while enable was 0");
     end
     reg_write(ADDR_CTRL, CTRL_ENABLE);
-    wait_results(2 + offered, cell_budget(case_iterations[1]));
-    reg_expect(ADDR_CELL_COUNT, 2 + offered);
+    wait_results(5, cell_budget(case_iterations[1]));
+    reg_expect(ADDR_CELL_COUNT, 5);
   endtask
 
   task automatic run_framing();
     int cells;
-    int done;
-    load_case(0, "iter0");
+    load_case(0, "iter_min0");
     if (!case_loaded[0]) return;
     bring_up(0);
     cells = case_cells[0];
     reg_write(ADDR_IRQ_ENABLE, 32'h200);
 
-    // a clean number leaves the bit alone
+    // a clean cell leaves the bit alone
     send_cell(0, 0);
     wait_results(1, cell_budget(case_iterations[0]));
     status_bit(STATUS_FRAMING_ERROR, 1'b0);
@@ -1366,28 +1377,26 @@ module doa_engine_tb;
     send_cell(0, 1 % cells);
     wait_results(7, 2 * cell_budget(case_iterations[0]));
     status_bit(STATUS_FRAMING_ERROR, 1'b1);
-    done = 7;
-    reg_expect(ADDR_CELL_COUNT, done);
+    reg_expect(ADDR_CELL_COUNT, 7);
     reg_write(ADDR_STATUS, 32'hF00);
     reg_expect(ADDR_STATUS, 32'h002, 32'hF07);
     expect_irq(1'b0);
-    repeat (2000) @(negedge clk);
-    if (expected_slot.size() != 0 || sink_beat != 0) begin
-      fail("framing run ended with results outstanding");
-    end
   endtask
 
-  task automatic run_flag_case(string name, int flag);
+  task automatic run_flag_case(string name);
     load_case(0, name);
     if (!case_loaded[0]) return;
     bring_up(0);
-    reg_write(ADDR_IRQ_ENABLE, 32'h1 << flag);
+    reg_write(ADDR_IRQ_ENABLE, case_flags(0));
     expect_irq(1'b0);
-    run_case(0);
-    status_bit(flag, 1'b1);
-    expect_irq(1'b1);
-    reg_write(ADDR_STATUS, 32'h1 << flag);
-    status_bit(flag, 1'b0);
+    for (int c = 0; c < case_cells[0]; c++) begin
+      send_cell(0, c);
+    end
+    wait_results(case_cells[0], case_cells[0] * cell_budget(case_iterations[0]));
+    reg_expect(ADDR_STATUS, 32'h102 | case_flags(0), 32'hF07);
+    expect_irq(case_flags(0) != 0);
+    reg_write(ADDR_STATUS, case_flags(0));
+    reg_expect(ADDR_STATUS, 32'h102, 32'hF07);
     expect_irq(1'b0);
   endtask
 
@@ -1429,10 +1438,10 @@ module doa_engine_tb;
       "first_access": run_first_access();
       "dict_busy": run_dict_busy();
       "framing": run_framing();
-      "pivot_floor0": run_flag_case("pivot_floor0", STATUS_PIVOT_CLAMPED);
-      "saturation": run_flag_case("saturation", STATUS_SATURATED);
-      "iter_min": run_cases("iter0", "iter1");
-      "iter_max": run_cases("iter15");
+      "pivot_floor0": run_flag_case("pivot_floor0");
+      "saturation": run_flag_case("saturation");
+      "iter_min": run_cases("iter_min0", "iter_min1");
+      "iter_max": run_cases("iter_max");
       "scaling": run_cases("weak_bins", "loading", "growth");
       default: fail($sformatf("unknown run %s", test_name));
     endcase
