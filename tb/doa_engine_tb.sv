@@ -145,7 +145,6 @@ module doa_engine_tb;
   // clocks
 
   longint unsigned cycle = 0;
-  longint unsigned reg_cycle = 0;
   realtime clk_edge_time = -1.0;
   realtime reg_clk_edge_time = -1.0;
 
@@ -158,7 +157,10 @@ module doa_engine_tb;
 
   // reg_clk starts at an odd phase and keeps drifting against clk
   initial begin
-    #(1.337 + 0.173 * (seed % 7));
+    int unsigned phase;
+    phase = 1;
+    void'($value$plusargs("seed=%d", phase));
+    #(1.337 + 0.173 * (phase % 7));
     forever begin
       #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
     end
@@ -170,7 +172,6 @@ module doa_engine_tb;
   end
 
   always @(posedge reg_clk) begin
-    reg_cycle++;
     reg_clk_edge_time = $realtime;
   end
 
@@ -432,7 +433,6 @@ module doa_engine_tb;
   int result_mismatches = 0;
   bit sink_first_seen = 1'b0;
   longint unsigned sink_first_cycle = 0;
-  longint unsigned sink_last_activity = 0;
   bit sink_result_stalled = 1'b0;
   bit sink_previous_valid = 1'b0;
   bit sink_previous_taken = 1'b0;
@@ -537,7 +537,6 @@ module doa_engine_tb;
     sink_previous_user = m_axis_tuser;
     sink_previous_last = m_axis_tlast;
     if (m_axis_tvalid && ready) begin
-      sink_last_activity = cycle;
       check_beat();
     end
   end
@@ -1417,7 +1416,7 @@ module doa_engine_tb;
 
   initial begin
     real limit_us;
-    limit_us = 3000.0;
+    limit_us = 1000.0;
     void'($value$plusargs("watchdog_us=%f", limit_us));
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: run %s did not finish in %0.0f us", test_name, limit_us));
