@@ -37,14 +37,10 @@ module amplitude_normalizer #(
   logic             zero_s2_q;
   logic [10:0]      offset_s2_q;
 
-  always_comb begin
-    bits = 7'd0;
-    for (int i = 0; i < WIDTH; i++) begin
-      if (magnitude_s1_q[i]) begin
-        bits = 7'(i + 1);
-      end
-    end
-  end
+  bit_length #(.WIDTH(WIDTH), .LENGTH_WIDTH(7)) u_bits (
+    .value  (magnitude_s1_q),
+    .length (bits)
+  );
 
   always_ff @(posedge clk) begin
     re_s2_q <= re_s1_q;

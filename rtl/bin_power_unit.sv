@@ -39,7 +39,7 @@ module bin_power_unit #(
   input  logic [4:0]             dict_bits,
   output logic                   track_any,
   output logic [11:0]            track_maximum,
-  output logic [8:0][7:0]        track_counts
+  output logic [8:0][7:0]        track_totals
 );
 
   // numerator totals, below 2^35 by the arithmetic bounds
@@ -225,14 +225,10 @@ module bin_power_unit #(
   assign power = write_word[63:40];
   assign exponent_q = write_word[39:32];
 
-  always_comb begin
-    power_bits = 5'd0;
-    for (int i = 0; i < 24; i++) begin
-      if (power[i]) begin
-        power_bits = 5'(i + 1);
-      end
-    end
-  end
+  bit_length #(.WIDTH(24), .LENGTH_WIDTH(5)) u_power_bits (
+    .value  (power),
+    .length (power_bits)
+  );
 
   assign trim = $signed({7'd0, power_bits}) + $signed({7'd0, dict_bits}) - 12'sd15;
   assign bound = $signed({{3{exponent_q[7]}}, exponent_q, 1'b0}) + 12'sd7 + ((trim > 12'sd0) ? trim : 12'sd0);
@@ -249,26 +245,26 @@ module bin_power_unit #(
     bound_q <= bound;
   end
 
-  // counts of L = T - (T_max - 8) from 0 to 8, kept against the running maximum
+  // Counts of L = T - (T_max - 8) from 0 to 8, kept against the running
+  // maximum as running totals: entry v counts the bins at L <= v. A new
+  // maximum then moves every total down with a multiplexer, where plain
+  // counts would need an adder to merge the counts falling below L = 0.
   logic signed [11:0] rise;
   logic signed [11:0] level;
-  logic [8:0][7:0]    shifted_counts;
+  logic [3:0]         step;
+  logic [8:0][7:0]    moved;
 
   assign rise = bound_q - $signed(track_maximum);
   assign level = rise + 12'sd8;
+  assign step = (rise > 12'sd8) ? 4'd8 : rise[3:0];
 
+  // total v moves to total v + step, or to the last one past the end
   always_comb begin
-    shifted_counts[0] = 8'd0;
-    for (int u = 0; u < 9; u++) begin
-      if ($signed(12'(u)) <= rise) begin
-        shifted_counts[0] = shifted_counts[0] + track_counts[u];
-      end
-    end
-    for (int v = 1; v < 9; v++) begin
-      shifted_counts[v] = 8'd0;
-      for (int u = 1; u < 9; u++) begin
-        if ($signed(12'(u - v)) == rise) begin
-          shifted_counts[v] = track_counts[u];
+    for (int v = 0; v < 9; v++) begin
+      moved[v] = track_totals[8];
+      for (int u = v; u < 9; u++) begin
+        if (4'(u - v) == step) begin
+          moved[v] = track_totals[u];
         end
       end
     end
@@ -286,16 +282,18 @@ module bin_power_unit #(
     if (track_valid_q) begin
       if (!track_any) begin
         track_maximum <= bound_q;
-        track_counts <= '0;
-        track_counts[8] <= 8'd1;
+        track_totals <= '0;
+        track_totals[8] <= 8'd1;
       end else if (rise > 12'sd0) begin
         track_maximum <= bound_q;
-        track_counts <= shifted_counts;
-        track_counts[8] <= shifted_counts[8] + 8'd1;
-      end else if (level > 12'sd0) begin
-        track_counts[level[3:0]] <= track_counts[level[3:0]] + 8'd1;
+        track_totals <= moved;
+        track_totals[8] <= moved[8] + 8'd1;
       end else begin
-        track_counts[0] <= track_counts[0] + 8'd1;
+        for (int v = 0; v < 9; v++) begin
+          if ($signed(12'(v)) >= level) begin
+            track_totals[v] <= track_totals[v] + 8'd1;
+          end
+        end
       end
     end
   end

@@ -231,26 +231,30 @@ package core_tables;
     return table_value;
   endfunction
 
-  typedef logic [GROUPS-1:0][6:0] group_address_table;
+  // tables indexed by a 6-bit group number, zero past the last group
+  typedef logic [63:0][6:0] group_address_table;
 
   function automatic group_address_table build_group_addresses();
     group_address_table table_value;
+    table_value = '0;
     for (int g = 0; g < GROUPS; g++) begin
       table_value[g] = 7'(group_word_address(g));
     end
     return table_value;
   endfunction
 
-  function automatic logic [GROUPS-1:0] build_group_diagonals();
-    logic [GROUPS-1:0] table_value;
+  function automatic logic [63:0] build_group_diagonals();
+    logic [63:0] table_value;
+    table_value = '0;
     for (int g = 0; g < GROUPS; g++) begin
       table_value[g] = group_has_diagonal(g);
     end
     return table_value;
   endfunction
 
-  function automatic logic [GROUPS-1:0] build_group_leftovers();
-    logic [GROUPS-1:0] table_value;
+  function automatic logic [63:0] build_group_leftovers();
+    logic [63:0] table_value;
+    table_value = '0;
     for (int g = 0; g < GROUPS; g++) begin
       table_value[g] = group_pairs_leftover(g);
     end
@@ -258,8 +262,8 @@ package core_tables;
   endfunction
 
   localparam group_address_table GROUP_ADDRESS = build_group_addresses();
-  localparam logic [GROUPS-1:0] GROUP_DIAGONAL = build_group_diagonals();
-  localparam logic [GROUPS-1:0] GROUP_LEFTOVER = build_group_leftovers();
+  localparam logic [63:0] GROUP_DIAGONAL = build_group_diagonals();
+  localparam logic [63:0] GROUP_LEFTOVER = build_group_leftovers();
 
   localparam entry_word_table ENTRY_WORD = build_entry_words();
   localparam entry_half_table ENTRY_HALF = build_entry_halves();

@@ -60,24 +60,20 @@ module covariance_pass #(
   logic [12:0] first_term;
   logic [12:0] second_term;
   logic [12:0] hold_term;
-  logic [12:0] pair_term;
   logic [12:0] issue_term;
   logic        first_active;
   logic        second_active;
   logic        hold_active;
-  logic        pair_active;
   logic        issue_active;
 
   assign first_term = step_q;
   assign second_term = step_q - 13'd1;
   assign hold_term = step_q - 13'd2;
-  assign pair_term = step_q - 13'd3;
-  assign issue_term = step_q - 13'(ISSUE);
+  assign issue_term = step_q - 13'(ISSUE - 1);
   assign first_active = busy & (step_q < 13'(TERMS));
   assign second_active = busy & (step_q >= 13'd1) & (step_q <= 13'(TERMS));
   assign hold_active = busy & (step_q >= 13'd2) & (step_q <= 13'(TERMS + 1));
-  assign pair_active = busy & (step_q >= 13'd3) & (step_q <= 13'(TERMS + 2));
-  assign issue_active = busy & (step_q >= 13'(ISSUE));
+  assign issue_active = busy & (step_q >= 13'(ISSUE - 1)) & (step_q != 13'(LAST_STEP));
 
   // dictionary reads
   logic [5:0] first_group;
@@ -114,33 +110,57 @@ module covariance_pass #(
     end
   end
 
-  // channel selects of the pair
-  logic [5:0] pair_group;
-  logic [1:0] pair_first_word;
-  logic [3:0] row;
+  // channel selects of the pair, decoded a cycle ahead and registered
+  logic [5:0]             next_group;
+  logic [1:0]             next_first_word;
+  logic [3:0]             next_row;
+  logic [LANES-1:0]       next_column_second;
+  logic [LANES-1:0][1:0]  next_column_channel;
 
-  assign pair_group = pair_term[12:7];
-  assign pair_first_word = group_first_word(int'(pair_group));
-  assign row = group_row(int'(pair_group));
-  assign pair_bank = pair_term[0];
-  assign row_second = row[3:2] != pair_first_word;
-  assign row_channel = row[1:0];
-  // the delay registers keep shifting until the last bin reaches the lanes
-  assign column_shift = busy & (step_q >= 13'd3);
-  assign scale_valid = pair_active;
+  assign next_group = hold_term[12:7];
+  assign next_first_word = group_first_word(int'(next_group));
+  assign next_row = group_row(int'(next_group));
 
   for (genvar l = 0; l < LANES; l++) begin : g_column
     logic [3:0] column;
 
-    assign column = group_column(int'(pair_group), l);
-    assign column_second[l] = column[3:2] != pair_first_word;
-    assign column_channel[l] = column[1:0];
+    assign column = group_column(int'(next_group), l);
+    assign next_column_second[l] = column[3:2] != next_first_word;
+    assign next_column_channel[l] = column[1:0];
   end
 
-  // term
-  assign issue_valid = issue_active;
-  assign issue_first = issue_term[6:0] == 7'd0;
-  assign issue_last = issue_term[6:0] == 7'd127;
-  assign issue_group = issue_term[12:7];
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      scale_valid <= 1'b0;
+      column_shift <= 1'b0;
+    end else begin
+      scale_valid <= hold_active;
+      // the delay registers keep shifting until the last bin reaches the lanes
+      column_shift <= busy & (step_q >= 13'd2) & (step_q != 13'(LAST_STEP));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pair_bank <= hold_term[0];
+    row_second <= next_row[3:2] != next_first_word;
+    row_channel <= next_row[1:0];
+    column_second <= next_column_second;
+    column_channel <= next_column_channel;
+  end
+
+  // term, registered from the step before
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= issue_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_first <= issue_term[6:0] == 7'd0;
+    issue_last <= issue_term[6:0] == 7'd127;
+    issue_group <= issue_term[12:7];
+  end
 
 endmodule

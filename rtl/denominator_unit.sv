@@ -142,10 +142,9 @@ module denominator_unit #(
     pair_s2_q <= pair_s1_q;
   end
 
-  // stage 3 and 4: product in two halves
-  logic        valid_s3_q;
-  logic [43:0] low_s3_q;
-  logic [43:0] high_s3_q;
+  // stage 3 and 4: product from four 32 x 6 partial products
+  logic            valid_s3_q;
+  logic [3:0][37:0] partial_s3_q;
   logic [5:0]  round_s3_q;
   logic [3:0]  row_s3_q;
   logic [1:0]  lane_s3_q;
@@ -153,8 +152,9 @@ module denominator_unit #(
   logic [3:0]  pair_s3_q;
 
   always_ff @(posedge clk) begin
-    low_s3_q <= magnitude_s2_q * mantissa_s2_q[11:0];
-    high_s3_q <= magnitude_s2_q * mantissa_s2_q[23:12];
+    for (int n = 0; n < 4; n++) begin
+      partial_s3_q[n] <= magnitude_s2_q * mantissa_s2_q[6*n+:6];
+    end
     round_s3_q <= round_s2_q;
     row_s3_q <= row_s2_q;
     lane_s3_q <= lane_s2_q;
@@ -172,7 +172,7 @@ module denominator_unit #(
   logic [3:0]  pair_s4_q;
 
   // every shift 58 - s is at least 11, so the low ten bits only feed the sticky bit
-  assign product = {1'b0, high_s3_q, 12'd0} + {13'd0, low_s3_q};
+  assign product = 57'(partial_s3_q[0]) + (57'(partial_s3_q[1]) << 6) + (57'(partial_s3_q[2]) << 12) + (57'(partial_s3_q[3]) << 18);
 
   always_ff @(posedge clk) begin
     product_s4_q <= {product[56:10], |product[9:0]};

@@ -79,6 +79,7 @@ module engine_core #(
   // phases of the sequencer
   localparam logic [3:0] PHASE_POWER = 4'd1;
   localparam logic [3:0] PHASE_COVARIANCE = 4'd4;
+  localparam logic [3:0] PHASE_COVARIANCE_DRAIN = 4'd5;
   localparam logic [3:0] PHASE_FACTOR = 4'd6;
   localparam logic [3:0] PHASE_SOLVE = 4'd8;
 
@@ -183,7 +184,7 @@ module engine_core #(
   logic [4:0]      snapshot_bits;
   logic            track_any;
   logic [11:0]     track_maximum;
-  logic [8:0][7:0] track_counts;
+  logic [8:0][7:0] track_totals;
   logic [15:0]     diagonal_maximum_q;
   logic [15:0]     pivot_minimum_q;
   logic [5:0]      covariance_shift;
@@ -206,7 +207,7 @@ module engine_core #(
     .snapshot_bits    (snapshot_bits),
     .loading          (loading),
     .pivot_floor      (pivot_floor),
-    .counts           (track_counts),
+    .totals           (track_totals),
     .bound_maximum    (track_maximum),
     .diagonal_maximum (diagonal_maximum_q),
     .pivot_minimum    (pivot_minimum_q),
@@ -301,6 +302,8 @@ module engine_core #(
   logic [3:0][47:0] lane_acc_im;
   logic [2:0]       out_kind;
   logic [11:0]      out_tag;
+  logic [2:0]       next_kind;
+  logic [11:0]      next_tag;
 
   // factor pass
   term_t            factor_term;
@@ -373,6 +376,7 @@ module engine_core #(
     .out_valid             (lane_out_valid),
     .out_kind              (out_kind),
     .out_tag               (out_tag),
+    .next_tag              (next_tag),
     .out_re                (lane_out_re),
     .out_im                (lane_out_im),
     .out_sat               (lane_out_sat),
@@ -870,7 +874,7 @@ module engine_core #(
     .dict_bits        (dict_bits),
     .track_any        (track_any),
     .track_maximum    (track_maximum),
-    .track_counts     (track_counts)
+    .track_totals     (track_totals)
   );
 
   // terms: the power, factor and solve passes run three cycles ahead of the
@@ -979,16 +983,18 @@ module engine_core #(
     end
   end
 
-  always_comb begin
-    snapshot_bits = 5'd0;
-    for (int i = 0; i < 16; i++) begin
-      if (snapshot_magnitude_q[i]) begin
-        snapshot_bits = 5'(i + 1);
-      end
-    end
-  end
+  bit_length #(.WIDTH(16), .LENGTH_WIDTH(5)) u_snapshot_bits (
+    .value  (snapshot_magnitude_q),
+    .length (snapshot_bits)
+  );
 
-  // store writes
+  // store writes, their index chosen by the phase
+  logic             covariance_phase;
+  logic             factor_phase;
+
+  assign covariance_phase = (phase == PHASE_COVARIANCE) | (phase == PHASE_COVARIANCE_DRAIN);
+  assign factor_phase = phase == PHASE_FACTOR;
+
   logic [3:0]       store_write;
   logic [3:0][4:0]  store_write_index;
   logic [3:0]       store_write_external;
@@ -999,7 +1005,7 @@ module engine_core #(
 
   for (genvar l = 0; l < 4; l++) begin : g_store_write
     assign store_write[l] = factor_store_write[l] | solve_store_write[l] | covariance_store_write[l];
-    assign store_write_index[l] = covariance_store_write[l] ? covariance_store_index[l] : (factor_store_write[l] ? factor_store_index[l] : solve_store_index[l]);
+    assign store_write_index[l] = covariance_phase ? covariance_store_index[l] : (factor_phase ? factor_store_index[l] : solve_store_index[l]);
     assign store_write_external[l] = covariance_store_write[l];
     assign store_external_data[l] = covariance_store_data[l];
   end
@@ -1057,6 +1063,8 @@ module engine_core #(
 
   assign out_kind = tag_kind_q[TAG_DELAY-1];
   assign out_tag = tag_value_q[TAG_DELAY-1];
+  assign next_kind = tag_kind_q[TAG_DELAY-2];
+  assign next_tag = tag_value_q[TAG_DELAY-2];
 
   always_ff @(posedge clk) begin
     if (rst_sync_n) begin
@@ -1158,23 +1166,17 @@ module engine_core #(
   end
 
   // u_cov writes are registered at the macro
-  logic            covariance_written_q;
-  logic [1:0][7:0] written_position_q;
-
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       cov_we <= 1'b0;
-      covariance_written_q <= 1'b0;
     end else begin
       cov_we <= covariance_cov_we | factor_cov_we;
-      covariance_written_q <= covariance_cov_we;
     end
   end
 
   always_ff @(posedge clk) begin
     cov_waddr <= covariance_cov_we ? covariance_cov_waddr : factor_cov_waddr;
     cov_wdata <= covariance_cov_we ? covariance_cov_wdata : factor_cov_wdata;
-    written_position_q <= written_position;
   end
 
   assign cov_re = factor_cov_re;
@@ -1182,22 +1184,45 @@ module engine_core #(
 
   // entries of column 0 go to the store of their row's lane, never two to one lane
   always_ff @(posedge clk) begin
-    if (rst_sync_n && covariance_written_q && written_position_q[0][3:0] == 4'd0 && written_position_q[1][3:0] == 4'd0) begin
-      assert (row_lane(written_position_q[0][7:4]) != row_lane(written_position_q[1][7:4]));
+    if (rst_sync_n && covariance_cov_we && written_position[0][3:0] == 4'd0 && written_position[1][3:0] == 4'd0) begin
+      assert (row_lane(written_position[0][7:4]) != row_lane(written_position[1][7:4]));
     end
   end
 
+  logic [3:0]       store_column_write;
+  logic [3:0][4:0]  store_column_index;
+  logic [3:0]       store_column_half;
+
   always_comb begin
-    covariance_store_write = 4'd0;
-    covariance_store_index = '0;
-    covariance_store_data = '0;
+    store_column_write = 4'd0;
+    store_column_index = '0;
+    store_column_half = 4'd0;
     for (int h = 0; h < 2; h++) begin
-      if (covariance_written_q && written_position_q[h][3:0] == 4'd0) begin
-        covariance_store_write[row_lane(written_position_q[h][7:4])] = 1'b1;
-        covariance_store_index[row_lane(written_position_q[h][7:4])] = row_base(written_position_q[h][7:4]);
-        covariance_store_data[row_lane(written_position_q[h][7:4])] = (h == 1) ? cov_wdata[63:32] : cov_wdata[31:0];
+      if (covariance_cov_we && written_position[h][3:0] == 4'd0) begin
+        store_column_write[row_lane(written_position[h][7:4])] = 1'b1;
+        store_column_index[row_lane(written_position[h][7:4])] = row_base(written_position[h][7:4]);
+        store_column_half[row_lane(written_position[h][7:4])] = (h == 1);
       end
     end
+  end
+
+  logic [3:0] store_column_half_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      covariance_store_write <= 4'd0;
+    end else begin
+      covariance_store_write <= store_column_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    covariance_store_index <= store_column_index;
+    store_column_half_q <= store_column_half;
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_column_data
+    assign covariance_store_data[l] = store_column_half_q[l] ? cov_wdata[63:32] : cov_wdata[31:0];
   end
 
   // loaded diagonal C_ii = sat16(rne(re(acc) + lam, e_R))

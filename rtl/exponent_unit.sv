@@ -5,7 +5,7 @@ module exponent_unit (
   input  logic [4:0]      snapshot_bits,
   input  logic [15:0]     loading,
   input  logic [15:0]     pivot_floor,
-  input  logic [8:0][7:0] counts,
+  input  logic [8:0][7:0] totals,
   input  logic [11:0]     bound_maximum,
   input  logic [15:0]     diagonal_maximum,
   input  logic [15:0]     pivot_minimum,
@@ -35,31 +35,48 @@ module exponent_unit (
   // Three stages: bit lengths, exponents, shifts. The sequencer waits for
   // them after the last input has settled.
 
-  function automatic logic [5:0] bit_length(input logic [15:0] value);
-    bit_length = 6'd0;
-    for (int i = 0; i < 16; i++) begin
-      if (value[i]) begin
-        bit_length = 6'(i + 1);
-      end
-    end
-  endfunction
-
   // stage 1: SUML and the bit lengths
   logic [15:0] weight;
   logic [15:0] floor_value;
   logic [15:0] diagonal_bound;
   logic [15:0] eigen_bound;
 
+  // SUML from the running totals of the bins at L <= v
   always_comb begin
-    weight = 16'd0;
-    for (int v = 0; v < 9; v++) begin
-      weight = weight + (16'(counts[v]) << v);
+    weight = 16'(totals[8]) << 8;
+    for (int v = 0; v < 8; v++) begin
+      weight = weight - (16'(totals[v]) << v);
     end
   end
 
   assign floor_value = (pivot_floor == 16'd0) ? 16'd1 : pivot_floor;
   assign diagonal_bound = (diagonal_maximum > floor_value) ? diagonal_maximum : floor_value;
   assign eigen_bound = (loading >= 16'd4) ? (loading >> 2) : floor_value;
+
+  logic [5:0]  floor_bits;
+  logic [5:0]  diagonal_bits;
+  logic [5:0]  eigen_bits;
+  logic [5:0]  pivot_bits;
+
+  bit_length #(.WIDTH(16), .LENGTH_WIDTH(6)) u_floor_bits (
+    .value  (floor_value),
+    .length (floor_bits)
+  );
+
+  bit_length #(.WIDTH(16), .LENGTH_WIDTH(6)) u_diagonal_bits (
+    .value  (diagonal_bound),
+    .length (diagonal_bits)
+  );
+
+  bit_length #(.WIDTH(16), .LENGTH_WIDTH(6)) u_eigen_bits (
+    .value  (eigen_bound),
+    .length (eigen_bits)
+  );
+
+  bit_length #(.WIDTH(16), .LENGTH_WIDTH(6)) u_pivot_bits (
+    .value  (pivot_minimum),
+    .length (pivot_bits)
+  );
 
   logic [15:0] weight_q;
   logic [15:0] floor_q;
@@ -72,10 +89,10 @@ module exponent_unit (
   always_ff @(posedge clk) begin
     weight_q <= weight;
     floor_q <= floor_value;
-    floor_bits_q <= bit_length(floor_value);
-    diagonal_bits_q <= bit_length(diagonal_bound);
-    eigen_bits_q <= bit_length(eigen_bound);
-    pivot_bits_q <= bit_length(pivot_minimum);
+    floor_bits_q <= floor_bits;
+    diagonal_bits_q <= diagonal_bits;
+    eigen_bits_q <= eigen_bits;
+    pivot_bits_q <= pivot_bits;
     maximum_q <= bound_maximum;
   end
 
@@ -88,7 +105,14 @@ module exponent_unit (
     substitution_exponent = (half > 9'sd15) ? half - 9'sd15 : 9'sd0;
   endfunction
 
+  logic [5:0]        weight_bits;
   logic [5:0]        exponent_bound_q;
+
+  bit_length #(.WIDTH(16), .LENGTH_WIDTH(6)) u_weight_bits (
+    .value  (weight_q),
+    .length (weight_bits)
+  );
+
   logic [3:0]        fraction_q;
   logic signed [8:0] w_exponent_q;
   logic signed [8:0] z_exponent_q;
@@ -98,7 +122,7 @@ module exponent_unit (
 
   // F_L = 15 - max(1, ceil2(16 - blen(floor)))
   always_ff @(posedge clk) begin
-    exponent_bound_q <= bit_length(weight_q) + 6'd16 + {1'b0, dict_bits};
+    exponent_bound_q <= weight_bits + 6'd16 + {1'b0, dict_bits};
     fraction_q <= 4'(6'd15 - ((floor_bits_q >= 6'd15) ? 6'd1 : ((6'd17 - floor_bits_q) >> 1)));
     w_exponent_q <= substitution_exponent(dict_bits, diagonal_bits_q, eigen_bits_q);
     z_exponent_q <= substitution_exponent(snapshot_bits, diagonal_bits_q, eigen_bits_q);

@@ -20,6 +20,7 @@ module factor_pass (
   input  logic [3:0]            out_valid,
   input  logic [2:0]            out_kind,
   input  logic [11:0]           out_tag,
+  input  logic [11:0]           next_tag,
   input  logic [3:0][15:0]      out_re,
   input  logic [3:0][15:0]      out_im,
   input  logic [3:0]            out_sat,
@@ -552,11 +553,27 @@ module factor_pass (
 
   assign scale_row = scale_pipe_row_q[1];
   assign scale_column = scale_pipe_column_q[1];
-  assign scale_half = (scale_column == 4'd0) ? ENTRY_HALF[{scale_row, 4'd0}] : row_lane(scale_row)[0];
+  logic       read_half;
+  logic [1:0] scale_pipe_half_q;
+  logic [23:0] pipe_mantissa_q;
+  logic [5:0]  pipe_shift_q;
+
+  assign read_half = (read_column == 4'd0) ? ENTRY_HALF[{read_row, 4'd0}] : row_lane(read_row)[0];
+
+  // the reciprocal of the column being scaled, kept from the unit's output
+  always_ff @(posedge clk) begin
+    scale_pipe_half_q <= {scale_pipe_half_q[0], read_half};
+    if (reciprocal_out) begin
+      pipe_mantissa_q <= reciprocal_mantissa;
+      pipe_shift_q <= reciprocal_shift;
+    end
+  end
+
+  assign scale_half = scale_pipe_half_q[1];
 
   // the first entry of a column meets the reciprocal at the unit's output
-  assign column_mantissa = scale_pipe_first_q[1] ? reciprocal_mantissa : mantissas[scale_column];
-  assign column_shift = scale_pipe_first_q[1] ? reciprocal_shift : shifts[scale_column];
+  assign column_mantissa = scale_pipe_first_q[1] ? reciprocal_mantissa : pipe_mantissa_q;
+  assign column_shift = scale_pipe_first_q[1] ? reciprocal_shift : pipe_shift_q;
 
   // quotients q16_i once the last pivot reciprocal is written
   always_ff @(posedge clk) begin
@@ -580,28 +597,56 @@ module factor_pass (
     end
   end
 
+  // scale unit inputs, registered here
+  logic        input_valid;
+  logic [15:0] input_re;
+  logic [15:0] input_im;
+  logic [23:0] input_multiplier;
+  logic [5:0]  input_shift;
+  logic [8:0]  input_tag;
+
   always_comb begin
-    scale_valid = 1'b0;
-    scale_re = 16'd0;
-    scale_im = 16'd0;
-    scale_multiplier = 24'd0;
-    scale_shift = 6'd0;
-    scale_tag = 9'd0;
+    input_valid = 1'b0;
+    input_re = 16'd0;
+    input_im = 16'd0;
+    input_multiplier = 24'd0;
+    input_shift = 6'd0;
+    input_tag = 9'd0;
     if (scale_pipe_q[1]) begin
-      scale_valid = 1'b1;
-      scale_re = scale_half ? cov_rdata[47:32] : cov_rdata[15:0];
-      scale_im = scale_half ? cov_rdata[63:48] : cov_rdata[31:16];
-      scale_multiplier = column_mantissa;
-      scale_shift = 6'(7'd70 - {1'b0, column_shift} - {3'd0, factor_bits});
-      scale_tag = {1'b0, scale_row, scale_column};
+      input_valid = 1'b1;
+      input_re = scale_half ? cov_rdata[47:32] : cov_rdata[15:0];
+      input_im = scale_half ? cov_rdata[63:48] : cov_rdata[31:16];
+      input_multiplier = column_mantissa;
+      input_shift = 6'(7'd70 - {1'b0, column_shift} - {3'd0, factor_bits});
+      input_tag = {1'b0, scale_row, scale_column};
     end else if (quotient_pass_q) begin
-      scale_valid = 1'b1;
-      scale_re = quotients[quotient_row_q[3:0]][15:0];
-      scale_im = quotients[quotient_row_q[3:0]][31:16];
-      scale_multiplier = mantissas[quotient_row_q[3:0]];
-      scale_shift = 6'(7'd71 - {1'b0, shifts[quotient_row_q[3:0]]} - {1'b0, quotient_bits});
-      scale_tag = {1'b1, 4'd0, quotient_row_q[3:0]};
+      input_valid = 1'b1;
+      input_re = quotients[quotient_row_q[3:0]][15:0];
+      input_im = quotients[quotient_row_q[3:0]][31:16];
+      input_multiplier = mantissas[quotient_row_q[3:0]];
+      input_shift = 6'(7'd71 - {1'b0, shifts[quotient_row_q[3:0]]} - {1'b0, quotient_bits});
+      input_tag = {1'b1, 4'd0, quotient_row_q[3:0]};
     end
+  end
+
+  logic scale_first_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      scale_valid <= 1'b0;
+      scale_first_q <= 1'b0;
+    end else begin
+      scale_valid <= input_valid;
+      scale_first_q <= scale_pipe_q[1] & scale_pipe_first_q[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scale_re <= input_re;
+    scale_im <= input_im;
+    scale_multiplier <= input_multiplier;
+    scale_shift <= input_shift;
+    scale_tag <= input_tag;
   end
 
   // critical entry L16 of the next column: captured when it leaves the unit
@@ -620,7 +665,7 @@ module factor_pass (
       last_pipe_q <= '0;
     end else begin
       // ready two cycles ahead of the captured entry, as the term needs it
-      last_pipe_q <= {last_pipe_q, scale_pipe_q[1] & scale_pipe_first_q[1]};
+      last_pipe_q <= {last_pipe_q, scale_first_q};
       if (emit && state_q == WAIT_LAST) begin
         last_ready_q <= 1'b0;
       end else if (last_pipe_q[LAST_DELAY-1]) begin
@@ -678,10 +723,20 @@ module factor_pass (
   logic [6:0] g_pending_address_q;
   logic [63:0] g_pending_data_q;
 
+  // the store index is formed a cycle ahead from the next tag
   for (genvar l = 0; l < 4; l++) begin : g_store
+    logic [2:0] next_position;
+    logic [3:0] next_row;
+
+    assign next_position = rows_below(2'(l), next_tag[3:0]) + 3'(next_tag[5:4]);
+    assign next_row = lane_row(l, int'(next_position));
+
+    always_ff @(posedge clk) begin
+      store_write_index[l] <= row_base(next_row) + 5'(next_tag[3:0]);
+    end
+
     assign g_lane[l] = (out_kind == KIND_FACTOR) & out_valid[l] & (out_rows[l] != out_column);
     assign store_write[l] = g_lane[l];
-    assign store_write_index[l] = row_base(out_rows[l]) + 5'(out_column);
   end
 
   logic [6:0] g_word;

@@ -55,14 +55,14 @@ module reciprocal_unit #(
   logic [47:0] normalized_q;
   logic [5:0]  shift_q;
 
-  always_comb begin
-    leading = 6'd47;
-    for (int i = 0; i < 48; i++) begin
-      if (value_q[i]) begin
-        leading = 6'(47 - i);
-      end
-    end
-  end
+  logic [5:0] value_bits;
+
+  bit_length #(.WIDTH(48), .LENGTH_WIDTH(6)) u_value_bits (
+    .value  (value_q),
+    .length (value_bits)
+  );
+
+  assign leading = 6'd48 - value_bits;
 
   assign normalized = value_q << leading;
 

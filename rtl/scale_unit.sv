@@ -57,14 +57,10 @@ module scale_unit #(
   logic signed [11:0] raised;
   logic signed [11:0] base;
 
-  always_comb begin
-    power_bits = 5'd0;
-    for (int i = 0; i < 24; i++) begin
-      if (in_multiplier[i]) begin
-        power_bits = 5'(i + 1);
-      end
-    end
-  end
+  bit_length #(.WIDTH(24), .LENGTH_WIDTH(5)) u_power_bits (
+    .value  (in_multiplier),
+    .length (power_bits)
+  );
 
   assign base = $signed(operand_base);
   assign trim = $signed({7'd0, power_bits}) + $signed({7'd0, dict_bits}) - 12'sd15;

@@ -86,21 +86,19 @@ module sequencer (
   assign read_bank = ~write_bank;
 
   // cell configuration, sampled at the start
-  function automatic logic [4:0] bit_length(input logic [15:0] value);
-    bit_length = 5'd0;
-    for (int i = 0; i < 16; i++) begin
-      if (value[i]) begin
-        bit_length = 5'(i + 1);
-      end
-    end
-  endfunction
+  logic [4:0] peak_bits;
+
+  bit_length #(.WIDTH(16), .LENGTH_WIDTH(5)) u_peak_bits (
+    .value  (dict_peak),
+    .length (peak_bits)
+  );
 
   always_ff @(posedge clk) begin
     if (start_cell) begin
       iterations_q <= cfg_iterations;
       loading <= cfg_loading;
       pivot_floor <= cfg_pivot_floor;
-      dict_bits <= bit_length(dict_peak);
+      dict_bits <= peak_bits;
       tag_q <= snap_tag;
       first_bank_q <= res_valid & ~res_bank;
     end
