@@ -46,7 +46,7 @@ Data flow
    * - Unit
      - Function
    * - snapshot_ingest
-     - west port registers, framing check, two snapshot buffers behind one clock gate
+     - west port registers, framing check, two snapshot buffers with a clock gate for each beat slot
    * - dictionary reader
      - reads a bin's two dictionary words on successive cycles into holding registers, the two banks serving alternate bins
    * - scale_unit
