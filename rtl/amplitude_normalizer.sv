@@ -37,10 +37,7 @@ module amplitude_normalizer #(
   logic             zero_s2_q;
   logic [10:0]      offset_s2_q;
 
-  bit_length #(.WIDTH(WIDTH), .LENGTH_WIDTH(7)) u_bits (
-    .value  (magnitude_s1_q),
-    .length (bits)
-  );
+  assign bits = 7'(core_tables::bit_length(64'(magnitude_s1_q)));
 
   always_ff @(posedge clk) begin
     re_s2_q <= re_s1_q;

@@ -225,10 +225,7 @@ module bin_power_unit #(
   assign power = write_word[63:40];
   assign exponent_q = write_word[39:32];
 
-  bit_length #(.WIDTH(24), .LENGTH_WIDTH(5)) u_power_bits (
-    .value  (power),
-    .length (power_bits)
-  );
+  assign power_bits = 5'(core_tables::bit_length(64'(power)));
 
   assign trim = $signed({7'd0, power_bits}) + $signed({7'd0, dict_bits}) - 12'sd15;
   assign bound = $signed({{3{exponent_q[7]}}, exponent_q, 1'b0}) + 12'sd7 + ((trim > 12'sd0) ? trim : 12'sd0);

@@ -304,4 +304,23 @@ package core_tables;
     row_round = 2'({1'b0, i[3:2]} - rows_below(row_lane(i), j));
   endfunction
 
+  // Bit length of an unsigned value, zero-extended to 64 bits. Bit i of the
+  // upper OR is set when any bit from i up is set, built in six levels, so
+  // the depth does not grow with the width of the value.
+  function automatic logic [6:0] bit_length(input logic [63:0] value);
+    logic [63:0] upper;
+    logic [63:0] highest;
+    upper = value;
+    for (int span = 1; span < 64; span = span * 2) begin
+      upper = upper | (upper >> span);
+    end
+    highest = value & ~(upper >> 1);
+    bit_length = 7'd0;
+    for (int i = 0; i < 64; i++) begin
+      if (highest[i]) begin
+        bit_length = bit_length | 7'(i + 1);
+      end
+    end
+  endfunction
+
 endpackage

@@ -983,10 +983,7 @@ module engine_core #(
     end
   end
 
-  bit_length #(.WIDTH(16), .LENGTH_WIDTH(5)) u_snapshot_bits (
-    .value  (snapshot_magnitude_q),
-    .length (snapshot_bits)
-  );
+  assign snapshot_bits = 5'(core_tables::bit_length(64'(snapshot_magnitude_q)));
 
   // store writes, their index chosen by the phase
   logic             covariance_phase;

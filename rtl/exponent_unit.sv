@@ -58,25 +58,13 @@ module exponent_unit (
   logic [5:0]  eigen_bits;
   logic [5:0]  pivot_bits;
 
-  bit_length #(.WIDTH(16), .LENGTH_WIDTH(6)) u_floor_bits (
-    .value  (floor_value),
-    .length (floor_bits)
-  );
+  assign floor_bits = 6'(core_tables::bit_length(64'(floor_value)));
 
-  bit_length #(.WIDTH(16), .LENGTH_WIDTH(6)) u_diagonal_bits (
-    .value  (diagonal_bound),
-    .length (diagonal_bits)
-  );
+  assign diagonal_bits = 6'(core_tables::bit_length(64'(diagonal_bound)));
 
-  bit_length #(.WIDTH(16), .LENGTH_WIDTH(6)) u_eigen_bits (
-    .value  (eigen_bound),
-    .length (eigen_bits)
-  );
+  assign eigen_bits = 6'(core_tables::bit_length(64'(eigen_bound)));
 
-  bit_length #(.WIDTH(16), .LENGTH_WIDTH(6)) u_pivot_bits (
-    .value  (pivot_minimum),
-    .length (pivot_bits)
-  );
+  assign pivot_bits = 6'(core_tables::bit_length(64'(pivot_minimum)));
 
   logic [15:0] weight_q;
   logic [15:0] floor_q;
@@ -108,10 +96,7 @@ module exponent_unit (
   logic [5:0]        weight_bits;
   logic [5:0]        exponent_bound_q;
 
-  bit_length #(.WIDTH(16), .LENGTH_WIDTH(6)) u_weight_bits (
-    .value  (weight_q),
-    .length (weight_bits)
-  );
+  assign weight_bits = 6'(core_tables::bit_length(64'(weight_q)));
 
   logic [3:0]        fraction_q;
   logic signed [8:0] w_exponent_q;

@@ -57,10 +57,7 @@ module reciprocal_unit #(
 
   logic [5:0] value_bits;
 
-  bit_length #(.WIDTH(48), .LENGTH_WIDTH(6)) u_value_bits (
-    .value  (value_q),
-    .length (value_bits)
-  );
+  assign value_bits = 6'(core_tables::bit_length(64'(value_q)));
 
   assign leading = 6'd48 - value_bits;
 

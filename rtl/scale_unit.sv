@@ -57,10 +57,7 @@ module scale_unit #(
   logic signed [11:0] raised;
   logic signed [11:0] base;
 
-  bit_length #(.WIDTH(24), .LENGTH_WIDTH(5)) u_power_bits (
-    .value  (in_multiplier),
-    .length (power_bits)
-  );
+  assign power_bits = 5'(core_tables::bit_length(64'(in_multiplier)));
 
   assign base = $signed(operand_base);
   assign trim = $signed({7'd0, power_bits}) + $signed({7'd0, dict_bits}) - 12'sd15;

@@ -88,10 +88,7 @@ module sequencer (
   // cell configuration, sampled at the start
   logic [4:0] peak_bits;
 
-  bit_length #(.WIDTH(16), .LENGTH_WIDTH(5)) u_peak_bits (
-    .value  (dict_peak),
-    .length (peak_bits)
-  );
+  assign peak_bits = 5'(core_tables::bit_length(64'(dict_peak)));
 
   always_ff @(posedge clk) begin
     if (start_cell) begin
