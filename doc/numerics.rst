@@ -276,7 +276,7 @@ Groups may run in any order, and the lanes take one bin a cycle with no gap betw
 Factor
 ------
 
-The covariance is factored as C = L D L^H, with L unit lower triangular, by columns (left-looking). G = L D is formed over C in u_cov, L goes to u_fac, and the pivots d_j and their reciprocals stay in flops.
+The covariance is factored as C = L D L^H, with L unit lower triangular, by columns (left-looking). Each row's G = L D is kept in the store of the lane that owns the row and is also written to u_cov, where the scale unit reads it to form L. L goes to u_fac, and the pivots d_j and their reciprocals stay in flops.
 
 Factor scale
 ^^^^^^^^^^^^
@@ -293,7 +293,7 @@ Recurrences
 For column j from 0 to 15, in C LSBs with F_L fractional bits:
 
 * pivot: acc = C_jj 2^F_L - sum over m < j of G16_jm conj(L16_jm), and dr = sat16(rne(re(acc), F_L)). If dr <= floor, then d_j = floor and the pivot_clamped flag is set, otherwise d_j = dr. d_j is 16 bits unsigned.
-* for every row i > j: acc = C_ij 2^F_L - sum over m < j of G16_im conj(L16_jm), G16_ij = sat16(rne(acc, F_L)), written back over C_ij.
+* for every row i > j: acc = C_ij 2^F_L - sum over m < j of G16_im conj(L16_jm), G16_ij = sat16(rne(acc, F_L)), kept in the lane's store and written to u_cov.
 * for every row i > j: L16_ij = sat16(rne(G16_ij rm_j, 70 - s_j - F_L)), formed by the scale unit from the pivot's reciprocal (rm_j, s_j) and stored in u_fac.
 
 In column 0 no product terms exist, so d_0 and G16_i0 are C_00 and C_i0 (clamped to the floor for d_0). The load term C 2^F_L is the product of C and the constant 2^F_L. Every accumulator stays below 2^35.
@@ -394,7 +394,7 @@ Cycle schedule
 
 An iteration may take at most 42,000 / LANES cycles. Only a lane count whose schedule meets that limit is eligible, and the count chosen must also meet it in the measured iteration_cycles figure.
 
-The schedule rests on these latencies, which the RTL must not exceed: a dependent term enters a lane 6 cycles after the term whose output it needs, the reciprocal unit takes 30 cycles, the scale unit 3, and a u_fac entry reaches the distribution register 4 cycles after the scale unit.
+The schedule rests on these latencies, which the RTL must not exceed: a dependent term enters a lane 6 cycles after the term whose output it needs, the reciprocal unit takes 30 cycles, and the scale unit with its path back to the distribution register takes 7. The model counts the scale unit as 3 cycles and the u_fac read as 4. The RTL's scale unit takes 4, and it takes the next column's first L16 from a register at the scale unit's output instead of reading it back from u_fac, so the chain is no longer than the model's.
 
 .. list-table::
    :header-rows: 1

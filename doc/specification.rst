@@ -93,12 +93,12 @@ Memories
      - fakeregfile_128x64
      - 128 x 64
      - 1R1W
-     - off-diagonal covariance entries, overwritten by the unnormalized factor G = L D
+     - off-diagonal covariance entries in words 0 to 59, and the unnormalized factor G = L D of the two latest columns in words 64 to 79
    * - u_fac
      - fakeregfile_128x64
      - 128 x 64
      - 1R1W
-     - off-diagonal factor entries L
+     - off-diagonal factor entries L, rows i and i + 1 of a column in one word
 
 The dictionary holds 128 bins of 16 channels of 32 bits, which fills both banks. Bin k lives in bank k mod 2 as four words, channels 4g to 4g+3 in word g. A covariance group needs two words of each bin, and both lie in that bin's bank, so each bank reads its bin's two words on successive cycles while the other bank does the same for the next bin. Both banks are then busy every cycle of the pass and the lanes take one bin a cycle.
 
