@@ -1,2 +1,4 @@
 include tools/tools.mk
+include tools/verify.mk
 include flow/Makefile
+include checks/checks.mk

@@ -1,0 +1,137 @@
+CHECKS = build/checks
+
+# the layouts checked; make signoff passes the routed ones
+EQUIV_STAGE ?= 5_scan_stitch
+PLACED_STAGE ?= 7_detail_place
+ACCUMULATOR_LAYOUT ?= $(B)/$(PLACED_STAGE).odb
+ACCUMULATOR_SPEF ?=
+
+SLVT_LIMIT = 32
+# above about 65% legalization on this kit has cost paths a tenth of the clock
+UTILIZATION_LIMIT ?= 65
+
+LANES := $(shell sed -n 's/^ *localparam int LANES = \([0-9]*\);.*/\1/p' rtl/doa_engine.sv)
+DESIGN_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FAULTS = tests/cases/check_faults
+
+.PHONY: checks checks-fail equiv equiv-fails scan-shift scan-shift-fails reset-x reset-x-fails slvt slvt-fails \
+    utilization utilization-fails accumulator-paths accumulator-paths-fails
+
+checks: equiv scan-shift reset-x slvt utilization accumulator-paths
+checks-fail: equiv-fails scan-shift-fails reset-x-fails slvt-fails utilization-fails accumulator-paths-fails
+
+# netlists of a stage's database, with and without the scan outputs; FAULT names a script that damages it first
+$(CHECKS)/netlist/%.v: $(B)/%.odb checks/netlist.tcl
+	@mkdir -p $(@D)
+	@env INPUT_DB=$< NETLIST=$@ FUNCTIONAL_NETLIST=$(@D)/$*_functional.v $(PNR) checks/netlist.tcl > $(@D)/$*.log 2>&1 \
+	    || { tail -n 20 $(@D)/$*.log; echo "CHECK FAIL: no netlist from $<"; exit 1; }
+
+# equivalence of the last netlist of the flow with the RTL
+equiv: $(CHECKS)/netlist/$(EQUIV_STAGE).v
+	@$(EQUIV_RUN) $(CHECKS)/equiv/$(EQUIV_STAGE) $(CHECKS)/netlist/$(EQUIV_STAGE)_functional.v $(EQUIV_HINTS)
+
+equiv-fails: $(CHECKS)/netlist/$(EQUIV_STAGE).v
+	@mkdir -p $(CHECKS)/equiv
+	@sed -f $(FAULTS)/equiv_netlist.sed $(CHECKS)/netlist/$(EQUIV_STAGE)_functional.v > $(CHECKS)/netlist/faulty_functional.v
+	@if cmp -s $(CHECKS)/netlist/$(EQUIV_STAGE)_functional.v $(CHECKS)/netlist/faulty_functional.v; then \
+	    echo "CHECK FAIL: $(FAULTS)/equiv_netlist.sed changed nothing"; exit 1; fi
+	@if $(EQUIV_RUN) $(CHECKS)/equiv/faulty $(CHECKS)/netlist/faulty_functional.v $(EQUIV_HINTS) > $(CHECKS)/equiv/faulty.log 2>&1; then \
+	    cat $(CHECKS)/equiv/faulty.log; echo "CHECK FAIL: equivalence passed a faulty netlist"; exit 1; fi
+	@grep -q 'EQUIV FAIL: not equivalent' $(CHECKS)/equiv/faulty.log \
+	    || { cat $(CHECKS)/equiv/faulty.log; echo "CHECK FAIL: equivalence failed on the faulty netlist for another reason"; exit 1; }
+	@echo "equivalence fails as it should with irq and reg_ack swapped:"
+	@cat $(CHECKS)/equiv/faulty.log
+
+# scan shift through every chain on the placed netlist, with cell models from the Liberty views; the clock gate has
+# no function there, so its own model is taken
+CELL_MODELS = $(CHECKS)/cells/cells.v $(CHECKS)/cells/macros.v models/ICGx1_ASAP7_75t_L.v
+$(CHECKS)/cells/cells.v: $(SLOW_LIB_FILES) $(MACRO_LIBS)
+	@mkdir -p $(@D)
+	@TMPDIR=/tmp yosys -q -l $(@D)/yosys.log -p "$(foreach lib,$(SLOW_LIB_FILES),read_liberty -ignore_miss_func $(lib);) \
+	    write_verilog -noattr $@; design -reset; $(foreach lib,$(MACRO_LIBS),read_liberty -lib $(lib);) \
+	    write_verilog -noattr -blackboxes $(@D)/macros.v" > /dev/null || { echo "CHECK FAIL: no cell models"; rm -f $@; exit 1; }
+$(CHECKS)/cells/macros.v: $(CHECKS)/cells/cells.v
+
+chain_lengths = $(shell awk '{ length_of[$$1]++ } END { for (chain = 0; chain < 8; chain++) printf "+length%d=%d ", chain, length_of[chain] }' $(1))
+
+scan-shift: $(CHECKS)/netlist/$(PLACED_STAGE).v $(CELL_MODELS)
+	@$(SIM_RUN) $(CHECKS)/scan/$(PLACED_STAGE).log "SCAN SHIFT PASS" scan_shift_tb $(CELL_MODELS) \
+	    $(CHECKS)/netlist/$(PLACED_STAGE).v checks/scan_shift_tb.sv $(call chain_lengths,$(B)/scan_chains.txt)
+
+scan-shift-fails: $(B)/$(PLACED_STAGE).odb $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/scan
+	@env INPUT_DB=$< NETLIST=$(CHECKS)/scan/broken.v FUNCTIONAL_NETLIST=$(CHECKS)/scan/broken_functional.v \
+	    FAULT=$(FAULTS)/scan_bypass.tcl SCAN_CHAINS=$(B)/scan_chains.txt $(PNR) checks/netlist.tcl > $(CHECKS)/scan/broken_netlist.log 2>&1 \
+	    || { tail -n 20 $(CHECKS)/scan/broken_netlist.log; echo "CHECK FAIL: no netlist with a broken chain"; exit 1; }
+	@if $(SIM_RUN) $(CHECKS)/scan/broken.log "SCAN SHIFT PASS" scan_shift_tb $(CELL_MODELS) $(CHECKS)/scan/broken.v \
+	    checks/scan_shift_tb.sv $(call chain_lengths,$(B)/scan_chains.txt) > $(CHECKS)/scan/broken.out; then \
+	    cat $(CHECKS)/scan/broken.out; echo "CHECK FAIL: scan shift passed a broken chain"; exit 1; fi
+	@grep -q '^chain 3: bit' $(CHECKS)/scan/broken.out && ! grep -q '^chain [0-24-7]: bit' $(CHECKS)/scan/broken.out \
+	    || { cat $(CHECKS)/scan/broken.out; echo "CHECK FAIL: scan shift did not find chain 3 alone broken"; exit 1; }
+	@echo "scan shift fails as it should with the 100th flop of chain 3 bypassed:"
+	@grep '^chain' $(CHECKS)/scan/broken.out
+
+# four states on the RTL: no control output unknown after a short reset
+reset-x:
+	@$(SIM_RUN) $(CHECKS)/reset_x/rtl.log "RESET X PASS" reset_x_tb $(DESIGN_SOURCES) checks/reset_x_tb.sv
+
+RESET_FAULT_FILE = $(shell sed -n 's/^# file: //p' $(FAULTS)/reset_x.sed)
+reset-x-fails:
+	@mkdir -p $(CHECKS)/reset_x/fault
+	@sed -f $(FAULTS)/reset_x.sed $(RESET_FAULT_FILE) > $(CHECKS)/reset_x/fault/$(notdir $(RESET_FAULT_FILE))
+	@if cmp -s $(RESET_FAULT_FILE) $(CHECKS)/reset_x/fault/$(notdir $(RESET_FAULT_FILE)); then \
+	    echo "CHECK FAIL: $(FAULTS)/reset_x.sed changed nothing"; exit 1; fi
+	@if $(SIM_RUN) $(CHECKS)/reset_x/fault.log "RESET X PASS" reset_x_tb \
+	    $(patsubst $(RESET_FAULT_FILE),$(CHECKS)/reset_x/fault/$(notdir $(RESET_FAULT_FILE)),$(DESIGN_SOURCES)) \
+	    checks/reset_x_tb.sv > $(CHECKS)/reset_x/fault.out; then \
+	    cat $(CHECKS)/reset_x/fault.out; echo "CHECK FAIL: the reset check passed a register without reset"; exit 1; fi
+	@grep -q '^reg_ack *unknown in [1-9]' $(CHECKS)/reset_x/fault.out \
+	    || { cat $(CHECKS)/reset_x/fault.out; echo "CHECK FAIL: the reset check missed reg_ack"; exit 1; }
+	@echo "the reset check fails as it should with reg_ack left without reset:"
+	@grep 'unknown in' $(CHECKS)/reset_x/fault.out
+
+# SLVT share and utilization of the placed design
+slvt: $(B)/$(PLACED_STAGE).odb
+	@tclsh checks/slvt_share.tcl $(B)/$(PLACED_STAGE).def $(SLVT_LIMIT) "$(MACROS)"
+
+slvt-fails:
+	@if tclsh checks/slvt_share.tcl $(FAULTS)/slvt.def $(SLVT_LIMIT) "$(MACROS)" > $(CHECKS)/slvt_fault.out; then \
+	    cat $(CHECKS)/slvt_fault.out; echo "CHECK FAIL: the SLVT check passed a DEF with too many SLVT cells"; exit 1; fi
+	@echo "the SLVT check fails as it should on $(FAULTS)/slvt.def:"
+	@tail -n 1 $(CHECKS)/slvt_fault.out
+
+UTILIZATION_RUN = openroad -exit -no_init -no_splash checks/utilization.tcl
+utilization: $(B)/$(PLACED_STAGE).odb
+	@env LAYOUT=$(B)/$(PLACED_STAGE).def UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) $(UTILIZATION_RUN) > $(CHECKS)/utilization.log 2>&1 \
+	    || { grep -v '^\[INFO' $(CHECKS)/utilization.log; exit 1; }
+	@sed -n '/^utilization of/,$$p' $(CHECKS)/utilization.log
+
+utilization-fails:
+	@mkdir -p $(CHECKS)
+	@if env LAYOUT=$(FAULTS)/utilization.def UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) $(UTILIZATION_RUN) > $(CHECKS)/utilization_fault.log 2>&1; then \
+	    cat $(CHECKS)/utilization_fault.log; echo "CHECK FAIL: the utilization check passed an overfull core"; exit 1; fi
+	@grep -q 'UTILIZATION FAIL: standard cells and macros fill' $(CHECKS)/utilization_fault.log \
+	    || { cat $(CHECKS)/utilization_fault.log; echo "CHECK FAIL: the utilization check failed for another reason"; exit 1; }
+	@echo "the utilization check fails as it should on $(FAULTS)/utilization.def:"
+	@grep 'UTILIZATION FAIL' $(CHECKS)/utilization_fault.log
+
+# every accumulator feedback path at SS with OCV, each lane on its own
+ACCUMULATOR_RUN = $(PNR) checks/accumulator_paths.tcl
+accumulator-paths: $(ACCUMULATOR_LAYOUT)
+	@mkdir -p $(CHECKS)
+	@env LAYOUT=$(ACCUMULATOR_LAYOUT) SPEF=$(ACCUMULATOR_SPEF) LANES=$(LANES) ACCUMULATOR_BITS=48 REPORT=$(CHECKS)/accumulator_paths.txt \
+	    $(ACCUMULATOR_RUN) \
+	    > $(CHECKS)/accumulator_paths.log 2>&1 || { sed -n '/^accumulator feedback/,$$p' $(CHECKS)/accumulator_paths.log; exit 1; }
+	@sed -n '/^accumulator feedback/,$$p' $(CHECKS)/accumulator_paths.log
+
+accumulator-paths-fails: $(ACCUMULATOR_LAYOUT)
+	@mkdir -p $(CHECKS)
+	@cat $(SDC_FILE) $(FAULTS)/accumulator.sdc > $(CHECKS)/accumulator_fault.sdc
+	@if env LAYOUT=$(ACCUMULATOR_LAYOUT) SDC_FILE=$(CHECKS)/accumulator_fault.sdc LANES=$$(($(LANES) + 1)) ACCUMULATOR_BITS=48 \
+	    REPORT=$(CHECKS)/accumulator_fault.txt $(ACCUMULATOR_RUN) > $(CHECKS)/accumulator_fault.log 2>&1; then \
+	    cat $(CHECKS)/accumulator_fault.txt; echo "CHECK FAIL: the accumulator report passed faulty constraints"; exit 1; fi
+	@for miss in 'lane 0 acc_re_q: slack -' 'lane 1 acc_re_q: the path to .* is not a single-cycle' \
+	    'lane 2 acc_im_q: 1 of 48 bits have no feedback path' 'lane $(LANES) acc_re_q has 0 flops'; do \
+	    grep -q "$$miss" $(CHECKS)/accumulator_fault.log || { echo "CHECK FAIL: the accumulator report missed: $$miss"; exit 1; }; done
+	@echo "the accumulator report fails as it should with faulty constraints and one lane too many:"
+	@sed -n '/^lane register/,$$p' $(CHECKS)/accumulator_fault.log | grep -v '^ *$$' | head -n 16

@@ -1,0 +1,6 @@
+
+# deliberate faults for the accumulator report: 600 ps of setup uncertainty, a multicycle path into lane 1 and a
+# false path into bit 5 of lane 2
+set_clock_uncertainty -setup 600 [get_clocks clk]
+set_multicycle_path 2 -setup -to [get_pins {u_core.u_lanes.g_lane\[1\].u_lane.u_accumulator.acc_re_q*/D}]
+set_false_path -to [get_pins {u_core.u_lanes.g_lane\[2\].u_lane.u_accumulator.acc_im_q\[5\]*/D}]
