@@ -323,4 +323,24 @@ package core_tables;
     end
   endfunction
 
+  // Square of a signed value. A negative value enters as its one's complement
+  // f, because a^2 = f^2 + 2f + 1, and f^2 takes each cross product once at
+  // twice its weight, which halves the partial products of a multiplier.
+  function automatic logic [31:0] square(input logic [15:0] value);
+    logic        negative;
+    logic [14:0] folded;
+    logic [31:0] row;
+    negative = value[15];
+    folded = value[14:0] ^ {15{negative}};
+    square = {16'd0, negative ? {folded, 1'b1} : 16'd0};
+    for (int i = 0; i < 15; i++) begin
+      row = '0;
+      row[2*i] = folded[i];
+      for (int j = i + 1; j < 15; j++) begin
+        row[i+j+1] = folded[i] & folded[j];
+      end
+      square = square + row;
+    end
+  endfunction
+
 endpackage

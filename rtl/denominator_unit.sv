@@ -1,6 +1,6 @@
 module denominator_unit #(
   parameter int LANES = 4,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 3
 ) (
   input  logic                   clk,
   input  logic                   rst_sync_n,
@@ -65,10 +65,10 @@ module denominator_unit #(
       lane_q <= 2'd0;
     end else begin
       if (push_valid) begin
-        tail_q <= tail_q + POINTER'(1);
+        tail_q <= (tail_q == POINTER'(DEPTH - 1)) ? '0 : tail_q + POINTER'(1);
       end
       if (pop) begin
-        head_q <= head_q + POINTER'(1);
+        head_q <= (head_q == POINTER'(DEPTH - 1)) ? '0 : head_q + POINTER'(1);
       end
       count_q <= count_q + (POINTER+1)'(push_valid) - (POINTER+1)'(pop);
       if (take) begin
@@ -100,8 +100,8 @@ module denominator_unit #(
   end
 
   // stage 1: squares
-  logic signed [31:0] square_re;
-  logic signed [31:0] square_im;
+  logic [31:0]        square_re;
+  logic [31:0]        square_im;
   logic               valid_s1_q;
   logic [31:0]        square_re_s1_q;
   logic [31:0]        square_im_s1_q;
@@ -110,8 +110,8 @@ module denominator_unit #(
   logic               set_s1_q;
   logic [3:0]         pair_s1_q;
 
-  assign square_re = $signed(value_s0_q[15:0]) * $signed(value_s0_q[15:0]);
-  assign square_im = $signed(value_s0_q[31:16]) * $signed(value_s0_q[31:16]);
+  assign square_re = core_tables::square(value_s0_q[15:0]);
+  assign square_im = core_tables::square(value_s0_q[31:16]);
 
   always_ff @(posedge clk) begin
     square_re_s1_q <= square_re;
@@ -126,7 +126,7 @@ module denominator_unit #(
   logic        valid_s2_q;
   logic [31:0] magnitude_s2_q;
   logic [23:0] mantissa_s2_q;
-  logic [5:0]  round_s2_q;
+  logic [4:0]  round_s2_q;
   logic [3:0]  row_s2_q;
   logic [1:0]  lane_s2_q;
   logic        set_s2_q;
@@ -135,7 +135,7 @@ module denominator_unit #(
   always_ff @(posedge clk) begin
     magnitude_s2_q <= square_re_s1_q + square_im_s1_q;
     mantissa_s2_q <= pivot_mantissa[row_s1_q];
-    round_s2_q <= 6'd49 - pivot_shift[row_s1_q];
+    round_s2_q <= 5'(6'd49 - pivot_shift[row_s1_q]);
     row_s2_q <= row_s1_q;
     lane_s2_q <= lane_s1_q;
     set_s2_q <= set_s1_q;
@@ -145,7 +145,7 @@ module denominator_unit #(
   // stage 3 and 4: product from four 32 x 6 partial products
   logic            valid_s3_q;
   logic [3:0][37:0] partial_s3_q;
-  logic [5:0]  round_s3_q;
+  logic [4:0]  round_s3_q;
   logic [3:0]  row_s3_q;
   logic [1:0]  lane_s3_q;
   logic        set_s3_q;
@@ -165,13 +165,14 @@ module denominator_unit #(
   logic        valid_s4_q;
   logic [47:0] product_s4_q;
   logic [56:0] product;
-  logic [5:0]  round_s4_q;
+  logic [4:0]  round_s4_q;
   logic [3:0]  row_s4_q;
   logic [1:0]  lane_s4_q;
   logic        set_s4_q;
   logic [3:0]  pair_s4_q;
 
-  // every shift 58 - s is at least 11, so the low ten bits only feed the sticky bit
+  // Pivots are below 2^16, so the shift 58 - s lies in 11 to 26. The low ten
+  // bits only feed the sticky bit, and 49 - s fits five bits.
   assign product = 57'(partial_s3_q[0]) + (57'(partial_s3_q[1]) << 6) + (57'(partial_s3_q[2]) << 12) + (57'(partial_s3_q[3]) << 18);
 
   always_ff @(posedge clk) begin
@@ -194,7 +195,7 @@ module denominator_unit #(
   logic        set_s5_q;
   logic [3:0]  pair_s5_q;
 
-  round_nearest_even #(.WIDTH(48), .SHIFT_WIDTH(6)) u_term_round (
+  round_nearest_even #(.WIDTH(48), .SHIFT_WIDTH(5)) u_term_round (
     .value     (product_s4_q),
     .shift     (round_s4_q),
     .truncated (term),
@@ -231,10 +232,11 @@ module denominator_unit #(
   end
 
   // stage 6: per-bin totals, two bins a lane
-  logic [LANES-1:0][1:0][47:0] total_q;
-  logic [47:0]                 total;
+  logic [LANES-1:0][1:0][46:0] total_q;
+  logic [46:0]                 total;
 
-  assign total = ((row_s5_q == 4'd0) ? 48'd0 : total_q[lane_s5_q][set_s5_q]) + term_s5_q + {47'd0, term_up_s5_q};
+  // a denominator stays below 2^47
+  assign total = ((row_s5_q == 4'd0) ? 47'd0 : total_q[lane_s5_q][set_s5_q]) + term_s5_q[46:0] + {46'd0, term_up_s5_q};
 
   for (genvar b = 0; b < 2 * LANES; b++) begin : g_total
     logic total_clk;
@@ -260,7 +262,7 @@ module denominator_unit #(
   end
 
   always_ff @(posedge clk) begin
-    out_value <= total;
+    out_value <= {1'b0, total};
     out_bin <= {pair_s5_q, set_s5_q, lane_s5_q};
   end
 

@@ -780,8 +780,9 @@ module engine_core #(
     end
   end
 
-  // denominator unit
-  denominator_unit #(.LANES(4), .DEPTH(4)) u_denominator (
+  // denominator unit, whose queue needs three rows because the solve
+  // schedule does not depend on the data and its largest burst fills three
+  denominator_unit #(.LANES(4), .DEPTH(3)) u_denominator (
     .clk            (clk),
     .rst_sync_n     (rst_sync_n),
     .scan_en        (scan_en),
