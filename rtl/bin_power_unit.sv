@@ -43,15 +43,15 @@ module bin_power_unit #(
 );
 
   // numerator totals, below 2^35 by the arithmetic bounds
-  logic [LANES-1:0][39:0] raw_re_q;
-  logic [LANES-1:0][39:0] raw_im_q;
+  logic [LANES-1:0][35:0] raw_re_q;
+  logic [LANES-1:0][35:0] raw_im_q;
   logic [LANES-1:0]       raw_full_q;
 
   for (genvar l = 0; l < LANES; l++) begin : g_raw
     always_ff @(posedge clk) begin
       if (capture[l]) begin
-        raw_re_q[l] <= capture_re[l][39:0];
-        raw_im_q[l] <= capture_im[l][39:0];
+        raw_re_q[l] <= capture_re[l][35:0];
+        raw_im_q[l] <= capture_im[l][35:0];
       end
     end
 
@@ -86,8 +86,8 @@ module bin_power_unit #(
   logic        normalized_saturated;
 
   assign product = product_valid;
-  assign normalize_re = product ? product_re : raw_re_q[start_lane];
-  assign normalize_im = product ? product_im : raw_im_q[start_lane];
+  assign normalize_re = product ? product_re : 40'($signed(raw_re_q[start_lane]));
+  assign normalize_im = product ? product_im : 40'($signed(raw_im_q[start_lane]));
   assign normalize_offset = product ? product_tag[10:0] : 11'd0;
 
   always_ff @(posedge clk) begin
@@ -153,8 +153,8 @@ module bin_power_unit #(
   logic [6:0]  square_bin_q;
   logic [31:0] square_re_q;
   logic [31:0] square_im_q;
-  logic signed [31:0] square_re;
-  logic signed [31:0] square_im;
+  logic [31:0] square_re;
+  logic [31:0] square_im;
   logic [15:0] square_amplitude_re_q;
   logic [15:0] square_amplitude_im_q;
   logic [7:0]  square_exponent_q;
@@ -168,8 +168,8 @@ module bin_power_unit #(
     end
   end
 
-  assign square_re = $signed(amplitude_re) * $signed(amplitude_re);
-  assign square_im = $signed(amplitude_im) * $signed(amplitude_im);
+  assign square_re = core_tables::square(amplitude_re);
+  assign square_im = core_tables::square(amplitude_im);
 
   always_ff @(posedge clk) begin
     square_bin_q <= bin_q[NORMALIZE-1];
