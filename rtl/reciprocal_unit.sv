@@ -52,7 +52,9 @@ module reciprocal_unit #(
   // normalize so that bit 47 is set
   logic [5:0]  leading;
   logic [47:0] normalized;
-  logic [47:0] normalized_q;
+  logic [23:0] high_q;
+  logic        half_q;
+  logic [22:0] low_q;
   logic [5:0]  shift_q;
 
   logic [5:0] value_bits;
@@ -64,78 +66,104 @@ module reciprocal_unit #(
   assign normalized = value_q << leading;
 
   always_ff @(posedge clk) begin
-    normalized_q <= normalized;
+    high_q <= normalized[47:24];
+    half_q <= normalized[23];
+    low_q <= normalized[22:0];
     shift_q <= leading;
   end
 
-  // divisor dn = rne(xn, 24), and the remainder after quotient bit 23
-  logic [23:0] high;
-  logic [23:0] low;
+  // Divisor dn = rne(xn, 24) and the first partial remainder 2^24 - dn. Bit 23
+  // of dn is always set and is not stored. dn = 2^24 wraps to 0 and dn = 2^23
+  // needs a 25th quotient bit, so both are carried as flags instead.
   logic        round_up;
   logic [23:0] divisor;
-  logic [24:0] remainder_first;
   logic        exact_low;
   logic        exact_high;
 
-  assign high = normalized_q[47:24];
-  assign low = normalized_q[23:0];
-  assign round_up = low[23] & ((|low[22:0]) | high[0]);
+  assign round_up = half_q & ((|low_q) | high_q[0]);
+  assign divisor = high_q + {23'd0, round_up};
+  assign exact_low = (high_q == 24'h800000) & ~round_up;
+  assign exact_high = (high_q == 24'hffffff) & round_up;
 
-  // dn = 2^24 wraps to 0 here and is carried as exact_high
-  assign divisor = high + {23'd0, round_up};
-  assign remainder_first = {(~high) + {23'd0, ~round_up}, 1'b0};
-  assign exact_low = (high == 24'h800000) & ~round_up;
-  assign exact_high = (high == 24'hffffff) & round_up;
-
-  logic [STEPS:0][23:0] divisor_q;
-  logic [STEPS:0][25:0] remainder_q;
-  logic [STEPS:0][22:0] quotient_q;
-  logic [STEPS:0][1:0]  exact_q;
-  logic [STEPS:0][5:0]  step_shift_q;
+  logic [22:0] divisor_first_q;
+  logic [23:0] remainder_first_q;
+  logic [1:0]  exact_first_q;
+  logic [5:0]  shift_first_q;
 
   always_ff @(posedge clk) begin
-    divisor_q[0] <= divisor;
-    remainder_q[0] <= {1'b0, remainder_first};
-    quotient_q[0] <= '0;
-    exact_q[0] <= {exact_high, exact_low};
-    step_shift_q[0] <= shift_q;
+    divisor_first_q <= divisor[22:0];
+    remainder_first_q <= (~high_q) + {23'd0, ~round_up};
+    exact_first_q <= {exact_high, exact_low};
+    shift_first_q <= shift_q;
   end
 
-  // restoring steps for quotient bits 22 down to 0
+  // Restoring steps for quotient bits 22 down to 0. A partial remainder stays
+  // below dn, so it fits 24 bits, and step n holds only its n + 1 quotient bits.
   for (genvar step = 0; step < STEPS; step++) begin : g_step
-    logic [26:0] difference;
+    logic [22:0] divisor_in;
+    logic [23:0] remainder_in;
+    logic [1:0]  exact_in;
+    logic [5:0]  shift_in;
+    logic [25:0] difference;
     logic        fits;
-    logic [25:0] kept;
 
-    assign difference = {1'b0, remainder_q[step]} - {3'b0, divisor_q[step]};
-    assign fits = ~difference[26];
-    assign kept = fits ? difference[25:0] : remainder_q[step];
+    logic [22:0] divisor_q;
+    logic [23:0] remainder_q;
+    logic [step:0] quotient_q;
+    logic [1:0]  exact_q;
+    logic [5:0]  shift_q;
+
+    if (step == 0) begin : g_first
+      assign divisor_in = divisor_first_q;
+      assign remainder_in = remainder_first_q;
+      assign exact_in = exact_first_q;
+      assign shift_in = shift_first_q;
+    end else begin : g_next
+      assign divisor_in = g_step[step-1].divisor_q;
+      assign remainder_in = g_step[step-1].remainder_q;
+      assign exact_in = g_step[step-1].exact_q;
+      assign shift_in = g_step[step-1].shift_q;
+    end
+
+    assign difference = {1'b0, remainder_in, 1'b0} - {2'b01, divisor_in};
+    assign fits = ~difference[25];
 
     always_ff @(posedge clk) begin
-      divisor_q[step+1] <= divisor_q[step];
-      remainder_q[step+1] <= {kept[24:0], 1'b0};
-      quotient_q[step+1] <= {quotient_q[step][21:0], fits};
-      exact_q[step+1] <= exact_q[step];
-      step_shift_q[step+1] <= step_shift_q[step];
+      divisor_q <= divisor_in;
+      remainder_q <= fits ? difference[23:0] : {remainder_in[22:0], 1'b0};
+      exact_q <= exact_in;
+      shift_q <= shift_in;
+    end
+
+    if (step == 0) begin : g_first_bit
+      always_ff @(posedge clk) begin
+        quotient_q <= fits;
+      end
+    end else begin : g_next_bit
+      always_ff @(posedge clk) begin
+        quotient_q <= {g_step[step-1].quotient_q, fits};
+      end
     end
   end
 
   // rm = rne(2^46 / dn) = (floor(2^47 / dn) + 1) / 2, no tie possible
   logic [23:0] quotient_full;
   logic [23:0] rounded;
+  logic [1:0]  exact_last;
 
-  assign quotient_full = {1'b1, quotient_q[STEPS]};
+  assign quotient_full = {1'b1, g_step[STEPS-1].quotient_q};
   assign rounded = {1'b0, quotient_full[23:1]} + {23'd0, quotient_full[0]};
+  assign exact_last = g_step[STEPS-1].exact_q;
 
   always_ff @(posedge clk) begin
-    if (exact_q[STEPS][0]) begin
+    if (exact_last[0]) begin
       out_mantissa <= 24'h800000;
-    end else if (exact_q[STEPS][1]) begin
+    end else if (exact_last[1]) begin
       out_mantissa <= 24'h400000;
     end else begin
       out_mantissa <= rounded;
     end
-    out_shift <= step_shift_q[STEPS];
+    out_shift <= g_step[STEPS-1].shift_q;
   end
 
 endmodule
