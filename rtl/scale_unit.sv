@@ -144,8 +144,6 @@ module scale_unit #(
   logic        round_up_re_q;
   logic        round_up_im_q;
   logic [3:0]  lane_shift_s3_q;
-  logic [39:0] product_re_s3_q;
-  logic [39:0] product_im_s3_q;
 
   round_nearest_even #(.WIDTH(40), .SHIFT_WIDTH(6)) u_round_re (
     .value     (product_re_q),
@@ -171,11 +169,10 @@ module scale_unit #(
     round_up_re_q <= round_up_re;
     round_up_im_q <= round_up_im;
     lane_shift_s3_q <= lane_shift_s2_q;
-    product_re_s3_q <= product_re_q;
-    product_im_s3_q <= product_im_q;
   end
 
-  // stage 4: round to nearest even and saturate
+  // Stage 4: round to nearest even and saturate. A bin product enters with a
+  // shift of 0, so its truncated value is the exact product.
   logic [15:0] result_re;
   logic [15:0] result_im;
   logic        saturated_re;
@@ -198,8 +195,8 @@ module scale_unit #(
     out_im <= result_im;
     out_saturated <= saturated_re | saturated_im;
     out_lane_shift <= lane_shift_s3_q;
-    out_product_re <= product_re_s3_q;
-    out_product_im <= product_im_s3_q;
+    out_product_re <= truncated_re_q;
+    out_product_im <= truncated_im_q;
   end
 
 endmodule
