@@ -911,18 +911,25 @@ module doa_engine_tb;
   task automatic run_backpressure();
     logic [31:0] data;
     int cells;
+    longint unsigned accepted;
+    longint unsigned released;
+    longint latency;
     load_case(0, "backpressure");
     if (!case_loaded[0]) return;
     bring_up(0);
     cells = case_cells[0] + 3;
     source_gap_percent = 20;
     sink_hold = 1'b1;
-    for (int c = 0; c < cells; c++) begin
+    send_cell(0, 0);
+    while (source_packets_taken == 0) @(negedge clk);
+    accepted = source_last_packet_cycle;
+    for (int c = 1; c < cells; c++) begin
       send_cell(0, c % case_cells[0]);
     end
 
     // the first result waits while the next cell runs its first iteration
     wait_result_valid(cell_budget(case_iterations[0]));
+    latency = longint'(cycle) - longint'(accepted);
     status_bit(STATUS_RESULT_PENDING, 1'b1);
     repeat (20000) @(negedge clk);
     status_bit(STATUS_RESULT_PENDING, 1'b1);
@@ -930,9 +937,18 @@ module doa_engine_tb;
     if (source_stall_cycles == 0) begin
       fail("s_axis_tready never held a snapshot off");
     end
+
+    // the next cell went on into its first iteration, so its result follows well within one cell time
+    sink_hold = 1'b0;
+    wait_results(1, 1000);
+    released = cycle;
+    wait_result_valid(cell_budget(case_iterations[0]));
+    $display("second result %0d cycles after the first, one cell takes %0d", cycle - released, latency);
+    if (4 * longint'(cycle - released) > 3 * latency) begin
+      fail("the second cell did not run while the first result was held");
+    end
     sink_ready_percent = 60;
     sink_long_stall_percent = 2;
-    sink_hold = 1'b0;
     wait_results(cells, cells * cell_budget(case_iterations[0]));
     sink_ready_percent = 100;
     sink_long_stall_percent = 0;
@@ -950,6 +966,7 @@ module doa_engine_tb;
     int outcome;
     int handshake;
     int cells;
+    int entry;
     longint unsigned start;
     load_case(0, "backpressure");
     if (!case_loaded[0]) return;
@@ -1032,6 +1049,30 @@ module doa_engine_tb;
     status_bit(STATUS_FRAMING_ERROR, 1'b1);
     reg_expect(ADDR_CELL_COUNT, 32'h1);
     sink_ready_percent = 100;
+
+    // core reset in every cycle of a dictionary read: its own entry, or refused
+    reg_write(ADDR_CTRL, CTRL_DICT_LOCK);
+    start = cycle;
+    reg_read(ADDR_DICT, data);
+    handshake = int'(cycle - start) + 4;
+    for (int k = 0; k < handshake; k++) begin
+      entry = (37 * k + 5) % DICT_WORDS;
+      reg_write(ADDR_CTRL, CTRL_DICT_LOCK);
+      fork
+        reg_access(1'b0, ADDR_DICT + 14'(entry), '0, read_data, error, outcome);
+        begin
+          @(request_raised);
+          repeat (k) @(posedge clk);
+          pulse_core_reset(5);
+        end
+      join
+      if (outcome != ACCESS_DONE || (!error && read_data !== dict_data[0][entry]) ||
+          (error && read_data !== '0)) begin
+        fail($sformatf("dictionary read with rst_n at cycle %0d: outcome %0d err %b data %h", k, outcome,
+                       error, read_data));
+      end
+      status_bit(STATUS_DICT_LOADED, 1'b0);
+    end
   endtask
 
   task automatic run_reset_reg();
@@ -1040,6 +1081,7 @@ module doa_engine_tb;
     bit error;
     int outcome;
     int cells;
+    int entry;
     load_case(0, "backpressure");
     if (!case_loaded[0]) return;
     bring_up(0);
@@ -1094,6 +1136,25 @@ module doa_engine_tb;
     wait_results(cells, cells * cell_budget(case_iterations[0]));
     reg_expect(ADDR_CELL_COUNT, cells);
     reg_expect(ADDR_STATUS, 32'h102, 32'hF07);
+
+    // register reset across a dictionary read, and the next read gets its own entry
+    reg_write(ADDR_CTRL, CTRL_ENABLE | CTRL_DICT_LOCK);
+    for (int k = 0; k < 12; k++) begin
+      entry = (53 * k + 11) % DICT_WORDS;
+      fork
+        reg_access(1'b0, ADDR_DICT + 14'(entry), '0, read_data, error, outcome);
+        begin
+          @(request_raised);
+          repeat (k) @(posedge reg_clk);
+          pulse_reg_reset(4);
+        end
+      join
+      if (outcome == ACCESS_DONE && (error || read_data !== dict_data[0][entry])) begin
+        fail($sformatf("dictionary read with reg_rst_n at cycle %0d: err %b data %h", k, error, read_data));
+      end
+      entry = (entry + 1000) % DICT_WORDS;
+      reg_expect(ADDR_DICT + 14'(entry), dict_data[0][entry]);
+    end
   endtask
 
   task automatic run_first_access();
