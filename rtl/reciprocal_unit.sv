@@ -73,27 +73,22 @@ module reciprocal_unit #(
   end
 
   // Divisor dn = rne(xn, 24) and the first partial remainder 2^24 - dn. Bit 23
-  // of dn is always set and is not stored. dn = 2^24 wraps to 0 and dn = 2^23
-  // needs a 25th quotient bit, so both are carried as flags instead.
+  // of dn is always set and is not stored. Both ends need no flag: dn = 2^23
+  // gives a quotient of all ones, which rounds to 2^23, and dn = 2^24 wraps to
+  // a divisor of 2^23 with a remainder of 0, which gives 2^22.
   logic        round_up;
   logic [23:0] divisor;
-  logic        exact_low;
-  logic        exact_high;
 
   assign round_up = half_q & ((|low_q) | high_q[0]);
   assign divisor = high_q + {23'd0, round_up};
-  assign exact_low = (high_q == 24'h800000) & ~round_up;
-  assign exact_high = (high_q == 24'hffffff) & round_up;
 
   logic [22:0] divisor_first_q;
   logic [23:0] remainder_first_q;
-  logic [1:0]  exact_first_q;
   logic [5:0]  shift_first_q;
 
   always_ff @(posedge clk) begin
     divisor_first_q <= divisor[22:0];
     remainder_first_q <= (~high_q) + {23'd0, ~round_up};
-    exact_first_q <= {exact_high, exact_low};
     shift_first_q <= shift_q;
   end
 
@@ -102,7 +97,6 @@ module reciprocal_unit #(
   for (genvar step = 0; step < STEPS; step++) begin : g_step
     logic [22:0] divisor_in;
     logic [23:0] remainder_in;
-    logic [1:0]  exact_in;
     logic [5:0]  shift_in;
     logic [25:0] difference;
     logic        fits;
@@ -110,18 +104,15 @@ module reciprocal_unit #(
     logic [22:0] divisor_q;
     logic [23:0] remainder_q;
     logic [step:0] quotient_q;
-    logic [1:0]  exact_q;
     logic [5:0]  shift_q;
 
     if (step == 0) begin : g_first
       assign divisor_in = divisor_first_q;
       assign remainder_in = remainder_first_q;
-      assign exact_in = exact_first_q;
       assign shift_in = shift_first_q;
     end else begin : g_next
       assign divisor_in = g_step[step-1].divisor_q;
       assign remainder_in = g_step[step-1].remainder_q;
-      assign exact_in = g_step[step-1].exact_q;
       assign shift_in = g_step[step-1].shift_q;
     end
 
@@ -131,7 +122,6 @@ module reciprocal_unit #(
     always_ff @(posedge clk) begin
       divisor_q <= divisor_in;
       remainder_q <= fits ? difference[23:0] : {remainder_in[22:0], 1'b0};
-      exact_q <= exact_in;
       shift_q <= shift_in;
     end
 
@@ -149,20 +139,12 @@ module reciprocal_unit #(
   // rm = rne(2^46 / dn) = (floor(2^47 / dn) + 1) / 2, no tie possible
   logic [23:0] quotient_full;
   logic [23:0] rounded;
-  logic [1:0]  exact_last;
 
   assign quotient_full = {1'b1, g_step[STEPS-1].quotient_q};
   assign rounded = {1'b0, quotient_full[23:1]} + {23'd0, quotient_full[0]};
-  assign exact_last = g_step[STEPS-1].exact_q;
 
   always_ff @(posedge clk) begin
-    if (exact_last[0]) begin
-      out_mantissa <= 24'h800000;
-    end else if (exact_last[1]) begin
-      out_mantissa <= 24'h400000;
-    end else begin
-      out_mantissa <= rounded;
-    end
+    out_mantissa <= rounded;
     out_shift <= g_step[STEPS-1].shift_q;
   end
 
