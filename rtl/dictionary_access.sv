@@ -91,7 +91,10 @@ module dictionary_access (
     end
   end
 
-  // bank access, one cycle after the request
+  // Bank access, one cycle after the request. The write word takes the
+  // staging register as it stands, since no request can follow in that cycle.
+  logic [31:0] last_word_q;
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       bank_ce <= 1'b0;
@@ -105,9 +108,11 @@ module dictionary_access (
       bank_we <= dict_we;
       bank_select <= bin[0];
       bank_addr <= {bin[6:1], channel[3:2]};
-      bank_wdata <= {dict_wdata, staging_q};
+      last_word_q <= dict_wdata;
     end
   end
+
+  assign bank_wdata = {last_word_q, staging_q};
 
   // answer: refusal and write at once, read when the data are back
   logic [2:0] read_wait_q;
