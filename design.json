@@ -36,6 +36,7 @@
     "rtl/sync2.sv",
     "rtl/reg_backend.sv",
     "rtl/reg_frontend.sv",
+    "models/AO22x1_ASAP7_75t_L.v",
     "rtl/reset_sync.sv",
     "rtl/skid_buffer.sv",
     "rtl/result_stream.sv",

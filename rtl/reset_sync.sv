@@ -8,6 +8,7 @@ module reset_sync (
   logic released;
   logic release_q;
   logic rst_q;
+  logic functional_mode;
 
   // asynchronous assertion, release on a clock edge
   sync2 u_sync (
@@ -23,7 +24,17 @@ module reset_sync (
     rst_q <= release_q;
   end
 
-  // the tester drives the reset net directly in test mode
-  assign rst_out_n = test_mode ? rst_in_n : rst_q;
+  // the tester drives the reset net directly in test mode; the bypass is
+  // one kit cell so that synthesis cannot merge it into a mux that timing
+  // and the crossing check see as a live path from the raw reset in func
+  assign functional_mode = ~test_mode;
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (functional_mode),
+    .B2 (rst_q),
+    .Y  (rst_out_n)
+  );
 
 endmodule
