@@ -135,7 +135,7 @@ Snapshot stream
 
 A snapshot is four beats of 128 bits. Beat b carries channels 4b to 4b+3, and channel c occupies bits 32(c mod 4)+31 down to 32(c mod 4), with the 16-bit I sample in the low half and the 16-bit Q sample in the high half. Samples are two's complement. s_axis_tlast is 1 on the fourth beat and 0 on the others. The cell tag is taken from the first beat.
 
-A tlast on any of the first three beats, or a fourth beat without tlast, is a framing error. The ingest then drops every beat up to and including the next beat with tlast, sets STATUS.framing_error and waits for a new first beat. The same rule resynchronizes the ingest after a core reset in the middle of a snapshot.
+A tlast on any of the first three beats, or a fourth beat without tlast, is a framing error, and STATUS.framing_error is set. A beat that carries an early tlast ends its packet, which is dropped, and the next beat starts a new snapshot. After a fourth beat without tlast, the ingest drops every beat up to and including the next beat with tlast and then waits for a new first beat. The same rule resynchronizes the ingest after a core reset in the middle of a snapshot.
 
 Every s_axis input goes straight into a port register, and s_axis_tready comes from a flop, so it never depends on s_axis_tvalid in the same cycle. The ingest holds two snapshots. Because tready is decided a cycle before the beat it admits is seen, it falls as soon as the buffers have room only for the beat that may already be in flight, and it stays 0 while both buffers are full. With both buffers full and none released, the ingest takes exactly eight beats.
 
@@ -190,7 +190,7 @@ The port uses a four-phase handshake on reg_clk. The host sets reg_addr, reg_we 
    * - 0x0006
      - PIVOT_FLOOR
      - RW
-     - 0x0010
+     - 0x0004
      - [15:0] pivot floor in covariance LSBs; 0 acts as 1
    * - 0x0007
      - CELL_COUNT
@@ -211,6 +211,8 @@ The port uses a four-phase handshake on reg_clk. The host sets reg_addr, reg_we 
 Unused bits read as 0 and ignore writes. Writes to RO registers are ignored without an error. An access to an address outside the table is acknowledged with reg_err = 1, reads 0 and changes nothing.
 
 A sticky STATUS bit is set by its event and cleared by writing 1 to it. An event in the same clk cycle as the write that clears its bit leaves the bit set. CELL_COUNT counts the same event as STATUS.cell_done.
+
+STATUS.result_pending is 1 from the moment a finished result is held in its bin bank until its last beat has been taken on m_axis. STATUS.busy stays 1 while a cell waits for the result bank to be released, because the wait is part of the cell. DICT_PEAK holds magnitudes, so a value of -32768 gives 0x8000.
 
 irq is 1 while any of STATUS[11:8] is set together with its bit in IRQ_ENABLE[11:8]. It is registered on clk, so it follows the bits by one cycle.
 

@@ -198,7 +198,7 @@ module reg_backend #(
       irq_enable_q <= 4'd0;
       iterations_q <= 4'd4;
       loading_q <= 16'h0040;
-      pivot_floor_q <= 16'h0010;
+      pivot_floor_q <= 16'h0004;
     end else if (write) begin
       case (command_addr_q)
         ADDR_CTRL:        ctrl_q <= command_wdata_q[1:0];

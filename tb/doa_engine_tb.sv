@@ -1016,7 +1016,7 @@ module doa_engine_tb;
       if (data !== 32'd9 && data !== 32'd4) begin
         fail($sformatf("write with rst_n at cycle %0d left ITERATIONS at %h", k, data));
       end
-      reg_expect(ADDR_PIVOT_FLOOR, 32'h10);
+      reg_expect(ADDR_PIVOT_FLOOR, 32'h4);
       reg_expect(ADDR_LOADING, 32'h40);
     end
 
@@ -1172,7 +1172,7 @@ module doa_engine_tb;
     reg_expect(ADDR_IRQ_ENABLE, 32'h0);
     reg_expect(ADDR_ITERATIONS, 32'h4);
     reg_expect(ADDR_LOADING, 32'h40);
-    reg_expect(ADDR_PIVOT_FLOOR, 32'h10);
+    reg_expect(ADDR_PIVOT_FLOOR, 32'h4);
     reg_expect(ADDR_CELL_COUNT, 32'h0);
     reg_expect(ADDR_DICT_PEAK, 32'h0);
     reg_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);

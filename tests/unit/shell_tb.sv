@@ -364,7 +364,7 @@ module shell_tb;
       0: return 32'h444F4104;
       4: return 32'd4;
       5: return 32'h0040;
-      6: return 32'h0010;
+      6: return 32'h0004;
       default: return 32'd0;
     endcase
   endfunction
@@ -744,10 +744,10 @@ module shell_tb;
     reg_expect(14'h0003, 32'd0);
     reg_expect(14'h0004, 32'd4);
     reg_expect(14'h0005, 32'h0040);
-    reg_expect(14'h0006, 32'h0010);
+    reg_expect(14'h0006, 32'h0004);
     reg_expect(14'h0007, 32'd0);
     reg_expect(14'h0008, 32'h1234);
-    check(cfg_iterations == 4 && cfg_loading == 16'h0040 && cfg_pivot_floor == 16'h0010 && !cfg_enable && !cfg_dict_lock,
+    check(cfg_iterations == 4 && cfg_loading == 16'h0040 && cfg_pivot_floor == 16'h0004 && !cfg_enable && !cfg_dict_lock,
           "configuration outputs not at reset values");
 
     // writable fields and masks
