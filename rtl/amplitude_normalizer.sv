@@ -11,25 +11,11 @@ module amplitude_normalizer #(
   output logic             out_saturated
 );
 
-  // stage 1: magnitude of the larger part
-  logic [WIDTH-1:0] magnitude_re;
-  logic [WIDTH-1:0] magnitude_im;
-  logic [WIDTH-1:0] re_s1_q;
-  logic [WIDTH-1:0] im_s1_q;
-  logic [WIDTH-1:0] magnitude_s1_q;
-  logic [10:0]      offset_s1_q;
-
-  assign magnitude_re = in_re[WIDTH-1] ? WIDTH'(-in_re) : in_re;
-  assign magnitude_im = in_im[WIDTH-1] ? WIDTH'(-in_im) : in_im;
-
-  always_ff @(posedge clk) begin
-    re_s1_q <= in_re;
-    im_s1_q <= in_im;
-    magnitude_s1_q <= magnitude_re | magnitude_im;
-    offset_s1_q <= in_offset;
-  end
-
-  // stage 2: sh = blen - 15
+  // Stage 1: sh = blen - 15 from the one's complement of each negative part,
+  // which is one short only for a part of -2^k. That part then rounds to
+  // -32768, which takes the second rounding at sh + 1 below, as the arithmetic
+  // section asks for sh itself, so the result is the same.
+  logic [WIDTH-1:0] folded;
   logic [6:0]       bits;
   logic [WIDTH-1:0] re_s2_q;
   logic [WIDTH-1:0] im_s2_q;
@@ -37,17 +23,18 @@ module amplitude_normalizer #(
   logic             zero_s2_q;
   logic [10:0]      offset_s2_q;
 
-  assign bits = 7'(core_tables::bit_length(64'(magnitude_s1_q)));
+  assign folded = (in_re ^ {WIDTH{in_re[WIDTH-1]}}) | (in_im ^ {WIDTH{in_im[WIDTH-1]}});
+  assign bits = 7'(core_tables::bit_length(64'(folded)));
 
   always_ff @(posedge clk) begin
-    re_s2_q <= re_s1_q;
-    im_s2_q <= im_s1_q;
+    re_s2_q <= in_re;
+    im_s2_q <= in_im;
     shift_s2_q <= bits - 7'd15;
-    zero_s2_q <= (magnitude_s1_q == '0);
-    offset_s2_q <= offset_s1_q;
+    zero_s2_q <= (in_re == '0) & (in_im == '0);
+    offset_s2_q <= in_offset;
   end
 
-  // stage 3: shift at sh, keeping guard and sticky for sh and sh + 1
+  // stage 2: shift at sh, keeping guard and sticky for sh and sh + 1
   logic             shift_positive;
   logic [5:0]       shift_near;
   logic [WIDTH-1:0] near_re;
@@ -105,7 +92,7 @@ module amplitude_normalizer #(
     exponent_s3_q <= $signed({offset_s2_q[10], offset_s2_q}) + $signed({{5{shift_s2_q[6]}}, shift_s2_q});
   end
 
-  // stage 4: round at sh, or at sh + 1 when a part reaches 32768
+  // stage 3: round at sh, or at sh + 1 when a part reaches 32768 in magnitude
   logic [16:0]        first_re;
   logic [16:0]        first_im;
   logic [16:0]        second_re;

@@ -107,7 +107,7 @@ module bin_power_unit #(
     .out_saturated (normalized_saturated)
   );
 
-  localparam int NORMALIZE = 4;
+  localparam int NORMALIZE = 3;
 
   logic [NORMALIZE-1:0]        numerator_valid_q;
   logic [NORMALIZE-1:0]        amplitude_valid_q;
