@@ -42,15 +42,20 @@ equiv-fails: $(CHECKS)/netlist/$(EQUIV_STAGE).v
 	@echo "equivalence fails as it should with irq and reg_ack swapped:"
 	@cat $(CHECKS)/equiv/faulty.log
 
-# scan shift through every chain on the placed netlist, with cell models from the Liberty views; the clock gate has
-# no function there, so its own model is taken
-CELL_MODELS = $(CHECKS)/cells/cells.v $(CHECKS)/cells/macros.v models/ICGx1_ASAP7_75t_L.v
+# scan shift through every chain on the placed netlist, with cell models from the Liberty views; these leave out
+# the clock gates, so each size of them gets a copy of checks/clock_gate.v
+CELL_MODELS = $(CHECKS)/cells/cells.v $(CHECKS)/cells/macros.v $(CHECKS)/cells/clock_gates.v
 $(CHECKS)/cells/cells.v: $(SLOW_LIB_FILES) $(MACRO_LIBS)
 	@mkdir -p $(@D)
 	@TMPDIR=/tmp yosys -q -l $(@D)/yosys.log -p "$(foreach lib,$(SLOW_LIB_FILES),read_liberty -ignore_miss_func $(lib);) \
 	    write_verilog -noattr $@; design -reset; $(foreach lib,$(MACRO_LIBS),read_liberty -lib $(lib);) \
 	    write_verilog -noattr -blackboxes $(@D)/macros.v" > /dev/null || { echo "CHECK FAIL: no cell models"; rm -f $@; exit 1; }
 $(CHECKS)/cells/macros.v: $(CHECKS)/cells/cells.v
+$(CHECKS)/cells/clock_gates.v: $(SLOW_LIB_FILES) checks/clock_gate.v
+	@mkdir -p $(@D)
+	@zcat -f $(SLOW_LIB_FILES) | sed -n 's/^ *cell *( *"*\(ICG[A-Za-z0-9_]*\)"* *).*/\1/p' | sort -u \
+	    | while read cell; do sed "s/CLOCK_GATE/$$cell/" checks/clock_gate.v; done > $@
+	@grep -q '^module ICG' $@ || { echo "CHECK FAIL: no clock gates in the Liberty views"; rm -f $@; exit 1; }
 
 chain_lengths = $(shell awk '{ length_of[$$1]++ } END { for (chain = 0; chain < 8; chain++) printf "+length%d=%d ", chain, length_of[chain] }' $(1))
 
