@@ -91,12 +91,33 @@ module denominator_unit #(
   logic        set_s0_q;
   logic [3:0]  pair_s0_q;
 
+  // head row, chosen among the rows that exist
+  logic [LANES-1:0][31:0] head_values;
+  logic [3:0]             head_row;
+  logic                   head_set;
+  logic [3:0]             head_pair;
+
+  always_comb begin
+    head_values = values_q[0];
+    head_row = row_q[0];
+    head_set = set_q[0];
+    head_pair = pair_q[0];
+    for (int e = 1; e < DEPTH; e++) begin
+      if (head_q == POINTER'(e)) begin
+        head_values = values_q[e];
+        head_row = row_q[e];
+        head_set = set_q[e];
+        head_pair = pair_q[e];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    value_s0_q <= values_q[head_q][lane_q];
-    row_s0_q <= row_q[head_q];
+    value_s0_q <= head_values[lane_q];
+    row_s0_q <= head_row;
     lane_s0_q <= lane_q;
-    set_s0_q <= set_q[head_q];
-    pair_s0_q <= pair_q[head_q];
+    set_s0_q <= head_set;
+    pair_s0_q <= head_pair;
   end
 
   // stage 1: squares
