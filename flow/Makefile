@@ -11,7 +11,8 @@ SETUP = flow/setup.tcl flow/gate.tcl flow/config.mk tools/tools.mk
 FLOORPLAN = flow/floorplan.tcl flow/derive_outline.tcl $(wildcard flow/outline.tcl) flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 LIBRARIES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(MACRO_LIBS)
 
-.PHONY: freeze-outline check-gate-fails check-floorplan-fails inspect synth floorplan scan_swap global_place scan_stitch repair detail_place place check-floorplan FORCE
+.PHONY: freeze-outline check-gate-fails check-floorplan-fails inspect synth floorplan scan_swap global_place scan_stitch repair detail_place place \
+    clock_tree tree_repair global_route detail_route final gds views signoff check-floorplan FORCE
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
@@ -20,6 +21,12 @@ global_place: $(B)/4_global_place.odb
 scan_stitch: $(B)/5_scan_stitch.odb
 repair: $(B)/6_repair.odb
 detail_place: $(B)/7_detail_place.odb
+clock_tree: $(B)/8_clock_tree.odb
+tree_repair: $(B)/9_tree_repair.odb
+global_route: $(B)/10_global_route.odb
+detail_route: $(B)/11_detail_route.odb
+final: $(B)/12_final.odb
+gds: $(B)/$(DESIGN_NAME).gds
 place: $(REPORTS_DIR)/placed_summary.txt
 	@cat $<
 
@@ -80,6 +87,75 @@ $(B)/7_detail_place.inputs: $(B)/6_repair.odb FORCE
 	$(call refresh,$(SETUP) flow/detail_place.tcl flow/report.tcl $(SDC_FILE))
 $(B)/7_detail_place.odb: $(B)/7_detail_place.inputs
 	$(call stage,detail_place,INPUT_DB=$(B)/6_repair.odb)
+
+# from the clock tree on, both corners and both modes are timed together
+SCENES = FAST_LIB_FILES="$(FAST_LIB_FILES)"
+
+$(B)/8_clock_tree.inputs: $(B)/7_detail_place.odb FORCE
+	$(call refresh,$(SETUP) flow/clock_tree.tcl $(SDC_FILE),$(CTS_MAX_SKEW) $(CTS_MAX_SLEW))
+$(B)/8_clock_tree.odb: $(B)/8_clock_tree.inputs
+	$(call stage,clock_tree,INPUT_DB=$(B)/7_detail_place.odb)
+
+$(B)/9_tree_repair.inputs: $(B)/8_clock_tree.odb FORCE
+	$(call refresh,$(SETUP) flow/tree_repair.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(FAST_LIB_FILES),$(SETUP_MARGIN) $(HOLD_MARGIN))
+$(B)/9_tree_repair.odb: $(B)/9_tree_repair.inputs
+	$(call stage,tree_repair,INPUT_DB=$(B)/8_clock_tree.odb $(SCENES))
+
+$(B)/10_global_route.inputs: $(B)/9_tree_repair.odb FORCE
+	$(call refresh,$(SETUP) flow/global_route.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(FAST_LIB_FILES),$(LAYER_ADJUSTMENTS) $(ROUTE_SETUP_MARGIN) $(HOLD_MARGIN))
+$(B)/10_global_route.odb: $(B)/10_global_route.inputs
+	$(call stage,global_route,INPUT_DB=$(B)/9_tree_repair.odb $(SCENES))
+
+$(B)/11_detail_route.inputs: $(B)/10_global_route.odb FORCE
+	$(call refresh,$(SETUP) flow/detail_route.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(FAST_LIB_FILES))
+$(B)/11_detail_route.odb: $(B)/11_detail_route.inputs
+	$(call stage,detail_route,INPUT_DB=$(B)/10_global_route.odb $(SCENES))
+
+$(B)/12_final.inputs: $(B)/11_detail_route.odb FORCE
+	$(call refresh,$(SETUP) flow/final.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(FAST_LIB_FILES),$(FILL_CELLS))
+$(B)/12_final.odb: $(B)/12_final.inputs
+	$(call stage,final,INPUT_DB=$(B)/11_detail_route.odb $(SCENES))
+
+# the cells' drawn layouts merged under the routed DEF; the SRAMs have none and stay black boxes
+CELL_GDS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(B)/$(DESIGN_NAME).gds: $(B)/12_final.odb flow/gds.py
+	@echo "stage gds"
+	@klayout -zz -r flow/gds.py -rd design=$(DESIGN_NAME) -rd def=$(B)/12_final.def -rd out=$@ \
+	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+	    -rd cells="$(CELL_GDS)" -rd empty='$(GDS_ALLOW_EMPTY)' > $(LOG_DIR)/gds.log 2>&1 \
+	    || { rm -f $@; tail -n 20 $(LOG_DIR)/gds.log; echo "FLOW FAIL: gds, log in $(LOG_DIR)/gds.log"; exit 1; }
+
+# hand-off views: layout, abstract, timing at each corner, netlist, parasitics and constraints
+VIEWS = $(B)/views
+TYPICAL_LIB_FILES = $(subst _SS_,_TT_,$(SLOW_LIB_FILES))
+views: $(VIEWS)/$(DESIGN_NAME).gds $(foreach corner,slow typical fast,$(VIEWS)/$(DESIGN_NAME)_$(corner).lib)
+	@ls -l $(VIEWS)
+$(VIEWS)/$(DESIGN_NAME).gds: $(B)/$(DESIGN_NAME).gds $(B)/12_final.odb $(SDC_FILE) $(SHIFT_SDC_FILE)
+	@mkdir -p $(@D)
+	@cp $(B)/$(DESIGN_NAME).gds $@
+	@cp $(B)/12_final.v $(@D)/$(DESIGN_NAME).v
+	@cp $(B)/12_final.spef $(@D)/$(DESIGN_NAME).spef
+	@cp $(SDC_FILE) $(SHIFT_SDC_FILE) $(@D)/
+	@sed '/^set_driving_cell/d' $(SDC_FILE) > $(@D)/timing_views.sdc
+$(VIEWS)/$(DESIGN_NAME)_%.lib: $(VIEWS)/$(DESIGN_NAME).gds flow/views.tcl
+	@echo "views $*"
+	@env INPUT_DB=$(B)/12_final.odb SPEF=$(B)/12_final.spef VIEW_SDC=$(VIEWS)/timing_views.sdc VIEW_CORNER=$* VIEW_LIB=$@ \
+	    VIEW_LIBS="$(VIEW_LIBS_$*)" $(if $(filter slow,$*),VIEW_LEF=$(VIEWS)/$(DESIGN_NAME).lef) \
+	    $(PNR) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 \
+	    || { rm -f $@; tail -n 20 $(LOG_DIR)/views_$*.log; echo "FLOW FAIL: views at $*, log in $(LOG_DIR)/views_$*.log"; exit 1; }
+VIEW_LIBS_slow = $(SLOW_LIB_FILES)
+VIEW_LIBS_typical = $(TYPICAL_LIB_FILES)
+VIEW_LIBS_fast = $(FAST_LIB_FILES)
+
+# sign-off from the sources: every stage and the hand-off views, the sign-off command, then the project's own checks
+# on the routed design; all of it runs, and the target fails if any part failed
+SIGNOFF_CORES ?= 8
+signoff: views
+	@status=0; \
+	signoff run signoff/$(DESIGN_NAME).toml -D build=$(B) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory checks PLACED_STAGE=12_final EQUIV_STAGE=12_final \
+	    ACCUMULATOR_LAYOUT=$(B)/12_final.odb ACCUMULATOR_SPEF=$(B)/12_final.spef || status=1; \
+	exit $$status
 
 $(REPORTS_DIR)/placed_summary.txt: $(B)/7_detail_place.odb
 	@{ echo "setup, functional mode at SS (ps)"; cat $(REPORTS_DIR)/placed_wns.txt; \

@@ -33,3 +33,18 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.60
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
+
+# clock tree, and timing from it on at both corners
+export CTS_MAX_SKEW = 30
+export CTS_MAX_SLEW = 60
+FAST_LIB_FILES = $(subst _SS_,_FF_,$(SLOW_LIB_FILES))
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 10
+
+# routing
+export LAYER_ADJUSTMENTS = M2-M7 0.25
+export ROUTE_SETUP_MARGIN = 5
+export FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# layout: the SRAMs come as LEF views only
+GDS_ALLOW_EMPTY = fake(ram|ram7|regfile)_.*

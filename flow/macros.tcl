@@ -27,8 +27,11 @@ place_macro -macro_name $dict1 -orientation R0 \
 lassign [macros_of fakeregfile_128x64] files file_width file_height
 lassign $files cov fac
 set middle [expr {($x0 + $x1) / 2}]
+# u_cov sits 16 nm east of the grid, so that its pins lie just east of an M5 track as those of the mirrored u_fac lie
+# just west of one; with an M5 track through the pins, the via onto each pin breaks the end-of-line rule of the
+# macro's supply bar beside it
 place_macro -macro_name $cov -orientation R0 \
-    -location [list [on_grid [expr {$middle - $macro_halo - $file_width}] 0.432] [expr {$y1 - $file_height}]]
+    -location [list [expr {[on_grid [expr {$middle - $macro_halo - $file_width}] 0.432] + 0.016}] [expr {$y1 - $file_height}]]
 place_macro -macro_name $fac -orientation MY \
     -location [list [on_grid [expr {$middle + $macro_halo}] 0.432] [expr {$y1 - $file_height}]]
 

@@ -1,8 +1,18 @@
 foreach lef [list $::env(TECH_LEF) {*}$::env(SC_LEF) {*}$::env(MACRO_LEFS)] {
     read_lef $lef
 }
-foreach lib [list {*}$::env(SLOW_LIB_FILES) {*}$::env(MACRO_LIBS)] {
+
+# libraries: the slow corner while placing; from the clock tree on, both corners in both modes
+set multi_scene [info exists ::env(FAST_LIB_FILES)]
+set slow_libs [list {*}$::env(SLOW_LIB_FILES) {*}$::env(MACRO_LIBS)]
+foreach lib $slow_libs {
     read_liberty $lib
+}
+if {$multi_scene} {
+    set fast_libs [list {*}$::env(FAST_LIB_FILES) {*}$::env(MACRO_LIBS)]
+    foreach lib $::env(FAST_LIB_FILES) {
+        read_liberty $lib
+    }
 }
 
 if {[info exists ::env(INPUT_DB)]} {
@@ -13,7 +23,17 @@ if {[info exists ::env(INPUT_DB)]} {
     link_design $::env(DESIGN_NAME)
 }
 
-read_sdc $::env(SDC_FILE)
+if {$multi_scene} {
+    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+    read_sdc -mode func $::env(SDC_FILE)
+    foreach mode {func shift} {
+        define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+        define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+    }
+    set_mode func
+} else {
+    read_sdc $::env(SDC_FILE)
+}
 
 set_thread_count $::env(NUM_CORES)
 set_dont_use [list {*}$::env(DONT_USE_CELLS) {*}$::env(SEQUENTIAL_OTHER_VT)]
