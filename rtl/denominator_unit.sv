@@ -120,33 +120,29 @@ module denominator_unit #(
     pair_s0_q <= head_pair;
   end
 
-  // stage 1: squares
-  logic [31:0]        square_re;
-  logic [31:0]        square_im;
-  logic               valid_s1_q;
-  logic [31:0]        square_re_s1_q;
-  logic [31:0]        square_im_s1_q;
-  logic [3:0]         row_s1_q;
-  logic [1:0]         lane_s1_q;
-  logic               set_s1_q;
-  logic [3:0]         pair_s1_q;
-
-  assign square_re = core_tables::square(value_s0_q[15:0]);
-  assign square_im = core_tables::square(value_s0_q[31:16]);
+  // stage 1: |w|^2 and the pivot reciprocal of the row
+  logic        valid_s1_q;
+  logic [31:0] magnitude_s1_q;
+  logic [23:0] mantissa_s1_q;
+  logic [4:0]  round_s1_q;
+  logic [3:0]  row_s1_q;
+  logic [1:0]  lane_s1_q;
+  logic        set_s1_q;
+  logic [3:0]  pair_s1_q;
 
   always_ff @(posedge clk) begin
-    square_re_s1_q <= square_re;
-    square_im_s1_q <= square_im;
+    magnitude_s1_q <= core_tables::square(value_s0_q[15:0]) + core_tables::square(value_s0_q[31:16]);
+    mantissa_s1_q <= pivot_mantissa[row_s0_q];
+    round_s1_q <= 5'(6'd49 - pivot_shift[row_s0_q]);
     row_s1_q <= row_s0_q;
     lane_s1_q <= lane_s0_q;
     set_s1_q <= set_s0_q;
     pair_s1_q <= pair_s0_q;
   end
 
-  // stage 2: |w|^2 and the pivot reciprocal of the row
-  logic        valid_s2_q;
-  logic [31:0] magnitude_s2_q;
-  logic [23:0] mantissa_s2_q;
+  // stage 2 and 3: product from four 32 x 6 partial products
+  logic            valid_s2_q;
+  logic [3:0][37:0] partial_s2_q;
   logic [4:0]  round_s2_q;
   logic [3:0]  row_s2_q;
   logic [1:0]  lane_s2_q;
@@ -154,28 +150,31 @@ module denominator_unit #(
   logic [3:0]  pair_s2_q;
 
   always_ff @(posedge clk) begin
-    magnitude_s2_q <= square_re_s1_q + square_im_s1_q;
-    mantissa_s2_q <= pivot_mantissa[row_s1_q];
-    round_s2_q <= 5'(6'd49 - pivot_shift[row_s1_q]);
+    for (int n = 0; n < 4; n++) begin
+      partial_s2_q[n] <= magnitude_s1_q * mantissa_s1_q[6*n+:6];
+    end
+    round_s2_q <= round_s1_q;
     row_s2_q <= row_s1_q;
     lane_s2_q <= lane_s1_q;
     set_s2_q <= set_s1_q;
     pair_s2_q <= pair_s1_q;
   end
 
-  // stage 3 and 4: product from four 32 x 6 partial products
-  logic            valid_s3_q;
-  logic [3:0][37:0] partial_s3_q;
+  logic        valid_s3_q;
+  logic [47:0] product_s3_q;
+  logic [56:0] product;
   logic [4:0]  round_s3_q;
   logic [3:0]  row_s3_q;
   logic [1:0]  lane_s3_q;
   logic        set_s3_q;
   logic [3:0]  pair_s3_q;
 
+  // Pivots are below 2^16, so the shift 58 - s lies in 11 to 26. The low ten
+  // bits only feed the sticky bit, and 49 - s fits five bits.
+  assign product = 57'(partial_s2_q[0]) + (57'(partial_s2_q[1]) << 6) + (57'(partial_s2_q[2]) << 12) + (57'(partial_s2_q[3]) << 18);
+
   always_ff @(posedge clk) begin
-    for (int n = 0; n < 4; n++) begin
-      partial_s3_q[n] <= magnitude_s2_q * mantissa_s2_q[6*n+:6];
-    end
+    product_s3_q <= {product[56:10], |product[9:0]};
     round_s3_q <= round_s2_q;
     row_s3_q <= row_s2_q;
     lane_s3_q <= lane_s2_q;
@@ -183,42 +182,20 @@ module denominator_unit #(
     pair_s3_q <= pair_s2_q;
   end
 
+  // stage 4: term shifted by 58 - s, rounded into the total
+  logic [47:0] term;
+  logic        term_up;
   logic        valid_s4_q;
-  logic [47:0] product_s4_q;
-  logic [56:0] product;
-  logic [4:0]  round_s4_q;
+  logic [47:0] term_s4_q;
+  logic        term_up_s4_q;
   logic [3:0]  row_s4_q;
   logic [1:0]  lane_s4_q;
   logic        set_s4_q;
   logic [3:0]  pair_s4_q;
 
-  // Pivots are below 2^16, so the shift 58 - s lies in 11 to 26. The low ten
-  // bits only feed the sticky bit, and 49 - s fits five bits.
-  assign product = 57'(partial_s3_q[0]) + (57'(partial_s3_q[1]) << 6) + (57'(partial_s3_q[2]) << 12) + (57'(partial_s3_q[3]) << 18);
-
-  always_ff @(posedge clk) begin
-    product_s4_q <= {product[56:10], |product[9:0]};
-    round_s4_q <= round_s3_q;
-    row_s4_q <= row_s3_q;
-    lane_s4_q <= lane_s3_q;
-    set_s4_q <= set_s3_q;
-    pair_s4_q <= pair_s3_q;
-  end
-
-  // stage 5: term shifted by 58 - s, rounded into the total
-  logic [47:0] term;
-  logic        term_up;
-  logic        valid_s5_q;
-  logic [47:0] term_s5_q;
-  logic        term_up_s5_q;
-  logic [3:0]  row_s5_q;
-  logic [1:0]  lane_s5_q;
-  logic        set_s5_q;
-  logic [3:0]  pair_s5_q;
-
   round_nearest_even #(.WIDTH(48), .SHIFT_WIDTH(5)) u_term_round (
-    .value     (product_s4_q),
-    .shift     (round_s4_q),
+    .value     (product_s3_q),
+    .shift     (round_s3_q),
     .truncated (term),
     .guard     (),
     .sticky    (),
@@ -226,12 +203,12 @@ module denominator_unit #(
   );
 
   always_ff @(posedge clk) begin
-    term_s5_q <= term[47:0];
-    term_up_s5_q <= term_up;
-    row_s5_q <= row_s4_q;
-    lane_s5_q <= lane_s4_q;
-    set_s5_q <= set_s4_q;
-    pair_s5_q <= pair_s4_q;
+    term_s4_q <= term[47:0];
+    term_up_s4_q <= term_up;
+    row_s4_q <= row_s3_q;
+    lane_s4_q <= lane_s3_q;
+    set_s4_q <= set_s3_q;
+    pair_s4_q <= pair_s3_q;
   end
 
   always_ff @(posedge clk) begin
@@ -241,30 +218,28 @@ module denominator_unit #(
       valid_s2_q <= 1'b0;
       valid_s3_q <= 1'b0;
       valid_s4_q <= 1'b0;
-      valid_s5_q <= 1'b0;
     end else begin
       valid_s0_q <= take;
       valid_s1_q <= valid_s0_q;
       valid_s2_q <= valid_s1_q;
       valid_s3_q <= valid_s2_q;
       valid_s4_q <= valid_s3_q;
-      valid_s5_q <= valid_s4_q;
     end
   end
 
-  // stage 6: per-bin totals, two bins a lane
+  // stage 5: per-bin totals, two bins a lane
   logic [LANES-1:0][1:0][46:0] total_q;
   logic [46:0]                 total;
 
   // a denominator stays below 2^47
-  assign total = ((row_s5_q == 4'd0) ? 47'd0 : total_q[lane_s5_q][set_s5_q]) + term_s5_q[46:0] + {46'd0, term_up_s5_q};
+  assign total = ((row_s4_q == 4'd0) ? 47'd0 : total_q[lane_s4_q][set_s4_q]) + term_s4_q[46:0] + {46'd0, term_up_s4_q};
 
   for (genvar b = 0; b < 2 * LANES; b++) begin : g_total
     logic total_clk;
 
     clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (valid_s5_q && {lane_s5_q, set_s5_q} == 3'(b)),
+      .enable      (valid_s4_q && {lane_s4_q, set_s4_q} == 3'(b)),
       .test_enable (scan_en),
       .gclk        (total_clk)
     );
@@ -278,15 +253,15 @@ module denominator_unit #(
     if (!rst_sync_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= valid_s5_q & (row_s5_q == 4'd15);
+      out_valid <= valid_s4_q & (row_s4_q == 4'd15);
     end
   end
 
   always_ff @(posedge clk) begin
     out_value <= {1'b0, total};
-    out_bin <= {pair_s5_q, set_s5_q, lane_s5_q};
+    out_bin <= {pair_s4_q, set_s4_q, lane_s4_q};
   end
 
-  assign busy = take | valid_s0_q | valid_s1_q | valid_s2_q | valid_s3_q | valid_s4_q | valid_s5_q | out_valid;
+  assign busy = take | valid_s0_q | valid_s1_q | valid_s2_q | valid_s3_q | valid_s4_q | out_valid;
 
 endmodule
