@@ -2,8 +2,8 @@ CHECKS = build/checks
 
 # the layouts checked; make signoff passes the routed ones
 EQUIV_STAGE ?= 5_scan_stitch
-LAYOUT_STAGE ?= 7_detail_place
-ACCUMULATOR_LAYOUT ?= $(B)/$(LAYOUT_STAGE).odb
+PLACED_STAGE ?= 7_detail_place
+ACCUMULATOR_LAYOUT ?= $(B)/$(PLACED_STAGE).odb
 ACCUMULATOR_SPEF ?=
 
 SLVT_LIMIT = 32
@@ -59,11 +59,11 @@ $(CHECKS)/cells/clock_gates.v: $(SLOW_LIB_FILES) checks/clock_gate.v
 
 chain_lengths = $(shell awk '{ length_of[$$1]++ } END { for (chain = 0; chain < 8; chain++) printf "+length%d=%d ", chain, length_of[chain] }' $(1))
 
-scan-shift: $(CHECKS)/netlist/$(LAYOUT_STAGE).v $(CELL_MODELS)
-	@$(SIM_RUN) $(CHECKS)/scan/$(LAYOUT_STAGE).log "SCAN SHIFT PASS" scan_shift_tb $(CELL_MODELS) \
-	    $(CHECKS)/netlist/$(LAYOUT_STAGE).v checks/scan_shift_tb.sv $(call chain_lengths,$(B)/scan_chains.txt)
+scan-shift: $(CHECKS)/netlist/$(PLACED_STAGE).v $(CELL_MODELS)
+	@$(SIM_RUN) $(CHECKS)/scan/$(PLACED_STAGE).log "SCAN SHIFT PASS" scan_shift_tb $(CELL_MODELS) \
+	    $(CHECKS)/netlist/$(PLACED_STAGE).v checks/scan_shift_tb.sv $(call chain_lengths,$(B)/scan_chains.txt)
 
-scan-shift-fails: $(B)/$(LAYOUT_STAGE).odb $(CELL_MODELS)
+scan-shift-fails: $(B)/$(PLACED_STAGE).odb $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/scan
 	@env INPUT_DB=$< NETLIST=$(CHECKS)/scan/broken.v FUNCTIONAL_NETLIST=$(CHECKS)/scan/broken_functional.v \
 	    FAULT=$(FAULTS)/scan_bypass.tcl SCAN_CHAINS=$(B)/scan_chains.txt $(PNR) checks/netlist.tcl > $(CHECKS)/scan/broken_netlist.log 2>&1 \
@@ -96,8 +96,8 @@ reset-x-fails:
 	@grep 'unknown in' $(CHECKS)/reset_x/fault.out
 
 # SLVT share and utilization of the placed design
-slvt: $(B)/$(LAYOUT_STAGE).odb
-	@tclsh checks/slvt_share.tcl $(B)/$(LAYOUT_STAGE).def $(SLVT_LIMIT) "$(MACROS)"
+slvt: $(B)/$(PLACED_STAGE).odb
+	@tclsh checks/slvt_share.tcl $(B)/$(PLACED_STAGE).def $(SLVT_LIMIT) "$(MACROS)"
 
 slvt-fails:
 	@if tclsh checks/slvt_share.tcl $(FAULTS)/slvt.def $(SLVT_LIMIT) "$(MACROS)" > $(CHECKS)/slvt_fault.out; then \
@@ -106,8 +106,8 @@ slvt-fails:
 	@tail -n 1 $(CHECKS)/slvt_fault.out
 
 UTILIZATION_RUN = openroad -exit -no_init -no_splash checks/utilization.tcl
-utilization: $(B)/$(LAYOUT_STAGE).odb
-	@env LAYOUT=$(B)/$(LAYOUT_STAGE).def UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) $(UTILIZATION_RUN) > $(CHECKS)/utilization.log 2>&1 \
+utilization: $(B)/$(PLACED_STAGE).odb
+	@env LAYOUT=$(B)/$(PLACED_STAGE).def UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) $(UTILIZATION_RUN) > $(CHECKS)/utilization.log 2>&1 \
 	    || { grep -v '^\[INFO' $(CHECKS)/utilization.log; exit 1; }
 	@sed -n '/^utilization of/,$$p' $(CHECKS)/utilization.log
 
