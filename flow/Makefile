@@ -12,7 +12,7 @@ FLOORPLAN = flow/floorplan.tcl flow/derive_outline.tcl $(wildcard flow/outline.t
 LIBRARIES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(MACRO_LIBS)
 
 .PHONY: freeze-outline check-gate-fails check-floorplan-fails inspect synth floorplan scan_swap global_place scan_stitch repair detail_place place \
-    clock_tree tree_repair global_route detail_route final gds views signoff check-floorplan FORCE
+    clock_tree tree_repair global_route detail_route final gds views picture signoff check-floorplan FORCE
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
@@ -146,6 +146,13 @@ $(VIEWS)/$(DESIGN_NAME)_%.lib: $(VIEWS)/$(DESIGN_NAME).gds flow/views.tcl
 VIEW_LIBS_slow = $(SLOW_LIB_FILES)
 VIEW_LIBS_typical = $(TYPICAL_LIB_FILES)
 VIEW_LIBS_fast = $(FAST_LIB_FILES)
+
+# the picture in doc/ comes from here: make picture, then copy it
+picture: $(B)/layout.png
+$(B)/layout.png: $(B)/12_final.odb flow/picture.tcl
+	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/12_final.def PICTURE=$@ \
+	    openroad -exit -no_init -no_splash flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
+	    || { tail -n 20 $(LOG_DIR)/picture.log; echo "FLOW FAIL: picture, log in $(LOG_DIR)/picture.log"; exit 1; }
 
 # sign-off from the sources: every stage and the hand-off views, the sign-off command, then the project's own checks
 # on the routed design; all of it runs, and the target fails if any part failed

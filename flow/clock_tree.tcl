@@ -46,7 +46,7 @@ dict for {macro_name terms} $macro_pins {
         $term connect $branch
     }
     set pins [lmap term $terms { string cat $macro_name / [[$term getMTerm] getName] }]
-    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins $pins] \
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $pins] \
         -buffer_name ${wrapper}_clock_buffer -net_name ${wrapper}_clock
     puts "$macro_name: clock from [$branch getName], the branch of [$leaf_buffer getName]"
 }
