@@ -19,9 +19,9 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # clock gates of the RTL stay, also those that are always open in some mode
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
-# each reset bypass stays a gate of its own, so that test_mode held low cuts the raw reset off in timing and in the
-# crossing check; merged into the logic behind it, the raw reset would seem to reach every register
-set_dont_touch [get_nets *.rst_out_n]
+# each reset bypass is an AO22 kit cell and stays one, so that test_mode held low cuts the raw reset off in timing
+# and in the crossing check; its output net stays free, so that synthesis can buffer its fanout
+set_dont_touch [get_cells -hierarchical *u_bypass]
 
 synthesize -stages $results/stages
 
