@@ -303,7 +303,7 @@ A floor of 0 acts as 1, so a zero or negative pivot of a rank-deficient covarian
 Reciprocal unit
 ---------------
 
-The reciprocal unit serves the 16 pivots and the 128 denominators, accepts one operand a cycle and has a fixed latency of at most 30 cycles. For a 48-bit unsigned input x (0 is taken as 1):
+The reciprocal unit serves the 16 pivots and the 128 denominators, accepts one operand a cycle and has a fixed latency of at most 30 cycles. The RTL's latency is 27 cycles, and the factor relies on it being exactly that: it starts the quotients when the last pivot's reciprocal leaves the unit, and a shorter latency would read z16 before it is written. For a 48-bit unsigned input x (0 is taken as 1):
 
 #. s = 48 - blen(x), from 0 to 47, and xn = x 2^s, so that bit 47 of xn is set.
 #. dn = rne(xn, 24), from 2^23 to 2^24 inclusive.
