@@ -102,7 +102,8 @@ module result_stream (
   logic [64:0] beat_out;
 
   assign beat[63:0] = (return_number_q == 8'd0) ? res_header : res_rd_data;
-  assign beat[64] = return_number_q == LAST_BEAT;
+  // tlast is known from reset on, also while no beat is valid
+  assign beat[64] = return_valid_q & (return_number_q == LAST_BEAT);
 
   skid_buffer #(
     .WIDTH (65)
