@@ -1,5 +1,23 @@
 include = "signoff/doa_engine.limits.toml"
 design = "design.json"
+patience = 2
+
+# the flow's folder; another build is judged with -D build=FOLDER
+[vars]
+build = "build/flow"
+
+[files]
+synth = "$build/1_synth.v"
+def = "$build/12_final.def"
+gds = "$build/doa_engine.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/doa_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/doa_engine_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
@@ -12,3 +30,36 @@ model = ["models/fakeram7_128x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched into eight chains after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_frontend.cross_req", "u_reg_backend.cross_ack"]
+reason = "request and acknowledge of the register port's four-phase handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_frontend.we_q", "u_reg_frontend.addr_q", "u_reg_frontend.wdata_q"]
+reason = "held by the register front end until the acknowledge, and loaded in the core domain on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_backend.cross_err", "u_reg_backend.cross_rdata"]
+reason = "set with the acknowledge and held until the next request, and loaded in the register domain on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the reset synchronizer of each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode hands both resets to the tester past their synchronizers, and the tester holds them released while the chains shift"
