@@ -6,7 +6,7 @@ doa_engine is delivered as a hard macro for the radar subsystem, which places tw
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the committed sources into build/handoff/.
+``make views`` builds every view from the committed sources into build/flow/views/.
 
 .. list-table::
    :header-rows: 1
@@ -21,13 +21,13 @@ Hand-off views
      - doa_engine.lef
      - placement and routing of the SoC
    * - Liberty
-     - doa_engine_ss.lib, doa_engine_tt.lib, doa_engine_ff.lib
+     - doa_engine_slow.lib, doa_engine_typical.lib, doa_engine_fast.lib
      - timing of the macro at its ports, each corner written in a session of its own
    * - netlist
      - doa_engine.v
      - final netlist with scan and the clock tree
    * - parasitics
-     - doa_engine_ss.spef, doa_engine_ff.spef
+     - doa_engine.spef
      - flat timing of the SoC with the block's own wires
    * - constraints
      - doa_engine_func.sdc, doa_engine_shift.sdc
