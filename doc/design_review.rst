@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, a second reading added five cases (S1 to S5), and the change from four lanes to three was reviewed in the same way (S6 to S11). Rows that record a worked case which holds have no severity. Each finding below has the case that fails under the original plan, its severity, the fix now in the specification, and the test or run that covers it. Model tests are in the reference model's test suite and ran with every case passing. Bench runs read the case folders of the same name and are marked planned until the testbench runs them. Rows marked as run at commit 7cecf4e passed in the full sign-off run of the routed design, which ran the bench, its coverage, gate-level simulation and mutants.
+The plan was reviewed against the requirements before design work started, a second reading added five cases (S1 to S5), and the change from four lanes to three was reviewed in the same way (S6 to S11). Rows that record a worked case which holds have no severity. Each finding below has the case that fails under the original plan, its severity, the fix now in the specification (for S7 to S9, the fix that the specification and RTL must take before the lane count changes), and the test or run that covers it. Model tests are in the reference model's test suite and ran with every case passing. Bench runs read the case folders of the same name and are marked planned until the testbench runs them. Rows marked as run at commit 7cecf4e passed in the full sign-off run of the routed design, which ran the bench, its coverage, gate-level simulation and mutants.
 
 .. list-table::
    :header-rows: 1
