@@ -11,7 +11,7 @@ SETUP = flow/setup.tcl flow/gate.tcl flow/config.mk tools/tools.mk
 FLOORPLAN = flow/floorplan.tcl flow/derive_outline.tcl $(wildcard flow/outline.tcl) flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 LIBRARIES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(MACRO_LIBS)
 
-.PHONY: freeze-outline check-gate-fails check-floorplan-fails inspect synth floorplan scan_swap global_place scan_stitch repair detail_place place \
+.PHONY: freeze-outline unit-size check-gate-fails check-floorplan-fails inspect synth floorplan scan_swap global_place scan_stitch repair detail_place place \
     clock_tree tree_repair global_route detail_route final gds views picture signoff check-floorplan FORCE
 
 synth: $(B)/1_synth.v
@@ -215,3 +215,13 @@ check-gate-fails: $(B)/1_synth.v
 	        || { echo "GATE stopped $$fault, but not for '$$expect'"; exit 1; }; \
 	    echo "GATE stops on $$(basename $$fault .sed): $$(grep -m1 -E "$$expect|STA-[0-9]+\\] .*(not found|does nothing)" $$case/floorplan.log)"; \
 	done
+
+# size of each unit against the specification's size table, from a synthesis that keeps the module borders
+unit-size: $(REPORTS_DIR)/unit_size.rst
+	@cat $<
+$(REPORTS_DIR)/unit_size.rst: $(B)/1_synth.v tools/unit_size.tcl flow/unit_size.py doc/specification.rst
+	@mkdir -p $(B)/unit_size $(REPORTS_DIR) $(LOG_DIR)
+	@$(UNIT_SIZE_RUN) > $(LOG_DIR)/unit_size.log 2>&1 \
+	    || { tail -n 40 $(LOG_DIR)/unit_size.log; echo "FLOW FAIL: unit size synthesis, log in $(LOG_DIR)/unit_size.log"; exit 1; }
+	@python3 flow/unit_size.py $(B)/unit_size/unit_size.v doc/specification.rst $(B)/1_synth.v $(SLOW_LIB_FILES) $(MACRO_LIBS) > $@.new
+	@mv $@.new $@
