@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Planned against measured size of each unit, from a netlist whose cell names carry their instance path.
-
-usage: unit_size.py NETLIST SPEC FLAT_NETLIST LIBERTY.. > table.rst
-"""
+# usage: unit_size.py PATH_NAMED_NETLIST SPECIFICATION FLAT_NETLIST LIBERTY.. > table.rst
 
 import collections
 import gzip
