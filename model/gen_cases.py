@@ -10,6 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import doa_model as model
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+LANE_COUNTS = (3, 4)
 
 
 # scene building
@@ -58,7 +59,6 @@ def word32(v):
 def write_case(name, dictionary, cells, iterations, loading, pivot_floor, directory):
     path = os.path.join(directory, name)
     os.makedirs(path, exist_ok=True)
-    config = model.Config(iterations, loading, pivot_floor)
     with open(os.path.join(path, "dict.hex"), "w") as f:
         for row in dictionary:
             for v in row:
@@ -66,20 +66,26 @@ def write_case(name, dictionary, cells, iterations, loading, pivot_floor, direct
     with open(os.path.join(path, "regs.hex"), "w") as f:
         for v in (iterations, loading, pivot_floor, len(cells)):
             f.write(f"{v:08x}\n")
-    summary = []
-    with open(os.path.join(path, "snap.hex"), "w") as snap, open(os.path.join(path, "expect.hex"), "w") as expect:
+    with open(os.path.join(path, "snap.hex"), "w") as f:
         for tag, samples in cells:
-            snap.write(f"{tag & 0xFFFF:032x}\n")
+            f.write(f"{tag & 0xFFFF:032x}\n")
             for beat in range(4):
                 value = 0
-                for lane in range(4):
-                    value |= word32(samples[4 * beat + lane]) << (32 * lane)
-                snap.write(f"{value:032x}\n")
-            header, bins, flags, traces = model.run_cell(dictionary, samples, tag, config)
-            expect.write(f"{header:016x}\n")
-            for b in bins:
-                expect.write(f"{model.bin_word(b):016x}\n")
-            summary.append((tag, flags, traces, bins))
+                for word in range(4):
+                    value |= word32(samples[4 * beat + word]) << (32 * word)
+                f.write(f"{value:032x}\n")
+
+    # the covariance group table follows the lane count, and with it the rounding of each entry
+    summary = []
+    for lanes in LANE_COUNTS:
+        config = model.Config(iterations, loading, pivot_floor, lanes)
+        with open(os.path.join(path, f"expect_lanes{lanes}.hex"), "w") as f:
+            for tag, samples in cells:
+                header, bins, flags, traces = model.run_cell(dictionary, samples, tag, config)
+                f.write(f"{header:016x}\n")
+                for b in bins:
+                    f.write(f"{model.bin_word(b):016x}\n")
+                summary.append((lanes, tag, flags, traces, bins))
     return summary
 
 
@@ -96,15 +102,20 @@ def cases():
         (0x1004, snapshot([(12000, 0.437, 1.3)], 40, 14)),
     ]
     single = [(0x2001, snapshot([(9000, -0.20, 0.3), (4000, 0.31, 1.7)], 30, 21))]
+    stream = single + [
+        (0x2002, snapshot([(7000, 0.45, 0.8)], 30, 22)),
+        (0x2003, snapshot([(5000, -0.60, 2.1), (5000, -0.10, 0.4)], 30, 23)),
+        (0x2004, snapshot([(11000, 0.20, 1.2), (3000, -0.35, 2.6)], 30, 24)),
+    ]
 
     return [
         ("workload", calibrated, workload_cells, 3, 0x0100, 0x0010),
-        ("iter_min0", calibrated, single, 0, 0x0100, 0x0010),
+        ("iter_min0", calibrated, stream, 0, 0x0100, 0x0010),
         ("iter_min1", calibrated, single, 1, 0x0100, 0x0010),
         ("iter_pair2", calibrated, single, 2, 0x0100, 0x0010),
         ("iter_max", calibrated, [(0x3001, snapshot([(9000, 0.12, 0.5), (6000, 0.21, 1.9)], 30, 31))], 15, 0x0100, 0x0010),
         ("pivot_floor0", sparse, [(0x4001, snapshot([(9000, (20 - 64) / 64, 0.2), (7000, (90 - 64) / 64, 1.4)], 20, 41))], 2, 0x0000, 0x0000),
-        ("saturation", unit, [(0x5001, snapshot([(15000, 0.0, 0.0), (15000, 0.03, 2.0)], 1, 51))], 2, 0x0000, 0x0004),
+        ("saturation", unit, [(0x5001, snapshot([(15000, 0.0, 0.0), (15000, 0.03, 2.0)], 1, 52))], 2, 0x0000, 0x0004),
         ("weak_bins", unit, [(0x6001, snapshot([(20000, (70 - 64) / 64, 0.9)], 4, 61))], 3, 0x0040, 0x0010),
         ("loading", unit, [(0x7001, snapshot([(40, -0.30, 0.4), (25, 0.25, 2.0)], 3, 71))], 2, 0xFFFF, 0x0010),
         ("growth", full_scale, [(0x8001, snapshot([(25000, 0.0, 0.0)], 20, 81))], 2, 0x0100, 0x0010),
@@ -124,10 +135,11 @@ def main():
         if args.only and name not in args.only:
             continue
         summary = write_case(name, dictionary, cells, iterations, loading, pivot_floor, args.out)
-        for tag, flags, traces, _ in summary:
+        for lanes, tag, flags, traces, _ in summary:
             pivots = min((min(t["pivots"]) for t in traces), default=None)
             points = ",".join(sorted(flags.points)) or "none"
-            print(f"{name} tag {tag:04x}: iterations {iterations} clamped {int(flags.clamped)} saturated {points} smallest pivot {pivots}")
+            print(f"{name} lanes {lanes} tag {tag:04x}: iterations {iterations} clamped {int(flags.clamped)} "
+                  f"saturated {points} smallest pivot {pivots}")
 
 
 if __name__ == "__main__":

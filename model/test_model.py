@@ -171,7 +171,7 @@ def test_exponent_counts_follow_running_maximum():
 def test_cases_match_model(tmp_path):
     for name, dictionary, cells, iterations, loading, pivot_floor in gen_cases.cases():
         gen_cases.write_case(name, dictionary, cells, iterations, loading, pivot_floor, str(tmp_path))
-        for f in ("dict.hex", "regs.hex", "snap.hex", "expect.hex"):
+        for f in ("dict.hex", "regs.hex", "snap.hex") + tuple(f"expect_lanes{n}.hex" for n in gen_cases.LANE_COUNTS):
             committed = os.path.join(ROOT, "tests", "cases", name, f)
             assert filecmp.cmp(committed, str(tmp_path / name / f), shallow=False), f"{name}/{f}"
 

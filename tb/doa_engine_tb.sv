@@ -8,6 +8,8 @@ module doa_engine_tb;
   localparam int DICT_WORDS = 2048;
   localparam int SLOTS = 3;
   localparam int RESET_SETTLE = 4;
+  localparam int FIRST_LANES = 3;
+  localparam int LANE_SETS = 2;
 
   localparam logic [13:0] ADDR_ID = 14'h0000;
   localparam logic [13:0] ADDR_CTRL = 14'h0001;
@@ -255,7 +257,7 @@ module doa_engine_tb;
 
   logic [31:0] dict_data [SLOTS][DICT_WORDS];
   logic [127:0] snap_data [SLOTS][MAX_CELLS * 5];
-  logic [63:0] expect_data [SLOTS][MAX_CELLS * RESULT_BEATS];
+  logic [63:0] expect_data [SLOTS][LANE_SETS][MAX_CELLS * RESULT_BEATS];
   string case_name [SLOTS];
   int case_iterations [SLOTS];
   logic [15:0] case_loading [SLOTS];
@@ -290,16 +292,14 @@ module doa_engine_tb;
     foreach (dict_file[i]) dict_file[i] = 32'hDEAD_0BAD;
     foreach (regs_file[i]) regs_file[i] = 32'hFFFF_FFFF;
     foreach (snap_file[i]) snap_file[i] = {4{32'hDEAD_0BAD}};
-    foreach (expect_file[i]) expect_file[i] = {2{32'hDEAD_0BAD}};
     if (!file_exists({folder, "/dict.hex"}) || !file_exists({folder, "/regs.hex"}) ||
-        !file_exists({folder, "/snap.hex"}) || !file_exists({folder, "/expect.hex"})) begin
+        !file_exists({folder, "/snap.hex"})) begin
       fail($sformatf("case %s is missing or incomplete in %s", name, cases_root));
       return;
     end
     $readmemh({folder, "/dict.hex"}, dict_file);
     $readmemh({folder, "/regs.hex"}, regs_file);
     $readmemh({folder, "/snap.hex"}, snap_file);
-    $readmemh({folder, "/expect.hex"}, expect_file);
     case_iterations[slot] = int'(regs_file[0]);
     case_loading[slot] = regs_file[1][15:0];
     case_floor[slot] = regs_file[2][15:0];
@@ -309,17 +309,31 @@ module doa_engine_tb;
       fail($sformatf("case %s: regs.hex is out of range", name));
       return;
     end
-    if (dict_file[DICT_WORDS - 1] === 32'hDEAD_0BAD ||
-        snap_file[case_cells[slot] * 5 - 1] === {4{32'hDEAD_0BAD}} ||
-        expect_file[case_cells[slot] * RESULT_BEATS - 1] === {2{32'hDEAD_0BAD}}) begin
+    if (dict_file[DICT_WORDS - 1] === 32'hDEAD_0BAD || snap_file[case_cells[slot] * 5 - 1] === {4{32'hDEAD_0BAD}}) begin
       fail($sformatf("case %s: a file is shorter than regs.hex says", name));
       return;
     end
-    if (case_cells[slot] < MAX_CELLS &&
-        (snap_file[case_cells[slot] * 5] !== {4{32'hDEAD_0BAD}} ||
-         expect_file[case_cells[slot] * RESULT_BEATS] !== {2{32'hDEAD_0BAD}})) begin
+    if (case_cells[slot] < MAX_CELLS && snap_file[case_cells[slot] * 5] !== {4{32'hDEAD_0BAD}}) begin
       fail($sformatf("case %s: a file is longer than regs.hex says", name));
       return;
+    end
+
+    // expected results for each lane count, picked by the ID register at the check
+    for (int set = 0; set < LANE_SETS; set++) begin
+      string path;
+      path = $sformatf("%s/expect_lanes%0d.hex", folder, FIRST_LANES + set);
+      foreach (expect_file[i]) expect_file[i] = {2{32'hDEAD_0BAD}};
+      if (!file_exists(path)) begin
+        fail($sformatf("case %s has no %s", name, path));
+        return;
+      end
+      $readmemh(path, expect_file);
+      if (expect_file[case_cells[slot] * RESULT_BEATS - 1] === {2{32'hDEAD_0BAD}} ||
+          (case_cells[slot] < MAX_CELLS && expect_file[case_cells[slot] * RESULT_BEATS] !== {2{32'hDEAD_0BAD}})) begin
+        fail($sformatf("case %s: %s does not hold %0d results", name, path, case_cells[slot]));
+        return;
+      end
+      foreach (expect_file[i]) expect_data[slot][set][i] = expect_file[i];
     end
     peak = '0;
     foreach (dict_file[i]) begin
@@ -329,12 +343,18 @@ module doa_engine_tb;
     end
     case_peak[slot] = peak[15:0];
     foreach (snap_file[i]) snap_data[slot][i] = snap_file[i];
-    foreach (expect_file[i]) expect_data[slot][i] = expect_file[i];
     case_loaded[slot] = 1'b1;
     $display("case %s: %0d cells, %0d iterations, loading %h, floor %h, peak %h",
              name, case_cells[slot], case_iterations[slot], case_loading[slot], case_floor[slot],
              case_peak[slot]);
   endtask
+
+  function automatic int lane_set();
+    if (lanes < FIRST_LANES || lanes >= FIRST_LANES + LANE_SETS) begin
+      return LANE_SETS - 1;
+    end
+    return lanes - FIRST_LANES;
+  endfunction
 
   function automatic logic [15:0] cell_tag(int slot, int number);
     return snap_data[slot][number * 5][15:0];
@@ -472,7 +492,7 @@ module doa_engine_tb;
     end
     slot = expected_slot[0];
     number = expected_cell[0];
-    want = expect_data[slot][number * RESULT_BEATS + sink_beat];
+    want = expect_data[slot][lane_set()][number * RESULT_BEATS + sink_beat];
     if (m_axis_tdata !== want || m_axis_tuser !== cell_tag(slot, number) ||
         m_axis_tlast !== (sink_beat == RESULT_BEATS - 1)) begin
       result_mismatches++;
@@ -753,6 +773,19 @@ module doa_engine_tb;
     reg_rst_n = 1'b1;
     repeat (4) @(posedge reg_clk);
     edge_checks_on = 1'b1;
+    read_lanes();
+  endtask
+
+  task automatic read_lanes();
+    logic [31:0] data;
+    reg_read(ADDR_ID, data);
+    if (data[31:8] !== ID_VALUE_HIGH[23:0]) begin
+      fail($sformatf("ID reads %h", data));
+    end
+    lanes = data[7:0];
+    if (lanes < FIRST_LANES || lanes >= FIRST_LANES + LANE_SETS) begin
+      fail($sformatf("the cases hold no results for %0d lanes", lanes));
+    end
   endtask
 
   // dictionary and configuration
@@ -792,24 +825,25 @@ module doa_engine_tb;
   endtask
 
   task automatic bring_up(int slot);
-    logic [31:0] data;
     reset_both();
-    reg_read(ADDR_ID, data);
-    if (data[31:8] !== ID_VALUE_HIGH[23:0]) begin
-      fail($sformatf("ID reads %h", data));
-    end
-    lanes = data[7:0];
     configure(slot);
     load_dictionary(slot);
   endtask
 
-  // sends every cell of a case and checks every result and the flags it raises
+  // STATUS flags that the case's result headers raise
   function automatic logic [31:0] case_flags(int slot);
-    if (case_name[slot] == "pivot_floor0" || case_name[slot] == "saturation") begin
-      return 32'h1 << STATUS_PIVOT_CLAMPED | 32'h1 << STATUS_SATURATED;
+    logic [63:0] header;
+    logic [31:0] flags;
+    flags = '0;
+    for (int c = 0; c < case_cells[slot]; c++) begin
+      header = expect_data[slot][lane_set()][c * RESULT_BEATS];
+      flags[STATUS_PIVOT_CLAMPED] |= header[24];
+      flags[STATUS_SATURATED] |= header[25];
     end
-    return 32'h0;
+    return flags;
   endfunction
+
+  // sends every cell of a case and checks every result and the flags it raises
 
   task automatic run_case(int slot);
     logic [31:0] count;
@@ -1295,6 +1329,7 @@ module doa_engine_tb;
     wait_results(1, cell_budget(case_iterations[0]));
     status_bit(STATUS_FRAMING_ERROR, 1'b0);
     reg_expect(ADDR_CELL_COUNT, 1);
+
   endtask
 
   task automatic run_dict_busy();
@@ -1447,6 +1482,9 @@ module doa_engine_tb;
     load_case(0, name);
     if (!case_loaded[0]) return;
     bring_up(0);
+    if (case_flags(0) == 0) begin
+      fail($sformatf("case %s raises no flag at %0d lanes", name, lanes));
+    end
     reg_write(ADDR_IRQ_ENABLE, case_flags(0));
     expect_irq(1'b0);
     for (int c = 0; c < case_cells[0]; c++) begin

@@ -1,4 +1,6 @@
-module core_tb;
+module core_tb #(
+  parameter int LANES = 4
+);
 
   timeunit 1ps;
   timeprecision 1ps;
@@ -100,7 +102,7 @@ module core_tb;
   logic [6:0]   fac_raddr;
   logic [63:0]  fac_rdata;
 
-  engine_core #(.LANES(4)) dut (
+  engine_core #(.LANES(LANES)) dut (
     .clk               (clk),
     .rst_sync_n        (rst_sync_n),
     .scan_en           (1'b0),
@@ -433,7 +435,7 @@ module core_tb;
     $readmemh({case_dir, "/regs.hex"}, regs);
     cells = int'(regs[3]);
     $readmemh({case_dir, "/snap.hex"}, snap_lines, 0, 5 * cells - 1);
-    $readmemh({case_dir, "/expect.hex"}, expect_lines, 0, 129 * cells - 1);
+    $readmemh({case_dir, $sformatf("/expect_lanes%0d.hex", LANES)}, expect_lines, 0, 129 * cells - 1);
     $display("case %s: %0d cells, ITERATIONS %0d, LOADING %h, PIVOT_FLOOR %h", case_dir, cells, regs[0], regs[1][15:0], regs[2][15:0]);
 
     rst_sync_n = 1'b0;
@@ -488,7 +490,7 @@ module core_tb;
       $display("FIGURE iteration_cycles %0d", iteration_total / iteration_count);
       $display("iterations %0d, cycles each from %0d to %0d", iteration_count, iteration_min, iteration_max);
     end
-    $display("FIGURE lanes 4");
+    $display("FIGURE lanes %0d", LANES);
     $display("bins bit-exact %0d of %0d", bins_matched, 128 * cells);
     if (errors == 0) begin
       $display("PASS %s", case_dir);
