@@ -217,7 +217,8 @@ module doa_engine_tb;
         core_reset_age++;
       end
     end
-    if (rst_n && core_reset_age <= 4 && edge_checks_on && s_axis_tready) begin
+    // test mode hands rst_n to the logic past the synchronizer, so tready may rise on the first edge
+    if (rst_n && core_reset_age <= 4 && edge_checks_on && s_axis_tready && !test_mode) begin
       fail("s_axis_tready rose before the fifth clk edge after rst_n was released");
     end
     if (!rst_n && core_reset_low >= RESET_SETTLE && edge_checks_on) begin
@@ -1330,6 +1331,17 @@ module doa_engine_tb;
     status_bit(STATUS_FRAMING_ERROR, 1'b0);
     reg_expect(ADDR_CELL_COUNT, 1);
 
+    // test mode with scan_en low: each reset net goes straight to the logic
+    test_mode = 1'b1;
+    reset_both();
+    reg_expect(ADDR_ITERATIONS, 32'h4);
+    reg_write(ADDR_ITERATIONS, 32'hB);
+    reg_expect(ADDR_ITERATIONS, 32'hB);
+    reg_write(ADDR_LOADING, 32'h5A5A);
+    reg_expect(ADDR_LOADING, 32'h5A5A);
+    pulse_core_reset(4);
+    reg_expect(ADDR_ITERATIONS, 32'h4);
+    test_mode = 1'b0;
   endtask
 
   task automatic run_dict_busy();
@@ -1498,6 +1510,49 @@ module doa_engine_tb;
     expect_irq(1'b0);
   endtask
 
+  task automatic run_iter_min();
+    logic [31:0] count;
+    int cells;
+    int taken;
+    int first;
+    int total;
+    longint unsigned accepted;
+    longint unsigned hold;
+    run_cases("iter_min0", "iter_min1");
+    if (!case_loaded[0] || !case_loaded[1]) return;
+    cells = case_cells[0];
+    if (cells < 2) begin
+      fail("iter_min0 needs two different cells");
+      return;
+    end
+    configure(0);
+
+    // a result held for half a cell while the next cell runs: that cell keeps the bank it started with
+    first = results_received;
+    taken = source_packets_taken;
+    sink_hold = 1'b1;
+    send_cell(0, 0);
+    while (source_packets_taken == taken) @(negedge clk);
+    accepted = source_last_packet_cycle;
+    send_cell(0, 1);
+    wait_result_valid(cell_budget(case_iterations[0]));
+    hold = (cycle - accepted) / 2;
+    repeat (hold) @(negedge clk);
+    status_bit(STATUS_BUSY, 1'b1);
+    sink_hold = 1'b0;
+    wait_results(first + 2, 2 * cell_budget(case_iterations[0]));
+    $display("first result held %0d cycles while the second cell ran", hold);
+
+    // CELL_COUNT past 512
+    reg_read(ADDR_CELL_COUNT, count);
+    total = 515;
+    for (int c = int'(count); c < total; c++) begin
+      send_cell(0, c % cells);
+    end
+    wait_results(first + 2 + total - int'(count), (total - count) * cell_budget(case_iterations[0]));
+    reg_expect(ADDR_CELL_COUNT, total);
+  endtask
+
   task automatic run_cases(string first, string second = "", string third = "");
     string names [3];
     names = '{first, second, third};
@@ -1538,7 +1593,7 @@ module doa_engine_tb;
       "framing": run_framing();
       "pivot_floor0": run_flag_case("pivot_floor0");
       "saturation": run_flag_case("saturation");
-      "iter_min": run_cases("iter_min0", "iter_min1");
+      "iter_min": run_iter_min();
       "iter_max": run_cases("iter_max");
       "scaling": run_cases("weak_bins", "loading", "growth");
       default: fail($sformatf("unknown run %s", test_name));
