@@ -25,7 +25,7 @@ The plan was reviewed against the requirements before design work started, and a
      - Row channel 0 and columns 4 to 7 of bin 0 need two words of bank 0 in one cycle, and the bank has one port.
      - high
      - Each bank reads a bin's two words on successive cycles while the other bank serves the next bin, and every group lies within two words.
-     - model group-table check for three, four and five lanes (run), simulation assertion of one access a cycle per macro (planned)
+     - model group-table check for three, four and five lanes (run), the memory port check of the unit tests, which binds a check of one access a clk cycle to each port of the six memory macros and runs the testbench's twelve runs (run, passes with the RTL at commit 7cecf4e)
    * - R4
      - With one iteration and cells back to back, the next cell's initial powers overwrite the bank that a stalled result stream is still reading.
      - medium
