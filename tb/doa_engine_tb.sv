@@ -8,6 +8,8 @@ module doa_engine_tb;
   localparam int DICT_WORDS = 2048;
   localparam int SLOTS = 3;
   localparam int RESET_SETTLE = 4;
+  localparam int FIRST_LANES = 3;
+  localparam int LANE_SETS = 2;
 
   localparam logic [13:0] ADDR_ID = 14'h0000;
   localparam logic [13:0] ADDR_CTRL = 14'h0001;
@@ -215,7 +217,8 @@ module doa_engine_tb;
         core_reset_age++;
       end
     end
-    if (rst_n && core_reset_age <= 4 && edge_checks_on && s_axis_tready) begin
+    // test mode hands rst_n to the logic past the synchronizer, so tready may rise on the first edge
+    if (rst_n && core_reset_age <= 4 && edge_checks_on && s_axis_tready && !test_mode) begin
       fail("s_axis_tready rose before the fifth clk edge after rst_n was released");
     end
     if (!rst_n && core_reset_low >= RESET_SETTLE && edge_checks_on) begin
@@ -255,7 +258,7 @@ module doa_engine_tb;
 
   logic [31:0] dict_data [SLOTS][DICT_WORDS];
   logic [127:0] snap_data [SLOTS][MAX_CELLS * 5];
-  logic [63:0] expect_data [SLOTS][MAX_CELLS * RESULT_BEATS];
+  logic [63:0] expect_data [SLOTS][LANE_SETS][MAX_CELLS * RESULT_BEATS];
   string case_name [SLOTS];
   int case_iterations [SLOTS];
   logic [15:0] case_loading [SLOTS];
@@ -290,16 +293,14 @@ module doa_engine_tb;
     foreach (dict_file[i]) dict_file[i] = 32'hDEAD_0BAD;
     foreach (regs_file[i]) regs_file[i] = 32'hFFFF_FFFF;
     foreach (snap_file[i]) snap_file[i] = {4{32'hDEAD_0BAD}};
-    foreach (expect_file[i]) expect_file[i] = {2{32'hDEAD_0BAD}};
     if (!file_exists({folder, "/dict.hex"}) || !file_exists({folder, "/regs.hex"}) ||
-        !file_exists({folder, "/snap.hex"}) || !file_exists({folder, "/expect.hex"})) begin
+        !file_exists({folder, "/snap.hex"})) begin
       fail($sformatf("case %s is missing or incomplete in %s", name, cases_root));
       return;
     end
     $readmemh({folder, "/dict.hex"}, dict_file);
     $readmemh({folder, "/regs.hex"}, regs_file);
     $readmemh({folder, "/snap.hex"}, snap_file);
-    $readmemh({folder, "/expect.hex"}, expect_file);
     case_iterations[slot] = int'(regs_file[0]);
     case_loading[slot] = regs_file[1][15:0];
     case_floor[slot] = regs_file[2][15:0];
@@ -309,17 +310,31 @@ module doa_engine_tb;
       fail($sformatf("case %s: regs.hex is out of range", name));
       return;
     end
-    if (dict_file[DICT_WORDS - 1] === 32'hDEAD_0BAD ||
-        snap_file[case_cells[slot] * 5 - 1] === {4{32'hDEAD_0BAD}} ||
-        expect_file[case_cells[slot] * RESULT_BEATS - 1] === {2{32'hDEAD_0BAD}}) begin
+    if (dict_file[DICT_WORDS - 1] === 32'hDEAD_0BAD || snap_file[case_cells[slot] * 5 - 1] === {4{32'hDEAD_0BAD}}) begin
       fail($sformatf("case %s: a file is shorter than regs.hex says", name));
       return;
     end
-    if (case_cells[slot] < MAX_CELLS &&
-        (snap_file[case_cells[slot] * 5] !== {4{32'hDEAD_0BAD}} ||
-         expect_file[case_cells[slot] * RESULT_BEATS] !== {2{32'hDEAD_0BAD}})) begin
+    if (case_cells[slot] < MAX_CELLS && snap_file[case_cells[slot] * 5] !== {4{32'hDEAD_0BAD}}) begin
       fail($sformatf("case %s: a file is longer than regs.hex says", name));
       return;
+    end
+
+    // expected results for each lane count, picked by the ID register at the check
+    for (int set = 0; set < LANE_SETS; set++) begin
+      string path;
+      path = $sformatf("%s/expect_lanes%0d.hex", folder, FIRST_LANES + set);
+      foreach (expect_file[i]) expect_file[i] = {2{32'hDEAD_0BAD}};
+      if (!file_exists(path)) begin
+        fail($sformatf("case %s has no %s", name, path));
+        return;
+      end
+      $readmemh(path, expect_file);
+      if (expect_file[case_cells[slot] * RESULT_BEATS - 1] === {2{32'hDEAD_0BAD}} ||
+          (case_cells[slot] < MAX_CELLS && expect_file[case_cells[slot] * RESULT_BEATS] !== {2{32'hDEAD_0BAD}})) begin
+        fail($sformatf("case %s: %s does not hold %0d results", name, path, case_cells[slot]));
+        return;
+      end
+      foreach (expect_file[i]) expect_data[slot][set][i] = expect_file[i];
     end
     peak = '0;
     foreach (dict_file[i]) begin
@@ -329,12 +344,18 @@ module doa_engine_tb;
     end
     case_peak[slot] = peak[15:0];
     foreach (snap_file[i]) snap_data[slot][i] = snap_file[i];
-    foreach (expect_file[i]) expect_data[slot][i] = expect_file[i];
     case_loaded[slot] = 1'b1;
     $display("case %s: %0d cells, %0d iterations, loading %h, floor %h, peak %h",
              name, case_cells[slot], case_iterations[slot], case_loading[slot], case_floor[slot],
              case_peak[slot]);
   endtask
+
+  function automatic int lane_set();
+    if (lanes < FIRST_LANES || lanes >= FIRST_LANES + LANE_SETS) begin
+      return LANE_SETS - 1;
+    end
+    return lanes - FIRST_LANES;
+  endfunction
 
   function automatic logic [15:0] cell_tag(int slot, int number);
     return snap_data[slot][number * 5][15:0];
@@ -472,7 +493,7 @@ module doa_engine_tb;
     end
     slot = expected_slot[0];
     number = expected_cell[0];
-    want = expect_data[slot][number * RESULT_BEATS + sink_beat];
+    want = expect_data[slot][lane_set()][number * RESULT_BEATS + sink_beat];
     if (m_axis_tdata !== want || m_axis_tuser !== cell_tag(slot, number) ||
         m_axis_tlast !== (sink_beat == RESULT_BEATS - 1)) begin
       result_mismatches++;
@@ -753,6 +774,19 @@ module doa_engine_tb;
     reg_rst_n = 1'b1;
     repeat (4) @(posedge reg_clk);
     edge_checks_on = 1'b1;
+    read_lanes();
+  endtask
+
+  task automatic read_lanes();
+    logic [31:0] data;
+    reg_read(ADDR_ID, data);
+    if (data[31:8] !== ID_VALUE_HIGH[23:0]) begin
+      fail($sformatf("ID reads %h", data));
+    end
+    lanes = data[7:0];
+    if (lanes < FIRST_LANES || lanes >= FIRST_LANES + LANE_SETS) begin
+      fail($sformatf("the cases hold no results for %0d lanes", lanes));
+    end
   endtask
 
   // dictionary and configuration
@@ -792,24 +826,25 @@ module doa_engine_tb;
   endtask
 
   task automatic bring_up(int slot);
-    logic [31:0] data;
     reset_both();
-    reg_read(ADDR_ID, data);
-    if (data[31:8] !== ID_VALUE_HIGH[23:0]) begin
-      fail($sformatf("ID reads %h", data));
-    end
-    lanes = data[7:0];
     configure(slot);
     load_dictionary(slot);
   endtask
 
-  // sends every cell of a case and checks every result and the flags it raises
+  // STATUS flags that the case's result headers raise
   function automatic logic [31:0] case_flags(int slot);
-    if (case_name[slot] == "pivot_floor0" || case_name[slot] == "saturation") begin
-      return 32'h1 << STATUS_PIVOT_CLAMPED | 32'h1 << STATUS_SATURATED;
+    logic [63:0] header;
+    logic [31:0] flags;
+    flags = '0;
+    for (int c = 0; c < case_cells[slot]; c++) begin
+      header = expect_data[slot][lane_set()][c * RESULT_BEATS];
+      flags[STATUS_PIVOT_CLAMPED] |= header[24];
+      flags[STATUS_SATURATED] |= header[25];
     end
-    return 32'h0;
+    return flags;
   endfunction
+
+  // sends every cell of a case and checks every result and the flags it raises
 
   task automatic run_case(int slot);
     logic [31:0] count;
@@ -1295,6 +1330,18 @@ module doa_engine_tb;
     wait_results(1, cell_budget(case_iterations[0]));
     status_bit(STATUS_FRAMING_ERROR, 1'b0);
     reg_expect(ADDR_CELL_COUNT, 1);
+
+    // test mode with scan_en low: each reset net goes straight to the logic
+    test_mode = 1'b1;
+    reset_both();
+    reg_expect(ADDR_ITERATIONS, 32'h4);
+    reg_write(ADDR_ITERATIONS, 32'hB);
+    reg_expect(ADDR_ITERATIONS, 32'hB);
+    reg_write(ADDR_LOADING, 32'h5A5A);
+    reg_expect(ADDR_LOADING, 32'h5A5A);
+    pulse_core_reset(4);
+    reg_expect(ADDR_ITERATIONS, 32'h4);
+    test_mode = 1'b0;
   endtask
 
   task automatic run_dict_busy();
@@ -1447,6 +1494,9 @@ module doa_engine_tb;
     load_case(0, name);
     if (!case_loaded[0]) return;
     bring_up(0);
+    if (case_flags(0) == 0) begin
+      fail($sformatf("case %s raises no flag at %0d lanes", name, lanes));
+    end
     reg_write(ADDR_IRQ_ENABLE, case_flags(0));
     expect_irq(1'b0);
     for (int c = 0; c < case_cells[0]; c++) begin
@@ -1458,6 +1508,49 @@ module doa_engine_tb;
     reg_write(ADDR_STATUS, case_flags(0));
     reg_expect(ADDR_STATUS, 32'h102, 32'hF07);
     expect_irq(1'b0);
+  endtask
+
+  task automatic run_iter_min();
+    logic [31:0] count;
+    int cells;
+    int taken;
+    int first;
+    int total;
+    longint unsigned accepted;
+    longint unsigned hold;
+    run_cases("iter_min0", "iter_min1");
+    if (!case_loaded[0] || !case_loaded[1]) return;
+    cells = case_cells[0];
+    if (cells < 2) begin
+      fail("iter_min0 needs two different cells");
+      return;
+    end
+    configure(0);
+
+    // a result held for half a cell while the next cell runs: that cell keeps the bank it started with
+    first = results_received;
+    taken = source_packets_taken;
+    sink_hold = 1'b1;
+    send_cell(0, 0);
+    while (source_packets_taken == taken) @(negedge clk);
+    accepted = source_last_packet_cycle;
+    send_cell(0, 1);
+    wait_result_valid(cell_budget(case_iterations[0]));
+    hold = (cycle - accepted) / 2;
+    repeat (hold) @(negedge clk);
+    status_bit(STATUS_BUSY, 1'b1);
+    sink_hold = 1'b0;
+    wait_results(first + 2, 2 * cell_budget(case_iterations[0]));
+    $display("first result held %0d cycles while the second cell ran", hold);
+
+    // CELL_COUNT past 512
+    reg_read(ADDR_CELL_COUNT, count);
+    total = 515;
+    for (int c = int'(count); c < total; c++) begin
+      send_cell(0, c % cells);
+    end
+    wait_results(first + 2 + total - int'(count), (total - count) * cell_budget(case_iterations[0]));
+    reg_expect(ADDR_CELL_COUNT, total);
   endtask
 
   task automatic run_cases(string first, string second = "", string third = "");
@@ -1500,7 +1593,7 @@ module doa_engine_tb;
       "framing": run_framing();
       "pivot_floor0": run_flag_case("pivot_floor0");
       "saturation": run_flag_case("saturation");
-      "iter_min": run_cases("iter_min0", "iter_min1");
+      "iter_min": run_iter_min();
       "iter_max": run_cases("iter_max");
       "scaling": run_cases("weak_bins", "loading", "growth");
       default: fail($sformatf("unknown run %s", test_name));
