@@ -120,23 +120,26 @@ utilization-fails:
 	@echo "the utilization check fails as it should on $(FAULTS)/utilization.def:"
 	@grep 'UTILIZATION FAIL' $(CHECKS)/utilization_fault.log
 
-# every accumulator feedback path at SS with OCV, each lane on its own
+# every accumulator feedback path at SS with OCV, each lane on its own, and the exceptions in force around them
 ACCUMULATOR_RUN = $(PNR) checks/accumulator_paths.tcl
+ACCUMULATOR_BITS = 48
 accumulator-paths: $(ACCUMULATOR_LAYOUT)
 	@mkdir -p $(CHECKS)
-	@env LAYOUT=$(ACCUMULATOR_LAYOUT) SPEF=$(ACCUMULATOR_SPEF) LANES=$(LANES) ACCUMULATOR_BITS=48 REPORT=$(CHECKS)/accumulator_paths.txt \
-	    $(ACCUMULATOR_RUN) \
+	@env LAYOUT=$(ACCUMULATOR_LAYOUT) SPEF=$(ACCUMULATOR_SPEF) LANES=$(LANES) ACCUMULATOR_BITS=$(ACCUMULATOR_BITS) \
+	    REPORT=$(CHECKS)/accumulator_paths.txt $(ACCUMULATOR_RUN) \
 	    > $(CHECKS)/accumulator_paths.log 2>&1 || { sed -n '/^accumulator feedback/,$$p' $(CHECKS)/accumulator_paths.log; exit 1; }
 	@sed -n '/^accumulator feedback/,$$p' $(CHECKS)/accumulator_paths.log
 
 accumulator-paths-fails: $(ACCUMULATOR_LAYOUT)
 	@mkdir -p $(CHECKS)
 	@cat $(SDC_FILE) $(FAULTS)/accumulator.sdc > $(CHECKS)/accumulator_fault.sdc
-	@if env LAYOUT=$(ACCUMULATOR_LAYOUT) SDC_FILE=$(CHECKS)/accumulator_fault.sdc LANES=$$(($(LANES) + 1)) ACCUMULATOR_BITS=48 \
+	@if env LAYOUT=$(ACCUMULATOR_LAYOUT) SDC_FILE=$(CHECKS)/accumulator_fault.sdc LANES=$$(($(LANES) + 1)) ACCUMULATOR_BITS=$(ACCUMULATOR_BITS) \
 	    REPORT=$(CHECKS)/accumulator_fault.txt $(ACCUMULATOR_RUN) > $(CHECKS)/accumulator_fault.log 2>&1; then \
 	    cat $(CHECKS)/accumulator_fault.txt; echo "CHECK FAIL: the accumulator report passed faulty constraints"; exit 1; fi
 	@for miss in 'lane 0 acc_re_q: slack -' 'lane 1 acc_re_q: the path to .* is not a single-cycle' \
-	    'lane 2 acc_im_q: 1 of 48 bits have no feedback path' 'lane $(LANES) acc_re_q has 0 flops'; do \
+	    'lane 2 acc_im_q: 1 of $(ACCUMULATOR_BITS) bits have no feedback path' 'lane $(LANES) acc_re_q has 0 flops' \
+	    'lane 1 acc_re_q: set_multicycle_path touches' 'lane 2 acc_im_q: set_false_path touches' \
+	    'lane 0 acc_im_q: set_false_path touches .*term_im_sum_q'; do \
 	    grep -q "$$miss" $(CHECKS)/accumulator_fault.log || { echo "CHECK FAIL: the accumulator report missed: $$miss"; exit 1; }; done
 	@echo "the accumulator report fails as it should with faulty constraints and one lane too many:"
-	@sed -n '/^lane register/,$$p' $(CHECKS)/accumulator_fault.log | grep -v '^ *$$' | head -n 16
+	@sed -n '/^lane register/,$$p' $(CHECKS)/accumulator_fault.log | grep -v '^ *$$' | head -n 24
