@@ -125,27 +125,105 @@ $(B)/$(DESIGN_NAME).gds: $(B)/12_final.odb flow/gds.py
 	    -rd cells="$(CELL_GDS)" -rd empty='$(GDS_ALLOW_EMPTY)' > $(LOG_DIR)/gds.log 2>&1 \
 	    || { rm -f $@; tail -n 20 $(LOG_DIR)/gds.log; echo "FLOW FAIL: gds, log in $(LOG_DIR)/gds.log"; exit 1; }
 
-# hand-off views: layout, abstract, timing at each corner, netlist, parasitics and constraints
+# hand-off views: layout, abstract, timing at each corner, netlist, parasitics, constraints and the accumulator report
 VIEWS = $(B)/views
+VIEW_WORK = $(B)/views_work
+VIEW_NAMES = .gds .lef .v .spef _slow.lib _typical.lib _fast.lib
+VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN_NAME),$(VIEW_NAMES)) $(addprefix $(VIEWS)/,$(notdir $(SDC_FILE) $(SHIFT_SDC_FILE))) \
+    $(VIEWS)/accumulator_paths.txt $(VIEWS)/accumulator_paths_detail.txt
+VIEW_CHECKS = $(VIEW_WORK)/lef_readback.ok $(VIEW_WORK)/liberty_ports.ok
+SOURCE_COMMIT = $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git status --porcelain --untracked-files=no 2>/dev/null | grep -q . && echo -modified)
 TYPICAL_LIB_FILES = $(subst _SS_,_TT_,$(SLOW_LIB_FILES))
-views: $(VIEWS)/$(DESIGN_NAME).gds $(foreach corner,slow typical fast,$(VIEWS)/$(DESIGN_NAME)_$(corner).lib)
-	@ls -l $(VIEWS)
-$(VIEWS)/$(DESIGN_NAME).gds: $(B)/$(DESIGN_NAME).gds $(B)/12_final.odb $(SDC_FILE) $(SHIFT_SDC_FILE)
-	@mkdir -p $(@D)
-	@cp $(B)/$(DESIGN_NAME).gds $@
-	@cp $(B)/12_final.v $(@D)/$(DESIGN_NAME).v
-	@cp $(B)/12_final.spef $(@D)/$(DESIGN_NAME).spef
-	@cp $(SDC_FILE) $(SHIFT_SDC_FILE) $(@D)/
-	@sed '/^set_driving_cell/d' $(SDC_FILE) > $(@D)/timing_views.sdc
-$(VIEWS)/$(DESIGN_NAME)_%.lib: $(VIEWS)/$(DESIGN_NAME).gds flow/views.tcl
-	@echo "views $*"
-	@env INPUT_DB=$(B)/12_final.odb SPEF=$(B)/12_final.spef VIEW_SDC=$(VIEWS)/timing_views.sdc VIEW_CORNER=$* VIEW_LIB=$@ \
-	    VIEW_LIBS="$(VIEW_LIBS_$*)" $(if $(filter slow,$*),VIEW_LEF=$(VIEWS)/$(DESIGN_NAME).lef) \
-	    $(PNR) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 \
-	    || { rm -f $@; tail -n 20 $(LOG_DIR)/views_$*.log; echo "FLOW FAIL: views at $*, log in $(LOG_DIR)/views_$*.log"; exit 1; }
 VIEW_LIBS_slow = $(SLOW_LIB_FILES)
 VIEW_LIBS_typical = $(TYPICAL_LIB_FILES)
 VIEW_LIBS_fast = $(FAST_LIB_FILES)
+
+.PHONY: lef-readback-fails liberty-ports-fails
+views: $(VIEW_FILES) $(VIEW_CHECKS)
+	@rm -f $(filter-out $(VIEW_FILES),$(wildcard $(VIEWS)/*))
+	@ls -l $(VIEWS)
+
+$(VIEWS)/$(DESIGN_NAME).gds: $(B)/$(DESIGN_NAME).gds
+	@mkdir -p $(@D)
+	@cp $< $@
+$(VIEWS)/$(DESIGN_NAME).v: $(B)/12_final.odb
+	@mkdir -p $(@D)
+	@cp $(B)/12_final.v $@
+$(VIEWS)/$(DESIGN_NAME).spef: $(B)/12_final.odb
+	@mkdir -p $(@D)
+	@cp $(B)/12_final.spef $@
+$(VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	@cp $< $@
+
+# the abstract, in a session of its own
+$(VIEWS)/$(DESIGN_NAME).lef: $(B)/12_final.odb flow/views.tcl
+	@mkdir -p $(@D) $(LOG_DIR)
+	@echo "views lef"
+	@env INPUT_DB=$(B)/12_final.odb VIEW_LEF=$@ $(PNR) flow/views.tcl > $(LOG_DIR)/views_lef.log 2>&1 \
+	    || { rm -f $@; tail -n 20 $(LOG_DIR)/views_lef.log; echo "FLOW FAIL: views lef, log in $(LOG_DIR)/views_lef.log"; exit 1; }
+
+# timing models of the func mode, each corner in a session of its own
+$(VIEW_WORK)/timing_views.sdc: $(SDC_FILE)
+	@mkdir -p $(@D)
+	@sed '/^set_driving_cell/d' $< > $@
+$(VIEWS)/$(DESIGN_NAME)_%.lib: $(B)/12_final.odb $(VIEW_WORK)/timing_views.sdc flow/views.tcl
+	@mkdir -p $(@D) $(LOG_DIR)
+	@echo "views $*"
+	@env INPUT_DB=$(B)/12_final.odb SPEF=$(B)/12_final.spef VIEW_SDC=$(VIEW_WORK)/timing_views.sdc VIEW_CORNER=$* VIEW_LIB=$@ \
+	    VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_ARRIVALS=$(VIEW_WORK)/arrivals_$*.txt $(PNR) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 \
+	    || { rm -f $@; tail -n 20 $(LOG_DIR)/views_$*.log; echo "FLOW FAIL: views at $*, log in $(LOG_DIR)/views_$*.log"; exit 1; }
+
+# the accumulator report on the routed design with its parasitics
+$(VIEWS)/accumulator_paths.txt: $(B)/12_final.odb checks/accumulator_paths.tcl $(SDC_FILE)
+	@mkdir -p $(@D) $(VIEW_WORK)
+	@echo "views accumulator report"
+	@env LAYOUT=$(B)/12_final.odb SPEF=$(B)/12_final.spef LANES=$(LANES) ACCUMULATOR_BITS=$(ACCUMULATOR_BITS) \
+	    REPORT=$(VIEW_WORK)/accumulator_paths.txt SOURCE_COMMIT=$(SOURCE_COMMIT) $(ACCUMULATOR_RUN) > $(VIEW_WORK)/accumulator_paths.log 2>&1 \
+	    || { sed -n '/^accumulator feedback/,$$p' $(VIEW_WORK)/accumulator_paths.log; echo "FLOW FAIL: accumulator report"; exit 1; }
+	@cp $(VIEW_WORK)/accumulator_paths_detail.txt $(VIEWS)/accumulator_paths_detail.txt
+	@cp $(VIEW_WORK)/accumulator_paths.txt $@
+$(VIEWS)/accumulator_paths_detail.txt: $(VIEWS)/accumulator_paths.txt
+
+# the abstract read back against the layout and the routed DEF
+PYTHON_EXE ?= python3
+LEF_READBACK = $(PYTHON_EXE) checks/lef_readback.py --tech-lef $(TECH_LEF) --map $(PLATFORM_DIR)/KLayout/asap7.lyt \
+    --gds $(VIEWS)/$(DESIGN_NAME).gds --def $(B)/12_final.def --supply-layer M9
+$(VIEW_WORK)/lef_readback.ok: $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).gds checks/lef_readback.py
+	@mkdir -p $(@D)
+	@$(LEF_READBACK) --lef $< > $(VIEW_WORK)/lef_readback.log 2>&1 || { cat $(VIEW_WORK)/lef_readback.log; rm -f $@; exit 1; }
+	@tail -n 1 $(VIEW_WORK)/lef_readback.log | tee $@
+
+# the same on a copy of the abstract with a moved and a missing pin, a pin and a supply on the wrong layer, a wrong
+# size and a missing obstruction: it has to fail on each
+lef-readback-fails: $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).gds
+	@mkdir -p $(VIEW_WORK)
+	@sed -f tests/cases/check_faults/lef_readback.sed $< > $(VIEW_WORK)/faulty.lef
+	@if $(LEF_READBACK) --lef $(VIEW_WORK)/faulty.lef > $(VIEW_WORK)/lef_faulty.log 2>&1; then \
+	    cat $(VIEW_WORK)/lef_faulty.log; echo "CHECK FAIL: the LEF read-back passed a faulty LEF"; exit 1; fi
+	@for miss in 'outline: LEF 200x151.2' 'irq: in the DEF, not in the LEF' 'reg_ack: M[57] .* in the LEF, not in the DEF' \
+	    's_axis_tvalid: M5 .* in the LEF, not in the DEF' 'VDD: supply on M8, not on M9' 'M3: no obstruction'; do \
+	    grep -q "$$miss" $(VIEW_WORK)/lef_faulty.log || { cat $(VIEW_WORK)/lef_faulty.log; echo "CHECK FAIL: the LEF read-back missed: $$miss"; exit 1; }; done
+	@echo "the LEF read-back fails as it should on $(VIEW_WORK)/faulty.lef:"
+	@grep -v '^ok' $(VIEW_WORK)/lef_faulty.log | head -n 20
+
+# the timing models' port arcs against the port budgets
+LIBERTY_PORTS = python3 checks/liberty_ports.py --limits signoff/$(DESIGN_NAME).limits.toml --sdc $(SDC_FILE)
+$(VIEW_WORK)/liberty_ports.ok: $(foreach corner,slow typical fast,$(VIEWS)/$(DESIGN_NAME)_$(corner).lib) checks/liberty_ports.py
+	@$(LIBERTY_PORTS) $(foreach corner,slow typical fast,--lib $(VIEWS)/$(DESIGN_NAME)_$(corner).lib --arrivals $(VIEW_WORK)/arrivals_$(corner).txt) \
+	    > $(VIEW_WORK)/liberty_ports.log 2>&1 || { cat $(VIEW_WORK)/liberty_ports.log; rm -f $@; exit 1; }
+	@cat $(VIEW_WORK)/liberty_ports.log
+	@tail -n 1 $(VIEW_WORK)/liberty_ports.log > $@
+
+# the same on a copy of the slow model with m_axis_tready's checks and irq's clock-to-output delays made 900 ps longer
+liberty-ports-fails: $(VIEWS)/$(DESIGN_NAME)_slow.lib
+	@sed -f tests/cases/check_faults/liberty_ports.sed $< > $(VIEW_WORK)/faulty_slow.lib
+	@if $(LIBERTY_PORTS) --lib $(VIEW_WORK)/faulty_slow.lib --arrivals $(VIEW_WORK)/arrivals_slow.txt > $(VIEW_WORK)/liberty_faulty.log 2>&1; then \
+	    cat $(VIEW_WORK)/liberty_faulty.log; echo "CHECK FAIL: the port check passed a faulty model"; exit 1; fi
+	@for miss in 'm_axis_tready: -[0-9.]* ps over its budget' 'irq: -[0-9.]* ps over its budget'; do \
+	    grep -q "$$miss" $(VIEW_WORK)/liberty_faulty.log || { cat $(VIEW_WORK)/liberty_faulty.log; echo "CHECK FAIL: the port check missed: $$miss"; exit 1; }; done
+	@echo "the port check fails as it should on $(VIEW_WORK)/faulty_slow.lib:"
+	@grep -E 'over its budget|FAIL' $(VIEW_WORK)/liberty_faulty.log
 
 # the picture in doc/ comes from here: make picture, then copy it
 picture: $(B)/layout.png
