@@ -1,80 +1,213 @@
 Integration
 ===========
 
-doa_engine is delivered as a hard macro for the radar subsystem, which places two copies, one for each receive cluster. Each copy is timed, powered and tested as described below.
+doa_engine is delivered as a hard macro for the radar subsystem, which places two instances, one for each receive cluster. Each instance is a 209.952 x 151.2 um block with its own two clocks, two resets and eight scan chains, and is joined to the SoC's grid on M9. The figures below that depend on the number of lanes (die size, clock arrival, chain lengths and every timing margin) come from the hand-off run at commit 7678483, a four-lane build with the RTL frozen at 7cecf4e, and will be replaced by those of the release run.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the committed sources into build/flow/views/.
+``make views`` builds every view from a clean checkout into build/flow/views/, from the routed database of the flow and its extracted parasitics.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Use
-   * - GDS
+     - Contents
+   * - layout
      - doa_engine.gds
-     - layout, standard cells as instances of the kit's cells, SRAMs as abstract placeholders
-   * - LEF abstract
+     - the routed block with the kit's cell layouts; the SRAMs are empty placeholders, as the kit ships no layout for them
+   * - abstract
      - doa_engine.lef
-     - placement and routing of the SoC
-   * - Liberty
+     - outline, every signal pin on its edge and layer, VDD and VSS on M9, and an obstruction over the whole die on M1 to M9
+   * - timing models
      - doa_engine_slow.lib, doa_engine_typical.lib, doa_engine_fast.lib
-     - timing of the macro at its ports, each corner written in a session of its own
+     - the func mode at the ports, each corner written in a session of its own from the functional constraints without their driving cells
    * - netlist
      - doa_engine.v
-     - final netlist with scan and the clock tree
+     - the final netlist with scan, the clock tree and the repair buffers
    * - parasitics
      - doa_engine.spef
-     - flat timing of the SoC with the block's own wires
+     - the block's own wires, for flat timing of the SoC
    * - constraints
      - doa_engine_func.sdc, doa_engine_shift.sdc
-     - the block's own constraints by mode
+     - the block's constraints of each mode
+   * - accumulator report
+     - accumulator_paths.txt, accumulator_paths_detail.txt
+     - every accumulator feedback path of every lane at SS with 5% derate, and the exceptions in force
 
-The SRAM Liberty views exist only at the typical corner, so every timing figure through an SRAM is an estimate, and the block's Liberty inherits that.
+Two checks run before the target finishes. The abstract is read back against the GDS and the routed DEF: the outline, the name, layer and rectangle of every pin, the GDS labels, the supply layer, and an obstruction over every routing layer that the layout draws on, pins aside. The port arcs of the three timing models are compared with the port budgets below. ``make lef-readback-fails`` and ``make liberty-ports-fails`` run the same checks on faulty copies made by the scripts in tests/cases/check_faults, and pass only when each check finds every fault.
 
-Clocks and resets
------------------
+The views leave out the following:
 
-clk must come from the LPDDR5 controller's 1,066 MHz clock, shared with the cube-buffer reader, and reg_clk from the 200 MHz register clock. The two are asynchronous to each other. Port budgets count from the mean clock arrival at the block's port registers, so the SoC balances its tree to the clock latency that the Liberty view gives at the clk and reg_clk pins.
+* Scan shift. The timing models hold scan_en and test_mode at 0, so the shift mode is timed only flat, from the netlist, the parasitics and doa_engine_shift.sdc.
+* Exceptions with -through or -to, which the model writer does not carry. The bounds on the register-port crossings and on scan_out in the functional constraints are therefore missing from the models, which can make them tighter than the block, never looser.
+* Power. The models carry no leakage or switching power.
+* SRAM corners. The SRAM Liberty views exist only at the typical corner, so every path through an SRAM uses typical delays with a 10% derate at all three corners. The block's internal timing, and any figure that rests on it, is an estimate. No port path passes through an SRAM.
+* Cut layers. The abstract obstructs M1 to M9 but no via layer.
 
-rst_n and reg_rst_n may be asserted at any time and must stay low for at least four cycles of their own clock (20 ns for reg_rst_n). Either may be released first.
+The constraint files source the sign-off command's SDC helper, which places the port budgets at the mean clock arrival. They describe the block alone and are not meant to be read by the SoC's own timing.
 
-Ports and budgets
------------------
+Placement
+---------
+
+The block is placed in orientation R0 only. The die is a whole number of M4 and M5 pitches (48 nm) in both directions, but half a pitch short of a whole number of M6 and M7 pitches (64 nm). Mirrored about the x axis, the M6 pins of the west and east edges would lie half a pitch off the SoC's tracks, and mirrored about the y axis, the M7 pins of the south edge would. A quarter turn is ruled out because ASAP7's layers are unidirectional. With the platform's track offsets, the instance's origin must lie on a multiple of 0.96 um in x and y, so that every pin and the M8 and M9 tracks (80 nm) fall on the SoC's grid.
+
+A placement keep-out of 2.16 um (eight rows) is kept around the block, the halo that the block keeps around its own macros. The block's own cells stop 2.16 um inside its edge, so the keep-out gives the SoC's router room to reach every pin on its own layer. The abstract obstructs M1 to M9 over the whole die, so no SoC wire may cross the block.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Ports
-     - Budget outside the block
+     - Layers
+     - Pins
    * - west
      - s_axis_*
-     - 610 ps in and out, on clk
+     - M4, M6
+     - 147
    * - east
      - m_axis_*
-     - 420 ps in and out, on clk
+     - M4, M6
+     - 83
    * - south
-     - reg_*
-     - 2.5 ns in and out, on reg_clk
-   * - south
-     - irq
-     - 375 ps out, on clk
-   * - south
-     - scan_in, scan_out
-     - 5 ns in shift, at 100 MHz
-
-Every port is registered at its edge, and no output depends combinationally on an input. The west pins lie on M4 and M6, the east pins on M4 and M6, and the south pins on M5 and M7. Signals use M1 to M7, so the SoC may route over the block on M8 and M9 only where it leaves the block's supply straps alone.
+     - clk, reg_clk, rst_n, reg_rst_n, reg_*, irq, scan_in, scan_out, scan_en, test_mode
+     - M5, M7
+     - 105
+   * - die
+     - VDD, VSS
+     - M9
+     - 19 straps each
 
 Power
 -----
 
-The block has one supply, VDD, and one ground, VSS, both as straps on M9 that the SoC's grid joins from above. The static drop inside the block is held to 3% of the supply with 2.0 mW for each 256 x 128 SRAM and 0.8 mW for each 128 x 64 SRAM. The SoC's own grid adds its drop to the block's, so the SoC must budget its share of the total above the block's figure.
+The block has one supply, VDD, and one ground, VSS. Each is a set of 19 vertical straps on M9, 1.6 um wide at a pitch of 10.8 um, VDD and VSS alternating 5.4 um apart, from y = 2.151 to 149.049 um. The SoC's grid joins every strap, from the layer above or by M9 straps that land on the block's own at the same x positions.
+
+The static drop inside the block is held to 3% of the supply on each rail, with 2.0 mW for each 256 x 128 SRAM and 0.8 mW for each 128 x 64 SRAM. That 3% is the block's share. The SoC's grid adds its own drop to it, so the integrator budgets the rest of the SoC's limit above the block's pins. The workload at TT took 58.4 mW in the full sign-off run at commit de1abb7, an estimate because the SRAM views are typical only.
+
+Clocks
+------
+
+clk is the LPDDR5 controller's 1,066 MHz clock (938 ps, 8,533 MT/s over 8), shared with the cube-buffer reader. reg_clk is the 200 MHz register clock and is asynchronous to clk. The only crossing is the register port's handshake, which the block synchronizes itself. Both clock pins are on the south edge.
+
+Port budgets count from the mean arrival of each clock at the block's registers, so the SoC balances its tree to that latency. The models give the earliest and latest arrival as the clock tree paths of each clock pin, and the mean arrivals in the hand-off run were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - clk
+     - 196.9
+     - 149.1
+     - 122.6
+   * - reg_clk
+     - 62.1
+     - 48.2
+     - 40.7
+
+Resets
+------
+
+Each domain has its own active-low reset, rst_n for clk and reg_rst_n for reg_clk. Each is asserted asynchronously at a two-flop synchronizer in its domain and released through it, and two plain flops follow, so every other register sees both edges of its reset on a clock edge. The clk-domain half of the register handshake is reset from reg_rst_n through a third synchronizer in the clk domain, never from rst_n. The registers of a domain take their reset values at the third edge of its clock after the pin falls and run again from the fifth edge after it rises, or the sixth when the rising edge meets the synchronizer's setup window. Each reset must stay low for at least four cycles of its own clock (3.75 ns for rst_n, 20 ns for reg_rst_n).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - rst_n alone
+     - The cell in progress is abandoned, the snapshot buffers empty, s_axis_tready, m_axis_tvalid and irq fall, and every clk-domain register outside the handshake takes its reset value. SRAM contents are kept but the dictionary is marked unloaded. A register request that the core had already taken completes with its own acknowledge and data. A request that arrives during the reset waits without an acknowledge until the core's reset is released.
+   * - reg_rst_n alone
+     - Only the reg_clk front end and the clk-domain half of the handshake reset, and the engine keeps running. A request already taken by the core completes there and its acknowledge is dropped. A request not yet taken is discarded.
+   * - both
+     - Either order of release is legal and ends in the reset state of both domains.
+
+The two resets need no order. A host that starts register accesses before rst_n is released sees them wait until the core runs, and a DICT access in the core when rst_n is asserted ends with reg_err = 1. The Interface document, section Resets, gives the behaviour in full.
 
 Test
 ----
 
-Scan uses eight chains, scan_in[n] to scan_out[n]. In shift, scan_en and test_mode are 1 and both clocks run at 10 ns from their own ports. Chain 7 holds the reg_clk domain and chains 0 to 6 the clk domain, so no chain crosses between clocks. Every scan flop has only an inverting output, so the chains invert from stage to stage. test_mode also drives the internal resets directly from rst_n and reg_rst_n. The chain lengths are in build/flow/scan_chains.txt after the flow has run.
+Scan uses eight chains, scan_in[n] to scan_out[n]. In shift, scan_en and test_mode are 1 and both clocks run at 100 MHz from their own pins, with 5 ns for every scan and functional port. test_mode also drives every internal reset directly from rst_n and reg_rst_n, past the synchronizers, so the tester controls the resets. The synchronizer flops are not on a chain. Every ASAP7 scan flop has only an inverting output, so a chain of odd length returns the pattern inverted. In the functional mode scan_en and test_mode must be held at 0.
+
+The lengths below are those of the four-lane hand-off run, from scan_chains.txt, which the flow writes beside the routed design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each
+   * - 0, 3
+     - clk
+     - 2,563
+   * - 1, 2, 4, 5, 6
+     - clk
+     - 2,564
+   * - 7
+     - reg_clk
+     - 85
+
+Timing
+------
+
+Every port is registered at its edge, and no output depends combinationally on an input. The SoC must meet these budgets outside the block, counted from the mean clock arrival at the block's registers, with a minimum of 0 on each, at 28 ps setup and 8 ps hold uncertainty and 5% derate. The margins are those of the port check on the hand-off run's models, at input and clock transitions up to 40 ps and 5 fF on each output, with the clock arrivals above derated by 5% against the budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Clock
+     - Budget outside (ps)
+     - Setup margin, SS (ps)
+     - Hold margin, FF (ps)
+   * - s_axis_* inputs
+     - in
+     - clk
+     - 610
+     - 45.0
+     - 3.2
+   * - s_axis_tready
+     - out
+     - clk
+     - 610
+     - 106.5
+     - 59.7
+   * - m_axis_tready
+     - in
+     - clk
+     - 420
+     - 175.3
+     - 23.9
+   * - m_axis_* outputs
+     - out
+     - clk
+     - 420
+     - 269.1
+     - 43.2
+   * - irq
+     - out
+     - clk
+     - 375
+     - 352.1
+     - 54.2
+   * - reg_req, reg_we, reg_addr, reg_wdata
+     - in
+     - reg_clk
+     - 2,500
+     - 2,332.0
+     - 1.5
+   * - reg_ack, reg_err, reg_rdata
+     - out
+     - reg_clk
+     - 2,500
+     - 2,220.7
+     - 58.2
+
+These margins are estimates. In the hand-off run, the same port paths timed on the routed design at SS, with the views' constraints and ideal input transitions, had 2 to 18 ps less setup margin and 1 to 22 ps less hold margin than the models gave under the same conditions, the most on the outputs. The cause of that difference was not traced, and no such comparison was made at FF, so the sign-off command's port timing is the figure that binds.
+
+The block's internal figures are estimates wherever they rest on the typical-only SRAM views: the worst setup slack at SS (+31.5 ps) and hold slack at FF (+3.6 ps) of the full sign-off run at de1abb7, and the power above. The accumulator feedback paths do not pass through an SRAM. In the hand-off run each of the 1,176 paths of each register closed in one cycle, the worst with 114.9 ps of slack (lane 0, acc_im_q), and no exception touches them.
