@@ -142,4 +142,4 @@ accumulator-paths-fails: $(ACCUMULATOR_LAYOUT)
 	    'lane 0 acc_im_q: set_false_path touches .*term_im_sum_q'; do \
 	    grep -q "$$miss" $(CHECKS)/accumulator_fault.log || { echo "CHECK FAIL: the accumulator report missed: $$miss"; exit 1; }; done
 	@echo "the accumulator report fails as it should with faulty constraints and one lane too many:"
-	@sed -n '/^lane register/,$$p' $(CHECKS)/accumulator_fault.log | grep -v '^ *$$' | head -n 24
+	@sed -n '/^lane register/,$$p' $(CHECKS)/accumulator_fault.log | grep -v '^ *$$' | grep -v 'is not a single-cycle' | head -n 30
