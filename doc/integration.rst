@@ -51,7 +51,7 @@ The constraint files source the sign-off command's SDC helper, which places the 
 Placement
 ---------
 
-The block is placed in orientation R0 only. The die is a whole number of M4 and M5 pitches (48 nm) in both directions, but half a pitch short of a whole number of M6 and M7 pitches (64 nm). Mirrored about the x axis, the M6 pins of the west and east edges would lie half a pitch off the SoC's tracks, and mirrored about the y axis, the M7 pins of the south edge would. A quarter turn is ruled out because ASAP7's layers are unidirectional. With the platform's track offsets, the instance's origin must lie on a multiple of 0.96 um in x and y, so that every pin and the M8 and M9 tracks (80 nm) fall on the SoC's grid.
+The block is placed in orientation R0 only. The die is a whole number of M4 and M5 pitches (48 nm) in both directions, but a whole number and a half of M6 and M7 pitches (64 nm). Mirrored about the x axis, the M6 pins of the west and east edges would lie half a pitch off the SoC's tracks, and mirrored about the y axis, the M7 pins of the south edge would. A quarter turn is ruled out because ASAP7's layers are unidirectional. With the platform's track offsets, the instance's origin must lie on a multiple of 0.96 um in x and y, so that every pin and the M8 and M9 tracks (80 nm) fall on the SoC's grid.
 
 A placement keep-out of 2.16 um (eight rows) is kept around the block, the halo that the block keeps around its own macros. The block's own cells stop 2.16 um inside its edge, so the keep-out gives the SoC's router room to reach every pin on its own layer. The abstract obstructs M1 to M9 over the whole die, so no SoC wire may cross the block.
 
