@@ -76,6 +76,15 @@ module engine_core #(
 
   import core_tables::*;
 
+  // The power, covariance, factor and solve passes and the tables of core_tables
+  // map bins, entries and factor rows onto exactly four lanes, so any other
+  // count stops here rather than build a core that computes wrong results.
+  if (LANES < 3 || LANES > 5) begin : g_lanes_range
+    $fatal(1, "LANES = %0d is outside the 3 to 5 lanes that the specification accepts", LANES);
+  end else if (LANES != 4) begin : g_lanes_built
+    $fatal(1, "LANES = %0d: the pass schedules and core_tables are built for four lanes only", LANES);
+  end
+
   // phases of the sequencer
   localparam logic [3:0] PHASE_POWER = 4'd1;
   localparam logic [3:0] PHASE_COVARIANCE = 4'd4;
@@ -270,7 +279,7 @@ module engine_core #(
   logic             covariance_issue_last;
   logic [5:0]       covariance_issue_group;
 
-  covariance_pass #(.LANES(4)) u_covariance (
+  covariance_pass #(.LANES(LANES)) u_covariance (
     .clk            (clk),
     .rst_sync_n     (rst_sync_n),
     .start          (covariance_start),
@@ -512,7 +521,7 @@ module engine_core #(
     endcase
   end
 
-  dictionary_reader #(.LANES(4)) u_reader (
+  dictionary_reader #(.LANES(LANES)) u_reader (
     .clk               (clk),
     .scan_en           (scan_en),
     .read_ce           (read_ce),
@@ -782,7 +791,7 @@ module engine_core #(
 
   // denominator unit, whose queue needs three rows because the solve
   // schedule does not depend on the data and its largest burst fills three
-  denominator_unit #(.LANES(4), .DEPTH(3)) u_denominator (
+  denominator_unit #(.LANES(LANES), .DEPTH(3)) u_denominator (
     .clk            (clk),
     .rst_sync_n     (rst_sync_n),
     .scan_en        (scan_en),
@@ -846,7 +855,7 @@ module engine_core #(
     end
   end
 
-  bin_power_unit #(.LANES(4)) u_bin_power (
+  bin_power_unit #(.LANES(LANES)) u_bin_power (
     .clk              (clk),
     .rst_sync_n       (rst_sync_n),
     .capture          (power_capture | numerator_capture),
@@ -1008,7 +1017,7 @@ module engine_core #(
     assign store_external_data[l] = covariance_store_data[l];
   end
 
-  lane_array #(.LANES(4)) u_lanes (
+  lane_array #(.LANES(LANES)) u_lanes (
     .clk                  (clk),
     .rst_sync_n           (rst_sync_n),
     .scan_en              (scan_en),
