@@ -31,3 +31,19 @@ The cell count is 1.5 times the 50,000 of the plan. The lane array was built wit
 give 9,942 cycles an iteration at the ports (39,768 lane-cycles against the goal of 42,000). Three lanes would meet
 the per-phase schedule (13,205 cycles against 14,000) and save about a tenth of the cells, but the lane count is
 fixed in the RTL rather than a parameter, so the RTL stays at four lanes and the size stays open.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - f1f16bc
+     - engine_core passes the LANES of doa_engine to every unit that takes it, and stops elaboration for any lane
+       count other than four with the reason, because its passes and core_tables map onto four lanes. The netlist
+       at four lanes is unchanged (74,983 cells, 18,043 registers, 11,599.6 um2).
+     - A review of the first pass found the sizing parameter unset, while the block is sized at about 50,000 cells.
+       The run record Lane count picks three lanes on an estimate, which the RTL cannot build yet.
