@@ -1,6 +1,7 @@
 {
   "top": "doa_engine",
   "files": [
+    "rtl/lane_tables.sv",
     "rtl/core_tables.sv",
     "rtl/compressor_3to2.sv",
     "rtl/prefix_adder.sv",

@@ -35,7 +35,7 @@ module covariance_pass #(
 
   // a bin pair is complete three steps after its first read, and its term
   // reaches the lanes once the scale unit has formed the shared operand
-  localparam int TERMS = GROUPS * 128;
+  localparam int TERMS = lane_tables::groups(LANES) * 128;
   localparam int ISSUE = 3 + SCALE_LATENCY;
   localparam int LAST_STEP = TERMS + ISSUE - 1;
 
@@ -83,8 +83,8 @@ module covariance_pass #(
 
   assign first_group = first_term[12:7];
   assign second_group = second_term[12:7];
-  assign first_address = {first_term[6:1], group_first_word(int'(first_group))};
-  assign second_address = {second_term[6:1], group_second_word(int'(second_group))};
+  assign first_address = {first_term[6:1], lane_tables::group_first_word(LANES, first_group)};
+  assign second_address = {second_term[6:1], lane_tables::group_second_word(LANES, second_group)};
 
   always_comb begin
     read_ce = 2'b00;
@@ -114,17 +114,19 @@ module covariance_pass #(
   logic [5:0]             next_group;
   logic [1:0]             next_first_word;
   logic [3:0]             next_row;
+  logic [15:0]            next_columns;
   logic [LANES-1:0]       next_column_second;
   logic [LANES-1:0][1:0]  next_column_channel;
 
   assign next_group = hold_term[12:7];
-  assign next_first_word = group_first_word(int'(next_group));
-  assign next_row = group_row(int'(next_group));
+  assign next_first_word = lane_tables::group_first_word(LANES, next_group);
+  assign next_row = lane_tables::group_row(LANES, next_group);
+  assign next_columns = lane_tables::group_columns(LANES, next_group);
 
   for (genvar l = 0; l < LANES; l++) begin : g_column
     logic [3:0] column;
 
-    assign column = group_column(int'(next_group), l);
+    assign column = next_columns[4*l+:4];
     assign next_column_second[l] = column[3:2] != next_first_word;
     assign next_column_channel[l] = column[1:0];
   end

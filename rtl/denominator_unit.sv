@@ -1,6 +1,7 @@
 module denominator_unit #(
   parameter int LANES = 4,
-  parameter int DEPTH = 3
+  parameter int DEPTH = 3,
+  parameter int PAIR_BITS = 4
 ) (
   input  logic                   clk,
   input  logic                   rst_sync_n,
@@ -11,7 +12,7 @@ module denominator_unit #(
   input  logic [LANES-1:0][31:0] push_values,
   input  logic [3:0]             push_row,
   input  logic                   push_set,
-  input  logic [3:0]             push_pair,
+  input  logic [PAIR_BITS-1:0]   push_pair,
 
   input  logic [15:0][23:0]      pivot_mantissa,
   input  logic [15:0][5:0]       pivot_shift,
@@ -28,7 +29,7 @@ module denominator_unit #(
   logic [DEPTH-1:0][LANES-1:0][31:0] values_q;
   logic [DEPTH-1:0][3:0]             row_q;
   logic [DEPTH-1:0]                  set_q;
-  logic [DEPTH-1:0][3:0]             pair_q;
+  logic [DEPTH-1:0][PAIR_BITS-1:0]  pair_q;
   logic [POINTER-1:0]                head_q;
   logic [POINTER-1:0]                tail_q;
   logic [POINTER:0]                  count_q;
@@ -89,13 +90,13 @@ module denominator_unit #(
   logic [3:0]  row_s0_q;
   logic [1:0]  lane_s0_q;
   logic        set_s0_q;
-  logic [3:0]  pair_s0_q;
+  logic [PAIR_BITS-1:0] pair_s0_q;
 
   // head row, chosen among the rows that exist
   logic [LANES-1:0][31:0] head_values;
   logic [3:0]             head_row;
   logic                   head_set;
-  logic [3:0]             head_pair;
+  logic [PAIR_BITS-1:0]   head_pair;
 
   always_comb begin
     head_values = values_q[0];
@@ -128,7 +129,7 @@ module denominator_unit #(
   logic [3:0]  row_s1_q;
   logic [1:0]  lane_s1_q;
   logic        set_s1_q;
-  logic [3:0]  pair_s1_q;
+  logic [PAIR_BITS-1:0] pair_s1_q;
 
   always_ff @(posedge clk) begin
     magnitude_s1_q <= core_tables::square(value_s0_q[15:0]) + core_tables::square(value_s0_q[31:16]);
@@ -147,7 +148,7 @@ module denominator_unit #(
   logic [3:0]  row_s2_q;
   logic [1:0]  lane_s2_q;
   logic        set_s2_q;
-  logic [3:0]  pair_s2_q;
+  logic [PAIR_BITS-1:0] pair_s2_q;
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
@@ -167,7 +168,7 @@ module denominator_unit #(
   logic [3:0]  row_s3_q;
   logic [1:0]  lane_s3_q;
   logic        set_s3_q;
-  logic [3:0]  pair_s3_q;
+  logic [PAIR_BITS-1:0] pair_s3_q;
 
   // Pivots are below 2^16, so the shift 58 - s lies in 11 to 26. The low ten
   // bits only feed the sticky bit, and 49 - s fits five bits.
@@ -191,7 +192,7 @@ module denominator_unit #(
   logic [3:0]  row_s4_q;
   logic [1:0]  lane_s4_q;
   logic        set_s4_q;
-  logic [3:0]  pair_s4_q;
+  logic [PAIR_BITS-1:0] pair_s4_q;
 
   round_nearest_even #(.WIDTH(48), .SHIFT_WIDTH(5)) u_term_round (
     .value     (product_s3_q),
@@ -249,17 +250,22 @@ module denominator_unit #(
     end
   end
 
+  // bin LANES (2 pair + set) + lane, none past 127
+  logic [7:0] bin;
+
+  assign bin = 8'(LANES * (2 * int'(pair_s4_q) + int'(set_s4_q)) + int'(lane_s4_q));
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= valid_s4_q & (row_s4_q == 4'd15);
+      out_valid <= valid_s4_q & (row_s4_q == 4'd15) & (bin < 8'd128);
     end
   end
 
   always_ff @(posedge clk) begin
     out_value <= {1'b0, total};
-    out_bin <= {pair_s4_q, set_s4_q, lane_s4_q};
+    out_bin <= bin[6:0];
   end
 
   assign busy = take | valid_s0_q | valid_s1_q | valid_s2_q | valid_s3_q | valid_s4_q | out_valid;

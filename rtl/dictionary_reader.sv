@@ -1,5 +1,6 @@
 module dictionary_reader #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int SLOTS = 4
 ) (
   input  logic                           clk,
   input  logic                           scan_en,
@@ -38,19 +39,21 @@ module dictionary_reader #(
 
   // initial power: whole words into the lanes' registers
   input  logic                           word_load,
+  input  logic                           word_odd,
 
   // solve: one channel into one register of a lane
   input  logic [1:0]                     value_load,
   input  logic [1:0]                     value_upper,
   input  logic [1:0][1:0]                value_slot,
   input  logic [1:0][1:0]                value_channel,
+  input  logic                           value_odd,
 
   // factor: covariance entries from the register file
   input  logic [LANES-1:0]               entry_load,
-  input  logic [1:0]                     entry_slot,
+  input  logic [2:0]                     entry_slot,
   input  logic [31:0]                    entry_value,
 
-  output logic [LANES-1:0][3:0][31:0]    lane_values
+  output logic [LANES-1:0][SLOTS-1:0][31:0] lane_values
 );
 
   // bank ports
@@ -101,28 +104,34 @@ module dictionary_reader #(
 
   // Lane registers, with one more stage ahead of them for the covariance. A
   // register takes a whole word, the next value of the delay chain, or one
-  // value from the lane's load path, under its own clock gate.
-  logic [LANES-1:0][3:0][31:0] values_q;
+  // value from the lane's load path, under its own clock gate. Slots past the
+  // fourth hold factor entries only, for a lane that owns more than four rows.
+  logic [LANES-1:0][SLOTS-1:0][31:0] values_q;
   logic [LANES-1:0][31:0]      column_q;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    localparam int BANK = l % 2;
     localparam bit UPPER = (l >= 2);
+    localparam int OWN_SLOTS = (lane_tables::lane_rows(LANES, 2'(l)) > 4) ? SLOTS : 4;
 
+    // bin LANES m + l lies in bank (LANES m + l) mod 2
+    logic         word_bank;
+    logic         value_bank;
     logic [31:0]  column_value;
     logic [127:0] lane_word;
     logic         value_here;
     logic         load;
-    logic [1:0]   load_slot;
+    logic [2:0]   load_slot;
     logic [31:0]  load_value;
     logic         column_clk;
 
     assign column_value = column_second[l] ? pair_second[32*column_channel[l]+:32] : pair_first[32*column_channel[l]+:32];
-    assign lane_word = UPPER ? rdata[BANK] : hold_q[BANK];
-    assign value_here = value_load[BANK] & (value_upper[BANK] == UPPER);
+    assign word_bank = 1'(l % 2) ^ ((LANES % 2 == 1) & word_odd);
+    assign value_bank = 1'(l % 2) ^ ((LANES % 2 == 1) & value_odd);
+    assign lane_word = UPPER ? rdata[word_bank] : hold_q[word_bank];
+    assign value_here = value_load[value_bank] & (value_upper[value_bank] == UPPER);
     assign load = value_here | entry_load[l];
-    assign load_slot = value_here ? value_slot[BANK] : entry_slot;
-    assign load_value = value_here ? rdata[BANK][32*value_channel[BANK]+:32] : entry_value;
+    assign load_slot = value_here ? {1'b0, value_slot[value_bank]} : entry_slot;
+    assign load_value = value_here ? rdata[value_bank][32*value_channel[value_bank]+:32] : entry_value;
 
     clock_gate u_column_gate (
       .clk         (clk),
@@ -135,7 +144,7 @@ module dictionary_reader #(
       column_q[l] <= column_value;
     end
 
-    for (genvar v = 0; v < 4; v++) begin : g_value
+    for (genvar v = 0; v < OWN_SLOTS; v++) begin : g_value
       logic        value_clk;
       logic [31:0] chain_value;
 
@@ -147,23 +156,25 @@ module dictionary_reader #(
 
       clock_gate u_value_gate (
         .clk         (clk),
-        .enable      (word_load | column_shift | (load && load_slot == 2'(v))),
+        .enable      (((word_load | column_shift) && v < 4) | (load && load_slot == 3'(v))),
         .test_enable (scan_en),
         .gclk        (value_clk)
       );
 
       always_ff @(posedge value_clk) begin
-        if (word_load) begin
-          values_q[l][v] <= lane_word[32*v+:32];
-        end else if (column_shift) begin
+        if (word_load && v < 4) begin
+          values_q[l][v] <= lane_word[32*(v%4)+:32];
+        end else if (column_shift && v < 4) begin
           values_q[l][v] <= chain_value;
         end else begin
           values_q[l][v] <= load_value;
         end
       end
     end
-  end
 
-  assign lane_values = values_q;
+    for (genvar v = 0; v < SLOTS; v++) begin : g_out
+      assign lane_values[l][v] = (v < OWN_SLOTS) ? values_q[l][v] : 32'd0;
+    end
+  end
 
 endmodule

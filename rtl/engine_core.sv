@@ -76,14 +76,20 @@ module engine_core #(
 
   import core_tables::*;
 
-  // The power, covariance, factor and solve passes and the tables of core_tables
-  // map bins, entries and factor rows onto exactly four lanes, so any other
-  // count stops here rather than build a core that computes wrong results.
+  // The lane tables hold the covariance groups and factor rows of three and
+  // four lanes only, so any other count stops here.
   if (LANES < 3 || LANES > 5) begin : g_lanes_range
     $fatal(1, "LANES = %0d is outside the 3 to 5 lanes that the specification accepts", LANES);
-  end else if (LANES != 4) begin : g_lanes_built
-    $fatal(1, "LANES = %0d: the pass schedules and core_tables are built for four lanes only", LANES);
+  end else if (LANES == 5) begin : g_lanes_built
+    $fatal(1, "LANES = %0d: the lane tables hold covariance groups and factor rows for three and four lanes only", LANES);
   end
+
+  // sizes that follow from the lane count
+  localparam int ROUNDS = (128 + LANES - 1) / LANES;
+  localparam int PAIR_BITS = $clog2((ROUNDS + 1) / 2);
+  localparam int SLOTS = (lane_tables::rounds(LANES) > 4) ? lane_tables::rounds(LANES) : 4;
+  localparam int STORE_ENTRIES = lane_tables::store_entries(LANES);
+  localparam int STORE_BITS = $clog2(STORE_ENTRIES);
 
   // phases of the sequencer
   localparam logic [3:0] PHASE_POWER = 4'd1;
@@ -240,13 +246,14 @@ module engine_core #(
   logic [1:0][7:0] power_read_addr;
   logic [1:0]      power_hold_load;
   logic            power_word_load;
+  logic            power_word_odd;
   logic            power_term_valid;
   logic            power_term_first;
   logic            power_term_last;
   logic [3:0]      power_term_channel;
-  logic [4:0]      power_term_round;
+  logic [5:0]      power_term_round;
 
-  power_pass u_power (
+  power_pass #(.LANES(LANES)) u_power (
     .clk          (clk),
     .rst_sync_n   (rst_sync_n),
     .start        (power_start),
@@ -255,6 +262,7 @@ module engine_core #(
     .read_addr    (power_read_addr),
     .hold_load    (power_hold_load),
     .word_load    (power_word_load),
+    .word_odd     (power_word_odd),
     .term_valid   (power_term_valid),
     .term_first   (power_term_first),
     .term_last    (power_term_last),
@@ -303,12 +311,12 @@ module engine_core #(
   );
 
   // lane outputs and the tag of the term that made them
-  logic [3:0]       lane_out_valid;
-  logic [3:0][15:0] lane_out_re;
-  logic [3:0][15:0] lane_out_im;
-  logic [3:0]       lane_out_sat;
-  logic [3:0][47:0] lane_acc_re;
-  logic [3:0][47:0] lane_acc_im;
+  logic [LANES-1:0]       lane_out_valid;
+  logic [LANES-1:0][15:0] lane_out_re;
+  logic [LANES-1:0][15:0] lane_out_im;
+  logic [LANES-1:0]       lane_out_sat;
+  logic [LANES-1:0][47:0] lane_acc_re;
+  logic [LANES-1:0][47:0] lane_acc_im;
   logic [2:0]       out_kind;
   logic [11:0]      out_tag;
   logic [2:0]       next_kind;
@@ -318,15 +326,15 @@ module engine_core #(
   term_t            factor_term;
   logic             factor_fac_re;
   logic [6:0]       factor_fac_raddr;
-  logic [3:0]       factor_store_write;
-  logic [3:0][4:0]  factor_store_index;
+  logic [LANES-1:0] factor_store_write;
+  logic [LANES-1:0][STORE_BITS-1:0] factor_store_index;
   logic             factor_cov_re;
   logic [6:0]       factor_cov_raddr;
   logic             factor_cov_we;
   logic [6:0]       factor_cov_waddr;
   logic [63:0]      factor_cov_wdata;
-  logic [3:0]       entry_load;
-  logic [1:0]       entry_slot;
+  logic [LANES-1:0] entry_load;
+  logic [2:0]       entry_slot;
   logic [31:0]      entry_value;
   logic [15:0][15:0] diagonals;
   logic [15:0][23:0] mantissas;
@@ -368,7 +376,7 @@ module engine_core #(
   logic             factor_saturated;
   logic             factor_pivot_clamped;
 
-  factor_pass u_factor (
+  factor_pass #(.LANES(LANES)) u_factor (
     .clk                   (clk),
     .rst_sync_n            (rst_sync_n),
     .start                 (factor_start),
@@ -450,19 +458,20 @@ module engine_core #(
   logic [1:0]       value_upper;
   logic [1:0][1:0]  value_slot;
   logic [1:0][1:0]  value_channel;
-  logic [3:0]       solve_store_write;
-  logic [3:0][4:0]  solve_store_index;
+  logic             value_odd;
+  logic [LANES-1:0] solve_store_write;
+  logic [LANES-1:0][STORE_BITS-1:0] solve_store_index;
   logic             denominator_push;
-  logic [3:0][31:0] denominator_values;
+  logic [LANES-1:0][31:0] denominator_values;
   logic [3:0]       denominator_row;
   logic             denominator_set;
-  logic [3:0]       denominator_pair;
-  logic [3:0]       numerator_capture;
-  logic [3:0]       numerator_pair;
+  logic [PAIR_BITS-1:0] denominator_pair;
+  logic [LANES-1:0] numerator_capture;
+  logic [PAIR_BITS-1:0] numerator_pair;
   logic             numerator_set;
   logic             solve_saturated;
 
-  solve_pass u_solve (
+  solve_pass #(.LANES(LANES)) u_solve (
     .clk                (clk),
     .rst_sync_n         (rst_sync_n),
     .start              (solve_start),
@@ -479,6 +488,7 @@ module engine_core #(
     .value_upper        (value_upper),
     .value_slot         (value_slot),
     .value_channel      (value_channel),
+    .value_odd          (value_odd),
     .out_valid          (lane_out_valid),
     .out_kind           (out_kind),
     .out_tag            (out_tag),
@@ -502,7 +512,7 @@ module engine_core #(
   logic [1:0]      read_ce;
   logic [1:0][7:0] read_addr;
   logic [31:0]     row_value;
-  logic [3:0][3:0][31:0] dictionary_values;
+  logic [LANES-1:0][SLOTS-1:0][31:0] dictionary_values;
 
   always_comb begin
     case (phase)
@@ -521,7 +531,7 @@ module engine_core #(
     endcase
   end
 
-  dictionary_reader #(.LANES(LANES)) u_reader (
+  dictionary_reader #(.LANES(LANES), .SLOTS(SLOTS)) u_reader (
     .clk               (clk),
     .scan_en           (scan_en),
     .read_ce           (read_ce),
@@ -550,10 +560,12 @@ module engine_core #(
     .column_channel    (column_channel),
     .column_shift      (column_shift),
     .word_load         (power_word_load),
+    .word_odd          (power_word_odd),
     .value_load        (value_load),
     .value_upper       (value_upper),
     .value_slot        (value_slot),
     .value_channel     (value_channel),
+    .value_odd         (value_odd),
     .entry_load        (entry_load),
     .entry_slot        (entry_slot),
     .entry_value       (entry_value),
@@ -791,7 +803,7 @@ module engine_core #(
 
   // denominator unit, whose queue needs three rows because the solve
   // schedule does not depend on the data and its largest burst fills three
-  denominator_unit #(.LANES(LANES), .DEPTH(3)) u_denominator (
+  denominator_unit #(.LANES(LANES), .DEPTH(3), .PAIR_BITS(PAIR_BITS)) u_denominator (
     .clk            (clk),
     .rst_sync_n     (rst_sync_n),
     .scan_en        (scan_en),
@@ -809,9 +821,11 @@ module engine_core #(
   );
 
   // bin-power unit
-  logic [3:0]  power_capture;
+  logic [LANES-1:0] power_capture;
   logic [2:0]  power_start_count_q;
-  logic [4:0]  power_start_round_q;
+  logic [5:0]  power_start_round_q;
+  logic [1:0]  power_start_lane;
+  logic [7:0]  power_start_bin;
   logic        bin_start_valid;
   logic [1:0]  bin_start_lane;
   logic [6:0]  bin_start_bin;
@@ -820,14 +834,14 @@ module engine_core #(
   logic        bin_saturated;
   logic        bin_busy;
 
-  assign power_capture = ((out_kind == KIND_POWER) & lane_out_valid[0]) ? 4'b1111 : 4'b0000;
+  assign power_capture = (out_kind == KIND_POWER) ? lane_out_valid : '0;
 
-  // initial power: the four bins of a round leave one a cycle
+  // initial power: the bins of a round leave one a cycle, and none past 127
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       power_start_count_q <= 3'd0;
     end else if (power_capture[0]) begin
-      power_start_count_q <= 3'd4;
+      power_start_count_q <= 3'(LANES);
     end else if (power_start_count_q != 3'd0) begin
       power_start_count_q <= power_start_count_q - 3'd1;
     end
@@ -835,20 +849,23 @@ module engine_core #(
 
   always_ff @(posedge clk) begin
     if (power_capture[0]) begin
-      power_start_round_q <= out_tag[4:0];
+      power_start_round_q <= out_tag[5:0];
     end
   end
 
+  assign power_start_lane = 2'(3'(LANES) - power_start_count_q);
+  assign power_start_bin = 8'(LANES * int'(power_start_round_q) + int'(power_start_lane));
+
   always_comb begin
     if (power_start_count_q != 3'd0) begin
-      bin_start_valid = 1'b1;
-      bin_start_lane = 2'(3'd4 - power_start_count_q);
-      bin_start_bin = {power_start_round_q, 2'(3'd4 - power_start_count_q)};
+      bin_start_valid = power_start_bin < 8'd128;
+      bin_start_lane = power_start_lane;
+      bin_start_bin = power_start_bin[6:0];
       bin_start_multiplier = 24'd1;
       bin_start_offset = 11'd0;
     end else begin
       bin_start_valid = reciprocal_out & reciprocal_tag[7];
-      bin_start_lane = reciprocal_tag[1:0];
+      bin_start_lane = 2'(int'(reciprocal_tag[6:0]) % LANES);
       bin_start_bin = reciprocal_tag[6:0];
       bin_start_multiplier = reciprocal_mantissa;
       bin_start_offset = {5'd0, reciprocal_shift} + amplitude_offset;
@@ -899,7 +916,9 @@ module engine_core #(
   always_comb begin
     power_term = '0;
     if (power_term_valid) begin
-      power_term.valid = 4'b1111;
+      for (int l = 0; l < LANES; l++) begin
+        power_term.valid[l] = LANES * int'(power_term_round) + l < 128;
+      end
       power_term.first = power_term_first;
       power_term.last = power_term_last;
       power_term.conj_own = 1'b1;
@@ -910,7 +929,7 @@ module engine_core #(
       power_term.shared_source = SHARED_SNAPSHOT;
       power_term.shared_index = power_term_channel;
       power_term.kind = KIND_POWER;
-      power_term.tag = {7'd0, power_term_round};
+      power_term.tag = {6'd0, power_term_round};
     end
   end
 
@@ -937,7 +956,7 @@ module engine_core #(
       covariance_term.round_shift = covariance_shift;
       for (int l = 0; l < 4; l++) begin
         covariance_term.own_source[l] = OWN_DICTIONARY;
-        covariance_term.own_slot[l] = 2'd3;
+        covariance_term.own_slot[l] = 3'd3;
       end
       covariance_term.shared_source = SHARED_SCALE;
       covariance_term.kind = KIND_COVARIANCE;
@@ -988,7 +1007,7 @@ module engine_core #(
   always_ff @(posedge clk) begin
     if (power_start) begin
       snapshot_magnitude_q <= 16'd0;
-    end else if (issue.kind == KIND_POWER && issue.tag[4:0] == 5'd0) begin
+    end else if (issue.kind == KIND_POWER && issue.tag[5:0] == 6'd0) begin
       snapshot_magnitude_q <= snapshot_magnitude_q | sample_re | sample_im;
     end
   end
@@ -1002,35 +1021,48 @@ module engine_core #(
   assign covariance_phase = (phase == PHASE_COVARIANCE) | (phase == PHASE_COVARIANCE_DRAIN);
   assign factor_phase = phase == PHASE_FACTOR;
 
-  logic [3:0]       store_write;
-  logic [3:0][4:0]  store_write_index;
-  logic [3:0]       store_write_external;
-  logic [3:0][31:0] store_external_data;
-  logic [3:0]       covariance_store_write;
-  logic [3:0][4:0]  covariance_store_index;
-  logic [3:0][31:0] covariance_store_data;
+  logic [LANES-1:0]                 store_write;
+  logic [LANES-1:0][STORE_BITS-1:0] store_write_index;
+  logic [LANES-1:0]                 store_write_external;
+  logic [LANES-1:0][31:0]           store_external_data;
+  logic [LANES-1:0]                 covariance_store_write;
+  logic [LANES-1:0][STORE_BITS-1:0] covariance_store_index;
+  logic [LANES-1:0][31:0]           covariance_store_data;
 
-  for (genvar l = 0; l < 4; l++) begin : g_store_write
+  for (genvar l = 0; l < LANES; l++) begin : g_store_write
     assign store_write[l] = factor_store_write[l] | solve_store_write[l] | covariance_store_write[l];
     assign store_write_index[l] = covariance_phase ? covariance_store_index[l] : (factor_phase ? factor_store_index[l] : solve_store_index[l]);
     assign store_write_external[l] = covariance_store_write[l];
     assign store_external_data[l] = covariance_store_data[l];
   end
 
-  lane_array #(.LANES(LANES)) u_lanes (
+  // lanes of the term that exist, and store indices of their width
+  logic [LANES-1:0]                 issue_valid;
+  logic [LANES-1:0][1:0]            issue_own_source;
+  logic [LANES-1:0][2:0]            issue_own_slot;
+  logic [LANES-1:0][STORE_BITS-1:0] issue_store_index;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_issue
+    assign issue_valid[l] = issue.valid[l];
+    assign issue_own_source[l] = issue.own_source[l];
+    assign issue_own_slot[l] = issue.own_slot[l];
+    assign issue_store_index[l] = STORE_BITS'(issue.store_index[l]);
+  end
+
+  lane_array #(.LANES(LANES), .SLOTS(SLOTS), .STORE_ENTRIES(STORE_ENTRIES)) u_lanes (
     .clk                  (clk),
     .rst_sync_n           (rst_sync_n),
     .scan_en              (scan_en),
-    .issue_valid          (issue.valid),
+    .issue_valid          (issue_valid),
     .issue_first          (issue.first),
     .issue_last           (issue.last),
     .issue_conj_own       (issue.conj_own),
     .issue_negate         (issue.negate),
     .issue_shift          (issue.shift),
     .issue_round_shift    (issue.round_shift),
-    .issue_own_source     (issue.own_source),
-    .issue_own_slot       (issue.own_slot),
-    .issue_store_index    (issue.store_index),
+    .issue_own_source     (issue_own_source),
+    .issue_own_slot       (issue_own_slot),
+    .issue_store_index    (issue_store_index),
     .shared_value         (shared_value),
     .shared_conj          (issue.shared_conj),
     .aux_value            (aux_value),
@@ -1080,71 +1112,76 @@ module engine_core #(
   end
 
   // covariance results: diagonals to flops, entries to u_cov in pairs, and
-  // column 0 straight into the stores, where the factor takes G = C
-  logic        covariance_out;
-  logic [5:0]  out_group;
-  logic [3:0][31:0] entries;
-  logic [3:0][7:0]  entry_position;
+  // column 0 into the stores, where the factor takes G = C
+  logic             covariance_out;
+  logic [5:0]       out_group;
+  logic [3:0]       group_row;
+  logic [15:0]      group_columns;
+  logic [LANES-1:0] group_lanes;
+  logic             group_diagonal;
+  logic [6:0]       group_address;
+  logic [13:0]      group_words;
+  logic [2:0]       group_capture;
+  logic [4:0][31:0] entries;
+  logic [4:0][7:0]  entry_position;
+  logic [31:0]      leftover_q;
+  logic [7:0]       leftover_position_q;
 
   assign covariance_out = (out_kind == KIND_COVARIANCE) & lane_out_valid[0];
   assign out_group = out_tag[5:0];
+  assign group_row = lane_tables::group_row(LANES, out_group);
+  assign group_columns = lane_tables::group_columns(LANES, out_group);
+  assign group_lanes = LANES'(lane_tables::group_lanes(LANES, out_group));
+  assign group_diagonal = lane_tables::group_diagonal(LANES, out_group);
+  assign group_address = lane_tables::group_address(LANES, out_group);
+  assign group_words = lane_tables::group_words(LANES, out_group);
+  assign group_capture = lane_tables::group_capture(LANES, out_group);
 
+  // entries of the lanes as stored below the diagonal, and the leftover as source 4
   for (genvar l = 0; l < 4; l++) begin : g_entry
-    logic [1:0] orientation;
+    if (l < LANES) begin : g_lane
+      logic [3:0] column;
 
-    assign orientation = group_orientation(int'(out_group), l);
-    assign entries[l] = (orientation == UPPER) ? {16'(-lane_out_im[l]), lane_out_re[l]} : {lane_out_im[l], lane_out_re[l]};
-    assign entry_position[l] = group_entry(int'(out_group), l);
+      assign column = group_columns[4*l+:4];
+      assign entries[l] = (group_row < column) ? {16'(-lane_out_im[l]), lane_out_re[l]} : {lane_out_im[l], lane_out_re[l]};
+      assign entry_position[l] = (group_row > column) ? {group_row, column} : {column, group_row};
+    end else begin : g_none
+      assign entries[l] = 32'd0;
+      assign entry_position[l] = 8'd0;
+    end
   end
+
+  assign entries[4] = leftover_q;
+  assign entry_position[4] = leftover_position_q;
 
   logic        second_word_q;
   logic [6:0]  second_address_q;
   logic [63:0] second_data_q;
-  logic [1:0][7:0] second_position_q;
-  logic [31:0] leftover_q;
-  logic [7:0]  leftover_position_q;
-  logic        group_diagonal;
-  logic        group_leftover;
-  logic [6:0]  group_address;
+  logic [2:0]  first_low;
+  logic [2:0]  first_high;
+  logic [2:0]  second_low;
+  logic [2:0]  second_high;
 
-  assign group_diagonal = GROUP_DIAGONAL[out_group];
-  assign group_leftover = GROUP_LEFTOVER[out_group];
-  assign group_address = GROUP_ADDRESS[out_group];
-
-  logic [1:0][7:0] first_position;
-  logic [63:0]     first_data;
-
-  always_comb begin
-    if (group_diagonal) begin
-      first_data = {entries[2], entries[1]};
-      first_position = {entry_position[2], entry_position[1]};
-    end else begin
-      first_data = {entries[1], entries[0]};
-      first_position = {entry_position[1], entry_position[0]};
-    end
-  end
+  assign first_low = group_words[4:2];
+  assign first_high = group_words[7:5];
+  assign second_low = group_words[10:8];
+  assign second_high = group_words[13:11];
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       second_word_q <= 1'b0;
     end else begin
-      second_word_q <= covariance_out & (~group_diagonal | group_leftover);
+      second_word_q <= covariance_out & (group_words[1:0] == 2'd2);
     end
   end
 
   always_ff @(posedge clk) begin
     if (covariance_out) begin
       second_address_q <= group_address + 7'd1;
-      if (group_diagonal) begin
-        second_data_q <= {entries[3], leftover_q};
-        second_position_q <= {entry_position[3], leftover_position_q};
-      end else begin
-        second_data_q <= {entries[3], entries[2]};
-        second_position_q <= {entry_position[3], entry_position[2]};
-      end
-      if (group_diagonal && !group_leftover) begin
-        leftover_q <= entries[3];
-        leftover_position_q <= entry_position[3];
+      second_data_q <= {entries[second_high], entries[second_low]};
+      if (group_capture[2]) begin
+        leftover_q <= entries[group_capture[1:0]];
+        leftover_position_q <= entry_position[group_capture[1:0]];
       end
     end
   end
@@ -1152,23 +1189,19 @@ module engine_core #(
   logic            covariance_cov_we;
   logic [6:0]      covariance_cov_waddr;
   logic [63:0]     covariance_cov_wdata;
-  logic [1:0][7:0] written_position;
 
   always_comb begin
     covariance_cov_we = 1'b0;
     covariance_cov_waddr = 7'd0;
     covariance_cov_wdata = 64'd0;
-    written_position = '0;
-    if (covariance_out) begin
+    if (covariance_out && group_words[1:0] != 2'd0) begin
       covariance_cov_we = 1'b1;
       covariance_cov_waddr = group_address;
-      covariance_cov_wdata = first_data;
-      written_position = first_position;
+      covariance_cov_wdata = {entries[first_high], entries[first_low]};
     end else if (second_word_q) begin
       covariance_cov_we = 1'b1;
       covariance_cov_waddr = second_address_q;
       covariance_cov_wdata = second_data_q;
-      written_position = second_position_q;
     end
   end
 
@@ -1189,47 +1222,67 @@ module engine_core #(
   assign cov_re = factor_cov_re;
   assign cov_raddr = factor_cov_raddr;
 
-  // entries of column 0 go to the store of their row's lane, never two to one lane
+  // Entries of column 0 go to the store of their row's lane one a cycle,
+  // because a group can hold several rows of one lane.
+  logic [LANES-1:0]       column_pending_q;
+  logic [LANES-1:0][31:0] column_data_q;
+  logic [LANES-1:0][3:0]  column_row_q;
+  logic [LANES-1:0]       column_found;
+  logic [LANES-1:0]       column_next;
+  logic [31:0]            column_value;
+  logic [3:0]             column_row;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_column_found
+    assign column_found[l] = group_lanes[l] & (entry_position[l][3:0] == 4'd0) & (entry_position[l][7:4] != 4'd0);
+  end
+
+  assign column_next = column_pending_q & (~column_pending_q + LANES'(1));
+
   always_ff @(posedge clk) begin
-    if (rst_sync_n && covariance_cov_we && written_position[0][3:0] == 4'd0 && written_position[1][3:0] == 4'd0) begin
-      assert (row_lane(written_position[0][7:4]) != row_lane(written_position[1][7:4]));
+    if (!rst_sync_n) begin
+      column_pending_q <= '0;
+    end else if (covariance_out) begin
+      column_pending_q <= column_found;
+    end else begin
+      column_pending_q <= column_pending_q & ~column_next;
     end
   end
 
-  logic [3:0]       store_column_write;
-  logic [3:0][4:0]  store_column_index;
-  logic [3:0]       store_column_half;
-
-  always_comb begin
-    store_column_write = 4'd0;
-    store_column_index = '0;
-    store_column_half = 4'd0;
-    for (int h = 0; h < 2; h++) begin
-      if (covariance_cov_we && written_position[h][3:0] == 4'd0) begin
-        store_column_write[row_lane(written_position[h][7:4])] = 1'b1;
-        store_column_index[row_lane(written_position[h][7:4])] = row_base(written_position[h][7:4]);
-        store_column_half[row_lane(written_position[h][7:4])] = (h == 1);
+  always_ff @(posedge clk) begin
+    if (covariance_out) begin
+      for (int l = 0; l < LANES; l++) begin
+        column_data_q[l] <= entries[l];
+        column_row_q[l] <= entry_position[l][7:4];
       end
     end
   end
 
-  logic [3:0] store_column_half_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      covariance_store_write <= 4'd0;
-    end else begin
-      covariance_store_write <= store_column_write;
+  always_comb begin
+    column_value = 32'd0;
+    column_row = 4'd0;
+    for (int l = 0; l < LANES; l++) begin
+      if (column_next[l]) begin
+        column_value = column_data_q[l];
+        column_row = column_row_q[l];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    covariance_store_index <= store_column_index;
-    store_column_half_q <= store_column_half;
+    if (!rst_sync_n) begin
+      covariance_store_write <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        covariance_store_write[l] <= (|column_pending_q) && lane_tables::row_lane(LANES, column_row) == 2'(l);
+      end
+    end
   end
 
-  for (genvar l = 0; l < 4; l++) begin : g_column_data
-    assign covariance_store_data[l] = store_column_half_q[l] ? cov_wdata[63:32] : cov_wdata[31:0];
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      covariance_store_index[l] <= STORE_BITS'(lane_tables::row_base(LANES, column_row));
+      covariance_store_data[l] <= column_value;
+    end
   end
 
   // loaded diagonal C_ii = sat16(rne(re(acc) + lam, e_R))
@@ -1259,7 +1312,7 @@ module engine_core #(
 
   always_ff @(posedge clk) begin
     diagonal_sum_q <= {{2{lane_acc_re[0][47]}}, lane_acc_re[0]} + {2'd0, loading_term};
-    diagonal_row_q <= group_row(int'(out_group));
+    diagonal_row_q <= group_row;
   end
 
   round_nearest_even #(.WIDTH(50), .SHIFT_WIDTH(6)) u_diagonal_round (
@@ -1295,7 +1348,7 @@ module engine_core #(
     if (!rst_sync_n) begin
       covariance_saturated_q <= 1'b0;
     end else begin
-      covariance_saturated_q <= (covariance_out & |(lane_out_sat & (group_diagonal ? 4'b1110 : 4'b1111)))
+      covariance_saturated_q <= (covariance_out & |(lane_out_sat & group_lanes & ~LANES'(group_diagonal)))
         | (diagonal_shift_valid_q & diagonal_overflow);
     end
   end
@@ -1306,6 +1359,7 @@ module engine_core #(
   // work still in flight
   assign engine_busy = (|tag_valid_q) | (|delayed_q.valid) | (|fetch_q.valid) | (|lane_out_valid)
     | denominator_busy | reciprocal_busy | bin_busy | (power_start_count_q != 3'd0)
-    | diagonal_sum_valid_q | diagonal_shift_valid_q | diagonal_write | second_word_q | cov_we | scale_busy;
+    | diagonal_sum_valid_q | diagonal_shift_valid_q | diagonal_write | second_word_q | cov_we | scale_busy
+    | (|column_pending_q) | (|covariance_store_write);
 
 endmodule

@@ -1,4 +1,9 @@
-module factor_pass (
+module factor_pass #(
+  parameter int LANES = 4,
+  localparam int MOST_ROUNDS = lane_tables::rounds(LANES),
+  localparam int ROUND_BITS = $clog2(MOST_ROUNDS),
+  localparam int STORE_BITS = $clog2(lane_tables::store_entries(LANES))
+) (
   input  logic                  clk,
   input  logic                  rst_sync_n,
   input  logic                  start,
@@ -17,16 +22,16 @@ module factor_pass (
   output logic [6:0]            fac_raddr,
 
   // lane outputs with their term tag
-  input  logic [3:0]            out_valid,
+  input  logic [LANES-1:0]      out_valid,
   input  logic [2:0]            out_kind,
   input  logic [11:0]           out_tag,
   input  logic [11:0]           next_tag,
-  input  logic [3:0][15:0]      out_re,
-  input  logic [3:0][15:0]      out_im,
-  input  logic [3:0]            out_sat,
-  input  logic [3:0][47:0]      acc_re,
-  output logic [3:0]            store_write,
-  output logic [3:0][4:0]       store_write_index,
+  input  logic [LANES-1:0][15:0] out_re,
+  input  logic [LANES-1:0][15:0] out_im,
+  input  logic [LANES-1:0]      out_sat,
+  input  logic [LANES-1:0][47:0] acc_re,
+  output logic [LANES-1:0]      store_write,
+  output logic [LANES-1:0][STORE_BITS-1:0] store_write_index,
 
   // covariance entries in, G = L D out
   output logic                  cov_re,
@@ -35,8 +40,8 @@ module factor_pass (
   output logic                  cov_we,
   output logic [6:0]            cov_waddr,
   output logic [63:0]           cov_wdata,
-  output logic [3:0]            entry_load,
-  output logic [1:0]            entry_slot,
+  output logic [LANES-1:0]      entry_load,
+  output logic [2:0]            entry_slot,
   output logic [31:0]           entry_value,
 
   // pivots and their reciprocals
@@ -97,23 +102,25 @@ module factor_pass (
 
   state_t     state_q;
   logic [3:0] column_q;
-  logic [1:0] round_q;
+  logic [ROUND_BITS-1:0] round_q;
   logic [3:0] step_q;
   logic       emit;
 
-  // column schedule
-  logic [3:0][2:0] first_position;
-  logic [2:0]      rounds;
+  // column schedule: a lane's rows at or below the column, one a round
+  logic [LANES-1:0][3:0] first_position;
+  logic [LANES-1:0][3:0] lane_rows;
+  logic [3:0]            rounds;
 
-  for (genvar l = 0; l < 4; l++) begin : g_position
-    assign first_position[l] = rows_below(2'(l), column_q);
+  for (genvar l = 0; l < LANES; l++) begin : g_position
+    assign first_position[l] = lane_tables::rows_below(LANES, {2'(l), column_q});
+    assign lane_rows[l] = lane_tables::lane_rows(LANES, 2'(l));
   end
 
   always_comb begin
-    rounds = 3'd0;
-    for (int l = 0; l < 4; l++) begin
-      if (3'd4 - first_position[l] > rounds) begin
-        rounds = 3'd4 - first_position[l];
+    rounds = 4'd0;
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_rows[l] - first_position[l] > rounds) begin
+        rounds = lane_rows[l] - first_position[l];
       end
     end
   end
@@ -135,13 +142,16 @@ module factor_pass (
 
   // term generation
   logic       last_round;
-  logic [3:0] row_of_lane [4];
+  logic [3:0] row_of_lane [LANES];
 
-  for (genvar l = 0; l < 4; l++) begin : g_row
-    assign row_of_lane[l] = lane_row(l, int'(3'(first_position[l] + {1'b0, round_q})));
+  for (genvar l = 0; l < LANES; l++) begin : g_row
+    logic [3:0] position;
+
+    assign position = first_position[l] + 4'(round_q);
+    assign row_of_lane[l] = lane_tables::lane_row(LANES, {2'(l), position[2:0]});
   end
 
-  assign last_round = 3'(round_q) + 3'd1 >= rounds;
+  assign last_round = 4'(round_q) + 4'd1 >= rounds;
 
   logic       load;
   logic [3:0] product;
@@ -168,9 +178,9 @@ module factor_pass (
         end
         if (ready) begin
           emit = 1'b1;
-          for (int l = 0; l < 4; l++) begin
-            term.valid[l] = first_position[l] + 3'(round_q) < 3'd4;
-            term.store_index[l] = row_base(row_of_lane[l]) + 5'(product);
+          for (int l = 0; l < LANES; l++) begin
+            term.valid[l] = first_position[l] + 4'(round_q) < lane_rows[l];
+            term.store_index[l] = lane_tables::row_base(LANES, row_of_lane[l]) + 6'(product);
             if (load && row_of_lane[l] == column_q) begin
               term.own_source[l] = OWN_AUX;
             end else if (load) begin
@@ -178,7 +188,7 @@ module factor_pass (
             end else begin
               term.own_source[l] = OWN_STORE;
             end
-            term.own_slot[l] = round_q;
+            term.own_slot[l] = 3'(round_q);
           end
           term.first = load;
           term.last = step_q == column_q;
@@ -188,7 +198,7 @@ module factor_pass (
           term.aux_source = AUX_DIAGONAL;
           term.aux_index = column_q;
           term.kind = KIND_FACTOR;
-          term.tag = {6'd0, round_q, column_q};
+          term.tag = {5'd0, 3'(round_q), column_q};
           if (load) begin
             term.shared_source = SHARED_CONSTANT;
             term.shared_index = factor_bits;
@@ -203,7 +213,7 @@ module factor_pass (
           if (state_q == ROUNDS && load && last_round && column_q != 4'd15) begin
             fetch_start = 1'b1;
           end
-          if (state_q == WAIT_LAST && rounds == 3'd1 && column_q != 4'd15) begin
+          if (state_q == WAIT_LAST && rounds == 4'd1 && column_q != 4'd15) begin
             fetch_start = 1'b1;
           end
         end
@@ -246,12 +256,12 @@ module factor_pass (
     if (!rst_sync_n) begin
       state_q <= IDLE;
       column_q <= 4'd0;
-      round_q <= 2'd0;
+      round_q <= '0;
       step_q <= 4'd0;
     end else if (start) begin
       state_q <= SNAPSHOT;
       column_q <= 4'd0;
-      round_q <= 2'd0;
+      round_q <= '0;
       step_q <= 4'd0;
     end else if (emit) begin
       case (state_q)
@@ -262,11 +272,11 @@ module factor_pass (
           step_q <= step_q + 4'd1;
         end
         WAIT_LAST: begin
-          if (rounds == 3'd1) begin
+          if (rounds == 4'd1) begin
             state_q <= SNAPSHOT;
           end else begin
             state_q <= ROUNDS;
-            round_q <= 2'd1;
+            round_q <= ROUND_BITS'(1);
           end
           step_q <= 4'd0;
         end
@@ -275,9 +285,9 @@ module factor_pass (
             step_q <= 4'd0;
             if (last_round) begin
               state_q <= SNAPSHOT;
-              round_q <= 2'd0;
+              round_q <= '0;
             end else begin
-              round_q <= round_q + 2'd1;
+              round_q <= round_q + ROUND_BITS'(1);
             end
           end else begin
             step_q <= step_q + 4'd1;
@@ -357,12 +367,17 @@ module factor_pass (
 
   assign arrived_row = fetch_pipe_row_q[1];
   assign arrived_column = fetch_pipe_column_q[1];
-  assign arrived_half = ENTRY_HALF[{arrived_row, arrived_column}];
+  assign arrived_half = lane_tables::entry_half(LANES, {arrived_row, arrived_column});
+
+  // round of column j in which row i is formed
+  function automatic logic [2:0] row_round(input logic [3:0] i, input logic [3:0] j);
+    row_round = 3'(lane_tables::row_position(LANES, i) - 3'(lane_tables::rows_below(LANES, {lane_tables::row_lane(LANES, i), j})));
+  endfunction
 
   always_comb begin
-    entry_load = 4'd0;
+    entry_load = '0;
     if (fetch_pipe_q[1]) begin
-      entry_load[row_lane(arrived_row)] = 1'b1;
+      entry_load[lane_tables::row_lane(LANES, arrived_row)] = 1'b1;
     end
   end
 
@@ -373,21 +388,23 @@ module factor_pass (
   logic        pivot_lane_valid;
   logic [47:0] pivot_total;
   logic [3:0]  out_column;
-  logic [1:0]  out_round;
-  logic [3:0]  out_rows [4];
+  logic [2:0]  out_round;
+  logic [3:0]  out_rows [LANES];
+  logic [1:0]  pivot_lane;
 
   assign out_column = out_tag[3:0];
-  assign out_round = out_tag[5:4];
+  assign out_round = out_tag[6:4];
 
-  for (genvar l = 0; l < 4; l++) begin : g_out_row
-    logic [2:0] position;
+  for (genvar l = 0; l < LANES; l++) begin : g_out_row
+    logic [3:0] position;
 
-    assign position = rows_below(2'(l), out_column) + 3'(out_round);
-    assign out_rows[l] = lane_row(l, int'(position));
+    assign position = lane_tables::rows_below(LANES, {2'(l), out_column}) + 4'(out_round);
+    assign out_rows[l] = lane_tables::lane_row(LANES, {2'(l), position[2:0]});
   end
 
-  assign pivot_lane_valid = (out_kind == KIND_FACTOR) & out_valid[row_lane(out_column)] & (out_round == 2'd0);
-  assign pivot_total = acc_re[row_lane(out_column)];
+  assign pivot_lane = lane_tables::row_lane(LANES, out_column);
+  assign pivot_lane_valid = (out_kind == KIND_FACTOR) & out_valid[pivot_lane] & (out_round == 3'd0);
+  assign pivot_total = acc_re[pivot_lane];
 
   logic [47:0] pivot_truncated;
   logic        pivot_round_up;
@@ -509,20 +526,25 @@ module factor_pass (
   assign read_column = scale_read_first ? reciprocal_early_index : scaling_column_q;
   assign read_row = scale_read_first ? reciprocal_early_index + 4'd1 : scaling_row_q;
 
-  // G of column 0 is C itself, and later columns alternate between two areas from word 64
-  logic [6:0] g_address;
+  // G of column 0 is C itself, and later columns alternate between two areas
+  // from word 64, two words a round
+  localparam int G_AREA = 2 * MOST_ROUNDS;
 
-  assign g_address = {1'b1, 2'd0, read_column[0], row_round(read_row, read_column), row_lane(read_row)[1]};
+  logic [6:0] g_address;
+  logic [1:0] read_lane;
+
+  assign read_lane = lane_tables::row_lane(LANES, read_row);
+  assign g_address = 7'd64 + (read_column[0] ? 7'(G_AREA) : 7'd0) + {3'd0, row_round(read_row, read_column), read_lane[1]};
 
   always_comb begin
     cov_re = 1'b0;
     cov_raddr = 7'd0;
     if (scale_read) begin
       cov_re = 1'b1;
-      cov_raddr = (read_column == 4'd0) ? ENTRY_WORD[{read_row, 4'd0}] : g_address;
+      cov_raddr = (read_column == 4'd0) ? lane_tables::entry_word(LANES, {read_row, 4'd0}) : g_address;
     end else if (fetch_issue) begin
       cov_re = 1'b1;
-      cov_raddr = ENTRY_WORD[{fetch_row_q, fetch_column_q}];
+      cov_raddr = lane_tables::entry_word(LANES, {fetch_row_q, fetch_column_q});
     end
   end
 
@@ -558,7 +580,7 @@ module factor_pass (
   logic [23:0] pipe_mantissa_q;
   logic [5:0]  pipe_shift_q;
 
-  assign read_half = (read_column == 4'd0) ? ENTRY_HALF[{read_row, 4'd0}] : row_lane(read_row)[0];
+  assign read_half = (read_column == 4'd0) ? lane_tables::entry_half(LANES, {read_row, 4'd0}) : read_lane[0];
 
   // the reciprocal of the column being scaled, kept from the unit's output
   always_ff @(posedge clk) begin
@@ -718,52 +740,64 @@ module factor_pass (
   end
 
   // G16 to the lane's own store and to u_cov
-  logic [3:0] g_lane;
+  logic [LANES-1:0] g_lane;
   logic       g_pending_q;
   logic [6:0] g_pending_address_q;
   logic [63:0] g_pending_data_q;
 
   // the store index is formed a cycle ahead from the next tag
-  for (genvar l = 0; l < 4; l++) begin : g_store
-    logic [2:0] next_position;
+  for (genvar l = 0; l < LANES; l++) begin : g_store
+    logic [3:0] next_position;
     logic [3:0] next_row;
 
-    assign next_position = rows_below(2'(l), next_tag[3:0]) + 3'(next_tag[5:4]);
-    assign next_row = lane_row(l, int'(next_position));
+    assign next_position = lane_tables::rows_below(LANES, {2'(l), next_tag[3:0]}) + 4'(next_tag[6:4]);
+    assign next_row = lane_tables::lane_row(LANES, {2'(l), next_position[2:0]});
 
     always_ff @(posedge clk) begin
-      store_write_index[l] <= row_base(next_row) + 5'(next_tag[3:0]);
+      store_write_index[l] <= STORE_BITS'(lane_tables::row_base(LANES, next_row) + 6'(next_tag[3:0]));
     end
 
     assign g_lane[l] = (out_kind == KIND_FACTOR) & out_valid[l] & (out_rows[l] != out_column);
     assign store_write[l] = g_lane[l];
   end
 
-  logic [6:0] g_word;
+  logic [6:0]       g_word;
+  logic [3:0]       word_valid;
+  logic [3:0][31:0] word_value;
 
-  assign g_word = 7'd64 + {3'd0, out_column[0], 3'd0} + {4'd0, out_round, 1'b0};
+  assign g_word = 7'd64 + (out_column[0] ? 7'(G_AREA) : 7'd0) + {3'd0, out_round, 1'b0};
+
+  for (genvar l = 0; l < 4; l++) begin : g_word_lane
+    if (l < LANES) begin : g_lane
+      assign word_valid[l] = out_valid[l];
+      assign word_value[l] = {out_im[l], out_re[l]};
+    end else begin : g_none
+      assign word_valid[l] = 1'b0;
+      assign word_value[l] = 32'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       g_pending_q <= 1'b0;
     end else begin
-      g_pending_q <= (out_kind == KIND_FACTOR) & (|out_valid[3:2]);
+      g_pending_q <= (out_kind == KIND_FACTOR) & (|word_valid[3:2]);
     end
   end
 
   always_ff @(posedge clk) begin
     g_pending_address_q <= g_word + 7'd1;
-    g_pending_data_q <= {out_im[3], out_re[3], out_im[2], out_re[2]};
+    g_pending_data_q <= {word_value[3], word_value[2]};
   end
 
   always_comb begin
     cov_we = 1'b0;
     cov_waddr = 7'd0;
     cov_wdata = 64'd0;
-    if ((out_kind == KIND_FACTOR) && (|out_valid[1:0])) begin
+    if ((out_kind == KIND_FACTOR) && (|word_valid[1:0])) begin
       cov_we = 1'b1;
       cov_waddr = g_word;
-      cov_wdata = {out_im[1], out_re[1], out_im[0], out_re[0]};
+      cov_wdata = {word_value[1], word_value[0]};
     end else if (g_pending_q) begin
       cov_we = 1'b1;
       cov_waddr = g_pending_address_q;

@@ -1,5 +1,8 @@
 module lane_array #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int SLOTS = 4,
+  parameter int STORE_ENTRIES = 32,
+  localparam int STORE_BITS = $clog2(STORE_ENTRIES)
 ) (
   input  logic                        clk,
   input  logic                        rst_sync_n,
@@ -14,18 +17,18 @@ module lane_array #(
   input  logic [3:0]                  issue_shift,
   input  logic [5:0]                  issue_round_shift,
   input  logic [LANES-1:0][1:0]       issue_own_source,
-  input  logic [LANES-1:0][1:0]       issue_own_slot,
-  input  logic [LANES-1:0][4:0]       issue_store_index,
+  input  logic [LANES-1:0][2:0]       issue_own_slot,
+  input  logic [LANES-1:0][STORE_BITS-1:0] issue_store_index,
   input  logic [31:0]                 shared_value,
   input  logic                        shared_conj,
   input  logic [31:0]                 aux_value,
 
   // own operand sources
-  input  logic [LANES-1:0][3:0][31:0] dictionary_values,
+  input  logic [LANES-1:0][SLOTS-1:0][31:0] dictionary_values,
 
   // substitution stores
   input  logic [LANES-1:0]            store_write,
-  input  logic [LANES-1:0][4:0]       store_write_index,
+  input  logic [LANES-1:0][STORE_BITS-1:0] store_write_index,
   input  logic [LANES-1:0]            store_write_external,
   input  logic [LANES-1:0][31:0]      store_external_data,
 
@@ -92,8 +95,8 @@ module lane_array #(
     logic [23:0] shared_re_q;
     logic [23:0] shared_im_q;
     logic [1:0]  own_source_q;
-    logic [1:0]  own_slot_q;
-    logic [4:0]  store_index_q;
+    logic [2:0]  own_slot_q;
+    logic [STORE_BITS-1:0] store_index_q;
     logic [31:0] store_data;
     logic [31:0] store_write_data;
     logic [31:0] own;
@@ -133,7 +136,7 @@ module lane_array #(
     // substitution store, written from the lane output or from a covariance word
     assign store_write_data = store_write_external[l] ? store_external_data[l] : {out_im[l], out_re[l]};
 
-    substitution_store u_store (
+    substitution_store #(.ENTRIES(STORE_ENTRIES)) u_store (
       .clk          (clk),
       .scan_en      (scan_en),
       .write_enable (store_write[l]),
@@ -146,7 +149,7 @@ module lane_array #(
     // own operand, with a bypass of a value being written this cycle
     always_comb begin
       case (own_source_q)
-        OWN_DICTIONARY: own = dictionary_values[l][own_slot_q];
+        OWN_DICTIONARY: own = dictionary_values[l][$clog2(SLOTS)'(own_slot_q)];
         OWN_STORE: begin
           if (store_write[l] && store_write_index[l] == store_index_q) begin
             own = store_write_data;

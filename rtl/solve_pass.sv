@@ -1,4 +1,10 @@
-module solve_pass (
+module solve_pass #(
+  parameter int LANES = 4,
+  localparam int ROUNDS = (128 + LANES - 1) / LANES,
+  localparam int PAIRS = (ROUNDS + 1) / 2,
+  localparam int PAIR_BITS = $clog2(PAIRS),
+  localparam int STORE_BITS = $clog2(lane_tables::store_entries(LANES))
+) (
   input  logic                  clk,
   input  logic                  rst_sync_n,
   input  logic                  start,
@@ -20,31 +26,34 @@ module solve_pass (
   output logic [1:0]            value_upper,
   output logic [1:0][1:0]       value_slot,
   output logic [1:0][1:0]       value_channel,
+  output logic                  value_odd,
 
   // lane outputs with their term tag
-  input  logic [3:0]            out_valid,
+  input  logic [LANES-1:0]      out_valid,
   input  logic [2:0]            out_kind,
   input  logic [11:0]           out_tag,
-  input  logic [3:0][15:0]      out_re,
-  input  logic [3:0][15:0]      out_im,
-  input  logic [3:0]            out_sat,
-  output logic [3:0]            store_write,
-  output logic [3:0][4:0]       store_write_index,
+  input  logic [LANES-1:0][15:0] out_re,
+  input  logic [LANES-1:0][15:0] out_im,
+  input  logic [LANES-1:0]      out_sat,
+  output logic [LANES-1:0]      store_write,
+  output logic [LANES-1:0][STORE_BITS-1:0] store_write_index,
   output logic                  denominator_push,
-  output logic [3:0][31:0]      denominator_values,
+  output logic [LANES-1:0][31:0] denominator_values,
   output logic [3:0]            denominator_row,
   output logic                  denominator_set,
-  output logic [3:0]            denominator_pair,
-  output logic [3:0]            numerator_capture,
-  output logic [3:0]            numerator_pair,
+  output logic [PAIR_BITS-1:0]  denominator_pair,
+  output logic [LANES-1:0]      numerator_capture,
+  output logic [PAIR_BITS-1:0]  numerator_pair,
   output logic                  numerator_set,
   output logic                  saturated
 );
 
   import core_tables::*;
 
-  // Every pair of bins runs rows 0 to 15 of w interleaved, set A then set B,
-  // and the numerators of the previous pair run between the rows 0.
+  // Every pair of rounds runs rows 0 to 15 of w interleaved, set A then set
+  // B, and the numerators of the previous pair run between the rows 0. Round
+  // m gives lane l bin LANES m + l. With an odd number of rounds the last pair
+  // has set A alone, and a lane whose bin would be 128 or more takes no term.
   typedef enum logic [2:0] {
     IDLE,
     PROLOGUE,
@@ -80,6 +89,21 @@ module solve_pass (
   assign term_row = (state_q == ROWS) ? row_q : 4'd0;
   assign product = step_q - 4'd1;
 
+  // the last pair without set B
+  logic single;
+
+  assign single = (ROUNDS % 2 == 1) && pair_q == 5'(PAIRS - 1);
+
+  // lanes with a bin in the round of the term
+  logic [3:0] lanes_used;
+
+  always_comb begin
+    lanes_used = 4'd0;
+    for (int l = 0; l < LANES; l++) begin
+      lanes_used[l] = LANES * (2 * int'(numerator ? pair_q - 5'd1 : pair_q) + int'(term_set)) + l < 128;
+    end
+  end
+
   always_comb begin
     ready = 1'b1;
     if (numerator && step_q == 4'd15) begin
@@ -97,12 +121,12 @@ module solve_pass (
     finish_row = 1'b0;
     if (ready && (numerator || state_q == ROW_ZERO_A || state_q == ROW_ZERO_B || state_q == ROWS)) begin
       emit = 1'b1;
-      term.valid = 4'b1111;
+      term.valid = lanes_used;
       term.tag = {2'd0, pair_q, term_set, term_row};
       if (numerator) begin
-        for (int l = 0; l < 4; l++) begin
+        for (int l = 0; l < LANES; l++) begin
           term.own_source[l] = OWN_STORE;
-          term.store_index[l] = {term_set, step_q};
+          term.store_index[l] = {1'b0, term_set, step_q};
         end
         term.first = step_q == 4'd0;
         term.last = step_q == 4'd15;
@@ -111,9 +135,9 @@ module solve_pass (
         term.shared_index = step_q;
         term.kind = KIND_NUMERATOR;
       end else if (step_q == 4'd0) begin
-        for (int l = 0; l < 4; l++) begin
+        for (int l = 0; l < LANES; l++) begin
           term.own_source[l] = OWN_DICTIONARY;
-          term.own_slot[l] = {term_set, term_row[0]};
+          term.own_slot[l] = {1'b0, term_set, term_row[0]};
         end
         term.first = 1'b1;
         term.last = term_row == 4'd0;
@@ -123,9 +147,9 @@ module solve_pass (
         term.kind = KIND_ROW;
         finish_row = term_row == 4'd0;
       end else begin
-        for (int l = 0; l < 4; l++) begin
+        for (int l = 0; l < LANES; l++) begin
           term.own_source[l] = OWN_STORE;
-          term.store_index[l] = {term_set, product};
+          term.store_index[l] = {1'b0, term_set, product};
         end
         term.last = step_q == term_row;
         term.negate = 1'b1;
@@ -182,7 +206,11 @@ module solve_pass (
           step_q <= step_q + 4'd1;
           if (step_q == 4'd15) begin
             step_q <= 4'd0;
-            state_q <= (pair_q == 5'd16) ? NUMERATOR_B : ROW_ZERO_A;
+            if (pair_q != 5'(PAIRS)) begin
+              state_q <= ROW_ZERO_A;
+            end else begin
+              state_q <= (ROUNDS % 2 == 1) ? FINISHED : NUMERATOR_B;
+            end
           end
         end
         ROW_ZERO_A: begin
@@ -192,7 +220,15 @@ module solve_pass (
           step_q <= step_q + 4'd1;
           if (step_q == 4'd15) begin
             step_q <= 4'd0;
-            state_q <= (pair_q == 5'd16) ? FINISHED : ROW_ZERO_B;
+            if (pair_q == 5'(PAIRS)) begin
+              state_q <= FINISHED;
+            end else if (single) begin
+              state_q <= ROWS;
+              row_q <= 4'd1;
+              set_q <= 1'b0;
+            end else begin
+              state_q <= ROW_ZERO_B;
+            end
           end
         end
         ROW_ZERO_B: begin
@@ -203,8 +239,8 @@ module solve_pass (
         ROWS: begin
           if (step_q == row_q) begin
             step_q <= 4'd0;
-            set_q <= ~set_q;
-            if (set_q) begin
+            set_q <= ~set_q & ~single;
+            if (set_q || single) begin
               if (row_q == 4'd15) begin
                 pair_q <= pair_q + 5'd1;
                 state_q <= NUMERATOR_A;
@@ -247,7 +283,7 @@ module solve_pass (
       request_row = {3'd0, prologue_q[2]};
       request_set = prologue_q[1];
     end else if (finish_row && !numerator) begin
-      request = (term_row < 4'd14) | (pair_q != 5'd15);
+      request = (term_row < 4'd14) | (pair_q != 5'(PAIRS - 1));
       request_row = term_row + 4'd2;
       request_set = term_set;
       request_pair = pair_q + {4'd0, term_row >= 4'd14};
@@ -333,24 +369,31 @@ module solve_pass (
     end
   end
 
-  // bin 8p + 4x + l lives in bank l mod 2 at 4 (bin / 2) + row / 4
+  // Bin b = LANES (2p + x) + l lives in bank b mod 2 at 4 (b / 2) + row / 4.
+  // A bin past 127 reads nothing, so that its address never wraps to bin 0.
   logic [3:0] read_row;
   logic       read_set;
-  logic [3:0] read_pair;
+  logic [4:0] read_pair;
   logic       read_upper;
 
   assign read_upper = second_q;
   assign read_row = second_q ? second_row_q : first_row;
   assign read_set = second_q ? second_set_q : first_set;
-  assign read_pair = second_q ? second_pair_q[3:0] : first_pair[3:0];
+  assign read_pair = second_q ? second_pair_q : first_pair;
 
   always_comb begin
     read_ce = 2'b00;
-    if (first_read || second_q) begin
-      read_ce = 2'b11;
+    read_addr[0] = 8'd0;
+    read_addr[1] = 8'd0;
+    for (int l = 0; l < LANES; l++) begin
+      logic [7:0] bin;
+
+      bin = 8'(LANES * (2 * int'(read_pair) + int'(read_set)) + l);
+      if ((first_read || second_q) && (l >= 2) == read_upper && bin < 8'd128) begin
+        read_ce[bin[0]] = 1'b1;
+        read_addr[bin[0]] = {bin[6:1], read_row[3:2]};
+      end
     end
-    read_addr[0] = {read_pair, read_set, read_upper, read_row[3:2]};
-    read_addr[1] = {read_pair, read_set, read_upper, read_row[3:2]};
   end
 
   logic [1:0]      load_q;
@@ -379,6 +422,8 @@ module solve_pass (
     assign value_channel[b] = load_row_q[1][1:0];
   end
 
+  assign value_odd = load_set_q[1];
+
   // outputs: w16 into the store and the denominator unit, numerators out
   logic row_out;
   logic numerator_out;
@@ -386,25 +431,25 @@ module solve_pass (
   assign row_out = (out_kind == KIND_ROW) & out_valid[0];
   assign numerator_out = (out_kind == KIND_NUMERATOR) & out_valid[0];
 
-  for (genvar l = 0; l < 4; l++) begin : g_out
-    assign store_write[l] = row_out;
-    assign store_write_index[l] = {out_tag[4], out_tag[3:0]};
+  for (genvar l = 0; l < LANES; l++) begin : g_out
+    assign store_write[l] = row_out & out_valid[l];
+    assign store_write_index[l] = STORE_BITS'({out_tag[4], out_tag[3:0]});
     assign denominator_values[l] = {out_im[l], out_re[l]};
-    assign numerator_capture[l] = numerator_out;
+    assign numerator_capture[l] = numerator_out & out_valid[l];
   end
 
   assign denominator_push = row_out;
   assign denominator_row = out_tag[3:0];
   assign denominator_set = out_tag[4];
-  assign denominator_pair = out_tag[8:5];
-  assign numerator_pair = out_tag[8:5] - 4'd1;
+  assign denominator_pair = out_tag[5+:PAIR_BITS];
+  assign numerator_pair = PAIR_BITS'(out_tag[9:5] - 5'd1);
   assign numerator_set = out_tag[4];
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       saturated <= 1'b0;
     end else begin
-      saturated <= row_out & (|out_sat);
+      saturated <= row_out & (|(out_sat & out_valid));
     end
   end
 
