@@ -1026,14 +1026,14 @@ module engine_core #(
   logic [LANES-1:0]                 store_write_external;
   logic [LANES-1:0][31:0]           store_external_data;
   logic [LANES-1:0]                 covariance_store_write;
-  logic [LANES-1:0][STORE_BITS-1:0] covariance_store_index;
-  logic [LANES-1:0][31:0]           covariance_store_data;
+  logic [STORE_BITS-1:0]            covariance_store_index;
+  logic [31:0]                      covariance_store_data;
 
   for (genvar l = 0; l < LANES; l++) begin : g_store_write
     assign store_write[l] = factor_store_write[l] | solve_store_write[l] | covariance_store_write[l];
-    assign store_write_index[l] = covariance_phase ? covariance_store_index[l] : (factor_phase ? factor_store_index[l] : solve_store_index[l]);
+    assign store_write_index[l] = covariance_phase ? covariance_store_index : (factor_phase ? factor_store_index[l] : solve_store_index[l]);
     assign store_write_external[l] = covariance_store_write[l];
-    assign store_external_data[l] = covariance_store_data[l];
+    assign store_external_data[l] = covariance_store_data;
   end
 
   // lanes of the term that exist, and store indices of their width
@@ -1223,9 +1223,10 @@ module engine_core #(
   assign cov_raddr = factor_cov_raddr;
 
   // Entries of column 0 go to the store of their row's lane one a cycle,
-  // because a group can hold several rows of one lane.
+  // because a group can hold several rows of one lane. They are taken from
+  // the lane outputs, which hold until the next group ends 128 cycles later.
   logic [LANES-1:0]       column_pending_q;
-  logic [LANES-1:0][31:0] column_data_q;
+  logic                   column_upper_q;
   logic [LANES-1:0][3:0]  column_row_q;
   logic [LANES-1:0]       column_found;
   logic [LANES-1:0]       column_next;
@@ -1250,8 +1251,8 @@ module engine_core #(
 
   always_ff @(posedge clk) begin
     if (covariance_out) begin
+      column_upper_q <= group_row == 4'd0;
       for (int l = 0; l < LANES; l++) begin
-        column_data_q[l] <= entries[l];
         column_row_q[l] <= entry_position[l][7:4];
       end
     end
@@ -1262,7 +1263,7 @@ module engine_core #(
     column_row = 4'd0;
     for (int l = 0; l < LANES; l++) begin
       if (column_next[l]) begin
-        column_value = column_data_q[l];
+        column_value = column_upper_q ? {16'(-lane_out_im[l]), lane_out_re[l]} : {lane_out_im[l], lane_out_re[l]};
         column_row = column_row_q[l];
       end
     end
@@ -1279,10 +1280,8 @@ module engine_core #(
   end
 
   always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      covariance_store_index[l] <= STORE_BITS'(lane_tables::row_base(LANES, column_row));
-      covariance_store_data[l] <= column_value;
-    end
+    covariance_store_index <= STORE_BITS'(lane_tables::row_base(LANES, column_row));
+    covariance_store_data <= column_value;
   end
 
   // loaded diagonal C_ii = sat16(rne(re(acc) + lam, e_R))
