@@ -160,9 +160,11 @@ def main():
             for j in range(CHANNELS):
                 rows_below[lanes][16 * l + j] = sum(1 for i in owned if i < j)
 
+    # a lane count without tables gets the largest sizes, so that its widths
+    # stay legal until engine_core stops elaboration with the reason
     for name in ("groups", "covariance_words", "rounds", "store_entries"):
         out.append(f"  function automatic int {name}(input int lanes);")
-        out.append(f"    {name} = 0;")
+        out.append(f"    {name} = {max(scalars[lanes][name] for lanes in LANE_COUNTS)};")
         for lanes in LANE_COUNTS:
             out.append(f"    if (lanes == {lanes}) {name} = {scalars[lanes][name]};")
         out.append("  endfunction")

@@ -2,25 +2,25 @@
 package lane_tables;
 
   function automatic int groups(input int lanes);
-    groups = 0;
+    groups = 46;
     if (lanes == 3) groups = 46;
     if (lanes == 4) groups = 34;
   endfunction
 
   function automatic int covariance_words(input int lanes);
-    covariance_words = 0;
+    covariance_words = 60;
     if (lanes == 3) covariance_words = 60;
     if (lanes == 4) covariance_words = 60;
   endfunction
 
   function automatic int rounds(input int lanes);
-    rounds = 0;
+    rounds = 8;
     if (lanes == 3) rounds = 8;
     if (lanes == 4) rounds = 4;
   endfunction
 
   function automatic int store_entries(input int lanes);
-    store_entries = 0;
+    store_entries = 40;
     if (lanes == 3) store_entries = 40;
     if (lanes == 4) store_entries = 32;
   endfunction
