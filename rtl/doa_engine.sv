@@ -31,7 +31,7 @@ module doa_engine (
   output logic         irq
 );
 
-  localparam int LANES = 4;
+  localparam int LANES = 3;
 
   // scan chains are stitched in layout, which connects scan_in and drives
   // scan_out

@@ -1,20 +1,17 @@
 Lane count
 ==========
 
-The lane count is set once, as the localparam LANES of doa_engine, and engine_core passes it to the lane array,
-dictionary reader, covariance pass, denominator unit and bin-power unit. The configuration register reports it in
-bits [7:0]. The power, covariance, factor and solve passes and the tables of core_tables still map bins, entries and
-factor rows onto exactly four lanes, so engine_core stops elaboration with its reason for any other count. The
-simulator, the open synthesis front end (read_slang) and the synthesis tool all stop on it, for example at three
-lanes:
-
-.. code-block:: text
-
-    rtl/engine_core.sv:85:5: error: $fatal encountered: LANES = 3: the pass schedules and core_tables are built for four lanes only
+The lane count is set once, as the localparam LANES of doa_engine, and engine_core passes it to every unit that
+depends on it. The configuration register reports it in bits [7:0]. The design builds at three and at four lanes and
+is set to three. The covariance group table, the packing of covariance entries into u_cov words and the factor rows
+of each lane depend on the count, so they come from rtl/lane_tables.sv, which rtl/lane_tables.py generates from the
+reference model's group table. Its four-lane tables are the ones the four-lane RTL used before. Five lanes have no
+tables and stop elaboration with the reason, and one or two lanes lie outside the 3 to 5 that the specification
+accepts.
 
 The sizing rule takes the lane count whose synthesized cell count comes nearest 50,000 among those whose iteration
-stays within 42,000 / LANES cycles. The specification accepts 3 to 5 lanes. The reference model's schedule gives
-these cycle counts, and the testbench measures the four-lane figure at the ports.
+stays within 42,000 / LANES cycles. Both built counts were synthesized from the same RTL with the same libraries,
+register policy and constraints, and both ran the whole testbench, which measures the iteration at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -25,98 +22,81 @@ these cycle counts, and the testbench measures the four-lane figure at the ports
      - Area (um2)
      - Iteration cycles
      - Limit
-   * - 4, synthesized at commit f1f16bc
+   * - 3
+     - 68,674
+     - 16,772
+     - 10,638.5
+     - 13,187 measured (model 13,205)
+     - 14,000
+   * - 4
+     - 75,480
+     - 18,058
+     - 11,627.8
+     - 9,942 measured (model 9,994)
+     - 10,500
+   * - 4, frozen RTL at commit 7cecf4e
      - 74,983
      - 18,043
      - 11,599.6
-     - 9,942 measured (model 9,994)
+     - 9,942 measured
      - 10,500
-   * - 3, estimate
-     - about 64,400
-     - about 15,840
-     - about 9,940
-     - 13,205 by the model, not measured
-     - 14,000
    * - 5
-     - not estimated
+     - not built
      -
      -
      - 8,314 by the model
      - 8,400
 
-Cells and area count standard cells only. The six macros add 3,990.2 um2 in the synthesis report, which lists them
-among its 74,989 cells. Synthesis misses the 938 ps clock by 15 ps on its own estimate of the layout, as at the
-freeze, and the netlist at four lanes has the same cells, registers and area as the frozen RTL.
+Cells and area count standard cells only. The six macros add 3,990.2 um2 and six cells in the synthesis report.
+Synthesis misses the 938 ps clock on its own estimate of the layout by 15 ps at three lanes, as at the freeze, and
+by 18 ps at four lanes.
 
-The three-lane design cannot be synthesized whole, so its row is an estimate. Each of the five units that take
-LANES was synthesized alone at three and at four lanes with the same libraries, register policy and clock but
-without the block's port constraints, and the differences were taken from the four-lane totals. The lane array
-accounts for nearly all of it.
+.. code-block:: text
 
-.. list-table::
-   :header-rows: 1
+   three lanes: [FLOW-040] 68680 cells, 16772 of them registers, area 14628.7; the clock of 938 ps is missed by 15 ps
+   four lanes:  [FLOW-040] 75486 cells, 18058 of them registers, area 15618.0; the clock of 938 ps is missed by 18 ps
 
-   * - Unit
-     - Cells at 4
-     - Cells at 3
-     - Registers at 4
-     - Registers at 3
-   * - lane array
-     - 36,976
-     - 27,884
-     - 7,170
-     - 5,389
-   * - dictionary reader
-     - 4,376
-     - 3,565
-     - 896
-     - 736
-   * - denominator unit
-     - 7,072
-     - 6,779
-     - 1,263
-     - 1,073
-   * - bin-power unit
-     - 5,600
-     - 5,272
-     - 893
-     - 821
-   * - covariance pass
-     - 301
-     - 285
-     - 41
-     - 38
-   * - difference
-     - 10,540
-     -
-     - 2,206
-     -
+The testbench passed all 12 runs at both counts, with the cases computed by the reference model at the same lane
+count, and printed these figures:
 
-The estimate leaves out what three lanes add elsewhere. Each substitution store must grow from 32 to 40 entries,
-because 120 factor entries cannot be split into three stores of 32, and each lane needs a dictionary bank select that
-alternates every round, because bin 3m + l lies in bank (m + l) mod 2. The last round of the power and solve passes
-also gives lane 2 bin 128, which must read and write nothing. None of these is in the estimate.
+.. code-block:: text
+
+   FIGURE iteration_cycles 13187
+   FIGURE lanes 3
+
+   FIGURE iteration_cycles 9942
+   FIGURE lanes 4
+
+Three lanes
+-----------
+
+An estimate made before the three-lane design existed put it at about 64,400 cells and 15,840 registers, from the
+units that took LANES at the time. The built design is 4,300 cells and 930 registers above that, mostly for three
+changes that the estimate left out:
+
+* A lane owns up to eight factor rows, rows {0, 11, 14, 15}, {5, 10, 12, 13} and {1, 2, 3, 4, 6, 7, 8, 9}, which
+  give each lane exactly 40 store entries. Each substitution store therefore holds 40 entries (a 6-bit index)
+  instead of 32, and the factor round index has three bits. The busiest column needs 36 lane terms (lane 0 in
+  column 11) against the 43-cycle chain.
+* The lane with eight rows keeps eight dictionary registers, because the factor prefetches one covariance entry a
+  round into them.
+* Bin 3m + l lies in bank (m + l) mod 2, so each lane takes its dictionary word through a bank select that
+  alternates every round, and each bank gets its own address.
+
+Round 42 of the initial power and of the solve would give lane 2 bin 128, whose dictionary address wraps to bin 0.
+That lane takes no term in the round, and no dictionary read, bin write, denominator or count follows from it, while
+the round keeps its cycles. With the guard on the initial power removed, a simulation check of the bin writes, kept
+outside the testbench, found bin 0 written twice in every initial power, and the workload run reported 768 errors.
+With the guard, every pass wrote each of the 128 bins once. The solve's last pair holds round 42 alone and runs its rows
+in set A only.
 
 Decision
 --------
 
-Four lanes meet their limit as measured and three lanes by the model, and five lanes meet theirs by the model
-with 86 cycles in hand. Two lanes (19,210 against 21,000) and one lane (37,642 against 42,000) would also meet the
-limit by the model, but the specification accepts only 3 to 5. Three and four lanes both lie above 50,000 cells,
-and five lanes add a lane to the four, so the rule picks three lanes, at about 64,400 cells before the additions
-above and 13,205 cycles.
+Three lanes have 68,674 cells, which is nearer 50,000 than the 75,480 of four lanes, and they meet their limit as
+measured with 813 cycles (5.8%) in hand. The RTL is therefore set to three lanes. Five lanes would add a lane to four
+and keep only 86 cycles in hand by the model.
 
-The RTL stays at four lanes at commit f1f16bc, because the three-lane passes do not exist yet and a core built from
-the four-lane passes at three lanes would compute wrong results. The choice of three lanes rests on the estimate
-above and on the model's schedule. It needs the three-lane group table (46 groups from the model), the u_cov word
-packing for groups of three entries, a factor row split of at most 40 store entries a lane with a 3-bit round index,
-the solve and power bin mapping with its bank select and the bin 128 guard, and the bin and denominator indices built
-from those. The testbench's expected results were computed with the four-lane group table. The row that a group
-gives an off-diagonal entry decides which operand is rounded, so the model's results change with the table. Cases
-generated again with the model at three lanes differ from the committed ones in every bin of eight of the eleven
-case folders (only iter_min0, loading and pivot_floor0 agree), so the bench cases must be generated again at three
-lanes before the bench can pass there.
-
-The testbench passed at four lanes at commit f1f16bc (16 of 16 items, iteration_cycles 9,942, lanes 4), as did the
-lane, core and shell unit testbenches. Nothing was run at three lanes beyond the elaboration stop and the unit
-syntheses.
+The floorplan still uses the outline that was derived from the four-lane netlist at the freeze. The three-lane
+netlist has 961 um2 less standard-cell area, so the core is less full than planned. The outline has not been
+derived again, and the layout has not been run at three lanes.
