@@ -47,3 +47,26 @@ Changes after the freeze
        at four lanes is unchanged (74,983 cells, 18,043 registers, 11,599.6 um2).
      - A review of the first pass found the sizing parameter unset, while the block is sized at about 50,000 cells.
        The run record Lane count picks three lanes on an estimate, which the RTL cannot build yet.
+   * - 4e255f6
+     - The covariance groups, the u_cov word of every covariance entry and the factor rows of each lane come from
+       lane tables that rtl/lane_tables.py generates from the reference model for three and four lanes. Bins map
+       to lanes, banks and words by the lane count, each lane takes its dictionary word through a bank select
+       that alternates every round at three lanes, and a lane whose bin would be 128 or more takes no term and
+       causes no read, bin write or count. At three lanes the stores hold 40 entries and the factor round index
+       has three bits.
+     - The lane count picked in the run record Lane count, and the three faults that the design review found in
+       the four-lane passes at three lanes (bin 128 wrapping to bin 0, the bank of bin 3m + l, and 40 store
+       entries a lane).
+   * - a894932
+     - Covariance entries of column 0 reach the stores one a cycle from the lane outputs, with one store index and
+       data register for all lanes. At four lanes the netlist has 75,480 cells and 18,058 registers.
+     - At three lanes one covariance group can hold several rows of the same lane, and the entries held in
+       registers cost 128 registers at four lanes.
+   * - c2786d3
+     - A lane count without lane tables takes the largest table sizes, so that five lanes reach the elaboration
+       stop and its reason.
+     - Five lanes stopped on a zero-width cast instead of the stop.
+   * - 87c5f9b
+     - LANES = 3. The netlist has 68,674 cells, 16,772 registers and 10,638.5 um2 of standard cells.
+     - The sizing rule, with both counts synthesized and the three-lane iteration measured at 13,187 cycles
+       against 14,000.
