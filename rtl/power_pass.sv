@@ -120,6 +120,6 @@ module power_pass #(
 
   assign hold_load = {load_q[0], load_q[0]};
   assign word_load = load_q[1];
-  assign word_odd = odd_q[1];
+  assign word_odd = load_q[1] & odd_q[1];
 
 endmodule

@@ -422,7 +422,8 @@ module solve_pass #(
     assign value_channel[b] = load_row_q[1][1:0];
   end
 
-  assign value_odd = load_set_q[1];
+  // known outside a load, because it picks the bank of every lane's load enable
+  assign value_odd = load_q[1] & load_set_q[1];
 
   // outputs: w16 into the store and the denominator unit, numerators out
   logic row_out;
