@@ -92,7 +92,7 @@ $(B)/7_detail_place.odb: $(B)/7_detail_place.inputs
 SCENES = FAST_LIB_FILES="$(FAST_LIB_FILES)"
 
 $(B)/8_clock_tree.inputs: $(B)/7_detail_place.odb FORCE
-	$(call refresh,$(SETUP) flow/clock_tree.tcl $(SDC_FILE),$(CTS_MAX_SKEW) $(CTS_MAX_SLEW))
+	$(call refresh,$(SETUP) flow/clock_tree.tcl flow/scan.tcl flow/scan_reorder.tcl $(SDC_FILE),$(CTS_MAX_SKEW) $(CTS_MAX_SLEW))
 $(B)/8_clock_tree.odb: $(B)/8_clock_tree.inputs
 	$(call stage,clock_tree,INPUT_DB=$(B)/7_detail_place.odb)
 

@@ -195,12 +195,20 @@ foreach net [$block getNets] {
         }
     }
     if {$supply} continue
+    # routed wires: the layers of paths, and the upper layers of vias (decoder codes 0 to 3 and 7, 12 at the end)
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[$shape isVia]} continue
-            if {[[$shape getTechLayer] getName] in {M8 M9}} {
-                lappend misses "signal net [$net getName] is routed on [[$shape getTechLayer] getName]"
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[set code [$decoder next]] != 12} {
+            set layer ""
+            if {$code <= 3} {
+                set layer [[$decoder getLayer] getName]
+            } elseif {$code == 7} {
+                set layer [[[$decoder getTechVia] getTopLayer] getName]
+            }
+            if {$layer in {M8 M9}} {
+                lappend misses "signal net [$net getName] is routed on $layer"
                 break
             }
         }
@@ -241,7 +249,8 @@ proc clock_of {inst} {
     }
     return ""
 }
-# the scan inputs and scan_out ports that a net reaches through buffers and inverters
+# the scan inputs and scan_out ports that a net reaches through buffers, inverters and lock-up latches; the
+# clocks of the latches passed go to latch_clocks
 proc scan_loads {net} {
     set found {}
     foreach port [$net getBTerms] { if {[string match scan_out* [$port getName]]} { lappend found $port } }
@@ -249,10 +258,14 @@ proc scan_loads {net} {
         if {![$term isInputSignal]} continue
         set inst [$term getInst]
         set pin [[$term getMTerm] getName]
+        set master [[$inst getMaster] getName]
         if {$pin eq "SI"} {
             lappend found $term
-        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        } elseif {[regexp {^(BUF|INV|HB)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
             lappend found {*}[scan_loads [[$inst findITerm Y] getNet]]
+        } elseif {[string match DLL* $master] && $pin eq "D" && [[$inst findITerm Q] getNet] ne "NULL"} {
+            lappend ::latch_clocks [clock_of $inst]
+            lappend found {*}[scan_loads [[$inst findITerm Q] getNet]]
         }
     }
     return $found
@@ -265,8 +278,14 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set clocks {}
     set length 0
     set ended 0
+    set latches 0
     while {$net ne "NULL" && $length < 100000} {
+        set ::latch_clocks {}
         set loads [scan_loads $net]
+        foreach clock $::latch_clocks {
+            dict set clocks $clock 1
+            incr latches
+        }
         if {[llength $loads] != 1} {
             lappend misses "chain $chain breaks after $length flops: [llength $loads] scan loads on [$net getName]"
             break
@@ -293,7 +312,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set want [expr {$chain == 7 ? "reg_clk" : "clk"}]
     expect {[lindex [dict keys $clocks] 0] eq $want} "chain $chain runs on [dict keys $clocks], not $want"
     lappend lengths $length
-    puts "chain $chain: $length flops on [dict keys $clocks]"
+    puts "chain $chain: $length flops and $latches lock-up latches on [dict keys $clocks]"
 }
 set core_lengths [lrange $lengths 0 6]
 set longest [tcl::mathfunc::max {*}$core_lengths]

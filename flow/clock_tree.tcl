@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/scan.tcl
 set block [ord::get_db_block]
 
 # the tree is routed on M4 and above; estimates take M5's values, not the platform's far higher default
@@ -50,6 +51,8 @@ dict for {macro_name terms} $macro_pins {
         -buffer_name ${wrapper}_clock_buffer -net_name ${wrapper}_clock
     puts "$macro_name: clock from [$branch getName], the branch of [$leaf_buffer getName]"
 }
+
+source $::env(FLOW_DIR)/scan_reorder.tcl
 detailed_placement
 
 estimate_parasitics -placement

@@ -64,3 +64,40 @@ proc reset_synchronizer_flops {block} {
     }
     dict keys $members
 }
+
+# items {name x y} by y in strips of ten rows, alternating direction in x, upward or downward
+proc snake {flops upward} {
+    set strip 2.7
+    set ordered [lsort -real -index 2 [expr {$upward ? "-increasing" : "-decreasing"}] $flops]
+    set rows {}
+    foreach flop $ordered {
+        dict lappend rows [expr {int(floor([lindex $flop 2] / $strip))}] $flop
+    }
+    set result {}
+    set eastward 1
+    foreach row [dict keys $rows] {
+        lappend result {*}[lsort -real -index 1 [expr {$eastward ? "-increasing" : "-decreasing"}] [dict get $rows $row]]
+        set eastward [expr {!$eastward}]
+    }
+    return $result
+}
+proc chain_order {flops} {
+    set by_x [lsort -real -index 1 $flops]
+    set half [expr {[llength $by_x] / 2}]
+    concat [snake [lrange $by_x 0 [expr {$half - 1}]] 1] [snake [lrange $by_x $half end] 0]
+}
+
+# a chain never ends on the first stage of a synchronizer, whose output would then leave the block
+proc first_stage {inst} {
+    set before [source_flop [$inst findITerm D]]
+    expr {$before ne "NULL" && [source_port [$before findITerm CLK]] ne [source_port [$inst findITerm CLK]]}
+}
+
+proc net_of {term name} {
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $term connect $net
+    }
+    return $net
+}

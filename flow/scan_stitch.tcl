@@ -17,28 +17,6 @@ foreach inst [$block getInsts] {
     dict lappend domains [source_port [$inst findITerm CLK]] [list $inst [expr {$x / $micron}] [expr {$y / $micron}]]
 }
 
-# flops by y in strips of ten rows, alternating direction in x, upward or downward
-proc snake {flops upward} {
-    set strip 2.7
-    set ordered [lsort -real -index 2 [expr {$upward ? "-increasing" : "-decreasing"}] $flops]
-    set rows {}
-    foreach flop $ordered {
-        dict lappend rows [expr {int(floor([lindex $flop 2] / $strip))}] $flop
-    }
-    set result {}
-    set eastward 1
-    foreach row [dict keys $rows] {
-        lappend result {*}[lsort -real -index 1 [expr {$eastward ? "-increasing" : "-decreasing"}] [dict get $rows $row]]
-        set eastward [expr {!$eastward}]
-    }
-    return $result
-}
-proc chain_order {flops} {
-    set by_x [lsort -real -index 1 $flops]
-    set half [expr {[llength $by_x] / 2}]
-    concat [snake [lrange $by_x 0 [expr {$half - 1}]] 1] [snake [lrange $by_x $half end] 0]
-}
-
 set chains {}
 set core_flops [lsort -real -index 1 [dict get $domains clk]]
 set count [llength $core_flops]
@@ -50,21 +28,6 @@ for {set chain 0} {$chain < 7} {incr chain} {
 lappend chains [chain_order [dict get $domains reg_clk]]
 if {[dict size $domains] > 2} {
     error "scan flops on other clocks: [dict keys $domains]"
-}
-
-# a chain never ends on the first stage of a synchronizer, whose output would then leave the block
-proc first_stage {inst} {
-    set before [source_flop [$inst findITerm D]]
-    expr {$before ne "NULL" && [source_port [$before findITerm CLK]] ne [source_port [$inst findITerm CLK]]}
-}
-
-proc net_of {term name} {
-    set net [$term getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] $name]
-        $term connect $net
-    }
-    return $net
 }
 
 set file [open $::env(RESULTS_DIR)/scan_chains.txt w]

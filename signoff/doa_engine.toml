@@ -37,6 +37,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched into eight chains after global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches of the scan chains, one where a chain passes from one leaf of the clock tree to the next; each is open while the clock is low and holds the last bit of its leaf until the falling edge"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_frontend.cross_req", "u_reg_backend.cross_ack"]
