@@ -49,6 +49,23 @@ define stage
 	    rm -f $@; echo "FLOW FAIL: a constraint matches nothing in stage $(1)"; exit 1; fi
 endef
 
+# parasitics of a routed stage from its DEF, by the extraction that sign-off runs, in OpenROAD: the router's own
+# extraction reads about 10% more capacitance on the same wires, which cost 5 ps of setup against sign-off
+define extract
+	@echo "extraction $(notdir $(1))"
+	@env EXTRACT_DEF=$(1).def EXTRACT_SPEF=$(1).spef openroad -exit -no_init -no_splash $(FLOW_DIR)/extract.tcl \
+	    > $(LOG_DIR)/extract_$(notdir $(1)).log 2>&1 \
+	    || { rm -f $@; tail -n 20 $(LOG_DIR)/extract_$(notdir $(1)).log; echo "FLOW FAIL: extraction of $(1).def"; exit 1; }
+endef
+
+# timing reports on a saved stage, which is dropped if they fail
+define timing
+	@env $(2) $(PNR) $(FLOW_DIR)/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
+	    || { rm -f $@; tail -n 40 $(LOG_DIR)/$(1).log; echo "FLOW FAIL: $(1), log in $(LOG_DIR)/$(1).log"; exit 1; }
+	@if grep -E $(UNMATCHED) $(LOG_DIR)/$(1).log; then \
+	    rm -f $@; echo "FLOW FAIL: a constraint matches nothing in $(1)"; exit 1; fi
+endef
+
 $(B)/1_synth.inputs: FORCE
 	$(call refresh,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(LIBRARIES),$(DONT_USE_CELLS) $(SEQUENTIAL_OTHER_VT) $(NUM_CORES))
 $(B)/1_synth.v: $(B)/1_synth.inputs
@@ -112,9 +129,11 @@ $(B)/11_detail_route.odb: $(B)/11_detail_route.inputs
 	$(call stage,detail_route,INPUT_DB=$(B)/10_global_route.odb $(SCENES))
 
 $(B)/12_final.inputs: $(B)/11_detail_route.odb FORCE
-	$(call refresh,$(SETUP) flow/final.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(FAST_LIB_FILES),$(FILL_CELLS))
+	$(call refresh,$(SETUP) flow/final.tcl flow/extract.tcl flow/final_timing.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(FAST_LIB_FILES),$(FILL_CELLS))
 $(B)/12_final.odb: $(B)/12_final.inputs
 	$(call stage,final,INPUT_DB=$(B)/11_detail_route.odb $(SCENES))
+	$(call extract,$(B)/12_final)
+	$(call timing,final_timing,INPUT_DB=$@ SPEF=$(B)/12_final.spef $(SCENES))
 
 # the cells' drawn layouts merged under the routed DEF; the SRAMs have none and stay black boxes
 CELL_GDS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
