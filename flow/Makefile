@@ -12,7 +12,7 @@ FLOORPLAN = flow/floorplan.tcl flow/derive_outline.tcl $(wildcard flow/outline.t
 LIBRARIES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(MACRO_LIBS)
 
 .PHONY: freeze-outline check-gate-fails check-floorplan-fails inspect synth floorplan scan_swap global_place scan_stitch repair detail_place place \
-    clock_tree tree_repair global_route detail_route final gds views picture signoff check-floorplan FORCE
+    clock_tree tree_repair global_route detail_route hold_eco final gds views picture signoff check-floorplan FORCE
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
@@ -25,6 +25,7 @@ clock_tree: $(B)/8_clock_tree.odb
 tree_repair: $(B)/9_tree_repair.odb
 global_route: $(B)/10_global_route.odb
 detail_route: $(B)/11_detail_route.odb
+hold_eco: $(B)/11_1_hold_eco.odb
 final: $(B)/12_final.odb
 gds: $(B)/$(DESIGN_NAME).gds
 place: $(REPORTS_DIR)/placed_summary.txt
@@ -128,10 +129,16 @@ $(B)/11_detail_route.inputs: $(B)/10_global_route.odb FORCE
 $(B)/11_detail_route.odb: $(B)/11_detail_route.inputs
 	$(call stage,detail_route,INPUT_DB=$(B)/10_global_route.odb $(SCENES))
 
-$(B)/12_final.inputs: $(B)/11_detail_route.odb FORCE
+$(B)/11_1_hold_eco.inputs: $(B)/11_detail_route.odb FORCE
+	$(call refresh,$(SETUP) flow/extract.tcl flow/hold_eco.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(FAST_LIB_FILES),$(HOLD_MARGIN))
+$(B)/11_1_hold_eco.odb: $(B)/11_1_hold_eco.inputs
+	$(call extract,$(B)/11_detail_route)
+	$(call stage,hold_eco,INPUT_DB=$(B)/11_detail_route.odb SPEF=$(B)/11_detail_route.spef $(SCENES))
+
+$(B)/12_final.inputs: $(B)/11_1_hold_eco.odb FORCE
 	$(call refresh,$(SETUP) flow/final.tcl flow/extract.tcl flow/final_timing.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(FAST_LIB_FILES),$(FILL_CELLS))
 $(B)/12_final.odb: $(B)/12_final.inputs
-	$(call stage,final,INPUT_DB=$(B)/11_detail_route.odb $(SCENES))
+	$(call stage,final,INPUT_DB=$(B)/11_1_hold_eco.odb $(SCENES))
 	$(call extract,$(B)/12_final)
 	$(call timing,final_timing,INPUT_DB=$@ SPEF=$(B)/12_final.spef $(SCENES))
 

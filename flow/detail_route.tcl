@@ -7,3 +7,4 @@ check_wiring
 
 source $::env(FLOW_DIR)/gate.tcl
 write_db $::env(OUTPUT_DB)
+write_def [file rootname $::env(OUTPUT_DB)].def
