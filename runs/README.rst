@@ -36,3 +36,43 @@ Each run that decided something has a record in this folder. The table lists eve
      - 0
      - 74,989 synthesized
      - 14,323
+   * - base layout, sign-off slack check (``flow_vs_signoff.rst``)
+     - edcda85
+     - GDS
+     - +25.1 (sign-off +31.5)
+     - 0
+     - +5.2 (sign-off +3.6)
+     - 5 (global route)
+     - 0
+     - 88,953 placed
+     - 14,207
+   * - scan chains by clock-tree leaf (``hold_buffers.rst``)
+     - 37774d3
+     - final
+     - +22.0
+     - 0
+     - +8.6
+     - 3 (global route)
+     - 0
+     - 82,731 placed
+     - 13,828
+   * - sign-off's extraction in the final stage
+     - 9ad84f3
+     - final
+     - +29.2
+     - 0
+     - +7.1
+     - 3 (global route)
+     - 0
+     - 82,731 placed
+     - 13,828
+   * - hold repair on the routes, sign-off slack check
+     - be81067
+     - GDS
+     - +29.2 (sign-off +29.3)
+     - 0
+     - +12.3 (sign-off +12.4)
+     - 3 (global route)
+     - 0
+     - 82,916 placed
+     - 13,841
