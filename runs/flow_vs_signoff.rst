@@ -95,6 +95,9 @@ in both modes. Sign-off's lines for the last layout:
     setup/shift/SS  0.72022 ns, u_reg_frontend.wdata_q[18]$_DFF_P_/QN to u_reg_backend.command_wdata_q[18]$_DFFE_PP_/D
     hold/shift/FF   0.012391 ns, u_core.u_bin_power.write_word[44]$_DFF_P_/QN to u_bin1.u_macro/wd_in[44]
 
+A clean run of the committed flow in a new folder gave +28.4 ps setup and +13.0 ps hold at the final stage, with
+180 buffers from the repair on the routes, which read +7.9 ps before it. Sign-off was not run on that copy.
+
 Only sign-off's slack check was run on these layouts, so the electrical, clock, DRC and LVS checks of the new layout,
 and the structure and crossing checks that judge its lock-up latches, are still to be run by a full sign-off. The
 residual of the timers (up to 1.3 ps on the base layout, 0.1 ps on the last) was not pursued further.

@@ -89,6 +89,11 @@ functional and port paths (about 1,900), as before. Setup at SS came out at +22.
 report with its own extraction, and at +29.2 against +30.2 once both layouts are read with the extraction that
 sign-off runs, so the reorder costs about 1 ps of setup at most.
 
+The rows come from stage-by-stage runs in one build folder. A clean run of the committed flow in a new folder
+(``FLOW_BUILD=build/flow_fresh``, 4 min 14 s on 8 threads) gave the same netlist up to detailed placement and the same
+896 latches, then 2,282 hold buffers at global route and 2,460 in the end, with hold at FF of +13.0 ps in both modes
+and setup at SS of +28.4 ps. The repair steps vary by about 1 ps and a few dozen buffers from run to run.
+
 The scan shift check (``make scan-shift PLACED_STAGE=12_final``) shifts 128 bits through every chain in the expected
 number of clocks, and fails as it should with the 100th flop of chain 3 bypassed. ``make check-floorplan`` passes on
 the stitched design and on ``CHECK_STAGE=12_final``, and ``make check-floorplan-fails`` still fails on its faulty DEF.
