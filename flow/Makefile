@@ -12,7 +12,7 @@ FLOORPLAN = flow/floorplan.tcl flow/derive_outline.tcl $(wildcard flow/outline.t
 LIBRARIES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(MACRO_LIBS)
 
 .PHONY: freeze-outline unit-size check-gate-fails check-floorplan-fails inspect synth floorplan scan_swap global_place scan_stitch repair detail_place place \
-    clock_tree tree_repair global_route detail_route final gds views picture signoff check-floorplan FORCE
+    clock_tree tree_repair global_route detail_route hold_eco final gds views picture signoff check-floorplan FORCE
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
@@ -25,6 +25,7 @@ clock_tree: $(B)/8_clock_tree.odb
 tree_repair: $(B)/9_tree_repair.odb
 global_route: $(B)/10_global_route.odb
 detail_route: $(B)/11_detail_route.odb
+hold_eco: $(B)/11_1_hold_eco.odb
 final: $(B)/12_final.odb
 gds: $(B)/$(DESIGN_NAME).gds
 place: $(REPORTS_DIR)/placed_summary.txt
@@ -47,6 +48,23 @@ define stage
 	    || { rm -f $@; tail -n 40 $(LOG_DIR)/$(1).log; echo "FLOW FAIL: stage $(1), log in $(LOG_DIR)/$(1).log"; exit 1; }
 	@if grep -E $(UNMATCHED) $(LOG_DIR)/$(1).log; then \
 	    rm -f $@; echo "FLOW FAIL: a constraint matches nothing in stage $(1)"; exit 1; fi
+endef
+
+# parasitics of a routed stage from its DEF, by the extraction that sign-off runs, in OpenROAD: the router's own
+# extraction reads about 10% more capacitance on the same wires, which cost 5 ps of setup against sign-off
+define extract
+	@echo "extraction $(notdir $(1))"
+	@env EXTRACT_DEF=$(1).def EXTRACT_SPEF=$(1).spef openroad -exit -no_init -no_splash $(FLOW_DIR)/extract.tcl \
+	    > $(LOG_DIR)/extract_$(notdir $(1)).log 2>&1 \
+	    || { rm -f $@; tail -n 20 $(LOG_DIR)/extract_$(notdir $(1)).log; echo "FLOW FAIL: extraction of $(1).def"; exit 1; }
+endef
+
+# timing reports on a saved stage, which is dropped if they fail
+define timing
+	@env $(2) $(PNR) $(FLOW_DIR)/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
+	    || { rm -f $@; tail -n 40 $(LOG_DIR)/$(1).log; echo "FLOW FAIL: $(1), log in $(LOG_DIR)/$(1).log"; exit 1; }
+	@if grep -E $(UNMATCHED) $(LOG_DIR)/$(1).log; then \
+	    rm -f $@; echo "FLOW FAIL: a constraint matches nothing in $(1)"; exit 1; fi
 endef
 
 $(B)/1_synth.inputs: FORCE
@@ -92,7 +110,7 @@ $(B)/7_detail_place.odb: $(B)/7_detail_place.inputs
 SCENES = FAST_LIB_FILES="$(FAST_LIB_FILES)"
 
 $(B)/8_clock_tree.inputs: $(B)/7_detail_place.odb FORCE
-	$(call refresh,$(SETUP) flow/clock_tree.tcl $(SDC_FILE),$(CTS_MAX_SKEW) $(CTS_MAX_SLEW))
+	$(call refresh,$(SETUP) flow/clock_tree.tcl flow/scan.tcl flow/scan_reorder.tcl $(SDC_FILE),$(CTS_MAX_SKEW) $(CTS_MAX_SLEW))
 $(B)/8_clock_tree.odb: $(B)/8_clock_tree.inputs
 	$(call stage,clock_tree,INPUT_DB=$(B)/7_detail_place.odb)
 
@@ -111,10 +129,18 @@ $(B)/11_detail_route.inputs: $(B)/10_global_route.odb FORCE
 $(B)/11_detail_route.odb: $(B)/11_detail_route.inputs
 	$(call stage,detail_route,INPUT_DB=$(B)/10_global_route.odb $(SCENES))
 
-$(B)/12_final.inputs: $(B)/11_detail_route.odb FORCE
-	$(call refresh,$(SETUP) flow/final.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(FAST_LIB_FILES),$(FILL_CELLS))
+$(B)/11_1_hold_eco.inputs: $(B)/11_detail_route.odb FORCE
+	$(call refresh,$(SETUP) flow/extract.tcl flow/hold_eco.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(FAST_LIB_FILES),$(HOLD_MARGIN))
+$(B)/11_1_hold_eco.odb: $(B)/11_1_hold_eco.inputs
+	$(call extract,$(B)/11_detail_route)
+	$(call stage,hold_eco,INPUT_DB=$(B)/11_detail_route.odb SPEF=$(B)/11_detail_route.spef $(SCENES))
+
+$(B)/12_final.inputs: $(B)/11_1_hold_eco.odb FORCE
+	$(call refresh,$(SETUP) flow/final.tcl flow/extract.tcl flow/final_timing.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(FAST_LIB_FILES),$(FILL_CELLS))
 $(B)/12_final.odb: $(B)/12_final.inputs
-	$(call stage,final,INPUT_DB=$(B)/11_detail_route.odb $(SCENES))
+	$(call stage,final,INPUT_DB=$(B)/11_1_hold_eco.odb $(SCENES))
+	$(call extract,$(B)/12_final)
+	$(call timing,final_timing,INPUT_DB=$@ SPEF=$(B)/12_final.spef $(SCENES))
 
 # the cells' drawn layouts merged under the routed DEF; the SRAMs have none and stay black boxes
 CELL_GDS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
