@@ -244,12 +244,17 @@ module sequencer (
   // the snapshot leaves the ingest at the edge that posts the result
   assign snap_pop = post;
 
+  // only the header fields that vary are stored, and the tag is read from them
+  logic [21:0] header_q;
+
   always_ff @(posedge clk) begin
     if (post) begin
       res_bank <= write_bank;
-      res_tag <= tag_q;
-      res_header <= {38'd0, saturated_q, clamped_q, 4'd0, iterations_q, tag_q};
+      header_q <= {saturated_q, clamped_q, iterations_q, tag_q};
     end
   end
+
+  assign res_header = {38'd0, header_q[21:20], 4'd0, header_q[19:0]};
+  assign res_tag = header_q[15:0];
 
 endmodule
