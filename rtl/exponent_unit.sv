@@ -66,21 +66,23 @@ module exponent_unit (
 
   assign pivot_bits = 6'(core_tables::bit_length(64'(pivot_minimum)));
 
+  // A bit length of a 16-bit value is at most 16, so bit 5 is not stored.
+  // Bit 15 of the floor is set exactly when its bit length is 16.
   logic [15:0] weight_q;
-  logic [15:0] floor_q;
-  logic [5:0]  floor_bits_q;
-  logic [5:0]  diagonal_bits_q;
-  logic [5:0]  eigen_bits_q;
-  logic [5:0]  pivot_bits_q;
+  logic [14:0] floor_q;
+  logic [4:0]  floor_bits_q;
+  logic [4:0]  diagonal_bits_q;
+  logic [4:0]  eigen_bits_q;
+  logic [4:0]  pivot_bits_q;
   logic [11:0] maximum_q;
 
   always_ff @(posedge clk) begin
     weight_q <= weight;
-    floor_q <= floor_value;
-    floor_bits_q <= floor_bits;
-    diagonal_bits_q <= diagonal_bits;
-    eigen_bits_q <= eigen_bits;
-    pivot_bits_q <= pivot_bits;
+    floor_q <= floor_value[14:0];
+    floor_bits_q <= floor_bits[4:0];
+    diagonal_bits_q <= diagonal_bits[4:0];
+    eigen_bits_q <= eigen_bits[4:0];
+    pivot_bits_q <= pivot_bits[4:0];
     maximum_q <= bound_maximum;
   end
 
@@ -98,26 +100,30 @@ module exponent_unit (
 
   assign weight_bits = 6'(core_tables::bit_length(64'(weight_q)));
 
+  // With both bit lengths from 1 to 16, ew and ez lie from 0 to 27 and are
+  // stored without sign.
   logic [3:0]        fraction_q;
-  logic signed [8:0] w_exponent_q;
-  logic signed [8:0] z_exponent_q;
+  logic [4:0]        w_exponent_q;
+  logic [4:0]        z_exponent_q;
   logic [15:0]       floor_s2_q;
-  logic [5:0]        pivot_bits_s2_q;
+  logic [4:0]        pivot_bits_s2_q;
   logic [11:0]       maximum_s2_q;
 
   // F_L = 15 - max(1, ceil2(16 - blen(floor)))
   always_ff @(posedge clk) begin
     exponent_bound_q <= weight_bits + 6'd16 + {1'b0, dict_bits};
-    fraction_q <= 4'(6'd15 - ((floor_bits_q >= 6'd15) ? 6'd1 : ((6'd17 - floor_bits_q) >> 1)));
-    w_exponent_q <= substitution_exponent(dict_bits, diagonal_bits_q, eigen_bits_q);
-    z_exponent_q <= substitution_exponent(snapshot_bits, diagonal_bits_q, eigen_bits_q);
-    floor_s2_q <= floor_q;
+    fraction_q <= 4'(6'd15 - ((floor_bits_q >= 5'd15) ? 6'd1 : ((6'd17 - {1'b0, floor_bits_q}) >> 1)));
+    w_exponent_q <= 5'(substitution_exponent(dict_bits, {1'b0, diagonal_bits_q}, {1'b0, eigen_bits_q}));
+    z_exponent_q <= 5'(substitution_exponent(snapshot_bits, {1'b0, diagonal_bits_q}, {1'b0, eigen_bits_q}));
+    floor_s2_q <= {floor_bits_q[4], floor_q};
     pivot_bits_s2_q <= pivot_bits_q;
     maximum_s2_q <= maximum_q;
   end
 
   // stage 3: the shifts. Y = max(0, e - F_L), X = F_L + Y - e, round at F_L + Y.
   logic signed [8:0]  fraction;
+  logic signed [8:0]  w_exponent;
+  logic signed [8:0]  z_exponent;
   logic signed [8:0]  w_excess;
   logic signed [8:0]  z_excess;
   logic signed [8:0]  w_product;
@@ -125,11 +131,20 @@ module exponent_unit (
   logic signed [10:0] offset;
 
   assign fraction = $signed({5'd0, fraction_q});
-  assign w_excess = w_exponent_q - fraction;
-  assign z_excess = z_exponent_q - fraction;
+  assign w_exponent = $signed({4'd0, w_exponent_q});
+  assign z_exponent = $signed({4'd0, z_exponent_q});
+  assign w_excess = w_exponent - fraction;
+  assign z_excess = z_exponent - fraction;
   assign w_product = (w_excess > 9'sd0) ? w_excess : 9'sd0;
   assign z_product = (z_excess > 9'sd0) ? z_excess : 9'sd0;
-  assign offset = 11'(z_exponent_q) - 11'(w_exponent_q) - $signed({5'd0, pivot_bits_s2_q}) - 11'sd57;
+  assign offset = 11'(z_exponent) - 11'(w_exponent) - $signed({6'd0, pivot_bits_s2_q}) - 11'sd57;
+
+  // The round shifts max(F_L, e) stay below 32, and the offset lies from
+  // -100 to -30, so the top bits of these outputs are constants.
+  logic [4:0] w_round_shift_q;
+  logic [4:0] z_round_shift_q;
+  logic [4:0] quotient_bits_q;
+  logic [6:0] amplitude_offset_q;
 
   always_ff @(posedge clk) begin
     covariance_shift <= exponent_bound_q - 6'd14;
@@ -138,13 +153,18 @@ module exponent_unit (
     floor <= floor_s2_q;
     factor_bits <= fraction_q;
     w_product_shift <= 4'(w_product);
-    w_load_shift <= 4'(fraction + w_product - w_exponent_q);
-    w_round_shift <= 6'(fraction + w_product);
+    w_load_shift <= 4'(fraction + w_product - w_exponent);
+    w_round_shift_q <= 5'(fraction + w_product);
     z_product_shift <= 4'(z_product);
-    z_load_shift <= 4'(fraction + z_product - z_exponent_q);
-    z_round_shift <= 6'(fraction + z_product);
-    quotient_bits <= pivot_bits_s2_q;
-    amplitude_offset <= offset;
+    z_load_shift <= 4'(fraction + z_product - z_exponent);
+    z_round_shift_q <= 5'(fraction + z_product);
+    quotient_bits_q <= pivot_bits_s2_q;
+    amplitude_offset_q <= offset[6:0];
   end
+
+  assign w_round_shift = {1'b0, w_round_shift_q};
+  assign z_round_shift = {1'b0, z_round_shift_q};
+  assign quotient_bits = {1'b0, quotient_bits_q};
+  assign amplitude_offset = {4'b1111, amplitude_offset_q};
 
 endmodule
