@@ -65,29 +65,33 @@ module scale_unit #(
   assign power_exponent = $signed({{3{in_exponent[7]}}, in_exponent, 1'b0}) + 12'sd7;
   assign raised = base - power_exponent;
 
+  // Kept is at most 24 + 31 - 15 and the exponent term is odd and within
+  // 10 bits, so only their varying bits are stored.
   logic               operand_scale_s1_q;
-  logic signed [11:0] kept_s1_q;
-  logic signed [11:0] power_exponent_s1_q;
+  logic [5:0]         kept_s1_q;
+  logic signed [9:1]  power_exponent_s1_q;
   logic signed [11:0] raised_s1_q;
   logic [5:0]         direct_shift_s1_q;
 
   always_ff @(posedge clk) begin
     operand_scale_s1_q <= in_operand_scale;
-    kept_s1_q <= kept;
-    power_exponent_s1_q <= power_exponent;
+    kept_s1_q <= kept[5:0];
+    power_exponent_s1_q <= power_exponent[9:1];
     raised_s1_q <= raised;
     direct_shift_s1_q <= in_shift;
   end
 
+  logic signed [11:0] power_exponent_s1;
   logic signed [11:0] total;
   logic [5:0]         operand_shift;
   logic [3:0]         lane_shift;
 
-  assign total = power_exponent_s1_q + kept_s1_q;
+  assign power_exponent_s1 = {{2{power_exponent_s1_q[9]}}, power_exponent_s1_q, 1'b1};
+  assign total = power_exponent_s1 + $signed({6'd0, kept_s1_q});
 
   always_comb begin
     if (total >= base) begin
-      operand_shift = 6'(kept_s1_q);
+      operand_shift = kept_s1_q;
       lane_shift = 4'(total - base);
     end else begin
       operand_shift = (raised_s1_q > 12'sd41) ? 6'd41 : 6'(raised_s1_q);
@@ -95,9 +99,11 @@ module scale_unit #(
     end
   end
 
-  // stage 1: four 24 x 4 partial products a part, the top one signed
-  logic [3:0][28:0]        partial_re_q;
-  logic [3:0][28:0]        partial_im_q;
+  // Stage 1: four 24 x 4 partial products a part, the top one signed. Only
+  // bits 27:0 are stored: bit 28 of an unsigned one is 0, and the sum reads
+  // bits 27:0 of the top one.
+  logic [3:0][27:0]        partial_re_q;
+  logic [3:0][27:0]        partial_im_q;
 
   for (genvar n = 0; n < 4; n++) begin : g_partial
     logic signed [28:0] digit_re;
@@ -112,8 +118,8 @@ module scale_unit #(
     end
 
     always_ff @(posedge clk) begin
-      partial_re_q[n] <= digit_re;
-      partial_im_q[n] <= digit_im;
+      partial_re_q[n] <= digit_re[27:0];
+      partial_im_q[n] <= digit_im[27:0];
     end
   end
 
@@ -123,8 +129,8 @@ module scale_unit #(
   logic [39:0] product_re_q;
   logic [39:0] product_im_q;
 
-  function automatic logic [39:0] combine(input logic [3:0][28:0] partial);
-    combine = 40'($signed(partial[0])) + (40'($signed(partial[1])) << 4) + (40'($signed(partial[2])) << 8) + (40'($signed(partial[3])) << 12);
+  function automatic logic [39:0] combine(input logic [3:0][27:0] partial);
+    combine = 40'(partial[0]) + (40'(partial[1]) << 4) + (40'(partial[2]) << 8) + (40'(partial[3]) << 12);
   endfunction
 
   always_ff @(posedge clk) begin
