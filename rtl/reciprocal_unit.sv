@@ -139,13 +139,17 @@ module reciprocal_unit #(
   // rm = rne(2^46 / dn) = (floor(2^47 / dn) + 1) / 2, no tie possible
   logic [23:0] quotient_full;
   logic [23:0] rounded;
+  logic [22:0] mantissa_q;
 
   assign quotient_full = {1'b1, g_step[STEPS-1].quotient_q};
   assign rounded = {1'b0, quotient_full[23:1]} + {23'd0, quotient_full[0]};
 
   always_ff @(posedge clk) begin
-    out_mantissa <= rounded;
+    mantissa_q <= rounded[22:0];
     out_shift <= g_step[STEPS-1].shift_q;
   end
+
+  // rm lies in [2^22, 2^23], so bit 23 is set exactly when bit 22 is clear and is not stored
+  assign out_mantissa = {~mantissa_q[22], mantissa_q};
 
 endmodule
