@@ -40,10 +40,15 @@ module pivot_registers (
       diagonals[i] <= diagonal_value;
     end
 
+    // a reciprocal mantissa has bit 23 set exactly when bit 22 is clear, so bit 23 is not stored
+    logic [22:0] mantissa_q;
+
     always_ff @(posedge reciprocal_clk) begin
-      mantissas[i] <= reciprocal_mantissa;
+      mantissa_q <= reciprocal_mantissa[22:0];
       shifts[i] <= reciprocal_shift;
     end
+
+    assign mantissas[i] = {~mantissa_q[22], mantissa_q};
   end
 
 endmodule
