@@ -31,3 +31,17 @@ The cell count is 1.5 times the 50,000 of the plan. The lane array was built wit
 give 9,942 cycles an iteration at the ports (39,768 lane-cycles against the goal of 42,000). Three lanes would meet
 the per-phase schedule (13,205 cycles against 14,000) and save about a tenth of the cells, but the lane count is
 fixed in the RTL rather than a parameter, so the RTL stays at four lanes and the size stays open.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Commits
+     - Reason
+   * - 111 register bits that were constants, copies or complements removed from the sequencer, the exponent unit,
+       the scale unit, the reciprocal unit and the pivot registers, with ports and cycle timing unchanged
+     - d0e2949 to 9b250af
+     - the measured size by unit, 56% over the plan (see the register trim record in this folder)
