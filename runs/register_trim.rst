@@ -3,8 +3,8 @@ Register trim
 
 Synthesis keeps every register as it is written, so that the sign-off's RTL-to-netlist check can follow each one. A
 register that is a constant, a copy of another register or its complement therefore costs a flip-flop and its
-logic. A synthesis that may drop or join registers (``tools/register_audit.tcl``) listed 111 such bits in five
-units, and they were removed in the RTL. Every module keeps its ports, every output keeps its value in each cycle,
+logic. A synthesis that may drop or join registers (``tools/register_audit.tcl``) listed 108 such bits in five
+units, and three more were found from the RTL. All 111 were removed in the RTL. Every module keeps its ports, every output keeps its value in each cycle,
 and no latency changed. Nothing was added to make up for the removed bits.
 
 Removals
