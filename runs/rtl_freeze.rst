@@ -70,3 +70,7 @@ Changes after the freeze
      - LANES = 3. The netlist has 68,674 cells, 16,772 registers and 10,638.5 um2 of standard cells.
      - The sizing rule, with both counts synthesized and the three-lane iteration measured at 13,187 cycles
        against 14,000.
+   * - d725033
+     - The round parity that picks each lane's dictionary bank is 0 outside a load.
+     - In four-state simulation at three lanes the unreset set register of the solve made every dictionary register
+       clock enable unknown, and the first cell's results came out unknown.

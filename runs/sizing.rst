@@ -56,8 +56,8 @@ by 18 ps at four lanes.
    three lanes: [FLOW-040] 68680 cells, 16772 of them registers, area 14628.7; the clock of 938 ps is missed by 15 ps
    four lanes:  [FLOW-040] 75486 cells, 18058 of them registers, area 15618.0; the clock of 938 ps is missed by 18 ps
 
-The testbench passed all 12 runs at both counts, with the cases computed by the reference model at the same lane
-count, and printed these figures:
+The testbench passed all 12 runs at both counts, in two-state and in four-state simulation, with the cases computed
+by the reference model at the same lane count. It printed these figures:
 
 .. code-block:: text
 
@@ -87,7 +87,8 @@ Round 42 of the initial power and of the solve would give lane 2 bin 128, whose 
 That lane takes no term in the round, and no dictionary read, bin write, denominator or count follows from it, while
 the round keeps its cycles. With the guard on the initial power removed, a simulation check of the bin writes, kept
 outside the testbench, found bin 0 written twice in every initial power, and the workload run reported 768 errors.
-With the guard, every pass wrote each of the 128 bins once. The solve's last pair holds round 42 alone and runs its rows
+With the guard, every pass wrote each of the 128 bins once, and a check bound to every macro port found no port
+accessed twice in one cycle in any of the twelve runs. The solve's last pair holds round 42 alone and runs its rows
 in set A only.
 
 Decision
