@@ -260,10 +260,12 @@ $(B)/layout.png: $(B)/12_final.odb flow/picture.tcl
 
 # sign-off from the sources: every stage and the hand-off views, the sign-off command, then the project's own checks
 # on the routed design; all of it runs, and the target fails if any part failed
+# SIGNOFF_ARGS passes --record or --release to the sign-off command
 SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS ?=
 signoff: views
 	@status=0; \
-	signoff run signoff/$(DESIGN_NAME).toml -D build=$(B) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/$(DESIGN_NAME).toml -D build=$(B) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks PLACED_STAGE=12_final EQUIV_STAGE=12_final \
 	    ACCUMULATOR_LAYOUT=$(B)/12_final.odb ACCUMULATOR_SPEF=$(B)/12_final.spef || status=1; \
 	exit $$status
