@@ -31,6 +31,11 @@ model = ["models/fakeram7_128x64.v"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# the lane-to-bank wiring of four lanes, planted at three lanes, must fail the bench
+[[fault]]
+patch = "tests/faults/lane_bank_parity.patch"
+fails = "bench"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
