@@ -106,6 +106,11 @@ module factor_pass #(
   logic [3:0] step_q;
   logic       emit;
 
+  // position of a row among its lane's rows, in as many bits as the lane needs
+  function automatic logic [2:0] lane_position(input int l, input logic [3:0] position);
+    lane_position = (lane_tables::lane_rows(LANES, 2'(l)) > 4) ? position[2:0] : {1'b0, position[1:0]};
+  endfunction
+
   // column schedule: a lane's rows at or below the column, one a round
   logic [LANES-1:0][3:0] first_position;
   logic [LANES-1:0][3:0] lane_rows;
@@ -148,7 +153,7 @@ module factor_pass #(
     logic [3:0] position;
 
     assign position = first_position[l] + 4'(round_q);
-    assign row_of_lane[l] = lane_tables::lane_row(LANES, {2'(l), position[2:0]});
+    assign row_of_lane[l] = lane_tables::lane_row(LANES, {2'(l), lane_position(l, position)});
   end
 
   assign last_round = 4'(round_q) + 4'd1 >= rounds;
@@ -399,7 +404,7 @@ module factor_pass #(
     logic [3:0] position;
 
     assign position = lane_tables::rows_below(LANES, {2'(l), out_column}) + 4'(out_round);
-    assign out_rows[l] = lane_tables::lane_row(LANES, {2'(l), position[2:0]});
+    assign out_rows[l] = lane_tables::lane_row(LANES, {2'(l), lane_position(l, position)});
   end
 
   assign pivot_lane = lane_tables::row_lane(LANES, out_column);
@@ -751,7 +756,7 @@ module factor_pass #(
     logic [3:0] next_row;
 
     assign next_position = lane_tables::rows_below(LANES, {2'(l), next_tag[3:0]}) + 4'(next_tag[6:4]);
-    assign next_row = lane_tables::lane_row(LANES, {2'(l), next_position[2:0]});
+    assign next_row = lane_tables::lane_row(LANES, {2'(l), lane_position(l, next_position)});
 
     always_ff @(posedge clk) begin
       store_write_index[l] <= STORE_BITS'(lane_tables::row_base(LANES, next_row) + 6'(next_tag[3:0]));
