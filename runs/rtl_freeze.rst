@@ -74,3 +74,6 @@ Changes after the freeze
      - The round parity that picks each lane's dictionary bank is 0 outside a load.
      - In four-state simulation at three lanes the unreset set register of the solve made every dictionary register
        clock enable unknown, and the first cell's results came out unknown.
+   * - 91523c1
+     - A lane with four factor rows looks up its rows by a 2-bit position.
+     - The mutant check at three lanes drew the unused third bit of lane 1 as a survivor that no input reveals.

@@ -23,15 +23,15 @@ register policy and constraints, and both ran the whole testbench, which measure
      - Iteration cycles
      - Limit
    * - 3
-     - 68,674
+     - 68,398
      - 16,772
-     - 10,638.5
+     - 10,608.6
      - 13,187 measured (model 13,205)
      - 14,000
    * - 4
-     - 75,480
+     - 75,664
      - 18,058
-     - 11,627.8
+     - 11,645.6
      - 9,942 measured (model 9,994)
      - 10,500
    * - 4, frozen RTL at commit 7cecf4e
@@ -48,13 +48,8 @@ register policy and constraints, and both ran the whole testbench, which measure
      - 8,400
 
 Cells and area count standard cells only. The six macros add 3,990.2 um2 and six cells in the synthesis report.
-Synthesis misses the 938 ps clock on its own estimate of the layout by 15 ps at three lanes, as at the freeze, and
-by 18 ps at four lanes.
-
-.. code-block:: text
-
-   three lanes: [FLOW-040] 68680 cells, 16772 of them registers, area 14628.7; the clock of 938 ps is missed by 15 ps
-   four lanes:  [FLOW-040] 75486 cells, 18058 of them registers, area 15618.0; the clock of 938 ps is missed by 18 ps
+Synthesis misses the 938 ps clock on its own estimate of the layout by 16 ps at three lanes and by 19 ps at four
+lanes, against 15 ps at the freeze, on the same path from the snapshot ready register to s_axis_tready.
 
 The testbench passed all 12 runs at both counts, in two-state and in four-state simulation, with the cases computed
 by the reference model at the same lane count. It printed these figures:
@@ -71,7 +66,7 @@ Three lanes
 -----------
 
 An estimate made before the three-lane design existed put it at about 64,400 cells and 15,840 registers, from the
-units that took LANES at the time. The built design is 4,300 cells and 930 registers above that, mostly for three
+units that took LANES at the time. The built design is 4,000 cells and 930 registers above that, mostly for three
 changes that the estimate left out:
 
 * A lane owns up to eight factor rows, rows {0, 11, 14, 15}, {5, 10, 12, 13} and {1, 2, 3, 4, 6, 7, 8, 9}, which
@@ -91,13 +86,20 @@ With the guard, every pass wrote each of the 128 bins once, and a check bound to
 accessed twice in one cycle in any of the twelve runs. The solve's last pair holds round 42 alone and runs its rows
 in set A only.
 
+The mutant check at three lanes, with the same testbench, caught 26 of the 30 mutants it drew from the whole design
+(86.7% against its bar of 85%). Two survivors also survive at four lanes (the solve's busy in IDLE and the diagonal
+clamp's negative branch). Two are new and change no port. A row bit stuck at 1 in the lane decode of the column 0
+store writes only adds a write of entry (10, 0) into entry 5 of lane 0, which the factor overwrites with G16_11,5
+before it reads it. The clock of store entry 36 of lane 0 inverted in its clock gate writes the same data half a
+cycle early in zero-delay simulation, and no read falls between the two edges.
+
 Decision
 --------
 
-Three lanes have 68,674 cells, which is nearer 50,000 than the 75,480 of four lanes, and they meet their limit as
+Three lanes have 68,398 cells, which is nearer 50,000 than the 75,664 of four lanes, and they meet their limit as
 measured with 813 cycles (5.8%) in hand. The RTL is therefore set to three lanes. Five lanes would add a lane to four
 and keep only 86 cycles in hand by the model.
 
 The floorplan still uses the outline that was derived from the four-lane netlist at the freeze. The three-lane
-netlist has 961 um2 less standard-cell area, so the core is less full than planned. The outline has not been
+netlist has 991 um2 less standard-cell area, so the core is less full than planned. The outline has not been
 derived again, and the layout has not been run at three lanes.
