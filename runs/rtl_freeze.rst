@@ -76,6 +76,9 @@ Changes after the first freeze
      - The round parity that picks each lane's dictionary bank is 0 outside a load.
      - In four-state simulation at three lanes the unreset set register of the solve made every dictionary register
        clock enable unknown, and the first cell's results came out unknown.
+   * - 91523c1
+     - A lane with four factor rows looks up its rows by a 2-bit position.
+     - The mutant check at three lanes drew the unused third bit of lane 1 as a survivor that no input reveals.
    * - d0e2949 to 9b250af
      - 111 register bits that were constants, copies or complements removed from the sequencer, the exponent unit,
        the scale unit, the reciprocal unit and the pivot registers, with ports and cycle timing unchanged.
