@@ -22,8 +22,9 @@ proc distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-# the pins that hold each chain to its ports: the net into its first scan input, and the first load on the way
-# from its last flop to scan_out, buffers that placement put on both included
+# the pins that hold each chain to its ports: the net into its first scan input, through the buffers that placement
+# put there, and the input of the buffer at scan_out; cells between the old last flop and that buffer are dropped
+# with the old links, since repair may have shared them with logic
 proc port_net {chain} {
     set net [[[ord::get_db_block] findBTerm scan_in\[$chain\]] getNet]
     while {1} {
@@ -36,14 +37,11 @@ proc port_net {chain} {
 }
 proc port_load {chain} {
     set port [[ord::get_db_block] findBTerm scan_out\[$chain\]]
-    set load $port
-    set net [$port getNet]
-    while {1} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || [string match SDF* [[[$driver getInst] getMaster] getName]]} { return $load }
-        set load [[$driver getInst] findITerm A]
-        set net [$load getNet]
+    set driver [[$port getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        return [[$driver getInst] findITerm A]
     }
+    return $port
 }
 set heads {}
 set tails {}
