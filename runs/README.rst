@@ -46,7 +46,7 @@ Each run that decided something has a record in this folder. The table lists eve
      - 0
      - 88,953 placed
      - 14,207
-   * - scan chains by clock-tree leaf (``hold_buffers.rst``)
+   * - scan chains by clock-tree leaf, scan_out fault (``hold_buffers.rst``)
      - 37774d3
      - final
      - +22.0
@@ -66,7 +66,7 @@ Each run that decided something has a record in this folder. The table lists eve
      - 0
      - 82,731 placed
      - 13,828
-   * - hold repair on the routes, sign-off slack check
+   * - hold repair on the routes, sign-off slack check, scan_out fault
      - be81067
      - GDS
      - +29.2 (sign-off +29.3)
@@ -76,3 +76,13 @@ Each run that decided something has a record in this folder. The table lists eve
      - 0
      - 82,916 placed
      - 13,841
+   * - scan_out fault mended, equivalence proven on the routed netlist
+     - 8fe741e
+     - GDS
+     - +28.1
+     - 0
+     - +12.9
+     - 6 (global route)
+     - 0
+     - 83,018 placed
+     - 13,866

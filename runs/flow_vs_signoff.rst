@@ -84,6 +84,11 @@ to each of the two stages.
      - +12.3
      - +12.4
 
+The same flow with the scan_out fault of the reorder mended (8fe741e, ``hold_buffers.rst``) gave +28.1 ps setup at
+SS in func, +716.5 ps in shift, and +12.9 ps hold at FF in both modes, after 182 buffers from the repair on the
+routes, which read +7.7 ps before it. Sign-off's slack check was not run on that layout, because the machine had
+under 25 GB free at the time. The fault moved one inverter at a chain's end and does not bear on the comparison.
+
 The shift mode's setup is the register port crossing (u_reg_frontend.wdata_q into u_reg_backend.command_wdata_q)
 under its bound of 938 ps. Its hold worst is the same SRAM input as the func mode's, since the scan inputs are timed
 in both modes. Sign-off's lines for the last layout:
@@ -95,8 +100,8 @@ in both modes. Sign-off's lines for the last layout:
     setup/shift/SS  0.72022 ns, u_reg_frontend.wdata_q[18]$_DFF_P_/QN to u_reg_backend.command_wdata_q[18]$_DFFE_PP_/D
     hold/shift/FF   0.012391 ns, u_core.u_bin_power.write_word[44]$_DFF_P_/QN to u_bin1.u_macro/wd_in[44]
 
-A clean run of the committed flow in a new folder gave +28.4 ps setup and +13.0 ps hold at the final stage, with
-180 buffers from the repair on the routes, which read +7.9 ps before it. Sign-off was not run on that copy.
+A clean run of the committed flow at be81067 in a new folder gave +28.4 ps setup and +13.0 ps hold at the final
+stage, with 180 buffers from the repair on the routes, which read +7.9 ps before it.
 
 Only sign-off's slack check was run on these layouts, so the electrical, clock, DRC and LVS checks of the new layout,
 and the structure and crossing checks that judge its lock-up latches, are still to be run by a full sign-off. The

@@ -49,7 +49,7 @@ latch input has 15.6 ps and every scan input behind a latch has over 5 ns (shift
 
 Hold buffers are counted as the instances named hold* in the database; no hold repair runs between global routing
 and the hold repair on the routes, so the count at global route is the one that detailed routing receives. Hold
-slack is the flow's final report at FF, worst over both clocks, and for the last row the sign-off figure too.
+slack is the flow's final report at FF, worst over both clocks, and for the first row the sign-off figure too.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +57,7 @@ slack is the flow's final report at FF, worst over both clocks, and for the last
    * - Layout
      - Hold buffers at global route
      - Hold buffers, final
-     - on scan inputs
+     - on scan inputs, final
      - Lock-up latches
      - Hold at FF, func (ps)
      - Hold at FF, shift (ps)
@@ -68,35 +68,36 @@ slack is the flow's final report at FF, worst over both clocks, and for the last
      - 0
      - +5.2 (sign-off +3.6)
      - +5.2 (sign-off +3.6)
-   * - chains by leaf, latches between leaves (37774d3)
-     - 2,253
-     - 2,253
-     - 19
+   * - chains by leaf, latches between leaves, hold repair on the routes (8fe741e)
+     - 2,271
+     - 2,453
+     - 30
      - 896
-     - +8.6
-     - +8.3
-   * - the same, with the hold repair on the routes (be81067)
-     - 2,253
-     - 2,438
-     - 19
-     - 896
-     - +12.3 (sign-off +12.4)
-     - +12.3 (sign-off +12.4)
+     - +12.9
+     - +12.9
 
-The standard cell area fell from 14,207 to 13,828 um2 (13,841 with the repair on the routes). The hold repair after
-the tree inserted 1,759 buffers in place of 7,507, and the one at global route 496 in place of 1,789. The hold buffers left are on paths into the SRAMs (341) and on
-functional and port paths (about 1,900), as before. Setup at SS came out at +22.0 ps against +25.1 in the flow's
-report with its own extraction, and at +29.2 against +30.2 once both layouts are read with the extraction that
-sign-off runs, so the reorder costs about 1 ps of setup at most.
+The standard cell area fell from 14,207 to 13,866 um2. The hold repair after the tree inserted 1,760 buffers in place
+of 7,507, the one at global route 514 in place of 1,789, and the repair on the routes (``flow_vs_signoff.rst``) 182.
+The hold buffers left are on paths into the SRAMs (393) and on functional and port paths (about 2,000), as before.
+Setup at SS came out at +28.1 ps, against +25.1 ps before, with the final stage now reading the extraction that
+sign-off runs. With the reorder alone and the router's extraction it read +22.0 ps, and +29.2 against +30.2 for the
+base layout once both were read with sign-off's extraction, so the reorder costs about 1 ps of setup at most.
 
-The rows come from stage-by-stage runs in one build folder. A clean run of the committed flow in a new folder
-(``FLOW_BUILD=build/flow_fresh``, 4 min 14 s on 8 threads) gave the same netlist up to detailed placement and the same
-896 latches, then 2,282 hold buffers at global route and 2,460 in the end, with hold at FF of +13.0 ps in both modes
-and setup at SS of +28.4 ps. The repair steps vary by about 1 ps and a few dozen buffers from run to run.
+The first version of the reorder (37774d3) walked back from scan_out through buffers and inverters to the old last
+flop, and on chain 6 it moved the input of an inverter that repair had shared with logic. Scan shift passed, but the
+equivalence check of the routed netlist found no answer where it had passed in 17 s before. Since 8fe741e only the
+buffer at scan_out moves, the cells between it and the old last flop are dropped with the old links, and the netlist
+after the tree and the routed one are proven equal to the RTL (23 s). The hold figures of the faulty runs differed from
+the last row by under 1 ps and 20 buffers.
+
+A clean run of the committed flow at be81067 in a new folder (``FLOW_BUILD=build/flow_fresh``, 4 min 14 s on 8
+threads) gave the same netlist as the stage-by-stage run up to detailed placement, then figures about 1 ps and a few
+dozen buffers apart, so the repair steps vary by that much from run to run.
 
 The scan shift check (``make scan-shift PLACED_STAGE=12_final``) shifts 128 bits through every chain in the expected
 number of clocks, and fails as it should with the 100th flop of chain 3 bypassed. ``make check-floorplan`` passes on
-the stitched design and on ``CHECK_STAGE=12_final``, and ``make check-floorplan-fails`` still fails on its faulty DEF.
+the stitched design and on ``CHECK_STAGE=12_final``, and ``make check-floorplan-fails`` still fails on its faulty DEF. The equivalence check passes on the routed netlist
+(``make equiv EQUIV_STAGE=12_final``).
 For the routed DEF the check's wire test was rewritten, because OpenROAD has no per-shape list of a net's routed
 wire. The latch tracing was not shown to fail on a faulty routed DEF. The sign-off structure and crossing checks,
 which judge the latches, were not run here.
