@@ -91,7 +91,7 @@ under 25 GB free at the time. The fault moved one inverter at a chain's end and 
 
 The shift mode's setup is the register port crossing (u_reg_frontend.wdata_q into u_reg_backend.command_wdata_q)
 under its bound of 938 ps. Its hold worst is the same SRAM input as the func mode's, since the scan inputs are timed
-in both modes. Sign-off's lines for the last layout:
+in both modes. Sign-off's lines for the be81067 layout:
 
 .. code-block:: text
 
@@ -105,4 +105,4 @@ stage, with 180 buffers from the repair on the routes, which read +7.9 ps before
 
 Only sign-off's slack check was run on these layouts, so the electrical, clock, DRC and LVS checks of the new layout,
 and the structure and crossing checks that judge its lock-up latches, are still to be run by a full sign-off. The
-residual of the timers (up to 1.3 ps on the base layout, 0.1 ps on the last) was not pursued further.
+residual of the timers (up to 1.3 ps on the base layout, 0.1 ps on be81067) was not pursued further.
