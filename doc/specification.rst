@@ -7,7 +7,7 @@ doa_engine refines the azimuth of one detected radar cell at a time. A cell arri
 
 and power p_k = |s_k|^2. The amplitudes and powers of the last iteration leave on the result stream. The SoC carries two copies of the block, one for each receive cluster.
 
-The block is one hard macro on ASAP7, built flat as a single level named ``doa_engine``. Every arithmetic operation runs on one array of LANES complex multiply-accumulate lanes, which a factor-and-solve sequencer steps through the phases of an iteration. LANES is 4. The arithmetic is specified bit by bit in the arithmetic section, and the ports and registers in the interface section.
+The block is one hard macro on ASAP7, built flat as a single level named ``doa_engine``. Every arithmetic operation runs on one array of LANES complex multiply-accumulate lanes, which a factor-and-solve sequencer steps through the phases of an iteration. LANES is 3, the count that the sizing rule picks (see Phases and cycle budget). The RTL also builds at four lanes, and any other count stops elaboration with its reason. The arithmetic is specified bit by bit in the arithmetic section, and the ports and registers in the interface section.
 
 Clocks, resets and modes
 ------------------------
@@ -48,11 +48,11 @@ Data flow
    * - snapshot_ingest
      - west port registers, framing check, two snapshot buffers with a clock gate for each beat slot
    * - dictionary reader
-     - reads a bin's two dictionary words on successive cycles into holding registers, the two banks serving alternate bins
+     - reads a bin's two dictionary words on successive cycles into holding registers, the two banks serving alternate bins, and loads the lanes' dictionary registers
    * - scale_unit
      - forms the shared operand of a pass: p_k a_k[r] in the covariance, G r_j for the factor, z_i r_i for the snapshot quotient
    * - lane_array
-     - LANES lanes, the Booth-encoded shared-operand register, the factor broadcast register
+     - LANES lanes with their substitution stores, the Booth-encoded shared-operand register, the factor broadcast register
    * - pivot_registers
      - diagonals, pivots and reciprocals in flops
    * - reciprocal_unit
@@ -93,18 +93,25 @@ Memories
      - fakeregfile_128x64
      - 128 x 64
      - 1R1W
-     - off-diagonal covariance entries in words 0 to 59, and the unnormalized factor G = L D of the two latest columns in words 64 to 79
+     - off-diagonal covariance entries in words 0 to 59, and the unnormalized factor G = L D of the two latest columns from word 64, in words 64 to 95 at three lanes and 64 to 79 at four
    * - u_fac
      - fakeregfile_128x64
      - 128 x 64
      - 1R1W
      - off-diagonal factor entries L, rows i and i + 1 of a column in one word
 
-The dictionary holds 128 bins of 16 channels of 32 bits, which fills both banks. Bin k lives in bank k mod 2 as four words, channels 4g to 4g+3 in word g. A covariance group needs two words of each bin, and both lie in that bin's bank, so each bank reads its bin's two words on successive cycles while the other bank does the same for the next bin. Both banks are then busy every cycle of the pass and the lanes take one bin a cycle.
+The dictionary holds 128 bins of 16 channels of 32 bits, which fills both banks. Bin k lives in bank k mod 2 as four words at addresses 4(k div 2) to 4(k div 2) + 3, channels 4g to 4g+3 in word g. A covariance group needs two words of each bin, and both lie in that bin's bank, so each bank reads its bin's two words on successive cycles while the other bank does the same for the next bin. Both banks are then busy every cycle of the pass and the lanes take one bin a cycle.
 
 One bin bank is read for the previous powers while the other is written with the new ones, and the two swap every iteration. The result stream reads the bank that holds the last iteration, and that bank stays locked until the last result beat has been taken. The next cell's initial powers go to the other bank, and a write to a locked bank stalls the sequencer.
 
 The covariance and the factor have 120 off-diagonal entries each, two entries to a 64-bit word, so one read gives two entries. No register file address is read and written in the same cycle. Each macro sits behind a wrapper (sram_1rw_256x128, sram_1rw_128x64, rf_1r1w_128x64) that registers the read data at the macro's pins, so read data arrive two cycles after the request. The SRAM Liberty views exist only at the typical corner, so their timing carries a 10% derate and every figure that rests on them is an estimate.
+
+Bins, lanes and banks
+---------------------
+
+The initial power and the solve take the bins in ceil(128 / LANES) rounds, which is 43 at three lanes and 32 at four. In round m lane l takes bin LANES m + l. At four lanes bin 4m + l lies in bank l mod 2 in every round. At three lanes bin 3m + l lies in bank (m + l) mod 2, so one bank serves two of a round's bins and the other bank one, and the two swap every round. Each lane therefore takes its dictionary word through a bank select that alternates every round, and each bank has its own address.
+
+At three lanes the last round holds bins 126 and 127 in lanes 0 and 1. Lane 2 would take bin 128, so it takes no term in that round, and no dictionary read, denominator, reciprocal operand, bin write or bin count follows from it. The round keeps its cycles, so the schedule does not change. The solve runs its rounds in pairs (set A and set B), and its last pair holds round 42 alone in set A.
 
 Lane
 ----
@@ -123,45 +130,122 @@ Lane
    * - S3
      - round to nearest even with the pass's shift, saturate to 16 bits, register
 
+Each lane has a substitution store of 32-bit entries (16-bit I and Q), 40 at three lanes and 32 at four, with a clock gate for each entry. In the factor it holds G16 of the rows that the lane owns, i entries for row i, and in the solve w16 of the lane's two interleaved bins. The rows of each lane are fixed by the lane count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Factor rows of lane 0, 1, 2, 3
+     - Store entries used by each lane
+   * - 3
+     - {0, 11, 14, 15}, {5, 10, 12, 13}, {1, 2, 3, 4, 6, 7, 8, 9}
+     - 40
+   * - 4
+     - {0, 7, 8, 15}, {1, 6, 9, 14}, {2, 5, 10, 13}, {3, 4, 11, 12}
+     - 30
+
+At three lanes a lane owns up to eight rows, so the factor's round index within a column has three bits. A lane with more than four rows keeps eight dictionary registers instead of four, because the factor loads one covariance entry a round into them ahead of its use. The busiest column at three lanes needs 36 terms in one lane (lane 0 in column 11), within the 43-cycle dependence chain of the factor.
+
 Consecutive terms of a sum arrive back to back, so the S2 loop closes in one cycle and cannot be pipelined. It is a hand-built parallel-prefix adder of fixed one-cycle latency; no speculative or variable-latency adder is used. Each lane's two accumulator registers are placed next to their adder. S0 can conjugate either operand and S1 can negate the product, so one lane forms a b, a conj(b) and |b|^2. The shared operand is Booth-encoded once in its distribution register, which takes the encoder out of the product stage.
 
 Phases and cycle budget
 -----------------------
 
-An iteration may take at most 42,000 / LANES cycles, which is 10,500 at four lanes. The schedule for three, four and five lanes and the covariance group table are given in the arithmetic section, together with the model's count of each phase.
+An iteration may take at most 42,000 / LANES cycles, which is 14,000 at three lanes and 10,500 at four. The schedule for three, four and five lanes with the model's count of each phase, and the covariance group tables for three and four lanes, are given in the arithmetic section. At three lanes the model's schedule gives 13,205 cycles an iteration, and the testbench measures 13,187 cycles at the ports, which is 39,561 lane-cycles against 42,000. At four lanes the testbench measures 9,942 cycles (39,768 lane-cycles).
 
-In the covariance pass each lane owns one entry and accumulates its 128 bin terms back to back. The four entries of a group share one row channel, so the scale unit forms one shared operand a cycle. In the factor, the lanes work on the entries of one column at a time and every lane takes the same factor entry each cycle. In the solve, each lane owns its own bins, interleaves two of them row by row to cover its pipeline latency, and all lanes take the same factor entry each cycle. That entry is read once at u_fac and registered again in every lane, so the broadcast net has one lane as its load.
+The lane count follows the sizing rule. Among the counts whose iteration stays within 42,000 / LANES cycles, the one whose synthesized cell count comes nearest 50,000 is taken. Three and four lanes meet their limits, and three lanes have fewer cells, so LANES is 3. Five lanes meet their limit on the model's schedule by 1% only, and the RTL has no lane tables for them.
+
+In the covariance pass each lane owns one entry and accumulates its 128 bin terms back to back. The entries of a group share one row channel, so the scale unit forms one shared operand a cycle. A group's diagonal entry, where it has one, is formed in lane 0. At three lanes two of the 46 groups have two entries, and lane 2 of those groups stores nothing. In the factor, the lanes work on the entries of one column at a time and every lane takes the same factor entry each cycle. In the solve, each lane owns its own bins, interleaves two of them row by row to cover its pipeline latency, and all lanes take the same factor entry each cycle. That entry is read once at u_fac and registered again in every lane, so the broadcast net has one lane as its load.
 
 Size
 ----
+
+The planned size of each part is the one measured in the synthesis of the released three-lane RTL: 68,234 cells, 16,661 registers and 10,579.7 um2 of standard cells in all. It replaces the estimate made before synthesis, which the table keeps for comparison. That estimate was made for four lanes at 7,150 cells a lane, and its lane row is scaled here to three lanes. Its other rows do not depend on the lane count.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Planned cells at 4 lanes
-   * - lanes, 4 x (multipliers, accumulators, rounding, substitution store)
-     - 28,600
+     - Planned cells
+     - Planned registers
+     - Planned area (um2)
+     - Estimated cells
+     - Over estimate
+   * - lanes, 3 x (multipliers, accumulators, rounding, substitution store) and the distribution registers
+     - 27,401
+     - 6,127
+     - 4,340.9
+     - 21,450
+     - +28%
    * - scale unit and bin-power unit
+     - 9,191
+     - 1,456
+     - 1,246.2
      - 4,600
+     - +100%
    * - denominator unit and its queue
+     - 5,307
+     - 1,081
+     - 817.6
      - 2,500
+     - +112%
    * - pivot reciprocal unit
+     - 6,174
+     - 1,875
+     - 941.8
      - 3,000
+     - +106%
    * - snapshot ingest and buffers
+     - 1,407
+     - 1,212
+     - 365.5
      - 2,000
+     - -30%
    * - dictionary holding, read and distribution registers
+     - 4,525
+     - 1,319
+     - 740.0
      - 1,500
+     - +202%
    * - diagonals, pivots and reciprocals
+     - 796
+     - 720
+     - 222.2
      - 1,400
-   * - sequencer and address generators
+     - -43%
+   * - sequencer and address generators, with the datapath of the engine core and the passes
+     - 10,540
+     - 2,163
+     - 1,508.3
      - 2,500
-   * - register port, crossings, configuration, result stream
+     - +322%
+   * - register port, crossings, configuration, result stream, and the read registers of the bin and register-file wrappers
+     - 2,893
+     - 708
+     - 397.2
      - 2,100
+     - +38%
    * - total before clock tree and repair
-     - 48,200
+     - 68,234
+     - 16,661
+     - 10,579.7
+     - 41,050
+     - +66%
 
-At about 0.18 um2 a cell the standard cells need about 8,700 um2. The six macros need 2 x 1,404.5 + 2 x 361.2 + 2 x 280.9 = 4,093 um2. At 53% utilization, counting standard cells and macros over the core, the core is (8,700 + 4,093) / 0.53 = 24,100 um2, which is 184 x 131 um at 1.4:1 with the long side east-west. The outline is fixed at RTL freeze from the measured area.
+The estimate assumed about one cell for each register bit. The only flop that the design may use (DFFHQNx1) has an inverted output and no enable, and synthesis keeps every register in its written polarity, so that the netlist can be checked register by register against the RTL. 6,066 registers therefore drive a restoring inverter, and inverters make up 10,744 cells, 16% of the total. A register with a load enable costs about three cells a bit (flop, multiplexer and inverter) and a plain pipeline copy about two. A register behind a clock gate costs about 1.1, which is why the snapshot ingest and the pivot registers stay under their estimates. Several units also hold datapath that the estimate did not budget. The parts more than a quarter over their estimates are explained below, and the cells of each unit are listed in the run record Measured size by unit.
+
+* Lanes. A lane has 8,710 to 8,813 cells and 2,027 registers. Its store holds 40 entries at three lanes, 1,280 clock-gated bits in about 1,380 cells, which is 256 bits more than at four lanes. The products, accumulators and output registers hold the other 747 bits, and alone they take about as many cells as the estimate gave the whole lane. The lane array adds 1,135 cells of shared-operand and broadcast registers and operand selects, which the estimate did not list.
+* Scale unit and bin-power unit. The scale unit (4,754 cells) forms two 16 x 24 products, each from four registered partial products, carries a tag pipeline, and rounds and saturates two 40-bit values. The bin-power unit (4,437 cells) holds two 36-bit numerator totals a lane with load enables, a 40-bit normalizer, two squarers and the exponent tracking, and delays the reciprocal, bin and offset of each amplitude by three stages while the numerator is normalized.
+* Denominator unit. It queues three rows of LANES 32-bit values, squares each value with two 16 x 16 squarers, and selects the 24-bit pivot reciprocal and its shift among the 16 of the factor. It multiplies each square by the reciprocal as four registered 32 x 6 partial products and their sum, rounds the 48-bit product, and keeps 2 x LANES totals of 47 bits (six at three lanes) with their read select. The estimate did not count a full multiplier.
+* Pivot reciprocal unit. It is a restoring divider of 23 steps, pipelined so that it takes one operand a cycle. Each step registers the divisor (23 bits), the remainder (24), the shift (6) and the quotient bits found so far, and a tag travels beside the operand for the 27 cycles. Most of its 1,875 registers are pipeline copies at about two cells a bit.
+* Dictionary. The reader (2,733 cells) holds two 128-bit holding registers at the bank pins, a 32-bit column register for each lane with its 8-to-1 select, and the lanes' dictionary registers, four for lanes 0 and 1 and eight for lane 2, each bit with a three-way load (whole word, next register or single value). The estimate allowed one operand register a lane. The dictionary access (815 cells) with its 96-bit staging register and the 2 x 128 read registers of the bank wrappers (977 cells) also count here.
+* Sequencer and address generators. The sequencer itself has 425 cells. The engine core's own datapath (6,189 cells, 1,209 registers) holds the 16 snapshot quotients, two operand selects that each choose among the 16 snapshot channels and the 16 quotients, the term and tag pipelines, the 50-bit add, round and saturate of the diagonals and the packing of the covariance writes. The factor pass (2,175 cells) and the exponent unit (985) make up most of the rest.
+* Register port. The row is over its estimate only because of the read registers of the bin and register-file wrappers (1,305 cells, 260 registers), which no row of the estimate budgeted. Without them it has 1,588 cells.
+
+The measured size becomes the plan because the estimate's rule of one cell a register bit cannot hold with this flop, and because the parts over it hold datapath that the design needs at the specified rate. A later RTL change is measured against the planned figures by the unit size table (``make unit-size``), which reads this table.
+
+With the 4,093.1 um2 of the six macros, the 10,579.7 um2 of standard cells fill 53% of a core of 27,684.5 um2, counting standard cells and macros over the core. At 1.4:1 with the long side east-west and on the row and track grid, the core is 199.584 x 142.560 um (51.6% full). The die adds 2.16 um on each side and is 203.904 x 146.880 um. The outline is fixed from these figures at the RTL freeze.
 
 Floorplan
 ---------
@@ -170,7 +254,7 @@ The floorplan follows the data flow from west to east.
 
 * The snapshot ingest, its skid buffer and the two snapshot buffers fill a strip about 25 um wide along the west edge, beside the s_axis pins.
 * u_dict0 is placed flush with the north edge in the west half, mirrored so that its pins face east. u_dict1 is placed flush with the north edge in the east half with its pins facing west. Each bank's read register sits at its pin edge.
-* The lane array fills the middle between and below the dictionary banks, lane 0 nearest u_dict0 and lane 3 nearest u_dict1.
+* The lane array fills the middle between and below the dictionary banks, lane 0 nearest u_dict0 and the last lane nearest u_dict1.
 * u_cov and u_fac are placed flush with the north edge between the banks, pins facing the lanes.
 * u_bin0 and u_bin1 are placed flush with the east edge, pins facing west, beside the result stream and the m_axis pins.
 * The sequencer, reciprocal unit and pivot registers lie south of the lanes. The register port, its synchronizers and the configuration registers lie on the south edge beside their pins.
@@ -182,7 +266,7 @@ Static IR drop must stay within 3% of the supply on each rail, with 2.0 mW for e
 Clock tree and threshold voltages
 ---------------------------------
 
-One clk tree is driven from the south-edge pin. The SRAM clock pins hang on the register tree rather than on a tree of their own, so the read registers and the macros share a branch. Clock gates sit behind the clock_gate wrapper around the ASAP7 ICG cell: one for each lane, each substitution store, the snapshot buffers and the pivot registers. The reg_clk tree is small and local to the south edge.
+One clk tree is driven from the south-edge pin. The SRAM clock pins hang on the register tree rather than on a tree of their own, so the read registers and the macros share a branch. Clock gates sit behind the clock_gate wrapper around the ASAP7 ICG cell and stand in for the load enables of the wide registers: one for each lane's pipeline, each substitution store entry, each beat slot of the snapshot buffers, each diagonal, reciprocal and snapshot quotient, each row of the denominator queue and each denominator total, and the dictionary holding, column and lane registers. The reg_clk tree is small and local to the south edge.
 
 Flops and clock buffers are LVT. SLVT cells are used only where slack needs them and stay within 32% of all cells. RVT may be used to recover leakage.
 
@@ -225,4 +309,4 @@ Port delays count from the mean clock arrival at the port registers, with a mini
 Verification
 ------------
 
-The bit-exact reference model is written in Python with integer arithmetic. It generates the cases that the testbench reads, because the testbench cannot call the model. The self-checking top-level testbench has at most twelve runs, all under 40 seconds together in Verilator. Its workload run loads the dictionary through the register port, streams several cells and prints the measured iteration cycles and the number of lanes. The other runs cover back-pressure on both streams, each reset alone in mid-traffic, an access in the first cycle after each reset, dictionary access while busy or unlocked, framing errors, the pivot floor of 0, saturation, and the smallest and largest iteration counts.
+The bit-exact reference model is written in Python with integer arithmetic. It generates the cases that the testbench reads, because the testbench cannot call the model. The expected results of every case exist for three and for four lanes, and the testbench compares with the set that matches the lane count in the ID register. The self-checking top-level testbench has at most twelve runs, all under 40 seconds together in Verilator. Its workload run loads the dictionary through the register port, streams several cells and prints the measured iteration cycles and the number of lanes. The other runs cover back-pressure on both streams, each reset alone in mid-traffic, an access in the first cycle after each reset, dictionary access while busy or unlocked, framing errors, the pivot floor of 0, saturation, and the smallest and largest iteration counts.

@@ -112,13 +112,18 @@ def unit_of(name):
 def planned_parts(spec):
     text = open(spec).read()
     section = re.search(r"\nSize\n-+\n(.*?)\n\S[^\n]*\n[-=]+\n", text, re.S).group(1)
-    rows = re.findall(r"\*\s+-\s+(.+)\n\s+-\s+([\d,]+)", section)
+    table = re.search(r"\.\. list-table::.*?\n\n(.*?)(?:\n\n|$)", section, re.S).group(1)
+    rows = [re.findall(r"^\s+(?:\*\s+)?-\s+(.*)$", row, re.M) for row in re.split(r"\n(?=\s+\*\s+-)", table)]
+    head = rows[0]
+    area = head.index("Planned area (um2)") if "Planned area (um2)" in head else None
     plan = {}
-    for text, cells in rows:
+    for row in rows[1:]:
         for key, words in PARTS:
-            if text.lower().startswith(words):
-                plan[key] = (text.strip(), int(cells.replace(",", "")))
-    return plan
+            if row[0].lower().startswith(words):
+                cells = int(row[1].replace(",", ""))
+                planned_area = float(row[area].replace(",", "")) if area else cells * CELL_AREA
+                plan[key] = (row[0].strip(), cells, planned_area)
+    return plan, area is not None
 
 
 def attribute(instances, library):
@@ -176,7 +181,7 @@ def main():
         figures["registers"] += cell["register"]
 
     flat_cells = sum(1 for kind, _, _ in read_netlist(flat, library) if "_ASAP7_75t_" in kind)
-    plan = planned_parts(spec)
+    plan, area_given = planned_parts(spec)
     total = collections.Counter()
     for figures in measured.values():
         total.update(figures)
@@ -188,7 +193,9 @@ def main():
     print()
     print(f"Standard cells of the hierarchical synthesis: {total['cells']:,}, against {flat_cells:,} in the flat netlist of")
     print(f"the flow. {moved:,} cells that lie between units are counted in the unit that reads them, or else in the one")
-    print(f"that drives them. The {macros} macros are left out. Planned area is {CELL_AREA} um2 a planned cell.")
+    area_rule = "taken from the same table" if area_given else f"{CELL_AREA} um2 a planned cell"
+    print(f"that drives them. The {macros} macros are left out. Planned cells come from the specification's size table,")
+    print(f"and planned area is {area_rule}.")
     print()
     print(".. list-table::")
     print("   :header-rows: 1")
@@ -212,7 +219,7 @@ def main():
     for head in ("Part of the size table", "Planned cells", "Cells", "Over plan", "Registers", "Planned area (um2)", "Area (um2)"):
         print(f"   {'*' if head.startswith('Part') else ' '} - {head}")
     for key, _ in PARTS:
-        text, cells = plan.get(key, (key, 0))
+        text, cells, area = plan.get(key, (key, 0, 0.0))
         figures = collections.Counter()
         for label, part, _ in UNITS:
             if part == key:
@@ -223,15 +230,16 @@ def main():
         print(f"     - {figures['cells']:,}")
         print(f"     - {over}")
         print(f"     - {figures['registers']:,}")
-        print(f"     - {cells * CELL_AREA:,.0f}")
+        print(f"     - {area:,.1f}")
         print(f"     - {figures['area']:,.1f}")
     planned = sum(plan[key][1] for key, _ in PARTS if key in plan)
+    planned_area = sum(plan[key][2] for key, _ in PARTS if key in plan)
     print("   * - total")
     print(f"     - {planned:,}")
     print(f"     - {total['cells']:,}")
     print(f"     - {total['cells'] / planned - 1:+.0%}")
     print(f"     - {total['registers']:,}")
-    print(f"     - {planned * CELL_AREA:,.0f}")
+    print(f"     - {planned_area:,.1f}")
     print(f"     - {total['area']:,.1f}")
 
 
