@@ -147,7 +147,7 @@ A result is 129 beats of 64 bits, m_axis_tlast on the last, and m_axis_tuser car
 Register port
 -------------
 
-The port uses a four-phase handshake on reg_clk. The host sets reg_addr, reg_we and reg_wdata and raises reg_req, and holds all of them until reg_ack rises. reg_rdata and reg_err are valid while reg_ack is 1. The host then lowers reg_req, and the engine lowers reg_ack. A new request may start once reg_ack is 0. Requests are executed in the clk domain, so a register access takes about five reg_clk cycles from reg_req to reg_ack, and a DICT access takes longer by the core's answer time. For a write, reg_rdata has no defined value.
+The port uses a four-phase handshake on reg_clk. The host sets reg_addr, reg_we and reg_wdata and raises reg_req, and holds all of them until reg_ack rises. reg_rdata and reg_err are valid while reg_ack is 1. The host then lowers reg_req, and the engine lowers reg_ack. A new request may start once reg_ack is 0, so requests are executed one at a time and in the order they are made. Requests are executed in the clk domain, so a register access takes about five reg_clk cycles from reg_req to reg_ack, and a DICT access takes longer by the core's answer time. For a write, reg_rdata has no defined value.
 
 .. list-table::
    :header-rows: 1
@@ -160,8 +160,8 @@ The port uses a four-phase handshake on reg_clk. The host sets reg_addr, reg_we 
    * - 0x0000
      - ID
      - RO
-     - 0x444F4104
-     - [31:8] 0x444F41, [7:0] number of lanes
+     - 0x444F4103
+     - [31:8] 0x444F41, [7:0] number of lanes, 3 (0x444F4104 in a four-lane build)
    * - 0x0001
      - CTRL
      - RW
@@ -210,22 +210,57 @@ The port uses a four-phase handshake on reg_clk. The host sets reg_addr, reg_we 
 
 Unused bits read as 0 and ignore writes. Writes to RO registers are ignored without an error. An access to an address outside the table is acknowledged with reg_err = 1, reads 0 and changes nothing.
 
-A sticky STATUS bit is set by its event and cleared by writing 1 to it. An event in the same clk cycle as the write that clears its bit leaves the bit set. CELL_COUNT counts the same event as STATUS.cell_done.
+A register is read and written in the clk cycle in which the request is executed. A write takes effect at the end of that cycle, and a read returns the value held during it.
 
-STATUS.result_pending is 1 from the moment a finished result is held in its bin bank until its last beat has been taken on m_axis. STATUS.busy stays 1 while a cell waits for the result bank to be released, because the wait is part of the cell. DICT_PEAK holds magnitudes, so a value of -32768 gives 0x8000.
+A sticky STATUS bit is set by its event and cleared by writing 1 to it. CELL_COUNT counts the same event as STATUS.cell_done, and only rst_n clears it.
 
-irq is 1 while any of STATUS[11:8] is set together with its bit in IRQ_ENABLE[11:8]. It is registered on clk, so it follows the bits by one cycle.
+A cell is done when its result is posted. At the clk edge that posts it, STATUS.result_pending rises and the cell's snapshot leaves the ingest. One cycle later STATUS.cell_done is set, CELL_COUNT counts, and STATUS.pivot_clamped and STATUS.saturated are set if the cell clamped or saturated. A result is posted only once the previous one has been taken, so results leave in the order of their cells. STATUS.result_pending falls one clk cycle after the edge at which the last beat of the result is taken on m_axis. DICT_PEAK holds magnitudes, so a value of -32768 gives 0x8000.
+
+irq is 1 while any of STATUS[11:8] is set together with its bit in IRQ_ENABLE[11:8]. It is registered on clk, so it follows the STATUS bits and IRQ_ENABLE by one cycle, and it falls one cycle after the write that clears the last such bit or enable.
 
 Cells and the dictionary
 ------------------------
 
-A cell starts when a whole snapshot is buffered, CTRL.enable is 1, CTRL.dict_lock is 0, STATUS.dict_loaded is 1 and the engine is idle. Otherwise snapshots wait in the ingest and s_axis_tready falls once both buffers are full. STATUS.busy is 1 from the start of a cell until its last bin is written.
+A cell starts when a whole snapshot is buffered, CTRL.enable is 1, CTRL.dict_lock is 0, STATUS.dict_loaded is 1 and the previous cell has posted its result. Otherwise snapshots wait in the ingest and s_axis_tready falls once both buffers are full. The snapshot of a cell stays in its buffer until the cell's result is posted, so while a cell runs the ingest has room for one more snapshot. The cell samples ITERATIONS, LOADING, PIVOT_FLOOR, DICT_PEAK and the snapshot's tag at its start and keeps them to its end.
 
-The dictionary is written only while it is locked. Setting CTRL.dict_lock from 0 to 1 clears STATUS.dict_loaded and DICT_PEAK, and a cell in progress still finishes. A DICT access while dict_lock is 0 or STATUS.busy is 1 is refused with reg_err = 1, so a write changes nothing and a read returns 0. Clearing dict_lock from 1 to 0 sets STATUS.dict_loaded. The host must then have written all 2,048 entries, because DICT_PEAK is formed from the writes alone.
+STATUS.busy is 1 from the start of a cell until its last bin is written. A cell whose result bank is still locked by the previous result computes until it would write that bank, and waits there with STATUS.busy at 1. With ITERATIONS = 1 or more that is before the solve of its first iteration. With ITERATIONS = 0 the cell never writes the locked bank, so it finishes, STATUS.busy falls, and the cell waits with STATUS.busy at 0 until the previous result has been taken and its own can be posted.
 
-Writes pass through a 128-bit staging register. A write to channel c places its data in lane c mod 4 of the staging register, and a write to a channel with c mod 4 = 3 stores the whole staging register as word c div 4 of bin k. The host therefore writes the four channels of a word in order, ending with the one whose c mod 4 is 3. A DICT read returns the stored entry.
+The dictionary is written only while it is locked. Setting CTRL.dict_lock from 0 to 1 clears STATUS.dict_loaded and DICT_PEAK one cycle later, and a cell in progress still finishes with the dictionary and DICT_PEAK that it sampled at its start. A DICT access while dict_lock is 0 or STATUS.busy is 1 is refused with reg_err = 1, so a write changes nothing (the staging register and DICT_PEAK included) and a read returns 0. Clearing dict_lock from 1 to 0 sets STATUS.dict_loaded one cycle later. The host must then have written all 2,048 entries, because DICT_PEAK is formed from the writes alone.
+
+Writes pass through a staging register of three 32-bit lanes. A write to channel c with c mod 4 below 3 places its data in lane c mod 4 of the staging register, whatever its bin and word. A write to a channel with c mod 4 = 3 stores the three lanes of the staging register and its own data as word c div 4 of bin k. The host therefore writes the four channels of a word in order, ending with the one whose c mod 4 is 3. The staging register is not reset and keeps its contents across cells. Every accepted write counts for DICT_PEAK, also one whose word is never stored. A DICT read returns the stored entry, not the staging register.
 
 Bin k lives in dictionary bank k mod 2 (u_dict0 or u_dict1) at word address 4(k div 2) + (c div 4).
+
+Concurrent requests
+-------------------
+
+Register requests are executed one at a time, so two of them never meet. The table gives the outcome wherever a request meets a cell, a stream or another event on one register or memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - write to ITERATIONS, LOADING or PIVOT_FLOOR while a cell runs
+     - The register reads back the new value at once. The running cell keeps the value it sampled at its start, and the next cell takes the new one. A write executed in the clk cycle in which a cell starts is not seen by that cell.
+   * - write to CTRL while a cell runs
+     - The cell finishes and posts its result. Clearing enable, or setting dict_lock, only keeps the next cell from starting. A write executed in the cycle in which a cell starts does not stop that cell.
+   * - DICT access while a cell runs
+     - Refused with reg_err = 1 while STATUS.busy is 1, with or without dict_lock. With ITERATIONS = 0 a finished cell waiting to post its result has STATUS.busy at 0, and a DICT access is then accepted if dict_lock is 1. The waiting cell no longer reads the dictionary, and no cell can start while dict_lock is 1.
+   * - write-one-to-clear of a STATUS bit in the cycle of its event
+     - The bit stays set.
+   * - read of STATUS or CELL_COUNT in the cycle of an event
+     - The value from before the event.
+   * - CELL_COUNT at 0xFFFF when a cell is done
+     - It wraps to 0x0000, with no flag or interrupt.
+   * - snapshots while the engine cannot start a cell
+     - They wait in the ingest, whose two buffers include the snapshot of the running cell. Once both are full, s_axis_tready stays 0 until a cell posts its result and frees a buffer.
+   * - m_axis_tready held at 0
+     - The beat on m_axis stays valid with the same data, and the result bank stays locked. The next cell waits as given in Cells and the dictionary, the ingest fills, and s_axis_tready falls. When the sink takes beats again, the stream fetches again the beats that met the full output buffer, so m_axis_tvalid can be 0 for a few cycles between beats.
+   * - back-pressure on both streams
+     - Each stream behaves as above. No beat is lost or repeated on either, and results leave in the order of their cells.
+   * - rst_n and reg_rst_n
+     - As given in Resets, in either order and with either release first.
 
 Resets
 ------
@@ -236,7 +271,7 @@ Resets
    * - Event
      - Behaviour
    * - rst_n alone
-     - The cell in progress is abandoned. Snapshot buffers empty, s_axis_tready and m_axis_tvalid fall, irq falls, and every clk-domain register except the register handshake takes its reset value. SRAM contents are kept, but STATUS.dict_loaded falls. A register request that the core had already taken completes with its own acknowledge and data. A request that arrives during the reset waits without an acknowledge until the core's reset has been released.
+     - The cell in progress is abandoned. Snapshot buffers empty, s_axis_tready and m_axis_tvalid fall, irq falls, and every clk-domain register except the register handshake takes its reset value. CELL_COUNT returns to 0. SRAM contents are kept, but STATUS.dict_loaded falls and DICT_PEAK returns to 0, so the dictionary must be written again under dict_lock before the next cell. A register request that the core had already taken completes with its own acknowledge and data. A request that arrives during the reset waits without an acknowledge until the core's reset has been released.
    * - reg_rst_n alone
      - Only the reg_clk front end and the clk-domain half of the handshake reset, and the engine keeps running. A request already taken by the core completes there and its acknowledge is dropped. A request not yet taken is discarded.
    * - both
