@@ -1,7 +1,7 @@
 Arithmetic
 ==========
 
-The engine computes the iterative adaptive approach in integer arithmetic. Every value is an integer with a stated scale, every sum is exact, and rounding happens only at the points named in this section, so the order of terms inside a sum never changes a result. The RTL and the reference model agree bit for bit on every result beat.
+The engine computes the iterative adaptive approach in integer arithmetic. Every value is an integer with a stated scale, every sum is exact, and rounding happens only at the points named in this section, so the order of terms inside a sum never changes a result. The RTL and the reference model agree bit for bit on every result beat at the same lane count. The results depend on the lane count through the covariance group table alone, as given under Group table.
 
 Notation
 --------
@@ -144,11 +144,254 @@ Off-diagonal parts are at most 2^14 and loaded diagonals below 32767.5 before ro
 Group table
 ^^^^^^^^^^^
 
-The 136 entries with i >= c are formed in groups of LANES entries. A group has one row channel r, whose scaled operand u_k[r] is shared by its lanes, and one column channel per lane. The row channel and the column channels of a group lie within two dictionary words (word g holds channels 4g to 4g + 3), so each bin needs two reads of its own bank. Every unordered pair of channels, the diagonal included, occurs in exactly one group. An entry is oriented as follows:
+The 136 entries with i >= c are formed in groups of at most LANES entries. A group has one row channel r, whose scaled operand u_k[r] is shared by its lanes, and one column channel per lane. The row channel and the column channels of a group lie within two dictionary words (word g holds channels 4g to 4g + 3), so each bin needs two reads of its own bank. Every unordered pair of channels, the diagonal included, occurs in exactly one group. An entry is oriented as follows:
 
 * d: r = c, a diagonal entry,
 * l: r > c, the lane total is the stored entry C_rc,
 * u: r < c, the stored entry C_cr is the conjugate of the rounded lane output. Its parts are at most 2^14, so the negation never overflows.
+
+An entry formed as row i against column j differs in its rounding from the same entry formed as row j against column i, because the row's operand u_k[r] is rounded before the product and the column's dictionary value is not. The group table of each lane count decides which orientation every entry takes, so the covariance, and with it every result after the first iteration, depends on the lane count. Most bin words differ between three and four lanes once an iteration has run. With ITERATIONS = 0 no covariance is formed and the results are the same at every lane count. The testbench's expected results therefore exist for three and for four lanes, each computed by the model with that lane count's table.
+
+The table for LANES = 3 has 46 groups, 44 of three entries and two of two entries (groups 2 and 17), in which lane 2 takes no entry. The RTL forms a group's diagonal entry, where it has one, in lane 0, which changes no result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Row
+     - Columns, lanes 0 to 2
+     - Words
+     - Orientation
+   * - 0
+     - 0
+     - 0, 4, 6
+     - 0, 1
+     - d u u
+   * - 1
+     - 0
+     - 8, 9, 1
+     - 0, 2
+     - u u u
+   * - 2
+     - 0
+     - 12, 3
+     - 0, 3
+     - u u
+   * - 3
+     - 1
+     - 4, 6, 7
+     - 0, 1
+     - u u u
+   * - 4
+     - 1
+     - 1, 9, 10
+     - 0, 2
+     - d u u
+   * - 5
+     - 1
+     - 13, 14, 3
+     - 0, 3
+     - u u u
+   * - 6
+     - 2
+     - 4, 5, 6
+     - 0, 1
+     - u u u
+   * - 7
+     - 2
+     - 2, 11, 0
+     - 0, 2
+     - d u l
+   * - 8
+     - 2
+     - 12, 15, 1
+     - 0, 3
+     - u u l
+   * - 9
+     - 3
+     - 3, 7, 2
+     - 0, 1
+     - d u l
+   * - 10
+     - 3
+     - 8, 9, 11
+     - 0, 2
+     - u u u
+   * - 11
+     - 3
+     - 12, 13, 14
+     - 0, 3
+     - u u u
+   * - 12
+     - 4
+     - 4, 3, 5
+     - 0, 1
+     - d l u
+   * - 13
+     - 4
+     - 9, 10, 11
+     - 1, 2
+     - u u u
+   * - 14
+     - 4
+     - 12, 14, 7
+     - 1, 3
+     - u u u
+   * - 15
+     - 5
+     - 0, 1, 3
+     - 0, 1
+     - l l l
+   * - 16
+     - 5
+     - 12, 13, 14
+     - 1, 3
+     - u u u
+   * - 17
+     - 5
+     - 5, 7
+     - 1
+     - d u
+   * - 18
+     - 6
+     - 6, 3, 4
+     - 0, 1
+     - d l l
+   * - 19
+     - 6
+     - 8, 11, 5
+     - 1, 2
+     - u u l
+   * - 20
+     - 6
+     - 13, 15, 7
+     - 1, 3
+     - u u u
+   * - 21
+     - 7
+     - 7, 0, 2
+     - 0, 1
+     - d l l
+   * - 22
+     - 8
+     - 8, 1, 2
+     - 0, 2
+     - d l l
+   * - 23
+     - 8
+     - 4, 5, 7
+     - 1, 2
+     - l l l
+   * - 24
+     - 8
+     - 15, 9, 11
+     - 2, 3
+     - u u u
+   * - 25
+     - 9
+     - 9, 2, 11
+     - 0, 2
+     - d l u
+   * - 26
+     - 9
+     - 5, 6, 7
+     - 1, 2
+     - l l l
+   * - 27
+     - 9
+     - 13, 14, 15
+     - 2, 3
+     - u u u
+   * - 28
+     - 10
+     - 0, 2, 3
+     - 0, 2
+     - l l l
+   * - 29
+     - 10
+     - 5, 6, 7
+     - 1, 2
+     - l l l
+   * - 30
+     - 10
+     - 12, 13, 14
+     - 2, 3
+     - u u u
+   * - 31
+     - 10
+     - 10, 8, 9
+     - 2
+     - d l l
+   * - 32
+     - 11
+     - 11, 0, 1
+     - 0, 2
+     - d l l
+   * - 33
+     - 11
+     - 5, 7, 10
+     - 1, 2
+     - l l l
+   * - 34
+     - 12
+     - 12, 1, 14
+     - 0, 3
+     - d l u
+   * - 35
+     - 12
+     - 6, 7, 15
+     - 1, 3
+     - l l u
+   * - 36
+     - 12
+     - 8, 9, 11
+     - 2, 3
+     - l l l
+   * - 37
+     - 13
+     - 13, 0, 2
+     - 0, 3
+     - d l l
+   * - 38
+     - 13
+     - 4, 7, 12
+     - 1, 3
+     - l l l
+   * - 39
+     - 13
+     - 8, 11, 15
+     - 2, 3
+     - l l u
+   * - 40
+     - 14
+     - 14, 0, 2
+     - 0, 3
+     - d l l
+   * - 41
+     - 14
+     - 6, 7, 13
+     - 1, 3
+     - l l l
+   * - 42
+     - 14
+     - 8, 11, 15
+     - 2, 3
+     - l l u
+   * - 43
+     - 15
+     - 0, 1, 3
+     - 0, 3
+     - l l l
+   * - 44
+     - 15
+     - 4, 5, 7
+     - 1, 3
+     - l l l
+   * - 45
+     - 15
+     - 15, 10, 11
+     - 2, 3
+     - d l l
 
 The table for LANES = 4 has 34 groups. Rows 0 to 8 cover channels 0 to 7 and rows 9 to 17 channels 8 to 15, with channels 0 to 6 (and 8 to 14) as a regular tournament of out-degree 3 and channels 7 and 15 as rows of eight entries. Rows 18 to 33 cover the cross pairs of words (0, 2), (0, 3), (1, 2) and (1, 3), each row channel taking a whole column word.
 
@@ -271,7 +514,7 @@ The table for LANES = 4 has 34 groups. Rows 0 to 8 cover channels 0 to 7 and row
      - 1, 3
      - l l l l
 
-Groups may run in any order, and the lanes take one bin a cycle with no gap between groups. The reference model builds tables with the same properties for three lanes (46 groups) and five lanes (28 groups), and checks every table it uses.
+Groups may run in any order, and the lanes take one bin a cycle with no gap between groups. The reference model also builds a table with the same properties for five lanes (28 groups), and checks every table it uses.
 
 Factor
 ------
