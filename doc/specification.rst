@@ -111,7 +111,7 @@ Bins, lanes and banks
 
 The initial power and the solve take the bins in ceil(128 / LANES) rounds, which is 43 at three lanes and 32 at four. In round m lane l takes bin LANES m + l. At four lanes bin 4m + l lies in bank l mod 2 in every round. At three lanes bin 3m + l lies in bank (m + l) mod 2, so one bank serves two of a round's bins and the other bank one, and the two swap every round. Each lane therefore takes its dictionary word through a bank select that alternates every round, and each bank has its own address.
 
-At three lanes the last round holds bins 126 and 127 in lanes 0 and 1. Lane 2 would take bin 128, so it takes no term in that round, and no dictionary read, denominator, reciprocal operand, bin write or bin count follows from it. The round keeps its cycles, so the schedule does not change. The solve runs its rounds in pairs (set A and set B), and its last pair holds round 42 alone in set A.
+At three lanes the last round holds bins 126 and 127 in lanes 0 and 1. Lane 2 would take bin 128, so it takes no term in that round, and no dictionary read, denominator result, reciprocal operand, bin write or bin count follows from it. The round keeps its cycles, so the schedule does not change. The solve runs its rounds in pairs (set A and set B), and its last pair holds round 42 alone in set A.
 
 Lane
 ----
@@ -233,7 +233,7 @@ The planned size of each part is the one measured in the synthesis of the releas
      - 41,050
      - +66%
 
-The estimate assumed about one cell for each register bit. The only flop that the design may use (DFFHQNx1) has an inverted output and no enable, and synthesis keeps every register in its written polarity, so that the netlist can be checked register by register against the RTL. 6,066 registers therefore drive a restoring inverter, and inverters make up 10,744 cells, 16% of the total. A register with a load enable costs about three cells a bit (flop, multiplexer and inverter) and a plain pipeline copy about two. A register behind a clock gate costs about 1.1, which is why the snapshot ingest and the pivot registers stay under their estimates. Several units also hold datapath that the estimate did not budget. The parts more than a quarter over their estimates are explained below, and the cells of each unit are listed in the run record Measured size by unit.
+The estimate assumed about one cell for each register bit. The flops that the design may use (DFFHQNx1 and its larger sizes, and an asynchronous-reset flop in the reset synchronizers only) have an inverted output and no enable, and synthesis keeps every register in its written polarity, so that the netlist can be checked register by register against the RTL. 6,066 registers therefore drive a restoring inverter, and inverters make up 10,744 cells, 16% of the total. A register with a load enable costs about three cells a bit (flop, multiplexer and inverter) and a plain pipeline copy about two. A register behind a clock gate costs about 1.1, which is why the snapshot ingest and the pivot registers stay under their estimates. Several units also hold datapath that the estimate did not budget. The parts more than a quarter over their estimates are explained below, and the cells of each unit are listed in the run record Measured size by unit.
 
 * Lanes. A lane has 8,710 to 8,813 cells and 2,027 registers. Its store holds 40 entries at three lanes, 1,280 clock-gated bits in about 1,380 cells, which is 256 bits more than at four lanes. The products, accumulators and output registers hold the other 747 bits, and alone they take about as many cells as the estimate gave the whole lane. The lane array adds 1,135 cells of shared-operand and broadcast registers and operand selects, which the estimate did not list.
 * Scale unit and bin-power unit. The scale unit (4,754 cells) forms two 16 x 24 products, each from four registered partial products, carries a tag pipeline, and rounds and saturates two 40-bit values. The bin-power unit (4,437 cells) holds two 36-bit numerator totals a lane with load enables, a 40-bit normalizer, two squarers and the exponent tracking, and delays the reciprocal, bin and offset of each amplitude by three stages while the numerator is normalized.
