@@ -156,7 +156,7 @@ VIEWS = $(B)/views
 VIEW_WORK = $(B)/views_work
 VIEW_NAMES = .gds .lef .v .spef _slow.lib _typical.lib _fast.lib
 VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN_NAME),$(VIEW_NAMES)) $(addprefix $(VIEWS)/,$(notdir $(SDC_FILE) $(SHIFT_SDC_FILE))) \
-    $(VIEWS)/accumulator_paths.txt $(VIEWS)/accumulator_paths_detail.txt
+    $(VIEWS)/accumulator_paths.txt $(VIEWS)/accumulator_paths_detail.txt $(VIEWS)/port_budgets.txt
 VIEW_CHECKS = $(VIEW_WORK)/lef_readback.ok $(VIEW_WORK)/liberty_ports.ok
 SOURCE_COMMIT = $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git status --porcelain --untracked-files=no 2>/dev/null | grep -q . && echo -modified)
 TYPICAL_LIB_FILES = $(subst _SS_,_TT_,$(SLOW_LIB_FILES))
@@ -201,6 +201,13 @@ $(VIEWS)/$(DESIGN_NAME)_%.lib: $(B)/12_final.odb $(VIEW_WORK)/timing_views.sdc f
 	    || { rm -f $@; tail -n 20 $(LOG_DIR)/views_$*.log; echo "FLOW FAIL: views at $*, log in $(LOG_DIR)/views_$*.log"; exit 1; }
 
 # the accumulator report on the routed design with its parasitics
+# worst slack of each port group, at SS and FF on the routed parasitics
+$(VIEWS)/port_budgets.txt: $(B)/12_final.odb flow/port_budgets.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
+	@mkdir -p $(@D)
+	@env INPUT_DB=$(B)/12_final.odb SPEF=$(B)/12_final.spef PORT_REPORT=$@ $(SCENES) $(PNR) flow/port_budgets.tcl \
+	    > $(LOG_DIR)/port_budgets.log 2>&1 \
+	    || { rm -f $@; tail -n 20 $(LOG_DIR)/port_budgets.log; echo "FLOW FAIL: port budgets, log in $(LOG_DIR)/port_budgets.log"; exit 1; }
+
 $(VIEWS)/accumulator_paths.txt: $(B)/12_final.odb checks/accumulator_paths.tcl $(SDC_FILE)
 	@mkdir -p $(@D) $(VIEW_WORK)
 	@echo "views accumulator report"
