@@ -36,6 +36,11 @@ model = ["models/fakeregfile_128x64.v"]
 patch = "tests/faults/lane_bank_parity.patch"
 fails = "bench"
 
+# lane 2 taking bin 128 in the last solve round, which wraps to bin 0 (design review S7), must fail the bench
+[[fault]]
+patch = "tests/faults/last_round_bin.patch"
+fails = "bench"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
