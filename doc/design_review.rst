@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, a second reading added five cases (S1 to S5), and the change from four lanes to three was reviewed in the same way (S6 to S11). Rows that record a worked case which holds have no severity. Each finding below has the case that fails under the original plan, its severity, the fix now in the specification (for S7 to S9, the fix that the specification and RTL must take before the lane count changes), and the test or run that covers it. Model tests are in the reference model's test suite and ran with every case passing. Bench runs read the case folders of the same name and are marked planned until the testbench runs them. Rows marked as run at commit 7cecf4e passed in the full sign-off run of the routed design, which ran the bench, its coverage, gate-level simulation and mutants.
+The plan was reviewed against the requirements before design work started, a second reading added five cases (S1 to S5), and the change from four lanes to three was reviewed in the same way (S6 to S11). Rows that record a worked case which holds have no severity. Each finding below has the case that fails under the original plan, its severity, the fix now in the specification (for S7 to S9, the fix that the specification and RTL took with the lane count change), and the test or run that covers it. Model tests are in the reference model's test suite and ran with every case passing. Bench runs read the case folders of the same name and are marked planned until the testbench runs them. Rows marked as run at commit 7cecf4e passed in the full sign-off run of the routed design, which ran the bench, its coverage, gate-level simulation and mutants.
 
 .. list-table::
    :header-rows: 1
@@ -90,29 +90,29 @@ The plan was reviewed against the requirements before design work started, a sec
      - Three-lane schedule worked by phase. The initial power takes 43 rounds of 16 terms and 8 cycles of drain (696, outside the iteration). The covariance takes 46 groups of 128 bins (5,888). The factor takes 15 chains of 6 + 30 + 3 + 4 = 43 cycles and 55 for the last pivot and the quotients (700), and its busiest column (j = 7, 72 terms) needs 24 cycles of three lanes. The solve takes 21 pairs of rounds of 304 cycles and a last round of 152 alone, with 4 idle cycles in the first pair and 3 in the last round (rows 3 and 4 of a single bin wait for their predecessors once the two pending numerators have filled rows 1 and 2), so 6,543. With 10 for the exponent and 8 + 46 + 10 for the phase changes an iteration takes 13,205 cycles against 14,000, which matches the model and keeps 795 cycles (5.7%) in hand.
      - none
      - None needed. The broadcast of one factor entry to every lane and the bank alternation of the covariance do not depend on the lane count.
-     - model schedule test (run, 13,205 at three lanes), workload iteration_cycles at three lanes (planned)
+     - model schedule test (run, 13,205 at three lanes), workload iteration_cycles at three lanes (run, 13,187 cycles in the full sign-off run at three lanes)
    * - S7
      - At three lanes round 42 of the initial power and of the solve gives lane 2 bin 3 x 42 + 2 = 128. Its dictionary address 4 (128 / 2) + g = 256 + g wraps to word g of bin 0 in 8 bits and its bin address wraps to 0 in 7 bits, so the lane recomputes bin 0 and the bin-power unit writes it and counts it a second time. With bin 0 eight exponent steps above the other 127 bins, SUML becomes 639 instead of 383, bexp and e_R rise by one, and every covariance entry of the next iteration is rounded one bit coarser than in the model.
      - high
      - The specification states that a lane whose bin would be 128 or more reads no dictionary word and gives no capture, denominator, reciprocal operand, bin write or count. Its cycles are still spent, so the schedule is unchanged.
-     - bench case with bin 0 dominant at three lanes (planned), simulation assertion of exactly 128 bin writes and 128 counted bins a pass (planned), bit-exact comparison of every bin (planned at three lanes)
+     - bit-exact comparison of every bin at three lanes (run, passes in the full sign-off run at three lanes), and the sign-off fault last_round_bin, which gives lane 2 bin 128 again and fails 10 of the 12 bench runs (run). The bench case with bin 0 dominant and the assertion of 128 bin writes a pass were not written.
    * - S8
      - At four lanes bin 4m + l lies in bank l mod 2 in every round, so each lane reads one bank and both banks take the same address ({round, half, word}). At three lanes bin 3m + l lies in bank (m + l) mod 2. In round 0 u_dict0 serves bins 0 and 2 (addresses g and 4 + g) and u_dict1 bin 1, and in round 1 lane 0 needs bin 3 from u_dict1. Wiring that follows lane parity gives lane 0 bin 4 in round 1 instead of bin 3.
      - medium
      - Each lane takes its dictionary word through a bank select that alternates every round, and each bank gets its own address and read sequence. The bank with two bins reads 8 words in the 16 cycles of a round, as at four lanes, so no cycle is lost.
-     - simulation assertion of one access a cycle per macro (planned), bit-exact comparison of every bin at three lanes (planned)
+     - macro port check of one access a cycle per macro (run, tests/unit/port_check.sh), bit-exact comparison of every bin at three lanes (run), and the sign-off fault lane_bank_parity, which wires lanes to banks by lane parity again and must fail the bench
    * - S9
      - The factor keeps G16_i0 to G16_i(i-1) of row i in the store of the lane that owns the row, 120 entries in all. At four lanes rows l, 7 - l, 8 + l and 15 - l give each lane exactly 30 entries, within the 32 that the solve's two substitution vectors need. At three lanes 120 entries leave at least one lane with 40, so a 32-entry store with a 5-bit index overwrites entries of its own rows under any fixed row split. A lane also owns 6 or more rows, which a 2-bit round index within a column cannot count.
      - medium
      - Each store grows to 40 entries with a 6-bit index and a row split of 40 entries a lane, for example rows {0, 11, 14, 15}, {5, 10, 12, 13} and {1, 2, 3, 4, 6, 7, 8, 9}, with a 3-bit round index. That split needs at most 36 lane terms in a column (lane 0 in column 11) against the 43-cycle chain, and the model's schedule is to check the split chosen.
-     - model schedule check of the row split (planned), bit-exact comparison of every bin at three lanes (planned)
+     - bit-exact comparison of every bin at three lanes (run). The row split is generated from the model by rtl/lane_tables.py, and the measured iteration (13,187 cycles) stays within the model's schedule; no separate model check of the split was written.
    * - S10
      - Three-lane group table as the model builds it. Its 46 groups (44 of three entries, and two of two with row 0 and columns 12 and 3, row 5 and columns 5 and 7) cover each of the 136 entries with i >= c exactly once, and no group spans more than two dictionary words. Every bin therefore needs at most two reads of its own bank, and because 128 is even the banks keep alternating across group boundaries. The table holds.
      - none
      - None needed. The specification's four-lane table is replaced by this one, and lane 2 of the two short groups writes nothing.
-     - model group-table check (run, independently recounted), simulation assertion of one access a cycle per macro (planned)
+     - model group-table check (run, independently recounted), macro port check of one access a cycle per macro (run)
    * - S11
      - Three-lane floorplan worked at 90% of the four-lane cell area (10,440 um2) and the 4,093 um2 of macros. The outline rule gives 27,420 um2 at 53%, a 196.560 x 140.400 um core (52.7% full) and a 200.880 x 144.720 um die of 29,071 um2, within 31,745. The lanes keep 46.0 and 45.6 um between each dictionary bank and the register files (50.7 and 50.4 um at four lanes) and 56.4 um of rows below the banks (62.9 um), and 8.5 um remain between u_dict1 and the bin banks. The 147 west pins lie 0.93 um apart, the 83 east pins 1.06 um apart above the bin banks, and the 48 register-port inputs 0.44 um apart on the south edge, which is 0.89 um on each layer against track pitches of 0.048 um (M5) and 0.064 um (M7). The floorplan holds.
      - none
      - None needed.
-     - floorplan check and flow through global placement at the three-lane outline (planned)
+     - floorplan check and the flow to GDS at the frozen three-lane outline (run). The frozen outline is a 199.584 x 142.560 um core and a 203.904 x 146.880 um die of 29,949 um2, from the synthesized 10,579.7 um2 of cells rather than the 90% estimate.
