@@ -130,11 +130,26 @@ dict for {chain flops} $members {
         lappend groups $group
     }
 
-    # a chain never ends on the first stage of a synchronizer
-    set last [lindex $groups end]
-    if {[first_stage [lindex $last end]] && [llength $last] > 1} {
-        lset groups end [concat [lrange $last 0 end-2] [lindex $last end] [lindex $last end-1]]
+    # no leaf ends on the first stage of a synchronizer, because the lock-up latch or the scan output after it
+    # would be a second load on that stage outside the scan multiplexer; a leaf of that stage alone joins the next
+    set checked {}
+    set carry {}
+    foreach group $groups {
+        set group [concat $carry $group]
+        set carry {}
+        if {[first_stage [lindex $group end]]} {
+            set plain [lindex [lmap inst $group { expr {[first_stage $inst] ? [continue] : $inst} }] end]
+            if {$plain ne ""} {
+                set index [lsearch -exact $group $plain]
+                set group [concat [lreplace $group $index $index] [list $plain]]
+            } elseif {$group ne [lindex $groups end]} {
+                set carry $group
+                continue
+            }
+        }
+        lappend checked $group
     }
+    set groups $checked
 
     # stitch; between leaves, a latch open while the clock is low holds the last flop of one leaf until the
     # falling edge, which gives the first flop of the next half a period of hold whatever the skew between them
