@@ -28,11 +28,11 @@ def spec_tables():
     return tables
 
 
-def spec_table(first_heading):
-    for table in spec_tables():
-        if table and table[0][0] == first_heading:
-            return table[1:]
-    raise AssertionError(f"no table headed {first_heading}")
+def spec_table(first_heading, index=0):
+    found = [table[1:] for table in spec_tables() if table and table[0][0] == first_heading]
+    if len(found) <= index:
+        raise AssertionError(f"no table {index} headed {first_heading}")
+    return found[index]
 
 
 def expand(field):
@@ -61,17 +61,19 @@ def test_group_check_finds_faults():
     assert any("in groups" in p for p in problems)
 
 
-def test_group_table_matches_specification():
+# the document gives the three-lane table first, then the four-lane one; a group's columns may stand in another order
+@pytest.mark.parametrize("index,lanes", [(0, 3), (1, 4)])
+def test_group_table_matches_specification(index, lanes):
     expected = []
-    for group, row, columns, _, orientation in spec_table("Group"):
+    for group, row, columns, _, orientation in spec_table("Group", index):
         groups, rows = expand(group), expand(row)
         for g, r in zip(groups, rows):
             cols = [int(c) for c in columns.split(", ")]
             marks = "".join("d" if c == r else ("l" if r > c else "u") for c in cols)
             assert marks == orientation.replace(" ", "")
-            expected.append((g, r, tuple(cols)))
+            expected.append((g, r, tuple(sorted(cols))))
     expected.sort()
-    assert [(g, r, c) for g, (r, c) in enumerate(model.group_table(4))] == expected
+    assert [(g, r, tuple(sorted(c))) for g, (r, c) in enumerate(model.group_table(lanes))] == expected
 
 
 # rounding
