@@ -86,3 +86,43 @@ Each run that decided something has a record in this folder. The table lists eve
      - 0
      - 83,018 placed
      - 13,866
+   * - three lanes at the re-frozen outline, flow only
+     - db2959b
+     - GDS
+     - +38.0
+     - 0
+     - +12.9
+     - 8 (global route)
+     - 0
+     - 68,234 synthesized
+     - 16,920 with the macros
+   * - three lanes, first full sign-off: crossings failed on a lock-up latch after a synchronizer's first stage
+     - 4f007f1
+     - GDS
+     - +25.5 (sign-off +25.6)
+     - 0
+     - +12.8 (sign-off +12.5)
+     - not kept
+     - 0
+     - 76,142 placed
+     - 12,720
+   * - three lanes, no leaf ends on a synchronizer's first stage, full sign-off passes (``signoff.csv``)
+     - 5313c34
+     - GDS
+     - +30.5 (sign-off +30.6)
+     - 0
+     - +12.8 (sign-off +12.8)
+     - 14 (global route)
+     - 0
+     - 76,247 placed
+     - 12,719
+   * - release 1.0 from a clean clone (``release_1.0.rst``)
+     - 5770378
+     - GDS
+     - see the record
+     - 0
+     - see the record
+     - 14 (global route)
+     - 0
+     - 76,247 placed
+     - 12,719
