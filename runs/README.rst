@@ -119,9 +119,9 @@ Each run that decided something has a record in this folder. The table lists eve
    * - release 1.0 from a clean clone (``release_1.0.rst``)
      - 5770378
      - GDS
-     - see the record
+     - +30.5 (sign-off +30.6)
      - 0
-     - see the record
+     - +12.8 (sign-off +12.8)
      - 14 (global route)
      - 0
      - 76,247 placed

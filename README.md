@@ -29,13 +29,13 @@ Release 1.0 is the RTL re-frozen at three lanes (runs/rtl_freeze.rst) and the fl
 | Accumulator feedback paths | every lane closes in one cycle, no exception | 6 registers of 48 bits, 1,176 paths each, worst +138.6 ps | views/accumulator_paths.txt, runs/accumulator_report.txt |
 | Power, workload at TT | | 57.0 mW, an estimate because the SRAM views are typical only | sign-off power check |
 | Router DRC, kit DRC, LVS | clean | clean | sign-off routing, drc and lvs checks |
-| Sign-off | SIGNOFF PASS | see runs/release_1.0.rst | runs/signoff_excerpt.txt |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks passed; lock, faults and record among them | runs/release_1.0.rst, runs/signoff_excerpt.txt |
 
 Paths that touch the SRAMs are timed on their typical-only views, so their slack, the power and the timing models are estimates.
 
 ## Closed and open
 
-Closed: the lane count is a parameter set once at the top, three and four lanes build and pass the bench, and three lanes were chosen by the sizing rule (runs/sizing.rst). Registers that served no function were removed (runs/register_trim.rst). The measured size per unit is now the specification's plan (runs/unit_size.rst). The outline was frozen again for three lanes. The scan chains are ordered by clock-tree leaf with lock-up latches, which took the hold buffers from 9,296 to about 2,200 (runs/hold_buffers.rst), and the flow's final stage now predicts sign-off to about 1 ps (runs/flow_vs_signoff.rst). The hand-off views, the per-lane accumulator report and the integration notes (doc/integration.rst) are built by `make views`. The full sign-off run passes in both modes with every own check passing.
+Closed: the lane count is a parameter set once at the top, three and four lanes build and pass the bench, and three lanes were chosen by the sizing rule (runs/sizing.rst). Registers that served no function were removed (runs/register_trim.rst). The measured size per unit is now the specification's plan (runs/unit_size.rst). The outline was frozen again for three lanes. The scan chains are ordered by clock-tree leaf with lock-up latches, which took the hold buffers from 9,296 to about 2,200 (runs/hold_buffers.rst), and the flow's final stage now predicts sign-off to about 1 ps (runs/flow_vs_signoff.rst). The hand-off views, the per-lane accumulator report and the integration notes (doc/integration.rst) are built by `make views`. The release run from a clean clone of commit 5770378 ended in SIGNOFF PASS with the release bars, in both modes, with every own check passing, and CI passed on the same commit.
 
 Open:
 
