@@ -97,8 +97,8 @@ value = "bench_iteration_cycles * bench_lanes"
 max = 42000
 
 # outline fixed at RTL freeze: the die of the 1.4:1 core that 53% utilization gives
-# (205.632 x 146.880 um core and 2.16 um on each side, for the RTL frozen at 7cecf4e);
-# a netlist re-frozen at another lane count gets its own outline, which must lie within this one
+# (199.584 x 142.560 um core and 2.16 um on each side, 29,949.4 um2, for the RTL re-frozen at three lanes);
+# a netlist frozen again later gets its own outline, which must lie within this one
 [[goal]]
 figure = "die_area_um2"
-max = 31745
+max = 29950
