@@ -10,3 +10,8 @@ SYNTH_RUN = env SYNTH_RESULTS=$(B)/synth SYNTH_TOP=$(DESIGN_NAME) SYNTH_RTL="$(R
 
 # the same synthesis with each module's cells named by their instance path, for the size of each unit
 UNIT_SIZE_RUN = $(subst $(SYNTH_SCRIPT),tools/unit_size.tcl,$(subst SYNTH_RESULTS=$(B)/synth,SYNTH_RESULTS=$(B)/unit_size,$(SYNTH_RUN)))
+
+# register polarity under the register policy of the flow, and the equivalence checker's pairing of a complement
+.PHONY: polarity-probe
+polarity-probe:
+	tools/polarity_probe.sh $(B)/polarity
