@@ -4,6 +4,19 @@ doa_engine is an iterative adaptive angle-of-arrival engine for the ASAP7 kit. I
 
 ![layout](doc/layout.png)
 
+## Releases
+
+Release 1.0 is the signed-off release: tag v1.0 (commit ba33bc8), whose signed-off content is commit 5770378. It
+rebuilds and signs off from a clean clone with
+
+    git clone REPOSITORY doa_engine && cd doa_engine && git checkout v1.0
+    ln -s /path/to/empty/folder build
+    make SIGNOFF_ARGS=--release signoff
+
+Main holds the work towards release 1.1, which recovers area and power at the same function (clock gating grouped
+by enable, registers that store the complement where their readers want it, two removed registers, and fixes to
+the timing models and to routing congestion). It is not signed off yet, and every figure below is release 1.0's.
+
 ## Targets and measured results
 
 Release 1.0 is the RTL re-frozen at three lanes (runs/rtl_freeze.rst) and the flow at commit 5770378. The figures come from the release run, `make signoff SIGNOFF_ARGS=--release` on a clean clone of that commit with build linked to an empty folder (runs/release_1.0.rst), except where a row names another source. Timing is in the func mode with 5% derate and the clock uncertainty unless a row says shift.
