@@ -241,15 +241,19 @@ lef-readback-fails: $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).gds
 	@grep -v '^ok' $(VIEW_WORK)/lef_faulty.log | head -n 20
 
 # the timing models' port arcs against the port budgets
-LIBERTY_PORTS = python3 checks/liberty_ports.py --limits signoff/$(DESIGN_NAME).limits.toml --sdc $(SDC_FILE)
-$(VIEW_WORK)/liberty_ports.ok: $(foreach corner,slow typical fast,$(VIEWS)/$(DESIGN_NAME)_$(corner).lib) checks/liberty_ports.py
+LIBERTY_PORTS = python3 checks/liberty_ports.py --limits signoff/$(DESIGN_NAME).limits.toml --sdc $(SDC_FILE) \
+    --routed $(VIEWS)/port_budgets.txt
+$(VIEW_WORK)/liberty_ports.ok: $(foreach corner,slow typical fast,$(VIEWS)/$(DESIGN_NAME)_$(corner).lib) $(VIEWS)/port_budgets.txt \
+    checks/liberty_ports.py
 	@$(LIBERTY_PORTS) $(foreach corner,slow typical fast,--lib $(VIEWS)/$(DESIGN_NAME)_$(corner).lib --arrivals $(VIEW_WORK)/arrivals_$(corner).txt) \
 	    > $(VIEW_WORK)/liberty_ports.log 2>&1 || { cat $(VIEW_WORK)/liberty_ports.log; rm -f $@; exit 1; }
 	@cat $(VIEW_WORK)/liberty_ports.log
 	@tail -n 1 $(VIEW_WORK)/liberty_ports.log > $@
 
-# the same on a copy of the slow model with m_axis_tready's checks and irq's clock-to-output delays made 900 ps longer
-liberty-ports-fails: $(VIEWS)/$(DESIGN_NAME)_slow.lib
+# the same on a copy of the slow model with m_axis_tready's checks and irq's clock-to-output delays made 900 ps longer,
+# which has to miss both budgets, and on one with m_axis_tready's setup checks 5 ps shorter, which has to read more
+# optimistic than the routed design
+liberty-ports-fails: $(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/port_budgets.txt
 	@sed -f tests/cases/check_faults/liberty_ports.sed $< > $(VIEW_WORK)/faulty_slow.lib
 	@if $(LIBERTY_PORTS) --lib $(VIEW_WORK)/faulty_slow.lib --arrivals $(VIEW_WORK)/arrivals_slow.txt > $(VIEW_WORK)/liberty_faulty.log 2>&1; then \
 	    cat $(VIEW_WORK)/liberty_faulty.log; echo "CHECK FAIL: the port check passed a faulty model"; exit 1; fi
@@ -257,6 +261,13 @@ liberty-ports-fails: $(VIEWS)/$(DESIGN_NAME)_slow.lib
 	    grep -q "$$miss" $(VIEW_WORK)/liberty_faulty.log || { cat $(VIEW_WORK)/liberty_faulty.log; echo "CHECK FAIL: the port check missed: $$miss"; exit 1; }; done
 	@echo "the port check fails as it should on $(VIEW_WORK)/faulty_slow.lib:"
 	@grep -E 'over its budget|FAIL' $(VIEW_WORK)/liberty_faulty.log
+	@awk -f tests/cases/check_faults/liberty_optimism.awk $< > $(VIEW_WORK)/optimistic_slow.lib
+	@if $(LIBERTY_PORTS) --lib $(VIEW_WORK)/optimistic_slow.lib --arrivals $(VIEW_WORK)/arrivals_slow.txt > $(VIEW_WORK)/liberty_optimistic.log 2>&1; then \
+	    cat $(VIEW_WORK)/liberty_optimistic.log; echo "CHECK FAIL: the port check passed a model more optimistic than the routed design"; exit 1; fi
+	@grep -q 'm_axis_\* in: setup margin .* more optimistic' $(VIEW_WORK)/liberty_optimistic.log \
+	    || { cat $(VIEW_WORK)/liberty_optimistic.log; echo "CHECK FAIL: the port check missed: m_axis_tready's setup more optimistic"; exit 1; }
+	@echo "the port check fails as it should on $(VIEW_WORK)/optimistic_slow.lib:"
+	@grep -E '^m_axis_\* +in +setup|more optimistic|FAIL' $(VIEW_WORK)/liberty_optimistic.log
 
 # the picture in doc/ comes from here: make picture, then copy it
 picture: $(B)/layout.png

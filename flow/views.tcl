@@ -74,9 +74,67 @@ set file [open $::env(VIEW_LIB) w]
 puts -nonewline $file [join $scaled \n]
 close $file
 
-# the port budgets count from these arrivals, which the check of the model's arcs needs
+# clock arrivals for the port check: the mean at the registers, and the means of their early and of their late
+# arrivals at transitions of 0 to 40 ps on the clock pin; clock gates are no sinks, as for the mean
+proc register_arrivals {clock} {
+    set count 0
+    set early 0.0
+    set late 0.0
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set outputs [get_pins -of_objects [$pin instance] -filter "direction == output"]
+        if {1 in [lmap output $outputs { sta::is_clock $output }]} continue
+        incr count
+        set early [expr {$early + [get_property $pin arrival_min_rise]}]
+        set late [expr {$late + [get_property $pin arrival_max_rise]}]
+    }
+    return [list [expr {$early / $count}] [expr {$late / $count}]]
+}
+
+set clocks {clk reg_clk}
 set file [open $::env(VIEW_ARRIVALS) w]
-foreach clock {clk reg_clk} {
-    puts $file "$clock [format %.2f [mean_clock_arrival $clock]]"
+foreach clock $clocks {
+    puts $file [format "mean %s %.2f" $clock [mean_clock_arrival $clock]]
+}
+foreach transition {0 10 20 30 40} {
+    set_input_transition $transition [get_ports $clocks]
+    foreach clock $clocks {
+        puts $file [format "clock %s %g %.2f %.2f" $clock $transition {*}[register_arrivals $clock]]
+    }
+}
+
+# The routed run drives every input with the constraints' driving cell, which these views leave out. The check
+# compares the model with the routed design under the same drivers, so their delay and transition at each data
+# input, and the transition and register arrivals behind them at each clock pin, are written too.
+proc load_arrivals {port} {
+    set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    set early [lmap pin $loads { list [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall] }]
+    set late [lmap pin $loads { list [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall] }]
+    return [list [tcl::mathfunc::min {*}[concat {*}$early]] [tcl::mathfunc::max {*}[concat {*}$late]]]
+}
+set file_sdc [open $::env(SDC_FILE)]
+regexp -line {^set_driving_cell\s+(-lib_cell\s+\S+\s+-pin\s+\S+)} [read $file_sdc] -> driver
+close $file_sdc
+set_input_transition 0 [get_ports $clocks]
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+    lassign [load_arrivals $port] early late
+    # resets and scan inputs have no early arrival
+    if {[string is double -strict $early] && abs($early) < 1e6 && abs($late) < 1e6} {
+        lappend inputs $port $early $late
+    }
+}
+set_driving_cell {*}$driver [all_inputs -no_clocks]
+foreach {port early late} $inputs {
+    lassign [load_arrivals $port] driven_early driven_late
+    set slew_early [expr {min([get_property $port slew_min_rise], [get_property $port slew_min_fall])}]
+    set slew_late [expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])}]
+    puts $file [format "input %s %.2f %.2f %.2f %.2f" [get_full_name $port] [expr {$driven_early - $early}] \
+        [expr {$driven_late - $late}] $slew_early $slew_late]
+}
+set_driving_cell {*}$driver [get_ports $clocks]
+foreach clock $clocks {
+    set port [get_ports $clock]
+    puts $file [format "driven %s %.2f %.2f %.2f %.2f" $clock [get_property $port slew_min_rise] \
+        [get_property $port slew_max_rise] {*}[register_arrivals $clock]]
 }
 close $file
