@@ -7,7 +7,7 @@ foreach scene {func_slow func_fast} {
 
 # The constraints are read again, now on the routed parasitics, so that the register that the port budgets count
 # from is the one nearest the mean arrival on these wires, as in sign-off. Chosen before the parasitics, it was an
-# SRAM clock pin whose early arrival lay 6 ps after that of the registers at the mean at SS.
+# SRAM clock pin whose early arrival lay 4 ps after the mean early arrival of the registers at SS.
 read_sdc -mode func $::env(SDC_FILE)
 
 # worst slack of each port group against its budget, setup at SS and hold at FF
