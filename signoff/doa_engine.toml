@@ -41,6 +41,11 @@ fails = "bench"
 patch = "tests/faults/last_round_bin.patch"
 fails = "bench"
 
+# the solve without its three guards against bin 128, the full form of design review S7, must fail the bench
+[[fault]]
+patch = "tests/unit/solve_bin128.patch"
+fails = "bench"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
