@@ -97,7 +97,7 @@ The changes planned for release 1.1 (clock gates by load condition, gated macro 
      - At three lanes round 42 of the initial power and of the solve gives lane 2 bin 3 x 42 + 2 = 128. Its dictionary address 4 (128 / 2) + g = 256 + g wraps to word g of bin 0 in 8 bits and its bin address wraps to 0 in 7 bits, so the lane recomputes bin 0 and the bin-power unit writes it and counts it a second time. With bin 0 eight exponent steps above the other 127 bins, SUML becomes 639 instead of 383, bexp and e_R rise by one, and every covariance entry of the next iteration is rounded one bit coarser than in the model.
      - high
      - The specification states that a lane whose bin would be 128 or more reads no dictionary word and gives no capture, denominator, reciprocal operand, bin write or count. Its cycles are still spent, so the schedule is unchanged.
-     - bit-exact comparison of every bin at three lanes (run, passes in the full sign-off run at three lanes), and the sign-off fault last_round_bin, which gives lane 2 bin 128 again and fails 10 of the 12 bench runs (run). The bench case with bin 0 dominant and the assertion of 128 bin writes a pass were not written.
+     - bit-exact comparison of every bin at three lanes (run, passes in the full sign-off run at three lanes), and the sign-off fault last_round_bin, which gives lane 2 bin 128 again and fails 10 of the 12 bench runs (run), although only through the bin-power unit's assertion, since the solve's dictionary read and the denominator unit still refuse bin 128 and every result stays bit-exact. The case bin0_dominant and the bin write check (tests/unit/bin_write_check.sh, run in CI) require every power and solve pass to write bins 0 to 127 exactly once into one bank, in all cases at three and four lanes (run, passes). The sign-off fault solve_bin128 removes all three guards against bin 128, and fails both the bin write check and the bench, whose results then differ in 10 of the 11 cases with a solve (run).
    * - S8
      - At four lanes bin 4m + l lies in bank l mod 2 in every round, so each lane reads one bank and both banks take the same address ({round, half, word}). At three lanes bin 3m + l lies in bank (m + l) mod 2. In round 0 u_dict0 serves bins 0 and 2 (addresses g and 4 + g) and u_dict1 bin 1, and in round 1 lane 0 needs bin 3 from u_dict1. Wiring that follows lane parity gives lane 0 bin 4 in round 1 instead of bin 3.
      - medium
