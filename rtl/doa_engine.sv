@@ -303,59 +303,65 @@ module doa_engine (
 
   // memories
   sram_1rw_256x128 u_dict0 (
-    .clk   (clk),
-    .ce    (dict0_ce),
-    .we    (dict0_we),
-    .addr  (dict0_addr),
-    .wdata (dict0_wdata),
-    .rdata (dict0_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (dict0_ce),
+    .we      (dict0_we),
+    .addr    (dict0_addr),
+    .wdata   (dict0_wdata),
+    .rdata   (dict0_rdata)
   );
 
   sram_1rw_256x128 u_dict1 (
-    .clk   (clk),
-    .ce    (dict1_ce),
-    .we    (dict1_we),
-    .addr  (dict1_addr),
-    .wdata (dict1_wdata),
-    .rdata (dict1_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (dict1_ce),
+    .we      (dict1_we),
+    .addr    (dict1_addr),
+    .wdata   (dict1_wdata),
+    .rdata   (dict1_rdata)
   );
 
   sram_1rw_128x64 u_bin0 (
-    .clk   (clk),
-    .ce    (bin0_ce),
-    .we    (bin0_we),
-    .addr  (bin0_addr),
-    .wdata (bin0_wdata),
-    .rdata (bin0_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bin0_ce),
+    .we      (bin0_we),
+    .addr    (bin0_addr),
+    .wdata   (bin0_wdata),
+    .rdata   (bin0_rdata)
   );
 
   sram_1rw_128x64 u_bin1 (
-    .clk   (clk),
-    .ce    (bin1_ce),
-    .we    (bin1_we),
-    .addr  (bin1_addr),
-    .wdata (bin1_wdata),
-    .rdata (bin1_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bin1_ce),
+    .we      (bin1_we),
+    .addr    (bin1_addr),
+    .wdata   (bin1_wdata),
+    .rdata   (bin1_rdata)
   );
 
   rf_1r1w_128x64 u_cov (
-    .clk   (clk),
-    .we    (cov_we),
-    .waddr (cov_waddr),
-    .wdata (cov_wdata),
-    .re    (cov_re),
-    .raddr (cov_raddr),
-    .rdata (cov_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .we      (cov_we),
+    .waddr   (cov_waddr),
+    .wdata   (cov_wdata),
+    .re      (cov_re),
+    .raddr   (cov_raddr),
+    .rdata   (cov_rdata)
   );
 
   rf_1r1w_128x64 u_fac (
-    .clk   (clk),
-    .we    (fac_we),
-    .waddr (fac_waddr),
-    .wdata (fac_wdata),
-    .re    (fac_re),
-    .raddr (fac_raddr),
-    .rdata (fac_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .we      (fac_we),
+    .waddr   (fac_waddr),
+    .wdata   (fac_wdata),
+    .re      (fac_re),
+    .raddr   (fac_raddr),
+    .rdata   (fac_rdata)
   );
 
 endmodule

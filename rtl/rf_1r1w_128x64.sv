@@ -1,5 +1,6 @@
 module rf_1r1w_128x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        we,
   input  logic [6:0]  waddr,
   input  logic [63:0] wdata,
@@ -9,15 +10,25 @@ module rf_1r1w_128x64 (
 );
 
   logic [63:0] macro_rdata;
+  logic        macro_clk;
   logic        read_q;
+  logic        read_clk;
+
+  // both macro clocks see an edge only on a read or a write
+  clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (we | re),
+    .test_enable (scan_en),
+    .gclk        (macro_clk)
+  );
 
   fakeregfile_128x64 u_macro (
-    .wclk      (clk),
+    .wclk      (macro_clk),
     .wen_in    (we),
     .waddr_in  (waddr),
     .wdata_in  (wdata),
     .wmask_in  ({64{1'b1}}),
-    .rclk      (clk),
+    .rclk      (macro_clk),
     .ren_in    (re),
     .raddr_in  (raddr),
     .rdata_out (macro_rdata)
@@ -28,10 +39,15 @@ module rf_1r1w_128x64 (
     read_q <= re;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_q) begin
-      rdata <= macro_rdata;
-    end
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_q),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata <= macro_rdata;
   end
 
 endmodule

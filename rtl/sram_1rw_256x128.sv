@@ -1,5 +1,6 @@
 module sram_1rw_256x128 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -8,10 +9,20 @@ module sram_1rw_256x128 (
 );
 
   logic [127:0] macro_rdata;
+  logic         macro_clk;
   logic         read_q;
+  logic         read_clk;
+
+  // the macro sees an edge only when it is accessed
+  clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gclk        (macro_clk)
+  );
 
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
@@ -24,10 +35,15 @@ module sram_1rw_256x128 (
     read_q <= ce & ~we;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_q) begin
-      rdata <= macro_rdata;
-    end
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_q),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata <= macro_rdata;
   end
 
 endmodule
