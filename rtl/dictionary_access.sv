@@ -1,6 +1,7 @@
 module dictionary_access (
   input  logic         clk,
   input  logic         rst_sync_n,
+  input  logic         scan_en,
   input  logic         cfg_dict_lock,
   input  logic         engine_busy,
   input  logic         dict_req,
@@ -67,12 +68,21 @@ module dictionary_access (
   assign magnitude_im = dict_wdata[31] ? 16'(-dict_wdata[31:16]) : dict_wdata[31:16];
   assign magnitude = (magnitude_re > magnitude_im) ? magnitude_re : magnitude_im;
 
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+  // the gate opens on every accepted write, and the compare stays in the data
+  // path so that the enable comes from registers through few gates
+  logic peak_clk;
+
+  clock_gate u_peak_gate (
+    .clk         (clk),
+    .enable      (~rst_sync_n | lock_rise | (accept & dict_we)),
+    .test_enable (scan_en),
+    .gclk        (peak_clk)
+  );
+
+  always_ff @(posedge peak_clk) begin
+    if (!rst_sync_n || lock_rise) begin
       dict_peak <= 16'd0;
-    end else if (lock_rise) begin
-      dict_peak <= 16'd0;
-    end else if (accept && dict_we && magnitude > dict_peak) begin
+    end else if (magnitude > dict_peak) begin
       dict_peak <= magnitude;
     end
   end
@@ -80,14 +90,18 @@ module dictionary_access (
   // staging register, one channel of a word per write
   logic [95:0] staging_q;
 
-  always_ff @(posedge clk) begin
-    if (accept && dict_we) begin
-      case (channel[1:0])
-        2'd0: staging_q[31:0] <= dict_wdata;
-        2'd1: staging_q[63:32] <= dict_wdata;
-        2'd2: staging_q[95:64] <= dict_wdata;
-        default: ;
-      endcase
+  for (genvar c = 0; c < 3; c++) begin : g_staging
+    logic staging_clk;
+
+    clock_gate u_staging_gate (
+      .clk         (clk),
+      .enable      (accept & dict_we & (channel[1:0] == 2'(c))),
+      .test_enable (scan_en),
+      .gclk        (staging_clk)
+    );
+
+    always_ff @(posedge staging_clk) begin
+      staging_q[32*c+:32] <= dict_wdata;
     end
   end
 
@@ -103,13 +117,21 @@ module dictionary_access (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      bank_we <= dict_we;
-      bank_select <= bin[0];
-      bank_addr <= {bin[6:1], channel[3:2]};
-      last_word_q <= dict_wdata;
-    end
+  // request registers, loaded on every accepted request
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gclk        (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    bank_we <= dict_we;
+    bank_select <= bin[0];
+    bank_addr <= {bin[6:1], channel[3:2]};
+    last_word_q <= dict_wdata;
   end
 
   assign bank_wdata = {last_word_q, staging_q};
@@ -128,11 +150,9 @@ module dictionary_access (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      lane_q <= channel[1:0];
-      read_bank_q <= bin[0];
-    end
+  always_ff @(posedge request_clk) begin
+    lane_q <= channel[1:0];
+    read_bank_q <= bin[0];
   end
 
   assign word = read_bank_q ? bank1_rdata : bank0_rdata;

@@ -99,6 +99,7 @@ module doa_engine (
   result_stream u_result (
     .clk           (clk),
     .rst_sync_n    (rst_sync_n),
+    .scan_en       (scan_en),
     .res_valid     (res_valid),
     .res_header    (res_header),
     .res_tag       (res_tag),
@@ -125,6 +126,7 @@ module doa_engine (
   reg_frontend u_reg_frontend (
     .reg_clk        (reg_clk),
     .reg_rst_sync_n (reg_rst_sync_n),
+    .scan_en        (scan_en),
     .reg_req        (reg_req),
     .reg_we         (reg_we),
     .reg_addr       (reg_addr),
@@ -166,6 +168,7 @@ module doa_engine (
     .clk                  (clk),
     .rst_sync_n           (rst_sync_n),
     .handshake_rst_sync_n (handshake_rst_sync_n),
+    .scan_en              (scan_en),
     .cross_req            (cross_req),
     .cross_we             (cross_we),
     .cross_addr           (cross_addr),

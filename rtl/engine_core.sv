@@ -129,6 +129,7 @@ module engine_core #(
   dictionary_access u_access (
     .clk           (clk),
     .rst_sync_n    (rst_sync_n),
+    .scan_en       (scan_en),
     .cfg_dict_lock (cfg_dict_lock),
     .engine_busy   (core_busy),
     .dict_req      (dict_req),

@@ -4,6 +4,7 @@ module reg_backend #(
   input  logic        clk,
   input  logic        rst_sync_n,
   input  logic        handshake_rst_sync_n,
+  input  logic        scan_en,
 
   input  logic        cross_req,
   input  logic        cross_we,
@@ -93,6 +94,7 @@ module reg_backend #(
   logic dict_hit;
   logic dict_done;
   logic dict_abandoned;
+  logic answer;
 
   assign capture = req_sync & ~captured_q & ~waiting_q & ~cross_ack & ~dict_outstanding_q & ~dict_req;
   assign execute = captured_q & rst_sync_n;
@@ -100,14 +102,22 @@ module reg_backend #(
   assign dict_hit = command_addr_q[13:11] == 3'b010;
   assign dict_done = waiting_q & dict_ack;
   assign dict_abandoned = waiting_q & ~dict_ack & ~rst_sync_n;
+  assign answer = (execute & ~dict_hit) | dict_done | dict_abandoned;
 
   // address and data cross here, qualified by the synchronized request
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      command_we_q <= cross_we;
-      command_addr_q <= cross_addr;
-      command_wdata_q <= cross_wdata;
-    end
+  logic command_clk;
+
+  clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gclk        (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    command_we_q <= cross_we;
+    command_addr_q <= cross_addr;
+    command_wdata_q <= cross_wdata;
   end
 
   // register file read
@@ -133,8 +143,6 @@ module reg_backend #(
       waiting_q <= 1'b0;
       dict_req <= 1'b0;
       cross_ack <= 1'b0;
-      cross_err <= 1'b0;
-      cross_rdata <= 32'd0;
     end else begin
       if (capture) begin
         captured_q <= 1'b1;
@@ -150,21 +158,37 @@ module reg_backend #(
 
       dict_req <= execute & dict_hit;
 
-      if (execute & ~dict_hit) begin
+      if (answer) begin
         cross_ack <= 1'b1;
-        cross_err <= ~register_hit;
-        cross_rdata <= read_value;
-      end else if (dict_done) begin
-        cross_ack <= 1'b1;
-        cross_err <= dict_err;
-        cross_rdata <= dict_rdata;
-      end else if (dict_abandoned) begin
-        cross_ack <= 1'b1;
-        cross_err <= 1'b1;
-        cross_rdata <= 32'd0;
       end else if (~req_sync) begin
         cross_ack <= 1'b0;
       end
+    end
+  end
+
+  // answer registers
+  logic answer_clk;
+
+  clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (answer | ~handshake_rst_sync_n),
+    .test_enable (scan_en),
+    .gclk        (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    if (!handshake_rst_sync_n) begin
+      cross_err <= 1'b0;
+      cross_rdata <= 32'd0;
+    end else if (execute & ~dict_hit) begin
+      cross_err <= ~register_hit;
+      cross_rdata <= read_value;
+    end else if (dict_done) begin
+      cross_err <= dict_err;
+      cross_rdata <= dict_rdata;
+    end else begin
+      cross_err <= 1'b1;
+      cross_rdata <= 32'd0;
     end
   end
 
@@ -197,17 +221,47 @@ module reg_backend #(
       ctrl_q <= 2'd0;
       irq_enable_q <= 4'd0;
       iterations_q <= 4'd4;
-      loading_q <= 16'h0040;
-      pivot_floor_q <= 16'h0004;
     end else if (write) begin
       case (command_addr_q)
         ADDR_CTRL:        ctrl_q <= command_wdata_q[1:0];
         ADDR_IRQ_ENABLE:  irq_enable_q <= command_wdata_q[11:8];
         ADDR_ITERATIONS:  iterations_q <= command_wdata_q[3:0];
-        ADDR_LOADING:     loading_q <= command_wdata_q[15:0];
-        ADDR_PIVOT_FLOOR: pivot_floor_q <= command_wdata_q[15:0];
         default:          ;
       endcase
+    end
+  end
+
+  // the two 16-bit settings, each under a clock gate that also opens in reset
+  logic loading_clk;
+  logic pivot_floor_clk;
+
+  clock_gate u_loading_gate (
+    .clk         (clk),
+    .enable      ((write & (command_addr_q == ADDR_LOADING)) | ~rst_sync_n),
+    .test_enable (scan_en),
+    .gclk        (loading_clk)
+  );
+
+  always_ff @(posedge loading_clk) begin
+    if (!rst_sync_n) begin
+      loading_q <= 16'h0040;
+    end else begin
+      loading_q <= command_wdata_q[15:0];
+    end
+  end
+
+  clock_gate u_pivot_floor_gate (
+    .clk         (clk),
+    .enable      ((write & (command_addr_q == ADDR_PIVOT_FLOOR)) | ~rst_sync_n),
+    .test_enable (scan_en),
+    .gclk        (pivot_floor_clk)
+  );
+
+  always_ff @(posedge pivot_floor_clk) begin
+    if (!rst_sync_n) begin
+      pivot_floor_q <= 16'h0004;
+    end else begin
+      pivot_floor_q <= command_wdata_q[15:0];
     end
   end
 
@@ -215,12 +269,28 @@ module reg_backend #(
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       sticky_q <= 4'd0;
-      cell_count_q <= 16'd0;
       irq <= 1'b0;
     end else begin
       sticky_q <= (sticky_q & ~clear) | events;
-      cell_count_q <= cell_count_q + {15'd0, evt_cell_done};
       irq <= |(sticky_q & irq_enable_q);
+    end
+  end
+
+  // cell counter
+  logic cell_count_clk;
+
+  clock_gate u_cell_count_gate (
+    .clk         (clk),
+    .enable      (evt_cell_done | ~rst_sync_n),
+    .test_enable (scan_en),
+    .gclk        (cell_count_clk)
+  );
+
+  always_ff @(posedge cell_count_clk) begin
+    if (!rst_sync_n) begin
+      cell_count_q <= 16'd0;
+    end else begin
+      cell_count_q <= cell_count_q + 16'd1;
     end
   end
 

@@ -1,6 +1,7 @@
 module reg_frontend (
   input  logic        reg_clk,
   input  logic        reg_rst_sync_n,
+  input  logic        scan_en,
 
   input  logic        reg_req,
   input  logic        reg_we,
@@ -64,8 +65,6 @@ module reg_frontend (
     if (!reg_rst_sync_n) begin
       cross_req <= 1'b0;
       reg_ack <= 1'b0;
-      reg_err <= 1'b0;
-      reg_rdata <= 32'd0;
     end else begin
       if (launch) begin
         cross_req <= 1'b1;
@@ -75,11 +74,29 @@ module reg_frontend (
 
       if (respond) begin
         reg_ack <= 1'b1;
-        reg_err <= cross_err;
-        reg_rdata <= cross_rdata;
       end else if (release_ack) begin
         reg_ack <= 1'b0;
       end
+    end
+  end
+
+  // response registers
+  logic response_clk;
+
+  clock_gate u_response_gate (
+    .clk         (reg_clk),
+    .enable      (respond | ~reg_rst_sync_n),
+    .test_enable (scan_en),
+    .gclk        (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (!reg_rst_sync_n) begin
+      reg_err <= 1'b0;
+      reg_rdata <= 32'd0;
+    end else begin
+      reg_err <= cross_err;
+      reg_rdata <= cross_rdata;
     end
   end
 

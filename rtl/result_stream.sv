@@ -1,6 +1,7 @@
 module result_stream (
   input  logic        clk,
   input  logic        rst_sync_n,
+  input  logic        scan_en,
 
   input  logic        res_valid,
   input  logic [63:0] res_header,
@@ -72,21 +73,57 @@ module result_stream (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // beat counters and tag, each under its own clock gate
+  logic fetch_load;
+  logic deliver_load;
+  logic fetch_clk;
+  logic deliver_clk;
+  logic tag_clk;
+
+  assign fetch_load = start | rewind | fetch;
+  assign deliver_load = start | push;
+
+  clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (fetch_load),
+    .test_enable (scan_en),
+    .gclk        (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
     if (start) begin
       fetch_beat_q <= 8'd0;
-      deliver_beat_q <= 8'd0;
-      tag_q <= res_tag;
+    end else if (rewind) begin
+      fetch_beat_q <= deliver_beat_q;
     end else begin
-      if (rewind) begin
-        fetch_beat_q <= deliver_beat_q;
-      end else if (fetch) begin
-        fetch_beat_q <= fetch_beat_q + 8'd1;
-      end
-      if (push) begin
-        deliver_beat_q <= deliver_beat_q + 8'd1;
-      end
+      fetch_beat_q <= fetch_beat_q + 8'd1;
     end
+  end
+
+  clock_gate u_deliver_gate (
+    .clk         (clk),
+    .enable      (deliver_load),
+    .test_enable (scan_en),
+    .gclk        (deliver_clk)
+  );
+
+  always_ff @(posedge deliver_clk) begin
+    if (start) begin
+      deliver_beat_q <= 8'd0;
+    end else begin
+      deliver_beat_q <= deliver_beat_q + 8'd1;
+    end
+  end
+
+  clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gclk        (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    tag_q <= res_tag;
   end
 
   // read pipeline
@@ -110,6 +147,7 @@ module result_stream (
   ) u_skid (
     .clk        (clk),
     .rst_sync_n (rst_sync_n),
+    .scan_en    (scan_en),
     .in_valid   (push),
     .in_ready   (skid_ready),
     .in_data    (beat),
