@@ -87,8 +87,10 @@ module dictionary_access (
     end
   end
 
-  // staging register, one channel of a word per write
-  logic [95:0] staging_q;
+  // Staging register, one channel of a word per write. It and the last word
+  // hold the complement of the write data, so that the banks' write data come
+  // straight from their inverted outputs.
+  logic [95:0] staging_q_n;
 
   for (genvar c = 0; c < 3; c++) begin : g_staging
     logic staging_clk;
@@ -101,13 +103,13 @@ module dictionary_access (
     );
 
     always_ff @(posedge staging_clk) begin
-      staging_q[32*c+:32] <= dict_wdata;
+      staging_q_n[32*c+:32] <= ~dict_wdata;
     end
   end
 
   // Bank access, one cycle after the request. The write word takes the
   // staging register as it stands, since no request can follow in that cycle.
-  logic [31:0] last_word_q;
+  logic [31:0] last_word_q_n;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -131,10 +133,10 @@ module dictionary_access (
     bank_we <= dict_we;
     bank_select <= bin[0];
     bank_addr <= {bin[6:1], channel[3:2]};
-    last_word_q <= dict_wdata;
+    last_word_q_n <= ~dict_wdata;
   end
 
-  assign bank_wdata = {last_word_q, staging_q};
+  assign bank_wdata = ~{last_word_q_n, staging_q_n};
 
   // answer: refusal and write at once, read when the data are back
   logic [2:0] read_wait_q;

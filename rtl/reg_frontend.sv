@@ -80,8 +80,10 @@ module reg_frontend (
     end
   end
 
-  // response registers
-  logic response_clk;
+  // response registers, the data as its complement so that the port takes
+  // the inverted outputs
+  logic        response_clk;
+  logic [31:0] reg_rdata_n;
 
   clock_gate u_response_gate (
     .clk         (reg_clk),
@@ -93,11 +95,13 @@ module reg_frontend (
   always_ff @(posedge response_clk) begin
     if (!reg_rst_sync_n) begin
       reg_err <= 1'b0;
-      reg_rdata <= 32'd0;
+      reg_rdata_n <= 32'hffffffff;
     end else begin
       reg_err <= cross_err;
-      reg_rdata <= cross_rdata;
+      reg_rdata_n <= ~cross_rdata;
     end
   end
+
+  assign reg_rdata = ~reg_rdata_n;
 
 endmodule

@@ -33,7 +33,7 @@ module result_stream (
   logic [7:0]  wait_number_q;
   logic        return_valid_q;
   logic [7:0]  return_number_q;
-  logic [15:0] tag_q;
+  logic [15:0] tag_q_n;
 
   logic        start;
   logic        in_order;
@@ -123,7 +123,7 @@ module result_stream (
   );
 
   always_ff @(posedge tag_clk) begin
-    tag_q <= res_tag;
+    tag_q_n <= ~res_tag;
   end
 
   // read pipeline
@@ -158,6 +158,6 @@ module result_stream (
 
   assign m_axis_tdata = beat_out[63:0];
   assign m_axis_tlast = beat_out[64];
-  assign m_axis_tuser = tag_q;
+  assign m_axis_tuser = ~tag_q_n;
 
 endmodule

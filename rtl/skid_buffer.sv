@@ -13,7 +13,8 @@ module skid_buffer #(
 );
 
   logic             skid_valid_q;
-  logic [WIDTH-1:0] skid_data_q;
+  logic [WIDTH-1:0] skid_data_q_n;
+  logic [WIDTH-1:0] out_data_n;
   logic             load_output;
   logic             load_skid;
   logic             output_clk;
@@ -38,7 +39,8 @@ module skid_buffer #(
     end
   end
 
-  // data registers
+  // Data registers, both holding the complement, so that out_data comes
+  // straight from the inverted outputs.
   clock_gate u_output_gate (
     .clk         (clk),
     .enable      (load_output),
@@ -47,8 +49,10 @@ module skid_buffer #(
   );
 
   always_ff @(posedge output_clk) begin
-    out_data <= skid_valid_q ? skid_data_q : in_data;
+    out_data_n <= skid_valid_q ? skid_data_q_n : ~in_data;
   end
+
+  assign out_data = ~out_data_n;
 
   clock_gate u_skid_gate (
     .clk         (clk),
@@ -58,7 +62,7 @@ module skid_buffer #(
   );
 
   always_ff @(posedge skid_clk) begin
-    skid_data_q <= in_data;
+    skid_data_q_n <= ~in_data;
   end
 
 endmodule

@@ -118,7 +118,9 @@ module snapshot_ingest (
     end
   end
 
-  // snapshot buffers, one clock gate per beat slot
+  // Snapshot buffers, one clock gate per beat slot. A slot stores the
+  // complement of its port register, so that each takes the port register's
+  // inverted output with no inverter between them.
   logic [511:0] buffer_data [2];
   logic [15:0]  buffer_tag [2];
 
@@ -126,7 +128,7 @@ module snapshot_ingest (
     for (genvar k = 0; k < 4; k++) begin : g_slot
       logic         slot_write;
       logic         slot_clk;
-      logic [127:0] slot_q;
+      logic [127:0] slot_q_n;
 
       assign slot_write = store & (write_buffer_q == b) & (beat_index_q == k);
 
@@ -138,20 +140,20 @@ module snapshot_ingest (
       );
 
       always_ff @(posedge slot_clk) begin
-        slot_q <= beat_data_q;
+        slot_q_n <= ~beat_data_q;
       end
 
-      assign buffer_data[b][128*k +: 128] = slot_q;
+      assign buffer_data[b][128*k +: 128] = ~slot_q_n;
 
       // the cell tag travels with the first beat
       if (k == 0) begin : g_tag
-        logic [15:0] tag_q;
+        logic [15:0] tag_q_n;
 
         always_ff @(posedge slot_clk) begin
-          tag_q <= beat_tag_q;
+          tag_q_n <= ~beat_tag_q;
         end
 
-        assign buffer_tag[b] = tag_q;
+        assign buffer_tag[b] = ~tag_q_n;
       end
     end
   end
