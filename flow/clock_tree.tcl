@@ -5,15 +5,20 @@ set block [ord::get_db_block]
 # the tree is routed on M4 and above; estimates take M5's values, not the platform's far higher default
 set_wire_rc -clock -layer M5
 
-# SRAM clock pins leave the clock net while the tree is built, or the builder gives them a macro tree of their own
+# the SRAMs' clock gates leave the clock net while the tree is built, or the builder gives them a tree of their own
 set clock_net [[$block findBTerm clk] getNet]
-set macro_clock_pins {}
+set macro_gates {}
 foreach term [$clock_net getITerms] {
-    if {[[[$term getInst] getMaster] isBlock]} {
-        lappend macro_clock_pins $term
+    set inst [$term getInst]
+    if {[regexp {^u_[a-z]+[0-9]?\.u_macro_gate} [$inst getName]]} {
+        dict set macro_gates [$inst getName] $term
     }
 }
-foreach term $macro_clock_pins {
+set macro_count [llength [lsearch -all [lmap inst [$block getInsts] { [$inst getMaster] isBlock }] 1]]
+if {[dict size $macro_gates] < $macro_count} {
+    error "[dict size $macro_gates] SRAM clock gates on the clock net for $macro_count SRAMs"
+}
+dict for {gate_name term} $macro_gates {
     $term disconnect
 }
 
@@ -22,34 +27,28 @@ set clock_buffers [lmap size {4 6f 8 12f 16f} { string cat BUFx $size _ASAP7_75t
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L \
     -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
 
-# each SRAM hangs on the branch of its wrapper's read registers: a buffer of its own, at the level of their leaf
-# buffer, drives its clock pins, whose 25 fF would slow that leaf by over 100 ps
-set leaves {}
-foreach inst [$block getInsts] {
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || ![regexp {^(u_[a-z]+[0-9]?)\.(rdata|read_q)} [$inst getName] -> wrapper]} continue
-    dict lappend leaves $wrapper [[$clock_pin getNet] getName]
-}
-set macro_pins {}
-foreach term $macro_clock_pins {
-    dict lappend macro_pins [[$term getInst] getName] $term
-}
-dict for {macro_name terms} $macro_pins {
-    set wrapper [lindex [split $macro_name .] 0]
-    set counts {}
-    foreach name [dict get $leaves $wrapper] {
-        dict incr counts $name
+# each SRAM's gate hangs on the branch of its wrapper's read strobe, at the level of that leaf's buffer, and
+# drives the SRAM through a buffer of its own, since the 25 fF of its clock pins would slow a leaf by over 100 ps
+dict for {gate_name term} $macro_gates {
+    set wrapper [lindex [split $gate_name .] 0]
+    set strobe [$block findInst "$wrapper.read_q\$_DFF_P_"]
+    if {$strobe eq "NULL"} {
+        error "no read strobe register in $wrapper"
     }
-    set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]]
+    set leaf [[$strobe findITerm CLK] getNet]
     set leaf_buffer [[$leaf getFirstOutput] getInst]
     set branch [[$leaf_buffer findITerm A] getNet]
-    foreach term $terms {
-        $term connect $branch
-    }
-    set pins [lmap term $terms { string cat $macro_name / [[$term getMTerm] getName] }]
+    $term connect $branch
+    set gate [$term getInst]
+    set gated [[$gate findITerm GCLK] getNet]
+    set pins [lmap load [$gated getITerms] {
+        if {[$load isOutputSignal]} continue
+        string cat [[$load getInst] getName] / [[$load getMTerm] getName]
+    }]
+    set stem [join [lrange [split $gate_name .] 0 1] _]
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $pins] \
-        -buffer_name ${wrapper}_clock_buffer -net_name ${wrapper}_clock
-    puts "$macro_name: clock from [$branch getName], the branch of [$leaf_buffer getName]"
+        -buffer_name ${stem}_clock_buffer -net_name ${stem}_clock
+    puts "[$gate getName]: clock from [$branch getName], the branch of [$leaf_buffer getName]"
 }
 
 source $::env(FLOW_DIR)/scan_reorder.tcl

@@ -93,6 +93,20 @@ proc first_stage {inst} {
     expr {$before ne "NULL" && [source_port [$before findITerm CLK]] ne [source_port [$inst findITerm CLK]]}
 }
 
+# a chain's last flop drives scan_out, so it may be neither a first stage nor a flop whose output is already a port
+proc chain_end {inst} {
+    set net [[$inst findITerm QN] getNet]
+    expr {![first_stage $inst] && ($net eq "NULL" || ![llength [$net getBTerms]])}
+}
+proc with_chain_end {flops} {
+    for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+        if {[chain_end [lindex $flops $index]]} {
+            return [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
+        }
+    }
+    error "no flop of the chain can drive its scan output"
+}
+
 proc net_of {term name} {
     set net [$term getNet]
     if {$net eq "NULL"} {

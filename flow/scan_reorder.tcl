@@ -12,6 +12,9 @@ while {[gets $file line] >= 0} {
     dict lappend members $chain [$block findInst $name]
 }
 close $file
+if {[dict size $members] != 8} {
+    error "scan_chains.txt holds [dict size $members] chains, not 8"
+}
 
 proc location {inst} {
     global micron
@@ -101,7 +104,8 @@ proc leaf_order {flops from} {
     return $result
 }
 
-set file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+# written aside and moved at the end, so that a failed run leaves the stitched list for the next one
+set file [open $::env(RESULTS_DIR)/scan_chains.txt.new w]
 set latches 0
 dict for {chain flops} $members {
     # leaves by the net on their clock pins, ordered as the stitch ordered flops: north up the west half of the
@@ -150,6 +154,9 @@ dict for {chain flops} $members {
         lappend checked $group
     }
     set groups $checked
+    if {[[dict get $tails $chain] getObjectType] eq "dbBTerm"} {
+        set groups [lreplace $groups end end [with_chain_end [lindex $groups end]]]
+    }
 
     # stitch; between leaves, a latch open while the clock is low holds the last flop of one leaf until the
     # falling edge, which gives the first flop of the next half a period of hold whatever the skew between them
@@ -179,5 +186,6 @@ dict for {chain flops} $members {
     puts "chain $chain: [llength $order] flops on [llength $groups] leaves"
 }
 close $file
+file rename -force $::env(RESULTS_DIR)/scan_chains.txt.new $::env(RESULTS_DIR)/scan_chains.txt
 global_connect
 puts "scan reorder: $latches lock-up latches"

@@ -33,9 +33,7 @@ if {[dict size $domains] > 2} {
 set file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < 8} {incr chain} {
     set flops [lmap flop [lindex $chains $chain] { lindex $flop 0 }]
-    if {[first_stage [lindex $flops end]]} {
-        set flops [concat [lrange $flops 0 end-2] [lindex $flops end] [lindex $flops end-1]]
-    }
+    set flops [with_chain_end $flops]
 
     set scan_in [$block findBTerm scan_in\[$chain\]]
     set previous [net_of $scan_in scan_in\[$chain\]]
