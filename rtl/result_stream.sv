@@ -147,7 +147,6 @@ module result_stream (
   ) u_skid (
     .clk        (clk),
     .rst_sync_n (rst_sync_n),
-    .scan_en    (scan_en),
     .in_valid   (push),
     .in_ready   (skid_ready),
     .in_data    (beat),
