@@ -101,13 +101,14 @@ module exponent_unit (
   assign weight_bits = 6'(core_tables::bit_length(64'(weight_q)));
 
   // With both bit lengths from 1 to 16, ew and ez lie from 0 to 27 and are
-  // stored without sign.
+  // stored without sign. The copies of stage 1 hold the complement, so that
+  // they and the registers of stage 3 load a flop output without an inverter.
   logic [3:0]        fraction_q;
   logic [4:0]        w_exponent_q;
   logic [4:0]        z_exponent_q;
-  logic [15:0]       floor_s2_q;
-  logic [4:0]        pivot_bits_s2_q;
-  logic [11:0]       maximum_s2_q;
+  logic [15:0]       floor_s2_n;
+  logic [4:0]        pivot_bits_s2_n;
+  logic [11:0]       maximum_s2_n;
 
   // F_L = 15 - max(1, ceil2(16 - blen(floor)))
   always_ff @(posedge clk) begin
@@ -115,9 +116,9 @@ module exponent_unit (
     fraction_q <= 4'(6'd15 - ((floor_bits_q >= 5'd15) ? 6'd1 : ((6'd17 - {1'b0, floor_bits_q}) >> 1)));
     w_exponent_q <= 5'(substitution_exponent(dict_bits, {1'b0, diagonal_bits_q}, {1'b0, eigen_bits_q}));
     z_exponent_q <= 5'(substitution_exponent(snapshot_bits, {1'b0, diagonal_bits_q}, {1'b0, eigen_bits_q}));
-    floor_s2_q <= {floor_bits_q[4], floor_q};
-    pivot_bits_s2_q <= pivot_bits_q;
-    maximum_s2_q <= maximum_q;
+    floor_s2_n <= ~{floor_bits_q[4], floor_q};
+    pivot_bits_s2_n <= ~pivot_bits_q;
+    maximum_s2_n <= ~maximum_q;
   end
 
   // stage 3: the shifts. Y = max(0, e - F_L), X = F_L + Y - e, round at F_L + Y.
@@ -137,7 +138,7 @@ module exponent_unit (
   assign z_excess = z_exponent - fraction;
   assign w_product = (w_excess > 9'sd0) ? w_excess : 9'sd0;
   assign z_product = (z_excess > 9'sd0) ? z_excess : 9'sd0;
-  assign offset = 11'(z_exponent) - 11'(w_exponent) - $signed({6'd0, pivot_bits_s2_q}) - 11'sd57;
+  assign offset = 11'(z_exponent) - 11'(w_exponent) - $signed({6'd0, ~pivot_bits_s2_n}) - 11'sd57;
 
   // The round shifts max(F_L, e) stay below 32, and the offset lies from
   // -100 to -30, so the top bits of these outputs are constants.
@@ -149,8 +150,8 @@ module exponent_unit (
   always_ff @(posedge clk) begin
     covariance_shift <= exponent_bound_q - 6'd14;
     loading_term <= {32'd0, loading} << (exponent_bound_q - 6'd16);
-    operand_base <= maximum_s2_q - 12'd8;
-    floor <= floor_s2_q;
+    operand_base <= ~maximum_s2_n - 12'd8;
+    floor <= ~floor_s2_n;
     factor_bits <= fraction_q;
     w_product_shift <= 4'(w_product);
     w_load_shift <= 4'(fraction + w_product - w_exponent);
@@ -158,7 +159,7 @@ module exponent_unit (
     z_product_shift <= 4'(z_product);
     z_load_shift <= 4'(fraction + z_product - z_exponent);
     z_round_shift_q <= 5'(fraction + z_product);
-    quotient_bits_q <= pivot_bits_s2_q;
+    quotient_bits_q <= ~pivot_bits_s2_n;
     amplitude_offset_q <= offset[6:0];
   end
 
