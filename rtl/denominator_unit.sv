@@ -121,24 +121,26 @@ module denominator_unit #(
     pair_s0_q <= head_pair;
   end
 
-  // stage 1: |w|^2 and the pivot reciprocal of the row
+  // Stage 1: |w|^2 and the pivot reciprocal of the row. The tags of stages 1
+  // and 3 hold the complement, so that every tag register loads the inverted
+  // flop output of the stage before it without an inverter.
   logic        valid_s1_q;
   logic [31:0] magnitude_s1_q;
   logic [23:0] mantissa_s1_q;
   logic [4:0]  round_s1_q;
-  logic [3:0]  row_s1_q;
-  logic [1:0]  lane_s1_q;
-  logic        set_s1_q;
-  logic [PAIR_BITS-1:0] pair_s1_q;
+  logic [3:0]  row_s1_n;
+  logic [1:0]  lane_s1_n;
+  logic        set_s1_n;
+  logic [PAIR_BITS-1:0] pair_s1_n;
 
   always_ff @(posedge clk) begin
     magnitude_s1_q <= core_tables::square(value_s0_q[15:0]) + core_tables::square(value_s0_q[31:16]);
     mantissa_s1_q <= pivot_mantissa[row_s0_q];
     round_s1_q <= 5'(6'd49 - pivot_shift[row_s0_q]);
-    row_s1_q <= row_s0_q;
-    lane_s1_q <= lane_s0_q;
-    set_s1_q <= set_s0_q;
-    pair_s1_q <= pair_s0_q;
+    row_s1_n <= ~row_s0_q;
+    lane_s1_n <= ~lane_s0_q;
+    set_s1_n <= ~set_s0_q;
+    pair_s1_n <= ~pair_s0_q;
   end
 
   // stage 2 and 3: product from four 32 x 6 partial products
@@ -155,20 +157,20 @@ module denominator_unit #(
       partial_s2_q[n] <= magnitude_s1_q * mantissa_s1_q[6*n+:6];
     end
     round_s2_q <= round_s1_q;
-    row_s2_q <= row_s1_q;
-    lane_s2_q <= lane_s1_q;
-    set_s2_q <= set_s1_q;
-    pair_s2_q <= pair_s1_q;
+    row_s2_q <= ~row_s1_n;
+    lane_s2_q <= ~lane_s1_n;
+    set_s2_q <= ~set_s1_n;
+    pair_s2_q <= ~pair_s1_n;
   end
 
   logic        valid_s3_q;
   logic [47:0] product_s3_q;
   logic [56:0] product;
   logic [4:0]  round_s3_q;
-  logic [3:0]  row_s3_q;
-  logic [1:0]  lane_s3_q;
-  logic        set_s3_q;
-  logic [PAIR_BITS-1:0] pair_s3_q;
+  logic [3:0]  row_s3_n;
+  logic [1:0]  lane_s3_n;
+  logic        set_s3_n;
+  logic [PAIR_BITS-1:0] pair_s3_n;
 
   // Pivots are below 2^16, so the shift 58 - s lies in 11 to 26. The low ten
   // bits only feed the sticky bit, and 49 - s fits five bits.
@@ -177,10 +179,10 @@ module denominator_unit #(
   always_ff @(posedge clk) begin
     product_s3_q <= {product[56:10], |product[9:0]};
     round_s3_q <= round_s2_q;
-    row_s3_q <= row_s2_q;
-    lane_s3_q <= lane_s2_q;
-    set_s3_q <= set_s2_q;
-    pair_s3_q <= pair_s2_q;
+    row_s3_n <= ~row_s2_q;
+    lane_s3_n <= ~lane_s2_q;
+    set_s3_n <= ~set_s2_q;
+    pair_s3_n <= ~pair_s2_q;
   end
 
   // stage 4: term shifted by 58 - s, rounded into the total
@@ -206,10 +208,10 @@ module denominator_unit #(
   always_ff @(posedge clk) begin
     term_s4_q <= term[47:0];
     term_up_s4_q <= term_up;
-    row_s4_q <= row_s3_q;
-    lane_s4_q <= lane_s3_q;
-    set_s4_q <= set_s3_q;
-    pair_s4_q <= pair_s3_q;
+    row_s4_q <= ~row_s3_n;
+    lane_s4_q <= ~lane_s3_n;
+    set_s4_q <= ~set_s3_n;
+    pair_s4_q <= ~pair_s3_n;
   end
 
   always_ff @(posedge clk) begin
