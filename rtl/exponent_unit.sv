@@ -101,8 +101,8 @@ module exponent_unit (
   assign weight_bits = 6'(core_tables::bit_length(64'(weight_q)));
 
   // With both bit lengths from 1 to 16, ew and ez lie from 0 to 27 and are
-  // stored without sign. The copies of stage 1 hold the complement, so that
-  // they and the registers of stage 3 load a flop output without an inverter.
+  // stored without sign. The plain copies of stage-1 registers hold the
+  // complement, so that they and stage 3 load a flop output without an inverter.
   logic [3:0]        fraction_q;
   logic [4:0]        w_exponent_q;
   logic [4:0]        z_exponent_q;
