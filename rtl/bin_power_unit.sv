@@ -3,6 +3,7 @@ module bin_power_unit #(
 ) (
   input  logic                   clk,
   input  logic                   rst_sync_n,
+  input  logic                   scan_en,
 
   // numerator totals of the lanes
   input  logic [LANES-1:0]       capture,
@@ -48,11 +49,18 @@ module bin_power_unit #(
   logic [LANES-1:0]       raw_full_q;
 
   for (genvar l = 0; l < LANES; l++) begin : g_raw
-    always_ff @(posedge clk) begin
-      if (capture[l]) begin
-        raw_re_q[l] <= capture_re[l][35:0];
-        raw_im_q[l] <= capture_im[l][35:0];
-      end
+    logic raw_clk;
+
+    clock_gate u_raw_gate (
+      .clk         (clk),
+      .enable      (capture[l]),
+      .test_enable (scan_en),
+      .gclk        (raw_clk)
+    );
+
+    always_ff @(posedge raw_clk) begin
+      raw_re_q[l] <= capture_re[l][35:0];
+      raw_im_q[l] <= capture_im[l][35:0];
     end
 
     always_ff @(posedge clk) begin
@@ -275,22 +283,27 @@ module bin_power_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (track_valid_q) begin
-      if (!track_any) begin
-        track_maximum <= bound_q;
-        track_totals <= '0;
-        track_totals[8] <= 8'd1;
-      end else if (rise > 12'sd0) begin
-        track_maximum <= bound_q;
-        track_totals <= moved;
-        track_totals[8] <= moved[8] + 8'd1;
-      end else begin
-        for (int v = 0; v < 9; v++) begin
-          if ($signed(12'(v)) >= level) begin
-            track_totals[v] <= track_totals[v] + 8'd1;
-          end
-        end
+  logic track_clk;
+
+  clock_gate u_track_gate (
+    .clk         (clk),
+    .enable      (track_valid_q),
+    .test_enable (scan_en),
+    .gclk        (track_clk)
+  );
+
+  always_ff @(posedge track_clk) begin
+    if (!track_any) begin
+      track_maximum <= bound_q;
+      track_totals <= '0;
+      track_totals[8] <= 8'd1;
+    end else if (rise > 12'sd0) begin
+      track_maximum <= bound_q;
+      track_totals <= moved;
+      track_totals[8] <= moved[8] + 8'd1;
+    end else begin
+      for (int v = 0; v < 9; v++) begin
+        track_totals[v] <= track_totals[v] + 8'($signed(12'(v)) >= level);
       end
     end
   end

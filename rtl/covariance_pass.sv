@@ -3,6 +3,7 @@ module covariance_pass #(
 ) (
   input  logic                  clk,
   input  logic                  rst_sync_n,
+  input  logic                  scan_en,
   input  logic                  start,
   output logic                  busy,
 
@@ -40,15 +41,23 @@ module covariance_pass #(
   localparam int LAST_STEP = TERMS + ISSUE - 1;
 
   logic [12:0] step_q;
+  logic        step_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (~rst_sync_n | start | busy),
+    .test_enable (scan_en),
+    .gclk        (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
     if (!rst_sync_n) begin
       busy <= 1'b0;
       step_q <= 13'd0;
     end else if (start) begin
       busy <= 1'b1;
       step_q <= 13'd0;
-    end else if (busy) begin
+    end else begin
       if (step_q == 13'(LAST_STEP)) begin
         busy <= 1'b0;
       end

@@ -154,6 +154,7 @@ module engine_core #(
   sequencer u_sequencer (
     .clk                 (clk),
     .rst_sync_n          (rst_sync_n),
+    .scan_en             (scan_en),
     .snap_valid          (snap_valid),
     .snap_tag            (snap_tag),
     .snap_pop            (snap_pop),
@@ -256,6 +257,7 @@ module engine_core #(
   power_pass #(.LANES(LANES)) u_power (
     .clk          (clk),
     .rst_sync_n   (rst_sync_n),
+    .scan_en      (scan_en),
     .start        (power_start),
     .busy         (power_busy),
     .read_ce      (power_read_ce),
@@ -290,6 +292,7 @@ module engine_core #(
   covariance_pass #(.LANES(LANES)) u_covariance (
     .clk            (clk),
     .rst_sync_n     (rst_sync_n),
+    .scan_en        (scan_en),
     .start          (covariance_start),
     .busy           (covariance_busy),
     .read_ce        (covariance_read_ce),
@@ -474,6 +477,7 @@ module engine_core #(
   solve_pass #(.LANES(LANES)) u_solve (
     .clk                (clk),
     .rst_sync_n         (rst_sync_n),
+    .scan_en            (scan_en),
     .start              (solve_start),
     .busy               (solve_busy),
     .w_load_shift       (w_load_shift),
@@ -700,11 +704,17 @@ module engine_core #(
 
   // critical factor entry, kept for the rest of its column
   logic [31:0] last_q;
+  logic        last_clk;
 
-  always_ff @(posedge clk) begin
-    if (last_capture) begin
-      last_q <= {scale_out_im, scale_out_re};
-    end
+  clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (last_capture),
+    .test_enable (scan_en),
+    .gclk        (last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    last_q <= {scale_out_im, scale_out_re};
   end
 
   // z16 and then q16 of the snapshot, one clock gate an entry
@@ -785,20 +795,30 @@ module engine_core #(
     .shifts              (shifts)
   );
 
-  always_ff @(posedge clk) begin
-    if (extrema_clear) begin
-      diagonal_maximum_q <= 16'd0;
-    end else if (diagonal_write && diagonal_value > diagonal_maximum_q) begin
-      diagonal_maximum_q <= diagonal_value;
-    end
+  // extrema of the iteration, each behind a gate that opens on a new extreme
+  logic diagonal_maximum_clk;
+  logic pivot_minimum_clk;
+
+  clock_gate u_diagonal_maximum_gate (
+    .clk         (clk),
+    .enable      (extrema_clear | (diagonal_write & (diagonal_value > diagonal_maximum_q))),
+    .test_enable (scan_en),
+    .gclk        (diagonal_maximum_clk)
+  );
+
+  always_ff @(posedge diagonal_maximum_clk) begin
+    diagonal_maximum_q <= extrema_clear ? 16'd0 : diagonal_value;
   end
 
-  always_ff @(posedge clk) begin
-    if (factor_start) begin
-      pivot_minimum_q <= 16'hffff;
-    end else if (pivot_write && pivot_value < pivot_minimum_q) begin
-      pivot_minimum_q <= pivot_value;
-    end
+  clock_gate u_pivot_minimum_gate (
+    .clk         (clk),
+    .enable      (factor_start | (pivot_write & (pivot_value < pivot_minimum_q))),
+    .test_enable (scan_en),
+    .gclk        (pivot_minimum_clk)
+  );
+
+  always_ff @(posedge pivot_minimum_clk) begin
+    pivot_minimum_q <= factor_start ? 16'hffff : pivot_value;
   end
 
   // denominator unit, whose queue needs three rows because the solve
@@ -847,10 +867,17 @@ module engine_core #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (power_capture[0]) begin
-      power_start_round_q <= out_tag[5:0];
-    end
+  logic power_start_clk;
+
+  clock_gate u_power_start_gate (
+    .clk         (clk),
+    .enable      (power_capture[0]),
+    .test_enable (scan_en),
+    .gclk        (power_start_clk)
+  );
+
+  always_ff @(posedge power_start_clk) begin
+    power_start_round_q <= out_tag[5:0];
   end
 
   assign power_start_lane = 2'(3'(LANES) - power_start_count_q);
@@ -875,6 +902,7 @@ module engine_core #(
   bin_power_unit #(.LANES(LANES)) u_bin_power (
     .clk              (clk),
     .rst_sync_n       (rst_sync_n),
+    .scan_en          (scan_en),
     .capture          (power_capture | numerator_capture),
     .capture_re       (lane_acc_re),
     .capture_im       (lane_acc_im),
@@ -1000,16 +1028,20 @@ module engine_core #(
   logic [15:0] snapshot_magnitude_q;
   logic [15:0] sample_re;
   logic [15:0] sample_im;
+  logic        snapshot_magnitude_clk;
 
   assign sample_re = shared_value[15] ? 16'(-shared_value[15:0]) : shared_value[15:0];
   assign sample_im = shared_value[31] ? 16'(-shared_value[31:16]) : shared_value[31:16];
 
-  always_ff @(posedge clk) begin
-    if (power_start) begin
-      snapshot_magnitude_q <= 16'd0;
-    end else if (issue.kind == KIND_POWER && issue.tag[5:0] == 6'd0) begin
-      snapshot_magnitude_q <= snapshot_magnitude_q | sample_re | sample_im;
-    end
+  clock_gate u_snapshot_magnitude_gate (
+    .clk         (clk),
+    .enable      (power_start | ((issue.kind == KIND_POWER) & (issue.tag[5:0] == 6'd0))),
+    .test_enable (scan_en),
+    .gclk        (snapshot_magnitude_clk)
+  );
+
+  always_ff @(posedge snapshot_magnitude_clk) begin
+    snapshot_magnitude_q <= power_start ? 16'd0 : (snapshot_magnitude_q | sample_re | sample_im);
   end
 
   assign snapshot_bits = 5'(core_tables::bit_length(64'(snapshot_magnitude_q)));
@@ -1175,15 +1207,32 @@ module engine_core #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (covariance_out) begin
-      second_address_q <= group_address + 7'd1;
-      second_data_q <= {entries[second_high], entries[second_low]};
-      if (group_capture[2]) begin
-        leftover_q <= entries[group_capture[1:0]];
-        leftover_position_q <= entry_position[group_capture[1:0]];
-      end
-    end
+  // registers loaded at the end of a group
+  logic group_clk;
+  logic leftover_clk;
+
+  clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (covariance_out),
+    .test_enable (scan_en),
+    .gclk        (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    second_address_q <= group_address + 7'd1;
+    second_data_q <= {entries[second_high], entries[second_low]};
+  end
+
+  clock_gate u_leftover_gate (
+    .clk         (clk),
+    .enable      (covariance_out & group_capture[2]),
+    .test_enable (scan_en),
+    .gclk        (leftover_clk)
+  );
+
+  always_ff @(posedge leftover_clk) begin
+    leftover_q <= entries[group_capture[1:0]];
+    leftover_position_q <= entry_position[group_capture[1:0]];
   end
 
   logic            covariance_cov_we;
@@ -1249,12 +1298,10 @@ module engine_core #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (covariance_out) begin
-      column_upper_q <= group_row == 4'd0;
-      for (int l = 0; l < LANES; l++) begin
-        column_row_q[l] <= entry_position[l][7:4];
-      end
+  always_ff @(posedge group_clk) begin
+    column_upper_q <= group_row == 4'd0;
+    for (int l = 0; l < LANES; l++) begin
+      column_row_q[l] <= entry_position[l][7:4];
     end
   end
 

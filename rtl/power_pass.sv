@@ -3,6 +3,7 @@ module power_pass #(
 ) (
   input  logic            clk,
   input  logic            rst_sync_n,
+  input  logic            scan_en,
   input  logic            start,
   output logic            busy,
 
@@ -27,15 +28,23 @@ module power_pass #(
   // step 0 fetches the first words, steps 1 to TERMS are the terms
   logic [9:0] step_q;
   logic [9:0] term;
+  logic       step_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (~rst_sync_n | start | busy),
+    .test_enable (scan_en),
+    .gclk        (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
     if (!rst_sync_n) begin
       busy <= 1'b0;
       step_q <= 10'd0;
     end else if (start) begin
       busy <= 1'b1;
       step_q <= 10'd0;
-    end else if (busy) begin
+    end else begin
       if (step_q == 10'(TERMS)) begin
         busy <= 1'b0;
       end

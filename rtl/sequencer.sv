@@ -1,6 +1,7 @@
 module sequencer (
   input  logic        clk,
   input  logic        rst_sync_n,
+  input  logic        scan_en,
 
   // cell start
   input  logic        snap_valid,
@@ -87,18 +88,24 @@ module sequencer (
 
   // cell configuration, sampled at the start
   logic [4:0] peak_bits;
+  logic       cell_clk;
 
   assign peak_bits = 5'(core_tables::bit_length(64'(dict_peak)));
 
-  always_ff @(posedge clk) begin
-    if (start_cell) begin
-      iterations_q <= cfg_iterations;
-      loading <= cfg_loading;
-      pivot_floor <= cfg_pivot_floor;
-      dict_bits <= peak_bits;
-      tag_q <= snap_tag;
-      first_bank_q <= res_valid & ~res_bank;
-    end
+  clock_gate u_cell_gate (
+    .clk         (clk),
+    .enable      (start_cell),
+    .test_enable (scan_en),
+    .gclk        (cell_clk)
+  );
+
+  always_ff @(posedge cell_clk) begin
+    iterations_q <= cfg_iterations;
+    loading <= cfg_loading;
+    pivot_floor <= cfg_pivot_floor;
+    dict_bits <= peak_bits;
+    tag_q <= snap_tag;
+    first_bank_q <= res_valid & ~res_bank;
   end
 
   // drain: a minimum wait, then no term, product or bin left in flight
@@ -246,12 +253,18 @@ module sequencer (
 
   // only the header fields that vary are stored, and the tag is read from them
   logic [21:0] header_q;
+  logic        header_clk;
 
-  always_ff @(posedge clk) begin
-    if (post) begin
-      res_bank <= write_bank;
-      header_q <= {saturated_q, clamped_q, iterations_q, tag_q};
-    end
+  clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (post),
+    .test_enable (scan_en),
+    .gclk        (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    res_bank <= write_bank;
+    header_q <= {saturated_q, clamped_q, iterations_q, tag_q};
   end
 
   assign res_header = {38'd0, header_q[21:20], 4'd0, header_q[19:0]};

@@ -7,6 +7,7 @@ module solve_pass #(
 ) (
   input  logic                  clk,
   input  logic                  rst_sync_n,
+  input  logic                  scan_en,
   input  logic                  start,
   output logic                  busy,
 
@@ -350,17 +351,33 @@ module solve_pass #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch && (second_q || waiting_q)) begin
-      waiting_row_q <= fetch_row;
-      waiting_set_q <= fetch_set;
-      waiting_pair_q <= fetch_pair;
-    end
-    if (first_read) begin
-      second_row_q <= first_row;
-      second_set_q <= first_set;
-      second_pair_q <= first_pair;
-    end
+  logic waiting_clk;
+  logic second_clk;
+
+  clock_gate u_waiting_gate (
+    .clk         (clk),
+    .enable      (fetch & (second_q | waiting_q)),
+    .test_enable (scan_en),
+    .gclk        (waiting_clk)
+  );
+
+  always_ff @(posedge waiting_clk) begin
+    waiting_row_q <= fetch_row;
+    waiting_set_q <= fetch_set;
+    waiting_pair_q <= fetch_pair;
+  end
+
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (first_read),
+    .test_enable (scan_en),
+    .gclk        (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second_row_q <= first_row;
+    second_set_q <= first_set;
+    second_pair_q <= first_pair;
   end
 
   always_ff @(posedge clk) begin
