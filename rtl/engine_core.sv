@@ -1263,10 +1263,17 @@ module engine_core #(
     end
   end
 
+  // address and data are held inverted, so the flops drive the macro pins without inverters
+  logic [6:0]  cov_waddr_n;
+  logic [63:0] cov_wdata_n;
+
   always_ff @(posedge clk) begin
-    cov_waddr <= covariance_cov_we ? covariance_cov_waddr : factor_cov_waddr;
-    cov_wdata <= covariance_cov_we ? covariance_cov_wdata : factor_cov_wdata;
+    cov_waddr_n <= ~(covariance_cov_we ? covariance_cov_waddr : factor_cov_waddr);
+    cov_wdata_n <= ~(covariance_cov_we ? covariance_cov_wdata : factor_cov_wdata);
   end
+
+  assign cov_waddr = ~cov_waddr_n;
+  assign cov_wdata = ~cov_wdata_n;
 
   assign cov_re = factor_cov_re;
   assign cov_raddr = factor_cov_raddr;
