@@ -1128,8 +1128,34 @@ module engine_core #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    tag_value_q <= {tag_value_q[TAG_DELAY-2:0], issue.tag};
+  // Stages alternate in polarity from an inverted last stage, so that each
+  // stage loads from the inverted output of the one before.
+  for (genvar k = 0; k < TAG_DELAY; k++) begin : g_tag
+    logic [11:0] previous;
+
+    if (k == 0) begin : g_first
+      assign previous = issue.tag;
+    end else begin : g_next
+      assign previous = tag_value_q[k-1];
+    end
+
+    if ((TAG_DELAY - 1 - k) % 2 == 0) begin : g_inverted
+      logic [11:0] value_n;
+
+      always_ff @(posedge clk) begin
+        value_n <= ~previous;
+      end
+
+      assign tag_value_q[k] = ~value_n;
+    end else begin : g_plain
+      logic [11:0] value_q;
+
+      always_ff @(posedge clk) begin
+        value_q <= previous;
+      end
+
+      assign tag_value_q[k] = value_q;
+    end
   end
 
   assign out_kind = tag_kind_q[TAG_DELAY-1];
