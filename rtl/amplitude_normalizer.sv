@@ -118,28 +118,37 @@ module amplitude_normalizer #(
   assign chosen_im = overflow ? second_im[15:0] : first_im[15:0];
   assign exponent = exponent_s3_q + (overflow ? 12'sd1 : 12'sd0);
 
+  // the result is held inverted, because the next stage copies it into flops
+  logic [15:0] out_re_n;
+  logic [15:0] out_im_n;
+  logic [7:0]  out_exponent_n;
+
   always_ff @(posedge clk) begin
     if (zero_s3_q) begin
-      out_re <= 16'd0;
-      out_im <= 16'd0;
-      out_exponent <= 8'h80;
+      out_re_n <= ~16'd0;
+      out_im_n <= ~16'd0;
+      out_exponent_n <= ~8'h80;
       out_saturated <= 1'b0;
     end else if (exponent > 12'sd127) begin
-      out_re <= chosen_re;
-      out_im <= chosen_im;
-      out_exponent <= 8'h7f;
+      out_re_n <= ~chosen_re;
+      out_im_n <= ~chosen_im;
+      out_exponent_n <= ~8'h7f;
       out_saturated <= 1'b1;
     end else if (exponent < -12'sd128) begin
-      out_re <= 16'd0;
-      out_im <= 16'd0;
-      out_exponent <= 8'h80;
+      out_re_n <= ~16'd0;
+      out_im_n <= ~16'd0;
+      out_exponent_n <= ~8'h80;
       out_saturated <= 1'b1;
     end else begin
-      out_re <= chosen_re;
-      out_im <= chosen_im;
-      out_exponent <= exponent[7:0];
+      out_re_n <= ~chosen_re;
+      out_im_n <= ~chosen_im;
+      out_exponent_n <= ~exponent[7:0];
       out_saturated <= 1'b0;
     end
   end
+
+  assign out_re = ~out_re_n;
+  assign out_im = ~out_im_n;
+  assign out_exponent = ~out_exponent_n;
 
 endmodule

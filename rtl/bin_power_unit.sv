@@ -215,10 +215,15 @@ module bin_power_unit #(
     end
   end
 
+  // the word is held inverted for the bank pins and to load from the plain copies above
+  logic [63:0] write_word_n;
+
   always_ff @(posedge clk) begin
     write_bin <= square_bin_q;
-    write_word <= {power_truncated[23:0] + {23'd0, power_round_up}, square_exponent_q, square_amplitude_im_q, square_amplitude_re_q};
+    write_word_n <= ~{power_truncated[23:0] + {23'd0, power_round_up}, square_exponent_q, square_amplitude_im_q, square_amplitude_re_q};
   end
+
+  assign write_word = ~write_word_n;
 
   assign busy = (|numerator_valid_q) | (|amplitude_valid_q) | square_valid_q | write_valid | track_valid_q;
 
