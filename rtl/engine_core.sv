@@ -779,6 +779,7 @@ module engine_core #(
   logic        diagonal_write;
   logic [3:0]  diagonal_index;
   logic [15:0] diagonal_value;
+  logic [15:0] diagonal_value_n;
 
   pivot_registers u_pivots (
     .clk                 (clk),
@@ -937,7 +938,8 @@ module engine_core #(
   term_t power_term;
   term_t generated_term;
   term_t delayed_q;
-  term_t fetch_q;
+  term_t fetch_n;
+  term_t fetch;
   term_t covariance_term;
   term_t issue;
 
@@ -966,10 +968,10 @@ module engine_core #(
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       delayed_q <= '0;
-      fetch_q <= '0;
+      fetch_n <= '1;
     end else begin
       delayed_q <= generated_term;
-      fetch_q <= delayed_q;
+      fetch_n <= ~delayed_q;
     end
   end
 
@@ -992,7 +994,9 @@ module engine_core #(
     end
   end
 
-  assign issue = fetch_q | covariance_term;
+  // the issued term is held inverted, because its readers are flops and selects
+  assign fetch = ~fetch_n;
+  assign issue = fetch | covariance_term;
 
   // u_fac reads of the factor and solve terms
   assign fac_re = factor_fac_re | solve_fac_re;
@@ -1417,8 +1421,10 @@ module engine_core #(
 
   always_ff @(posedge clk) begin
     diagonal_index <= diagonal_shift_row_q;
-    diagonal_value <= diagonal_saturated;
+    diagonal_value_n <= ~diagonal_saturated;
   end
+
+  assign diagonal_value = ~diagonal_value_n;
 
   // events of the cell
   logic covariance_saturated_q;
@@ -1436,7 +1442,7 @@ module engine_core #(
   assign event_pivot_clamped = factor_pivot_clamped;
 
   // work still in flight
-  assign engine_busy = (|tag_valid_q) | (|delayed_q.valid) | (|fetch_q.valid) | (|lane_out_valid)
+  assign engine_busy = (|tag_valid_q) | (|delayed_q.valid) | (|fetch.valid) | (|lane_out_valid)
     | denominator_busy | reciprocal_busy | bin_busy | (power_start_count_q != 3'd0)
     | diagonal_sum_valid_q | diagonal_shift_valid_q | diagonal_write | second_word_q | cov_we | scale_busy
     | (|column_pending_q) | (|covariance_store_write);
