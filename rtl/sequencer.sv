@@ -87,8 +87,10 @@ module sequencer (
   assign read_bank = ~write_bank;
 
   // cell configuration, sampled at the start
-  logic [4:0] peak_bits;
-  logic       cell_clk;
+  logic [4:0]  peak_bits;
+  logic        cell_clk;
+  logic [15:0] loading_n;
+  logic [15:0] pivot_floor_n;
 
   assign peak_bits = 5'(core_tables::bit_length(64'(dict_peak)));
 
@@ -101,12 +103,16 @@ module sequencer (
 
   always_ff @(posedge cell_clk) begin
     iterations_q <= cfg_iterations;
-    loading <= cfg_loading;
-    pivot_floor <= cfg_pivot_floor;
+    loading_n <= ~cfg_loading;
+    pivot_floor_n <= ~cfg_pivot_floor;
     dict_bits <= peak_bits;
     tag_q <= snap_tag;
     first_bank_q <= res_valid & ~res_bank;
   end
+
+  // held inverted, because both come from register outputs and go to register inputs
+  assign loading = ~loading_n;
+  assign pivot_floor = ~pivot_floor_n;
 
   // drain: a minimum wait, then no term, product or bin left in flight
   logic drained;
@@ -252,7 +258,7 @@ module sequencer (
   assign snap_pop = post;
 
   // only the header fields that vary are stored, and the tag is read from them
-  logic [21:0] header_q;
+  logic [21:0] header_n;
   logic        header_clk;
 
   clock_gate u_header_gate (
@@ -264,10 +270,10 @@ module sequencer (
 
   always_ff @(posedge header_clk) begin
     res_bank <= write_bank;
-    header_q <= {saturated_q, clamped_q, iterations_q, tag_q};
+    header_n <= ~{saturated_q, clamped_q, iterations_q, tag_q};
   end
 
-  assign res_header = {38'd0, header_q[21:20], 4'd0, header_q[19:0]};
-  assign res_tag = header_q[15:0];
+  assign res_header = {38'd0, ~header_n[21:20], 4'd0, ~header_n[19:0]};
+  assign res_tag = ~header_n[15:0];
 
 endmodule
