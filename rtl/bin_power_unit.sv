@@ -119,7 +119,7 @@ module bin_power_unit #(
 
   logic [NORMALIZE-1:0]        numerator_valid_q;
   logic [NORMALIZE-1:0]        amplitude_valid_q;
-  logic [NORMALIZE-1:0][6:0]   bin_delay;
+  logic [NORMALIZE-1:0][6:0]   bin_q;
   logic [NORMALIZE-1:0][23:0]  multiplier_delay;
   logic [NORMALIZE-1:0][10:0]  offset_delay;
 
@@ -133,49 +133,47 @@ module bin_power_unit #(
     end
   end
 
+  // The bin keeps its polarity. It passes these stages twice, as the tag of
+  // the numerator and then of its product, so a fault that inverts a bit in
+  // a stage cancels out and no test can see it.
+  always_ff @(posedge clk) begin
+    bin_q <= {bin_q[NORMALIZE-2:0], product ? product_tag[17:11] : start_bin};
+  end
+
   // Stages alternate in polarity from an inverted last stage, so that each
   // stage loads from the inverted output of the one before.
   for (genvar k = 0; k < NORMALIZE; k++) begin : g_delay
-    logic [6:0]  bin_in;
     logic [23:0] multiplier_in;
     logic [10:0] offset_in;
 
     if (k == 0) begin : g_first
-      assign bin_in = product ? product_tag[17:11] : start_bin;
       assign multiplier_in = start_multiplier;
       assign offset_in = start_offset;
     end else begin : g_next
-      assign bin_in = bin_delay[k-1];
       assign multiplier_in = multiplier_delay[k-1];
       assign offset_in = offset_delay[k-1];
     end
 
     if ((NORMALIZE - 1 - k) % 2 == 0) begin : g_inverted
-      logic [6:0]  bin_n;
       logic [23:0] multiplier_n;
       logic [10:0] offset_n;
 
       always_ff @(posedge clk) begin
-        bin_n <= ~bin_in;
         multiplier_n <= ~multiplier_in;
         offset_n <= ~offset_in;
       end
 
-      assign bin_delay[k] = ~bin_n;
       assign multiplier_delay[k] = ~multiplier_n;
       assign offset_delay[k] = ~offset_n;
     end else begin : g_plain
-      logic [6:0]  bin_q;
       logic [23:0] multiplier_q;
       logic [10:0] offset_q;
 
       always_ff @(posedge clk) begin
-        bin_q <= bin_in;
         multiplier_q <= multiplier_in;
         offset_q <= offset_in;
       end
 
-      assign bin_delay[k] = bin_q;
       assign multiplier_delay[k] = multiplier_q;
       assign offset_delay[k] = offset_q;
     end
@@ -186,7 +184,7 @@ module bin_power_unit #(
   assign scale_re = normalized_re;
   assign scale_im = normalized_im;
   assign scale_multiplier = multiplier_delay[NORMALIZE-1];
-  assign scale_tag = {bin_delay[NORMALIZE-1], offset_delay[NORMALIZE-1] + {{3{normalized_exponent[7]}}, normalized_exponent}};
+  assign scale_tag = {bin_q[NORMALIZE-1], offset_delay[NORMALIZE-1] + {{3{normalized_exponent[7]}}, normalized_exponent}};
 
   logic [15:0] amplitude_re;
   logic [15:0] amplitude_im;
@@ -222,7 +220,7 @@ module bin_power_unit #(
   assign square_im = core_tables::square(amplitude_im);
 
   always_ff @(posedge clk) begin
-    square_bin_q <= bin_delay[NORMALIZE-1];
+    square_bin_q <= bin_q[NORMALIZE-1];
     square_re_q <= square_re;
     square_im_q <= square_im;
     square_amplitude_re_q <= amplitude_re;
