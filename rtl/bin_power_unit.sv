@@ -3,6 +3,7 @@ module bin_power_unit #(
 ) (
   input  logic                   clk,
   input  logic                   rst_sync_n,
+  input  logic                   scan_en,
 
   // numerator totals of the lanes
   input  logic [LANES-1:0]       capture,
@@ -48,11 +49,18 @@ module bin_power_unit #(
   logic [LANES-1:0]       raw_full_q;
 
   for (genvar l = 0; l < LANES; l++) begin : g_raw
-    always_ff @(posedge clk) begin
-      if (capture[l]) begin
-        raw_re_q[l] <= capture_re[l][35:0];
-        raw_im_q[l] <= capture_im[l][35:0];
-      end
+    logic raw_clk;
+
+    clock_gate u_raw_gate (
+      .clk         (clk),
+      .enable      (capture[l]),
+      .test_enable (scan_en),
+      .gclk        (raw_clk)
+    );
+
+    always_ff @(posedge raw_clk) begin
+      raw_re_q[l] <= capture_re[l][35:0];
+      raw_im_q[l] <= capture_im[l][35:0];
     end
 
     always_ff @(posedge clk) begin
@@ -112,8 +120,8 @@ module bin_power_unit #(
   logic [NORMALIZE-1:0]        numerator_valid_q;
   logic [NORMALIZE-1:0]        amplitude_valid_q;
   logic [NORMALIZE-1:0][6:0]   bin_q;
-  logic [NORMALIZE-1:0][23:0]  multiplier_q;
-  logic [NORMALIZE-1:0][10:0]  offset_q;
+  logic [NORMALIZE-1:0][23:0]  multiplier_delay;
+  logic [NORMALIZE-1:0][10:0]  offset_delay;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -125,18 +133,58 @@ module bin_power_unit #(
     end
   end
 
+  // The bin keeps its polarity. It passes these stages twice, as the tag of
+  // the numerator and then of its product, so a fault that inverts a bit in
+  // a stage cancels out and no test can see it.
   always_ff @(posedge clk) begin
     bin_q <= {bin_q[NORMALIZE-2:0], product ? product_tag[17:11] : start_bin};
-    multiplier_q <= {multiplier_q[NORMALIZE-2:0], start_multiplier};
-    offset_q <= {offset_q[NORMALIZE-2:0], start_offset};
+  end
+
+  // Stages alternate in polarity from an inverted last stage, so that each
+  // stage loads from the inverted output of the one before.
+  for (genvar k = 0; k < NORMALIZE; k++) begin : g_delay
+    logic [23:0] multiplier_in;
+    logic [10:0] offset_in;
+
+    if (k == 0) begin : g_first
+      assign multiplier_in = start_multiplier;
+      assign offset_in = start_offset;
+    end else begin : g_next
+      assign multiplier_in = multiplier_delay[k-1];
+      assign offset_in = offset_delay[k-1];
+    end
+
+    if ((NORMALIZE - 1 - k) % 2 == 0) begin : g_inverted
+      logic [23:0] multiplier_n;
+      logic [10:0] offset_n;
+
+      always_ff @(posedge clk) begin
+        multiplier_n <= ~multiplier_in;
+        offset_n <= ~offset_in;
+      end
+
+      assign multiplier_delay[k] = ~multiplier_n;
+      assign offset_delay[k] = ~offset_n;
+    end else begin : g_plain
+      logic [23:0] multiplier_q;
+      logic [10:0] offset_q;
+
+      always_ff @(posedge clk) begin
+        multiplier_q <= multiplier_in;
+        offset_q <= offset_in;
+      end
+
+      assign multiplier_delay[k] = multiplier_q;
+      assign offset_delay[k] = offset_q;
+    end
   end
 
   // P = (nI + j nQ) rmD through the scale unit
   assign scale_valid = numerator_valid_q[NORMALIZE-1];
   assign scale_re = normalized_re;
   assign scale_im = normalized_im;
-  assign scale_multiplier = multiplier_q[NORMALIZE-1];
-  assign scale_tag = {bin_q[NORMALIZE-1], offset_q[NORMALIZE-1] + {{3{normalized_exponent[7]}}, normalized_exponent}};
+  assign scale_multiplier = multiplier_delay[NORMALIZE-1];
+  assign scale_tag = {bin_q[NORMALIZE-1], offset_delay[NORMALIZE-1] + {{3{normalized_exponent[7]}}, normalized_exponent}};
 
   logic [15:0] amplitude_re;
   logic [15:0] amplitude_im;
@@ -207,10 +255,15 @@ module bin_power_unit #(
     end
   end
 
+  // the word is held inverted for the bank pins and to load from the plain copies above
+  logic [63:0] write_word_n;
+
   always_ff @(posedge clk) begin
     write_bin <= square_bin_q;
-    write_word <= {power_truncated[23:0] + {23'd0, power_round_up}, square_exponent_q, square_amplitude_im_q, square_amplitude_re_q};
+    write_word_n <= ~{power_truncated[23:0] + {23'd0, power_round_up}, square_exponent_q, square_amplitude_im_q, square_amplitude_re_q};
   end
+
+  assign write_word = ~write_word_n;
 
   assign busy = (|numerator_valid_q) | (|amplitude_valid_q) | square_valid_q | write_valid | track_valid_q;
 
@@ -275,22 +328,27 @@ module bin_power_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (track_valid_q) begin
-      if (!track_any) begin
-        track_maximum <= bound_q;
-        track_totals <= '0;
-        track_totals[8] <= 8'd1;
-      end else if (rise > 12'sd0) begin
-        track_maximum <= bound_q;
-        track_totals <= moved;
-        track_totals[8] <= moved[8] + 8'd1;
-      end else begin
-        for (int v = 0; v < 9; v++) begin
-          if ($signed(12'(v)) >= level) begin
-            track_totals[v] <= track_totals[v] + 8'd1;
-          end
-        end
+  logic track_clk;
+
+  clock_gate u_track_gate (
+    .clk         (clk),
+    .enable      (track_valid_q),
+    .test_enable (scan_en),
+    .gclk        (track_clk)
+  );
+
+  always_ff @(posedge track_clk) begin
+    if (!track_any) begin
+      track_maximum <= bound_q;
+      track_totals <= '0;
+      track_totals[8] <= 8'd1;
+    end else if (rise > 12'sd0) begin
+      track_maximum <= bound_q;
+      track_totals <= moved;
+      track_totals[8] <= moved[8] + 8'd1;
+    end else begin
+      for (int v = 0; v < 9; v++) begin
+        track_totals[v] <= track_totals[v] + 8'($signed(12'(v)) >= level);
       end
     end
   end

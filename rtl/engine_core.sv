@@ -155,6 +155,7 @@ module engine_core #(
   sequencer u_sequencer (
     .clk                 (clk),
     .rst_sync_n          (rst_sync_n),
+    .scan_en             (scan_en),
     .snap_valid          (snap_valid),
     .snap_tag            (snap_tag),
     .snap_pop            (snap_pop),
@@ -257,6 +258,7 @@ module engine_core #(
   power_pass #(.LANES(LANES)) u_power (
     .clk          (clk),
     .rst_sync_n   (rst_sync_n),
+    .scan_en      (scan_en),
     .start        (power_start),
     .busy         (power_busy),
     .read_ce      (power_read_ce),
@@ -291,6 +293,7 @@ module engine_core #(
   covariance_pass #(.LANES(LANES)) u_covariance (
     .clk            (clk),
     .rst_sync_n     (rst_sync_n),
+    .scan_en        (scan_en),
     .start          (covariance_start),
     .busy           (covariance_busy),
     .read_ce        (covariance_read_ce),
@@ -475,6 +478,7 @@ module engine_core #(
   solve_pass #(.LANES(LANES)) u_solve (
     .clk                (clk),
     .rst_sync_n         (rst_sync_n),
+    .scan_en            (scan_en),
     .start              (solve_start),
     .busy               (solve_busy),
     .w_load_shift       (w_load_shift),
@@ -701,11 +705,17 @@ module engine_core #(
 
   // critical factor entry, kept for the rest of its column
   logic [31:0] last_q;
+  logic        last_clk;
 
-  always_ff @(posedge clk) begin
-    if (last_capture) begin
-      last_q <= {scale_out_im, scale_out_re};
-    end
+  clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (last_capture),
+    .test_enable (scan_en),
+    .gclk        (last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    last_q <= {scale_out_im, scale_out_re};
   end
 
   // z16 and then q16 of the snapshot, one clock gate an entry
@@ -770,6 +780,7 @@ module engine_core #(
   logic        diagonal_write;
   logic [3:0]  diagonal_index;
   logic [15:0] diagonal_value;
+  logic [15:0] diagonal_value_n;
 
   pivot_registers u_pivots (
     .clk                 (clk),
@@ -786,20 +797,30 @@ module engine_core #(
     .shifts              (shifts)
   );
 
-  always_ff @(posedge clk) begin
-    if (extrema_clear) begin
-      diagonal_maximum_q <= 16'd0;
-    end else if (diagonal_write && diagonal_value > diagonal_maximum_q) begin
-      diagonal_maximum_q <= diagonal_value;
-    end
+  // extrema of the iteration, each behind a gate that opens on a new extreme
+  logic diagonal_maximum_clk;
+  logic pivot_minimum_clk;
+
+  clock_gate u_diagonal_maximum_gate (
+    .clk         (clk),
+    .enable      (extrema_clear | (diagonal_write & (diagonal_value > diagonal_maximum_q))),
+    .test_enable (scan_en),
+    .gclk        (diagonal_maximum_clk)
+  );
+
+  always_ff @(posedge diagonal_maximum_clk) begin
+    diagonal_maximum_q <= extrema_clear ? 16'd0 : diagonal_value;
   end
 
-  always_ff @(posedge clk) begin
-    if (factor_start) begin
-      pivot_minimum_q <= 16'hffff;
-    end else if (pivot_write && pivot_value < pivot_minimum_q) begin
-      pivot_minimum_q <= pivot_value;
-    end
+  clock_gate u_pivot_minimum_gate (
+    .clk         (clk),
+    .enable      (factor_start | (pivot_write & (pivot_value < pivot_minimum_q))),
+    .test_enable (scan_en),
+    .gclk        (pivot_minimum_clk)
+  );
+
+  always_ff @(posedge pivot_minimum_clk) begin
+    pivot_minimum_q <= factor_start ? 16'hffff : pivot_value;
   end
 
   // denominator unit, whose queue needs three rows because the solve
@@ -848,10 +869,17 @@ module engine_core #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (power_capture[0]) begin
-      power_start_round_q <= out_tag[5:0];
-    end
+  logic power_start_clk;
+
+  clock_gate u_power_start_gate (
+    .clk         (clk),
+    .enable      (power_capture[0]),
+    .test_enable (scan_en),
+    .gclk        (power_start_clk)
+  );
+
+  always_ff @(posedge power_start_clk) begin
+    power_start_round_q <= out_tag[5:0];
   end
 
   assign power_start_lane = 2'(3'(LANES) - power_start_count_q);
@@ -876,6 +904,7 @@ module engine_core #(
   bin_power_unit #(.LANES(LANES)) u_bin_power (
     .clk              (clk),
     .rst_sync_n       (rst_sync_n),
+    .scan_en          (scan_en),
     .capture          (power_capture | numerator_capture),
     .capture_re       (lane_acc_re),
     .capture_im       (lane_acc_im),
@@ -910,7 +939,8 @@ module engine_core #(
   term_t power_term;
   term_t generated_term;
   term_t delayed_q;
-  term_t fetch_q;
+  term_t fetch_n;
+  term_t fetch;
   term_t covariance_term;
   term_t issue;
 
@@ -939,10 +969,10 @@ module engine_core #(
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       delayed_q <= '0;
-      fetch_q <= '0;
+      fetch_n <= '1;
     end else begin
       delayed_q <= generated_term;
-      fetch_q <= delayed_q;
+      fetch_n <= ~delayed_q;
     end
   end
 
@@ -965,7 +995,9 @@ module engine_core #(
     end
   end
 
-  assign issue = fetch_q | covariance_term;
+  // the issued term is held inverted, because its readers are flops and selects
+  assign fetch = ~fetch_n;
+  assign issue = fetch | covariance_term;
 
   // u_fac reads of the factor and solve terms
   assign fac_re = factor_fac_re | solve_fac_re;
@@ -1001,16 +1033,20 @@ module engine_core #(
   logic [15:0] snapshot_magnitude_q;
   logic [15:0] sample_re;
   logic [15:0] sample_im;
+  logic        snapshot_magnitude_clk;
 
   assign sample_re = shared_value[15] ? 16'(-shared_value[15:0]) : shared_value[15:0];
   assign sample_im = shared_value[31] ? 16'(-shared_value[31:16]) : shared_value[31:16];
 
-  always_ff @(posedge clk) begin
-    if (power_start) begin
-      snapshot_magnitude_q <= 16'd0;
-    end else if (issue.kind == KIND_POWER && issue.tag[5:0] == 6'd0) begin
-      snapshot_magnitude_q <= snapshot_magnitude_q | sample_re | sample_im;
-    end
+  clock_gate u_snapshot_magnitude_gate (
+    .clk         (clk),
+    .enable      (power_start | ((issue.kind == KIND_POWER) & (issue.tag[5:0] == 6'd0))),
+    .test_enable (scan_en),
+    .gclk        (snapshot_magnitude_clk)
+  );
+
+  always_ff @(posedge snapshot_magnitude_clk) begin
+    snapshot_magnitude_q <= power_start ? 16'd0 : (snapshot_magnitude_q | sample_re | sample_im);
   end
 
   assign snapshot_bits = 5'(core_tables::bit_length(64'(snapshot_magnitude_q)));
@@ -1097,8 +1133,34 @@ module engine_core #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    tag_value_q <= {tag_value_q[TAG_DELAY-2:0], issue.tag};
+  // Stages alternate in polarity from an inverted last stage, so that each
+  // stage loads from the inverted output of the one before.
+  for (genvar k = 0; k < TAG_DELAY; k++) begin : g_tag
+    logic [11:0] previous;
+
+    if (k == 0) begin : g_first
+      assign previous = issue.tag;
+    end else begin : g_next
+      assign previous = tag_value_q[k-1];
+    end
+
+    if ((TAG_DELAY - 1 - k) % 2 == 0) begin : g_inverted
+      logic [11:0] value_n;
+
+      always_ff @(posedge clk) begin
+        value_n <= ~previous;
+      end
+
+      assign tag_value_q[k] = ~value_n;
+    end else begin : g_plain
+      logic [11:0] value_q;
+
+      always_ff @(posedge clk) begin
+        value_q <= previous;
+      end
+
+      assign tag_value_q[k] = value_q;
+    end
   end
 
   assign out_kind = tag_kind_q[TAG_DELAY-1];
@@ -1176,15 +1238,32 @@ module engine_core #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (covariance_out) begin
-      second_address_q <= group_address + 7'd1;
-      second_data_q <= {entries[second_high], entries[second_low]};
-      if (group_capture[2]) begin
-        leftover_q <= entries[group_capture[1:0]];
-        leftover_position_q <= entry_position[group_capture[1:0]];
-      end
-    end
+  // registers loaded at the end of a group
+  logic group_clk;
+  logic leftover_clk;
+
+  clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (covariance_out),
+    .test_enable (scan_en),
+    .gclk        (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    second_address_q <= group_address + 7'd1;
+    second_data_q <= {entries[second_high], entries[second_low]};
+  end
+
+  clock_gate u_leftover_gate (
+    .clk         (clk),
+    .enable      (covariance_out & group_capture[2]),
+    .test_enable (scan_en),
+    .gclk        (leftover_clk)
+  );
+
+  always_ff @(posedge leftover_clk) begin
+    leftover_q <= entries[group_capture[1:0]];
+    leftover_position_q <= entry_position[group_capture[1:0]];
   end
 
   logic            covariance_cov_we;
@@ -1215,10 +1294,17 @@ module engine_core #(
     end
   end
 
+  // address and data are held inverted, so the flops drive the macro pins without inverters
+  logic [6:0]  cov_waddr_n;
+  logic [63:0] cov_wdata_n;
+
   always_ff @(posedge clk) begin
-    cov_waddr <= covariance_cov_we ? covariance_cov_waddr : factor_cov_waddr;
-    cov_wdata <= covariance_cov_we ? covariance_cov_wdata : factor_cov_wdata;
+    cov_waddr_n <= ~(covariance_cov_we ? covariance_cov_waddr : factor_cov_waddr);
+    cov_wdata_n <= ~(covariance_cov_we ? covariance_cov_wdata : factor_cov_wdata);
   end
+
+  assign cov_waddr = ~cov_waddr_n;
+  assign cov_wdata = ~cov_wdata_n;
 
   assign cov_re = factor_cov_re;
   assign cov_raddr = factor_cov_raddr;
@@ -1250,12 +1336,10 @@ module engine_core #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (covariance_out) begin
-      column_upper_q <= group_row == 4'd0;
-      for (int l = 0; l < LANES; l++) begin
-        column_row_q[l] <= entry_position[l][7:4];
-      end
+  always_ff @(posedge group_clk) begin
+    column_upper_q <= group_row == 4'd0;
+    for (int l = 0; l < LANES; l++) begin
+      column_row_q[l] <= entry_position[l][7:4];
     end
   end
 
@@ -1338,8 +1422,10 @@ module engine_core #(
 
   always_ff @(posedge clk) begin
     diagonal_index <= diagonal_shift_row_q;
-    diagonal_value <= diagonal_saturated;
+    diagonal_value_n <= ~diagonal_saturated;
   end
+
+  assign diagonal_value = ~diagonal_value_n;
 
   // events of the cell
   logic covariance_saturated_q;
@@ -1357,7 +1443,7 @@ module engine_core #(
   assign event_pivot_clamped = factor_pivot_clamped;
 
   // work still in flight
-  assign engine_busy = (|tag_valid_q) | (|delayed_q.valid) | (|fetch_q.valid) | (|lane_out_valid)
+  assign engine_busy = (|tag_valid_q) | (|delayed_q.valid) | (|fetch.valid) | (|lane_out_valid)
     | denominator_busy | reciprocal_busy | bin_busy | (power_start_count_q != 3'd0)
     | diagonal_sum_valid_q | diagonal_shift_valid_q | diagonal_write | second_word_q | cov_we | scale_busy
     | (|column_pending_q) | (|covariance_store_write);
