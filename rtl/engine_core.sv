@@ -1186,6 +1186,11 @@ module engine_core #(
   logic [13:0]      group_words;
   logic [2:0]       group_capture;
   logic [4:0][31:0] entries;
+  logic [3:0]       entry_upper;
+  logic [3:0]       second_upper_q;
+  logic             second_word_q;
+  logic [2:0]       second_low_q;
+  logic [2:0]       second_high_q;
   logic [4:0][7:0]  entry_position;
   logic [31:0]      leftover_q;
   logic [7:0]       leftover_position_q;
@@ -1206,9 +1211,11 @@ module engine_core #(
       logic [3:0] column;
 
       assign column = group_columns[4*l+:4];
-      assign entries[l] = (group_row < column) ? {16'(-lane_out_im[l]), lane_out_re[l]} : {lane_out_im[l], lane_out_re[l]};
+      assign entry_upper[l] = group_row < column;
+      assign entries[l] = (second_word_q ? second_upper_q[l] : entry_upper[l]) ? {16'(-lane_out_im[l]), lane_out_re[l]} : {lane_out_im[l], lane_out_re[l]};
       assign entry_position[l] = (group_row > column) ? {group_row, column} : {column, group_row};
     end else begin : g_none
+      assign entry_upper[l] = 1'b0;
       assign entries[l] = 32'd0;
       assign entry_position[l] = 8'd0;
     end
@@ -1217,9 +1224,7 @@ module engine_core #(
   assign entries[4] = leftover_q;
   assign entry_position[4] = leftover_position_q;
 
-  logic        second_word_q;
   logic [6:0]  second_address_q;
-  logic [63:0] second_data_q;
   logic [2:0]  first_low;
   logic [2:0]  first_high;
   logic [2:0]  second_low;
@@ -1251,7 +1256,9 @@ module engine_core #(
 
   always_ff @(posedge group_clk) begin
     second_address_q <= group_address + 7'd1;
-    second_data_q <= {entries[second_high], entries[second_low]};
+    second_low_q <= second_low;
+    second_high_q <= second_high;
+    second_upper_q <= entry_upper;
   end
 
   clock_gate u_leftover_gate (
@@ -1264,6 +1271,14 @@ module engine_core #(
   always_ff @(posedge leftover_clk) begin
     leftover_q <= entries[group_capture[1:0]];
     leftover_position_q <= entry_position[group_capture[1:0]];
+  end
+
+  // the second word comes a cycle late from the lane outputs and the leftover, which hold until the next group ends
+  always_ff @(posedge clk) begin
+    if (rst_sync_n && second_word_q) begin
+      assert (!covariance_out);
+      assert (lane_out_re == $past(lane_out_re) && lane_out_im == $past(lane_out_im) && leftover_q == $past(leftover_q));
+    end
   end
 
   logic            covariance_cov_we;
@@ -1281,7 +1296,7 @@ module engine_core #(
     end else if (second_word_q) begin
       covariance_cov_we = 1'b1;
       covariance_cov_waddr = second_address_q;
-      covariance_cov_wdata = second_data_q;
+      covariance_cov_wdata = {entries[second_high_q], entries[second_low_q]};
     end
   end
 
