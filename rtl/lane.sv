@@ -1,6 +1,7 @@
 module lane (
   input  logic        clk,
   input  logic        rst_sync_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic        in_first,
   input  logic        in_last,
@@ -177,6 +178,7 @@ module lane (
 
   lane_accumulator u_accumulator (
     .clk           (clk),
+    .scan_en       (scan_en),
     .term_valid    (valid_s1b_q),
     .term_first    (first_s1b_q),
     .term_re_sum   ({{6{term_re_sum_q[41]}}, term_re_sum_q}),

@@ -1,5 +1,6 @@
 module lane_accumulator (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        term_valid,
   input  logic        term_first,
   input  logic [47:0] term_re_sum,
@@ -57,11 +58,20 @@ module lane_accumulator (
     .sum (total_im)
   );
 
-  always_ff @(posedge clk) begin
-    if (term_valid) begin
-      acc_re_q <= total_re;
-      acc_im_q <= total_im;
-    end
+  // A clock gate holds the totals between terms, which keeps the hold
+  // multiplexer out of the one-cycle add loop.
+  logic acc_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (term_valid),
+    .test_enable (scan_en),
+    .gclk        (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
+    acc_re_q <= total_re;
+    acc_im_q <= total_im;
   end
 
 endmodule

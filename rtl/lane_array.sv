@@ -164,6 +164,7 @@ module lane_array #(
     lane u_lane (
       .clk              (lane_clk),
       .rst_sync_n       (rst_sync_n),
+      .scan_en          (scan_en),
       .in_valid         (valid_q),
       .in_first         (first_q),
       .in_last          (last_q),

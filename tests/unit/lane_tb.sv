@@ -35,6 +35,7 @@ module lane_tb;
   lane dut (
     .clk              (clk),
     .rst_sync_n       (rst_sync_n),
+    .scan_en          (1'b0),
     .in_valid         (in_valid),
     .in_first         (in_first),
     .in_last          (in_last),
