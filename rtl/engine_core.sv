@@ -379,6 +379,7 @@ module engine_core #(
   factor_pass #(.LANES(LANES)) u_factor (
     .clk                   (clk),
     .rst_sync_n            (rst_sync_n),
+    .scan_en               (scan_en),
     .start                 (factor_start),
     .busy                  (factor_busy),
     .factor_bits           (factor_bits),

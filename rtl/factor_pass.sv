@@ -6,6 +6,7 @@ module factor_pass #(
 ) (
   input  logic                  clk,
   input  logic                  rst_sync_n,
+  input  logic                  scan_en,
   input  logic                  start,
   output logic                  busy,
 
@@ -587,13 +588,23 @@ module factor_pass #(
 
   assign read_half = (read_column == 4'd0) ? lane_tables::entry_half(LANES, {read_row, 4'd0}) : read_lane[0];
 
-  // the reciprocal of the column being scaled, kept from the unit's output
   always_ff @(posedge clk) begin
     scale_pipe_half_q <= {scale_pipe_half_q[0], read_half};
-    if (reciprocal_out) begin
-      pipe_mantissa_q <= reciprocal_mantissa;
-      pipe_shift_q <= reciprocal_shift;
-    end
+  end
+
+  // the reciprocal of the column being scaled, kept from the unit's output
+  logic reciprocal_clk;
+
+  clock_gate u_reciprocal_clock_gate (
+    .clk         (clk),
+    .enable      (reciprocal_out),
+    .test_enable (scan_en),
+    .gclk        (reciprocal_clk)
+  );
+
+  always_ff @(posedge reciprocal_clk) begin
+    pipe_mantissa_q <= reciprocal_mantissa;
+    pipe_shift_q <= reciprocal_shift;
   end
 
   assign scale_half = scale_pipe_half_q[1];
@@ -703,11 +714,17 @@ module factor_pass #(
 
   // L16 words, rows i and i + 1 of a column together
   logic [31:0] held_q;
+  logic        held_clk;
 
-  always_ff @(posedge clk) begin
-    if (scaled_factor) begin
-      held_q <= {scale_out_im, scale_out_re};
-    end
+  clock_gate u_held_clock_gate (
+    .clk         (clk),
+    .enable      (scaled_factor),
+    .test_enable (scan_en),
+    .gclk        (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_q <= {scale_out_im, scale_out_re};
   end
 
   logic [3:0] scaled_offset;

@@ -189,10 +189,9 @@ module lane (
     .acc_im_q      (acc_im_q)
   );
 
+  // loaded every cycle, since only the cycle after a last term reads it
   always_ff @(posedge clk) begin
-    if (valid_s1b_q && last_s1b_q) begin
-      round_shift_total_q <= round_shift_s1b_q;
-    end
+    round_shift_total_q <= round_shift_s1b_q;
   end
 
   // S3 round and saturate
@@ -219,13 +218,21 @@ module lane (
     .saturated (saturated_im)
   );
 
-  always_ff @(posedge clk) begin
-    if (total_ready_q) begin
-      out_re_q <= rounded_re;
-      out_im_q <= rounded_im;
-      total_re_q <= acc_re_q;
-      total_im_q <= acc_im_q;
-    end
+  // result registers, held by their own clock gate
+  logic total_clk;
+
+  clock_gate u_total_clock_gate (
+    .clk         (clk),
+    .enable      (total_ready_q),
+    .test_enable (scan_en),
+    .gclk        (total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
+    out_re_q <= rounded_re;
+    out_im_q <= rounded_im;
+    total_re_q <= acc_re_q;
+    total_im_q <= acc_im_q;
   end
 
   always_ff @(posedge clk) begin

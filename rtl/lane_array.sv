@@ -76,8 +76,17 @@ module lane_array #(
   logic [3:0] shift_q;
   logic [5:0] round_shift_q;
   logic [31:0] aux_q;
+  logic        term_clk;
 
-  always_ff @(posedge clk) begin
+  // only a valid term reads them
+  clock_gate u_term_clock_gate (
+    .clk         (clk),
+    .enable      (|issue_valid),
+    .test_enable (scan_en),
+    .gclk        (term_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
     first_q <= issue_first;
     last_q <= issue_last;
     conj_own_q <= issue_conj_own;
@@ -92,6 +101,7 @@ module lane_array #(
     logic [2:0]  activity_q;
     logic        gate_enable;
     logic        lane_clk;
+    logic        operand_clk;
     logic [23:0] shared_re_q;
     logic [23:0] shared_im_q;
     logic [1:0]  own_source_q;
@@ -104,14 +114,8 @@ module lane_array #(
     always_ff @(posedge clk) begin
       if (!rst_sync_n) begin
         valid_q <= 1'b0;
-        activity_q <= 3'd0;
       end else begin
         valid_q <= issue_valid[l];
-        if (valid_q) begin
-          activity_q <= 3'(core_tables::LANE_LATENCY);
-        end else if (activity_q != 3'd0) begin
-          activity_q <= activity_q - 3'd1;
-        end
       end
     end
 
@@ -125,7 +129,26 @@ module lane_array #(
       .gclk        (lane_clk)
     );
 
-    always_ff @(posedge clk) begin
+    // the lane clock ticks without a new term only while activity_q is nonzero
+    always_ff @(posedge lane_clk) begin
+      if (!rst_sync_n) begin
+        activity_q <= 3'd0;
+      end else if (valid_q) begin
+        activity_q <= 3'(core_tables::LANE_LATENCY);
+      end else begin
+        activity_q <= activity_q - 3'd1;
+      end
+    end
+
+    // operands of the lane's next term
+    clock_gate u_operand_clock_gate (
+      .clk         (clk),
+      .enable      (issue_valid[l]),
+      .test_enable (scan_en),
+      .gclk        (operand_clk)
+    );
+
+    always_ff @(posedge operand_clk) begin
       shared_re_q <= digits_re;
       shared_im_q <= digits_im;
       own_source_q <= issue_own_source[l];
