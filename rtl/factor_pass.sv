@@ -812,6 +812,14 @@ module factor_pass #(
     g_pending_data_q <= {word_value[3], word_value[2]};
   end
 
+  // lanes 2 and 3 hold their words into the cycle of the second write
+  always_ff @(posedge clk) begin
+    if (rst_sync_n && g_pending_q) begin
+      assert (!(|word_valid[3:2]));
+      assert ({word_value[3], word_value[2]} == g_pending_data_q);
+    end
+  end
+
   always_comb begin
     cov_we = 1'b0;
     cov_waddr = 7'd0;
