@@ -765,7 +765,6 @@ module factor_pass #(
   logic [LANES-1:0] g_lane;
   logic       g_pending_q;
   logic [6:0] g_pending_address_q;
-  logic [63:0] g_pending_data_q;
 
   // the store index is formed a cycle ahead from the next tag
   for (genvar l = 0; l < LANES; l++) begin : g_store
@@ -809,14 +808,14 @@ module factor_pass #(
 
   always_ff @(posedge clk) begin
     g_pending_address_q <= g_word + 7'd1;
-    g_pending_data_q <= {word_value[3], word_value[2]};
   end
 
-  // lanes 2 and 3 hold their words into the cycle of the second write
+  // The second word is taken from lanes 2 and 3 a cycle late. Their output
+  // registers load only with out_valid, which is never set in the cycle after
+  // a factor output.
   always_ff @(posedge clk) begin
     if (rst_sync_n && g_pending_q) begin
       assert (!(|word_valid[3:2]));
-      assert ({word_value[3], word_value[2]} == g_pending_data_q);
     end
   end
 
@@ -831,7 +830,7 @@ module factor_pass #(
     end else if (g_pending_q) begin
       cov_we = 1'b1;
       cov_waddr = g_pending_address_q;
-      cov_wdata = g_pending_data_q;
+      cov_wdata = {word_value[3], word_value[2]};
     end
   end
 
