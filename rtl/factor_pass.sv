@@ -739,14 +739,19 @@ module factor_pass #(
     end
   end
 
+  // the write data is kept as its complement, which the inverting flops drive straight into u_fac
+  logic [63:0] fac_wdata_n;
+
   always_ff @(posedge clk) begin
     fac_waddr <= factor_address(scaled_row, scaled_column);
     if (scaled_offset[0]) begin
-      fac_wdata <= {scale_out_im, scale_out_re, held_q};
+      fac_wdata_n <= ~{scale_out_im, scale_out_re, held_q};
     end else begin
-      fac_wdata <= {32'd0, scale_out_im, scale_out_re};
+      fac_wdata_n <= ~{32'd0, scale_out_im, scale_out_re};
     end
   end
+
+  assign fac_wdata = ~fac_wdata_n;
 
   // z16 from lane 0, q16 from the scale unit
   logic snapshot_out;

@@ -69,21 +69,22 @@ module lane (
   // term modifiers, qualified by the valid pipeline
   logic       conj_s0_q;
   logic       negate_s0_q;
-  logic [3:0] shift_s0_q;
+  logic [3:0] shift_s0_n;
   logic [3:0] shift_s1a_q;
-  logic [5:0] round_shift_s0_q;
+  logic [5:0] round_shift_s0_n;
   logic [5:0] round_shift_s1a_q;
-  logic [5:0] round_shift_s1b_q;
+  logic [5:0] round_shift_s1b_n;
   logic [5:0] round_shift_total_q;
 
+  // every other stage holds the complement, so that no stage needs an inverter
   always_ff @(posedge clk) begin
     conj_s0_q <= in_conj_own;
     negate_s0_q <= in_negate;
-    shift_s0_q <= in_shift;
-    shift_s1a_q <= shift_s0_q;
-    round_shift_s0_q <= in_round_shift;
-    round_shift_s1a_q <= round_shift_s0_q;
-    round_shift_s1b_q <= round_shift_s1a_q;
+    shift_s0_n <= ~in_shift;
+    shift_s1a_q <= ~shift_s0_n;
+    round_shift_s0_n <= ~in_round_shift;
+    round_shift_s1a_q <= ~round_shift_s0_n;
+    round_shift_s1b_n <= ~round_shift_s1a_q;
   end
 
   // S0 operands
@@ -191,7 +192,7 @@ module lane (
 
   // loaded every cycle, since only the cycle after a last term reads it
   always_ff @(posedge clk) begin
-    round_shift_total_q <= round_shift_s1b_q;
+    round_shift_total_q <= ~round_shift_s1b_n;
   end
 
   // S3 round and saturate
@@ -199,8 +200,8 @@ module lane (
   logic [15:0] rounded_im;
   logic        saturated_re;
   logic        saturated_im;
-  logic [15:0] out_re_q;
-  logic [15:0] out_im_q;
+  logic [15:0] out_re_n;
+  logic [15:0] out_im_n;
   logic [47:0] total_re_q;
   logic [47:0] total_im_q;
 
@@ -229,8 +230,8 @@ module lane (
   );
 
   always_ff @(posedge total_clk) begin
-    out_re_q <= rounded_re;
-    out_im_q <= rounded_im;
+    out_re_n <= ~rounded_re;
+    out_im_n <= ~rounded_im;
     total_re_q <= acc_re_q;
     total_im_q <= acc_im_q;
   end
@@ -244,8 +245,8 @@ module lane (
   end
 
   assign out_valid = out_valid_q;
-  assign out_re = out_re_q;
-  assign out_im = out_im_q;
+  assign out_re = ~out_re_n;
+  assign out_im = ~out_im_n;
   assign out_sat = out_sat_q;
   assign acc_re = total_re_q;
   assign acc_im = total_im_q;

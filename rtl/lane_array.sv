@@ -102,8 +102,8 @@ module lane_array #(
     logic        gate_enable;
     logic        lane_clk;
     logic        operand_clk;
-    logic [23:0] shared_re_q;
-    logic [23:0] shared_im_q;
+    logic [23:0] shared_re_n;
+    logic [23:0] shared_im_n;
     logic [1:0]  own_source_q;
     logic [2:0]  own_slot_q;
     logic [STORE_BITS-1:0] store_index_q;
@@ -148,9 +148,11 @@ module lane_array #(
       .gclk        (operand_clk)
     );
 
+    // The copies hold the complement, so that the inverting flop output feeds
+    // the lane's operand register without an inverter.
     always_ff @(posedge operand_clk) begin
-      shared_re_q <= digits_re;
-      shared_im_q <= digits_im;
+      shared_re_n <= ~digits_re;
+      shared_im_n <= ~digits_im;
       own_source_q <= issue_own_source[l];
       own_slot_q <= issue_own_slot[l];
       store_index_q <= issue_store_index[l];
@@ -193,8 +195,8 @@ module lane_array #(
       .in_last          (last_q),
       .own_re           (own[15:0]),
       .own_im           (own[31:16]),
-      .shared_re_digits (shared_re_q),
-      .shared_im_digits (shared_im_q),
+      .shared_re_digits (~shared_re_n),
+      .shared_im_digits (~shared_im_n),
       .in_conj_own      (conj_own_q),
       .in_negate        (negate_q),
       .in_shift         (shift_q),
