@@ -200,8 +200,8 @@ module lane (
   logic [15:0] rounded_im;
   logic        saturated_re;
   logic        saturated_im;
-  logic [15:0] out_re_n;
-  logic [15:0] out_im_n;
+  logic [15:0] out_re_q;
+  logic [15:0] out_im_q;
   logic [47:0] total_re_q;
   logic [47:0] total_im_q;
 
@@ -230,8 +230,8 @@ module lane (
   );
 
   always_ff @(posedge total_clk) begin
-    out_re_n <= ~rounded_re;
-    out_im_n <= ~rounded_im;
+    out_re_q <= rounded_re;
+    out_im_q <= rounded_im;
     total_re_q <= acc_re_q;
     total_im_q <= acc_im_q;
   end
@@ -245,8 +245,8 @@ module lane (
   end
 
   assign out_valid = out_valid_q;
-  assign out_re = ~out_re_n;
-  assign out_im = ~out_im_n;
+  assign out_re = out_re_q;
+  assign out_im = out_im_q;
   assign out_sat = out_sat_q;
   assign acc_re = total_re_q;
   assign acc_im = total_im_q;
