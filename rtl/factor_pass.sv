@@ -6,6 +6,7 @@ module factor_pass #(
 ) (
   input  logic                  clk,
   input  logic                  rst_sync_n,
+  input  logic                  scan_en,
   input  logic                  start,
   output logic                  busy,
 
@@ -587,13 +588,23 @@ module factor_pass #(
 
   assign read_half = (read_column == 4'd0) ? lane_tables::entry_half(LANES, {read_row, 4'd0}) : read_lane[0];
 
-  // the reciprocal of the column being scaled, kept from the unit's output
   always_ff @(posedge clk) begin
     scale_pipe_half_q <= {scale_pipe_half_q[0], read_half};
-    if (reciprocal_out) begin
-      pipe_mantissa_q <= reciprocal_mantissa;
-      pipe_shift_q <= reciprocal_shift;
-    end
+  end
+
+  // the reciprocal of the column being scaled, kept from the unit's output
+  logic reciprocal_clk;
+
+  clock_gate u_reciprocal_clock_gate (
+    .clk         (clk),
+    .enable      (reciprocal_out),
+    .test_enable (scan_en),
+    .gclk        (reciprocal_clk)
+  );
+
+  always_ff @(posedge reciprocal_clk) begin
+    pipe_mantissa_q <= reciprocal_mantissa;
+    pipe_shift_q <= reciprocal_shift;
   end
 
   assign scale_half = scale_pipe_half_q[1];
@@ -703,11 +714,17 @@ module factor_pass #(
 
   // L16 words, rows i and i + 1 of a column together
   logic [31:0] held_q;
+  logic        held_clk;
 
-  always_ff @(posedge clk) begin
-    if (scaled_factor) begin
-      held_q <= {scale_out_im, scale_out_re};
-    end
+  clock_gate u_held_clock_gate (
+    .clk         (clk),
+    .enable      (scaled_factor),
+    .test_enable (scan_en),
+    .gclk        (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_q <= {scale_out_im, scale_out_re};
   end
 
   logic [3:0] scaled_offset;
@@ -722,14 +739,19 @@ module factor_pass #(
     end
   end
 
+  // the write data is kept as its complement, which the inverting flops drive straight into u_fac
+  logic [63:0] fac_wdata_n;
+
   always_ff @(posedge clk) begin
     fac_waddr <= factor_address(scaled_row, scaled_column);
     if (scaled_offset[0]) begin
-      fac_wdata <= {scale_out_im, scale_out_re, held_q};
+      fac_wdata_n <= ~{scale_out_im, scale_out_re, held_q};
     end else begin
-      fac_wdata <= {32'd0, scale_out_im, scale_out_re};
+      fac_wdata_n <= ~{32'd0, scale_out_im, scale_out_re};
     end
   end
+
+  assign fac_wdata = ~fac_wdata_n;
 
   // z16 from lane 0, q16 from the scale unit
   logic snapshot_out;
@@ -748,7 +770,6 @@ module factor_pass #(
   logic [LANES-1:0] g_lane;
   logic       g_pending_q;
   logic [6:0] g_pending_address_q;
-  logic [63:0] g_pending_data_q;
 
   // the store index is formed a cycle ahead from the next tag
   for (genvar l = 0; l < LANES; l++) begin : g_store
@@ -792,7 +813,15 @@ module factor_pass #(
 
   always_ff @(posedge clk) begin
     g_pending_address_q <= g_word + 7'd1;
-    g_pending_data_q <= {word_value[3], word_value[2]};
+  end
+
+  // The second word is taken from lanes 2 and 3 a cycle late. Their output
+  // registers load only with out_valid, which is never set in the cycle after
+  // a factor output.
+  always_ff @(posedge clk) begin
+    if (rst_sync_n && g_pending_q) begin
+      assert (!(|word_valid[3:2]));
+    end
   end
 
   always_comb begin
@@ -806,7 +835,7 @@ module factor_pass #(
     end else if (g_pending_q) begin
       cov_we = 1'b1;
       cov_waddr = g_pending_address_q;
-      cov_wdata = g_pending_data_q;
+      cov_wdata = {word_value[3], word_value[2]};
     end
   end
 

@@ -1,6 +1,7 @@
 module lane (
   input  logic        clk,
   input  logic        rst_sync_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic        in_first,
   input  logic        in_last,
@@ -68,21 +69,22 @@ module lane (
   // term modifiers, qualified by the valid pipeline
   logic       conj_s0_q;
   logic       negate_s0_q;
-  logic [3:0] shift_s0_q;
+  logic [3:0] shift_s0_n;
   logic [3:0] shift_s1a_q;
-  logic [5:0] round_shift_s0_q;
+  logic [5:0] round_shift_s0_n;
   logic [5:0] round_shift_s1a_q;
-  logic [5:0] round_shift_s1b_q;
+  logic [5:0] round_shift_s1b_n;
   logic [5:0] round_shift_total_q;
 
+  // every other stage holds the complement, so that no stage needs an inverter
   always_ff @(posedge clk) begin
     conj_s0_q <= in_conj_own;
     negate_s0_q <= in_negate;
-    shift_s0_q <= in_shift;
-    shift_s1a_q <= shift_s0_q;
-    round_shift_s0_q <= in_round_shift;
-    round_shift_s1a_q <= round_shift_s0_q;
-    round_shift_s1b_q <= round_shift_s1a_q;
+    shift_s0_n <= ~in_shift;
+    shift_s1a_q <= ~shift_s0_n;
+    round_shift_s0_n <= ~in_round_shift;
+    round_shift_s1a_q <= ~round_shift_s0_n;
+    round_shift_s1b_n <= ~round_shift_s1a_q;
   end
 
   // S0 operands
@@ -177,6 +179,7 @@ module lane (
 
   lane_accumulator u_accumulator (
     .clk           (clk),
+    .scan_en       (scan_en),
     .term_valid    (valid_s1b_q),
     .term_first    (first_s1b_q),
     .term_re_sum   ({{6{term_re_sum_q[41]}}, term_re_sum_q}),
@@ -187,10 +190,9 @@ module lane (
     .acc_im_q      (acc_im_q)
   );
 
+  // loaded every cycle, since only the cycle after a last term reads it
   always_ff @(posedge clk) begin
-    if (valid_s1b_q && last_s1b_q) begin
-      round_shift_total_q <= round_shift_s1b_q;
-    end
+    round_shift_total_q <= ~round_shift_s1b_n;
   end
 
   // S3 round and saturate
@@ -217,13 +219,21 @@ module lane (
     .saturated (saturated_im)
   );
 
-  always_ff @(posedge clk) begin
-    if (total_ready_q) begin
-      out_re_q <= rounded_re;
-      out_im_q <= rounded_im;
-      total_re_q <= acc_re_q;
-      total_im_q <= acc_im_q;
-    end
+  // result registers, held by their own clock gate
+  logic total_clk;
+
+  clock_gate u_total_clock_gate (
+    .clk         (clk),
+    .enable      (total_ready_q),
+    .test_enable (scan_en),
+    .gclk        (total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
+    out_re_q <= rounded_re;
+    out_im_q <= rounded_im;
+    total_re_q <= acc_re_q;
+    total_im_q <= acc_im_q;
   end
 
   always_ff @(posedge clk) begin

@@ -76,8 +76,17 @@ module lane_array #(
   logic [3:0] shift_q;
   logic [5:0] round_shift_q;
   logic [31:0] aux_q;
+  logic        term_clk;
 
-  always_ff @(posedge clk) begin
+  // only a valid term reads them
+  clock_gate u_term_clock_gate (
+    .clk         (clk),
+    .enable      (|issue_valid),
+    .test_enable (scan_en),
+    .gclk        (term_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
     first_q <= issue_first;
     last_q <= issue_last;
     conj_own_q <= issue_conj_own;
@@ -92,8 +101,9 @@ module lane_array #(
     logic [2:0]  activity_q;
     logic        gate_enable;
     logic        lane_clk;
-    logic [23:0] shared_re_q;
-    logic [23:0] shared_im_q;
+    logic        operand_clk;
+    logic [23:0] shared_re_n;
+    logic [23:0] shared_im_n;
     logic [1:0]  own_source_q;
     logic [2:0]  own_slot_q;
     logic [STORE_BITS-1:0] store_index_q;
@@ -104,14 +114,8 @@ module lane_array #(
     always_ff @(posedge clk) begin
       if (!rst_sync_n) begin
         valid_q <= 1'b0;
-        activity_q <= 3'd0;
       end else begin
         valid_q <= issue_valid[l];
-        if (valid_q) begin
-          activity_q <= 3'(core_tables::LANE_LATENCY);
-        end else if (activity_q != 3'd0) begin
-          activity_q <= activity_q - 3'd1;
-        end
       end
     end
 
@@ -125,9 +129,30 @@ module lane_array #(
       .gclk        (lane_clk)
     );
 
-    always_ff @(posedge clk) begin
-      shared_re_q <= digits_re;
-      shared_im_q <= digits_im;
+    // the lane clock ticks without a new term only while activity_q is nonzero
+    always_ff @(posedge lane_clk) begin
+      if (!rst_sync_n) begin
+        activity_q <= 3'd0;
+      end else if (valid_q) begin
+        activity_q <= 3'(core_tables::LANE_LATENCY);
+      end else begin
+        activity_q <= activity_q - 3'd1;
+      end
+    end
+
+    // operands of the lane's next term
+    clock_gate u_operand_clock_gate (
+      .clk         (clk),
+      .enable      (issue_valid[l]),
+      .test_enable (scan_en),
+      .gclk        (operand_clk)
+    );
+
+    // The copies hold the complement, so that the inverting flop output feeds
+    // the lane's operand register without an inverter.
+    always_ff @(posedge operand_clk) begin
+      shared_re_n <= ~digits_re;
+      shared_im_n <= ~digits_im;
       own_source_q <= issue_own_source[l];
       own_slot_q <= issue_own_slot[l];
       store_index_q <= issue_store_index[l];
@@ -164,13 +189,14 @@ module lane_array #(
     lane u_lane (
       .clk              (lane_clk),
       .rst_sync_n       (rst_sync_n),
+      .scan_en          (scan_en),
       .in_valid         (valid_q),
       .in_first         (first_q),
       .in_last          (last_q),
       .own_re           (own[15:0]),
       .own_im           (own[31:16]),
-      .shared_re_digits (shared_re_q),
-      .shared_im_digits (shared_im_q),
+      .shared_re_digits (~shared_re_n),
+      .shared_im_digits (~shared_im_n),
       .in_conj_own      (conj_own_q),
       .in_negate        (negate_q),
       .in_shift         (shift_q),
