@@ -23,7 +23,8 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 # and in the crossing check; its output net stays free, so that synthesis can buffer its fanout
 set_dont_touch [get_cells -hierarchical *u_bypass]
 
-synthesize -stages $results/stages
+# five times the time of the default effort for about 5% fewer cells at the same slack estimate
+synthesize -effort max -stages $results/stages
 
 report_results > $results/synth_results.txt
 report_cell_usage > $results/synth_cells.txt

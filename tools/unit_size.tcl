@@ -32,7 +32,7 @@ read_sdc -read_dir /opt/signoff $results/unit_size.sdc
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 set_dont_touch [get_cells -hierarchical *u_bypass]
 
-synthesize
+synthesize -effort max
 
 report_results > $results/unit_size_results.txt
 report_cell_usage > $results/unit_size_cells.txt
