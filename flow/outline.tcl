@@ -1,10 +1,10 @@
 # frozen from build/flow/outline.tcl by make freeze-outline
-# standard cells    10579.7 um2 (68234 cells)
+# standard cells     9939.3 um2 (60859 cells)
 # macros             4093.1 um2 (6)
-# core              27684.5 um2 = (10579.7 + 4093.1) / 0.53
-# 1.4:1 gives 196.87 x 140.62 um; on the row and track grid 199.584 x 142.560 um, 51.6% full
-set synthesized_cell_area 10579.715
+# core              26476.2 um2 = (9939.3 + 4093.1) / 0.53
+# 1.4:1 gives 192.53 x 137.52 um; on the row and track grid 193.536 x 138.240 um, 52.4% full
+set synthesized_cell_area 9939.346
 set synthesized_macro_area 4093.056
-set core_width 199.584
-set core_height 142.560
+set core_width 193.536
+set core_height 138.240
 set core_margin 2.16
