@@ -1,5 +1,5 @@
 module core_tb #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 );
 
   timeunit 1ps;
@@ -171,74 +171,84 @@ module core_tb #(
   );
 
   sram_1rw_256x128 u_dict0 (
-    .clk   (clk),
-    .ce    (dict0_ce),
-    .we    (dict0_we),
-    .addr  (dict0_addr),
-    .wdata (dict0_wdata),
-    .rdata (dict0_rdata)
+    .clk     (clk),
+    .scan_en (1'b0),
+    .ce      (dict0_ce),
+    .we      (dict0_we),
+    .addr    (dict0_addr),
+    .wdata   (dict0_wdata),
+    .rdata   (dict0_rdata)
   );
 
   sram_1rw_256x128 u_dict1 (
-    .clk   (clk),
-    .ce    (dict1_ce),
-    .we    (dict1_we),
-    .addr  (dict1_addr),
-    .wdata (dict1_wdata),
-    .rdata (dict1_rdata)
+    .clk     (clk),
+    .scan_en (1'b0),
+    .ce      (dict1_ce),
+    .we      (dict1_we),
+    .addr    (dict1_addr),
+    .wdata   (dict1_wdata),
+    .rdata   (dict1_rdata)
   );
 
   sram_1rw_128x64 u_bin0 (
-    .clk   (clk),
-    .ce    (bin0_ce),
-    .we    (bin0_we),
-    .addr  (bin0_addr),
-    .wdata (bin0_wdata),
-    .rdata (bin0_rdata)
+    .clk     (clk),
+    .scan_en (1'b0),
+    .ce      (bin0_ce),
+    .we      (bin0_we),
+    .addr    (bin0_addr),
+    .wdata   (bin0_wdata),
+    .rdata   (bin0_rdata)
   );
 
   sram_1rw_128x64 u_bin1 (
-    .clk   (clk),
-    .ce    (bin1_ce),
-    .we    (bin1_we),
-    .addr  (bin1_addr),
-    .wdata (bin1_wdata),
-    .rdata (bin1_rdata)
+    .clk     (clk),
+    .scan_en (1'b0),
+    .ce      (bin1_ce),
+    .we      (bin1_we),
+    .addr    (bin1_addr),
+    .wdata   (bin1_wdata),
+    .rdata   (bin1_rdata)
   );
 
   rf_1r1w_128x64 u_cov (
-    .clk   (clk),
-    .we    (cov_we),
-    .waddr (cov_waddr),
-    .wdata (cov_wdata),
-    .re    (cov_re),
-    .raddr (cov_raddr),
-    .rdata (cov_rdata)
+    .clk     (clk),
+    .scan_en (1'b0),
+    .we      (cov_we),
+    .waddr   (cov_waddr),
+    .wdata   (cov_wdata),
+    .re      (cov_re),
+    .raddr   (cov_raddr),
+    .rdata   (cov_rdata)
   );
 
   rf_1r1w_128x64 u_fac (
-    .clk   (clk),
-    .we    (fac_we),
-    .waddr (fac_waddr),
-    .wdata (fac_wdata),
-    .re    (fac_re),
-    .raddr (fac_raddr),
-    .rdata (fac_rdata)
+    .clk     (clk),
+    .scan_en (1'b0),
+    .we      (fac_we),
+    .waddr   (fac_waddr),
+    .wdata   (fac_wdata),
+    .re      (fac_re),
+    .raddr   (fac_raddr),
+    .rdata   (fac_rdata)
   );
+
+  // Every input changes on the falling edge. Verilator lets a nonblocking write
+  // that a timed process makes at the rising edge reach the flops on that same
+  // edge, while a clock gate's latch, closed by then, takes it one edge later.
 
   // register-side dictionary access, one request at a time
   task automatic dict_access(input logic write, input logic [10:0] address, input logic [31:0] data, output logic error, output logic [31:0] value);
     int wait_cycles;
-    @(posedge clk);
+    @(negedge clk);
     dict_req <= 1'b1;
     dict_we <= write;
     dict_addr <= address;
     dict_wdata <= data;
-    @(posedge clk);
+    @(negedge clk);
     dict_req <= 1'b0;
     wait_cycles = 0;
     while (!dict_ack) begin
-      @(posedge clk);
+      @(negedge clk);
       wait_cycles++;
       if (wait_cycles > 20) begin
         check(1'b0, $sformatf("no acknowledge for dictionary address %0h", address));
@@ -254,7 +264,7 @@ module core_tb #(
     logic [31:0] value;
     logic [15:0] peak;
     cfg_dict_lock <= 1'b1;
-    repeat (3) @(posedge clk);
+    repeat (3) @(negedge clk);
     peak = 16'd0;
     for (int n = 0; n < 2048; n++) begin
       dict_access(1'b1, 11'(n), dict_words[n], error, value);
@@ -266,11 +276,11 @@ module core_tb #(
       dict_access(1'b0, 11'(n), 32'd0, error, value);
       check(!error && value == dict_words[n], $sformatf("dictionary read %0d gave %h, expected %h", n, value, dict_words[n]));
     end
-    @(posedge clk);
+    @(negedge clk);
     check(dict_peak == peak, $sformatf("DICT_PEAK %h, expected %h", dict_peak, peak));
     check(!dict_loaded, "dictionary marked loaded while locked");
     cfg_dict_lock <= 1'b0;
-    repeat (3) @(posedge clk);
+    repeat (3) @(negedge clk);
     check(dict_loaded, "dictionary not marked loaded after the lock was cleared");
     // access while unlocked is refused
     dict_access(1'b0, 11'd5, 32'd0, error, value);
@@ -299,10 +309,12 @@ module core_tb #(
       snap_tag <= snap_lines[5*c][15:0];
       snap_data <= {snap_lines[5*c+4], snap_lines[5*c+3], snap_lines[5*c+2], snap_lines[5*c+1]};
       snap_valid <= 1'b1;
-      @(posedge clk);
+      @(negedge clk);
       while (!snap_pop) begin
-        @(posedge clk);
+        @(negedge clk);
       end
+      // the pop takes effect at the next edge
+      @(negedge clk);
       cells_offered++;
     end
     snap_valid <= 1'b0;
@@ -324,9 +336,9 @@ module core_tb #(
     logic        error;
     logic [31:0] value;
     wait (cell_starts == cells);
-    repeat (50) @(posedge clk);
+    repeat (50) @(negedge clk);
     cfg_dict_lock <= 1'b1;
-    repeat (3) @(posedge clk);
+    repeat (3) @(negedge clk);
     check(core_busy, "last cell no longer busy when the dictionary was locked");
     dict_access(1'b0, 11'd17, 32'd0, error, value);
     check(error && value == 32'd0, "dictionary read while busy was not refused");
@@ -351,19 +363,18 @@ module core_tb #(
     int          mismatches;
     for (int c = 0; c < cells; c++) begin
       while (!res_valid) begin
-        @(posedge clk);
+        @(negedge clk);
       end
       expected = expect_lines[129*c];
       check(res_header == expected, $sformatf("cell %0d header %h, expected %h", c, res_header, expected));
       check(res_tag == expected[15:0], $sformatf("cell %0d tag %h", c, res_tag));
       mismatches = 0;
       for (int k = 0; k < 128; k++) begin
-        @(posedge clk);
+        @(negedge clk);
         res_rd_en <= 1'b1;
         res_rd_addr <= 7'(k);
-        @(posedge clk);
+        @(negedge clk);
         res_rd_en <= 1'b0;
-        @(posedge clk);
         @(negedge clk);
         got = res_rd_data;
         expected = expect_lines[129*c+1+k];
@@ -382,12 +393,12 @@ module core_tb #(
       end
       $display("cell %0d: header %h, %0d of 128 bins bit-exact", c, res_header, 128 - mismatches);
       // hold the bank locked for a while, as a slow result stream would
-      repeat (hold_cycles) @(posedge clk);
-      @(posedge clk);
+      repeat (hold_cycles) @(negedge clk);
+      @(negedge clk);
       res_done <= 1'b1;
-      @(posedge clk);
+      @(negedge clk);
       res_done <= 1'b0;
-      @(posedge clk);
+      @(negedge clk);
       check(!res_valid, "result still valid after res_done");
       cells_checked++;
     end
@@ -454,9 +465,9 @@ module core_tb #(
     res_rd_en = 1'b0;
     res_rd_addr = 7'd0;
     res_done = 1'b0;
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     rst_sync_n <= 1'b1;
-    repeat (2) @(posedge clk);
+    repeat (2) @(negedge clk);
 
     load_dictionary();
 
@@ -471,14 +482,14 @@ module core_tb #(
       lock_during_last_cell();
       begin
         timeout = 200000 * cells;
-        repeat (timeout) @(posedge clk);
+        repeat (timeout) @(negedge clk);
         check(1'b0, "timeout");
         $display("state %0d", dut.u_sequencer.state_q);
         $finish;
       end
     join_any
     wait (cells_checked == cells);
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     check(cell_done_count == cells, $sformatf("%0d cell_done events for %0d cells", cell_done_count, cells));
 
     for (int p = 1; p < PHASES; p++) begin

@@ -25,6 +25,9 @@ module shell_tb;
     forever #2500 reg_clk = ~reg_clk;
   end
 
+  // clock gates follow their enables
+  logic scan_en = 1'b0;
+
   // resets
   logic rst_n = 1'b0;
   logic reg_rst_n = 1'b0;
@@ -93,6 +96,7 @@ module shell_tb;
 
   reg_frontend u_reg_frontend (
     .reg_clk        (reg_clk),
+    .scan_en        (scan_en),
     .reg_rst_sync_n (reg_rst_sync_n),
     .reg_req        (reg_req),
     .reg_we         (reg_we),
@@ -138,6 +142,7 @@ module shell_tb;
     .LANES (4)
   ) u_reg_backend (
     .clk                  (clk),
+    .scan_en              (scan_en),
     .rst_sync_n           (rst_sync_n),
     .handshake_rst_sync_n (handshake_rst_sync_n),
     .cross_req            (cross_req),
@@ -180,7 +185,6 @@ module shell_tb;
   logic [511:0] snap_data;
   logic [15:0]  snap_tag;
   logic         snap_pop = 1'b0;
-  logic         scan_en = 1'b0;
 
   snapshot_ingest u_ingest (
     .clk               (clk),
@@ -217,6 +221,7 @@ module shell_tb;
 
   result_stream u_result (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rst_sync_n    (rst_sync_n),
     .res_valid     (res_valid),
     .res_header    (res_header),
@@ -233,12 +238,13 @@ module shell_tb;
   );
 
   sram_1rw_128x64 u_bin (
-    .clk   (clk),
-    .ce    (fill_ce | res_rd_en),
-    .we    (fill_ce),
-    .addr  (fill_ce ? fill_addr : res_rd_addr),
-    .wdata (fill_data),
-    .rdata (res_rd_data)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (fill_ce | res_rd_en),
+    .we      (fill_ce),
+    .addr    (fill_ce ? fill_addr : res_rd_addr),
+    .wdata   (fill_data),
+    .rdata   (res_rd_data)
   );
 
   // skid buffer alone
@@ -276,22 +282,24 @@ module shell_tb;
   logic [63:0]  rf_rdata;
 
   sram_1rw_256x128 u_dict (
-    .clk   (clk),
-    .ce    (dict_ce),
-    .we    (dict_mem_we),
-    .addr  (dict_mem_addr),
-    .wdata (dict_mem_wdata),
-    .rdata (dict_mem_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (dict_ce),
+    .we      (dict_mem_we),
+    .addr    (dict_mem_addr),
+    .wdata   (dict_mem_wdata),
+    .rdata   (dict_mem_rdata)
   );
 
   rf_1r1w_128x64 u_rf (
-    .clk   (clk),
-    .we    (rf_we),
-    .waddr (rf_waddr),
-    .wdata (rf_wdata),
-    .re    (rf_re),
-    .raddr (rf_raddr),
-    .rdata (rf_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .we      (rf_we),
+    .waddr   (rf_waddr),
+    .wdata   (rf_wdata),
+    .re      (rf_re),
+    .raddr   (rf_raddr),
+    .rdata   (rf_rdata)
   );
 
   // core model of the dictionary window
