@@ -136,7 +136,7 @@ $(B)/11_1_hold_eco.odb: $(B)/11_1_hold_eco.inputs
 	$(call stage,hold_eco,INPUT_DB=$(B)/11_detail_route.odb SPEF=$(B)/11_detail_route.spef $(SCENES))
 
 $(B)/12_final.inputs: $(B)/11_1_hold_eco.odb FORCE
-	$(call refresh,$(SETUP) flow/final.tcl flow/extract.tcl flow/final_timing.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(FAST_LIB_FILES),$(FILL_CELLS))
+	$(call refresh,$(SETUP) flow/final.tcl flow/extract.tcl flow/final_timing.tcl flow/gate_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(FAST_LIB_FILES),$(FILL_CELLS))
 $(B)/12_final.odb: $(B)/12_final.inputs
 	$(call stage,final,INPUT_DB=$(B)/11_1_hold_eco.odb $(SCENES))
 	$(call extract,$(B)/12_final)

@@ -20,3 +20,4 @@ report_tns
 report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
 report_design_area > $reports/final_area.txt
+source $::env(FLOW_DIR)/gate_report.tcl
