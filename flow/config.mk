@@ -32,6 +32,7 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.60
+export PLACE_ROUTE_TARGET = 0.8
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
 
 # clock tree, and timing from it on at both corners

@@ -15,9 +15,10 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# V6 cuts 78 nm apart and V8 cuts 114 nm apart; the default arrays break the cut spacing rules. Six rows at most
-# keep the M6 and M7 pads of each stack from M5 under the 640 nm width limit of the deck.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
+# V6 cuts 78 nm apart and V8 cuts 114 nm apart; the default arrays break the cut spacing rules. Two rows keep the
+# M6 and M7 pads of each stack from M5 short: a pad of six rows, the most that the deck's 640 nm width limit allows,
+# closes seven of the nine M6 tracks of its gcell, and the router's last overflows sat on those gcells.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs: their supply pins are M4 bars across the whole macro, taken up by denser M5 straps
@@ -25,6 +26,6 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.* fakere
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 
 pdngen
