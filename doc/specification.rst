@@ -106,6 +106,8 @@ One bin bank is read for the previous powers while the other is written with the
 
 The covariance and the factor have 120 off-diagonal entries each, two entries to a 64-bit word, so one read gives two entries. No register file address is read and written in the same cycle. Each macro sits behind a wrapper (sram_1rw_256x128, sram_1rw_128x64, rf_1r1w_128x64) that registers the read data at the macro's pins, so read data arrive two cycles after the request. The SRAM Liberty views exist only at the typical corner, so their timing carries a 10% derate and every figure that rests on them is an estimate.
 
+Each macro is clocked through a clock gate of its own in its wrapper (u_macro_gate), enabled by its access: ce for the SRAMs, and we or re for the register files, whose write and read clock pins share the one gate. A macro therefore sees a clock edge only in a cycle that accesses it. The read register (rdata) loads through a second gate (u_read_gate) enabled by read_q, a flop set in the cycle after a read request (ce and not we for the SRAMs, re for the register files). It takes the macro's output only after a read and holds it until the next read. The macro models act only when ce, wen or ren is set, so an edge that a gate suppresses changes nothing.
+
 Bins, lanes and banks
 ---------------------
 
@@ -156,7 +158,13 @@ An iteration may take at most 42,000 / LANES cycles, which is 14,000 at three la
 
 The lane count follows the sizing rule. Among the counts whose iteration stays within 42,000 / LANES cycles, the one whose synthesized cell count comes nearest 50,000 is taken. Three and four lanes meet their limits, and three lanes have fewer cells, so LANES is 3. Five lanes meet their limit on the model's schedule by 1% only, and the RTL has no lane tables for them.
 
-In the covariance pass each lane owns one entry and accumulates its 128 bin terms back to back. The entries of a group share one row channel, so the scale unit forms one shared operand a cycle. A group's diagonal entry, where it has one, is formed in lane 0. At three lanes two of the 46 groups have two entries, and lane 2 of those groups stores nothing. In the factor, the lanes work on the entries of one column at a time and every lane takes the same factor entry each cycle. In the solve, each lane owns its own bins, interleaves two of them row by row to cover its pipeline latency, and all lanes take the same factor entry each cycle. That entry is read once at u_fac and registered again in every lane, so the broadcast net has one lane as its load.
+In the covariance pass each lane owns one entry and accumulates its 128 bin terms back to back. The entries of a group share one row channel, so the scale unit forms one shared operand a cycle. A group's diagonal entry, where it has one, is formed in lane 0. At three lanes two of the 46 groups have two entries, and lane 2 of those groups stores nothing.
+
+A group's entries are written to u_cov from the lanes' output registers once the group ends, two to a word. An entry whose partner in its word belongs to a later group is kept in leftover_q for that group's write. A group that fills two words writes the first in the cycle in which it ends and the second in the next cycle. The second word is formed in its own cycle from the same lane outputs and leftover_q, which hold until the next group ends 128 cycles later. Only its address, word selects and conjugations are registered when the group ends, because by the next cycle the group decode, which follows the free-running tag pipeline, already belongs to the next group.
+
+In the factor, the lanes work on the entries of one column at a time and every lane takes the same factor entry each cycle. A round's G16 outputs go to the stores of their lanes and to u_cov, lanes 0 and 1 in one word in the cycle of their outputs, and lane 2 (with lane 3 at four lanes) in the next word one cycle later. That second word is read straight from the output registers of lanes 2 and 3, which still hold it, because a lane's output register loads only at the end of a sum, and neither lane presents an output in the cycle after a factor output of its own.
+
+In the solve, each lane owns its own bins, interleaves two of them row by row to cover its pipeline latency, and all lanes take the same factor entry each cycle. That entry is read once at u_fac and registered again in every lane, so the broadcast net has one lane as its load.
 
 Size
 ----
