@@ -149,7 +149,7 @@ Each lane has a substitution store of 32-bit entries (16-bit I and Q), 40 at thr
 
 At three lanes a lane owns up to eight rows, so the factor's round index within a column has three bits. A lane with more than four rows keeps eight dictionary registers instead of four, because the factor loads one covariance entry a round into them ahead of its use. The busiest column at three lanes needs 36 terms in one lane (lane 0 in column 11), within the 43-cycle dependence chain of the factor.
 
-Consecutive terms of a sum arrive back to back, so the S2 loop closes in one cycle and cannot be pipelined. It is a hand-built parallel-prefix adder of fixed one-cycle latency; no speculative or variable-latency adder is used. Each lane's two accumulator registers are placed next to their adder. S0 can conjugate either operand and S1 can negate the product, so one lane forms a b, a conj(b) and |b|^2. The shared operand is Booth-encoded once in its distribution register, which takes the encoder out of the product stage.
+Consecutive terms of a sum arrive back to back, so the S2 loop closes in one cycle and cannot be pipelined. It is a hand-built parallel-prefix adder of fixed one-cycle latency; no speculative or variable-latency adder is used. Each lane's two accumulator registers are placed next to their adder, and they hold between terms behind a clock gate of their own (see Clock gating), so the loop has no hold multiplexer. S0 can conjugate either operand and S1 can negate the product, so one lane forms a b, a conj(b) and |b|^2. The shared operand is Booth-encoded once in its distribution register, which takes the encoder out of the product stage.
 
 Phases and cycle budget
 -----------------------
@@ -274,9 +274,316 @@ Static IR drop must stay within 3% of the supply on each rail, with 2.0 mW for e
 Clock tree and threshold voltages
 ---------------------------------
 
-One clk tree is driven from the south-edge pin. The SRAM clock pins hang on the register tree rather than on a tree of their own, so the read registers and the macros share a branch. Clock gates sit behind the clock_gate wrapper around the ASAP7 ICG cell and stand in for the load enables of the wide registers: one for each lane's pipeline, each substitution store entry, each beat slot of the snapshot buffers, each diagonal, reciprocal and snapshot quotient, each row of the denominator queue and each denominator total, and the dictionary holding, column and lane registers. The reg_clk tree is small and local to the south edge.
+One clk tree is driven from the south-edge pin. The register groups that load on a condition hang on it through their clock gates (see Clock gating). Each macro's gate hangs on the branch above the leaf buffer of its wrapper's read_q flop and drives the macro's clock pins through a buffer of its own, so that the macro sits at about the same depth of the tree as its read registers and the 25 fF of its clock pins stay off the leaf. The reg_clk tree is small and local to the south edge.
 
 Flops and clock buffers are LVT. SLVT cells are used only where slack needs them and stay within 32% of all cells. RVT may be used to recover leakage.
+
+Clock gating
+------------
+
+A register group that loads on a condition and holds its value otherwise is clocked through a clock gate enabled by that condition, in place of a load multiplexer on every bit. Each gate is an instance of the clock_gate wrapper around the ASAP7 ICGx1 cell in the RTL, and synthesis adds none. Registers of a unit that load on the same condition share one gate, so a unit has one gate for each of its load conditions. test_enable is scan_en on every gate. In shift every gate is therefore open and the chains shift through gated flops as through free ones, and in capture each gate follows its enable.
+
+A group with a reset value takes its synchronous reset into the enable (the load condition or the inverted reset of its domain), so that the gate is open while reset is asserted and the group takes its reset value on the first edge of reset, as a free register does. Every gated register with a reset value keeps it in this way. A group without a reset value holds an undefined value from power-up until its first load.
+
+A gate latches its enable while its clock is low and checks it against its own clock pin, which sits at the root of its group's subtree and so arrives before the group's flops (40 to 120 ps before them in the release 1.0 layout at SS). Its setup is also longer than a flop's, 55 to 93 ps against 13 ps. An enable therefore has less of the cycle than the same condition has at a load multiplexer. Enables are formed from registers through few gates, and none comes from a macro's read data or an input port. Where a load also depends on data, the comparison stays in the data path where it can, and the gate opens on the wider condition (u_peak_gate opens on every accepted dictionary write, and dict_peak keeps its value unless the new magnitude is larger). The enables of diagonal_maximum_q and pivot_minimum_q are the exceptions, each with a 16-bit comparison of two registers. The macro gates take the macros' access enables and are clocked late in the tree (see Clock tree and threshold voltages). Sign-off's slack check times the enable of every gate as a clock-gating check against the gate's own clock pin.
+
+The lane gate of each lane clocks the lane's pipeline while a term is in it. The accumulator and the output registers of the lane have gates of their own below it, so those registers are clocked through two gates in series, both open in shift. The accumulator's gate is enabled by the term valid of S2 alone (valid_s1b_q). A first term masks the fed-back total inside the add, so the loop holds no multiplexer and the gate needs no first-term condition.
+
+At three lanes the design has 264 gates, listed below with their counts at three lanes and the bits behind each gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Count
+     - Registers
+     - Bits
+     - Enable
+     - Reset
+   * - u_dict0, u_dict1, u_bin0, u_bin1: u_macro_gate
+     - 4
+     - the macro's clk
+     - macro
+     - ce
+     - none
+   * - u_cov, u_fac: u_macro_gate
+     - 2
+     - the macro's wclk and rclk
+     - macro
+     - we or re
+     - none
+   * - each memory wrapper: u_read_gate
+     - 6
+     - rdata
+     - 128 (u_dict0, u_dict1), 64
+     - read_q
+     - none
+   * - u_ingest.g_buffer[b].g_slot[k].u_gate
+     - 8
+     - slot_q_n, and tag_q_n in slot 0
+     - 128, 144 in slot 0
+     - store of beat k into buffer b
+     - none
+   * - u_result.u_fetch_gate
+     - 1
+     - fetch_beat_q
+     - 8
+     - start, rewind or fetch
+     - none (start loads 0)
+   * - u_result.u_deliver_gate
+     - 1
+     - deliver_beat_q
+     - 8
+     - start or push
+     - none (start loads 0)
+   * - u_result.u_tag_gate
+     - 1
+     - tag_q_n
+     - 16
+     - start
+     - none
+   * - u_reg_backend.u_command_gate
+     - 1
+     - command_we_q, command_addr_q, command_wdata_q
+     - 47
+     - capture
+     - none
+   * - u_reg_backend.u_answer_gate
+     - 1
+     - cross_err, cross_rdata
+     - 33
+     - answer, or handshake reset
+     - 0
+   * - u_reg_backend.u_loading_gate
+     - 1
+     - loading_q
+     - 16
+     - write to LOADING, or reset
+     - 0x0040
+   * - u_reg_backend.u_pivot_floor_gate
+     - 1
+     - pivot_floor_q
+     - 16
+     - write to PIVOT_FLOOR, or reset
+     - 0x0004
+   * - u_reg_backend.u_cell_count_gate
+     - 1
+     - cell_count_q
+     - 16
+     - evt_cell_done, or reset
+     - 0
+   * - u_reg_frontend.u_response_gate (reg_clk)
+     - 1
+     - reg_err, reg_rdata_n
+     - 33
+     - respond, or reset of reg_clk
+     - 0 (reg_rdata_n all ones)
+   * - u_core.u_access.g_staging[c].u_staging_gate
+     - 3
+     - staging_q_n, channel c
+     - 32
+     - accepted write to channel c
+     - none
+   * - u_core.u_access.u_request_gate
+     - 1
+     - bank_we, bank_select, bank_addr, last_word_q_n, lane_q, read_bank_q
+     - 45
+     - accept
+     - none
+   * - u_core.u_access.u_peak_gate
+     - 1
+     - dict_peak
+     - 16
+     - reset, lock_rise, or accepted write
+     - 0 (lock_rise also loads 0)
+   * - u_core.u_reader.g_hold[b].u_clock_gate
+     - 2
+     - hold_q[b]
+     - 128
+     - hold_load[b]
+     - none
+   * - u_core.u_reader.g_lane[l].u_column_gate
+     - 3
+     - column_q[l]
+     - 32
+     - column_shift
+     - none
+   * - u_core.u_reader.g_lane[l].g_value[v].u_value_gate
+     - 16
+     - values_q[l][v], four for lanes 0 and 1, eight for lane 2
+     - 32
+     - word load or column shift (slots 0 to 3), or a load of slot v
+     - none
+   * - u_core.u_last_gate
+     - 1
+     - last_q
+     - 32
+     - last_capture
+     - none
+   * - u_core.g_quotient[i].u_clock_gate
+     - 16
+     - quotients_q[i]
+     - 32
+     - quotient_write to entry i
+     - none
+   * - u_core.u_pivots.g_channel[i].u_diagonal_gate
+     - 16
+     - diagonals[i]
+     - 16
+     - diagonal_write to entry i
+     - none
+   * - u_core.u_pivots.g_channel[i].u_reciprocal_gate
+     - 16
+     - mantissa_q, shifts[i]
+     - 29
+     - reciprocal_write to entry i
+     - none
+   * - u_core.u_diagonal_maximum_gate
+     - 1
+     - diagonal_maximum_q
+     - 16
+     - extrema_clear, or diagonal_write of a larger diagonal_value
+     - none (extrema_clear loads 0)
+   * - u_core.u_pivot_minimum_gate
+     - 1
+     - pivot_minimum_q
+     - 16
+     - factor_start, or pivot_write of a smaller pivot_value
+     - none (factor_start loads 0xffff)
+   * - u_core.u_power_start_gate
+     - 1
+     - power_start_round_q
+     - 6
+     - power_capture[0]
+     - none
+   * - u_core.u_snapshot_magnitude_gate
+     - 1
+     - snapshot_magnitude_q
+     - 16
+     - power_start, or an issued power term of round 0
+     - none (power_start loads 0)
+   * - u_core.u_group_gate
+     - 1
+     - second_address_q, second_low_q, second_high_q, second_upper_q, column_upper_q, column_row_q
+     - 30
+     - covariance_out
+     - none
+   * - u_core.u_leftover_gate
+     - 1
+     - leftover_q, leftover_position_q
+     - 40
+     - covariance_out and group_capture[2]
+     - none
+   * - u_core.u_denominator.g_entry[e].u_clock_gate
+     - 3
+     - values_q[e], row_q[e], set_q[e], pair_q[e]
+     - 106
+     - push_valid to entry e
+     - none
+   * - u_core.u_denominator.g_total[b].u_clock_gate
+     - 6
+     - total_q of lane b / 2, set b mod 2
+     - 47
+     - valid_s4_q of that lane and set
+     - none
+   * - u_core.u_bin_power.g_raw[l].u_raw_gate
+     - 3
+     - raw_re_q[l], raw_im_q[l]
+     - 72
+     - capture[l]
+     - none
+   * - u_core.u_bin_power.u_track_gate
+     - 1
+     - track_maximum, track_totals
+     - 84
+     - track_valid_q
+     - none
+   * - u_core.u_sequencer.u_cell_gate
+     - 1
+     - iterations_q, loading_n, pivot_floor_n, dict_bits, tag_q, first_bank_q
+     - 58
+     - start_cell
+     - none
+   * - u_core.u_sequencer.u_header_gate
+     - 1
+     - res_bank, header_n
+     - 23
+     - post
+     - none
+   * - u_core.u_covariance.u_step_gate
+     - 1
+     - busy, step_q
+     - 14
+     - reset, start or busy
+     - 0
+   * - u_core.u_power.u_step_gate
+     - 1
+     - busy, step_q
+     - 11
+     - reset, start or busy
+     - 0
+   * - u_core.u_solve.u_waiting_gate
+     - 1
+     - waiting_row_q, waiting_set_q, waiting_pair_q
+     - 10
+     - fetch while second_q or waiting_q
+     - none
+   * - u_core.u_solve.u_second_gate
+     - 1
+     - second_row_q, second_set_q, second_pair_q
+     - 10
+     - first_read
+     - none
+   * - u_core.u_factor.u_reciprocal_clock_gate
+     - 1
+     - pipe_mantissa_q, pipe_shift_q
+     - 30
+     - reciprocal_out
+     - none
+   * - u_core.u_factor.u_held_clock_gate
+     - 1
+     - held_q
+     - 32
+     - scaled_factor
+     - none
+   * - u_core.u_lanes.u_term_clock_gate
+     - 1
+     - first_q, last_q, conj_own_q, negate_q, shift_q, round_shift_q, aux_q
+     - 46
+     - any issue_valid
+     - none
+   * - u_core.u_lanes.g_lane[l].u_operand_clock_gate
+     - 3
+     - shared_re_n, shared_im_n, own_source_q, own_slot_q, store_index_q
+     - 59
+     - issue_valid[l]
+     - none
+   * - u_core.u_lanes.g_lane[l].u_clock_gate (lane gate)
+     - 3
+     - activity_q and the registers of u_lane not listed below
+     - rest of the lane
+     - valid_q, activity_q not 0, or reset
+     - activity_q 0
+   * - u_lane.u_accumulator.u_clock_gate, below the lane gate
+     - 3
+     - acc_re_q, acc_im_q
+     - 96
+     - valid_s1b_q
+     - none
+   * - u_lane.u_total_clock_gate, below the lane gate
+     - 3
+     - out_re_q, out_im_q, total_re_q, total_im_q
+     - 128
+     - total_ready_q
+     - none
+   * - u_core.u_lanes.g_lane[l].u_store.g_entry[e].u_clock_gate
+     - 120
+     - entries_q[e], 40 entries a lane
+     - 32
+     - write_enable to entry e
+     - none
+
+The skid buffer of the result stream keeps its two 65-bit data registers (out_data and skid_data_q) on load multiplexers. Both of their load conditions start at the m_axis_tready input, and behind a gate that port path would end at the gate's enable, whose clock pin leads the flops, so the input budget of m_axis_tready would lose the lead and the gate's longer setup (design review S13). Any register whose load condition reads an input port stays on its multiplexer for the same reason. Registers of fewer than about 8 bits with a load condition of their own also keep their multiplexers (ctrl_q, irq_enable_q and iterations_q of the register back end, and the state and handshake flags), because each gate adds a leaf to the clock tree and a lock-up latch to every scan chain that passes through it (design review S14), which is not worth the few multiplexers that it would remove. round_shift_total_q of each lane loads in every cycle of the lane clock, since only the cycle after a last term reads it.
 
 Timing budgets
 --------------
