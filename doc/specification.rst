@@ -585,6 +585,122 @@ At three lanes the design has 264 gates, listed below with their counts at three
 
 The skid buffer of the result stream keeps its two 65-bit data registers (out_data and skid_data_q) on load multiplexers. Both of their load conditions start at the m_axis_tready input, and behind a gate that port path would end at the gate's enable, whose clock pin leads the flops, so the input budget of m_axis_tready would lose the lead and the gate's longer setup (design review S13). Any register whose load condition reads an input port stays on its multiplexer for the same reason. Registers of fewer than about 8 bits with a load condition of their own also keep their multiplexers (ctrl_q, irq_enable_q and iterations_q of the register back end, and the state and handshake flags), because each gate adds a leaf to the clock tree and a lock-up latch to every scan chain that passes through it (design review S14), which is not worth the few multiplexers that it would remove. round_shift_total_q of each lane loads in every cycle of the lane clock, since only the cycle after a last term reads it.
 
+Register polarity
+-----------------
+
+The flops that the design uses have an inverting output only (QN). Synthesis keeps every register in the polarity that the RTL writes, so that sign-off can check the netlist against the RTL register by register, and a register whose readers need its true value therefore drives an inverter after QN. Where every load of a register is a flop, a macro's write data or an output port, the RTL stores the complement instead, and each load takes the inverting output directly. Such a register is named with the suffix _n, its reset value is written inverted, and its readers invert it back. Along a pipeline the stages alternate between a true and a complemented register, counted back from the last stage, so that every stage loads from the one before it without an inverter.
+
+A register that a constraint, a sign-off setting, a flow script, a check or a testbench names is never stored as its complement. The one exception is the register port's read data (reg_rdata_n), which the crossing constraints still match by the pattern u_reg_frontend.reg_rdata*. They bound the path from cross_rdata into it, and that bound does not depend on polarity. The accumulators (acc_re_q, acc_im_q), which the accumulator check and its faults name, and the read strobes read_q, which the clock tree script finds, hold their true values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Bits
+     - Holds the complement of
+     - Reset
+   * - u_ingest
+     - g_buffer[b].g_slot[k].slot_q_n
+     - 8 x 128
+     - beat k of snapshot buffer b
+     - none
+   * - u_ingest
+     - g_buffer[b].g_slot[0].g_tag.tag_q_n
+     - 2 x 16
+     - the cell tag of buffer b
+     - none
+   * - u_result
+     - tag_q_n
+     - 16
+     - the result tag, m_axis_tuser
+     - none
+   * - u_reg_frontend
+     - reg_rdata_n
+     - 32
+     - reg_rdata
+     - reg_rdata = 0
+   * - u_core.u_access
+     - staging_q_n
+     - 96
+     - the staging register, channels 0 to 2 of a dictionary word
+     - none
+   * - u_core.u_access
+     - last_word_q_n
+     - 32
+     - channel 3 of the dictionary word written
+     - none
+   * - u_core
+     - cov_waddr_n, cov_wdata_n
+     - 7, 64
+     - u_cov write address and data
+     - none
+   * - u_core
+     - fetch_n
+     - 92
+     - the issued term
+     - no term (every field 0)
+   * - u_core
+     - diagonal_value_n
+     - 16
+     - the loaded diagonal
+     - none
+   * - u_core
+     - g_tag[k].g_inverted.value_n, k = 1, 3, 5
+     - 3 x 12
+     - stages 1, 3 and 5 of the term tag delay
+     - none
+   * - u_core.u_sequencer
+     - loading_n, pivot_floor_n, header_n
+     - 16, 16, 22
+     - the cell's loading and pivot floor, and the varying fields of the result header
+     - none
+   * - u_core.u_exponent
+     - floor_s2_n, pivot_bits_s2_n, maximum_s2_n
+     - 16, 5, 12
+     - stage-2 copies of the floor, the pivot bit length and the tracked maximum
+     - none
+   * - u_core.u_reciprocal
+     - g_tag[s].g_complement.tag_n (even s), divisor_first_n, shift_first_n, g_step[s].g_complement.divisor_n, quotient_n and shift_n (odd s), out_shift_n
+     - 598
+     - the tag, divisor, quotient and shift of every other stage, counted back from the output
+     - none
+   * - u_core.u_denominator
+     - row_s1_n, lane_s1_n, set_s1_n, pair_s1_n, and the same at stage 3
+     - 2 x 12
+     - row, lane, set and pair tags of stages 1 and 3
+     - none
+   * - u_core.u_bin_power
+     - write_word_n
+     - 64
+     - the bin word written to the bin bank
+     - none
+   * - u_core.u_bin_power
+     - g_delay[k].g_inverted.multiplier_n and offset_n, k = 0, 2
+     - 2 x 35
+     - stages 0 and 2 of the multiplier and offset delays
+     - none
+   * - u_core.u_bin_power.u_normalizer
+     - out_re_n, out_im_n, out_exponent_n
+     - 16, 16, 8
+     - the normalized amplitude and its exponent
+     - none
+   * - u_core.u_lanes.g_lane[l]
+     - shared_re_n, shared_im_n
+     - 24, 24
+     - the lane's copy of the Booth digits of the shared operand
+     - none
+   * - u_core.u_lanes.g_lane[l].u_lane
+     - shift_s0_n, round_shift_s0_n, round_shift_s1b_n
+     - 4, 6, 6
+     - the product shift in S0, and the round shift in S0 and S1b
+     - none
+   * - u_core.u_factor
+     - fac_wdata_n
+     - 64
+     - u_fac write data
+     - none
+
 Timing budgets
 --------------
 
