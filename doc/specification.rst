@@ -162,7 +162,7 @@ In the covariance pass each lane owns one entry and accumulates its 128 bin term
 
 A group's entries are written to u_cov from the lanes' output registers once the group ends, two to a word. An entry whose partner in its word belongs to a later group is kept in leftover_q for that group's write. A group that fills two words writes the first in the cycle in which it ends and the second in the next cycle. The second word is formed in its own cycle from the same lane outputs and leftover_q, which hold until the next group ends 128 cycles later. Only its address, word selects and conjugations are registered when the group ends, because by the next cycle the group decode, which follows the free-running tag pipeline, already belongs to the next group.
 
-In the factor, the lanes work on the entries of one column at a time and every lane takes the same factor entry each cycle. A round's G16 outputs go to the stores of their lanes and to u_cov, lanes 0 and 1 in one word in the cycle of their outputs, and lane 2 (with lane 3 at four lanes) in the next word one cycle later. That second word is read straight from the output registers of lanes 2 and 3, which still hold it, because a lane's output register loads only at the end of a sum, and neither lane presents an output in the cycle after a factor output of its own.
+In the factor, the lanes work on the entries of one column at a time and every lane takes the same factor entry each cycle. A round's G16 outputs go to the stores of their lanes and to u_cov, lanes 0 and 1 in one word in the cycle of their outputs, and lane 2 (with lane 3 at four lanes) in the next word one cycle later. That second word is read straight from the output registers of lanes 2 and 3, which still hold it, because a lane's output register loads only when the lane presents an output, and lanes 2 and 3 present none in the cycle after one of their factor outputs.
 
 In the solve, each lane owns its own bins, interleaves two of them row by row to cover its pipeline latency, and all lanes take the same factor entry each cycle. That entry is read once at u_fac and registered again in every lane, so the broadcast net has one lane as its load.
 
