@@ -106,6 +106,8 @@ One bin bank is read for the previous powers while the other is written with the
 
 The covariance and the factor have 120 off-diagonal entries each, two entries to a 64-bit word, so one read gives two entries. No register file address is read and written in the same cycle. Each macro sits behind a wrapper (sram_1rw_256x128, sram_1rw_128x64, rf_1r1w_128x64) that registers the read data at the macro's pins, so read data arrive two cycles after the request. The SRAM Liberty views exist only at the typical corner, so their timing carries a 10% derate and every figure that rests on them is an estimate.
 
+Each macro is clocked through a clock gate of its own in its wrapper (u_macro_gate), enabled by its access: ce for the SRAMs, and we or re for the register files, whose write and read clock pins share the one gate. A macro therefore sees a clock edge only in a cycle that accesses it. The read register (rdata) loads through a second gate (u_read_gate) enabled by read_q, a flop set in the cycle after a read request (ce and not we for the SRAMs, re for the register files). It takes the macro's output only after a read and holds it until the next read. The macro models act only when ce, wen or ren is set, so an edge that a gate suppresses changes nothing.
+
 Bins, lanes and banks
 ---------------------
 
@@ -147,7 +149,7 @@ Each lane has a substitution store of 32-bit entries (16-bit I and Q), 40 at thr
 
 At three lanes a lane owns up to eight rows, so the factor's round index within a column has three bits. A lane with more than four rows keeps eight dictionary registers instead of four, because the factor loads one covariance entry a round into them ahead of its use. The busiest column at three lanes needs 36 terms in one lane (lane 0 in column 11), within the 43-cycle dependence chain of the factor.
 
-Consecutive terms of a sum arrive back to back, so the S2 loop closes in one cycle and cannot be pipelined. It is a hand-built parallel-prefix adder of fixed one-cycle latency; no speculative or variable-latency adder is used. Each lane's two accumulator registers are placed next to their adder. S0 can conjugate either operand and S1 can negate the product, so one lane forms a b, a conj(b) and |b|^2. The shared operand is Booth-encoded once in its distribution register, which takes the encoder out of the product stage.
+Consecutive terms of a sum arrive back to back, so the S2 loop closes in one cycle and cannot be pipelined. It is a hand-built parallel-prefix adder of fixed one-cycle latency; no speculative or variable-latency adder is used. Each lane's two accumulator registers are placed next to their adder, and they hold between terms behind a clock gate of their own (see Clock gating), so the loop has no hold multiplexer. S0 can conjugate either operand and S1 can negate the product, so one lane forms a b, a conj(b) and |b|^2. The shared operand is Booth-encoded once in its distribution register, which takes the encoder out of the product stage.
 
 Phases and cycle budget
 -----------------------
@@ -156,7 +158,13 @@ An iteration may take at most 42,000 / LANES cycles, which is 14,000 at three la
 
 The lane count follows the sizing rule. Among the counts whose iteration stays within 42,000 / LANES cycles, the one whose synthesized cell count comes nearest 50,000 is taken. Three and four lanes meet their limits, and three lanes have fewer cells, so LANES is 3. Five lanes meet their limit on the model's schedule by 1% only, and the RTL has no lane tables for them.
 
-In the covariance pass each lane owns one entry and accumulates its 128 bin terms back to back. The entries of a group share one row channel, so the scale unit forms one shared operand a cycle. A group's diagonal entry, where it has one, is formed in lane 0. At three lanes two of the 46 groups have two entries, and lane 2 of those groups stores nothing. In the factor, the lanes work on the entries of one column at a time and every lane takes the same factor entry each cycle. In the solve, each lane owns its own bins, interleaves two of them row by row to cover its pipeline latency, and all lanes take the same factor entry each cycle. That entry is read once at u_fac and registered again in every lane, so the broadcast net has one lane as its load.
+In the covariance pass each lane owns one entry and accumulates its 128 bin terms back to back. The entries of a group share one row channel, so the scale unit forms one shared operand a cycle. A group's diagonal entry, where it has one, is formed in lane 0. At three lanes two of the 46 groups have two entries, and lane 2 of those groups stores nothing.
+
+A group's entries are written to u_cov from the lanes' output registers once the group ends, two to a word. An entry whose partner in its word belongs to a later group is kept in leftover_q for that group's write. A group that fills two words writes the first in the cycle in which it ends and the second in the next cycle. The second word is formed in its own cycle from the same lane outputs and leftover_q, which hold until the next group ends 128 cycles later. Only its address, word selects and conjugations are registered when the group ends, because by the next cycle the group decode, which follows the free-running tag pipeline, already belongs to the next group.
+
+In the factor, the lanes work on the entries of one column at a time and every lane takes the same factor entry each cycle. A round's G16 outputs go to the stores of their lanes and to u_cov, lanes 0 and 1 in one word in the cycle of their outputs, and lane 2 (with lane 3 at four lanes) in the next word one cycle later. That second word is read straight from the output registers of lanes 2 and 3, which still hold it, because a lane's output register loads only when the lane presents an output, and lanes 2 and 3 present none in the cycle after one of their factor outputs.
+
+In the solve, each lane owns its own bins, interleaves two of them row by row to cover its pipeline latency, and all lanes take the same factor entry each cycle. That entry is read once at u_fac and registered again in every lane, so the broadcast net has one lane as its load.
 
 Size
 ----
@@ -266,9 +274,432 @@ Static IR drop must stay within 3% of the supply on each rail, with 2.0 mW for e
 Clock tree and threshold voltages
 ---------------------------------
 
-One clk tree is driven from the south-edge pin. The SRAM clock pins hang on the register tree rather than on a tree of their own, so the read registers and the macros share a branch. Clock gates sit behind the clock_gate wrapper around the ASAP7 ICG cell and stand in for the load enables of the wide registers: one for each lane's pipeline, each substitution store entry, each beat slot of the snapshot buffers, each diagonal, reciprocal and snapshot quotient, each row of the denominator queue and each denominator total, and the dictionary holding, column and lane registers. The reg_clk tree is small and local to the south edge.
+One clk tree is driven from the south-edge pin. The register groups that load on a condition hang on it through their clock gates (see Clock gating). Each macro's gate hangs on the branch above the leaf buffer of its wrapper's read_q flop and drives the macro's clock pins through a buffer of its own, so that the macro sits at about the same depth of the tree as its read registers and the 25 fF of its clock pins stay off the leaf. The reg_clk tree is small and local to the south edge.
 
 Flops and clock buffers are LVT. SLVT cells are used only where slack needs them and stay within 32% of all cells. RVT may be used to recover leakage.
+
+Clock gating
+------------
+
+A register group that loads on a condition and holds its value otherwise is clocked through a clock gate enabled by that condition, in place of a load multiplexer on every bit. Each gate is an instance of the clock_gate wrapper around the ASAP7 ICGx1 cell in the RTL, and synthesis adds none. Registers of a unit that load on the same condition share one gate, so a unit has one gate for each of its load conditions. test_enable is scan_en on every gate. In shift every gate is therefore open and the chains shift through gated flops as through free ones, and in capture each gate follows its enable.
+
+A group with a reset value takes its synchronous reset into the enable (the load condition or the inverted reset of its domain), so that the gate is open while reset is asserted and the group takes its reset value on the first edge of reset, as a free register does. Every gated register with a reset value keeps it in this way. A group without a reset value holds an undefined value from power-up until its first load.
+
+A gate latches its enable while its clock is low and checks it against its own clock pin, which sits at the root of its group's subtree and so arrives before the group's flops (40 to 120 ps before them in the release 1.0 layout at SS). Its setup is also longer than a flop's, 55 to 93 ps against 13 ps. An enable therefore has less of the cycle than the same condition has at a load multiplexer. Enables are formed from registers through few gates, and none comes from a macro's read data or an input port. Where a load also depends on data, the comparison stays in the data path where it can, and the gate opens on the wider condition (u_peak_gate opens on every accepted dictionary write, and dict_peak keeps its value unless the new magnitude is larger). The enables of diagonal_maximum_q and pivot_minimum_q are the exceptions, each with a 16-bit comparison of two registers. The macro gates take the macros' access enables and are clocked late in the tree (see Clock tree and threshold voltages). Sign-off's slack check times the enable of every gate as a clock-gating check against the gate's own clock pin.
+
+The lane gate of each lane clocks the lane's pipeline while a term is in it. The accumulator and the output registers of the lane have gates of their own below it, so those registers are clocked through two gates in series, both open in shift. The accumulator's gate is enabled by the term valid of S2 alone (valid_s1b_q). A first term masks the fed-back total inside the add, so the loop holds no multiplexer and the gate needs no first-term condition.
+
+At three lanes the design has 264 gates, listed below with their counts at three lanes and the bits behind each gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Count
+     - Registers
+     - Bits
+     - Enable
+     - Reset
+   * - u_dict0, u_dict1, u_bin0, u_bin1: u_macro_gate
+     - 4
+     - the macro's clk
+     - macro
+     - ce
+     - none
+   * - u_cov, u_fac: u_macro_gate
+     - 2
+     - the macro's wclk and rclk
+     - macro
+     - we or re
+     - none
+   * - each memory wrapper: u_read_gate
+     - 6
+     - rdata
+     - 128 (u_dict0, u_dict1), 64
+     - read_q
+     - none
+   * - u_ingest.g_buffer[b].g_slot[k].u_gate
+     - 8
+     - slot_q_n, and tag_q_n in slot 0
+     - 128, 144 in slot 0
+     - store of beat k into buffer b
+     - none
+   * - u_result.u_fetch_gate
+     - 1
+     - fetch_beat_q
+     - 8
+     - start, rewind or fetch
+     - none (start loads 0)
+   * - u_result.u_deliver_gate
+     - 1
+     - deliver_beat_q
+     - 8
+     - start or push
+     - none (start loads 0)
+   * - u_result.u_tag_gate
+     - 1
+     - tag_q_n
+     - 16
+     - start
+     - none
+   * - u_reg_backend.u_command_gate
+     - 1
+     - command_we_q, command_addr_q, command_wdata_q
+     - 47
+     - capture
+     - none
+   * - u_reg_backend.u_answer_gate
+     - 1
+     - cross_err, cross_rdata
+     - 33
+     - answer, or handshake reset
+     - 0
+   * - u_reg_backend.u_loading_gate
+     - 1
+     - loading_q
+     - 16
+     - write to LOADING, or reset
+     - 0x0040
+   * - u_reg_backend.u_pivot_floor_gate
+     - 1
+     - pivot_floor_q
+     - 16
+     - write to PIVOT_FLOOR, or reset
+     - 0x0004
+   * - u_reg_backend.u_cell_count_gate
+     - 1
+     - cell_count_q
+     - 16
+     - evt_cell_done, or reset
+     - 0
+   * - u_reg_frontend.u_response_gate (reg_clk)
+     - 1
+     - reg_err, reg_rdata_n
+     - 33
+     - respond, or reset of reg_clk
+     - 0 (reg_rdata_n all ones)
+   * - u_core.u_access.g_staging[c].u_staging_gate
+     - 3
+     - staging_q_n, channel c
+     - 32
+     - accepted write to channel c
+     - none
+   * - u_core.u_access.u_request_gate
+     - 1
+     - bank_we, bank_select, bank_addr, last_word_q_n, lane_q, read_bank_q
+     - 45
+     - accept
+     - none
+   * - u_core.u_access.u_peak_gate
+     - 1
+     - dict_peak
+     - 16
+     - reset, lock_rise, or accepted write
+     - 0 (lock_rise also loads 0)
+   * - u_core.u_reader.g_hold[b].u_clock_gate
+     - 2
+     - hold_q[b]
+     - 128
+     - hold_load[b]
+     - none
+   * - u_core.u_reader.g_lane[l].u_column_gate
+     - 3
+     - column_q[l]
+     - 32
+     - column_shift
+     - none
+   * - u_core.u_reader.g_lane[l].g_value[v].u_value_gate
+     - 16
+     - values_q[l][v], four for lanes 0 and 1, eight for lane 2
+     - 32
+     - word load or column shift (slots 0 to 3), or a load of slot v
+     - none
+   * - u_core.u_last_gate
+     - 1
+     - last_q
+     - 32
+     - last_capture
+     - none
+   * - u_core.g_quotient[i].u_clock_gate
+     - 16
+     - quotients_q[i]
+     - 32
+     - quotient_write to entry i
+     - none
+   * - u_core.u_pivots.g_channel[i].u_diagonal_gate
+     - 16
+     - diagonals[i]
+     - 16
+     - diagonal_write to entry i
+     - none
+   * - u_core.u_pivots.g_channel[i].u_reciprocal_gate
+     - 16
+     - mantissa_q, shifts[i]
+     - 29
+     - reciprocal_write to entry i
+     - none
+   * - u_core.u_diagonal_maximum_gate
+     - 1
+     - diagonal_maximum_q
+     - 16
+     - extrema_clear, or diagonal_write of a larger diagonal_value
+     - none (extrema_clear loads 0)
+   * - u_core.u_pivot_minimum_gate
+     - 1
+     - pivot_minimum_q
+     - 16
+     - factor_start, or pivot_write of a smaller pivot_value
+     - none (factor_start loads 0xffff)
+   * - u_core.u_power_start_gate
+     - 1
+     - power_start_round_q
+     - 6
+     - power_capture[0]
+     - none
+   * - u_core.u_snapshot_magnitude_gate
+     - 1
+     - snapshot_magnitude_q
+     - 16
+     - power_start, or an issued power term of round 0
+     - none (power_start loads 0)
+   * - u_core.u_group_gate
+     - 1
+     - second_address_q, second_low_q, second_high_q, second_upper_q, column_upper_q, column_row_q
+     - 30
+     - covariance_out
+     - none
+   * - u_core.u_leftover_gate
+     - 1
+     - leftover_q, leftover_position_q
+     - 40
+     - covariance_out and group_capture[2]
+     - none
+   * - u_core.u_denominator.g_entry[e].u_clock_gate
+     - 3
+     - values_q[e], row_q[e], set_q[e], pair_q[e]
+     - 106
+     - push_valid to entry e
+     - none
+   * - u_core.u_denominator.g_total[b].u_clock_gate
+     - 6
+     - total_q of lane b / 2, set b mod 2
+     - 47
+     - valid_s4_q of that lane and set
+     - none
+   * - u_core.u_bin_power.g_raw[l].u_raw_gate
+     - 3
+     - raw_re_q[l], raw_im_q[l]
+     - 72
+     - capture[l]
+     - none
+   * - u_core.u_bin_power.u_track_gate
+     - 1
+     - track_maximum, track_totals
+     - 84
+     - track_valid_q
+     - none
+   * - u_core.u_sequencer.u_cell_gate
+     - 1
+     - iterations_q, loading_n, pivot_floor_n, dict_bits, tag_q, first_bank_q
+     - 58
+     - start_cell
+     - none
+   * - u_core.u_sequencer.u_header_gate
+     - 1
+     - res_bank, header_n
+     - 23
+     - post
+     - none
+   * - u_core.u_covariance.u_step_gate
+     - 1
+     - busy, step_q
+     - 14
+     - reset, start or busy
+     - 0
+   * - u_core.u_power.u_step_gate
+     - 1
+     - busy, step_q
+     - 11
+     - reset, start or busy
+     - 0
+   * - u_core.u_solve.u_waiting_gate
+     - 1
+     - waiting_row_q, waiting_set_q, waiting_pair_q
+     - 10
+     - fetch while second_q or waiting_q
+     - none
+   * - u_core.u_solve.u_second_gate
+     - 1
+     - second_row_q, second_set_q, second_pair_q
+     - 10
+     - first_read
+     - none
+   * - u_core.u_factor.u_reciprocal_clock_gate
+     - 1
+     - pipe_mantissa_q, pipe_shift_q
+     - 30
+     - reciprocal_out
+     - none
+   * - u_core.u_factor.u_held_clock_gate
+     - 1
+     - held_q
+     - 32
+     - scaled_factor
+     - none
+   * - u_core.u_lanes.u_term_clock_gate
+     - 1
+     - first_q, last_q, conj_own_q, negate_q, shift_q, round_shift_q, aux_q
+     - 46
+     - any issue_valid
+     - none
+   * - u_core.u_lanes.g_lane[l].u_operand_clock_gate
+     - 3
+     - shared_re_n, shared_im_n, own_source_q, own_slot_q, store_index_q
+     - 59
+     - issue_valid[l]
+     - none
+   * - u_core.u_lanes.g_lane[l].u_clock_gate (lane gate)
+     - 3
+     - activity_q and the registers of u_lane not listed below
+     - rest of the lane
+     - valid_q, activity_q not 0, or reset
+     - activity_q 0
+   * - u_lane.u_accumulator.u_clock_gate, below the lane gate
+     - 3
+     - acc_re_q, acc_im_q
+     - 96
+     - valid_s1b_q
+     - none
+   * - u_lane.u_total_clock_gate, below the lane gate
+     - 3
+     - out_re_q, out_im_q, total_re_q, total_im_q
+     - 128
+     - total_ready_q
+     - none
+   * - u_core.u_lanes.g_lane[l].u_store.g_entry[e].u_clock_gate
+     - 120
+     - entries_q[e], 40 entries a lane
+     - 32
+     - write_enable to entry e
+     - none
+
+The skid buffer of the result stream keeps its two 65-bit data registers (out_data and skid_data_q) on load multiplexers. Both of their load conditions start at the m_axis_tready input, and behind a gate that port path would end at the gate's enable, whose clock pin leads the flops, so the input budget of m_axis_tready would lose the lead and the gate's longer setup (design review S13). Any register whose load condition reads an input port stays on its multiplexer for the same reason. Registers of fewer than about 8 bits with a load condition of their own also keep their multiplexers (ctrl_q, irq_enable_q and iterations_q of the register back end, and the state and handshake flags), because each gate adds a leaf to the clock tree and a lock-up latch to every scan chain that passes through it (design review S14), which is not worth the few multiplexers that it would remove. round_shift_total_q of each lane loads in every cycle of the lane clock, since only the cycle after a last term reads it.
+
+Register polarity
+-----------------
+
+The flops that the design uses have an inverting output only (QN). Synthesis keeps every register in the polarity that the RTL writes, so that sign-off can check the netlist against the RTL register by register, and a register whose readers need its true value therefore drives an inverter after QN. Where every load of a register is a flop, a macro's write data or an output port, the RTL stores the complement instead, and each load takes the inverting output directly. Such a register is named with the suffix _n, its reset value is written inverted, and its readers invert it back. Along a pipeline the stages alternate between a true and a complemented register, counted back from the last stage, so that every stage loads from the one before it without an inverter.
+
+A register that a constraint, a sign-off setting, a flow script, a check or a testbench names is never stored as its complement. The one exception is the register port's read data (reg_rdata_n), which the crossing constraints still match by the pattern u_reg_frontend.reg_rdata*. They bound the path from cross_rdata into it, and that bound does not depend on polarity. The accumulators (acc_re_q, acc_im_q), which the accumulator check and its faults name, and the read strobes read_q, which the clock tree script finds, hold their true values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Bits
+     - Holds the complement of
+     - Reset
+   * - u_ingest
+     - g_buffer[b].g_slot[k].slot_q_n
+     - 8 x 128
+     - beat k of snapshot buffer b
+     - none
+   * - u_ingest
+     - g_buffer[b].g_slot[0].g_tag.tag_q_n
+     - 2 x 16
+     - the cell tag of buffer b
+     - none
+   * - u_result
+     - tag_q_n
+     - 16
+     - the result tag, m_axis_tuser
+     - none
+   * - u_reg_frontend
+     - reg_rdata_n
+     - 32
+     - reg_rdata
+     - reg_rdata = 0
+   * - u_core.u_access
+     - staging_q_n
+     - 96
+     - the staging register, channels 0 to 2 of a dictionary word
+     - none
+   * - u_core.u_access
+     - last_word_q_n
+     - 32
+     - channel 3 of the dictionary word written
+     - none
+   * - u_core
+     - cov_waddr_n, cov_wdata_n
+     - 7, 64
+     - u_cov write address and data
+     - none
+   * - u_core
+     - fetch_n
+     - 92
+     - the issued term
+     - no term (every field 0)
+   * - u_core
+     - diagonal_value_n
+     - 16
+     - the loaded diagonal
+     - none
+   * - u_core
+     - g_tag[k].g_inverted.value_n, k = 1, 3, 5
+     - 3 x 12
+     - stages 1, 3 and 5 of the term tag delay
+     - none
+   * - u_core.u_sequencer
+     - loading_n, pivot_floor_n, header_n
+     - 16, 16, 22
+     - the cell's loading and pivot floor, and the varying fields of the result header
+     - none
+   * - u_core.u_exponent
+     - floor_s2_n, pivot_bits_s2_n, maximum_s2_n
+     - 16, 5, 12
+     - stage-2 copies of the floor, the pivot bit length and the tracked maximum
+     - none
+   * - u_core.u_reciprocal
+     - g_tag[s].g_complement.tag_n (even s), divisor_first_n, shift_first_n, g_step[s].g_complement.divisor_n, quotient_n and shift_n (odd s), out_shift_n
+     - 598
+     - the tag, divisor, quotient and shift of every other stage, counted back from the output
+     - none
+   * - u_core.u_denominator
+     - row_s1_n, lane_s1_n, set_s1_n, pair_s1_n, and the same at stage 3
+     - 2 x 12
+     - row, lane, set and pair tags of stages 1 and 3
+     - none
+   * - u_core.u_bin_power
+     - write_word_n
+     - 64
+     - the bin word written to the bin bank
+     - none
+   * - u_core.u_bin_power
+     - g_delay[k].g_inverted.multiplier_n and offset_n, k = 0, 2
+     - 2 x 35
+     - stages 0 and 2 of the multiplier and offset delays
+     - none
+   * - u_core.u_bin_power.u_normalizer
+     - out_re_n, out_im_n, out_exponent_n
+     - 16, 16, 8
+     - the normalized amplitude and its exponent
+     - none
+   * - u_core.u_lanes.g_lane[l]
+     - shared_re_n, shared_im_n
+     - 24, 24
+     - the lane's copy of the Booth digits of the shared operand
+     - none
+   * - u_core.u_lanes.g_lane[l].u_lane
+     - shift_s0_n, round_shift_s0_n, round_shift_s1b_n
+     - 4, 6, 6
+     - the product shift in S0, and the round shift in S0 and S1b
+     - none
+   * - u_core.u_factor
+     - fac_wdata_n
+     - 64
+     - u_fac write data
+     - none
 
 Timing budgets
 --------------
