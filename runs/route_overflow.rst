@@ -184,7 +184,9 @@ final report on the extracted routes (func mode; the shift mode has the same hol
      - 16,974
 
 The spread placement needs more of the tree and of the hold repair: 648 clock buffers against 472, and 2,467 hold
-buffers against 2,182, most of the new ones at SRAM inputs (``runs/flow_additions.rst``).
+buffers against 2,182, most of the new ones at SRAM inputs (``runs/flow_additions.rst``). With the lock-up latch rule
+of that record as well, the flow again reached detailed routing with no overflow (tightest area 92%), and ended at
++36.8 ps of setup and +12.8 ps of hold. The early sign-off on its stitched DEF passed.
 
 Open
 ----
