@@ -196,8 +196,8 @@ decides both. Two rows of cuts give each stack three times the resistance of six
 (``analyze_power_grid`` on the final DEF, default switching activity at 239 mW, sources at bump sites) gave a worst
 drop of 11.8% against 9.7% on VDD and 10.4% against 8.2% on VSS, a rise by about a quarter. Scaled to the sign-off
 figures of 1.06% and 1.17% at the workload's 57 mW, that is about 1.3% and 1.5%, against the limit of 3%. The
-router's own DRC of the routed layout is clean. The sign-off timing, the equivalence of the final netlist and the
-views were not run on this layout.
+router's own DRC of the routed layout is clean. Sign-off timing and the hand-off views were not run. The final
+netlist was proven equal to the RTL only on the layout with the latch rule (``runs/flow_additions.rst``).
 
 The read registers of u_dict1 are placed 80 um or more from their bank, although the statement of work asks that the
 dictionary reads be registered at the macros. Timing meets as it is, and fencing them at the pins made the routing
