@@ -35,7 +35,7 @@ The two clocks are asynchronous. The only crossing is the register port's four-p
 
 Each domain has its own active-low reset, rst_n for clk and reg_rst_n for reg_clk. A reset is asserted asynchronously at the synchronizer and released through it, and two plain flops follow, so every other register sees both edges of its reset synchronously. The clk-domain half of the register handshake is reset from reg_rst_n through a third synchronizer in the clk domain, never from rst_n, so a register access taken before a core reset completes with its own data. Only the synchronizer flops have an asynchronous reset, because no ASAP7 scan flop has one.
 
-The modes are ``func`` and ``shift``. In shift, scan_en and test_mode are 1 and both clocks run at 10 ns from their own ports. test_mode drives the reset nets directly from the reset ports, past the synchronizers, so the tester controls every reset. Every clock gate takes scan_en on its test enable. There are eight scan chains: chain 7 holds the reg_clk domain and chains 0 to 6 hold the clk domain in balanced lengths, so no chain mixes clocks. ASAP7's scan flop has only an inverting output, so the data inverts from stage to stage. The reset synchronizer flops are not on a chain. Each chain is ordered by clock-tree leaf once the tree is built, and a lock-up latch, open while its clock is low, joins one leaf to the next, so a shift between leaves holds its data until the falling edge, half a period, against any skew below that. No leaf ends on the first stage of a synchronizer.
+The modes are ``func`` and ``shift``. In shift, scan_en and test_mode are 1 and both clocks run at 10 ns from their own ports. test_mode drives the reset nets directly from the reset ports, past the synchronizers, so the tester controls every reset. Every clock gate takes scan_en on its test enable. There are eight scan chains: chain 7 holds the reg_clk domain and chains 0 to 6 hold the clk domain in balanced lengths, so no chain mixes clocks. ASAP7's scan flop has only an inverting output, so the data inverts from stage to stage. The reset synchronizer flops are not on a chain. Each chain is ordered by clock-tree leaf once the tree is built. Where a chain passes from one leaf to the next, the link is timed at both corners in both modes, and a lock-up latch, open while its clock is low, joins the two leaves unless the link keeps twice the hold margin (20 ps) without it. A latch holds the shifted bit until the falling edge, half a period, against any skew below that. No leaf ends on the first stage of a synchronizer.
 
 Data flow
 ---------

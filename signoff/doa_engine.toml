@@ -55,7 +55,7 @@ reason = "the scan flops are swapped in after the floorplan and stitched into ei
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lock-up latches of the scan chains, one where a chain passes from one leaf of the clock tree to the next; each is open while the clock is low and holds the last bit of its leaf until the falling edge"
+reason = "lock-up latches of the scan chains, where a chain passes from one leaf of the clock tree to the next and the link would keep less than twice the hold margin without one; each is open while the clock is low and holds the last bit of its leaf until the falling edge"
 
 [[crossing]]
 scheme = "synchroniser"
