@@ -76,9 +76,10 @@ scan-shift-fails: $(B)/$(PLACED_STAGE).odb $(CELL_MODELS)
 	@echo "scan shift fails as it should with the 100th flop of chain 3 bypassed:"
 	@grep '^chain' $(CHECKS)/scan/broken.out
 
-# four states on the RTL: no control output unknown after a short reset
+# four states on the RTL from x: outputs known after both resets, and every register of the interface at its reset
+# value after both resets and after the core reset alone
 reset-x:
-	@$(SIM_RUN) $(CHECKS)/reset_x/rtl.log "RESET X PASS" reset_x_tb $(DESIGN_SOURCES) checks/reset_x_tb.sv
+	@$(SIM_RUN) $(CHECKS)/reset_x/rtl.log "RESET X PASS" reset_x_tb $(DESIGN_SOURCES) checks/reset_x_tb.sv +lanes=$(LANES)
 
 RESET_FAULT_FILE = $(shell sed -n 's/^# file: //p' $(FAULTS)/reset_x.sed)
 reset-x-fails:
@@ -88,7 +89,7 @@ reset-x-fails:
 	    echo "CHECK FAIL: $(FAULTS)/reset_x.sed changed nothing"; exit 1; fi
 	@if $(SIM_RUN) $(CHECKS)/reset_x/fault.log "RESET X PASS" reset_x_tb \
 	    $(patsubst $(RESET_FAULT_FILE),$(CHECKS)/reset_x/fault/$(notdir $(RESET_FAULT_FILE)),$(DESIGN_SOURCES)) \
-	    checks/reset_x_tb.sv > $(CHECKS)/reset_x/fault.out; then \
+	    checks/reset_x_tb.sv +lanes=$(LANES) > $(CHECKS)/reset_x/fault.out; then \
 	    cat $(CHECKS)/reset_x/fault.out; echo "CHECK FAIL: the reset check passed a register without reset"; exit 1; fi
 	@grep -q '^reg_ack *unknown in [1-9]' $(CHECKS)/reset_x/fault.out \
 	    || { cat $(CHECKS)/reset_x/fault.out; echo "CHECK FAIL: the reset check missed reg_ack"; exit 1; }
