@@ -14,11 +14,12 @@ LANES := $(shell sed -n 's/^ *localparam int LANES = \([0-9]*\);.*/\1/p' rtl/doa
 DESIGN_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FAULTS = tests/cases/check_faults
 
-.PHONY: checks checks-fail equiv equiv-fails scan-shift scan-shift-fails reset-x reset-x-fails slvt slvt-fails \
-    utilization utilization-fails accumulator-paths accumulator-paths-fails
+.PHONY: checks checks-fail equiv equiv-fails scan-shift scan-shift-fails reset-x reset-x-fails reset-x-netlist \
+    reset-x-netlist-fails slvt slvt-fails utilization utilization-fails accumulator-paths accumulator-paths-fails
 
-checks: equiv scan-shift reset-x slvt utilization accumulator-paths
-checks-fail: equiv-fails scan-shift-fails reset-x-fails slvt-fails utilization-fails accumulator-paths-fails
+checks: equiv scan-shift reset-x reset-x-netlist slvt utilization accumulator-paths
+checks-fail: equiv-fails scan-shift-fails reset-x-fails reset-x-netlist-fails slvt-fails utilization-fails \
+    accumulator-paths-fails
 
 # netlists of a stage's database, with and without the scan outputs; FAULT names a script that damages it first
 $(CHECKS)/netlist/%.v: $(B)/%.odb checks/netlist.tcl
@@ -76,8 +77,8 @@ scan-shift-fails: $(B)/$(PLACED_STAGE).odb $(CELL_MODELS)
 	@echo "scan shift fails as it should with the 100th flop of chain 3 bypassed:"
 	@grep '^chain' $(CHECKS)/scan/broken.out
 
-# four states on the RTL from x: outputs known after both resets, and every register of the interface at its reset
-# value after both resets and after the core reset alone
+# four states from x, on the RTL and on the synthesized netlist: outputs known after both resets, and every register
+# of the interface at its reset value after both resets and after the core reset alone
 reset-x:
 	@$(SIM_RUN) $(CHECKS)/reset_x/rtl.log "RESET X PASS" reset_x_tb $(DESIGN_SOURCES) checks/reset_x_tb.sv +lanes=$(LANES)
 
@@ -95,6 +96,50 @@ reset-x-fails:
 	    || { cat $(CHECKS)/reset_x/fault.out; echo "CHECK FAIL: the reset check missed reg_ack"; exit 1; }
 	@echo "the reset check fails as it should with reg_ack left without reset:"
 	@grep 'unknown in' $(CHECKS)/reset_x/fault.out
+
+# the netlist runs with the standard cells of the scan shift check, the kit's clock gate and the macro models of the
+# RTL; on it, every flop that synthesis gives a reset value is also compared at the end of the reset
+RESET_X_NETLIST ?= $(B)/1_synth.v
+RESET_X_RECORD = $(B)/synth/synth_registers.tsv
+RESET_X_MODELS = $(CHECKS)/cells/cells.v models/ICGx1_ASAP7_75t_L.v $(foreach macro,$(MACROS),models/$(macro).v)
+RESET_X_REGISTERS = $(CHECKS)/reset_x/reset_x_registers.sv
+RESET_X_SUMMARY = $(CHECKS)/reset_x/registers.txt
+RESET_X_NETLIST_RUN = $(SIM_RUN) $(1) "RESET X PASS" reset_x_tb +define+RESET_X_REGISTERS $(RESET_X_MODELS) $(2) \
+    checks/reset_x_tb.sv $(RESET_X_REGISTERS) +lanes=$(LANES)
+
+$(RESET_X_RECORD): $(RESET_X_NETLIST)
+$(RESET_X_SUMMARY): $(RESET_X_RECORD) $(RESET_X_NETLIST) $(RESET_X_MODELS) checks/reset_registers.py
+	@mkdir -p $(@D)
+	@python3 checks/reset_registers.py --record $(RESET_X_RECORD) --netlist $(RESET_X_NETLIST) \
+	    $(addprefix --cells ,$(RESET_X_MODELS)) --resets '.*\.u_bypass' --output $(RESET_X_REGISTERS) > $@.new \
+	    || { cat $@.new; rm -f $@.new; echo "CHECK FAIL: no list of the registers with a reset"; exit 1; }
+	@mv $@.new $@
+
+reset-x-netlist: $(RESET_X_SUMMARY)
+	@cat $(RESET_X_SUMMARY)
+	@$(call RESET_X_NETLIST_RUN,$(CHECKS)/reset_x/netlist.log,$(RESET_X_NETLIST))
+
+# the fault closes two gates during the reset, one at a register of the interface and one inside the core
+RESET_X_FAULT_GATES = u_reg_backend.u_pivot_floor_gate.u_icg u_core.u_covariance.u_step_gate.u_icg
+reset-x-netlist-fails: $(RESET_X_SUMMARY)
+	@python3 checks/gate_without_reset.py --netlist $(RESET_X_NETLIST) --reset u_rst_sync.u_bypass \
+	    $(addprefix --gate ,$(RESET_X_FAULT_GATES)) --output $(CHECKS)/reset_x/netlist_fault.v \
+	    || { echo "CHECK FAIL: no netlist with the reset taken out of a gate"; exit 1; }
+	@if $(call RESET_X_NETLIST_RUN,$(CHECKS)/reset_x/netlist_fault.log,$(CHECKS)/reset_x/netlist_fault.v) \
+	    > $(CHECKS)/reset_x/netlist_fault.out; then \
+	    cat $(CHECKS)/reset_x/netlist_fault.out; echo "CHECK FAIL: the reset check passed gates without reset"; exit 1; fi
+	@for miss in 'PIVOT_FLOOR reads 0000xxxx .* after both resets' 'PIVOT_FLOOR reads 0000beef .* after the core reset' \
+	    'flop u_reg_backend.pivot_floor_q\[15:0\] behind u_reg_backend.u_pivot_floor_gate.u_icg: 16 of 16' \
+	    'flop u_core.u_covariance.step_q\[12:0\] behind u_core.u_covariance.u_step_gate.u_icg: 13 of 13' \
+	    'gate u_reg_backend.u_pivot_floor_gate.u_icg: enable 0' \
+	    'gate u_core.u_covariance.u_step_gate.u_icg: enable 0'; do \
+	    grep -q "^$$miss" $(CHECKS)/reset_x/netlist_fault.out \
+	        || { cat $(CHECKS)/reset_x/netlist_fault.out; echo "CHECK FAIL: the reset check missed: $$miss"; exit 1; }; done
+	@if grep -E '^(flop|gate) ' $(CHECKS)/reset_x/netlist_fault.out \
+	    | grep -v $(foreach gate,$(RESET_X_FAULT_GATES),-e ' behind $(gate):' -e '^gate $(gate):'); then \
+	    echo "CHECK FAIL: the reset check blames another gate"; exit 1; fi
+	@echo "the reset check on the netlist fails as it should with the reset taken out of two gates' enables:"
+	@grep -E '^(flop|gate|PIVOT_FLOOR) ' $(CHECKS)/reset_x/netlist_fault.out
 
 # SLVT share and utilization of the placed design
 slvt: $(B)/$(PLACED_STAGE).odb
