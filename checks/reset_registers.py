@@ -21,7 +21,8 @@ BIT = re.compile(r"^(.*)\[(\d+)\]$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(\s*$")
 PIN = re.compile(r"\.([A-Za-z_][A-Za-z0-9_]*)\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
 
-# pin directions and which cells hold state; a cell without a model (the clock gate, a macro) counts as holding state
+# pin directions, and the cells that end a path: each whose model holds a reg (flops, latches, the clock gate, the
+# macros) and each without a model
 outputs = defaultdict(set)
 stateful = set()
 for path in arguments.cells:
