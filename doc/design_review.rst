@@ -122,7 +122,7 @@ The changes planned for release 1.1 (clock gates by load condition, gated macro 
      - A clock gate checks its enable against its own clock pin, which sits at the root of its group's subtree and so ahead of the group's flops. In the release 1.0 layout at SS the gates' clock pins arrive 40 to 120 ps before the flops of their groups (lane 1's gate at about 108 ps against 228 ps for the flops behind it, a store entry's gate at about 162 ps against a mean of 212 ps for the free flops), and the gates' setup is 55 to 93 ps against 13 ps for a flop. An enable that replaces a hold multiplexer therefore has about 40 to 160 ps less, the multiplexer's own 45 ps counted back. The accumulator's enable comes from one flop, and the reset term reaches lane 1's gate with 314 ps of slack. The chip enable of u_dict0 is long. It comes from u_power.step_q[0] through 19 cells and has 96.0 ps of slack today at the macro pin, which the macro's own buffer clocks at 199.5 ps (u_dict1 106.1 ps). A gate on the net that drives that buffer is clocked at about 157 ps and leaves about 45 ps, and a gate higher in the tree or a buffer between gate and macro leaves less. Before the tree is built every clock pin is ideal, so synthesis and placement see none of the lead.
      - medium
      - Each macro gate takes its enable from a register, for example a registered superset of ce formed from the pass's read phase and the register port's access, or is clocked after the branch buffer beside its macro. Every other new group keeps at least 160 ps of setup slack at SS on its load condition in the 1.0 netlist, or its enable is split or registered. Until the tree is built the flow carries the lead as a margin on the gates' enables, so that repair before the tree sees it.
-     - sign-off slack check, setup/func/SS, whose items include every gate's enable as a clock-gating end point (run at 1.0, worst +167.8 ps over the 209 gates). To be written: a flow report of the enable slack and the clock lead of every gate after the tree of the 1.1 layout.
+     - sign-off slack check, setup/func/SS, whose items include every gate's enable as a clock-gating end point (run at 1.0, worst +167.8 ps over the 209 gates). The flow's final stage now reports every gate's enable slack and clock lead (reports/clock_gates.txt, flow/gate_report.tcl). On the 1.1 layout the 264 gates have a worst enable setup slack of +75.3 ps (u_dict0's macro gate, over all scenes), a worst enable hold slack of +50.5 ps and a largest lead of 171 ps, at a lane gate (run).
    * - S13
      - The skid buffer's two 65-bit registers (out_data and skid_data_q, 130 of the bits to be gated) load on m_axis_tready | ~m_axis_tvalid and on accept & ~load_output, so both load conditions start at the m_axis_tready port, which has 420 ps of input delay. Today the flops themselves capture that port path and count among the 298 port registers that the sign-off clocks check holds within 46.9 ps of the mean clock arrival (worst 11.6 ps at SS). Behind a gate the path ends at the gate's enable, whose clock pin leads the flops by 40 to 120 ps, and the input budget of m_axis_tready (+164.1 ps in the timing models) loses that lead and the gate's larger setup.
      - medium
@@ -132,37 +132,37 @@ The changes planned for release 1.1 (clock gates by load condition, gated macro 
      - The chain reorder groups a chain's flops by the net on their clock pins. A group moved behind a new gate leaves the free leaf that it shared with its neighbours and becomes a leaf of its own wherever it is placed, and the link into it crosses from a free branch to a gated one, which the tree builder balances only coarsely. Each new gate therefore adds a lock-up latch for every chain that passes through it, on top of the 749 of 1.0, or hold buffers where a latch is left out. No shift or capture breaks. In shift every gate is open through its test enable, the macro gates and a lane gate in series with a register gate included, and each latch takes its clock from the net of the flop before it. In capture a flop behind two gates loads only when both enables are 1, as in function. No chain passes through a macro, and the macros see the shifted logic on their pins in shift as they do today. The flow's timer passes no clock through a gate whose test enable is held at 1, so the flow times the scan links of gated flops only in the functional scenes, where their scan input checks apply as well.
      - low
      - The runs record of the 1.1 layout counts the latches and the hold buffers on scan inputs against 1.0. A latch is left out only where the reorder reads, after the tree, that the skew between the two leaves keeps shift hold.
-     - scan shift check on the routed netlist (make scan-shift, run at 1.0), floorplan and scan check, which follows a latch's clock through gates to the clk port (run at 1.0), sign-off hold at FF in the shift mode (run at 1.0, +12.8 ps). To be written: the latch and hold buffer counts of the 1.1 layout in the runs table.
+     - scan shift check on the routed netlist (make scan-shift, run at 1.0), floorplan and scan check, which follows a latch's clock through gates to the clk port (run at 1.0), sign-off hold at FF in the shift mode (run at 1.0, +12.8 ps). On the 1.1 layout the reorder crosses a leaf 1,059 times. A latch is kept on 840 of those links, where a direct link would keep less than twice the hold margin, and 53 hold buffers end at scan inputs (runs/flow_additions.rst, flow/additions.py on the final netlist, run).
    * - S15
      - A synchronous reset acts only on an edge that the gate lets through. The 1.0 netlist has seven groups of 8 bits or more with a synchronous reset and a load condition: reg_rdata and cross_rdata (32 bits each), pivot_floor_q, loading_q and dict_peak (16 each), and the step counters of the covariance and power passes (13 and 10). The reset values of PIVOT_FLOOR, LOADING and DICT_PEAK are set by the interface and read back by the bench after core resets. reg_rdata drives a port, which release 1.1 keeps cycle for cycle although the interface leaves its value open while reg_ack is low, and with cross_rdata it forms a qualified crossing whose enable must still follow from the acknowledge synchronizer. A reset dropped because the value is never read before the first load is tested only from power-up. After a core reset in mid-cell such a register keeps its old value, and only that case shows whether a load precedes every read. With the reset in the enable (load | ~rst_sync_n) the gate is open from the first edge of reset, so the group takes its reset on the same edge as every other register. In four-state RTL simulation an unknown enable makes the gated clock rise to X, which counts as a rising edge, so the register loads where a hold multiplexer kept its value. The enables with the reset in them are known while reset is asserted, and no check runs the netlist in four states from X.
      - medium
      - Every register with a reset value in the interface, reg_rdata and the pass counters keep their reset through the enable. A reset is dropped only where the specification names the load that precedes every read, also after a core reset in mid-cell.
-     - bench runs reset_core, reset_reg and first_access (run at 1.0), the reset-x check on the RTL (run at 1.0), sign-off gatesim from three random starts and all ones on the synthesized and final netlists (run at 1.0), sign-off crossings check of the register port's qualified crossings (run at 1.0). To be written: the reset-x testbench on the synthesized netlist in four states, with the cell models of the scan shift check.
+     - bench runs reset_core, reset_reg and first_access (run at 1.0), the reset-x check on the RTL (run at 1.0), sign-off gatesim from three random starts and all ones on the synthesized and final netlists (run at 1.0), sign-off crossings check of the register port's qualified crossings (run at 1.0). The reset-x check also runs on the synthesized netlist in four states from X (make reset-x-netlist, in CI). It requires 658 reset flops in 180 registers, 200 of them behind 11 gates, to reach their reset values, and those 11 gates to be open at the end of reset. It passes on the 1.1 netlist and fails on a netlist whose pivot-floor and covariance step gates lose their reset term (run).
    * - S16
      - The accumulator keeps its function when the gate's enable is exactly its term valid (valid_s1b_q). The clear stays inside the loop as the mask of term_first, which an enabled edge applies as the multiplexer did. An enable of valid or first, as planned, is not equal. The lane array registers first once for all lanes and valid for each lane, so a lane without a term in a cycle where another lane starts a sum loads a stale term into its total. With that enable in the 1.0 RTL the twelve bench runs still pass, since every sum in the engine starts with a first term, but the lane testbench fails with 1,753 errors, and the accumulators of idle lanes switch for nothing. The loop loses the AO32 that ends it (47.9 ps at SS on acc_re_q[40] of lane 1) and stays one cycle with no exception (worst feedback slack +138.6 ps at 1.0). The new gate follows the lane gate, which makes it the first pair of gates in series in the design, and delays the accumulator's clock by about one gate (34 ps for lane 1's gate at SS) unless the tree balances it. The rounding path from the accumulator to out_re_q and out_im_q (+93.5 ps at SS) loses that delay.
      - medium
      - The enable is valid_s1b_q alone. The output registers take a gate of the same depth (total_ready_q), or the tree balances the accumulator's gate against the lane's other flops.
-     - lane testbench tests/unit/lane_tb.sv, which drives term_first at random in the gaps of a sum (run on the 1.0 RTL, passes with seeds 1 and 2 and fails with the enable of valid or first), the accumulator-paths check (run at 1.0), the bench and sign-off gatesim (run at 1.0). To be written: the lane testbench in CI, with the gate's cell model and scan_en held at 0.
+     - lane testbench tests/unit/lane_tb.sv, which drives term_first at random in the gaps of a sum (run on the 1.0 RTL, passes with seeds 1 and 2 and fails with the enable of valid or first), the accumulator-paths check (run at 1.0), the bench and sign-off gatesim (run at 1.0). The lane testbench runs in CI with the gate's cell model and scan_en held at 0 (tests/unit/lane_check.sh, seeds 1 and 2, run, passes on the 1.1 RTL).
    * - S17
      - The macro models act only when ce (ren, wen) is set, so a gated edge changes nothing in simulation. The flow's clock tree script takes the macro clock pins from the net of the clk port and hangs each, through a buffer of its own, on the branch of its wrapper's rdata and read_q flops. Behind a gate no macro pin is on that net, so the step does nothing, and the tree builder gets six gated nets of one or two sinks each, which it may leave without a tree (sign-off requires one, and at most 60 ps of clock slew at TT). The rdata flops also move behind their own gate, so a leaf found from rdata is the read gate's net, and a macro hung on the branch above it would be clocked only on read_q and lose its writes and read requests. The gate adds its delay to the macro clock, while at FF 237 of the 582 SRAM input pins have under 30 ps of hold slack today (worst +13.5 ps at u_bin1 wd_in[34]). Sign-off's macro power of 31.05 mW is 22.95 mW of clock pin energy from the typical-only views (1.345 pJ an edge, accessed or not), 0.13 mW of pin switching, 0.77 mW of leakage and 7.2 mW from the per-macro estimates of the limits, which no gating changes. At the workload's access rates (34.9% for each dictionary bank, 20.0% and 10.4% for the bin banks, reads of 1.1% and writes of 0.7% for u_cov, reads of 27.5% and writes of 0.3% for u_fac) the gated clock pins draw about 4.6 mW with one gate for both pins of a register file, or 3.7 mW with the read and write clocks gated apart. That saving of 18.4 to 19.2 mW alone meets the power target, and it rests entirely on the abstract views.
      - medium
      - The tree script finds each macro gate, hangs its clock pin on the branch of the wrapper's read_q flop with a buffer between gate and macro, and stops unless each macro clock pin is driven from its own gate. Each register file takes a gate per clock pin. The power figure and its margin to the target are reported as estimates.
-     - memory port check (tests/unit/port_check.sh, run at 1.0), sign-off clocks check (tree, slew) and hold at FF (run at 1.0), the rtl and equiv checks, whose items include every macro input, clock pins among them (run at 1.0), gatesim on the final netlist (run at 1.0), sign-off power check, whose activity comes from the final netlist (run at 1.0, 57.0 mW). To be written: the runs record of the 1.1 tree with each macro's clock arrival and the hold buffers at SRAM inputs.
+     - memory port check (tests/unit/port_check.sh, run at 1.0), sign-off clocks check (tree, slew) and hold at FF (run at 1.0), the rtl and equiv checks, whose items include every macro input, clock pins among them (run at 1.0), gatesim on the final netlist (run at 1.0), sign-off power check, whose activity comes from the final netlist (run at 1.0, 57.0 mW). The 1.1 tree is recorded in runs/clock_gating.rst: the macros are clocked 275 to 302 ps after the root at SS, 30 to 60 ps after their read registers, and 1,866 hold buffers end at SRAM inputs against 1,184 at 1.0 (run). The flow stops unless every SRAM has its own gate.
    * - S18
      - Sign-off's rtl check compares the final netlist with the 1.1 RTL register by register. The gates are kit cells on both sides, and a register named _n holds the complement in the RTL and in the netlist alike, because the synthesis script sets a rule that keeps every register in its written polarity. The check therefore stands. Synthesis can store a complement once that rule is lifted, but the rtl check does not list complemented registers among those it pairs, which is why the rule is set. The equivalence checker can read a clock gate as a load enable and pair a register with its complement, which a comparison of each 1.1 module with its 1.0 version needs. Both options weaken the claim and are named in its verdict, and the second also requires clocks and clears that pass only buffers and gates. Neither removal can be proved at a module's ports. The factor pass takes the lane outputs as inputs, so there lane 2's output may change in the cycle after a factor output and the checker finds a difference at once. The second covariance word needs the whole engine core, about 63,000 of the 68,234 cells, with registers left unpaired, which a sequential proof is unlikely to finish.
      - medium
      - Each module without a removal is proved against its 1.0 version, with the options used recorded in tools/. Each removal is shown by an assertion bound to the engine in all twelve bench runs at three and four lanes, built as the memory port check is, and the documents say that the two are tested rather than proved.
-     - sign-off rtl and equiv checks (run at 1.0), the project's equivalence check (make equiv, run at 1.0). To be written: the module equivalence jobs of 1.1 against 1.0, and the bound assertions of the two removals.
+     - sign-off rtl and equiv checks (run at 1.0), the project's equivalence check (make equiv, run at 1.0). The module equivalence jobs of 1.1 against 1.0 are listed with their keys and results in runs/module_equivalence.rst. The removals are tested, not proved: the factor write check (tests/unit/factor_write_check.sv) compares every u_cov write of the factor pass with a model of the 1.0 write port at three and four lanes, and RTL assertions require the sources of both second words to hold in the cycle of their write (run, all twelve bench runs pass).
    * - S19
      - The second covariance word is built from entries[second_high] and entries[second_low]. The two sources and the conjugation of each entry are decoded from out_tag, which is a free-running tag pipeline, and the covariance groups follow one another without a gap (46 groups of 128 terms in 5,888 cycles). In the cycle of the second write out_tag therefore holds the next group. A check bound into the 1.0 bench found that the entries of that cycle differ from second_data_q in all 770 second-word writes of the twelve runs, with the group moved on every time. The removal as planned, built into the 1.0 RTL, fails the workload run with 776 errors, iter_min with 130 and pivot_floor0 with 2. The pending factor word held in all 2,200 pending writes of the same runs, in which lane 2's output register had not changed.
      - high
      - The second write keeps the group's decode in a register, either the two 3-bit sources with the two conjugation flags or the 6-bit group, and forms the word from the lane outputs, or second_data_q stays. The saving is then 64 bits less that register and the logic of the second selection.
-     - bit-exact comparison of every bin in the bench (run on the planned removal, fails in the three runs tried). To be written: the bound assertion of each removal, the pending factor word's included.
+     - bit-exact comparison of every bin in the bench (run on the planned removal, fails in the three runs tried). The second word is now formed from the held lane outputs and leftover with only its selects and conjugations registered, and RTL assertions require those sources to hold in the cycle of the write (run, all twelve bench runs pass). The pending factor word is checked by tests/unit/factor_write_check.sv (run).
    * - S20
      - A gate whose group is read by nothing in the cycles that it skips changes no port when its enable is stuck at 1. The macro gates are the clearest case, since the models act only on ce, and the read registers are another, since the macro output holds between reads. Sign-off sets such a mutant aside only once its proof finishes, which on a design of this size it may not, and the mutant then stays a survivor. The draw over all modules passed at 1.0 with 26 of 30 against a bar of 85%, so one more survivor fails it, and one of the four survivors is already a clock gate mutant. Nothing in the bench fails when a gate is stuck open either, so the saving that the change is made for has no functional test.
      - medium
      - A check bound to every macro gate and read-register gate requires that each gated clock rises only in a cycle with an access (for the read registers, with read_q), built with the bench as the memory port check is. Each survivor of this kind is listed with its reason in the unit testbenches' README.
-     - sign-off mutants check (run at 1.0, 26 of 30 over all modules and 19 of 20 in control logic), sign-off power check (run at 1.0). To be written: the bound check of gated clock edges, added to tests/unit/port_check.sh.
+     - sign-off mutants check (run at 1.0, 26 of 30 over all modules and 19 of 20 in control logic), sign-off power check (run at 1.0). The gated clock check (tests/unit/gated_clock_check.sv in tests/unit/port_check.sh, in CI) requires each macro and read-register clock to rise only after a cycle with an access, and fails on a patch that holds four gates open, while the bench still passes (run). On the 1.1 RTL the mutant draw over all modules caught 25 of 30 against a bar of 26. The new survivor lies in the reciprocal unit's divisor copies, not in a gate, and stands open in the pending list, because the sign-off bench is locked while area and power are recovered.
    * - S21
      - A register that holds the complement is named _n, and its QN drives the next stage without an inverter. Along a pipeline the stages then alternate between _q and _n, the reset value of every _n register is written inverted, and a reader inverts in mind at each stage. Register names are also read outside the RTL. The functional constraints name the register port's we_q, addr_q, wdata_q, cross_*, command_*_q, reg_err, reg_rdata and synchronizer meta_q registers, the sign-off configuration names the same crossings, the clock tree script finds rdata and read_q, the accumulator check reads acc_re_q and acc_im_q, and the unit testbenches read internal names. A renamed register leaves a constraint or crossing that matches nothing, which sign-off fails, or a script that finds nothing.
      - low
