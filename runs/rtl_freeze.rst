@@ -83,3 +83,74 @@ Changes after the first freeze
      - 111 register bits that were constants, copies or complements removed from the sequencer, the exponent unit,
        the scale unit, the reciprocal unit and the pivot registers, with ports and cycle timing unchanged.
      - The measured size by unit, 56% over the plan (see the register trim record in this folder).
+
+Release 1.1 freeze
+------------------
+
+Release 1.1 recovers area and power at the released function, and its RTL was frozen at commit 3a3149d, where the
+clock gating, the register polarity changes and the two removals came together and synthesis moved to its highest
+effort. The reasons are the size of 68,294 cells against the statement of work's about 50,000, the power of 57.0 mW
+at the workload, and the design review's rows S12 to S21, which were written before these changes landed. The outline
+was derived again from the 1.1 netlist by ``make freeze-outline`` at commit 8a5709a.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - Standard cells after synthesis
+     - 68,234 cells, 10,579.7 um2 (16,661 registers)
+     - 60,859 cells, 9,939.3 um2 (16,542 registers)
+   * - Macros
+     - six, 4,093.1 um2
+     - six, 4,093.1 um2
+   * - Core area at 53%
+     - 27,684.5 um2
+     - 26,476.2 um2
+   * - Core at 1.4:1 on the row and track grid
+     - 199.584 x 142.560 um (51.6% full)
+     - 193.536 x 138.240 um (52.4% full)
+   * - Die, core plus 2.16 um on each side
+     - 203.904 x 146.880 um, 29,949.4 um2
+     - 197.856 x 142.560 um, 28,206.4 um2
+
+The 1.1 die lies within the specification's ceiling of 29,950 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 4f29ba8, 0869e6a
+     - Each SRAM is clocked through its own gate on its access enable, and its read register through a gate on
+       read_q. The register groups of the shell, the result stream and the dictionary access that load on a
+       condition move behind gates.
+     - The macros' clock pins drew 31 of the 57.0 mW whether accessed or not (run record Clock gating by load
+       condition), and the hold multiplexers were about 1,500 cells.
+   * - 3966bd2, 549b5a4, 09d3126
+     - The same for the engine core units, the lanes and the factor pass. The accumulators load through a gate on
+       their term valid, so the hold multiplexer leaves the one-cycle add loop.
+     - As above, and design review S16 for the accumulator's enable.
+   * - 5cf76fd
+     - The skid buffer's two data registers stay on their load multiplexers.
+     - Design review S13: their load conditions start at the m_axis_tready input.
+   * - f51ca05, 94e1b9c to a1b189f, acdf197, bc569f7, 9258b28, c1bf2c1, f57cf1a
+     - Registers whose readers want the complement store it and are named _n.
+     - 6,011 restoring inverters after the flops' inverting outputs, which synthesis cannot absorb while it keeps
+       registers by name (run record Register polarity).
+   * - 9c3193c
+     - The bin delay of the bin-power unit keeps its polarity.
+     - Alternating its stages came out larger at 938 ps in the unit's own synthesis (3,828 against 3,796 cells).
+   * - 3ab1dae
+     - The factor pass's pending G16 word is taken from lanes 2 and 3 in the cycle of its write.
+     - The lane outputs hold in that cycle (run record Removals in release 1.1).
+   * - eede0bb
+     - The engine core's second covariance word is formed in the cycle of its write, with only its selects and
+       conjugations registered.
+     - Design review S19: the group decode moves on in that cycle, while the lane outputs and the leftover hold.
+   * - 3a3149d
+     - Synthesis at its highest effort.
+     - 60,865 cells against 64,268 at the default effort, at the same slack estimate.
+
