@@ -142,7 +142,10 @@ The 1.1 die lies within the specification's ceiling of 29,950 um2.
        registers by name (run record Register polarity).
    * - 9c3193c
      - The bin delay of the bin-power unit keeps its polarity.
-     - Alternating its stages came out larger at 938 ps in the unit's own synthesis (3,828 against 3,796 cells).
+     - The bin passes the delay twice, so a bit inverted in one of its complemented stages cancels out, and the
+       mutant check drew such a fault as a survivor that no test can reach. The change was taken back for that
+       reason, which is a design change made against a survivor. Plain stages are also smaller at 938 ps in the
+       unit's own synthesis (3,796 against 3,828 cells).
    * - 3ab1dae
      - The factor pass's pending G16 word is taken from lanes 2 and 3 in the cycle of its write.
      - The lane outputs hold in that cycle (run record Removals in release 1.1).
