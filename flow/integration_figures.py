@@ -424,6 +424,13 @@ for group in ("s_axis_*", "m_axis_*", "reg_*", "irq"):
         routed_setup, routed_hold = routed.get((group, way), ("-", "-"))
         print(f"{group:9} {way:4} {models[('slow', group, way)][0]:14.1f}  {models[('fast', group, way)][1]:13.1f}  "
               f"{routed_setup:>15}  {routed_hold:>14}  {holds[smallest]:6.1f} ({smallest:7})      {setup_gap:+.1f} / {hold_gap:+.1f}")
+for corner in ("slow", "typical", "fast"):
+    model = f"{build}/views/doa_engine_{corner}.lib"
+    if os.path.exists(model):
+        with open(model) as handle:
+            head = handle.read(4000)
+        comment = re.search(r'^\s*comment : "(.*)";', head, re.M)
+        print(f"{corner} model: {comment.group(1) if comment and comment.group(1) else 'no comment on derates'}")
 for clock, *arrivals in reference if os.path.exists(budgets) else []:
     print(f"routed reference register of {clock}: early / late arrival at SS {arrivals[0]} / {arrivals[1]}, at FF {arrivals[2]} / {arrivals[3]} ps")
 
