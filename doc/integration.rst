@@ -1,7 +1,11 @@
 Integration
 ===========
 
-doa_engine is delivered as a hard macro for the radar subsystem, which places two instances, one for each receive cluster. Each instance is a 203.904 x 146.88 um block with three lanes, its own two clocks, two resets and eight scan chains, and is joined to the SoC's grid on M9. The figures below that depend on the layout (die size, pins, supply straps, clock arrivals, chain lengths and every timing margin) come from the release layout of the flow at commit 69bbdb1, built with only runs/signoff.csv modified.
+doa_engine is delivered as a hard macro for the radar subsystem, which places two instances, one for each receive cluster. Each instance is a 197.856 x 142.56 um block with three lanes, its own two clocks, two resets and eight scan chains, and is joined to the SoC's grid on M9. The figures below that depend on the layout (die size, pins, supply straps, clock arrivals, chain lengths and every timing margin) come from the release 1.1 layout, built by the flow at commit 2777a0d, whose RTL, constraints and flow scripts are those of the current main. They are read from that build by a script, which prints each of them again for any other build:
+
+.. code-block:: text
+
+   python3 flow/integration_figures.py build/flow
 
 Hand-off views
 --------------
@@ -22,7 +26,7 @@ Hand-off views
      - outline, every signal pin on its edge and layer, VDD and VSS on M9, and an obstruction over the whole die on M1 to M9
    * - timing models
      - doa_engine_slow.lib, doa_engine_typical.lib, doa_engine_fast.lib
-     - the func mode at the ports, each corner written in a session of its own from the functional constraints without their driving cells
+     - the func mode at the ports, each corner written in a session of its own from the functional constraints without their driving cells, with the block's derates in every arc and clock tree path
    * - netlist
      - doa_engine.v
      - the final netlist with scan, the clock tree and the repair buffers
@@ -36,7 +40,7 @@ Hand-off views
      - accumulator_paths.txt, accumulator_paths_detail.txt
      - every accumulator feedback path of every lane at SS with 5% derate, and the exceptions in force
 
-Two checks run before the target finishes. The abstract is read back against the GDS and the routed DEF: the outline, the name, layer and rectangle of every pin, the GDS labels, the supply layer, and an obstruction over every routing layer that the layout draws on, pins aside. The port arcs of the three timing models are compared with the port budgets below. ``make lef-readback-fails`` and ``make liberty-ports-fails`` run the same checks on faulty copies made by the scripts in tests/cases/check_faults, and pass only when each check finds every fault.
+Two checks run before the target finishes. The abstract is read back against the GDS and the routed DEF: the outline, the name, layer and rectangle of every pin, the GDS labels, the supply layer, and an obstruction over every routing layer that the layout draws on, pins aside. The port arcs of the three timing models are compared with the port budgets below, and each model is read again under the driving cells and reference registers of the routed run and compared with the routed design's own port timing. The port check fails where the slow model's setup or the fast model's hold reads more than 1 ps more optimistic than the routed design. ``make lef-readback-fails`` and ``make liberty-ports-fails`` run the same checks on faulty copies made by the scripts in tests/cases/check_faults, and pass only when each check finds every fault.
 
 The views leave out the following:
 
@@ -51,7 +55,7 @@ The constraint files source the sign-off command's SDC helper, which places the 
 Placement
 ---------
 
-The block is placed in orientation R0 only. The die is a whole number of M4 and M5 pitches (48 nm) and of M6 and M7 pitches (64 nm) in both directions, but the tracks of these layers start a quarter pitch from its lower left corner (12 nm on M4 and M5, 16 nm on M6 and M7). Mirrored about the x axis, the M4 and M6 pins of the west and east edges would therefore lie half a pitch off the SoC's tracks, and mirrored about the y axis, the M5 and M7 pins of the south edge would. A quarter turn is ruled out because ASAP7's layers are unidirectional. With the platform's track offsets, the instance's origin must lie on a multiple of 0.96 um in x and y, so that every pin and the M8 and M9 tracks (80 nm) fall on the SoC's grid.
+The block is placed in orientation R0 only. The tracks of the pin layers start a quarter pitch from the die's lower left corner (12 nm on M4 and M5, 16 nm on M6 and M7). The die is a whole number of M4 and M5 pitches (48 nm) in both directions, and a whole number and a half of M6 and M7 pitches (64 nm). Mirrored about the x axis, the 116 M4 pins of the west and east edges would therefore lie half a pitch off the SoC's tracks, and mirrored about the y axis, the 53 M5 pins of the south edge would, while the M6 and M7 pins would stay on theirs. A quarter turn is ruled out because ASAP7's layers are unidirectional. With the platform's track offsets, the instance's origin must lie on a multiple of 0.96 um in x and y, so that every pin and the M8 and M9 tracks (80 nm) fall on the SoC's grid.
 
 A placement keep-out of 2.16 um (eight rows) is kept around the block, the halo that the block keeps around its own macros. The block's own cells stop 2.16 um inside its edge, so the keep-out gives the SoC's router room to reach every pin on its own layer. The abstract obstructs M1 to M9 over the whole die, so no SoC wire may cross the block.
 
@@ -68,33 +72,33 @@ A placement keep-out of 2.16 um (eight rows) is kept around the block, the halo 
      - s_axis_*
      - M4, M6
      - 147
-     - 4.140 to 142.716
-     - 0.900 to 1.004
+     - 4.140 to 138.396
+     - 0.868 to 0.972
    * - east
      - m_axis_*
      - M4, M6
      - 83
-     - 53.820 to 142.716
-     - 1.036 to 1.132
+     - 53.820 to 138.396
+     - 0.980 to 1.076
    * - south
      - clk, reg_clk, rst_n, reg_rst_n, reg_*, irq, scan_in, scan_out, scan_en, test_mode
      - M5, M7
      - 105
-     - 16.284 to 168.720
-     - 0.404 or more, in groups
+     - 15.852 to 163.152
+     - 0.388 or more, in eight groups
    * - die
      - VDD, VSS
      - M9
-     - 18 VDD, 19 VSS straps
+     - 18 VDD, 18 VSS straps
      -
      -
 
-Pins alternate between the two layers of their edge. The span is that of the pin centres, along y on the west and east edges and along x on the south edge.
+Pins alternate between the two layers of their edge, on the south edge within each group. The span is that of the pin centres, along y on the west and east edges and along x on the south edge.
 
 Power
 -----
 
-The block has one supply, VDD, and one ground, VSS. Each is a set of vertical straps on M9, 1.6 um wide at a pitch of 10.8 um and running from y = 2.151 to 144.729 um. The 19 VSS straps start at x = 3.36 um and the 18 VDD straps at x = 8.76 um, so the two alternate 5.4 um apart. The SoC's grid joins every strap, from the layer above or by M9 straps that land on the block's own at the same x positions.
+The block has one supply, VDD, and one ground, VSS. Each is a set of vertical straps on M9, 1.6 um wide at a pitch of 10.8 um, running from y = 2.151 um to 140.709 um for VDD and to 140.409 um for VSS. The 18 VSS straps start at x = 3.36 um and the 18 VDD straps at x = 8.76 um, so the two alternate 5.4 um apart. The SoC's grid joins every strap, from the layer above or by M9 straps that land on the block's own at the same x positions.
 
 The static drop inside the block is held to 3% of the supply on each rail, with 2.0 mW for each 256 x 128 SRAM and 0.8 mW for each 128 x 64 SRAM. That 3% is the block's share. The SoC's grid adds its own drop to it, so the integrator budgets the rest of the SoC's limit above the block's pins.
 
@@ -103,7 +107,7 @@ Clocks
 
 clk is the LPDDR5 controller's 1,066 MHz clock (938 ps, 8,533 MT/s over 8), shared with the cube-buffer reader. reg_clk is the 200 MHz register clock and is asynchronous to clk. The only crossing is the register port's handshake, which the block synchronizes itself. Both clock pins are on the south edge.
 
-Port budgets count from the mean arrival of each clock at the block's registers, so the SoC balances its tree to that latency. The models give the earliest and latest arrival as the clock tree paths of each clock pin, and the mean arrivals of the release layout are:
+Port budgets count from the mean arrival of each clock at the block's registers, so the SoC balances its tree to that latency. The models give the earliest and latest arrival as the clock tree paths of each clock pin, and the mean arrivals of the release 1.1 layout are:
 
 .. list-table::
    :header-rows: 1
@@ -113,13 +117,15 @@ Port budgets count from the mean arrival of each clock at the block's registers,
      - TT (ps)
      - FF (ps)
    * - clk
-     - 189.53
-     - 145.09
-     - 120.60
+     - 203.01
+     - 154.50
+     - 127.30
    * - reg_clk
-     - 56.99
-     - 44.45
-     - 37.44
+     - 90.66
+     - 69.42
+     - 57.46
+
+Early and late timing differ in pin capacitance and transition as well as in derate, so at a clock transition of 0 ps the registers' mean early and mean late arrivals of clk at SS are 185.15 ps and 220.86 ps. The port check counts hold from the first and setup from the second.
 
 Resets
 ------
@@ -143,9 +149,9 @@ The two resets need no order. A host that starts register accesses before rst_n 
 Test
 ----
 
-Scan uses eight chains, scan_in[n] to scan_out[n]. In shift, scan_en and test_mode are 1 and both clocks run at 100 MHz from their own pins, with 5 ns for every scan and functional port. test_mode also drives every internal reset directly from rst_n and reg_rst_n, past the synchronizers, so the tester controls the resets. The synchronizer flops are not on a chain. Within a chain the flops are ordered by clock-tree leaf. Where a chain passes from one leaf to the next, a lock-up latch clocked from the leaf it leaves passes the bit on at the falling edge, which gives the next leaf half a period of hold whatever the skew between the two. The latches are transparent while the clock is low and add no shift cycle, and no chain mixes clocks. Every ASAP7 scan flop has only an inverting output, so a chain of odd length returns the pattern inverted. In the functional mode scan_en and test_mode must be held at 0.
+Scan uses eight chains, scan_in[n] to scan_out[n]. In shift, scan_en and test_mode are 1 and both clocks run at 100 MHz from their own pins, with 5 ns for every scan and functional port. test_mode also drives every internal reset directly from rst_n and reg_rst_n, past the synchronizers, so the tester controls the resets. The synchronizer flops are not on a chain. Within a chain the flops are ordered by clock-tree leaf. Where a chain passes from one leaf to the next, the link is timed at both corners in both modes. Unless it keeps twice the hold margin (20 ps) without one, a lock-up latch clocked from the leaf it leaves passes the bit on at the falling edge, which gives the next leaf half a period of hold whatever the skew between the two. In the release 1.1 layout 840 of the 1,059 changes of leaf keep a latch. The latches are transparent while the clock is low and add no shift cycle, and no chain mixes clocks. Every ASAP7 scan flop has only an inverting output, so a chain of odd length returns the pattern inverted. In the functional mode scan_en and test_mode must be held at 0.
 
-The lengths below are those of the release layout, from scan_chains.txt, which the flow writes beside the routed design. The latches are counted in the final netlist.
+The lengths and latches below are traced in the final DEF of the release 1.1 layout from each scan_in to its scan_out, and the lengths agree with scan_chains.txt, which the flow writes beside the routed design.
 
 .. list-table::
    :header-rows: 1
@@ -156,41 +162,41 @@ The lengths below are those of the release layout, from scan_chains.txt, which t
      - Lock-up latches
    * - 0
      - clk
-     - 2,366
-     - 110
+     - 2,349
+     - 119
    * - 1
      - clk
-     - 2,366
-     - 170
+     - 2,349
+     - 165
    * - 2
      - clk
-     - 2,366
-     - 134
+     - 2,349
+     - 141
    * - 3
      - clk
-     - 2,367
-     - 118
+     - 2,350
+     - 133
    * - 4
      - clk
-     - 2,366
-     - 81
+     - 2,349
+     - 99
    * - 5
      - clk
-     - 2,366
-     - 77
+     - 2,349
+     - 96
    * - 6
      - clk
-     - 2,367
-     - 55
+     - 2,350
+     - 84
    * - 7
      - reg_clk
      - 85
-     - 4
+     - 3
 
 Timing
 ------
 
-Every port is registered at its edge, and no output depends combinationally on an input. The SoC must meet these budgets outside the block, counted from the mean clock arrival at the block's registers, with a minimum of 0 on each, at 28 ps setup and 8 ps hold uncertainty and 5% derate. The model margins are those of the port check on the release layout's models, at input and clock transitions up to 40 ps and 5 fF on each output, with the clock arrivals above derated by 5% against the budget. The routed margins are the worst slack of each port group on the routed design itself, in the functional mode with its own constraints, derates and uncertainty, propagated clocks and the extracted parasitics.
+Every port is registered at its edge, and no output depends combinationally on an input. The SoC must meet these budgets outside the block, counted from the mean clock arrival at the block's registers, with a minimum of 0 on each, at 28 ps setup and 8 ps hold uncertainty and 5% derate. The model margins are those of the port check on the release 1.1 layout's models, at clock and input transitions of 0 to 40 ps and with each output loaded by 5 fF and its own pin, counted from the registers' mean early and mean late clock arrivals at the same clock transition. The routed margins are the worst slack of each port group on the routed design itself, in the functional mode with its own constraints, derates and uncertainty, propagated clocks and the extracted parasitics. They count from the reference register that the constraints choose on the extracted wires, as sign-off does (u_core.u_reader.values_q[734] for clk and u_reg_frontend.addr_q[0] for reg_clk).
 
 .. list-table::
    :header-rows: 1
@@ -207,59 +213,61 @@ Every port is registered at its edge, and no output depends combinationally on a
      - in
      - clk
      - 610
-     - 83.1
-     - 5.5
-     - 80.6
-     - 17.8
+     - 64.8
+     - 5.4
+     - 66.7
+     - 8.9
    * - s_axis_tready
      - out
      - clk
      - 610
-     - 110.3
-     - 67.0
-     - 101.8
-     - 58.1
+     - 62.4
+     - 60.1
+     - 67.6
+     - 63.4
    * - m_axis_tready
      - in
      - clk
      - 420
-     - 173.1
-     - 11.3
-     - 164.1
-     - 18.2
+     - 133.3
+     - 9.6
+     - 133.9
+     - 11.5
    * - m_axis_* outputs
      - out
      - clk
      - 420
-     - 224.0
-     - 43.1
-     - 224.6
-     - 34.8
+     - 262.1
+     - 24.6
+     - 267.4
+     - 27.9
    * - irq
      - out
      - clk
      - 375
-     - 310.4
-     - 72.0
-     - 301.1
-     - 62.2
+     - 305.3
+     - 54.3
+     - 310.9
+     - 57.4
    * - reg_req, reg_we, reg_addr, reg_wdata
      - in
      - reg_clk
      - 2,500
-     - 2,324.0
-     - 3.8
-     - 2,328.2
-     - 13.4
+     - 2,202.4
+     - 12.1
+     - 2,210.1
+     - 12.9
    * - reg_ack, reg_err, reg_rdata
      - out
      - reg_clk
      - 2,500
-     - 2,234.9
-     - 61.3
-     - 2,234.4
-     - 57.5
+     - 2,299.6
+     - 34.2
+     - 2,313.8
+     - 39.4
 
-The hold margin of the s_axis_* inputs is smallest in the SS model (5.1 ps). These margins are estimates. The two sets are taken under different conditions, since the routed figures keep the constraints' driving cell (BUFx4) on every input while the models are checked over a range of transitions. The routed setup margin is up to 9.3 ps below the model's (irq), and the routed hold margin of the outputs up to 9.8 ps below, while the inputs have 6.9 to 12.3 ps more hold on the routed design. The cause of the difference was not traced further, so the SoC should plan on the smaller figure of each pair, and the sign-off command's port timing is the figure that binds.
+Every hold margin is smallest in the fast model, that of the s_axis_* inputs at 5.4 ps. Read under the routed run's driving cells (BUFx4 on every input) and reference registers, the models' input margins agree with the routed design to within 0.7 ps, and their output margins are 3.2 to 15.1 ps below it. The routed run takes a clock reconvergence credit for the clock path that an output register shares with the reference register inside the block. No register of the SoC shares that path, so the models' output margins are the ones to plan with. The sign-off command's port timing is the figure that binds.
 
-The block's internal figures are estimates wherever they rest on the typical-only SRAM views: the worst setup slack at SS (+30.5 ps) and hold slack at FF (+12.8 ps) of the routed design in the flow's own final timing. The accumulator feedback paths do not pass through an SRAM. In the release layout each of the 1,176 paths of each of the six accumulator registers (acc_re_q and acc_im_q of three lanes) closes in one cycle, the worst with 138.6 ps of slack (lane 0, acc_re_q), and no exception touches them.
+The models carry the block's derates, 0.95 on early and 1.05 on late delays of cells and nets, in their checks, their clock-to-output arcs and their clock tree paths. The SoC must therefore time the instance without a derate of its own, since a second derate on the instance times it 5% pessimistic. The SoC's own cells and wires outside the block keep their derate.
+
+The block's internal figures are estimates wherever they rest on the typical-only SRAM views: the worst setup slack at SS (+23.7 ps) and hold slack at FF (+12.7 ps, in both modes) of the routed design in the flow's own final timing. The accumulator feedback paths do not pass through an SRAM. In the release 1.1 layout each of the 1,176 paths of each of the six accumulator registers (acc_re_q and acc_im_q of three lanes) closes in one cycle, the worst with 55.1 ps of slack (lane 0, acc_re_q), and no exception touches them.
