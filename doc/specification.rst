@@ -169,7 +169,7 @@ In the solve, each lane owns its own bins, interleaves two of them row by row to
 Size
 ----
 
-The planned size of each part is the one measured in the synthesis of the released three-lane RTL: 68,234 cells, 16,661 registers and 10,579.7 um2 of standard cells in all. It replaces the estimate made before synthesis, which the table keeps for comparison. That estimate was made for four lanes at 7,150 cells a lane, and its lane row is scaled here to three lanes. Its other rows do not depend on the lane count.
+The planned size of each part is the one measured in the synthesis of the release 1.1 RTL: 60,859 cells, 16,542 registers and 9,939.3 um2 of standard cells in all. Release 1.0 measured 68,234 cells, 16,661 registers and 10,579.7 um2. Since then every register group that loads on a condition has moved behind a clock gate of its own in place of its hold multiplexers (see Clock gating), and registers whose readers want the complement store it, which removes their restoring inverters (see Register polarity). The engine core's second covariance word and the factor pass's pending G16 word are no longer held in registers, and synthesis runs at its highest effort. The measured size replaces the estimate made before synthesis, which the table keeps for comparison. That estimate, the statement of work's about 50,000 cells, was made for four lanes at 7,150 cells a lane, and its lane row is scaled here to three lanes. Its other rows do not depend on the lane count.
 
 .. list-table::
    :header-rows: 1
@@ -178,82 +178,92 @@ The planned size of each part is the one measured in the synthesis of the releas
      - Planned cells
      - Planned registers
      - Planned area (um2)
+     - Release 1.0 cells
      - Estimated cells
      - Over estimate
    * - lanes, 3 x (multipliers, accumulators, rounding, substitution store) and the distribution registers
-     - 27,401
+     - 25,017
      - 6,127
-     - 4,340.9
+     - 4,080.7
+     - 27,401
      - 21,450
-     - +28%
+     - +17%
    * - scale unit and bin-power unit
-     - 9,191
+     - 8,284
      - 1,456
-     - 1,246.2
+     - 1,172.6
+     - 9,191
      - 4,600
-     - +100%
+     - +80%
    * - denominator unit and its queue
-     - 5,307
+     - 5,161
      - 1,081
-     - 817.6
+     - 809.0
+     - 5,307
      - 2,500
-     - +112%
-   * - pivot reciprocal unit
-     - 6,174
-     - 1,875
-     - 941.8
-     - 3,000
      - +106%
+   * - pivot reciprocal unit
+     - 4,951
+     - 1,875
+     - 886.3
+     - 6,174
+     - 3,000
+     - +65%
    * - snapshot ingest and buffers
-     - 1,407
+     - 1,271
      - 1,212
-     - 365.5
+     - 359.7
+     - 1,407
      - 2,000
-     - -30%
+     - -36%
    * - dictionary holding, read and distribution registers
-     - 4,525
+     - 3,855
      - 1,319
-     - 740.0
+     - 683.7
+     - 4,525
      - 1,500
-     - +202%
+     - +157%
    * - diagonals, pivots and reciprocals
-     - 796
+     - 794
      - 720
-     - 222.2
+     - 222.0
+     - 796
      - 1,400
      - -43%
    * - sequencer and address generators, with the datapath of the engine core and the passes
+     - 9,494
+     - 2,044
+     - 1,393.3
      - 10,540
-     - 2,163
-     - 1,508.3
      - 2,500
-     - +322%
+     - +280%
    * - register port, crossings, configuration, result stream, and the read registers of the bin and register-file wrappers
-     - 2,893
+     - 2,032
      - 708
-     - 397.2
+     - 332.2
+     - 2,893
      - 2,100
-     - +38%
+     - -3%
    * - total before clock tree and repair
+     - 60,859
+     - 16,542
+     - 9,939.3
      - 68,234
-     - 16,661
-     - 10,579.7
      - 41,050
-     - +66%
+     - +48%
 
-The estimate assumed about one cell for each register bit. The flops that the design may use (DFFHQNx1 and its larger sizes, and an asynchronous-reset flop in the reset synchronizers only) have an inverted output and no enable, and synthesis keeps every register in its written polarity, so that the netlist can be checked register by register against the RTL. 6,066 registers therefore drive a restoring inverter, and inverters make up 10,744 cells, 16% of the total. A register with a load enable costs about three cells a bit (flop, multiplexer and inverter) and a plain pipeline copy about two. A register behind a clock gate costs about 1.1, which is why the snapshot ingest and the pivot registers stay under their estimates. Several units also hold datapath that the estimate did not budget. The parts more than a quarter over their estimates are explained below, and the cells of each unit are listed in the run record Measured size by unit.
+The estimate assumed about one cell for each register bit. The flops that the design may use (DFFHQNx1 and its larger sizes, and an asynchronous-reset flop in the reset synchronizers only) have an inverted output and no enable, and synthesis keeps every register in its written polarity, so that the netlist can be checked register by register against the RTL. A register whose readers need its true value therefore drives a restoring inverter. 3,627 registers still do (about 6,100 at 1.0), and inverters make up 7,942 cells, 13% of the total. A register with a load multiplexer costs about three cells a bit (flop, multiplexer and inverter) and a plain pipeline copy about two. A register behind a clock gate costs about one cell a bit, and so does a pipeline copy that stores the complement of the stage before it, which is why the snapshot ingest and the pivot registers stay under their estimates. Several units also hold datapath that the estimate did not budget. The parts over their estimates are explained below, and the cells of each unit are listed in the run record Measured size by unit.
 
-* Lanes. A lane has 8,710 to 8,813 cells and 2,027 registers. Its store holds 40 entries at three lanes, 1,280 clock-gated bits in about 1,380 cells, which is 256 bits more than at four lanes. The products, accumulators and output registers hold the other 747 bits, and alone they take about as many cells as the estimate gave the whole lane. The lane array adds 1,135 cells of shared-operand and broadcast registers and operand selects, which the estimate did not list.
-* Scale unit and bin-power unit. The scale unit (4,754 cells) forms two 16 x 24 products, each from four registered partial products, carries a tag pipeline, and rounds and saturates two 40-bit values. The bin-power unit (4,437 cells) holds two 36-bit numerator totals a lane with load enables, a 40-bit normalizer, two squarers and the exponent tracking, and delays the reciprocal, bin and offset of each amplitude by three stages while the numerator is normalized.
+* Lanes. A lane has 7,926 to 8,082 cells and 2,027 registers. Its store holds 40 entries at three lanes, 1,280 clock-gated bits in about 1,390 cells, which is 256 bits more than at four lanes. The products, accumulators and output registers hold the other 747 bits, and alone they take about as many cells as the estimate gave the whole lane. The lane array adds 997 cells of shared-operand and broadcast registers and operand selects, which the estimate did not list.
+* Scale unit and bin-power unit. The scale unit (4,426 cells) forms two 16 x 24 products, each from four registered partial products, carries a tag pipeline, and rounds and saturates two 40-bit values. The bin-power unit (3,858 cells) holds two 36-bit numerator totals a lane behind a gate for each lane, a 40-bit normalizer, two squarers and the exponent tracking, and delays the reciprocal, bin and offset of each amplitude by three stages while the numerator is normalized.
 * Denominator unit. It queues three rows of LANES 32-bit values, squares each value with two 16 x 16 squarers, and selects the 24-bit pivot reciprocal and its shift among the 16 of the factor. It multiplies each square by the reciprocal as four registered 32 x 6 partial products and their sum, rounds the 48-bit product, and keeps 2 x LANES totals of 47 bits (six at three lanes) with their read select. The estimate did not count a full multiplier.
-* Pivot reciprocal unit. It is a restoring divider of 23 steps, pipelined so that it takes one operand a cycle. Each step registers the divisor (23 bits), the remainder (24), the shift (6) and the quotient bits found so far, and a tag travels beside the operand for the 27 cycles. Most of its 1,875 registers are pipeline copies at about two cells a bit.
-* Dictionary. The reader (2,733 cells) holds two 128-bit holding registers at the bank pins, a 32-bit column register for each lane with its 8-to-1 select, and the lanes' dictionary registers, four for lanes 0 and 1 and eight for lane 2, each bit with a three-way load (whole word, next register or single value). The estimate allowed one operand register a lane. The dictionary access (815 cells) with its 96-bit staging register and the 2 x 128 read registers of the bank wrappers (977 cells) also count here.
-* Sequencer and address generators. The sequencer itself has 425 cells. The engine core's own datapath (6,189 cells, 1,209 registers) holds the 16 snapshot quotients, two operand selects that each choose among the 16 snapshot channels and the 16 quotients, the term and tag pipelines, the 50-bit add, round and saturate of the diagonals and the packing of the covariance writes. The factor pass (2,175 cells) and the exponent unit (985) make up most of the rest.
-* Register port. The row is over its estimate only because of the read registers of the bin and register-file wrappers (1,305 cells, 260 registers), which no row of the estimate budgeted. Without them it has 1,588 cells.
+* Pivot reciprocal unit. It is a restoring divider of 23 steps, pipelined so that it takes one operand a cycle. Each step registers the divisor (23 bits), the remainder (24), the shift (6) and the quotient bits found so far, and a tag travels beside the operand for the 27 cycles. Most of its 1,875 registers are pipeline copies. The tag, divisor, quotient and shift of every other stage, counted back from the output, store the complement (598 bits), so that each stage loads the one before it without an inverter, at 2.6 cells a register against 3.3 at 1.0.
+* Dictionary. The reader (2,817 cells) holds two 128-bit holding registers at the bank pins, a 32-bit column register for each lane with its 8-to-1 select, and the lanes' dictionary registers, four for lanes 0 and 1 and eight for lane 2, each bit with a three-way load (whole word, next register or single value). The estimate allowed one operand register a lane. The dictionary access (580 cells) with its 96-bit staging register and the 2 x 128 read registers of the bank wrappers (458 cells) also count here.
+* Sequencer and address generators. The sequencer itself has 291 cells. The engine core's own datapath (5,613 cells, 1,154 registers) holds the 16 snapshot quotients, two operand selects that each choose among the 16 snapshot channels and the 16 quotients, the term and tag pipelines, the 50-bit add, round and saturate of the diagonals and the packing of the covariance writes. The factor pass (1,963 cells) and the exponent unit (900) make up most of the rest.
 
 The measured size becomes the plan because the estimate's rule of one cell a register bit cannot hold with this flop, and because the parts over it hold datapath that the design needs at the specified rate. A later RTL change is measured against the planned figures by the unit size table (``make unit-size``), which reads this table.
 
-With the 4,093.1 um2 of the six macros, the 10,579.7 um2 of standard cells fill 53% of a core of 27,684.5 um2, counting standard cells and macros over the core. At 1.4:1 with the long side east-west and on the row and track grid, the core is 199.584 x 142.560 um (51.6% full). The die adds 2.16 um on each side and is 203.904 x 146.880 um. The outline is fixed from these figures at the RTL freeze.
+With the 4,093.1 um2 of the six macros, the 9,939.3 um2 of standard cells fill 53% of a core of 26,476.2 um2, counting standard cells and macros over the core. At 1.4:1 with the long side east-west and on the row and track grid, the core is 193.536 x 138.240 um (52.4% full). The die adds 2.16 um on each side and is 197.856 x 142.560 um (28,206.4 um2). The outline was fixed from these figures at the release 1.1 RTL freeze.
 
 Floorplan
 ---------
@@ -266,6 +276,56 @@ The floorplan follows the data flow from west to east.
 * u_cov and u_fac are placed flush with the north edge between the banks, pins facing the lanes.
 * u_bin0 and u_bin1 are placed flush with the east edge, pins facing west, beside the result stream and the m_axis pins.
 * The sequencer, reciprocal unit and pivot registers lie south of the lanes. The register port, its synchronizers and the configuration registers lie on the south edge beside their pins.
+
+The die is 197.856 x 142.560 um and the core 193.536 x 138.240 um, 2.16 um (eight rows) inside the die on every side. Each macro keeps a halo of 2.16 um, and the macros of the release 1.1 layout stand at these places, given in die coordinates of their lower left corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Orientation
+     - Lower left (um)
+     - Pins face
+   * - u_dict0
+     - fakeram_256x128
+     - 16.720 x 84.000
+     - MY
+     - 27.216, 56.400
+     - east
+   * - u_dict1
+     - fakeram_256x128
+     - 16.720 x 84.000
+     - R0
+     - 153.792, 56.400
+     - west
+   * - u_cov
+     - fakeregfile_128x64
+     - 8.360 x 33.600
+     - R0
+     - 88.576, 106.800
+     - west
+   * - u_fac
+     - fakeregfile_128x64
+     - 8.360 x 33.600
+     - MY
+     - 101.088, 106.800
+     - east
+   * - u_bin0
+     - fakeram7_128x64
+     - 16.720 x 21.600
+     - R0
+     - 178.976, 28.080
+     - west
+   * - u_bin1
+     - fakeram7_128x64
+     - 16.720 x 21.600
+     - R0
+     - 178.976, 2.160
+     - west
+
+The strip west of u_dict0 is 25.056 um wide and the strip east of u_dict1 25.184 um. The channels in front of the pins of the dictionary banks and the register files are 44.640 um wide between u_dict0 and u_cov and 44.344 um between u_fac and u_dict1, and u_cov and u_fac stand back to back 4.152 um apart. Below the dictionary banks 54.240 um of the core stay free of macros, and below the register files 104.640 um. u_bin1 sits in the south-east corner and u_bin0 4.320 um above it, two halos apart, which leaves the 90.720 um of the east edge above u_bin0 to the result stream and its pins. ``flow/integration_figures.py`` prints these figures from a routed build.
 
 Pins on the west and east edges use M4 and M6, and pins on the south edge M5 and M7. Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that carry power only, with the supply pins on M9. A macro grid covers each SRAM.
 
