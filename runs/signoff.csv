@@ -1,17 +1,17 @@
 name,figure,value
 doa_engine,bench_iteration_cycles,13187
 doa_engine,bench_lanes,3
-doa_engine,cell_area_um2,12718.7
-doa_engine,core_area_um2,28452.7
-doa_engine,die_area_um2,29949.4
+doa_engine,cell_area_um2,12171.7
+doa_engine,core_area_um2,26754.4
+doa_engine,die_area_um2,28206.4
 doa_engine,excepted_endpoints,378
 doa_engine,exceptions,26
-doa_engine,hold_slack_ns,0.012793
+doa_engine,hold_slack_ns,0.007725
 doa_engine,iteration_lane_cycles,39561
 doa_engine,max_delays_ns,0.938
 doa_engine,period_ns,0.938
-doa_engine,power_mw,56.9994
-doa_engine,setup_slack_ns,0.030582
-doa_engine,synth_cells,68294
-doa_engine,timed_endpoints,69879
-doa_engine,wire_length_um,517551
+doa_engine,power_mw,35.2189
+doa_engine,setup_slack_ns,0.025237
+doa_engine,synth_cells,60859
+doa_engine,timed_endpoints,69749
+doa_engine,wire_length_um,505338
