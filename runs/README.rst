@@ -126,3 +126,24 @@ Each run that decided something has a record in this folder. The table lists eve
      - 0
      - 76,247 placed
      - 12,719
+   * - 1.1 RTL on the 1.1 outline, full sign-off: all checks pass but the mutant draw (25 of 30)
+     - 8a5709a
+     - GDS
+     - +24.7
+     - 0
+     - +11.1
+     - 8 (global route)
+     - 0
+     - 60,859 synthesized
+     - not kept
+   * - 1.1 with routability-driven placement, two-row via stacks and the lock-up latch rule (``clock_gating.rst``, ``route_overflow.rst``, ``flow_additions.rst``); full sign-off with --record (``signoff.csv``), OPEN on the mutant draw
+     - 2777a0d
+     - GDS
+     - +23.7 (sign-off +25.2)
+     - 0
+     - +12.7 (sign-off +7.7 at an input port)
+     - 0
+     - 0
+     - 70,019 placed
+     - 12,172
+
