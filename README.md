@@ -13,49 +13,71 @@ rebuilds and signs off from a clean clone with
     ln -s /path/to/empty/folder build
     make SIGNOFF_ARGS=--release signoff
 
-Main holds the work towards release 1.1, which recovers area and power at the same function (clock gating grouped
-by enable, registers that store the complement where their readers want it, two removed registers, and fixes to
-the timing models and to routing congestion). It is not signed off yet, and every figure below is release 1.0's.
+Release 1.1 (commit 91b2ceb) recovers area and power at the same function: clock gates for every register group that
+loads on a condition and for each SRAM, registers that store the complement where their readers want it, two removed
+registers, synthesis at its highest effort, and fixes to the timing models, to routing congestion and to the lock-up
+latches of the scan chains. Its release run passes every check but one: the mutant draw over all modules caught 25 of
+30 against a bar of 26, and stands in the pending list (signoff/pending), because the sign-off bench is locked for
+this release and the new survivor is caught only by a unit testbench. Release 1.1 is therefore not signed off, and
+release 1.0 remains the signed-off release.
 
 ## Targets and measured results
 
-Release 1.0 is the RTL re-frozen at three lanes (runs/rtl_freeze.rst) and the flow at commit 5770378. The figures come from the release run, `make signoff SIGNOFF_ARGS=--release` on a clean clone of that commit with build linked to an empty folder (runs/release_1.0.rst), except where a row names another source. Timing is in the func mode with 5% derate and the clock uncertainty unless a row says shift.
+The figures are release 1.1's and come from its release run, `make SIGNOFF_ARGS=--release signoff` on a clean clone
+of commit 91b2ceb with build linked to an empty folder (runs/release_1.1.rst), except where a row names another
+source. Release 1.0's figure follows in brackets. Timing is in the func mode with 5% derate and the clock uncertainty
+unless a row says shift.
 
-| Target of the statement of work | Target | Measured | Source |
+| Target of the statement of work | Target | Measured, release 1.1 (release 1.0) | Source |
 |---|---|---|---|
 | Core clock | 938 ps, both modes signed off | 938 ps | sign-off slack check |
-| Setup at SS, func / shift | >= 0 | +30.6 ps / +659.2 ps | sign-off slack check |
-| Hold at FF, func / shift | >= 0 | +12.8 ps / +12.8 ps | sign-off slack check |
-| Hold at SS, func / shift | >= 0 | +28.7 ps / +30.1 ps | sign-off slack check |
-| West port budget, s_axis_* | 610 ps | input +80.6 ps setup, +17.8 ps hold; output +101.8 ps setup, +58.1 ps hold | views/port_budgets.txt |
-| East port budget, m_axis_* | 420 ps | input +164.1 ps setup, +18.2 ps hold; output +224.6 ps setup, +34.8 ps hold | views/port_budgets.txt |
-| South port budget, register port on reg_clk | 2.5 ns | input +2,328.2 ps setup, +13.4 ps hold; output +2,234.4 ps setup, +57.5 ps hold | views/port_budgets.txt |
-| South port budget, irq | 375 ps | output +301.1 ps setup, +62.2 ps hold | views/port_budgets.txt |
-| Outline | 53% at 1.4:1, long side east-west | core 199.584 x 142.560 um (1.40:1), die 203.904 x 146.880 um, 29,949 um2 (ceiling 31,745) | runs/rtl_freeze.rst, sign-off goals |
-| Utilization | at most 65% | 59.1% of the core by standard cells and macros | own utilization check |
+| Setup at SS, func / shift | >= 0 | +25.2 ps / +701.0 ps (+30.6 / +659.2) | sign-off slack check |
+| Hold at FF, func / shift | >= 0 | +8.7 ps / +7.7 ps, both at input ports (+12.8 / +12.8) | sign-off slack check |
+| Hold at SS, func / shift | >= 0 | +32.6 ps / +33.1 ps (+28.7 / +30.1) | sign-off slack check |
+| West port budget, s_axis_* | 610 ps | input +66.7 ps setup, +8.9 ps hold; output +67.6 ps setup, +63.4 ps hold | views/port_budgets.txt |
+| East port budget, m_axis_* | 420 ps | input +133.9 ps setup, +11.5 ps hold; output +267.4 ps setup, +27.9 ps hold | views/port_budgets.txt |
+| South port budget, register port on reg_clk | 2.5 ns | input +2,210.1 ps setup, +12.9 ps hold; output +2,313.8 ps setup, +39.4 ps hold | views/port_budgets.txt |
+| South port budget, irq | 375 ps | output +310.9 ps setup, +57.4 ps hold | views/port_budgets.txt |
+| Timing models against the routed design | never more optimistic | within 1 ps at every budgeted port (port check of make views) | runs/model_optimism.rst |
+| Outline | 53% at 1.4:1, long side east-west | core 193.536 x 138.240 um (1.40:1), die 197.856 x 142.560 um, 28,206 um2 (ceiling 29,950) | runs/rtl_freeze.rst, sign-off goals |
+| Utilization | at most 65% | 60.8% of the core by standard cells and macros (59.1%) | own utilization check |
 | Signal and supply layers | signals to M7, supplies to M9 | no net above M7, grid on M9 | sign-off routing check |
-| IR drop, VDD / VSS | at most 3% | 1.06% / 1.17% (static, supplies over the M9 pins) | sign-off ir check |
-| SLVT share | at most 32% | 5.8% of the standard cells | own SLVT check |
-| Cells, synthesized | about 50,000 planned; 68,234 is the plan now (see below) | 68,294 | sign-off size check |
-| Cells, placed | | 76,247 standard cells without taps and fill, 12,718.7 um2 | own utilization check |
+| IR drop, VDD / VSS | at most 3% | 0.72% / 0.81% (1.06 / 1.17), static, supplies over the M9 pins | sign-off ir check |
+| SLVT share | at most 32% | 4.3% of the standard cells (5.8%) | own SLVT check |
+| Cells, synthesized | at most 60,000 for release 1.1; about 50,000 in the statement of work | 60,859 (68,294), missed by 1.4% | sign-off size check |
+| Cells, placed | | 70,019 standard cells without taps and fill, 12,171.7 um2 (76,247) | flow/additions.py, sign-off figures |
+| Global route overflow before detailed routing | none | 0 edges (14) | runs/route_overflow.rst |
 | Throughput | iteration cycles x lanes <= 42,000 | 13,187 x 3 = 39,561 | bench FIGURE lines, sign-off goals |
-| Accumulator feedback paths | every lane closes in one cycle, no exception | 6 registers of 48 bits, 1,176 paths each, worst +138.6 ps | views/accumulator_paths.txt, runs/accumulator_report.txt |
-| Power, workload at TT | | 57.0 mW, an estimate because the SRAM views are typical only | sign-off power check |
+| Accumulator feedback paths | every lane closes in one cycle, no exception | 6 registers of 48 bits, 1,176 paths each, worst +55.1 ps (+138.6) | views/accumulator_paths.txt, runs/accumulator_report.txt |
+| Power, workload at TT | at most 51.3 mW for release 1.1 | 35.2 mW (57.0), an estimate because the SRAM views are typical only | sign-off power check |
 | Router DRC, kit DRC, LVS | clean | clean | sign-off routing, drc and lvs checks |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks passed; lock, faults and record among them | runs/release_1.0.rst, runs/signoff_excerpt.txt |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | 25 of 30, pending / 17 of 20 | sign-off mutants check |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN with the release bars: 28 checks passed, the mutant draw over all modules pending | runs/release_1.1.rst, runs/signoff_excerpt.txt |
 
 Paths that touch the SRAMs are timed on their typical-only views, so their slack, the power and the timing models are estimates.
 
 ## Closed and open
 
-Closed: the lane count is a parameter set once at the top, three and four lanes build and pass the bench, and three lanes were chosen by the sizing rule (runs/sizing.rst). Registers that served no function were removed (runs/register_trim.rst). The measured size per unit is now the specification's plan (runs/unit_size.rst). The outline was frozen again for three lanes. The scan chains are ordered by clock-tree leaf with lock-up latches, which took the hold buffers from 9,296 to about 2,200 (runs/hold_buffers.rst), and the flow's final stage now predicts sign-off to about 1 ps (runs/flow_vs_signoff.rst). The hand-off views, the per-lane accumulator report and the integration notes (doc/integration.rst) are built by `make views`. The release run from a clean clone of commit 5770378 ended in SIGNOFF PASS with the release bars, in both modes, with every own check passing, and CI passed on the same commit.
+Closed in release 1.1: every register group that loads on a condition is clock-gated by its load condition and each
+SRAM by its access enable (runs/clock_gating.rst), registers store the complement where their readers want it
+(runs/register_polarity.rst, with `make polarity-probe` for what synthesis and the equivalence checker do with a
+complement), the factor pass's pending word and the engine core's second covariance word are no longer registered
+(runs/removals_1.1.rst), and the accumulators close in one cycle without their hold multiplexer. The design review of
+these changes (doc/design_review.rst, S12 to S21) came first, and each of its rows has its test or run. The timing
+models are no longer more optimistic than the routed design (runs/model_optimism.rst), global routing ends with no
+overflow (runs/route_overflow.rst), the flow's additions are counted by kind and lock-up latches are kept only where
+a link needs one (runs/flow_additions.rst), and design review S7 has its own test in CI.
 
 Open:
 
-- Size. The design has 68,294 cells against the 50,000 of the statement of work, 1.37 times, within the size check's limit of 1.5. The cause is the flop of the kit, which has an inverted output and no enable, and datapath that the first estimate did not budget (doc/specification.rst, Size).
-- The bench case with bin 0 dominant and an assertion of 128 bin writes a pass, which the design review planned for finding S7, were not written. The bit-exact bench and a sign-off fault cover the finding instead (doc/design_review.rst).
-- Four survivors of the mutant check stand, each listed with its reason in tests/unit/README.rst. Two more candidates for removal (the engine core's second covariance word and the factor's pending write) were not applied.
-- The timing models can be up to about 10 ps more optimistic at the ports than the routed design (doc/integration.rst, Timing). The cause was not traced.
+- Mutants. The draw over all modules caught 25 of 30 against 26. The new survivor, in the divisor copies of the
+  reciprocal unit, is caught by tests/unit/reciprocal_check.sh in CI, but the sign-off bench is locked for this
+  release and the mutant check counts no other bench (signoff/pending, tests/unit/README.rst).
+- Size. 60,859 synthesized cells miss the release's target of 60,000 by 1.4% and stay 22% above the statement of
+  work's 50,000 (doc/release_notes.rst says what was tried).
+- The accumulator report's worst slack fell from +138.6 to +55.1 ps, and the cause was not traced. The hold buffers
+  at SRAM inputs rose from 1,184 to 1,866, because the gates delay the SRAM clocks.
+- Timing at SRAM pins, the power and the IR drop rest on the SRAMs' typical-only views.
 
 ## Use
 
@@ -63,7 +85,7 @@ Open:
     make views            # flow to GDS and the hand-off views in build/flow/views
     make signoff          # flow, views, the sign-off command and the project's own checks
 
-Required tools: the machine's `signoff` command, which is the project's sign-off, OpenROAD, and the synthesis, router, simulator and equivalence tools named in tools/README.rst with their versions and the step each one runs. Make `build` a link to a folder outside the checkout before a run. A clean `make signoff` takes about 50 minutes on eight threads.
+Required tools: the machine's `signoff` command, which is the project's sign-off, OpenROAD, and the synthesis, router, simulator and equivalence tools named in tools/README.rst with their versions and the step each one runs. Make `build` a link to a folder outside the checkout before a run. A clean `make signoff` takes about 55 minutes on eight threads.
 
 ## Contents
 
