@@ -345,7 +345,7 @@ A register group that loads on a condition and holds its value otherwise is cloc
 
 A group with a reset value takes its synchronous reset into the enable (the load condition or the inverted reset of its domain), so that the gate is open while reset is asserted and the group takes its reset value on the first edge of reset, as a free register does. Every gated register with a reset value keeps it in this way. A group without a reset value holds an undefined value from power-up until its first load.
 
-A gate latches its enable while its clock is low and checks it against its own clock pin, which sits at the root of its group's subtree and so arrives before the group's flops (40 to 120 ps before them in the release 1.0 layout at SS). Its setup is also longer than a flop's, 55 to 93 ps against 13 ps. An enable therefore has less of the cycle than the same condition has at a load multiplexer. Enables are formed from registers through few gates, and none comes from a macro's read data or an input port. Where a load also depends on data, the comparison stays in the data path where it can, and the gate opens on the wider condition (u_peak_gate opens on every accepted dictionary write, and dict_peak keeps its value unless the new magnitude is larger). The enables of diagonal_maximum_q and pivot_minimum_q are the exceptions, each with a 16-bit comparison of two registers. The macro gates take the macros' access enables and are clocked late in the tree (see Clock tree and threshold voltages). Sign-off's slack check times the enable of every gate as a clock-gating check against the gate's own clock pin.
+A gate latches its enable while its clock is low and checks it against its own clock pin, which sits at the root of its group's subtree and so arrives before the group's flops (26 to 171 ps before them in the release 1.1 layout at SS, where the worst enable keeps 75.3 ps of setup and 50.5 ps of hold; reports/clock_gates.txt of the flow). Its setup is also longer than a flop's, 55 to 93 ps against 13 ps. An enable therefore has less of the cycle than the same condition has at a load multiplexer. Enables are formed from registers through few gates, and none comes from a macro's read data or an input port. Where a load also depends on data, the comparison stays in the data path where it can, and the gate opens on the wider condition (u_peak_gate opens on every accepted dictionary write, and dict_peak keeps its value unless the new magnitude is larger). The enables of diagonal_maximum_q and pivot_minimum_q are the exceptions, each with a 16-bit comparison of two registers. The macro gates take the macros' access enables and are clocked late in the tree (see Clock tree and threshold voltages). Sign-off's slack check times the enable of every gate as a clock-gating check against the gate's own clock pin.
 
 The lane gate of each lane clocks the lane's pipeline while a term is in it. The accumulator and the output registers of the lane have gates of their own below it, so those registers are clocked through two gates in series, both open in shift. The accumulator's gate is enabled by the term valid of S2 alone (valid_s1b_q). A first term masks the fed-back total inside the add, so the loop holds no multiplexer and the gate needs no first-term condition.
 
