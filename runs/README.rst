@@ -146,4 +146,14 @@ Each run that decided something has a record in this folder. The table lists eve
      - 0
      - 70,019 placed
      - 12,172
+   * - release 1.1 from a clean clone (``release_1.1.rst``): SIGNOFF FAIL on the mutant draw only, 29 passed
+     - 91b2ceb
+     - GDS
+     - +23.7 (sign-off +25.2)
+     - 0
+     - +12.7 (sign-off +7.7 at an input port)
+     - 0
+     - 0
+     - 70,019 placed
+     - 12,172
 
