@@ -52,7 +52,7 @@ unless a row says shift.
 | Power, workload at TT | at most 51.3 mW for release 1.1 | 35.2 mW (57.0), an estimate because the SRAM views are typical only | sign-off power check |
 | Router DRC, kit DRC, LVS | clean | clean | sign-off routing, drc and lvs checks |
 | Mutants, all modules / control | 26 of 30 / 14 of 20 | 25 of 30, pending / 17 of 20 | sign-off mutants check |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN with the release bars: 28 checks passed, the mutant draw over all modules pending | runs/release_1.1.rst, runs/signoff_excerpt.txt |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL with the release bars: 29 checks passed, the mutant draw over all modules failed; without the release bars it is open in the pending list (SIGNOFF OPEN, 28 passed) | runs/release_1.1.rst, runs/signoff_excerpt.txt |
 
 Paths that touch the SRAMs are timed on their typical-only views, so their slack, the power and the timing models are estimates.
 
