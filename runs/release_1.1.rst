@@ -84,6 +84,10 @@ Own checks
 
 The two reset lines are the RTL and the synthesized netlist in four states.
 
+CI (``bash .ci/run``) on a clean clone of commit 062170d, which differs from 91b2ceb in documents only, with an empty
+home folder, ended with "ci: 19 passed, 0 failed" in 10 minutes 24 seconds. Its mutant check reported the draw over
+all modules as open, as the pending list has it.
+
 Release 1.0 against release 1.1
 -------------------------------
 
