@@ -15,3 +15,18 @@ UNIT_SIZE_RUN = $(subst $(SYNTH_SCRIPT),tools/unit_size.tcl,$(subst SYNTH_RESULT
 .PHONY: polarity-probe
 polarity-probe:
 	tools/polarity_probe.sh $(B)/polarity
+
+# each module that release 1.1 changed against its source at release 1.0, and once against a faulty candidate
+.PHONY: module-equiv module-equiv-fails
+module-equiv:
+	tools/module_equiv.sh --threads $(NUM_CORES) $(B)/module_equiv
+
+module-equiv-fails:
+	@mkdir -p $(B)
+	@if tools/module_equiv.sh --threads $(NUM_CORES) --only result_stream --patch tests/cases/module_faults/inverted_enable.patch \
+	    $(B)/module_equiv_fault > $(B)/module_equiv_fault.log 2>&1; then \
+	    cat $(B)/module_equiv_fault.log; echo "CHECK FAIL: module equivalence passed a faulty candidate"; exit 1; fi
+	@grep -q '^result_stream  *NOT EQUIVALENT' $(B)/module_equiv_fault.log \
+	    || { cat $(B)/module_equiv_fault.log; echo "CHECK FAIL: module equivalence failed on the faulty candidate for another reason"; exit 1; }
+	@echo "module equivalence fails as it should with the enable of u_tag_gate inverted:"
+	@cat $(B)/module_equiv_fault.log
