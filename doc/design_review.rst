@@ -152,7 +152,7 @@ The changes planned for release 1.1 (clock gates by load condition, gated macro 
      - Sign-off's rtl check compares the final netlist with the 1.1 RTL register by register. The gates are kit cells on both sides, and a register named _n holds the complement in the RTL and in the netlist alike, because the synthesis script sets a rule that keeps every register in its written polarity. The check therefore stands. Synthesis can store a complement once that rule is lifted, but the rtl check does not list complemented registers among those it pairs, which is why the rule is set. The equivalence checker can read a clock gate as a load enable and pair a register with its complement, which a comparison of each 1.1 module with its 1.0 version needs. Both options weaken the claim and are named in its verdict, and the second also requires clocks and clears that pass only buffers and gates. Neither removal can be proved at a module's ports. The factor pass takes the lane outputs as inputs, so there lane 2's output may change in the cycle after a factor output and the checker finds a difference at once. The second covariance word needs the whole engine core, about 63,000 of the 68,234 cells, with registers left unpaired, which a sequential proof is unlikely to finish.
      - medium
      - Each module without a removal is proved against its 1.0 version, with the options used recorded in tools/. Each removal is shown by an assertion bound to the engine in all twelve bench runs at three and four lanes, built as the memory port check is, and the documents say that the two are tested rather than proved.
-     - sign-off rtl and equiv checks (run at 1.0), the project's equivalence check (make equiv, run at 1.0). The module equivalence jobs of 1.1 against 1.0 were run on the RTL branches, and their keys and results are listed in the run record Clock gating by load condition; the scripts of those jobs were not committed. The removals are tested, not proved: the factor write check (tests/unit/factor_write_check.sv) compares every u_cov write of the factor pass with a model of the 1.0 write port at three and four lanes, and RTL assertions require the sources of both second words to hold in the cycle of their write (run, all twelve bench runs pass).
+     - sign-off rtl and equiv checks (run at 1.0), the project's equivalence check (make equiv, run at 1.0). The module equivalence jobs of 1.1 against 1.0 run with make module-equiv, and their keys and results are in runs/module_equivalence.rst: 21 of 25 jobs proved, 4 without an answer within their budgets (the large dictionary wrapper, the bin-power and denominator units at three lanes, whose 1.0 code reads past an array's end, and the lane array), none failed (run). Every paired job allows complemented registers. The removals are tested, not proved: the factor write check (tests/unit/factor_write_check.sv) compares every u_cov write of the factor pass with a model of the 1.0 write port at three and four lanes, and RTL assertions require the sources of both second words to hold in the cycle of their write (run, all twelve bench runs pass).
    * - S19
      - The second covariance word is built from entries[second_high] and entries[second_low]. The two sources and the conjugation of each entry are decoded from out_tag, which is a free-running tag pipeline, and the covariance groups follow one another without a gap (46 groups of 128 terms in 5,888 cycles). In the cycle of the second write out_tag therefore holds the next group. A check bound into the 1.0 bench found that the entries of that cycle differ from second_data_q in all 770 second-word writes of the twelve runs, with the group moved on every time. The removal as planned, built into the 1.0 RTL, fails the workload run with 776 errors, iter_min with 130 and pivot_floor0 with 2. The pending factor word held in all 2,200 pending writes of the same runs, in which lane 2's output register had not changed.
      - high
