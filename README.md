@@ -9,7 +9,7 @@ doa_engine is an iterative adaptive angle-of-arrival engine for the ASAP7 kit. I
 Release 1.0 is the signed-off release: tag v1.0 (commit ba33bc8), whose signed-off content is commit 5770378. It
 rebuilds and signs off from a clean clone with
 
-    git clone REPOSITORY doa_engine && cd doa_engine && git checkout v1.0
+    git clone REPOSITORY doa_engine && cd doa_engine && git checkout ba33bc8
     ln -s /path/to/empty/folder build
     make SIGNOFF_ARGS=--release signoff
 
