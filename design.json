@@ -90,7 +90,7 @@
       "+test=workload +seed=1",
       "+test=backpressure +seed=2",
       "+test=reset_core +seed=3",
-      "+test=reset_reg +seed=4",
+      "+test=reset_reg +seed=4 +cases=tests/cases/reset_reg",
       "+test=first_access +seed=5",
       "+test=dict_busy +seed=6",
       "+test=framing +seed=7",

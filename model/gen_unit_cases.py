@@ -1,5 +1,6 @@
 import argparse
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -21,8 +22,57 @@ def bin0_dominant():
     return dictionary, cells, 6, 0x0100, 0x0010
 
 
+def reciprocal_steps():
+    # Two cells whose reciprocals meet divisors that only the last quotient steps decide. They were picked from 1,600
+    # random two-target scenes (seeds 0 to 1599 of scene() below) as the four whose bins change at three lanes when
+    # the divisor copy that feeds quotient steps 20 to 22 has bit 13 forced to one; two of them are taken.
+    dictionary = gen_cases.ula_dictionary(20000, gen_cases.calibrated_gains(7))
+    cells = [(0xC000 + seed, scene(seed)) for seed in (60, 184)]
+    return dictionary, cells, 2, 0x0100, 0x0010
+
+
+def scene(seed):
+    rng = random.Random(seed)
+    targets = [(rng.uniform(3000, 12000), rng.uniform(-0.7, 0.7), rng.uniform(0, 6.28)),
+               (rng.uniform(2000, 9000), rng.uniform(-0.7, 0.7), rng.uniform(0, 6.28))]
+    return gen_cases.snapshot(targets, 40, 900 + seed)
+
+
+def reciprocal_divisor_fault(x, bit=13, last_good_step=19):
+    # the reciprocal unit's restoring division step by step, with one bit of the divisor that the steps after
+    # last_good_step see forced to one; with last_good_step 22 or more it equals model.recip
+    x = max(x, 1)
+    shift = 48 - model.blen(x)
+    dn = model.rne(x << shift, 24)
+    stored = dn & ((1 << 23) - 1)
+    remainder = ((1 << 24) - dn) & ((1 << 24) - 1)
+    quotient = 0
+    for step in range(23):
+        divisor = (1 << 23) + (stored | (1 << bit) if step > last_good_step else stored)
+        difference = 2 * remainder - divisor
+        fits = difference >= 0
+        quotient = quotient << 1 | int(fits)
+        remainder = (difference if fits else 2 * remainder) & ((1 << 24) - 1)
+    full = (1 << 23) | quotient
+    return (full >> 1) + (full & 1), shift
+
+
+def changed_bins(dictionary, snapshot, tag, config):
+    # bins of one cell that differ when every reciprocal has the divisor fault
+    _, good, _, _ = model.run_cell(dictionary, snapshot, tag, config)
+    original = model.recip
+    model.recip = reciprocal_divisor_fault
+    try:
+        _, faulty, _, _ = model.run_cell(dictionary, snapshot, tag, config)
+    finally:
+        model.recip = original
+    return sum(model.bin_word(a) != model.bin_word(b) for a, b in zip(good, faulty))
+
+
 def cases():
-    return [("bin0_dominant",) + bin0_dominant()]
+    # name, folder under tests/cases, and the case
+    return [("bin0_dominant", "") + bin0_dominant(),
+            ("backpressure", "reset_reg") + reciprocal_steps()]
 
 
 def doubled_bin0(trace):
@@ -46,11 +96,27 @@ def main():
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--only", nargs="*")
     args = parser.parse_args()
-    for name, dictionary, cells, iterations, loading, pivot_floor in cases():
-        if args.only and name not in args.only:
+    for x in range(1, 1 << 16):
+        if model.recip(x) != reciprocal_divisor_fault(x, last_good_step=22):
+            sys.exit(f"the step-by-step reciprocal differs from the model's at {x}")
+    for name, root, dictionary, cells, iterations, loading, pivot_floor in cases():
+        if args.only and os.path.join(root, name) not in args.only:
             continue
-        summary = gen_cases.write_case(name, dictionary, cells, iterations, loading, pivot_floor, args.out)
-        add_header(os.path.join(args.out, name))
+        out = os.path.join(args.out, root)
+        summary = gen_cases.write_case(name, dictionary, cells, iterations, loading, pivot_floor, out)
+        add_header(os.path.join(out, name))
+        if root == "reset_reg":
+            for lanes, tag, flags, _, _ in summary:
+                config = model.Config(iterations, loading, pivot_floor, lanes)
+                samples = dict(cells)[tag]
+                changed = changed_bins(dictionary, samples, tag, config)
+                print(f"{root}/{name} lanes {lanes} tag {tag:04x}: iterations {iterations} clamped {int(flags.clamped)} "
+                      f"saturated {int(flags.saturated)}, {changed} bins change with the divisor fault")
+                if flags.clamped or flags.saturated:
+                    sys.exit(f"{root}/{name}: the run reset_reg expects no flag")
+                if lanes == 3 and changed == 0:
+                    sys.exit(f"{root}/{name}: cell {tag:04x} no longer shows the divisor fault at three lanes")
+            continue
         for lanes, tag, flags, traces, bins in summary:
             rises = [n + 1 for n, trace in enumerate(traces) if doubled_bin0(trace)]
             margin = bins[0][2] - max(b[2] for b in bins[1:])
