@@ -173,6 +173,62 @@ Not proved or not run
   were proved equal to their 1.0 versions with registers paired in either polarity, which is weaker than the
   same-polarity pairing of the rtl check. The exponent unit was proved with its registers left free.
 - Sign-off's rtl check of the final 1.1 netlist against the 1.1 RTL was not run for this record.
-- The 3,407 restoring inverters left were not broken down by their loads.
+- The restoring inverters left were broken down by register only after the release run (next section), not by
+  their loads.
 - The mutant check was not run on the merged RTL for this record. The bin delay survivor above was found on the unit's
   own branch.
+
+Further polarity attempts after the release run
+-----------------------------------------------
+
+The release 1.1 netlist misses the cell target of 60,000 by 859 cells. ``python3 flow/inverter_audit.py`` on the
+synthesized netlist of the release run of 643b855 (build/flow/1_synth.v, 60,859 cells) counts 7,942 inverters, 3,621
+of them on a register's inverted output. The largest groups are the reciprocal unit's partial remainders (472), the
+lane accumulators (288), the two dictionary read registers (256), the lanes' total registers (221), the reciprocal
+unit's true divisor copies (113) and the scale unit's tag pipeline (75).
+
+Each attempt below stores one more group as its complement and was judged by synthesis alone (``make NUM_CORES=8
+synth`` in a separate build folder, effort max as in the release); no layout and no check was run on any of them.
+The cell counts are those of build/flow/1_synth.v.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change on the release RTL
+     - Cells
+     - Against 60,859
+   * - C: the accumulator totals (acc_re, acc_im) held as their complement
+     - 60,653
+     - -206
+   * - B: every partial remainder of the reciprocal unit held as its complement
+     - 60,779
+     - -80
+   * - A: the partial remainders in the same alternating polarity as the divisor copies
+     - 61,013
+     - +154
+   * - B and C
+     - 60,394
+     - -465
+   * - C, with the reciprocal step written on the complement of the remainder and the remainder stored true
+     - 60,715
+     - -144
+   * - B and C, and the dictionary holding registers as the complement of the read registers
+     - 60,731
+     - -128
+   * - B and C, and the middle stage of the scale unit's tag pipeline as its complement
+     - 60,535
+     - -324
+   * - B and C, and the bin-power unit's raw numerator totals as their complement
+     - 60,580
+     - -279
+   * - B and C, and the lanes' rounded results (out_re, out_im) as their complement (H)
+     - 60,351
+     - -508
+
+The best, B, C and H together (runs/polarity_attempts.patch, applied with ``git apply`` to 643b855), has 60,351 cells
+and 3,192 inverters on inverted outputs: 351 above the target. A change that removes inverters on one side of a
+register often adds cells elsewhere, because the same synthesis on a slightly different text can differ by a few
+hundred cells (three seeds of the release RTL spread over 440), so single attempts of under about 200 cells are not
+distinguishable from that spread. None of these changes was applied: the best still misses the target, and applying
+it would need a new freeze, layout and sign-off of release 1.1. The cell target stays open at 60,859, with 60,351
+as the best figure seen from synthesis alone.
