@@ -15,7 +15,7 @@ DESIGN_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open
 FAULTS = tests/cases/check_faults
 
 .PHONY: checks checks-fail equiv equiv-fails scan-shift scan-shift-fails reset-x reset-x-fails reset-x-netlist \
-    reset-x-netlist-fails slvt slvt-fails utilization utilization-fails accumulator-paths accumulator-paths-fails
+    reset-x-netlist-fails slvt slvt-fails utilization utilization-fails accumulator-paths accumulator-paths-fails accumulator-logic
 
 checks: equiv scan-shift reset-x reset-x-netlist slvt utilization accumulator-paths
 checks-fail: equiv-fails scan-shift-fails reset-x-fails reset-x-netlist-fails slvt-fails utilization-fails \
@@ -189,3 +189,11 @@ accumulator-paths-fails: $(ACCUMULATOR_LAYOUT)
 	    grep -q "$$miss" $(CHECKS)/accumulator_fault.log || { echo "CHECK FAIL: the accumulator report missed: $$miss"; exit 1; }; done
 	@echo "the accumulator report fails as it should with faulty constraints and one lane too many:"
 	@sed -n '/^lane register/,$$p' $(CHECKS)/accumulator_fault.log | grep -v '^ *$$' | grep -v 'is not a single-cycle' | head -n 30
+
+# the accumulator add loop of the synthesized netlist with ideal clocks and no wires (runs/accumulator_report.txt)
+accumulator-logic: $(B)/1_synth.v
+	@mkdir -p $(CHECKS)
+	@env NETLIST=$(B)/1_synth.v LANES=$(LANES) $(PNR) runs/accumulator_logic.tcl > $(CHECKS)/accumulator_logic.log 2>&1 \
+	    || { tail -n 20 $(CHECKS)/accumulator_logic.log; exit 1; }
+	@grep -E '^(lane|accumulator logic|ACCUMULATOR LOGIC)' $(CHECKS)/accumulator_logic.log
+	@grep -q '^accumulator logic: ' $(CHECKS)/accumulator_logic.log
