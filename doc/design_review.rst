@@ -162,7 +162,7 @@ The changes planned for release 1.1 (clock gates by load condition, gated macro 
      - A gate whose group is read by nothing in the cycles that it skips changes no port when its enable is stuck at 1. The macro gates are the clearest case, since the models act only on ce, and the read registers are another, since the macro output holds between reads. Sign-off sets such a mutant aside only once its proof finishes, which on a design of this size it may not, and the mutant then stays a survivor. The draw over all modules passed at 1.0 with 26 of 30 against a bar of 85%, so one more survivor fails it, and one of the four survivors is already a clock gate mutant. Nothing in the bench fails when a gate is stuck open either, so the saving that the change is made for has no functional test.
      - medium
      - A check bound to every macro gate and read-register gate requires that each gated clock rises only in a cycle with an access (for the read registers, with read_q), built with the bench as the memory port check is. Each survivor of this kind is listed with its reason in the unit testbenches' README.
-     - sign-off mutants check (run at 1.0, 26 of 30 over all modules and 19 of 20 in control logic), sign-off power check (run at 1.0). The gated clock check (tests/unit/gated_clock_check.sv in tests/unit/port_check.sh, in CI) requires each macro and read-register clock to rise only after a cycle with an access, and fails on a patch that holds four gates open, while the bench still passes (run). On the 1.1 RTL the mutant draw over all modules caught 25 of 30 against a bar of 26. The new survivor lies in the reciprocal unit's divisor copies, not in a gate, and stands open in the pending list, because the sign-off bench is locked while area and power are recovered.
+     - sign-off mutants check (run at 1.0, 26 of 30 over all modules and 19 of 20 in control logic), sign-off power check (run at 1.0). The gated clock check (tests/unit/gated_clock_check.sv in tests/unit/port_check.sh, in CI) requires each macro and read-register clock to rise only after a cycle with an access, and fails on a patch that holds four gates open, while the bench still passes (run). On the 1.1 RTL the mutant draw over all modules first caught 25 of 30 against a bar of 26. The new survivor lay in the reciprocal unit's divisor copies, not in a gate. With a new case in the sign-off bench's run reset_reg, whose cells the reciprocal unit's last quotient steps decide, the release run of 1.1 caught 26 of 30 over all modules and 17 of 20 in control logic (run); one of the four survivors is a clock gate mutant.
    * - S21
      - A register that holds the complement is named _n, and its QN drives the next stage without an inverter. Along a pipeline the stages then alternate between _q and _n, the reset value of every _n register is written inverted, and a reader inverts in mind at each stage. Register names are also read outside the RTL. The functional constraints name the register port's we_q, addr_q, wdata_q, cross_*, command_*_q, reg_err, reg_rdata and synchronizer meta_q registers, the sign-off configuration names the same crossings, the clock tree script finds rdata and read_q, the accumulator check reads acc_re_q and acc_im_q, and the unit testbenches read internal names. A renamed register leaves a constraint or crossing that matches nothing, which sign-off fails, or a script that finds nothing.
      - low

@@ -157,3 +157,13 @@ Each run that decided something has a record in this folder. The table lists eve
      - 70,019 placed
      - 12,172
 
+   * - release 1.1 from a clean clone with the new case of the bench run reset_reg (``release_1.1.rst``): SIGNOFF PASS with the release bars, 30 passed
+     - 3536188
+     - GDS
+     - +23.7 (sign-off +25.2)
+     - 0
+     - +12.7 (sign-off +7.7 at an input port)
+     - 0
+     - 0
+     - 70,019 placed
+     - 12,172

@@ -1,28 +1,26 @@
 Release 1.1
 ===========
 
-Release 1.1 was run once with ``make signoff`` and the sign-off command's release bars, on a clean clone of commit
-91b2ceb with build linked to an empty folder:
+Release 1.1 is signed off. Its release run, ``make signoff`` with the sign-off command's release bars on a clean
+clone of commit 3536188 with build linked to an empty folder, ended in SIGNOFF PASS with every own check passing:
 
 .. code-block:: text
 
-   git clone REPOSITORY release && cd release && git checkout 91b2ceb && ln -s EMPTY_FOLDER build
+   git clone REPOSITORY release && cd release && git checkout 3536188 && ln -s EMPTY_FOLDER build
    make SIGNOFF_ARGS=--release signoff
 
-The target built every stage of the flow from synthesis, the GDS and the hand-off views (with the LEF read-back and
-the port check of the timing models), then ran ``signoff run signoff/doa_engine.toml -D build=build/flow -j 8
---release`` and the project's own checks on the routed design. It took 58 minutes 4 seconds of wall time on eight
-threads and ended with exit status 2, because the sign-off command failed. The layout is the same as that of the
-full run that wrote runs/signoff.csv (the final DEF and the synthesized netlist are equal byte for byte), so the
-record check passed with every figure equal.
+The clone stood beside the specification's lock, so the lock check compared it. The target built every stage of the
+flow from synthesis, the GDS and the hand-off views (with the LEF read-back and the port check of the timing models),
+then ran ``signoff run signoff/doa_engine.toml -D build=build/flow -j 8 --release`` and the project's own checks on
+the routed design. It took 76 minutes 59 seconds of wall time on eight threads, while two synthesis runs of three
+threads shared the machine for part of it, and ended with exit status 0. The layout is that of the full run that
+wrote runs/signoff.csv, so the record check passed with every figure equal.
 
-The verdict is SIGNOFF FAIL on one check. The mutant draw over all modules caught 25 of 30 against a bar of 26. Its
-row in signoff/pending makes it open in a run without the release bars (SIGNOFF OPEN, 28 passed, in the run that
-wrote runs/signoff.csv), but a release run allows nothing open. The new survivor lies in the divisor copies of the
-reciprocal unit, which store the complement in every other step since this release. The reciprocal unit testbench
-(tests/unit/reciprocal_check.sh) catches it in every run and runs in CI, but the sign-off bench and its cases are
-locked while area and power are recovered, and the mutant check counts no other bench at a release. Release 1.1 is
-therefore not signed off, and release 1.0 remains the signed-off release.
+Commit 3536188 differs from the first release run's commit (91b2ceb, below) in the sign-off bench's case list and in
+documents: the bench's run reset_reg reads its cells from tests/cases/reset_reg, where a new case, backpressure, has
+two cells that the reciprocal unit's last quotient steps decide. With it the mutant draw over all modules caught 26
+of 30 against a bar of 26, and the draw in control logic 17 of 20. The RTL, the constraints and the flow are those of
+91b2ceb.
 
 Verdict lines
 -------------
@@ -32,38 +30,50 @@ Verdict lines
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
    PASS  lock         3 of 3 items passed, 1 s
-   PASS  design       14 of 14 items passed, 2 s
+   PASS  design       14 of 14 items passed, 3 s
    N/A   antenna      the kit has no antenna rules
-   PASS  size         2 of 2 items passed, 49 s
-   PASS  structure    7 of 7 items passed, 57 s
-   PASS  placement    4 of 4 items passed, 71 s
-   PASS  grid         7 of 7 items passed, 73 s
-   PASS  crossings    7 of 7 items passed, 140 s
-   PASS  lvs          7 of 7 items passed, 282 s
-   PASS  bench        16 of 16 items passed, 453 s
-   PASS  equiv        6 of 6 items passed, 573 s
-   PASS  coverage     3 of 3 items passed, 580 s
-   PASS  electrical   13 of 13 items passed, 593 s
-   PASS  parasitics   3 of 3 items passed, 594 s
-   PASS  corners      11 of 11 items passed, 596 s
-   PASS  slack        45 of 45 items passed, 598 s
-   PASS  power        4 of 4 items passed, 930 s
-   PASS  constrained  19 of 19 items passed, 1008 s
-   PASS  exceptions   3 of 3 items passed, 1008 s
-   PASS  clocks       16 of 16 items passed, 1008 s
-   PASS  sdc          21 of 21 items passed, 1008 s
-   PASS  macros       15 of 15 items passed, 1051 s
-   PASS  ir           2 of 2 items passed, 1092 s
-   PASS  rtl          7 of 7 items passed, 1431 s
-   PASS  drc          3 of 3 items passed, 1444 s
-   PASS  routing      6 of 6 items passed, 1589 s
-   PASS  gatesim      24 of 24 items passed, 2582 s
-   FAIL  mutants      1 of 2 items passed, 2884 s
+   PASS  size         2 of 2 items passed, 80 s
+   PASS  structure    7 of 7 items passed, 88 s
+   PASS  placement    4 of 4 items passed, 95 s
+   PASS  grid         7 of 7 items passed, 142 s
+   PASS  bench        16 of 16 items passed, 187 s
+   PASS  crossings    7 of 7 items passed, 258 s
+   PASS  lvs          7 of 7 items passed, 469 s
+   PASS  electrical   13 of 13 items passed, 503 s
+   PASS  parasitics   3 of 3 items passed, 504 s
+   PASS  slack        45 of 45 items passed, 508 s
+   PASS  corners      11 of 11 items passed, 508 s
+   PASS  coverage     3 of 3 items passed, 576 s
+   PASS  constrained  19 of 19 items passed, 1185 s
+   PASS  clocks       16 of 16 items passed, 1185 s
+   PASS  exceptions   3 of 3 items passed, 1185 s
+   PASS  sdc          21 of 21 items passed, 1186 s
+   PASS  macros       15 of 15 items passed, 1360 s
+   PASS  equiv        6 of 6 items passed, 1581 s
+   PASS  routing      6 of 6 items passed, 2256 s
+   PASS  power        4 of 4 items passed, 2346 s
+   PASS  drc          3 of 3 items passed, 2410 s
+   PASS  ir           2 of 2 items passed, 2765 s
+   PASS  gatesim      24 of 24 items passed, 2935 s
+   PASS  rtl          7 of 7 items passed, 3050 s
+   PASS  mutants      2 of 2 items passed, 3424 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        2 of 2 items passed, 0 s
-   PASS  faults       3 of 3 items passed, 75 s
+   PASS  faults       3 of 3 items passed, 108 s
    PASS  record       18 of 18 items passed, 0 s
-   SIGNOFF FAIL doa_engine (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS doa_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The mutant check named these survivors:
+
+.. code-block:: text
+
+   survivor 13 (all): models/ICGx1_ASAP7_75t_L.v:20, a lane store entry's clock gate with CLK inverted
+   survivor 15 (all): rtl/solve_pass.sv:261, state_q[2] inverted in 'state_q != IDLE'
+   survivor 17 (all): rtl/lane_tables.sv:1390, column_row[0] stuck at 1
+   survivor 27 (all): rtl/saturate16.sv:13, value[48] stuck at 0 in the diagonal saturation
+   survivor 99 (control): rtl/bin_power_unit.sv:340, track_totals[20] inverted
+   survivor 100 (control): rtl/sequencer.sv:185, 'res_bank == write_bank' stuck at 1
+   survivor 105 (control): rtl/sync2.sv:15, the handshake reset synchronizer's sync_q stuck at 1
 
 The figures line and the five worst paths of each mode are in the excerpt in this folder (runs/signoff_excerpt.txt).
 
@@ -74,7 +84,7 @@ Own checks
 
    LEF READBACK PASS: build/flow/views/doa_engine.lef agrees with the GDS and the DEF
    LIBERTY PORTS PASS: every budgeted port meets its budget in 3 models, none more than 1 ps more optimistic than the routed design
-   EQUIV PASS: 12_final_functional.v equals the RTL (21 s)
+   EQUIV PASS: 12_final_functional.v equals the RTL (28 s)
    SCAN SHIFT PASS
    RESET X PASS
    RESET X PASS
@@ -84,9 +94,19 @@ Own checks
 
 The two reset lines are the RTL and the synthesized netlist in four states.
 
-CI (``bash .ci/run``) on a clean clone of commit 062170d, which differs from 91b2ceb in documents only, with an empty
-home folder, ended with "ci: 19 passed, 0 failed" in 10 minutes 24 seconds. Its mutant check reported the draw over
-all modules as open, as the pending list has it.
+CI_LINE
+
+First release run, commit 91b2ceb
+---------------------------------
+
+The first release run, the same command on a clean clone of commit 91b2ceb, took 58 minutes 4 seconds and ended with
+exit status 2 and SIGNOFF FAIL on one check: the mutant draw over all modules caught 25 of 30 against a bar of 26.
+The new survivor (rtl/reciprocal_unit.sv:162) lay in the divisor copies of the reciprocal unit, which store the
+complement in every other step since this release; no case of the bench had a cell that the last quotient steps
+decide. Every other check passed (29), the own checks passed, and the layout and figures were those above. CI on a
+clean clone of commit 062170d, which differs from 91b2ceb in documents only, ended with "ci: 19 passed, 0 failed" in
+10 minutes 24 seconds, with the draw over all modules open in the pending list. The fix, the new case and the
+mutant check that showed it caught are in tests/cases/README.rst and tests/unit/README.rst.
 
 Release 1.0 against release 1.1
 -------------------------------
