@@ -94,7 +94,10 @@ Own checks
 
 The two reset lines are the RTL and the synthesized netlist in four states.
 
-CI_LINE
+CI (``bash .ci/run``) on a clean clone of commit 552dbc7, which differs from 3536188 in documents and in one make
+target of the own probes (``accumulator-logic``), with an empty home folder, ended with "ci: 19 passed, 0 failed"
+and "open items: 0" in 18 minutes 19 seconds. Its mutant check caught 26 of 30 over all modules and 17 of 20 in
+control logic, with the same survivors.
 
 First release run, commit 91b2ceb
 ---------------------------------
