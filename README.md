@@ -6,7 +6,7 @@ doa_engine is an iterative adaptive angle-of-arrival engine for the ASAP7 kit. I
 
 ## Releases
 
-Release 1.1 is the signed-off release: commit 3536188 signs off with the sign-off command's release bars from a
+Release 1.1 is the signed-off release: commit 3536188 (tag v1.1) signs off with the sign-off command's release bars from a
 clean clone, with build linked to an empty folder (run record Release 1.1):
 
     git clone REPOSITORY doa_engine && cd doa_engine && git checkout 3536188
