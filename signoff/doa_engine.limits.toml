@@ -97,8 +97,8 @@ value = "bench_iteration_cycles * bench_lanes"
 max = 42000
 
 # outline fixed at RTL freeze: the die of the 1.4:1 core that 53% utilization gives
-# (199.584 x 142.560 um core and 2.16 um on each side, 29,949.4 um2, for the RTL re-frozen at three lanes);
-# a netlist frozen again later gets its own outline, which must lie within this one
+# (193.536 x 138.240 um core and 2.16 um on each side, 197.856 x 142.560 um, 28,206.4 um2, for the RTL of release 1.1);
+# an ECO keeps this outline, and a netlist frozen again later gets its own, which must lie within it
 [[goal]]
 figure = "die_area_um2"
-max = 29950
+max = 28207
