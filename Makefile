@@ -2,3 +2,4 @@ include tools/tools.mk
 include tools/verify.mk
 include flow/Makefile
 include checks/checks.mk
+include eco/eco.mk

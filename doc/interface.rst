@@ -171,12 +171,12 @@ The port uses a four-phase handshake on reg_clk. The host sets reg_addr, reg_we 
      - STATUS
      - RO, W1C
      - 0x0
-     - [0] busy, [1] dict_loaded, [2] result_pending (RO); [8] cell_done, [9] framing_error, [10] pivot_clamped, [11] saturated (sticky, write 1 to clear)
+     - [0] busy, [1] dict_loaded, [2] result_pending (RO); [8] cell_done, [9] framing_error, [10] pivot_clamped, [11] saturated, [12] batch_done (sticky, write 1 to clear)
    * - 0x0003
      - IRQ_ENABLE
      - RW
      - 0x0
-     - [11:8] enables for the sticky STATUS bits
+     - [12:8] enables for the sticky STATUS bits
    * - 0x0004
      - ITERATIONS
      - RW
@@ -202,11 +202,18 @@ The port uses a four-phase handshake on reg_clk. The host sets reg_addr, reg_we 
      - RO
      - 0x0
      - [15:0] largest magnitude of any I or Q value written to the dictionary since dict_lock was set
+   * - 0x0009
+     - BATCH
+     - RW
+     - 0x0
+     - [7:0] cells in a batch; 0 turns the batch count off
    * - 0x1000 to 0x17FF
      - DICT
      - RW
      - kept
      - dictionary entry of bin k, channel c at 0x1000 + 16k + c; [15:0] I, [31:16] Q
+
+Release 1.2 adds BATCH, STATUS.batch_done and its enable IRQ_ENABLE[12] to release 1.1 as an ECO on the 1.1 layout. Every other register, port and timing is as in 1.1.
 
 Unused bits read as 0 and ignore writes. Writes to RO registers are ignored without an error. An access to an address outside the table is acknowledged with reg_err = 1, reads 0 and changes nothing.
 
@@ -216,7 +223,9 @@ A sticky STATUS bit is set by its event and cleared by writing 1 to it. CELL_COU
 
 A cell is done when its result is posted. At the clk edge that posts it, STATUS.result_pending rises and the cell's snapshot leaves the ingest. One cycle later STATUS.cell_done is set, CELL_COUNT counts, and STATUS.pivot_clamped and STATUS.saturated are set if the cell clamped or saturated. A result is posted only once the previous one has been taken, so results leave in the order of their cells. STATUS.result_pending falls one clk cycle after the edge at which the last beat of the result is taken on m_axis. DICT_PEAK holds magnitudes, so a value of -32768 gives 0x8000.
 
-irq is 1 while any of STATUS[11:8] is set together with its bit in IRQ_ENABLE[11:8]. It is registered on clk, so it follows the STATUS bits and IRQ_ENABLE by one cycle, and it falls one cycle after the write that clears the last such bit or enable.
+The batch count lets the host take one interrupt for a batch of cells. It counts the cells whose STATUS.cell_done is set while BATCH is not 0. STATUS.batch_done is set in the same cycle as STATUS.cell_done for the cell that completes BATCH cells since the count last restarted, and the count restarts at that cell. The count also restarts at every write to BATCH, whatever the value written, and at rst_n. reg_rst_n alone leaves both BATCH and the count as they are. While BATCH is 0 the count stays at 0 and batch_done is never set. With BATCH at 1 every cell sets batch_done, and with BATCH at 255 every 255th cell does. The count itself cannot be read.
+
+irq is 1 while any of STATUS[12:8] is set together with its bit in IRQ_ENABLE[12:8]. It is registered on clk, so it follows the STATUS bits and IRQ_ENABLE by one cycle, and it falls one cycle after the write that clears the last such bit or enable.
 
 Cells and the dictionary
 ------------------------
@@ -253,6 +262,14 @@ Register requests are executed one at a time, so two of them never meet. The tab
      - The value from before the event.
    * - CELL_COUNT at 0xFFFF when a cell is done
      - It wraps to 0x0000, with no flag or interrupt.
+   * - write to BATCH executed in the clk cycle at whose end STATUS.cell_done is set
+     - That cell is judged against the old BATCH and the old count, so it sets STATUS.batch_done if it completes the old batch. The count then restarts at 0 with the new BATCH, and the cell does not count towards the new batch.
+   * - write-one-to-clear of STATUS.batch_done in the cycle that sets it
+     - The bit stays set, as for every sticky bit.
+   * - write to BATCH of a value at or below the count reached
+     - The count restarts at 0, so batch_done is not set by the write, and the next batch ends after the new BATCH cells.
+   * - read of STATUS or BATCH in the cycle in which batch_done is set, or of BATCH in the cycle of its own write
+     - The value from before the event or the write.
    * - snapshots while the engine cannot start a cell
      - They wait in the ingest, whose two buffers include the snapshot of the running cell. Once both are full, s_axis_tready stays 0 until a cell posts its result and frees a buffer.
    * - m_axis_tready held at 0
@@ -271,9 +288,9 @@ Resets
    * - Event
      - Behaviour
    * - rst_n alone
-     - The cell in progress is abandoned. Snapshot buffers empty, s_axis_tready and m_axis_tvalid fall, irq falls, and every clk-domain register except the register handshake takes its reset value. CELL_COUNT returns to 0. SRAM contents are kept, but STATUS.dict_loaded falls and DICT_PEAK returns to 0, so the dictionary must be written again under dict_lock before the next cell. A register request that the core had already taken completes with its own acknowledge and data. A request that arrives during the reset waits without an acknowledge until the core's reset has been released.
+     - The cell in progress is abandoned. Snapshot buffers empty, s_axis_tready and m_axis_tvalid fall, irq falls, and every clk-domain register except the register handshake takes its reset value. CELL_COUNT, BATCH and the batch count return to 0. SRAM contents are kept, but STATUS.dict_loaded falls and DICT_PEAK returns to 0, so the dictionary must be written again under dict_lock before the next cell. A register request that the core had already taken completes with its own acknowledge and data. A request that arrives during the reset waits without an acknowledge until the core's reset has been released.
    * - reg_rst_n alone
-     - Only the reg_clk front end and the clk-domain half of the handshake reset, and the engine keeps running. A request already taken by the core completes there and its acknowledge is dropped. A request not yet taken is discarded.
+     - Only the reg_clk front end and the clk-domain half of the handshake reset, and the engine keeps running. BATCH, the batch count and STATUS keep their values. A request already taken by the core completes there and its acknowledge is dropped. A request not yet taken is discarded.
    * - both
      - Either order of release is legal and ends in the reset state of both domains.
 

@@ -12,7 +12,7 @@ FLOORPLAN = flow/floorplan.tcl flow/derive_outline.tcl $(wildcard flow/outline.t
 LIBRARIES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(MACRO_LIBS)
 
 .PHONY: freeze-outline unit-size check-gate-fails check-floorplan-fails inspect synth floorplan scan_swap global_place scan_stitch repair detail_place place \
-    clock_tree tree_repair global_route detail_route hold_eco final gds views picture signoff check-floorplan FORCE
+    clock_tree tree_repair global_route detail_route hold_eco final gds views picture signoff-base check-floorplan FORCE
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
@@ -276,12 +276,12 @@ $(B)/layout.png: $(B)/12_final.odb flow/picture.tcl
 	    openroad -exit -no_init -no_splash flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
 	    || { tail -n 20 $(LOG_DIR)/picture.log; echo "FLOW FAIL: picture, log in $(LOG_DIR)/picture.log"; exit 1; }
 
-# sign-off from the sources: every stage and the hand-off views, the sign-off command, then the project's own checks
-# on the routed design; all of it runs, and the target fails if any part failed
+# sign-off of the base from the sources: every stage and the hand-off views, the sign-off command, then the project's
+# own checks on the routed design; all of it runs, and the target fails if any part failed
 # SIGNOFF_ARGS passes --record or --release to the sign-off command
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
-signoff: views
+signoff-base: views
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -D build=$(B) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks PLACED_STAGE=12_final EQUIV_STAGE=12_final \
