@@ -15,9 +15,10 @@ DESIGN_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open
 FAULTS = tests/cases/check_faults
 
 .PHONY: checks checks-fail equiv equiv-fails scan-shift scan-shift-fails reset-x reset-x-fails reset-x-netlist \
-    reset-x-netlist-fails slvt slvt-fails utilization utilization-fails accumulator-paths accumulator-paths-fails accumulator-logic
+    reset-x-netlist-fails slvt slvt-fails utilization utilization-fails accumulator-paths accumulator-paths-fails accumulator-logic \
+    view-timing view-timing-fails
 
-checks: equiv scan-shift reset-x reset-x-netlist slvt utilization accumulator-paths
+checks: equiv scan-shift reset-x reset-x-netlist slvt utilization accumulator-paths view-timing
 checks-fail: equiv-fails scan-shift-fails reset-x-fails reset-x-netlist-fails slvt-fails utilization-fails \
     accumulator-paths-fails
 
@@ -197,3 +198,47 @@ accumulator-logic: $(B)/1_synth.v
 	    || { tail -n 20 $(CHECKS)/accumulator_logic.log; exit 1; }
 	@grep -E '^(lane|accumulator logic|ACCUMULATOR LOGIC)' $(CHECKS)/accumulator_logic.log
 	@grep -q '^accumulator logic: ' $(CHECKS)/accumulator_logic.log
+
+# The views' constraints on the views' netlist and parasitics with the kit's Liberty alone, first in the router's
+# timer, which wrote the block's port reports and has to give the same port slacks within 0.1 ps, then in OpenSTA,
+# as an integrator reads them, which has to read them cleanly and whose slacks are listed.
+VIEW_TIMING_INPUTS = $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME).spef $(VIEWS)/port_budgets.txt \
+    $(VIEW_WORK)/port_budgets_shift.txt checks/view_timing.tcl
+VIEW_TIMING_ENV = env VIEW_DIR=$(VIEWS) VIEW_NETLIST=$(VIEWS)/$(DESIGN_NAME).v VIEW_SPEF=$(VIEWS)/$(DESIGN_NAME).spef \
+    FAST_LIB_FILES="$(FAST_LIB_FILES)" FUNC_BLOCK_REPORT=$(VIEWS)/port_budgets.txt SHIFT_BLOCK_REPORT=$(VIEW_WORK)/port_budgets_shift.txt
+view_timing_router = $(VIEW_TIMING_ENV) FUNC_SDC=$(1) SHIFT_SDC=$(2) $(PNR) -threads $(NUM_CORES) checks/view_timing.tcl
+view_timing_opensta = $(VIEW_TIMING_ENV) FUNC_SDC=$(1) SHIFT_SDC=$(2) COMPARE=0 sta -no_init -no_splash -threads $(NUM_CORES) \
+    -exit checks/view_timing.tcl
+
+$(VIEW_WORK)/view_timing.ok: $(VIEW_SDC_FILES) $(VIEW_TIMING_INPUTS)
+	@mkdir -p $(@D)
+	@echo "views timing check"
+	@rm -f $@
+	@$(call view_timing_router,$(word 1,$(VIEW_SDC_FILES)),$(word 2,$(VIEW_SDC_FILES))) > $(VIEW_WORK)/view_timing_router.log 2>&1 \
+	    || { grep -E '^(worst|mode|func|shift|VIEW)' $(VIEW_WORK)/view_timing_router.log; echo "CHECK FAIL: view timing in the router"; exit 1; }
+	@$(call view_timing_opensta,$(word 1,$(VIEW_SDC_FILES)),$(word 2,$(VIEW_SDC_FILES))) > $(VIEW_WORK)/view_timing_opensta.log 2>&1 \
+	    || { grep -E '^(worst|mode|func|shift|VIEW|differs)' $(VIEW_WORK)/view_timing_opensta.log; echo "CHECK FAIL: view timing in OpenSTA"; exit 1; }
+	@{ tail -n 1 $(VIEW_WORK)/view_timing_router.log; tail -n 1 $(VIEW_WORK)/view_timing_opensta.log; } > $@
+
+view-timing: $(VIEW_WORK)/view_timing.ok
+	@sed -n '/^worst port slack/,$$p' $(VIEW_WORK)/view_timing_router.log
+	@echo "in OpenSTA:"
+	@sed -n '/^worst port slack/,$$p' $(VIEW_WORK)/view_timing_opensta.log | grep -v '^differs'
+
+# the same on a copy of the func view that sources the sign-off command's SDC helper again: each timer has to refuse it for that
+VIEW_FAULT = $(VIEW_WORK)/view_sdc_fault
+view-timing-fails: $(VIEW_SDC_FILES) $(VIEW_TIMING_INPUTS)
+	@mkdir -p $(VIEW_FAULT)
+	@sed -f $(FAULTS)/view_sdc.sed $(word 1,$(VIEW_SDC_FILES)) > $(VIEW_FAULT)/$(notdir $(SDC_FILE))
+	@if cmp -s $(word 1,$(VIEW_SDC_FILES)) $(VIEW_FAULT)/$(notdir $(SDC_FILE)); then \
+	    echo "CHECK FAIL: $(FAULTS)/view_sdc.sed changed nothing"; exit 1; fi
+	@for timer in router opensta; do \
+	    if [ $$timer = router ]; then run='$(call view_timing_router,$(VIEW_FAULT)/$(notdir $(SDC_FILE)),$(word 2,$(VIEW_SDC_FILES)))'; \
+	    else run='$(call view_timing_opensta,$(VIEW_FAULT)/$(notdir $(SDC_FILE)),$(word 2,$(VIEW_SDC_FILES)))'; fi; \
+	    if eval "$$run" > $(VIEW_FAULT)/$$timer.log 2>&1; then \
+	        grep '^VIEW' $(VIEW_FAULT)/$$timer.log; echo "CHECK FAIL: the view timing check in $$timer passed a view that sources the SDC helper"; exit 1; fi; \
+	    grep -q '^VIEW TIMING FAIL: $(notdir $(SDC_FILE)) line [0-9]* reads /opt/signoff/sdc.tcl, a file outside the views' $(VIEW_FAULT)/$$timer.log \
+	        || { grep -E '^VIEW|rror' $(VIEW_FAULT)/$$timer.log; echo "CHECK FAIL: the view timing check in $$timer failed for another reason"; exit 1; }; \
+	    echo "the view timing check in $$timer fails as it should on $(VIEW_FAULT)/$(notdir $(SDC_FILE)):"; \
+	    grep '^VIEW' $(VIEW_FAULT)/$$timer.log; \
+	done

@@ -157,7 +157,7 @@ VIEW_WORK = $(B)/views_work
 VIEW_NAMES = .gds .lef .v .spef _slow.lib _typical.lib _fast.lib
 VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN_NAME),$(VIEW_NAMES)) $(addprefix $(VIEWS)/,$(notdir $(SDC_FILE) $(SHIFT_SDC_FILE))) \
     $(VIEWS)/accumulator_paths.txt $(VIEWS)/accumulator_paths_detail.txt $(VIEWS)/port_budgets.txt
-VIEW_CHECKS = $(VIEW_WORK)/lef_readback.ok $(VIEW_WORK)/liberty_ports.ok
+VIEW_CHECKS = $(VIEW_WORK)/lef_readback.ok $(VIEW_WORK)/liberty_ports.ok $(VIEW_WORK)/view_timing.ok
 SOURCE_COMMIT = $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git status --porcelain --untracked-files=no 2>/dev/null | grep -q . && echo -modified)
 TYPICAL_LIB_FILES = $(subst _SS_,_TT_,$(SLOW_LIB_FILES))
 VIEW_LIBS_slow = $(SLOW_LIB_FILES)
@@ -178,9 +178,19 @@ $(VIEWS)/$(DESIGN_NAME).v: $(B)/12_final.odb
 $(VIEWS)/$(DESIGN_NAME).spef: $(B)/12_final.odb
 	@mkdir -p $(@D)
 	@cp $(B)/12_final.spef $@
-$(VIEWS)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	@cp $< $@
+
+# the constraints as plain SDC, with the SDC helper's reference registers on the routed wires written out by name, and
+# the block's own port slacks in the shift mode beside views/port_budgets.txt for the view timing check
+VIEW_SDC_FILES = $(addprefix $(VIEWS)/,$(notdir $(SDC_FILE) $(SHIFT_SDC_FILE)))
+$(VIEW_SDC_FILES) $(VIEW_WORK)/port_budgets_shift.txt &: $(B)/12_final.odb flow/view_sdc.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
+	@mkdir -p $(VIEWS) $(VIEW_WORK) $(LOG_DIR)
+	@echo "views sdc"
+	@env INPUT_DB=$(B)/12_final.odb SPEF=$(B)/12_final.spef VIEW_DIR=$(VIEWS) VIEW_WORK=$(VIEW_WORK) \
+	    SHIFT_REPORT=$(VIEW_WORK)/port_budgets_shift.txt $(SCENES) $(PNR) flow/view_sdc.tcl > $(LOG_DIR)/view_sdc.log 2>&1 \
+	    || { rm -f $(VIEW_SDC_FILES) $(addsuffix .new,$(VIEW_SDC_FILES)); grep -v '^\[INFO' $(LOG_DIR)/view_sdc.log | tail -n 20; \
+	        echo "FLOW FAIL: views sdc, log in $(LOG_DIR)/view_sdc.log"; exit 1; }
+	@if grep -E $(UNMATCHED) $(LOG_DIR)/view_sdc.log; then \
+	    rm -f $(VIEW_SDC_FILES); echo "FLOW FAIL: a constraint matches nothing in the views sdc"; exit 1; fi
 
 # the abstract, in a session of its own
 $(VIEWS)/$(DESIGN_NAME).lef: $(B)/12_final.odb flow/views.tcl
