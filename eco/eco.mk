@@ -15,7 +15,7 @@ ECO_FAULTS = tests/faults/lane_bank_parity.patch tests/faults/last_round_bin.pat
 # the base's rules, run on the ECO's folder and sources; the ECO's own stages are made only from the base's make
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) RTL_FILES="$(ECO_RTL_FILES)" \
     DESIGN_SOURCES="$(ECO_DESIGN_SOURCES)" CHECKS=$(ECO_B)/checks
-ECO_BUILT = -o $(ECO_FLOW)/12_final.odb -o $(ECO_FLOW)/1_synth.v
+ECO_BUILT = -o $(ECO_FLOW)/12_final.inputs -o $(ECO_FLOW)/1_synth.inputs
 
 .PHONY: eco eco-src eco-synth eco-delta eco-route eco-repair eco-final eco-views eco-checks eco-checks-fail eco-signoff \
     signoff

@@ -15,7 +15,7 @@ gds = "$build/doa_engine.gds"
 [frozen]
 start = "build/flow/12_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# the base cells removed with the old read multiplexer and interrupt cone (65 synthesized cells and 11 of repair, the
+# the base cells removed with the old read multiplexer and interrupt cone (64 synthesized cells and 12 of repair, the
 # list of build/eco/flow/removed.txt), and the 18 new registers, which join leaves of the clock tree
 except = [
     "_070387_", "_070388_", "_070389_", "_070390_", "_070395_", "_070396_", "_070397_", "_070398_", "_070399_",
@@ -27,9 +27,9 @@ except = [
     "_087174_", "_087321_", "_094744_", "_094745_", "_094854_", "_095122_", "_095123_", "_095733_", "_101341_",
     "_101678_", "rebuffer4919", "rebuffer4920", "rebuffer4963", "rebuffer4967", "rebuffer4994", "rebuffer6981",
     "rebuffer6982", "rebuffer6985", "rebuffer6987", "rebuffer7209", "remap6628", "remap6629",
-    "u_reg_backend.batch_q*", "u_reg_backend.batch_count_q*", "u_reg_backend.sticky_q[4]*", "u_reg_backend.irq_enable_q[4]*",
+    "u_reg_backend.batch_q*", "u_reg_backend.batch_count_q*", "u_reg_backend.sticky_q*4*", "u_reg_backend.irq_enable_q*4*",
 ]
-reason = "the removed cells drove only the data of the read-back registers and of irq, whose cones the ECO replaces with the patched netlist's; the 18 new registers (BATCH, the batch count, STATUS.batch_done and its enable) are new sinks on six existing leaves of the clk tree, at most four on a leaf"
+reason = "the removed cells drove only the data of the read-back registers and of irq, whose cones the ECO replaces with the patched netlist's; the 18 new registers (BATCH, the batch count, STATUS.batch_done and its enable) are new sinks on existing leaves of the clk tree (six in the 1.2 layout), at most four on a leaf"
 
 [[mode]]
 name = "func"
@@ -107,10 +107,11 @@ reason = "test_mode hands both resets to the tester past their synchronizers, an
 figure = "cells_moved"
 max = 0
 
-# no more cells than the patched synthesis spent on the change: 61,135 against 60,865 synthesized cells
+# the patched synthesis spent 270 cells on the change (61,135 against 60,865 synthesized cells); the ECO may add that
+# and 5% for the buffers that the layout needs
 [[goal]]
 figure = "cells_added"
-max = 270
+max = 284
 
 [[goal]]
 figure = "nets_rerouted"

@@ -57,14 +57,17 @@ while {[gets $file line] >= 0} {
             if {![regexp {^DFF([HL])QN(x[0-9]+_ASAP7_75t_.*)$} $master -> edge rest]} {
                 error "eco: $name is a $master, which has no scan flop"
             }
-            set inst [odb::dbInst_create $block [$db findMaster SDF$edge$rest] $name]
+            # brackets escaped, as the base's register names hold them, so that the DEF and the parasitics read
+            # them as part of the name and not as a bus index
+            set inst [odb::dbInst_create $block [$db findMaster SDF$edge$rest] [string map {[ \\[ ] \\]} $name]]
             [$inst findITerm SE] connect $scan_enable
             lappend added $inst
             lappend registers $inst
         }
         pin {
             lassign $fields - name pin reference
-            set inst [$block findInst $name]
+            set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+            if {$inst eq "NULL"} { set inst [$block findInst $name] }
             # the clock of a new register joins a leaf of the tree below
             if {$inst in $registers && $pin eq "CLK"} continue
             [$inst findITerm $pin] connect [reference_net $reference]
@@ -81,7 +84,34 @@ while {[gets $file line] >= 0} {
     }
 }
 close $file
-puts "eco: [llength $added] cells added, [llength $registers] of them registers, [dict size $changed] registers take new data"
+
+# a base net that gains three or more new loads gives them a buffer of their own, so that the base's paths keep
+# their slews; the reset bypasses, kit cells of one drive, would otherwise take nine
+set new_loads {}
+foreach inst $added {
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$term isOutputSignal] || [$net getSigType] ne "SIGNAL"} continue
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [$driver getTypeName] ne "dbITerm" || [$driver getInst] in $added} continue
+        dict lappend new_loads [$net getName] $term
+    }
+}
+set buffers 0
+dict for {name terms} $new_loads {
+    if {[llength $terms] < 3} continue
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] eco_buffer_$buffers]
+    set output [odb::dbNet_create $block eco_buffer_${buffers}_net]
+    [$buffer findITerm A] connect [$block findNet $name]
+    [$buffer findITerm Y] connect $output
+    foreach term $terms {
+        $term disconnect
+        $term connect $output
+    }
+    lappend added $buffer
+    incr buffers
+}
+puts "eco: [llength $added] cells added, [llength $registers] of them registers, $buffers buffers, [dict size $changed] registers take new data"
 
 # the old data cones: cells left without a load go, back to registers, macros, clock gates and ports
 proc kept {inst} {
