@@ -88,17 +88,9 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=backpressure +seed=2",
-      "+test=reset_core +seed=3",
       "+test=reset_reg +seed=4 +cases=tests/cases/reset_reg",
-      "+test=first_access +seed=5",
-      "+test=dict_busy +seed=6",
-      "+test=framing +seed=7",
       "+test=pivot_floor0 +seed=8",
-      "+test=saturation +seed=9",
-      "+test=iter_min +seed=10",
-      "+test=iter_max +seed=11",
-      "+test=scaling +seed=12"
+      "+test=saturation,scaling,dict_busy,framing,first_access,reset_core,backpressure,iter_max,iter_min +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

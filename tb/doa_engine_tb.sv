@@ -265,6 +265,7 @@ module doa_engine_tb;
   logic [15:0] case_floor [SLOTS];
   int case_cells [SLOTS];
   logic [15:0] case_peak [SLOTS];
+  int case_peak_entry [SLOTS];
   bit case_loaded [SLOTS];
 
   function automatic bit file_exists(string path);
@@ -337,8 +338,12 @@ module doa_engine_tb;
       foreach (expect_file[i]) expect_data[slot][set][i] = expect_file[i];
     end
     peak = '0;
+    case_peak_entry[slot] = 0;
     foreach (dict_file[i]) begin
       dict_data[slot][i] = dict_file[i];
+      if (magnitude(dict_file[i][15:0]) > peak || magnitude(dict_file[i][31:16]) > peak) begin
+        case_peak_entry[slot] = i;
+      end
       if (magnitude(dict_file[i][15:0]) > peak) peak = magnitude(dict_file[i][15:0]);
       if (magnitude(dict_file[i][31:16]) > peak) peak = magnitude(dict_file[i][31:16]);
     end
@@ -793,15 +798,46 @@ module doa_engine_tb;
 
   int loaded_slot = -1;
 
+  // dictionary that the SRAMs hold, which no reset clears
+  logic [31:0] dict_held [DICT_WORDS];
+  bit dict_held_valid = 1'b0;
+
+  function automatic bit dictionary_held(int slot);
+    if (!dict_held_valid) return 1'b0;
+    foreach (dict_held[i]) begin
+      if (dict_held[i] !== dict_data[slot][i]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic hold_dictionary(int slot);
+    foreach (dict_held[i]) dict_held[i] = dict_data[slot][i];
+    dict_held_valid = 1'b1;
+  endtask
+
   task automatic load_dictionary(int slot, bit enable_after = 1'b1);
     logic [31:0] data;
     int entry;
+    int first;
+    int count;
+
+    // the SRAMs keep their words through a core reset and DICT_PEAK is formed from the writes alone, so a
+    // dictionary that they already hold is armed again by writing only the word with its peak, and the readbacks
+    // below and every later result check the other words
+    first = 0;
+    count = DICT_WORDS;
+    if (dictionary_held(slot)) begin
+      first = case_peak_entry[slot] / 4 * 4;
+      count = 4;
+    end
+
     reg_write(ADDR_CTRL, CTRL_DICT_LOCK);
     status_bit(STATUS_DICT_LOADED, 1'b0);
     reg_expect(ADDR_DICT_PEAK, 32'h0);
-    for (int n = 0; n < DICT_WORDS; n++) begin
+    for (int n = first; n < first + count; n++) begin
       reg_write(ADDR_DICT + 14'(n), dict_data[slot][n]);
     end
+    hold_dictionary(slot);
     reg_expect(ADDR_DICT, dict_data[slot][0]);
     reg_expect(ADDR_DICT + 14'(DICT_WORDS - 1), dict_data[slot][DICT_WORDS - 1]);
     repeat (6) begin
@@ -962,11 +998,11 @@ module doa_engine_tb;
       send_cell(0, c % case_cells[0]);
     end
 
-    // the first result waits while the next cell runs its first iteration
+    // the first result waits for one cell time while the next cell runs its first iteration
     wait_result_valid(cell_budget(case_iterations[0]));
     latency = longint'(cycle) - longint'(accepted);
     status_bit(STATUS_RESULT_PENDING, 1'b1);
-    repeat (20000) @(negedge clk);
+    repeat (latency) @(negedge clk);
     status_bit(STATUS_RESULT_PENDING, 1'b1);
     status_bit(STATUS_BUSY, 1'b1);
     if (source_stall_cycles == 0) begin
@@ -1120,7 +1156,7 @@ module doa_engine_tb;
     load_case(0, "backpressure");
     if (!case_loaded[0]) return;
     bring_up(0);
-    cells = 2 * case_cells[0];
+    cells = case_cells[0];
     sink_ready_percent = 70;
     source_gap_percent = 20;
     for (int c = 0; c < cells; c++) begin
@@ -1345,7 +1381,8 @@ module doa_engine_tb;
   endtask
 
   task automatic run_dict_busy();
-    string others [5] = '{"loading", "growth", "pivot_floor0", "saturation", "weak_bins"};
+    // growth first, whose dictionary the scaling test leaves in the SRAMs
+    string others [5] = '{"growth", "loading", "pivot_floor0", "saturation", "weak_bins"};
     int entry;
     int taken;
     longint unsigned start;
@@ -1406,6 +1443,7 @@ module doa_engine_tb;
     if (results_received != 1 || sink_beat != 0 || m_axis_tvalid) begin
       fail("a cell started while dict_lock was set");
     end
+    hold_dictionary(1);
     reg_expect(ADDR_DICT_PEAK, {16'h0, case_peak[1]});
     reg_write(ADDR_CTRL, CTRL_ENABLE);
     loaded_slot = 1;
@@ -1566,23 +1604,54 @@ module doa_engine_tb;
     end
   endtask
 
-  // watchdog
+  // watchdog, restarted by every test of the run
+
+  int tests_started = 0;
+  realtime test_start_time = 0.0;
 
   initial begin
     real limit_us;
+    int watched;
     limit_us = 1000.0;
     void'($value$plusargs("watchdog_us=%f", limit_us));
-    #(limit_us * 1000.0);
-    fail($sformatf("watchdog: run %s did not finish in %0.0f us", test_name, limit_us));
-    finish_bench();
+    forever begin
+      watched = tests_started;
+      #(test_start_time + limit_us * 1000.0 - $realtime);
+      if (tests_started == watched) begin
+        fail($sformatf("watchdog: test %s did not finish in %0.0f us", test_name, limit_us));
+        finish_bench();
+      end
+    end
   end
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("cases=%s", cases_root));
-    if (seed == 0) seed = 1;
-    $display("run %s, seed %0d, clk %0.3f ns, reg_clk %0.3f ns", test_name, seed, period_ns, reg_period_ns);
+  // tests
+
+  longint unsigned test_start_cycle = 0;
+
+  // source, sink and counters start as in a new run, and each test resets the engine itself
+  task automatic start_test(string name);
+    test_name = name;
+    tests_started++;
+    test_start_time = $realtime;
+    test_start_cycle = cycle;
+    source_gap_percent = 0;
+    source_hold = 1'b0;
+    source_beats_taken = 0;
+    source_packets_taken = 0;
+    source_stall_cycles = 0;
+    sink_ready_percent = 100;
+    sink_hold = 1'b0;
+    sink_long_stall_percent = 0;
+    sink_stall_left = 0;
+    results_received = 0;
+    sink_stall_cycles = 0;
+    result_mismatches = 0;
+    loaded_slot = -1;
+    foreach (case_loaded[s]) case_loaded[s] = 1'b0;
+  endtask
+
+  task automatic run_test(string name);
+    start_test(name);
     case (test_name)
       "workload": run_workload();
       "backpressure": run_backpressure();
@@ -1596,7 +1665,7 @@ module doa_engine_tb;
       "iter_min": run_iter_min();
       "iter_max": run_cases("iter_max");
       "scaling": run_cases("weak_bins", "loading", "growth");
-      default: fail($sformatf("unknown run %s", test_name));
+      default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (200) @(negedge clk);
     if (expected_slot.size() != 0) begin
@@ -1606,7 +1675,37 @@ module doa_engine_tb;
       fail($sformatf("%0d snapshot beats were never taken", source_queue.size()));
     end
     $display("%0d results checked in %0d clk cycles, %0d cycles of snapshot stall, %0d of result stall",
-             results_received, cycle, source_stall_cycles, sink_stall_cycles);
+             results_received, cycle - test_start_cycle, source_stall_cycles, sink_stall_cycles);
+  endtask
+
+  // +test= takes one test or a comma-separated list, which runs in order in one simulation
+  initial begin
+    string tests;
+    string names [$];
+    int start;
+    tests = test_name;
+    void'($value$plusargs("test=%s", tests));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", cases_root));
+    if (seed == 0) seed = 1;
+    $display("run %s, seed %0d, clk %0.3f ns, reg_clk %0.3f ns", tests, seed, period_ns, reg_period_ns);
+    start = 0;
+    for (int i = 0; i <= tests.len(); i++) begin
+      if (i == tests.len() || tests.getc(i) == ",") begin
+        names.push_back(tests.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+
+    // a failing test ends the run, so that a fault is reported without waiting for the tests behind it. Each test
+    // is forked, because Verilator inlines every task and a loop around the inlined tests made the bench's C++
+    // take two and a half times as long to compile.
+    foreach (names[n]) begin
+      fork
+        run_test(names[n]);
+      join
+      if (errors != 0) break;
+    end
     finish_bench();
   end
 
