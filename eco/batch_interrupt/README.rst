@@ -8,7 +8,9 @@ are, so make rebuilds the 1.1 routed database, and the change reaches the layout
 Sources
 -------
 
-``batch_interrupt.patch`` holds the RTL change (``rtl/reg_backend.sv``) and the test changes. ``make eco-src`` copies
+``batch_interrupt.patch`` holds the RTL change (``rtl/reg_backend.sv``) and the test changes (the batch tests in
+``tb/batch_checks.svh``, called from the sign-off bench's runs, and the 1.2 register map in the bench and the shell
+unit bench). ``tests.rst`` lists the tests, and ``faults/`` holds the fault that the ECO's sign-off plants. ``make eco-src`` copies
 the project's sources into ``build/eco/src``, applies the patch there and writes ``build/eco/design.json`` with the
 copy's paths. The base's planted faults are rewritten to the copy's paths in ``build/eco/faults``.
 
@@ -38,10 +40,12 @@ The stages run on ``build/flow/12_final.odb`` and write into ``build/eco/flow``:
 ``eco_route`` (``logic.tcl``)
     takes the fill out and locks every base cell, applies the delta, removes the base cells that the replaced data
     cones leave without a load, places each new cell at the mean of the pins it connects to and legalizes it in the
-    gaps, joins each new register's clock to the nearest leaf of the clk tree that no clock gate feeds and a scan
-    chain passes (at most four new sinks on one leaf), stitches the new registers of a leaf into their chain just
-    before the first flop of that leaf, so that no link crosses leaves and no lock-up latch is needed, and routes the
-    touched nets again (incremental global route, then detailed route).
+    gaps, gives a buffer of their own to the new loads of a base net that gains three or more, joins each new
+    register's clock to the nearest leaf of the clk tree that no clock gate feeds and a scan chain passes (at most
+    four new sinks on one leaf), stitches the new registers of a leaf into their chain just before the first flop of
+    that leaf, and routes the touched nets again (incremental global route, then detailed route). The new registers
+    take the place of the leaf's first flop in the chain, so the link into the leaf keeps its lock-up latch, or,
+    where the base has none, the same two leaves and the hold that let the base leave it out.
 ``eco_repair`` (``repair.tcl``)
     reads the extracted routes, reads the constraints again on them as sign-off does, and repairs setup below 5 ps
     and hold below 5 ps with new cells in the gaps and the base locked, then routes what it touched.
