@@ -5,6 +5,8 @@ The plan was reviewed against the requirements before design work started, a sec
 
 The changes planned for release 1.1 (clock gates by load condition, gated macro clocks, registers stored as their complement and two register removals) were reviewed ahead of their RTL (S12 to S21). For these rows the Fix column gives what the change must take. Their figures come from the sign-off run of release 1.0 and from runs on the 1.0 RTL, and a check marked as run at 1.0 passed on release 1.0 and must pass again on 1.1.
 
+The release 1.2 ECO (the batch interrupt on the 1.1 layout) was reviewed after the first version of its scripts, on its plan and on the first ECO layout at commit 4a1e5e9 (E1 to E12). Figures in these rows come from that layout unless a row names commit 8230738, the layout of release 1.2, on which the fixes were run.
+
 .. list-table::
    :header-rows: 1
 
@@ -168,3 +170,63 @@ The changes planned for release 1.1 (clock gates by load condition, gated macro 
      - low
      - The complement is stored only in pipeline stages whose loads are all flops or macro write data, never in a register that a constraint, script, check or testbench names. The specification's register tables give each _n register with its true meaning and reset value.
      - sign-off sdc and crossings checks, which fail on a name that matches nothing (run at 1.0), sign-off rtl check (run at 1.0), the scan shift check (run at 1.0)
+   * - E1
+     - The batch interrupt patch holds only the change to the register back end, although its README says it also holds the test changes. The 1.1 testbench therefore runs unchanged on the patched sources, and its run first_access fails with four errors. IRQ_ENABLE reads 0x1F00 after a write of 0xFFFFFFFF where the bench expects 0xF00 (twice), and a read and a write of 0x0009 are answered without reg_err. No bench run sets BATCH, and no planted fault touches the batch logic, so the sign-off bench and mutant checks of the ECO configuration cannot see a fault in the new feature.
+     - high
+     - The patch carries the bench changes as well: first_access expects IRQ_ENABLE[12] and refuses 0x000A in place of 0x0009, and the batch tests of the Interface document's cases run in the existing runs. A fault that restarts the count at reg_rst_n is planted under [[fault]] of the ECO configuration.
+     - sign-off bench of the ECO configuration on the patched copy (run, 8 of 8 items pass), the same bench with eco/batch_interrupt/faults/count_reg_reset.patch (run, fails reset_reg and first_access), the mutant check of the patched design (run, 26 of 30 and 17 of 20, no drawn mutant in the batch logic) and 22 hand-made faults of the batch logic in the four-state simulator, of which 21 fail the bench and the one left, a count not restarted at rst_n, shows at no port (eco/batch_interrupt/tests.rst)
+   * - E2
+     - The ECO's scan_chains.txt lists only 4 of the 18 new registers. Traced in the netlist, chain 3 holds 2,360 flops and chain 4 holds 2,357, but the file lists 2,350 and 2,353. The eco_route stage keys each insertion by the database name of the leaf's first flop, which keeps the backslashes before brackets, and looks it up by the name read from the 1.1 file, from which Tcl has removed them. Only the leaf whose first flop has no bracket in its name (clknet_leaf_147_clk, u_core.u_sequencer.evt_pivot_clamped) is written. The scan shift check takes its chain lengths from this file, so it is given +length3=2350 and +length4=2353 for chains that are 10 and 4 flops longer. The file also writes names without the escaping that the 1.1 file has.
+     - high
+     - The stage keys each insertion by the instance, so the list holds all 18 new flops (chain 3 at 2,359 flops, chain 4 at 2,358 in the layout of 8230738).
+     - scan shift check on the ECO layout (make eco-checks, run at 8230738, all eight chains pass with the new lengths), netlist trace of all eight chains (run on the first ECO layout)
+   * - E3
+     - The plan says that no link into or out of a new register crosses leaves. On chain 3 the registers of clknet_leaf_79_clk follow u_reg_backend.command_wdata_q[20], which is clocked by the command gate's leaf clknet_leaf_1__017013_, with no lock-up latch between. The 1.1 reorder joins a group made only of first-stage flops (the command registers take their data from reg_clk) to the next leaf without a latch, and the ECO inserts before the leaf's first flop whatever precedes it. The link command_wdata_q[20] to batch_count_q[1]/SI keeps 21.37 ps of hold in shift mode at FF (capture clock 24.6 ps later than launch), only because a hold buffer of the 1.1 repair (hold10174) sits on it. That is 1.4 ps above twice the 10 ps hold margin that the lock-up rule uses. The 1.1 link on the same spot kept 18.90 ps.
+     - low
+     - None. The link keeps the same launch and capture leaves as in 1.1 and 21.4 ps of hold, above the lock-up rule's twice the 10 ps margin. The plan now says that a new register takes the place of its leaf's first flop, so the link into the leaf keeps its lock-up latch or, where 1.1 had none, its hold.
+     - shift_fast hold report of every new register's SI (run on the first ECO layout), sign-off slack check of the ECO configuration (run at 8230738, hold in the shift mode at FF +6.6 ps, on a base path)
+   * - E4
+     - Nine of the new cells take the core reset straight from u_rst_sync.u_bypass/Y, an AO22x1 (SLVT) that drove 4 loads in 1.1. With 13 loads its net carries 21.4 fF against 6.9 fF, and its slew at SS rises from 70.9 to 200.6 ps. The worst setup through it at SS falls from +182.7 to +92.6 ps and now ends at the enable of u_core.u_lanes.g_lane[0].u_clock_gate, whose enable slack in the clock gate report falls from +191.3 to +92.6 ps. The loading, pivot_floor, cell_count and answer gates lose 77 to 86 ps each, and the unchanged cross_rdata[31] falls from +301.1 to +235.1 ps. The repair stage acts only below 5 ps, so nothing in the ECO notices a loss of 90 ps on paths that it was meant to leave alone. Clock gate enables are the tightest class of paths in the design.
+     - medium
+     - A base net that gains three or more new loads drives them through a BUFx2 of its own (five buffers: both reset bypasses, two command address bits and the scan enable branch). The core bypass keeps five loads at 89 ps of slew, and the worst clock gate enable is +75.3 ps on both layouts, the register back end's gates losing at most 19.2 ps.
+     - bypass timing and the clock gate report on the 1.1 and ECO layouts (run at 8230738), runs/batch_interrupt_eco.rst
+   * - E5
+     - The reason of the [frozen] table says that the 18 new registers are sinks on six existing leaves, and its comment counts 65 synthesized cells and 11 of repair among the removed cells. The stage placed them on five leaves (clknet_leaf_78_clk, 79, 147 and 150 with four each, 164 with two), and removed.txt holds 64 synthesized cells and 12 of repair (10 rebuffer, 2 remap). The delta's summary also gives 65 removed cells, one of which (_102178_) does not exist in the 1.1 layout, where repair had replaced it. The only sign-off run of the ECO configuration (frozen check: 76 placement and 18 clock tree changes) predates the present except list, so the list has not been seen to pass.
+     - low
+     - The reason no longer counts leaves (six in the layout of 8230738, since the buffers moved the cells) and the comment gives 64 synthesized and 12 repair cells. The frozen check passed with the list.
+     - sign-off frozen check of the ECO configuration (run at 8230738, 7 of 7 items, 76 placement and 18 clock tree changes allowed)
+   * - E6
+     - The path from a cell's event to irq at SS in the func mode, and the same-cycle rule of batch_done and cell_done. Cycle by cycle, evt_cell_done is set at the edge after the post. In that cycle the compare of the count plus 1 with BATCH is formed from it, and at the next edge sticky_q[0] and sticky_q[4] are both set, the count returns to 0, and irq follows one cycle later. The register-to-register steps on the ECO layout keep +473.2 ps (evt_cell_done to sticky_q[4]), +440.7 (evt_cell_done to the count), +366.0 (BATCH to sticky_q[4]), +256.1 (count to sticky_q[4]), +208.3 (count to count), +250.3 (BATCH to count), +266.3 (command registers to BATCH), +176.8 (command registers to the count), +391.4 (write-one-to-clear to sticky_q[4]), +518.1 (sticky_q[4] to irq), +555.4 (IRQ_ENABLE[12] to irq) and +316.3 (irq to its port, +314.3 in 1.1) of the 938 ps period. Their hold at FF is at least +30.7 ps.
+     - none
+     - The RTL keeps the rule, and every step meets timing with margin.
+     - timing session on the ECO layout (run), the review's block testbench with a cycle-by-cycle model of the rule (run, 263 batch_done events, no mismatch)
+   * - E7
+     - The replaced read multiplexer. The registers that take new data are cross_rdata[7:0], cross_rdata[12], cross_err and irq (11). The 76 removed cells drove only one another and the data pins of these 11 registers in the 1.1 layout, and none drove a port. A read of 0x0009 returns BATCH with reg_err = 0, and a read of 0x000A returns 0 with reg_err = 1. The worst setup into the changed registers falls from +235.1 to +81.1 ps (cross_rdata[4] from command_addr_q[12], whose new AO221 drives 13.4 fF at 211 ps of slew), and their hold at FF into D is at least +49.2 ps (irq).
+     - none
+     - The change is as the specification gives it.
+     - load check of every removed cell in the 1.1 database (run), the review's block testbench (run), sign-off's equivalence check of the ECO layout against the patched netlist (run, 16,832 registers proved)
+   * - E8
+     - Skew and hold of the new sinks. The five leaves grow from 30, 29, 27, 32 and 27 sinks to 34, 33, 31, 36 and 29 (leaves 78, 79, 147, 150 and 164). Their existing sinks arrive later by 1.8 to 2.1, 1.5 to 2.5, 3.8 to 5.2, 2.1 to 6.1 and 2.5 to 3.6 ps at SS, and by at most 3.0 ps at FF. The spread within a leaf stays under 3.5 ps, and the clock's overall latency (116.5 to 302.6 ps) is unchanged. Over the 145 existing sinks of these leaves, the worst hold at FF falls from +14.57 to +14.54 ps into D and from +14.42 to +14.33 ps into SI, and the worst setup from them falls from +59.6 to +48.3 ps (fetch_n[28]). Hold at FF into the new registers is at least +30.7 ps at D in the func mode and +18.5 ps at SI in the shift mode, and out of them at least +18.5 ps.
+     - none
+     - The new sinks keep every hold positive, and above the 5 ps margin of the repair stage.
+     - clock arrivals of every clock sink and hold and setup of the sinks of the five leaves on the 1.1 and ECO layouts (run)
+   * - E9
+     - Chain starts and ends under the rules of the scan reorder. No new register is the first or the last element of a chain, so every chain still starts at its scan_in net and ends on the flop that the 1.1 reorder chose for it. Chains 0 to 2 and 5 to 7 keep their lengths (2,349, 2,349, 2,349, 2,349, 2,350 and 85 flops), and every chain keeps its 1.1 lock-up latches (840 in all).
+     - none
+     - The chains' structure holds apart from B2 and B3.
+     - netlist trace of all eight chains (run)
+   * - E10
+     - The specification's special cases in the patched RTL. With BATCH at 255 the 255th cell sets batch_done and the 254th does not, since the count never passes 254 and the 8-bit sum cannot wrap. A BATCH write executed in the cycle of a cell's event judges that cell against the old BATCH and count and restarts the count without it (80 cases, 22 of them completing the old batch). A write-one-to-clear in the setting cycle leaves the bit set, a value below the count restarts the count, BATCH at 0 holds the count at 0 for 300 cells, reg_rst_n alone keeps BATCH and the count, and rst_n returns both to 0.
+     - none
+     - The RTL is as specified.
+     - the review's block testbench (run, passes, and fails on a BATCH write that masks its own cycle's cell and on a batch reset from reg_rst_n)
+   * - E11
+     - The hold margin of the repair stage. In a session that reads the parasitics before the constraints, the 1.1 layout's worst hold in the shift mode at FF is +5.28 ps (scan_in[3] to row2_q[30]/SI), as the plan states, and the ECO layout's is +6.81 ps. Sign-off gives +7.7 ps for 1.1 and +7.08 ps for the ECO. The repair stage found every scene above its margins and added and resized nothing.
+     - none
+     - The 5 ps margin lies below the base's own worst hold.
+     - timing session on both layouts (run), the eco_repair log (run)
+   * - E12
+     - Cells added against the synthesized netlists' difference. The patched netlist has 270 more cells than the 1.1 netlist, while the ECO adds 266 cells and removes 76, so the layout has 190 more. The cells check of the ECO configuration counts the patched netlist (61,135 against a ceiling of 100,000), and sign-off's equivalence check proves the layout's netlist equal to that netlist.
+     - none
+     - The counts differ because the ECO keeps the 1.1 structure outside the changed cones, which is the intent.
+     - delta summary, removed.txt and the equivalence check (run)

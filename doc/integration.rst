@@ -1,16 +1,16 @@
 Integration
 ===========
 
-doa_engine is delivered as a hard macro for the radar subsystem, which places two instances, one for each receive cluster. Each instance is a 197.856 x 142.56 um block with three lanes, its own two clocks, two resets and eight scan chains, and is joined to the SoC's grid on M9. The figures below that depend on the layout (die size, pins, supply straps, clock arrivals, chain lengths and every timing margin) come from the release 1.1 layout, built by the flow at commit 2777a0d, whose RTL, constraints and flow scripts are those of the current main. They are read from that build by a script, which prints each of them again for any other build:
+doa_engine is delivered as a hard macro for the radar subsystem, which places two instances, one for each receive cluster. Each instance is a 197.856 x 142.56 um block with three lanes, its own two clocks, two resets and eight scan chains, and is joined to the SoC's grid on M9. The figures below that depend on the layout (die size, pins, supply straps, clock arrivals, chain lengths and every timing margin) come from the release 1.2 layout. That layout is the batch interrupt ECO on the routed release 1.1 database, built by ``make eco`` at commit 8230738 on the 1.1 database rebuilt from the same sources (run record Batch interrupt ECO). The ECO keeps the die, the pins, the supply straps and the macros, and moves no base cell. The figures are read from the ECO's build folder by a script, which prints each of them again for any other build (build/flow for the 1.1 layout):
 
 .. code-block:: text
 
-   python3 flow/integration_figures.py build/flow
+   python3 flow/integration_figures.py build/eco/flow
 
 Hand-off views
 --------------
 
-``make views`` builds every view from a clean checkout into build/flow/views/, from the routed database of the flow and its extracted parasitics.
+``make views`` builds every view from a clean checkout into build/flow/views/, from the routed database of the flow and its extracted parasitics. For release 1.2, ``make eco`` writes the same views of the ECO layout into build/eco/flow/views/.
 
 .. list-table::
    :header-rows: 1
@@ -35,12 +35,12 @@ Hand-off views
      - the block's own wires, for flat timing of the SoC
    * - constraints
      - doa_engine_func.sdc, doa_engine_shift.sdc
-     - the block's constraints of each mode
+     - the block's constraints of each mode, as plain SDC that reads no other file
    * - accumulator report
      - accumulator_paths.txt, accumulator_paths_detail.txt
      - every accumulator feedback path of every lane at SS with 5% derate, and the exceptions in force
 
-Two checks run before the target finishes. The abstract is read back against the GDS and the routed DEF: the outline, the name, layer and rectangle of every pin, the GDS labels, the supply layer, and an obstruction over every routing layer that the layout draws on, pins aside. The port arcs of the three timing models are compared with the port budgets below, and each model is read again under the driving cells and reference registers of the routed run and compared with the routed design's own port timing. The port check fails where the slow model's setup or the fast model's hold reads more than 1 ps more optimistic than the routed design. ``make lef-readback-fails`` and ``make liberty-ports-fails`` run the same checks on faulty copies made by the scripts in tests/cases/check_faults, and pass only when each check finds every fault.
+Three checks run before the target finishes. The abstract is read back against the GDS and the routed DEF: the outline, the name, layer and rectangle of every pin, the GDS labels, the supply layer, and an obstruction over every routing layer that the layout draws on, pins aside. The port arcs of the three timing models are compared with the port budgets below, and each model is read again under the driving cells and reference registers of the routed run and compared with the routed design's own port timing. The port check fails where the slow model's setup or the fast model's hold reads more than 1 ps more optimistic than the routed design. The view timing check reads the two constraint files with only the kit's Liberty, doa_engine.v and doa_engine.spef, and fails on a file that reads anything outside the views, on an error and on a constraint that matches nothing. In the router's timer every worst port slack of both modes must then equal the block's own within 0.1 ps, and in OpenSTA both files must read cleanly. ``make lef-readback-fails``, ``make liberty-ports-fails`` and ``make view-timing-fails`` run the same checks on faulty copies made by the scripts in tests/cases/check_faults, and pass only when each check finds every fault.
 
 The views leave out the following:
 
@@ -50,7 +50,12 @@ The views leave out the following:
 * SRAM corners. The SRAM Liberty views exist only at the typical corner, so every path through an SRAM uses typical delays with a 10% derate at all three corners. The block's internal timing, and any figure that rests on it, is an estimate. No port path passes through an SRAM.
 * Cut layers. The abstract obstructs M1 to M9 but no via layer.
 
-The constraint files source the sign-off command's SDC helper, which places the port budgets at the mean clock arrival. They describe the block alone and are not meant to be read by the SoC's own timing.
+The constraint files are plain SDC. They source no file, define no procedure and propagate every clock. Each port delay counts from a reference register on the routed clock tree, named in the file with ``-reference_pin``, which the sign-off command's SDC helper chose as the register closest to the mean clock arrival: u_core.u_reader.values_q[734] for clk (0.14 ps from the mean) and u_reg_frontend.addr_q[0] for reg_clk (2.04 ps). A timing session therefore reads them on their own, with the kit's Liberty, doa_engine.v and doa_engine.spef (run record Constraints of the hand-off views). On the release 1.2 views the router's timer gives the 28 worst port slacks of both modes within 0.05 ps of the block's own constraints. OpenSTA 3.1.0 reads both files cleanly, but times them differently in two ways:
+
+* An output delay with ``-reference_pin`` counts from the reference register's late arrival for setup and its early arrival for hold, without a reconvergence credit. The clk outputs therefore read about 32 ps more setup and 18 ps more hold slack than the block's own report (irq +342.9 against +310.6 ps at SS and +75.7 against +57.5 ps at FF), and the reg_clk outputs 0.3 and 5.2 ps more.
+* In the shift view, where scan_en is held at 1, OpenSTA takes the constant as disabling the unconditional CLK to GCLK arc of the kit's clock gate. The clk reference register sits behind such a gate and has no rising arrival, so no clk port has a timed path in the shift mode. The reg_clk ports are timed.
+
+OpenSTA also drops a ``set_load`` that is read before the mode's scenes are defined, so a script defines the scenes first. Where a timer and the block's reports disagree, the sign-off command's port timing binds.
 
 Placement
 ---------
@@ -107,7 +112,7 @@ Clocks
 
 clk is the LPDDR5 controller's 1,066 MHz clock (938 ps, 8,533 MT/s over 8), shared with the cube-buffer reader. reg_clk is the 200 MHz register clock and is asynchronous to clk. The only crossing is the register port's handshake, which the block synchronizes itself. Both clock pins are on the south edge.
 
-Port budgets count from the mean arrival of each clock at the block's registers, so the SoC balances its tree to that latency. The models give the earliest and latest arrival as the clock tree paths of each clock pin, and the mean arrivals of the release 1.1 layout are:
+Port budgets count from the mean arrival of each clock at the block's registers, so the SoC balances its tree to that latency. The models give the earliest and latest arrival as the clock tree paths of each clock pin, and the mean arrivals of the release 1.2 layout are:
 
 .. list-table::
    :header-rows: 1
@@ -117,15 +122,15 @@ Port budgets count from the mean arrival of each clock at the block's registers,
      - TT (ps)
      - FF (ps)
    * - clk
-     - 203.01
-     - 154.50
-     - 127.30
+     - 203.13
+     - 154.56
+     - 127.34
    * - reg_clk
-     - 90.66
-     - 69.42
-     - 57.46
+     - 90.64
+     - 69.41
+     - 57.44
 
-Early and late timing differ in pin capacitance and transition as well as in derate, so at a clock transition of 0 ps the registers' mean early and mean late arrivals of clk at SS are 185.15 ps and 220.86 ps. The port check counts hold from the first and setup from the second.
+Early and late timing differ in pin capacitance and transition as well as in derate, so at a clock transition of 0 ps the registers' mean early and mean late arrivals of clk at SS are 185.26 ps and 220.99 ps. The port check counts hold from the first and setup from the second.
 
 Resets
 ------
@@ -146,12 +151,39 @@ Each domain has its own active-low reset, rst_n for clk and reg_rst_n for reg_cl
 
 The two resets need no order. A host that starts register accesses before rst_n is released sees them wait until the core runs, and a DICT access in the core when rst_n is asserted ends with reg_err = 1. The Interface document, section Resets, gives the behaviour in full.
 
+Registers
+---------
+
+Release 1.2 adds a batch count, so that the host can take one interrupt for a batch of cells. The register map changes in three places, and every other register, every port and every pin is as in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Release 1.1
+     - Release 1.2
+   * - 0x0002
+     - STATUS
+     - sticky bits [11:8]
+     - [12] batch_done added, sticky, write 1 to clear
+   * - 0x0003
+     - IRQ_ENABLE
+     - [11:8]
+     - [12:8], with [12] the enable of batch_done
+   * - 0x0009
+     - BATCH
+     - not present, access ends with reg_err = 1
+     - RW, reset 0x0, [7:0] cells in a batch, 0 turns the count off
+
+The Interface document, section Register port, gives the map in full and the behaviour of the batch count.
+
 Test
 ----
 
-Scan uses eight chains, scan_in[n] to scan_out[n]. In shift, scan_en and test_mode are 1 and both clocks run at 100 MHz from their own pins, with 5 ns for every scan and functional port. test_mode also drives every internal reset directly from rst_n and reg_rst_n, past the synchronizers, so the tester controls the resets. The synchronizer flops are not on a chain. Within a chain the flops are ordered by clock-tree leaf. Where a chain passes from one leaf to the next, the link is timed at both corners in both modes. Unless it keeps twice the hold margin (20 ps) without one, a lock-up latch clocked from the leaf it leaves passes the bit on at the falling edge, which gives the next leaf half a period of hold whatever the skew between the two. In the release 1.1 layout 840 of the 1,059 changes of leaf keep a latch. The latches are transparent while the clock is low and add no shift cycle, and no chain mixes clocks. Every ASAP7 scan flop has only an inverting output, so a chain of odd length returns the pattern inverted. In the functional mode scan_en and test_mode must be held at 0.
+Scan uses eight chains, scan_in[n] to scan_out[n]. In shift, scan_en and test_mode are 1 and both clocks run at 100 MHz from their own pins, with 5 ns for every scan and functional port. test_mode also drives every internal reset directly from rst_n and reg_rst_n, past the synchronizers, so the tester controls the resets. The synchronizer flops are not on a chain. Within a chain the flops are ordered by clock-tree leaf. Where a chain passes from one leaf to the next, the link is timed at both corners in both modes. Unless it keeps twice the hold margin (20 ps) without one, a lock-up latch clocked from the leaf it leaves passes the bit on at the falling edge, which gives the next leaf half a period of hold whatever the skew between the two. In the release 1.1 layout 840 of the 1,059 changes of leaf keep a latch. The ECO of release 1.2 stitches each of its 18 new flops into the chain of its own clock tree leaf, ahead of that leaf's first flop, so it adds no change of leaf and no latch. The latches are transparent while the clock is low and add no shift cycle, and no chain mixes clocks. Every ASAP7 scan flop has only an inverting output, so a chain of odd length returns the pattern inverted. In the functional mode scan_en and test_mode must be held at 0.
 
-The lengths and latches below are traced in the final DEF of the release 1.1 layout from each scan_in to its scan_out, and the lengths agree with scan_chains.txt, which the flow writes beside the routed design.
+The lengths and latches below are traced in the final DEF of the release 1.2 layout from each scan_in to its scan_out, and the lengths agree with scan_chains.txt, which the flow writes beside the routed design. The new flops lengthen chains 3 and 4 by nine flops each.
 
 .. list-table::
    :header-rows: 1
@@ -174,11 +206,11 @@ The lengths and latches below are traced in the final DEF of the release 1.1 lay
      - 141
    * - 3
      - clk
-     - 2,350
+     - 2,359
      - 133
    * - 4
      - clk
-     - 2,349
+     - 2,358
      - 99
    * - 5
      - clk
@@ -196,7 +228,7 @@ The lengths and latches below are traced in the final DEF of the release 1.1 lay
 Timing
 ------
 
-Every port is registered at its edge, and no output depends combinationally on an input. The SoC must meet these budgets outside the block, counted from the mean clock arrival at the block's registers, with a minimum of 0 on each, at 28 ps setup and 8 ps hold uncertainty and 5% derate. The model margins are those of the port check on the release 1.1 layout's models, at clock and input transitions of 0 to 40 ps and with each output loaded by 5 fF and its own pin, counted from the registers' mean early and mean late clock arrivals at the same clock transition. The routed margins are the worst slack of each port group on the routed design itself, in the functional mode with its own constraints, derates and uncertainty, propagated clocks and the extracted parasitics. They count from the reference register that the constraints choose on the extracted wires, as sign-off does (u_core.u_reader.values_q[734] for clk and u_reg_frontend.addr_q[0] for reg_clk).
+Every port is registered at its edge, and no output depends combinationally on an input. The SoC must meet these budgets outside the block, counted from the mean clock arrival at the block's registers, with a minimum of 0 on each, at 28 ps setup and 8 ps hold uncertainty and 5% derate. The model margins are those of the port check on the release 1.2 layout's models, at clock and input transitions of 0 to 40 ps and with each output loaded by 5 fF and its own pin, counted from the registers' mean early and mean late clock arrivals at the same clock transition. The routed margins are the worst slack of each port group on the routed design itself, in the functional mode with its own constraints, derates and uncertainty, propagated clocks and the extracted parasitics. They count from the reference register that the constraints choose on the extracted wires, as sign-off does (u_core.u_reader.values_q[734] for clk and u_reg_frontend.addr_q[0] for reg_clk).
 
 .. list-table::
    :header-rows: 1
@@ -213,61 +245,61 @@ Every port is registered at its edge, and no output depends combinationally on a
      - in
      - clk
      - 610
-     - 64.8
+     - 64.9
      - 5.4
-     - 66.7
+     - 67.0
      - 8.9
    * - s_axis_tready
      - out
      - clk
      - 610
-     - 62.4
+     - 62.3
      - 60.1
-     - 67.6
-     - 63.4
+     - 67.3
+     - 63.5
    * - m_axis_tready
      - in
      - clk
      - 420
-     - 133.3
-     - 9.6
-     - 133.9
-     - 11.5
+     - 133.4
+     - 9.3
+     - 134.2
+     - 11.1
    * - m_axis_* outputs
      - out
      - clk
      - 420
-     - 262.1
-     - 24.6
-     - 267.4
-     - 27.9
+     - 261.9
+     - 24.7
+     - 267.0
+     - 28.0
    * - irq
      - out
      - clk
      - 375
-     - 305.3
+     - 305.2
      - 54.3
-     - 310.9
-     - 57.4
+     - 310.6
+     - 57.5
    * - reg_req, reg_we, reg_addr, reg_wdata
      - in
      - reg_clk
      - 2,500
-     - 2,202.4
+     - 2,202.3
      - 12.1
-     - 2,210.1
+     - 2,210.0
      - 12.9
    * - reg_ack, reg_err, reg_rdata
      - out
      - reg_clk
      - 2,500
-     - 2,299.6
+     - 2,299.0
      - 34.2
-     - 2,313.8
+     - 2,313.2
      - 39.4
 
-Every hold margin is smallest in the fast model, that of the s_axis_* inputs at 5.4 ps. Read under the routed run's driving cells (BUFx4 on every input) and reference registers, the models' input margins agree with the routed design to within 0.7 ps, and their output margins are 3.2 to 15.1 ps below it. The routed run takes a clock reconvergence credit for the clock path that an output register shares with the reference register inside the block. No register of the SoC shares that path, so the models' output margins are the ones to plan with. The sign-off command's port timing is the figure that binds.
+Every hold margin is smallest in the fast model, that of the s_axis_* inputs at 5.4 ps. Read under the routed run's driving cells (BUFx4 on every input) and reference registers, the models' input margins agree with the routed design to within 0.7 ps, and their output margins are 3.3 to 15.0 ps below it. The routed run takes a clock reconvergence credit for the clock path that an output register shares with the reference register inside the block. No register of the SoC shares that path, so the models' output margins are the ones to plan with. The sign-off command's port timing is the figure that binds.
 
 The models carry the block's derates, 0.95 on early and 1.05 on late delays of cells and nets, in their checks, their clock-to-output arcs and their clock tree paths. The SoC must therefore time the instance without a derate of its own, since a second derate on the instance times it 5% pessimistic. The SoC's own cells and wires outside the block keep their derate.
 
-The block's internal figures are estimates wherever they rest on the typical-only SRAM views: the worst setup slack at SS (+23.7 ps) and hold slack at FF (+12.7 ps, in both modes) of the routed design in the flow's own final timing. The accumulator feedback paths do not pass through an SRAM. In the release 1.1 layout each of the 1,176 paths of each of the six accumulator registers (acc_re_q and acc_im_q of three lanes) closes in one cycle, the worst with 55.1 ps of slack (lane 0, acc_re_q), and no exception touches them.
+The block's internal figures are estimates wherever they rest on the typical-only SRAM views. In the flow's own final timing of the release 1.2 layout, the routed design's worst setup slack at SS is +23.5 ps. Its worst hold slack at FF is +8.1 ps in the func mode and +6.2 ps in the shift mode, both on paths from input ports (s_axis_* into the snapshot registers, and scan_in[3] into the first flop of chain 3). The accumulator feedback paths do not pass through an SRAM. In the release 1.2 layout each of the 1,176 paths of each of the six accumulator registers (acc_re_q and acc_im_q of three lanes) closes in one cycle, the worst with 55.0 ps of slack (lane 0, acc_re_q), and no exception touches them. The ECO added, removed and moved no cell of their logic, their clock paths or their clock gates' enables.
