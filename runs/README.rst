@@ -167,3 +167,23 @@ Each run that decided something has a record in this folder. The table lists eve
      - 0
      - 70,019 placed
      - 12,172
+   * - release 1.2 ECO on the 1.1 layout, first build (``batch_interrupt_eco.rst``): frozen fails without its exceptions, 47 touched nets without sign-off parasitics, chain list short of 14 flops
+     - 4a1e5e9
+     - GDS
+     - +24.2 (sign-off +25.8)
+     - 0
+     - +6.8 (sign-off +7.1 at an input port)
+     - 5 edges over the adjusted capacity, none over the real one (incremental)
+     - 0
+     - 70,209 placed
+     - 12,192
+   * - release 1.2 ECO after the review's fixes (``batch_interrupt_eco.rst``): frozen, parasitics, slack, electrical, routing and every own check pass
+     - 8230738
+     - GDS
+     - +23.5 (sign-off +25.1)
+     - 0
+     - +8.5 (sign-off +6.6 at an input port, shift mode)
+     - 5 edges over the adjusted capacity, none over the real one (incremental)
+     - 0
+     - 70,214 placed
+     - 12,192
