@@ -1,10 +1,11 @@
 #!/bin/bash
 # writes runs/signoff_excerpt.txt from a sign-off run: its verdict lines, figures and the five worst paths of each
-# mode, setup at SS and hold at FF; usage: runs/excerpt.sh SIGNOFF_LOG SIGNOFF_FOLDER COMMIT
+# mode, setup at SS and hold at FF; usage: runs/excerpt.sh SIGNOFF_LOG SIGNOFF_FOLDER COMMIT [OUTPUT]
 set -euo pipefail
 log=$1
 folder=$2
 commit=$3
+output=${4:-runs/signoff_excerpt.txt}
 
 worst() {
     local report=$1
@@ -26,5 +27,5 @@ worst() {
         echo "five worst hold paths, $mode mode, FF"
         worst "$folder/timing/$mode/FF/hold.rpt"
     done
-} > runs/signoff_excerpt.txt
-grep -q '^SIGNOFF ' runs/signoff_excerpt.txt || { echo "EXCERPT FAIL: no verdict in $log" >&2; exit 1; }
+} > "$output"
+grep -q '^SIGNOFF ' "$output" || { echo "EXCERPT FAIL: no verdict in $log" >&2; exit 1; }
