@@ -1,6 +1,60 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 adds a batch interrupt to the signed-off release 1.1 as an ECO on its routed layout. BATCH at 0x0009
+sets the number of cells in a batch, STATUS[12] batch_done is set with the cell_done of the cell that completes a
+batch, and IRQ_ENABLE[12] puts it onto irq, so the host takes one interrupt for a batch of cells. Every other port,
+register and timing budget is that of release 1.1. The 1.1 RTL, constraints and flow scripts are unchanged, and
+``make signoff`` rebuilds the 1.1 layout, signs it off, then builds the ECO on it and signs that off with the
+configuration doa_engine_eco. Its release run is recorded in the run record Release 1.2.
+
+Changes
+^^^^^^^
+
+* The register back end's batch count, given in the interface document (Register port, Concurrent requests and
+  Resets), as a patch to a copy of the RTL in eco/batch_interrupt.
+* The ECO takes the cones of the 29 new and changed registers from the synthesis of the patched RTL into the 1.1
+  database, proved equal to the patched netlist before placement: 271 cells added, 76 removed, none moved or
+  resized, 579 nets routed again, the 18 new registers scan flops on six existing clock leaves and in the chains of
+  their leaves (run record Batch interrupt ECO).
+* The hand-off views are built from the ECO layout, and their constraints are plain SDC that a timing session reads
+  with the kit and the views alone (run record Hand-off constraints).
+* The sign-off bench's tests run in four runs instead of twelve and take less than 40 s together (run record Bench
+  run time), and the batch tests join its runs.
+
+What was run
+^^^^^^^^^^^^
+
+The release run, ``make SIGNOFF_ARGS=--release signoff`` on a clean clone of commit f635141 beside the lock, rebuilt
+the 1.1 layout and its views and ended in SIGNOFF PASS for doa_engine (30 checks passed), then built the ECO and its
+views and ended in SIGNOFF PASS for doa_engine_eco (31 checks passed, frozen among them), with every own check
+passing on both layouts. CI passed on the same commit with an empty home folder. The batch logic was also run
+against 22 hand-made faults in the four-state simulator (eco/batch_interrupt/tests.rst). In the release run the
+bench's runs took 36.4 s (base) and 42.8 s (ECO) on a machine shared with other runs; alone they take 30.4 s.
+
+What is open
+^^^^^^^^^^^^
+
+* The synthesized size stays that of release 1.1 plus the batch count: 61,129 cells for the patched RTL, above the
+  1.1 target of 60,000 and 22% above the statement of work's 50,000.
+* No mutant of the sign-off draw falls in the batch logic, so it rests on the batch tests and on 22 hand-made faults,
+  21 of which fail the bench; the one left, a count not restarted at rst_n, shows at no port.
+* The cones of the ECO are placed as synthesized, with no resizing for the layout; the new read multiplexer keeps
+  +72.6 ps of setup at SS where the base's kept +235.1 ps.
+* Plain OpenSTA reads the views' constraints cleanly but times an output delay with -reference_pin differently from
+  the block's timer, and in the shift view it finds no timed path at the clk ports (run record Hand-off constraints).
+* The open items of release 1.1 stand: the SRAM-input hold buffers, one clock gate for both ports of each register
+  file, and no layout at four lanes, gate-level simulation with delays or ATPG.
+
+Estimates
+^^^^^^^^^
+
+The SRAMs have typical views only. Every path that touches an SRAM, the workload power, the static IR drop and the
+SRAM arcs of the timing models rest on those views and are estimates.
+
 Release 1.1
 -----------
 

@@ -187,3 +187,13 @@ Each run that decided something has a record in this folder. The table lists eve
      - 0
      - 70,214 placed
      - 12,192
+   * - release 1.2 from a clean clone (``release_1.2.rst``): SIGNOFF PASS with the release bars for doa_engine (30 passed) and doa_engine_eco (31 passed)
+     - f635141
+     - GDS
+     - +23.5 (sign-off +25.1)
+     - 0
+     - +8.5 (sign-off +6.6 at an input port, shift mode)
+     - 5 edges over the adjusted capacity, none over the real one (incremental)
+     - 0
+     - 70,214 placed
+     - 12,192
