@@ -10,25 +10,33 @@ module rf_1r1w_128x64 (
 );
 
   logic [63:0] macro_rdata;
-  logic        macro_clk;
+  logic        macro_wclk;
+  logic        macro_rclk;
   logic        read_q;
   logic        read_clk;
 
-  // both macro clocks see an edge only on a read or a write
-  clock_gate u_macro_gate (
+  // each macro port sees an edge only for its own access: the write port on a write, the read port on a read
+  clock_gate u_wclk_gate (
     .clk         (clk),
-    .enable      (we | re),
+    .enable      (we),
     .test_enable (scan_en),
-    .gclk        (macro_clk)
+    .gclk        (macro_wclk)
+  );
+
+  clock_gate u_rclk_gate (
+    .clk         (clk),
+    .enable      (re),
+    .test_enable (scan_en),
+    .gclk        (macro_rclk)
   );
 
   fakeregfile_128x64 u_macro (
-    .wclk      (macro_clk),
+    .wclk      (macro_wclk),
     .wen_in    (we),
     .waddr_in  (waddr),
     .wdata_in  (wdata),
     .wmask_in  ({64{1'b1}}),
-    .rclk      (macro_clk),
+    .rclk      (macro_rclk),
     .ren_in    (re),
     .raddr_in  (raddr),
     .rdata_out (macro_rdata)

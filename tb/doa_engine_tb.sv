@@ -932,6 +932,8 @@ module doa_engine_tb;
     end
   endtask
 
+  `include "batch_checks.svh"
+
   // runs
 
   task automatic run_workload();
@@ -1094,6 +1096,7 @@ module doa_engine_tb;
     // core reset while a result streams, a cell runs and a snapshot is half in
     configure(0);
     load_dictionary(0);
+    start_batch(2, 1'b1);
     sink_ready_percent = 50;
     send_cell(0, 0);
     send_cell(0, 1 % cells);
@@ -1119,6 +1122,7 @@ module doa_engine_tb;
     wait_results(results_received + 1, cell_budget(case_iterations[0]));
     status_bit(STATUS_FRAMING_ERROR, 1'b1);
     reg_expect(ADDR_CELL_COUNT, 32'h1);
+    check_batch_after_core_reset();
     sink_ready_percent = 100;
 
     // core reset in every cycle of a dictionary read: its own entry, or refused
@@ -1162,6 +1166,7 @@ module doa_engine_tb;
     for (int c = 0; c < cells; c++) begin
       send_cell(0, c % case_cells[0]);
     end
+    start_batch(cells);
 
     // register reset in every cycle of a write handshake while cells run
     enable_value = 32'h0;
@@ -1204,6 +1209,7 @@ module doa_engine_tb;
       end
     end
     reg_write(ADDR_IRQ_ENABLE, 32'h0);
+    reset_reg_mid_batch(cells);
     wait_results(cells, cells * cell_budget(case_iterations[0]));
     reg_expect(ADDR_CELL_COUNT, cells);
     reg_expect(ADDR_STATUS, 32'h102, 32'hF07);
@@ -1226,6 +1232,7 @@ module doa_engine_tb;
       entry = (entry + 1000) % DICT_WORDS;
       reg_expect(ADDR_DICT + 14'(entry), dict_data[0][entry]);
     end
+    check_batch_after_reg_resets(cells);
   endtask
 
   task automatic run_first_access();
@@ -1247,7 +1254,7 @@ module doa_engine_tb;
     reg_expect(ADDR_CELL_COUNT, 32'h0);
     reg_expect(ADDR_DICT_PEAK, 32'h0);
     reg_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
-    reg_expect(ADDR_IRQ_ENABLE, 32'hF00);
+    reg_expect(ADDR_IRQ_ENABLE, 32'h1F00);
     reg_write(ADDR_ITERATIONS, 32'hFFFF_FFF9);
     reg_expect(ADDR_ITERATIONS, 32'h9);
     reg_write(ADDR_LOADING, 32'hABCD_1234);
@@ -1264,14 +1271,14 @@ module doa_engine_tb;
     reg_expect(ADDR_DICT_PEAK, 32'h0);
     reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
     reg_expect(ADDR_STATUS, 32'h0);
-    reg_refused(1'b0, 14'h0009, '0);
-    reg_refused(1'b1, 14'h0009, 32'hFFFF_FFFF);
+    reg_refused(1'b0, 14'h000A, '0);
+    reg_refused(1'b1, 14'h000A, 32'hFFFF_FFFF);
     reg_refused(1'b0, 14'h0FFF, '0);
     reg_refused(1'b0, 14'h1800, '0);
     reg_refused(1'b1, 14'h3FFF, 32'h1);
     reg_refused(1'b0, ADDR_DICT, '0);
     reg_refused(1'b1, ADDR_DICT + 14'h3, 32'h1234_5678);
-    reg_expect(ADDR_IRQ_ENABLE, 32'hF00);
+    reg_expect(ADDR_IRQ_ENABLE, 32'h1F00);
     reg_expect(ADDR_ITERATIONS, 32'h9);
     reg_write(ADDR_IRQ_ENABLE, 32'h0);
 
@@ -1366,6 +1373,7 @@ module doa_engine_tb;
     wait_results(1, cell_budget(case_iterations[0]));
     status_bit(STATUS_FRAMING_ERROR, 1'b0);
     reg_expect(ADDR_CELL_COUNT, 1);
+    check_batches();
 
     // test mode with scan_en low: each reset net goes straight to the logic
     test_mode = 1'b1;
@@ -1584,10 +1592,7 @@ module doa_engine_tb;
     // CELL_COUNT past 512
     reg_read(ADDR_CELL_COUNT, count);
     total = 515;
-    for (int c = int'(count); c < total; c++) begin
-      send_cell(0, c % cells);
-    end
-    wait_results(first + 2 + total - int'(count), (total - count) * cell_budget(case_iterations[0]));
+    count_long_batches(int'(count), total, cells);
     reg_expect(ADDR_CELL_COUNT, total);
   endtask
 

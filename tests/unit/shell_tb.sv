@@ -363,7 +363,7 @@ module shell_tb;
   // shadow of the writable registers, advanced at the backend's own
   // execution edges, and the value each read must return
 
-  logic [31:0] shadow [9];
+  logic [31:0] shadow [10];
   int          executions = 0;
   logic [31:0] executed_value;
 
@@ -380,22 +380,23 @@ module shell_tb;
   function automatic logic [31:0] write_mask(input int index);
     case (index)
       1: return 32'h0000_0003;
-      3: return 32'h0000_0F00;
+      3: return 32'h0000_1F00;
       4: return 32'h0000_000F;
       5: return 32'h0000_FFFF;
       6: return 32'h0000_FFFF;
+      9: return 32'h0000_00FF;
       default: return 32'd0;
     endcase
   endfunction
 
   always @(posedge clk) begin
     if (!rst_sync_n) begin
-      for (int i = 0; i < 9; i++) begin
+      for (int i = 0; i < 10; i++) begin
         shadow[i] = reset_value(i);
       end
     end else if (u_reg_backend.execute && u_reg_backend.command_addr_q[13:11] != 3'b010) begin
       executions++;
-      if (u_reg_backend.command_addr_q < 14'd9) begin
+      if (u_reg_backend.command_addr_q < 14'd10) begin
         executed_value = shadow[u_reg_backend.command_addr_q[3:0]];
         if (u_reg_backend.command_we_q && write_mask(int'(u_reg_backend.command_addr_q)) != 0) begin
           shadow[u_reg_backend.command_addr_q[3:0]] = u_reg_backend.command_wdata_q & write_mask(int'(u_reg_backend.command_addr_q));
@@ -755,6 +756,7 @@ module shell_tb;
     reg_expect(14'h0006, 32'h0004);
     reg_expect(14'h0007, 32'd0);
     reg_expect(14'h0008, 32'h1234);
+    reg_expect(14'h0009, 32'd0);
     check(cfg_iterations == 4 && cfg_loading == 16'h0040 && cfg_pivot_floor == 16'h0004 && !cfg_enable && !cfg_dict_lock,
           "configuration outputs not at reset values");
 
@@ -764,8 +766,11 @@ module shell_tb;
     check(cfg_enable && cfg_dict_lock, "CTRL not driving the core");
     reg_write(14'h0001, 32'h0);
     reg_write(14'h0003, 32'hFFFF_FFFF);
-    reg_expect(14'h0003, 32'h0F00);
+    reg_expect(14'h0003, 32'h1F00);
     reg_write(14'h0003, 32'h0);
+    reg_write(14'h0009, 32'hFFFF_FFFF);
+    reg_expect(14'h0009, 32'hFF);
+    reg_write(14'h0009, 32'h0);
     reg_write(14'h0004, 32'hFFFF_FFF9);
     reg_expect(14'h0004, 32'h9);
     check(cfg_iterations == 9, "ITERATIONS not driving the core");
@@ -785,8 +790,8 @@ module shell_tb;
     reg_expect(14'h0008, 32'h1234);
 
     // addresses outside the map
-    reg_expect_error(1'b0, 14'h0009);
-    reg_expect_error(1'b1, 14'h0009);
+    reg_expect_error(1'b0, 14'h000A);
+    reg_expect_error(1'b1, 14'h000A);
     reg_expect_error(1'b0, 14'h0010);
     reg_expect_error(1'b0, 14'h0800);
     reg_expect_error(1'b1, 14'h0FFF);
