@@ -50,7 +50,7 @@ for round in 1 2 3; do
     python3 "$4" --base "$2" --patched "$3" --lef $SC_LEF $MACRO_LEFS --out "$work" --differs "${differs[@]}" \
         > "$work/delta_$round.log" 2>&1 || { cat "$work/delta_$round.log"; exit 1; }
     status=$(compare "candidate_$round" "$work/candidate.v")
-    grep -E '^(EQUIVALENT|NOT EQUIVALENT|INCONCLUSIVE|REJECTED)' "$work/compare_candidate_$round.log" | head -n 1
+    grep -m 1 -E '^[A-Z][A-Z-]+( |$)' "$work/compare_candidate_$round.log" || true
     case $status in
         0) cat "$work/summary.txt"
            echo "registers that differ from the base by eqcheck: ${differs[*]:-none}" >> "$work/summary.txt"

@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: tools/module_equiv.sh [--golden REV] [--candidate REV] [--patch FILE] [--only MODULE]... [--threads N] FOLDER
+# usage: tools/module_equiv.sh [--release 1.1|1.3] [--golden REV] [--golden-patch PATCH] [--candidate REV] [--patch FILE] [--only MODULE]... [--threads N] FOLDER
 set -uo pipefail
 : "${SLOW_LIB_FILES:?}" "${MACRO_LIBS:?}" "${DONT_USE_CELLS:?}" "${SEQUENTIAL_OTHER_VT:?}"
 
@@ -46,6 +46,15 @@ lane_array             3  gates,scan,free,reset             900   the term and o
 EOF
 }
 
+# the modules that release 1.3 changed, against release 1.2. The register file's two port gates replace its one gate,
+# and a gate of the golden without a partner leaves the registers behind it unpaired, so that job takes them free.
+modules_1_3() {
+    cat <<'EOF'
+rf_1r1w_128x64         -  gates,scan,free,model             900
+reg_backend            -  gates,complement,scan             600
+EOF
+}
+
 # modules whose change removes a register that a port shows, which no check at the ports can pass (design review S18)
 removals() {
     cat <<'EOF'
@@ -55,14 +64,18 @@ doa_engine    -  holds engine_core; its own change is the scan_en of the memorie
 EOF
 }
 
-golden=v1.0
+release=1.1
+golden=
+golden_patch=
 candidate=
 patch=
 only=()
 threads=4
 while [ $# -gt 1 ]; do
     case $1 in
+        --release) release=$2; shift 2 ;;
         --golden) golden=$2; shift 2 ;;
+        --golden-patch) golden_patch=$2; shift 2 ;;
         --candidate) candidate=$2; shift 2 ;;
         --patch) patch=$(realpath "$2"); shift 2 ;;
         --only) only+=("$2"); shift 2 ;;
@@ -70,10 +83,20 @@ while [ $# -gt 1 ]; do
         *) break ;;
     esac
 done
-[ $# -eq 1 ] || { echo "usage: tools/module_equiv.sh [--golden REV] [--candidate REV] [--patch FILE] [--only MODULE]... [--threads N] FOLDER"; exit 1; }
+[ $# -eq 1 ] || { echo "usage: tools/module_equiv.sh [--release 1.1|1.3] [--golden REV] [--golden-patch PATCH] [--candidate REV] [--patch FILE] [--only MODULE]... [--threads N] FOLDER"; exit 1; }
 for tool in gatesyn eqcheck; do
     command -v $tool > /dev/null || { echo "MODULE EQUIV FAIL: $tool is not on PATH"; exit 1; }
 done
+
+# release 1.2 is the batch interrupt patch on its commit, and the patch is taken from that commit
+case $release in
+    1.1) golden=${golden:-v1.0} ;;
+    1.3)
+        golden=${golden:-f635141}
+        golden_patch=${golden_patch:-f635141:eco/batch_interrupt/batch_interrupt.patch}
+        ;;
+    *) echo "MODULE EQUIV FAIL: no jobs for release $release"; exit 1 ;;
+esac
 
 # a clone without tags still has the commit of the release tag
 if [ "$golden" = v1.0 ] && ! git rev-parse -q --verify "v1.0^{commit}" > /dev/null; then
@@ -105,6 +128,19 @@ extract() {
     fi
 }
 extract "$golden" "$work/golden_src" || { echo "MODULE EQUIV FAIL: the sources of $golden"; exit 1; }
+
+# a release whose RTL is a patch on its commit: the patch is a file or REV:PATH, and only its design files are taken
+if [ -n "$golden_patch" ]; then
+    if [ -f "$golden_patch" ]; then
+        cp "$golden_patch" "$work/golden.patch"
+    else
+        git show "$golden_patch" > "$work/golden.patch" || { echo "MODULE EQUIV FAIL: no patch $golden_patch"; exit 1; }
+    fi
+    # the ceiling keeps git from taking a repository above the folder, where it would skip every path
+    includes=$(git show "$golden:design.json" | design_files | tr ' ' '\n' | sed 's/^/--include=/')
+    (cd "$work/golden_src" && GIT_CEILING_DIRECTORIES="$work" git apply -p1 $includes "$work/golden.patch") \
+        || { echo "MODULE EQUIV FAIL: $golden_patch does not apply to $golden"; exit 1; }
+fi
 extract "$candidate" "$work/candidate_src" || { echo "MODULE EQUIV FAIL: the candidate's sources"; exit 1; }
 if [ -n "$patch" ]; then
     patch -s -p1 -d "$work/candidate_src" < "$patch" || { echo "MODULE EQUIV FAIL: $patch does not apply"; exit 1; }
@@ -279,12 +315,12 @@ while read -r module lanes keys budget note; do
             | head -n 1 | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //; s/^/    /' | cut -c 1-160
         [ -n "$note" ] && echo "    open: $note"
     fi
-done < <(modules)
+done < <(if [ "$release" = 1.3 ]; then modules_1_3; else modules; fi)
 
 while read -r module lanes reason; do
     selected "$module" || continue
     printf '%-28s %-15s %6s  %s\n' "$(label "$module" "$lanes")" "NOT AT PORTS" - "$reason"
-done < <(removals)
+done < <([ "$release" = 1.1 ] && removals)
 
 echo "module equivalence: $proved proved, $failed not proved, $open open"
 [ $failed -eq 0 ]
