@@ -46,6 +46,11 @@ fails = "bench"
 patch = "tests/unit/solve_bin128.patch"
 fails = "bench"
 
+# the batch count restarted by reg_rst_n alone, which the interface keeps away from it, must fail the bench
+[[fault]]
+patch = "tests/faults/count_reg_reset.patch"
+fails = "bench"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

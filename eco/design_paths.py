@@ -5,9 +5,9 @@ import sys
 
 copy, path = sys.argv[1], sys.argv[2]
 design = json.load(open(path))
-design["files"] = [f"{copy}/{name}" for name in design["files"]]
 bench = design["bench"]
-bench["files"] = [f"{copy}/{name}" for name in bench["files"]]
-bench["data"] = [f"{copy}/{name}" for name in bench["data"]]
+for part, key in ((design, "files"), (design, "inc"), (bench, "files"), (bench, "inc"), (bench, "data")):
+    if key in part:
+        part[key] = [f"{copy}/{name}" for name in part[key]]
 json.dump(design, sys.stdout, indent=2)
 print()
