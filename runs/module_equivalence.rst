@@ -1,5 +1,5 @@
-Module equivalence against release 1.0
-======================================
+Module equivalence
+==================
 
 Release 1.1 changed 23 RTL files. Clock gates replace load multiplexers, pipeline stages hold the complement of their
 value (the registers named _n), and two registers were removed (design review S12 to S21). Each changed module is
@@ -243,4 +243,106 @@ Not run
 
 lane_array at four lanes was not run, since it has the same held registers as at three. factor_pass has the same
 removal at four lanes. The proofs of single steps of the change (a gated module against its complemented version) are
-not in the script, which compares only with release 1.0.
+not in the script, which compares only with a release.
+
+Release 1.3
+-----------
+
+Release 1.3 changes two modules beyond the RTL of release 1.2. rf_1r1w_128x64 gives each macro port a clock gate of
+its own, u_wclk_gate enabled by we and u_rclk_gate enabled by re, where 1.2 clocked both ports from u_macro_gate
+enabled by we | re (design review S17). reg_backend loads batch_q and batch_count_q under the gates u_batch_gate and
+u_batch_count_gate, where 1.2 loaded them through enables on the free clock. These two gates also open while
+rst_sync_n is low, so that the synchronous reset still acts.
+
+The golden is the RTL of release 1.2, which is commit f635141 with eco/batch_interrupt/batch_interrupt.patch applied.
+The script takes the patch from that commit, so the job does not depend on the patch staying in the tree, and applies
+only its changes to design files. The candidate is the work tree, whose RTL was that of commit a6f31bf in every run
+below. ``--release 1.3`` selects this golden and the job table of the release. Without it the script runs the 1.1 jobs
+against v1.0 as before. The script takes the library variables of flow/config.mk from its environment, as make sets
+them for module-equiv::
+
+    tools/module_equiv.sh --release 1.3 --threads 4 FOLDER
+
+The run took 24 s with the references and both syntheses, and exited 0. Time is the checker's wall time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Keys
+     - Result
+     - Time (s)
+   * - rf_1r1w_128x64
+     - gates, scan, free, model
+     - PROVED
+     - 17
+   * - reg_backend
+     - gates, complement, scan
+     - PROVED
+     - 1
+
+The two gates of reg_backend have no partner in the golden and are read as the enables of their flip-flops, so its
+registers are paired one to one as in 1.1. The register file cannot be paired. With the keys of its 1.1 job (gates,
+complement, scan, model) the checker gave no answer after 119 s, because the golden's shared gate has no partner among
+the two gates of the candidate:
+
+.. code-block:: text
+
+   diagnosis: registers without partner (clock gates): golden u_macro_gate.u_icg, candidate u_rclk_gate.u_icg, candidate u_wclk_gate.u_icg
+   Verdict: INCONCLUSIVE (exit 2): unmatched-registers a port or a register's pin rests on a register that has no partner, ...
+
+Allowing cloned gates gave the same answer in 97 s. The job therefore takes its registers free (mode replace), under
+which every start state of the candidate must act as some start state of the golden. The checker accepts the complement
+key only with paired registers, so this job runs without it. The candidate netlist holds 8,321 flip-flops, the 8,192
+bits of the macro model among them, and three gates.
+
+Faulty candidates
+~~~~~~~~~~~~~~~~~
+
+Each job was run once more with a fault patched into the candidate, and each ended not equivalent with exit 1::
+
+    tools/module_equiv.sh --release 1.3 --only rf_1r1w_128x64 \
+        --patch tests/cases/module_faults/write_gate_on_read.patch --threads 4 FOLDER
+    tools/module_equiv.sh --release 1.3 --only reg_backend \
+        --patch tests/cases/module_faults/batch_count_gate_without_count.patch --threads 4 FOLDER
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Fault
+     - Result
+     - Time (s)
+     - First output that differs
+   * - write_gate_on_read.patch
+     - u_wclk_gate enabled by re
+     - NOT EQUIVALENT
+     - 20
+     - rdata[13]
+   * - batch_count_gate_without_count.patch
+     - batch_counting left out of the enable of u_batch_count_gate
+     - NOT EQUIVALENT
+     - 2
+     - irq
+
+The 1.1 use of the script was run again after the change. ``make module-equiv-fails NUM_CORES=4`` ended as before
+(result_stream not equivalent in 3 s), and result_stream alone was proved against v1.0 in 2 s. A release the script
+has no table for, and a golden patch that does not exist, both end in MODULE EQUIV FAIL.
+
+Not proved
+~~~~~~~~~~
+
+The register file is proved with free registers, so its claim is one way and not register by register. Both jobs hold
+scan_en at 0, so the test enable of the new gates is not compared. As in every job, a gate is read as an enable and
+the checker's control rule is only a best-effort guard, so a glitch on a gated clock is not looked for.
+
+doa_engine was not compared. The script gives a job one clock, and the top needs clk and reg_clk together, with the
+control rule off, which leaves glitches and crossings unchecked. With the macros as boxes, the wclk and rclk pins of
+u_cov and u_fac differ by design. With their models read, the job would also take both 256 x 128 dictionary models,
+whose wrapper alone gave no answer in 264 s (see Open jobs), and paired registers fail on the register file gates as
+above.
+
+The full 1.1 table was not run again against the current tree.
+
+The power of the workload before and after the register file gates is taken from the sign-off power check and will
+be recorded in runs/register_file_gates.rst.
