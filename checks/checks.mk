@@ -1,7 +1,7 @@
 CHECKS = build/checks
 
 # the layouts checked; make signoff passes the routed ones
-EQUIV_STAGE ?= 5_scan_stitch
+EQUIV_STAGE ?= 5_1_spares
 PLACED_STAGE ?= 7_detail_place
 ACCUMULATOR_LAYOUT ?= $(B)/$(PLACED_STAGE).odb
 ACCUMULATOR_SPEF ?=
@@ -16,11 +16,11 @@ FAULTS = tests/cases/check_faults
 
 .PHONY: checks checks-fail equiv equiv-fails scan-shift scan-shift-fails reset-x reset-x-fails reset-x-netlist \
     reset-x-netlist-fails slvt slvt-fails utilization utilization-fails accumulator-paths accumulator-paths-fails accumulator-logic \
-    view-timing view-timing-fails
+    view-timing view-timing-fails spare-distance spare-distance-fails
 
-checks: equiv scan-shift reset-x reset-x-netlist slvt utilization accumulator-paths view-timing
+checks: equiv scan-shift reset-x reset-x-netlist slvt utilization accumulator-paths view-timing spare-distance
 checks-fail: equiv-fails scan-shift-fails reset-x-fails reset-x-netlist-fails slvt-fails utilization-fails \
-    accumulator-paths-fails
+    accumulator-paths-fails spare-distance-fails
 
 # netlists of a stage's database, with and without the scan outputs; FAULT names a script that damages it first
 $(CHECKS)/netlist/%.v: $(B)/%.odb checks/netlist.tcl
@@ -242,3 +242,24 @@ view-timing-fails: $(VIEW_SDC_FILES) $(VIEW_TIMING_INPUTS)
 	    echo "the view timing check in $$timer fails as it should on $(VIEW_FAULT)/$(notdir $(SDC_FILE)):"; \
 	    grep '^VIEW' $(VIEW_FAULT)/$$timer.log; \
 	done
+
+# spare cells of the placed design: every group complete, inputs on its own tie cells, outputs open, at least 1% of
+# the placed standard cells, and every other standard cell within 25 um of a complete group
+SPARE_RUN = python3 checks/spare_distance.py --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --max-distance 25 --min-share 1
+spare-distance: $(B)/$(PLACED_STAGE).odb
+	@mkdir -p $(CHECKS)
+	@$(SPARE_RUN) --def $(B)/$(PLACED_STAGE).def > $(CHECKS)/spare_distance.log 2>&1 || { cat $(CHECKS)/spare_distance.log; exit 1; }
+	@cat $(CHECKS)/spare_distance.log
+
+# the same on a copy with group 16 taken out, the XOR of group 22 gone, an input of group 5 untied and an inverter of
+# group 27 driving rst_n: it has to fail on each
+spare-distance-fails: $(B)/$(PLACED_STAGE).odb
+	@mkdir -p $(CHECKS)
+	@sed -f $(FAULTS)/spare_distance.sed $(B)/$(PLACED_STAGE).def > $(CHECKS)/spare_faulty.def
+	@if $(SPARE_RUN) --def $(CHECKS)/spare_faulty.def > $(CHECKS)/spare_faulty.log 2>&1; then \
+	    cat $(CHECKS)/spare_faulty.log; echo "CHECK FAIL: the spare check passed a faulty DEF"; exit 1; fi
+	@for miss in 'standard cells lie farther than 25 um' 'group 22 is incomplete: lacks XOR2x1' \
+	    'spare input spare_5_nand2_0/A is unconnected' 'spare output spare_27_inv_0/Y drives'; do \
+	    grep -q "$$miss" $(CHECKS)/spare_faulty.log || { cat $(CHECKS)/spare_faulty.log; echo "CHECK FAIL: the spare check missed: $$miss"; exit 1; }; done
+	@echo "the spare check fails as it should on $(CHECKS)/spare_faulty.def:"
+	@sed -n '/^SPARE DISTANCE FAIL/,$$p' $(CHECKS)/spare_faulty.log

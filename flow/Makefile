@@ -11,14 +11,15 @@ SETUP = flow/setup.tcl flow/gate.tcl flow/config.mk tools/tools.mk
 FLOORPLAN = flow/floorplan.tcl flow/derive_outline.tcl $(wildcard flow/outline.tcl) flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 LIBRARIES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(MACRO_LIBS)
 
-.PHONY: freeze-outline unit-size check-gate-fails check-floorplan-fails inspect synth floorplan scan_swap global_place scan_stitch repair detail_place place \
-    clock_tree tree_repair global_route detail_route hold_eco final gds views picture signoff-base check-floorplan FORCE
+.PHONY: freeze-outline unit-size check-gate-fails check-floorplan-fails inspect synth floorplan scan_swap global_place scan_stitch spares repair detail_place place \
+    clock_tree tree_repair global_route detail_route hold_eco final gds views picture signoff check-floorplan FORCE
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
 scan_swap: $(B)/3_scan_swap.odb
 global_place: $(B)/4_global_place.odb
 scan_stitch: $(B)/5_scan_stitch.odb
+spares: $(B)/5_1_spares.odb
 repair: $(B)/6_repair.odb
 detail_place: $(B)/7_detail_place.odb
 clock_tree: $(B)/8_clock_tree.odb
@@ -96,10 +97,16 @@ $(B)/5_scan_stitch.inputs: $(B)/4_global_place.odb FORCE
 $(B)/5_scan_stitch.odb: $(B)/5_scan_stitch.inputs
 	$(call stage,scan_stitch,INPUT_DB=$(B)/4_global_place.odb)
 
-$(B)/6_repair.inputs: $(B)/5_scan_stitch.odb FORCE
+# spare cells for metal-only changes, in groups over the rows, once the logic has its global placement
+$(B)/5_1_spares.inputs: $(B)/5_scan_stitch.odb FORCE
+	$(call refresh,$(SETUP) flow/spares.tcl $(SDC_FILE))
+$(B)/5_1_spares.odb: $(B)/5_1_spares.inputs
+	$(call stage,spares,INPUT_DB=$(B)/5_scan_stitch.odb)
+
+$(B)/6_repair.inputs: $(B)/5_1_spares.odb FORCE
 	$(call refresh,$(SETUP) flow/repair.tcl $(SDC_FILE))
 $(B)/6_repair.odb: $(B)/6_repair.inputs
-	$(call stage,repair,INPUT_DB=$(B)/5_scan_stitch.odb)
+	$(call stage,repair,INPUT_DB=$(B)/5_1_spares.odb)
 
 $(B)/7_detail_place.inputs: $(B)/6_repair.odb FORCE
 	$(call refresh,$(SETUP) flow/detail_place.tcl flow/report.tcl $(SDC_FILE))
@@ -110,9 +117,9 @@ $(B)/7_detail_place.odb: $(B)/7_detail_place.inputs
 SCENES = FAST_LIB_FILES="$(FAST_LIB_FILES)"
 
 $(B)/8_clock_tree.inputs: $(B)/7_detail_place.odb FORCE
-	$(call refresh,$(SETUP) flow/clock_tree.tcl flow/scan.tcl flow/scan_reorder.tcl $(SDC_FILE),$(CTS_MAX_SKEW) $(CTS_MAX_SLEW))
+	$(call refresh,$(SETUP) flow/clock_tree.tcl flow/scan.tcl flow/scan_reorder.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(FAST_LIB_FILES),$(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SRAM_SETUP_MARGIN) $(SRAM_GATE_CELL) $(HOLD_MARGIN))
 $(B)/8_clock_tree.odb: $(B)/8_clock_tree.inputs
-	$(call stage,clock_tree,INPUT_DB=$(B)/7_detail_place.odb)
+	$(call stage,clock_tree,INPUT_DB=$(B)/7_detail_place.odb $(SCENES))
 
 $(B)/9_tree_repair.inputs: $(B)/8_clock_tree.odb FORCE
 	$(call refresh,$(SETUP) flow/tree_repair.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(FAST_LIB_FILES),$(SETUP_MARGIN) $(HOLD_MARGIN))
@@ -291,7 +298,7 @@ $(B)/layout.png: $(B)/12_final.odb flow/picture.tcl
 # SIGNOFF_ARGS passes --record or --release to the sign-off command
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
-signoff-base: views
+signoff: views
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -D build=$(B) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks PLACED_STAGE=12_final EQUIV_STAGE=12_final \
@@ -312,7 +319,7 @@ freeze-outline: $(B)/2_floorplan.odb
 	@cat flow/outline.tcl
 
 # the floorplan and scan targets, on the DEF of the stitched or the placed design
-CHECK_STAGE ?= 5_scan_stitch
+CHECK_STAGE ?= 5_1_spares
 CHECK_OUTLINE = $(or $(wildcard flow/outline.tcl),$(B)/outline.tcl)
 CHECK_RUN = env CHECK_OUTLINE=$(CHECK_OUTLINE) openroad -exit -no_init -no_splash flow/check_floorplan.tcl
 check-floorplan: $(B)/$(CHECK_STAGE).odb

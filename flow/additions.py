@@ -5,6 +5,7 @@ import sys
 
 # kinds of added cells, by the names that the flow's steps give them; the first match wins
 KINDS = [
+    ('spare cells', lambda name, master: name.startswith('spare_')),
     ('hold buffers', lambda name, master: re.match(r'hold\d+$', name)),
     ('lock-up latches', lambda name, master: name.startswith('scan_lockup_')),
     ('port buffers', lambda name, master: re.match(r'(input|output)\d+$', name)),

@@ -346,6 +346,7 @@ while {$grown} {
     }
 }
 set clocks {clk 0 reg_clk 0}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^(DFF|SDF)} $master]} continue
@@ -354,11 +355,17 @@ foreach inst [$block getInsts] {
         expect {![dict exists $chained $name]} "reset synchronizer flop $name is in a chain"
         continue
     }
+    # spare flops have their clock tied low and join a chain only when a metal-only change uses them
+    if {[string match spare_* $name]} {
+        incr spare_flops
+        continue
+    }
     expect {[dict exists $chained $name]} "flop $name ($master) is in no chain"
     if {[dict exists $chained $name]} { dict incr clocks [clock_of $inst] }
 }
 expect {[dict get $clocks reg_clk] == [lindex $lengths 7]} "chain 7 holds [lindex $lengths 7] of [dict get $clocks reg_clk] reg_clk flops"
 puts "reset synchronizer flops left out: [dict size $synchronizer]"
+puts "spare flops left out: $spare_flops"
 
 if {[llength $misses]} {
     puts "FLOORPLAN CHECK FAIL: [llength $misses] of $checked checks and more"

@@ -5,21 +5,37 @@ set block [ord::get_db_block]
 # the tree is routed on M4 and above; estimates take M5's values, not the platform's far higher default
 set_wire_rc -clock -layer M5
 
-# the SRAMs' clock gates leave the clock net while the tree is built, or the builder gives them a tree of their own
+# SRAM clock gates: the gate on each macro clock pin leaves the clock net while the tree is built, or the builder
+# gives the macros a tree of their own
 set clock_net [[$block findBTerm clk] getNet]
 set macro_gates {}
-foreach term [$clock_net getITerms] {
-    set inst [$term getInst]
-    if {[regexp {^u_[a-z]+[0-9]?\.u_macro_gate} [$inst getName]]} {
-        dict set macro_gates [$inst getName] $term
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set clock_pins [lmap term [$macro getITerms] {
+        expr {[regexp {^[rw]?clk$} [[$term getMTerm] getName]] ? $term : [continue]}
+    }]
+    foreach clock_pin $clock_pins {
+        set gate [[[$clock_pin getNet] getFirstOutput] getInst]
+        if {![string match ICG* [[$gate getMaster] getName]] || [[$gate findITerm CLK] getNet] ne $clock_net} {
+            error "[$macro getName]/[[$clock_pin getMTerm] getName] is not driven by a clock gate on clk"
+        }
+        # a port's own inputs: all of them for a one-port macro, those of its letter for a register file
+        set port [[$clock_pin getMTerm] getName]
+        set inputs {}
+        foreach term [$macro getITerms] {
+            set pin [[$term getMTerm] getName]
+            if {![$term isInputSignal] || $pin eq $port || [regexp {^[rw]?clk$} $pin] || [$term getNet] eq "NULL"} continue
+            if {[llength $clock_pins] > 1 && [string index $pin 0] ne [string index $port 0]} continue
+            lappend inputs "[$macro getName]/$pin"
+        }
+        dict set macro_gates [$gate getName] [list $macro $clock_pin $inputs]
     }
 }
-set macro_count [llength [lsearch -all [lmap inst [$block getInsts] { [$inst getMaster] isBlock }] 1]]
-if {[dict size $macro_gates] < $macro_count} {
-    error "[dict size $macro_gates] SRAM clock gates on the clock net for $macro_count SRAMs"
+if {[dict size $macro_gates] != 8} {
+    error "[dict size $macro_gates] SRAM clock gates, not one for each of the eight macro clock pins"
 }
-dict for {gate_name term} $macro_gates {
-    $term disconnect
+dict for {gate_name gate_data} $macro_gates {
+    [[$block findInst $gate_name] findITerm CLK] disconnect
 }
 
 # LVT buffers, bounded skew: the builder would otherwise spend skew on the data paths
@@ -27,29 +43,87 @@ set clock_buffers [lmap size {4 6f 8 12f 16f} { string cat BUFx $size _ASAP7_75t
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L \
     -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
 
-# each SRAM's gate hangs on the branch of its wrapper's read strobe, at the level of that leaf's buffer, and
-# drives the SRAM through a buffer of its own, since the 25 fF of its clock pins would slow a leaf by over 100 ps
-dict for {gate_name term} $macro_gates {
+# Each gate is sized up to drive its macro's clock pin alone and placed beside that pin. It then taps the tree on the
+# path from the root to its wrapper's read strobe, at the deepest net where hold into the port's inputs at the fast
+# corner needs no repair (the macro views ask 50 ps of hold at every input). Each level up moves the macro's clock
+# earlier, and takes as much from the setup of the port's inputs and of the gate's enable, so a gate goes no higher
+# than those allow.
+set db [ord::get_db]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set taps [open $::env(REPORTS_DIR)/sram_clock_taps.txt w]
+puts $taps [format "%-28s %-22s %5s %9s %9s %9s %9s %9s" gate tap level macro_ps drivers_ps hold_ps setup_ps enable_ps]
+dict for {gate_name gate_data} $macro_gates {
+    lassign $gate_data macro clock_pin inputs
+    set gate [$block findInst $gate_name]
     set wrapper [lindex [split $gate_name .] 0]
+    set clock_pin_name "[$macro getName]/[[$clock_pin getMTerm] getName]"
+
+    # the gate beside the pin, outside the macro's halo
+    $gate swapMaster [$db findMaster $::env(SRAM_GATE_CELL)]
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    if {!$found} {
+        error "$clock_pin_name has no shape"
+    }
+    set macro_box [$macro getBBox]
+    set y [expr {$pin_y - $pin_y % round(0.27 * $micron)}]
+    if {$pin_x < [$macro_box xCenter]} {
+        set x [expr {[$macro_box xMin] - round(4.0 * $micron)}]
+    } else {
+        set x [expr {[$macro_box xMax] + round(2.5 * $micron)}]
+    }
+    $gate setLocation $x $y
+
+    # the registers that launch into the port's inputs
+    set drivers {}
+    foreach pin [get_fanin -to [get_pins $inputs] -flat -startpoints_only] {
+        if {[get_property $pin is_register_clock]} {
+            lappend drivers $pin
+        }
+    }
+    if {![llength $drivers]} {
+        error "no register drives the inputs of $clock_pin_name"
+    }
+
+    # candidate taps from the read strobe's leaf up to the root
     set strobe [$block findInst "$wrapper.read_q\$_DFF_P_"]
     if {$strobe eq "NULL"} {
         error "no read strobe register in $wrapper"
     }
-    set leaf [[$strobe findITerm CLK] getNet]
-    set leaf_buffer [[$leaf getFirstOutput] getInst]
-    set branch [[$leaf_buffer findITerm A] getNet]
-    $term connect $branch
-    set gate [$term getInst]
-    set gated [[$gate findITerm GCLK] getNet]
-    set pins [lmap load [$gated getITerms] {
-        if {[$load isOutputSignal]} continue
-        string cat [[$load getInst] getName] / [[$load getMTerm] getName]
-    }]
-    set stem [join [lrange [split $gate_name .] 0 1] _]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $pins] \
-        -buffer_name ${stem}_clock_buffer -net_name ${stem}_clock
-    puts "[$gate getName]: clock from [$branch getName], the branch of [$leaf_buffer getName]"
+    set leaf_buffer [[[[$strobe findITerm CLK] getNet] getFirstOutput] getInst]
+    set net [[$leaf_buffer findITerm A] getNet]
+    set clock_net [[$block findBTerm clk] getNet]
+    set candidates {}
+    while {$net ne $clock_net} {
+        lappend candidates $net
+        set driver [[$net getFirstOutput] getInst]
+        set net [[$driver findITerm A] getNet]
+    }
+    lappend candidates $clock_net
+
+    # climb while hold needs repair and setup allows
+    set level 0
+    set taken {}
+    foreach candidate $candidates {
+        [$gate findITerm CLK] connect $candidate
+        estimate_parasitics -placement
+        set macro_arrival [get_property [get_pins $clock_pin_name] arrival_max_rise]
+        set driver_arrival [tcl::mathfunc::min {*}[lmap pin $drivers { get_property $pin arrival_max_rise }]]
+        set hold [tcl::mathfunc::min {*}[lmap pin $inputs { get_property [get_pins $pin] slack_min }]]
+        set setup [tcl::mathfunc::min {*}[lmap pin $inputs { get_property [get_pins $pin] slack_max }]]
+        set enable [get_property [get_pins $gate_name/ENA] slack_max]
+        puts $taps [format "%-28s %-22s %5d %9.1f %9.1f %9.1f %9.1f %9.1f" [lindex [split $gate_name .] 0].[lindex [split $gate_name .] 1] \
+            [$candidate getName] $level $macro_arrival $driver_arrival $hold $setup $enable]
+        [$gate findITerm CLK] disconnect
+        if {min($setup, $enable) < $::env(SRAM_SETUP_MARGIN) && [llength $taken]} break
+        set taken [list $candidate $level]
+        if {$hold >= $::env(HOLD_MARGIN)} break
+        incr level
+    }
+    lassign $taken candidate level
+    [$gate findITerm CLK] connect $candidate
+    puts "$gate_name: clock from [$candidate getName], level $level above the read strobe's branch"
 }
+close $taps
 
 source $::env(FLOW_DIR)/scan_reorder.tcl
 detailed_placement

@@ -38,6 +38,8 @@ export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
 # clock tree, and timing from it on at both corners
 export CTS_MAX_SKEW = 30
 export CTS_MAX_SLEW = 60
+export SRAM_SETUP_MARGIN = 0
+export SRAM_GATE_CELL = ICGx4_ASAP7_75t_L
 FAST_LIB_FILES = $(subst _SS_,_FF_,$(SLOW_LIB_FILES))
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 10

@@ -9,6 +9,9 @@ foreach line [split $setup_report "\n"] {
         set heading $line
     } elseif {[regexp {^\s+(\S+)/SI$} $line -> name] && [[[$block findInst $name] findITerm SI] getNet] eq "NULL"} {
         continue
+    } elseif {[string match "*unclocked*" $heading] && [regexp {^\s+spare_\S+/CLK$} $line]} {
+        # a spare flop has its clock tied low until a metal-only change joins it to a leaf of the tree
+        continue
     } elseif {[string trim $line] ne "" && $heading ne ""} {
         # an endpoint behind an asynchronous input is bounded by its set_max_delay, which check_setup does not count
         set bounded ""
