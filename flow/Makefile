@@ -117,7 +117,7 @@ $(B)/7_detail_place.odb: $(B)/7_detail_place.inputs
 SCENES = FAST_LIB_FILES="$(FAST_LIB_FILES)"
 
 $(B)/8_clock_tree.inputs: $(B)/7_detail_place.odb FORCE
-	$(call refresh,$(SETUP) flow/clock_tree.tcl flow/scan.tcl flow/scan_reorder.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(FAST_LIB_FILES),$(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SRAM_SETUP_MARGIN) $(SRAM_GATE_CELL) $(HOLD_MARGIN))
+	$(call refresh,$(SETUP) flow/clock_tree.tcl flow/scan.tcl flow/scan_reorder.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(FAST_LIB_FILES),$(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SRAM_SETUP_MARGIN) $(SRAM_GATE_CELL) $(SRAM_TAP_REACH) $(HOLD_MARGIN))
 $(B)/8_clock_tree.odb: $(B)/8_clock_tree.inputs
 	$(call stage,clock_tree,INPUT_DB=$(B)/7_detail_place.odb $(SCENES))
 

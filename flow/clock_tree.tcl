@@ -52,6 +52,30 @@ set db [ord::get_db]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set taps [open $::env(REPORTS_DIR)/sram_clock_taps.txt w]
 puts $taps [format "%-28s %-22s %5s %9s %9s %9s %9s %9s" gate tap level macro_ps drivers_ps hold_ps setup_ps enable_ps]
+
+# one trial: the gate on a tap, and what that gives; the gate is left off the clock again
+proc try_tap {gate_name clock_pin_name drivers inputs candidate level} {
+    global block taps
+    set term [[$block findInst $gate_name] findITerm CLK]
+    $term connect $candidate
+    estimate_parasitics -placement
+    set macro_arrival [get_property [get_pins $clock_pin_name] arrival_max_rise]
+    set driver_arrival [tcl::mathfunc::min {*}[lmap pin $drivers { get_property $pin arrival_max_rise }]]
+    set hold [tcl::mathfunc::min {*}[lmap pin $inputs { get_property [get_pins $pin] slack_min }]]
+    set setup [tcl::mathfunc::min {*}[lmap pin $inputs { get_property [get_pins $pin] slack_max }]]
+    set enable [get_property [get_pins $gate_name/ENA] slack_max]
+    puts $taps [format "%-28s %-22s %5s %9.1f %9.1f %9.1f %9.1f %9.1f" \
+        [join [lrange [split $gate_name .] 0 1] .] [$candidate getName] $level $macro_arrival $driver_arrival $hold $setup $enable]
+    $term disconnect
+    list $hold [expr {min($setup, $enable)}]
+}
+
+# arrival at a tree buffer's output
+proc tap_arrival {net} {
+    set driver [$net getFirstOutput]
+    get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise
+}
+
 dict for {gate_name gate_data} $macro_gates {
     lassign $gate_data macro clock_pin inputs
     set gate [$block findInst $gate_name]
@@ -103,23 +127,43 @@ dict for {gate_name gate_data} $macro_gates {
     # climb while hold needs repair and setup allows
     set level 0
     set taken {}
+    set blocked {}
     foreach candidate $candidates {
-        [$gate findITerm CLK] connect $candidate
-        estimate_parasitics -placement
-        set macro_arrival [get_property [get_pins $clock_pin_name] arrival_max_rise]
-        set driver_arrival [tcl::mathfunc::min {*}[lmap pin $drivers { get_property $pin arrival_max_rise }]]
-        set hold [tcl::mathfunc::min {*}[lmap pin $inputs { get_property [get_pins $pin] slack_min }]]
-        set setup [tcl::mathfunc::min {*}[lmap pin $inputs { get_property [get_pins $pin] slack_max }]]
-        set enable [get_property [get_pins $gate_name/ENA] slack_max]
-        puts $taps [format "%-28s %-22s %5d %9.1f %9.1f %9.1f %9.1f %9.1f" [lindex [split $gate_name .] 0].[lindex [split $gate_name .] 1] \
-            [$candidate getName] $level $macro_arrival $driver_arrival $hold $setup $enable]
-        [$gate findITerm CLK] disconnect
-        if {min($setup, $enable) < $::env(SRAM_SETUP_MARGIN) && [llength $taken]} break
-        set taken [list $candidate $level]
+        lassign [try_tap $gate_name $clock_pin_name $drivers $inputs $candidate $level] hold setup
+        if {$setup < $::env(SRAM_SETUP_MARGIN) && [llength $taken]} {
+            set blocked $candidate
+            break
+        }
+        set taken [list $candidate $level $hold]
         if {$hold >= $::env(HOLD_MARGIN)} break
         incr level
     }
-    lassign $taken candidate level
+
+    # Levels of the tree lie 30 to 70 ps apart. Where the next level breaks setup and this one still needs hold
+    # repair, the tree's other nets near the macro whose arrival lies between the two are tried, latest first.
+    lassign $taken candidate level hold
+    if {$hold < $::env(HOLD_MARGIN) && $blocked ne "" && $blocked ne $clock_net} {
+        set late [tap_arrival $candidate]
+        set early [tap_arrival $blocked]
+        set between {}
+        foreach net [$block getNets] {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+            lassign [[$driver getInst] getLocation] driver_x driver_y
+            if {abs($driver_x - $x) + abs($driver_y - $y) > $::env(SRAM_TAP_REACH) * $micron} continue
+            set arrival [tap_arrival $net]
+            if {$arrival > $early && $arrival < $late} {
+                lappend between [list $net $arrival]
+            }
+        }
+        foreach item [lsort -real -decreasing -index 1 $between] {
+            set net [lindex $item 0]
+            lassign [try_tap $gate_name $clock_pin_name $drivers $inputs $net "$level+"] trial_hold trial_setup
+            if {$trial_setup < $::env(SRAM_SETUP_MARGIN) || $trial_hold <= $hold} continue
+            lassign [list $net "$level+" $trial_hold] candidate level hold
+            if {$hold >= $::env(HOLD_MARGIN)} break
+        }
+    }
     [$gate findITerm CLK] connect $candidate
     puts "$gate_name: clock from [$candidate getName], level $level above the read strobe's branch"
 }

@@ -40,6 +40,7 @@ export CTS_MAX_SKEW = 30
 export CTS_MAX_SLEW = 60
 export SRAM_SETUP_MARGIN = 0
 export SRAM_GATE_CELL = ICGx4_ASAP7_75t_L
+export SRAM_TAP_REACH = 60
 FAST_LIB_FILES = $(subst _SS_,_FF_,$(SLOW_LIB_FILES))
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 10
