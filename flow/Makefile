@@ -298,12 +298,28 @@ $(B)/layout.png: $(B)/12_final.odb flow/picture.tcl
 # SIGNOFF_ARGS passes --record or --release to the sign-off command
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
-signoff: views
+signoff: views $(REPORTS_DIR)/sram_paths.txt
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -D build=$(B) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks PLACED_STAGE=12_final EQUIV_STAGE=12_final \
 	    ACCUMULATOR_LAYOUT=$(B)/12_final.odb ACCUMULATOR_SPEF=$(B)/12_final.spef || status=1; \
 	exit $$status
+
+# SRAM read and write paths, input hold and clock arrivals on the routed design, with the hold buffers by their ends;
+# at most half of release 1.2's 1,866 hold buffers may end at SRAM inputs
+SRAM_HOLD_LIMIT ?= 930
+.PHONY: sram-report
+sram-report: $(REPORTS_DIR)/sram_paths.txt
+	@cat $<
+$(REPORTS_DIR)/sram_paths.txt: $(B)/12_final.odb flow/sram_report.tcl flow/additions.py
+	@env INPUT_DB=$(B)/12_final.odb SPEF=$(B)/12_final.spef OUT=$@.new $(SCENES) $(PNR) flow/sram_report.tcl \
+	    > $(LOG_DIR)/sram_report.log 2>&1 \
+	    || { rm -f $@.new; tail -n 20 $(LOG_DIR)/sram_report.log; echo "FLOW FAIL: sram report, log in $(LOG_DIR)/sram_report.log"; exit 1; }
+	@python3 flow/additions.py $(B)/1_synth.v $(B)/12_final.v >> $@.new
+	@mv $@.new $@
+	@count=$$(awk '$$1 == "SRAM" && $$2 == "inputs" { gsub(",", "", $$3); print $$3 }' $@); \
+	if [ -z "$$count" ] || [ "$$count" -gt $(SRAM_HOLD_LIMIT) ]; then \
+	    echo "FLOW FAIL: hold buffers at SRAM inputs: '$$count', at most $(SRAM_HOLD_LIMIT)"; rm -f $@; exit 1; fi
 
 $(REPORTS_DIR)/placed_summary.txt: $(B)/7_detail_place.odb
 	@{ echo "setup, functional mode at SS (ps)"; cat $(REPORTS_DIR)/placed_wns.txt; \
