@@ -51,22 +51,55 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L \
 set db [ord::get_db]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set taps [open $::env(REPORTS_DIR)/sram_clock_taps.txt w]
-puts $taps [format "%-28s %-22s %5s %9s %9s %9s %9s %9s" gate tap level macro_ps drivers_ps hold_ps setup_ps enable_ps]
+puts $taps [format "%-28s %-22s %5s %8s %9s %9s %9s %9s %9s" gate tap level buffered macro_ps drivers_ps hold_ps setup_ps enable_ps]
+
+# A gate farther than SRAM_TAP_REACH from its tap's driver takes the clock through a buffer halfway, since a bare wire
+# from the root to a macro's edge slews the gate's clock pin past the 60 ps limit at typical.
+proc connect_tap {gate_name candidate} {
+    global block micron
+    set gate [$block findInst $gate_name]
+    set buffer [$block findInst [buffer_name $gate_name]_clock_buffer]
+    set term [$gate findITerm CLK]
+    $term disconnect
+    [$buffer findITerm A] disconnect
+    set driver [$candidate getFirstOutput]
+    lassign [$gate getLocation] gate_x gate_y
+    if {$driver eq "NULL"} {
+        set box [[$block findBTerm clk] getBBox]
+        set tap_x [$box xCenter]
+        set tap_y [$box yCenter]
+    } else {
+        lassign [[$driver getInst] getLocation] tap_x tap_y
+    }
+    if {abs($tap_x - $gate_x) + abs($tap_y - $gate_y) <= $::env(SRAM_TAP_REACH) * $micron} {
+        $term connect $candidate
+        return 0
+    }
+    $buffer setLocation [expr {($tap_x + $gate_x) / 2}] [expr {($tap_y + $gate_y) / 2}]
+    [$buffer findITerm A] connect $candidate
+    $term connect [$block findNet [buffer_name $gate_name]_clock]
+    return 1
+}
+
+# u_dict0.u_macro_gate.u_icg gives u_dict0_u_macro_gate
+proc buffer_name {gate_name} {
+    join [lrange [split $gate_name .] 0 1] _
+}
 
 # one trial: the gate on a tap, and what that gives; the gate is left off the clock again
 proc try_tap {gate_name clock_pin_name drivers inputs candidate level} {
     global block taps
-    set term [[$block findInst $gate_name] findITerm CLK]
-    $term connect $candidate
+    set buffered [connect_tap $gate_name $candidate]
     estimate_parasitics -placement
     set macro_arrival [get_property [get_pins $clock_pin_name] arrival_max_rise]
     set driver_arrival [tcl::mathfunc::min {*}[lmap pin $drivers { get_property $pin arrival_max_rise }]]
     set hold [tcl::mathfunc::min {*}[lmap pin $inputs { get_property [get_pins $pin] slack_min }]]
     set setup [tcl::mathfunc::min {*}[lmap pin $inputs { get_property [get_pins $pin] slack_max }]]
     set enable [get_property [get_pins $gate_name/ENA] slack_max]
-    puts $taps [format "%-28s %-22s %5s %9.1f %9.1f %9.1f %9.1f %9.1f" \
-        [join [lrange [split $gate_name .] 0 1] .] [$candidate getName] $level $macro_arrival $driver_arrival $hold $setup $enable]
-    $term disconnect
+    puts $taps [format "%-28s %-22s %5s %8s %9.1f %9.1f %9.1f %9.1f %9.1f" \
+        [join [lrange [split $gate_name .] 0 1] .] [$candidate getName] $level [expr {$buffered ? "yes" : "no"}] \
+        $macro_arrival $driver_arrival $hold $setup $enable]
+    [[$block findInst $gate_name] findITerm CLK] disconnect
     list $hold [expr {min($setup, $enable)}]
 }
 
@@ -76,6 +109,7 @@ proc tap_arrival {net} {
     get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise
 }
 
+set chosen {}
 dict for {gate_name gate_data} $macro_gates {
     lassign $gate_data macro clock_pin inputs
     set gate [$block findInst $gate_name]
@@ -96,6 +130,12 @@ dict for {gate_name gate_data} $macro_gates {
         set x [expr {[$macro_box xMax] + round(2.5 * $micron)}]
     }
     $gate setLocation $x $y
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] [buffer_name $gate_name]_clock_buffer]
+    $buffer setPlacementStatus PLACED
+    set tap_net [odb::dbNet_create $block [buffer_name $gate_name]_clock]
+    $tap_net setSigType CLOCK
+    [$buffer findITerm Y] connect $tap_net
+    global_connect
 
     # the registers that launch into the port's inputs
     set drivers {}
@@ -156,16 +196,35 @@ dict for {gate_name gate_data} $macro_gates {
                 lappend between [list $net $arrival]
             }
         }
+        set between_level "$level+"
         foreach item [lsort -real -decreasing -index 1 $between] {
             set net [lindex $item 0]
-            lassign [try_tap $gate_name $clock_pin_name $drivers $inputs $net "$level+"] trial_hold trial_setup
+            lassign [try_tap $gate_name $clock_pin_name $drivers $inputs $net $between_level] trial_hold trial_setup
             if {$trial_setup < $::env(SRAM_SETUP_MARGIN) || $trial_hold <= $hold} continue
-            lassign [list $net "$level+" $trial_hold] candidate level hold
+            lassign [list $net $between_level $trial_hold] candidate level hold
             if {$hold >= $::env(HOLD_MARGIN)} break
         }
     }
-    [$gate findITerm CLK] connect $candidate
-    puts "$gate_name: clock from [$candidate getName], level $level above the read strobe's branch"
+    set buffered [connect_tap $gate_name $candidate]
+    if {!$buffered} {
+        odb::dbInst_destroy [$block findInst [buffer_name $gate_name]_clock_buffer]
+        odb::dbNet_destroy [$block findNet [buffer_name $gate_name]_clock]
+    }
+    dict set chosen $gate_name [list $candidate $level $drivers $inputs $clock_pin_name]
+    puts "$gate_name: clock from [$candidate getName], level $level above the read strobe's branch[expr {$buffered ? ", through a buffer" : ""}]"
+}
+
+# each gate again with all taps in place, since a later gate on the same net slows the earlier ones
+estimate_parasitics -placement
+dict for {gate_name choice} $chosen {
+    lassign $choice candidate level drivers inputs clock_pin_name
+    set hold [tcl::mathfunc::min {*}[lmap pin $inputs { get_property [get_pins $pin] slack_min }]]
+    set setup [tcl::mathfunc::min {*}[lmap pin $inputs { get_property [get_pins $pin] slack_max }]]
+    set enable [get_property [get_pins $gate_name/ENA] slack_max]
+    set macro_arrival [get_property [get_pins $clock_pin_name] arrival_max_rise]
+    set driver_arrival [tcl::mathfunc::min {*}[lmap pin $drivers { get_property $pin arrival_max_rise }]]
+    puts $taps [format "%-28s %-22s %5s %8s %9.1f %9.1f %9.1f %9.1f %9.1f" \
+        [join [lrange [split $gate_name .] 0 1] .] [$candidate getName] final - $macro_arrival $driver_arrival $hold $setup $enable]
 }
 close $taps
 
