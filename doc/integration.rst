@@ -303,3 +303,78 @@ Every hold margin is smallest in the fast model, that of the s_axis_* inputs at 
 The models carry the block's derates, 0.95 on early and 1.05 on late delays of cells and nets, in their checks, their clock-to-output arcs and their clock tree paths. The SoC must therefore time the instance without a derate of its own, since a second derate on the instance times it 5% pessimistic. The SoC's own cells and wires outside the block keep their derate.
 
 The block's internal figures are estimates wherever they rest on the typical-only SRAM views. In the flow's own final timing of the release 1.2 layout, the routed design's worst setup slack at SS is +23.5 ps. Its worst hold slack at FF is +8.1 ps in the func mode and +6.2 ps in the shift mode, both on paths from input ports (s_axis_* into the snapshot registers, and scan_in[3] into the first flop of chain 3). The accumulator feedback paths do not pass through an SRAM. In the release 1.2 layout each of the 1,176 paths of each of the six accumulator registers (acc_re_q and acc_im_q of three lanes) closes in one cycle, the worst with 55.0 ps of slack (lane 0, acc_re_q), and no exception touches them. The ECO added, removed and moved no cell of their logic, their clock paths or their clock gates' enables.
+
+Spare cells
+-----------
+
+The flow places groups of spare cells over the standard-cell rows once the logic has its global placement, so that a later fix can be made in the metal and via layers alone. The release 1.2 layout has none. Every group holds the same 26 LVT cells, and every standard cell lies within 25 um of a complete group, the distance being the Manhattan distance from the cell's centre to the nearest point of the group's bounding box. ``checks/spare_distance.py`` checks that rule, the groups' contents and their ties on a placed DEF. The distances of a test placement are in the run record Spare cells.
+
+The groups stand on seven lines across the core, 22.7 um apart from the south edge of the core to its north edge. Along a line the groups are 44 um apart, and every other line is shifted by 22 um. A group that would fall on a macro or its keep-out stands at the nearest row instead. This gives 35 groups and 910 spare cells. Each group is a block of 2.70 x 1.08 um in four rows, placed and fixed, and its cells and tie nets are under dont_touch, the flops aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Name in group G
+     - Inputs tied to
+     - In a group
+     - In the block
+   * - inverter
+     - INVx1_ASAP7_75t_L
+     - spare_G_inv_0 to _7
+     - spare_G_low
+     - 8
+     - 280
+   * - buffer
+     - BUFx2_ASAP7_75t_L, BUFx4_ASAP7_75t_L
+     - spare_G_buf2_0, spare_G_buf4_0
+     - spare_G_low
+     - 1, 1
+     - 70
+   * - NAND
+     - NAND2x1_ASAP7_75t_L, NAND3x1_ASAP7_75t_L
+     - spare_G_nand2_0, _1, spare_G_nand3_0
+     - spare_G_high
+     - 2, 1
+     - 105
+   * - NOR
+     - NOR2x1_ASAP7_75t_L, NOR3x1_ASAP7_75t_L
+     - spare_G_nor2_0, _1, spare_G_nor3_0
+     - spare_G_high
+     - 2, 1
+     - 105
+   * - AOI
+     - AOI21x1_ASAP7_75t_L, AOI22x1_ASAP7_75t_L
+     - spare_G_aoi21_0, spare_G_aoi22_0, _1
+     - spare_G_high
+     - 1, 2
+     - 105
+   * - OAI
+     - OAI21x1_ASAP7_75t_L, OAI22x1_ASAP7_75t_L
+     - spare_G_oai21_0, spare_G_oai22_0
+     - spare_G_high
+     - 1, 1
+     - 70
+   * - XOR
+     - XOR2x1_ASAP7_75t_L
+     - spare_G_xor2_0
+     - spare_G_low
+     - 1
+     - 35
+   * - scan flop
+     - SDFHx1_ASAP7_75t_L
+     - spare_G_sdf_0, _1
+     - spare_G_low (CLK, D, SE, SI)
+     - 2
+     - 70
+   * - tie high, tie low
+     - TIEHIx1_ASAP7_75t_L, TIELOx1_ASAP7_75t_L
+     - spare_G_tiehi, spare_G_tielo
+     - drive spare_G_high and spare_G_low
+     - 1, 1
+     - 70
+
+Groups are numbered from 0, line by line from the south-west corner. Every output but the tie cells' is open. The spare flops are off the clock tree and on no chain, since their clock is tied low. The spares count among the placed cells and in the utilization, leakage and power of the layout, but not among the synthesized cells.
+
+A metal-only change uses the nearest complete group. For each spare it takes, dont_touch is lifted from the cell and its tie net, because the router will not take a pin off a net under dont_touch. Each input that the fix uses is cut from spare_G_high or spare_G_low and joined to its new net, and the inputs it leaves stay tied. The output is joined to its loads, which leave their old driver. A spare flop that becomes a register has CLK joined to the nearest leaf net of clk that no clock gate feeds, SE to the scan enable net of that leaf's flops, and SI and QN stitched into the chain just before the first flop of that leaf, which keeps the link on one leaf without a lock-up latch. The chain list (scan_chains.txt) gains the flop, and the chain's length changes by one. Each spare taken is renamed (``eco_`` in place of ``spare_``), so that the checks count it as logic. The tie cells can also give the fix a constant. Only the touched nets are routed again, by incremental global routing and detailed routing, and the cells stay where they are. The groups that a change uses are no longer complete, and the spare check reports them.

@@ -106,7 +106,7 @@ One bin bank is read for the previous powers while the other is written with the
 
 The covariance and the factor have 120 off-diagonal entries each, two entries to a 64-bit word, so one read gives two entries. No register file address is read and written in the same cycle. Each macro sits behind a wrapper (sram_1rw_256x128, sram_1rw_128x64, rf_1r1w_128x64) that registers the read data at the macro's pins, so read data arrive two cycles after the request. The SRAM Liberty views exist only at the typical corner, so their timing carries a 10% derate and every figure that rests on them is an estimate.
 
-Each macro is clocked through a clock gate of its own in its wrapper (u_macro_gate), enabled by its access: ce for the SRAMs, and we or re for the register files, whose write and read clock pins share the one gate. A macro therefore sees a clock edge only in a cycle that accesses it. The read register (rdata) loads through a second gate (u_read_gate) enabled by read_q, a flop set in the cycle after a read request (ce and not we for the SRAMs, re for the register files). It takes the macro's output only after a read and holds it until the next read. The macro models act only when ce, wen or ren is set, so an edge that a gate suppresses changes nothing.
+Each macro clock pin is clocked through a clock gate of its own in its wrapper, enabled by its access: u_macro_gate by ce for the SRAMs, and for the register files u_wclk_gate by we on wclk and u_rclk_gate by re on rclk. A macro port therefore sees a clock edge only in a cycle that accesses it. The read register (rdata) loads through a second gate (u_read_gate) enabled by read_q, a flop set in the cycle after a read request (ce and not we for the SRAMs, re for the register files). It takes the macro's output only after a read and holds it until the next read. The macro models act only when ce, wen or ren is set, so an edge that a gate suppresses changes nothing.
 
 Bins, lanes and banks
 ---------------------
@@ -334,7 +334,7 @@ Static IR drop must stay within 3% of the supply on each rail, with 2.0 mW for e
 Clock tree and threshold voltages
 ---------------------------------
 
-One clk tree is driven from the south-edge pin. The register groups that load on a condition hang on it through their clock gates (see Clock gating). Each macro's gate hangs on the branch above the leaf buffer of its wrapper's read_q flop and drives the macro's clock pins through a buffer of its own, so that the macro sits at about the same depth of the tree as its read registers and the 25 fF of its clock pins stay off the leaf. The reg_clk tree is small and local to the south edge.
+One clk tree is driven from the south-edge pin. The register groups that load on a condition hang on it through their clock gates (see Clock gating). Each macro gate is an ICGx4 placed beside its macro's clock pin, which it drives alone. It hangs on a net of the path from the root to its wrapper's read_q flop, chosen so that the macro is clocked early enough that hold into its inputs at FF needs no repair, as far as the setup of those inputs and of the gate's enable allows. A gate more than 60 um from that net's driver takes the clock through a buffer halfway. The macros are therefore clocked up to about 60 ps ahead of the registers that drive them. The reg_clk tree is small and local to the south edge.
 
 Flops and clock buffers are LVT. SLVT cells are used only where slack needs them and stay within 32% of all cells. RVT may be used to recover leakage.
 
@@ -349,7 +349,7 @@ A gate latches its enable while its clock is low and checks it against its own c
 
 The lane gate of each lane clocks the lane's pipeline while a term is in it. The accumulator and the output registers of the lane have gates of their own below it, so those registers are clocked through two gates in series, both open in shift. The accumulator's gate is enabled by the term valid of S2 alone (valid_s1b_q). A first term masks the fed-back total inside the add, so the loop holds no multiplexer and the gate needs no first-term condition.
 
-At three lanes the design has 264 gates, listed below with their counts at three lanes and the bits behind each gate.
+At three lanes the design has 268 gates, listed below with their counts at three lanes and the bits behind each gate.
 
 .. list-table::
    :header-rows: 1
@@ -366,11 +366,17 @@ At three lanes the design has 264 gates, listed below with their counts at three
      - macro
      - ce
      - none
-   * - u_cov, u_fac: u_macro_gate
+   * - u_cov, u_fac: u_wclk_gate
      - 2
-     - the macro's wclk and rclk
+     - the macro's wclk
      - macro
-     - we or re
+     - we
+     - none
+   * - u_cov, u_fac: u_rclk_gate
+     - 2
+     - the macro's rclk
+     - macro
+     - re
      - none
    * - each memory wrapper: u_read_gate
      - 6
@@ -431,6 +437,18 @@ At three lanes the design has 264 gates, listed below with their counts at three
      - cell_count_q
      - 16
      - evt_cell_done, or reset
+     - 0
+   * - u_reg_backend.u_batch_gate
+     - 1
+     - batch_q
+     - 8
+     - write to BATCH, or reset
+     - 0
+   * - u_reg_backend.u_batch_count_gate
+     - 1
+     - batch_count_q
+     - 8
+     - write to BATCH, a counted cell_done, or reset
      - 0
    * - u_reg_frontend.u_response_gate (reg_clk)
      - 1
