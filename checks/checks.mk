@@ -200,8 +200,9 @@ accumulator-logic: $(B)/1_synth.v
 	@grep -q '^accumulator logic: ' $(CHECKS)/accumulator_logic.log
 
 # The views' constraints on the views' netlist and parasitics with the kit's Liberty alone, first in the router's
-# timer, which wrote the block's port reports and has to give the same port slacks within 0.1 ps, then in OpenSTA,
-# as an integrator reads them, which has to read them cleanly and whose slacks are listed.
+# timer, which wrote the block's port reports, then in OpenSTA, as an integrator reads them. Both have to read them
+# cleanly, no port group may read more slack than with the block's own constraints (by more than 0.1 ps in the router
+# and 1 ps in OpenSTA), and every port that those constraints time in the shift mode needs a path in both.
 VIEW_TIMING_INPUTS = $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME).spef $(VIEWS)/port_budgets.txt \
     $(VIEW_WORK)/port_budgets_shift.txt checks/view_timing.tcl
 VIEW_TIMING_ENV = env VIEW_DIR=$(VIEWS) VIEW_NETLIST=$(VIEWS)/$(DESIGN_NAME).v VIEW_SPEF=$(VIEWS)/$(DESIGN_NAME).spef \

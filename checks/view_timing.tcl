@@ -98,14 +98,15 @@ proc block_slacks {report} {
     return $found
 }
 
-# With COMPARE at 0 the slacks are listed beside the block's but not held to them, for a timer other than the one
-# that wrote the block's reports.
+# A view's slack may be lower than the block's but never higher: by at most 0.1 ps, the rounding of the block's
+# reports, in the timer that wrote them (COMPARE at 1, the default), and by at most 1 ps in any other (COMPARE at 0).
 set compare [expr {![info exists ::env(COMPARE)] || $::env(COMPARE)}]
+set tolerance [expr {$compare ? 0.1 : 1.0}]
 puts ""
 puts "worst port slack in ps, setup at SS and hold at FF: the views, and the block's own constraints on the routed design"
 puts [format "%-6s %-9s %-4s %11s %11s %11s %11s" mode ports dir "setup view" "block" "hold view" "block"]
 set compared 0
-set largest 0.0
+set largest -Inf
 set missed {}
 foreach mode {func shift} {
     set report $::env([string toupper $mode]_BLOCK_REPORT)
@@ -130,8 +131,8 @@ foreach mode {func shift} {
                     continue
                 }
                 incr compared
-                set largest [expr {max($largest, abs($view - $own))}]
-                if {abs($view - $own) > 0.1 + 1e-6} {
+                set largest [expr {max($largest, $view - $own)}]
+                if {$view - $own > $tolerance + 1e-6} {
                     lappend missed [format "%s %s %s %s: %.1f in the views, %s in the block's constraints" $mode $label $short $check $view $own]
                 }
                 lappend row [format %.1f $view] $own
@@ -142,18 +143,42 @@ foreach mode {func shift} {
         }
     }
 }
-puts ""
-if {!$compare} {
-    foreach miss $missed {
-        puts "differs: $miss"
+
+# every port that the block's own constraints time in the shift mode has a path in the shift view too
+set report $::env(SHIFT_BLOCK_REPORT)
+set file [open $report]
+set text [read $file]
+close $file
+set untimed {}
+foreach check {setup hold} corner {SS FF} {
+    if {![regexp -line "^ports without a $check path at $corner, clocks aside:(.*)\$" $text -> names]} {
+        lappend missed "shift: $report does not list the ports without a $check path"
+        continue
     }
-    puts "VIEW READ PASS: both views read cleanly; [llength $missed] of the port slacks differ from the block's by more than 0.1 ps in this timer"
-    exit 0
+    dict set untimed $check $names
 }
+set ports_timed 0
+if {[dict size $untimed] == 2} {
+    foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+        set name [get_full_name $port]
+        set side [expr {[get_property $port direction] eq "input" ? "from" : "to"}]
+        foreach check {setup hold} delay {max min} scene {shift_slow shift_fast} {
+            if {$name in [dict get $untimed $check]} continue
+            if {[worst $port $side $delay $scene] eq "-"} {
+                lappend missed "shift $name: no $check path in the views, one with the block's constraints"
+            }
+        }
+        incr ports_timed
+    }
+}
+
+puts ""
 foreach miss $missed {
     puts "VIEW TIMING FAIL: $miss"
 }
 if {[llength $missed]} {
     exit 1
 }
-puts [format "VIEW TIMING PASS: %d port slacks of the views within 0.1 ps of the block's constraints, largest difference %.3f ps" $compared $largest]
+puts [format "VIEW TIMING PASS: %d port slacks of the views at most %.1f ps above the block's constraints (largest excess\
+    %.3f ps), and each of the %d ports of the shift view timed where the block's constraints time it" $compared $tolerance \
+    $largest $ports_timed]

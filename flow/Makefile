@@ -187,17 +187,25 @@ $(VIEWS)/$(DESIGN_NAME).spef: $(B)/12_final.odb
 	@cp $(B)/12_final.spef $@
 
 # the constraints as plain SDC, with the SDC helper's reference registers on the routed wires written out by name, and
-# the block's own port slacks in the shift mode beside views/port_budgets.txt for the view timing check
+# the block's own port slacks in the shift mode beside views/port_budgets.txt for the view timing check; the router
+# writes them as the block's timer reads them, and OpenSTA then moves each port at which it reads more slack
 VIEW_SDC_FILES = $(addprefix $(VIEWS)/,$(notdir $(SDC_FILE) $(SHIFT_SDC_FILE)))
-$(VIEW_SDC_FILES) $(VIEW_WORK)/port_budgets_shift.txt &: $(B)/12_final.odb flow/view_sdc.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
-	@mkdir -p $(VIEWS) $(VIEW_WORK) $(LOG_DIR)
+$(VIEW_SDC_FILES) $(VIEW_WORK)/port_budgets_shift.txt &: $(B)/12_final.odb $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME).spef \
+    flow/view_sdc.tcl flow/view_sdc_sta.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
+	@mkdir -p $(VIEWS) $(VIEW_WORK)/router $(LOG_DIR)
+	@rm -f $(VIEW_SDC_FILES)
 	@echo "views sdc"
-	@env INPUT_DB=$(B)/12_final.odb SPEF=$(B)/12_final.spef VIEW_DIR=$(VIEWS) VIEW_WORK=$(VIEW_WORK) \
-	    SHIFT_REPORT=$(VIEW_WORK)/port_budgets_shift.txt $(SCENES) $(PNR) flow/view_sdc.tcl > $(LOG_DIR)/view_sdc.log 2>&1 \
-	    || { rm -f $(VIEW_SDC_FILES) $(addsuffix .new,$(VIEW_SDC_FILES)); grep -v '^\[INFO' $(LOG_DIR)/view_sdc.log | tail -n 20; \
-	        echo "FLOW FAIL: views sdc, log in $(LOG_DIR)/view_sdc.log"; exit 1; }
-	@if grep -E $(UNMATCHED) $(LOG_DIR)/view_sdc.log; then \
-	    rm -f $(VIEW_SDC_FILES); echo "FLOW FAIL: a constraint matches nothing in the views sdc"; exit 1; fi
+	@env INPUT_DB=$(B)/12_final.odb SPEF=$(B)/12_final.spef VIEW_DIR=$(VIEW_WORK)/router VIEW_WORK=$(VIEW_WORK) \
+	    SHIFT_REPORT=$(VIEW_WORK)/port_budgets_shift.txt PORT_SLACKS=$(VIEW_WORK)/port_slacks.txt $(SCENES) $(PNR) flow/view_sdc.tcl \
+	    > $(LOG_DIR)/view_sdc.log 2>&1 \
+	    || { grep -v '^\[INFO' $(LOG_DIR)/view_sdc.log | tail -n 20; echo "FLOW FAIL: views sdc, log in $(LOG_DIR)/view_sdc.log"; exit 1; }
+	@if grep -E $(UNMATCHED) $(LOG_DIR)/view_sdc.log; then echo "FLOW FAIL: a constraint matches nothing in the views sdc"; exit 1; fi
+	@env DRAFT_DIR=$(VIEW_WORK)/router VIEW_DIR=$(VIEWS) VIEW_WORK=$(VIEW_WORK) PORT_SLACKS=$(VIEW_WORK)/port_slacks.txt \
+	    VIEW_NETLIST=$(VIEWS)/$(DESIGN_NAME).v VIEW_SPEF=$(VIEWS)/$(DESIGN_NAME).spef FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+	    sta -no_init -no_splash -threads $(NUM_CORES) -exit flow/view_sdc_sta.tcl > $(LOG_DIR)/view_sdc_sta.log 2>&1 \
+	    || { rm -f $(addsuffix .new,$(VIEW_SDC_FILES)); grep '^VIEW' $(LOG_DIR)/view_sdc_sta.log | tail -n 20; \
+	        echo "FLOW FAIL: views sdc in OpenSTA, log in $(LOG_DIR)/view_sdc_sta.log"; exit 1; }
+	@grep -E '^([0-9]+ port slacks moved|moved views)' $(LOG_DIR)/view_sdc_sta.log
 
 # the abstract, in a session of its own
 $(VIEWS)/$(DESIGN_NAME).lef: $(B)/12_final.odb flow/views.tcl

@@ -26,7 +26,37 @@ foreach scene {shift_slow shift_fast} {
     read_spef -corner $scene $::env(SPEF)
 }
 
-# the register a variable refers to, with its distance from the mean arrival, as a comment and a plain get_pins
+# worst slack of every port but the clocks, setup at SS and hold at FF, "-" where no path is timed
+proc port_slacks {mode} {
+    set slacks {}
+    foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+        set side [expr {[get_property $port direction] eq "input" ? "from" : "to"}]
+        set row {}
+        foreach delay {max min} scene [list ${mode}_slow ${mode}_fast] {
+            set paths [find_timing_paths -$side $port -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack]
+            lappend row [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "-"}]
+        }
+        dict set slacks [get_full_name $port] $row
+    }
+    return $slacks
+}
+
+set block_slacks {}
+foreach mode {func shift} {
+    dict set block_slacks $mode [port_slacks $mode]
+}
+
+# per port, for the second pass in OpenSTA
+set out [open $::env(PORT_SLACKS).new w]
+puts $out "# mode port setup_ss hold_ff, slack in ps with the block's own constraints, - where no path is timed"
+dict for {mode slacks} $block_slacks {
+    dict for {port row} $slacks {
+        puts $out [format "%-5s %-20s %s" $mode $port [lmap slack $row {expr {$slack eq "-" ? "-" : [format %.4f $slack]}}]]
+    }
+}
+close $out
+
+# the register a variable refers to, with its distance from the mean arrival, as comments and a plain get_pins
 proc reference {mode name clock result} {
     set pin [lindex $result [expr {[lsearch -exact $result -reference_pin] + 1}]]
     set label [get_full_name $pin]
@@ -40,16 +70,78 @@ proc reference {mode name clock result} {
         }
         set offset [expr {max($offset, abs(($early + $late) / 2 - $mean))}]
         lappend means [format "%.1f ps at %s" $mean $corner]
+        set edge($corner) [list $early $late]
     }
     set escaped [string map {\[ \\\[ \] \\\]} $label]
     return [list \
-        "# port delays on $clock count from this register, [format %.2f $offset] ps from the mean arrival of [join $means { and }]" \
+        "# input delays on $clock count from this register, [format %.2f $offset] ps from the mean arrival of [join $means { and }]" \
+        "# output delays on $clock count from the clock edge and take in its early arrival at SS\
+            ([format %.1f [lindex $edge(SS) 0]] ps) for setup" \
+        "# and its late arrival at FF ([format %.1f [lindex $edge(FF) 1]] ps) for hold, with the credit for the clock path that\
+            it shares with the port's register" \
         "set $name \[get_pins {$escaped}\]"]
 }
 
+# port names, with each bus whose bits all take the value written as one pattern
+proc bus_of {name} {
+    return [expr {[regexp {^(.+)\[[0-9]+\]$} $name -> bus] ? $bus : ""}]
+}
+
+proc bus_patterns {names} {
+    set patterns {}
+    foreach name $names {
+        set bus [bus_of $name]
+        if {$bus eq ""} {
+            lappend patterns $name
+            continue
+        }
+        if {"$bus\[*\]" in $patterns} continue
+        set all [llength [lmap other $::port_names {expr {[bus_of $other] eq $bus ? 1 : [continue]}}]]
+        set here [llength [lmap other $names {expr {[bus_of $other] eq $bus ? 1 : [continue]}}]]
+        lappend patterns [expr {$here == $all ? "$bus\[*\]" : $name}]
+    }
+    return $patterns
+}
+
+# An output delay from a reference pin is timed from its early arrival for setup in the router but from its late one
+# in OpenSTA, so outputs get plain delays from the clock edge instead. Each port takes the difference between its
+# slack with the reference pin and its slack in a draft without it; ports with one value share a line.
+proc output_delays {clock options value expression offsets} {
+    set delay [expr {"-min" in $options ? "min" : "max"}]
+    set ports [uplevel #0 [list subst $expression]]
+    set values {}
+    foreach port $ports {
+        set name [get_full_name $port]
+        set shift 0.0
+        if {[dict exists $offsets $name $delay]} {
+            set shift [dict get $offsets $name $delay]
+        }
+        # rounded to the pessimistic side: a larger -max and a smaller -min
+        if {$delay eq "max"} {
+            set exact [expr {$value - $shift}]
+            set written [format %.2f [expr {ceil($exact * 100 - 1e-6) / 100.0}]]
+        } else {
+            set exact [expr {$value + $shift}]
+            set written [format %.2f [expr {floor($exact * 100 + 1e-6) / 100.0}]]
+        }
+        dict lappend values $written $name
+    }
+    set lines {}
+    foreach {written names} $values {
+        if {[dict size $values] == 1} {
+            set target $expression
+        } else {
+            set target "\[get_ports {[join [bus_patterns $names]]}\]"
+        }
+        lappend lines [string trim "set_output_delay -clock $clock [join $options] $written $target"]
+    }
+    return $lines
+}
+
 # The constraints are written out as they apply to the routed block: the clock tree branch as taken, the SDC helper's
-# reference registers by name, and each loop unrolled. Anything else that needs the SDC helper stops the script.
-proc plain {mode text arrivals} {
+# reference registers by name, outputs from the clock edge, and each loop unrolled. Anything else that needs the SDC
+# helper stops the script.
+proc plain {mode text arrivals offsets} {
     set out {}
     set lines [split [string trimright $text \n] \n]
     for {set index 0} {$index < [llength $lines]} {incr index} {
@@ -78,12 +170,26 @@ proc plain {mode text arrivals} {
             }
             continue
         }
+        if {[regexp {^set_case_analysis 1 \[get_ports scan_en\]$} $line]} {
+            lappend out "# OpenSTA passes no rising edge through a clock gate whose SE is held at 1, so the scan flops are held\
+                instead of scan_en"
+            lappend out "# (all but the spare flops, whose SE is tied low)"
+            lappend out {set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF* && name !~ spare_*"] -filter "name == SE"]}
+            continue
+        }
         if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> name clock]} {
             lassign [dict get $arrivals $mode $name] clock result
             if {"-reference_pin" in $result} {
                 lappend out {*}[reference $mode $name $clock $result]
             }
             continue
+        }
+        if {[regexp {^set_output_delay \{\*\}\$(\w+)((?: -[a-z_]+)*) (-?[0-9.]+) (.+)$} $line -> name options value expression]} {
+            lassign [dict get $arrivals $mode $name] clock result
+            if {"-reference_pin" in $result} {
+                lappend out {*}[output_delays $clock $options $value $expression $offsets]
+                continue
+            }
         }
         foreach name [regexp -all -inline {\{\*\}\$\w+} $line] {
             set name [string range $name 4 end]
@@ -99,12 +205,56 @@ proc plain {mode text arrivals} {
     return [join $out \n]
 }
 
-set written {}
+# a written view read back into a mode of its own with both corners and the parasitics
+proc read_view {mode path} {
+    read_sdc -mode $mode $path
+    define_scene ${mode}_slow -mode $mode -liberty $::slow_libs
+    define_scene ${mode}_fast -mode $mode -liberty $::fast_libs
+    foreach scene [list ${mode}_slow ${mode}_fast] {
+        read_spef -corner $scene $::env(SPEF)
+    }
+}
+
+proc write_view {path text} {
+    set file [open $path w]
+    puts $file $text
+    close $file
+}
+
+# Drafts with the outputs' budgets taken from the clock edge give each output port its offset from the reference
+# register, setup at SS and hold at FF.
+set output_names [lmap port [all_outputs] {get_full_name $port}]
+set port_names [lmap port [get_ports *] {get_full_name $port}]
+set texts {}
+set offsets {}
 foreach mode {func shift} {
     set source [dict get $sources $mode]
     set file [open $source]
-    set text [plain $mode [read $file] $arrivals]
+    set text [read $file]
     close $file
+    dict set texts $mode $text
+    set draft $::env(VIEW_WORK)/draft_[file tail $source]
+    write_view $draft [plain $mode $text $arrivals {}]
+    read_view draft_$mode $draft
+    set draft_slacks [port_slacks draft_$mode]
+    dict for {port row} [dict get $block_slacks $mode] {
+        if {$port ni $output_names} continue
+        lassign $row block_setup block_hold
+        lassign [dict get $draft_slacks $port] draft_setup draft_hold
+        if {$block_setup ne "-" && $draft_setup ne "-"} {
+            dict set offsets $mode $port max [expr {$block_setup - $draft_setup}]
+        }
+        if {$block_hold ne "-" && $draft_hold ne "-"} {
+            dict set offsets $mode $port min [expr {$block_hold - $draft_hold}]
+        }
+    }
+}
+
+set written {}
+foreach mode {func shift} {
+    set source [dict get $sources $mode]
+    set mode_offsets [expr {[dict exists $offsets $mode] ? [dict get $offsets $mode] : {}}]
+    set text [plain $mode [dict get $texts $mode] $arrivals $mode_offsets]
     set number 0
     foreach line [split $text \n] {
         incr number
@@ -117,33 +267,41 @@ foreach mode {func shift} {
         }
     }
     set view [file join $::env(VIEW_DIR) [file tail $source]]
-    set file [open $view.new w]
-    puts $file $text
-    close $file
+    write_view $view.new $text
     dict set written $mode $view
 }
 
-# The views are read back into modes of their own, and the timer has to hold the same constraints for them as for
-# the block's own files.
+# The views are read back into modes of their own, and every port that the block's own constraints time has to keep
+# its slack there, setup at SS and hold at FF, within the rounding of the written delays.
+set failed 0
 foreach mode {func shift} {
-    read_sdc -mode view_$mode [dict get $written $mode].new
-    foreach {name own} [list $mode $mode view_$mode view] {
-        set_mode $name
-        write_sdc -no_timestamp $::env(VIEW_WORK)/constraints_${mode}_$own.sdc
+    read_view view_$mode [dict get $written $mode].new
+    set view_slacks [port_slacks view_$mode]
+    set largest 0.0
+    dict for {port row} [dict get $block_slacks $mode] {
+        foreach own $row view [dict get $view_slacks $port] check {setup hold} {
+            if {$own eq "-"} continue
+            if {$view eq "-"} {
+                puts "VIEW SDC FAIL: $port has no $check path in the $mode view"
+                incr failed
+                continue
+            }
+            set largest [expr {max($largest, abs($view - $own))}]
+            if {abs($view - $own) > 0.02} {
+                puts [format "VIEW SDC FAIL: %s %s slack %.3f ps in the %s view, %.3f ps with the block's constraints" \
+                    $port $check $view $mode $own]
+                incr failed
+            }
+        }
     }
-    set own [open $::env(VIEW_WORK)/constraints_${mode}_$mode.sdc]
-    set view [open $::env(VIEW_WORK)/constraints_${mode}_view.sdc]
-    set differ [expr {[read $own] ne [read $view]}]
-    close $own
-    close $view
-    if {$differ} {
-        puts "VIEW SDC FAIL: the timer holds other constraints for [file tail [dict get $written $mode]] than for\
-            [file tail [dict get $sources $mode]]; compare $::env(VIEW_WORK)/constraints_${mode}_*.sdc"
-        exit 1
-    }
+    puts [format "%s view: port slacks within %.3f ps of the block's constraints" $mode $largest]
+}
+if {$failed} {
+    exit 1
 }
 
-# the block's own constraints at the ports in the shift mode, as views/port_budgets.txt gives them for func
+# the block's own constraints at the ports in the shift mode, as views/port_budgets.txt gives them for func, and the
+# ports that they leave without a path, which the view timing check expects every view to time
 set groups {
     "west, snapshot stream"   s_axis_*   {s_axis_*}
     "east, result stream"     m_axis_*   {m_axis_*}
@@ -178,9 +336,20 @@ foreach {name label patterns} $groups {
     }
     puts $out [format "%-24s %-10s %10s %10s %10s %10s" {*}$row]
 }
+puts $out ""
+foreach check {setup hold} corner {SS FF} index {0 1} {
+    set untimed {}
+    dict for {port row} [dict get $block_slacks shift] {
+        if {[lindex $row $index] eq "-"} {
+            lappend untimed $port
+        }
+    }
+    puts $out "ports without a $check path at $corner, clocks aside: [join [lsort $untimed]]"
+}
 close $out
 
 foreach view [dict values $written] {
     file rename -force $view.new $view
 }
 file rename -force $::env(SHIFT_REPORT).new $::env(SHIFT_REPORT)
+file rename -force $::env(PORT_SLACKS).new $::env(PORT_SLACKS)
