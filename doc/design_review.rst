@@ -7,6 +7,8 @@ The changes planned for release 1.1 (clock gates by load condition, gated macro 
 
 The release 1.2 ECO (the batch interrupt on the 1.1 layout) was reviewed after the first version of its scripts, on its plan and on the first ECO layout at commit 4a1e5e9 (E1 to E12). Figures in these rows come from that layout unless a row names commit 8230738, the layout of release 1.2, on which the fixes were run.
 
+The SRAM clock change of release 1.3 (each macro clock pin with its own ICGx4 beside the macro, hung higher in the tree than in 1.2 and with no buffer after it) was reviewed on its plan and on two flow runs of the 1.3 sources (C1 to C8). Figures come from the second run, whose clock tree script also searches the tree between two levels, on the flow's own parasitics, unless a row names the first run. Release 1.2 figures come from the release 1.2 layout read in the same way, and slew at typical was read with the kit's typical libraries. No sign-off run of 1.3 exists yet, and the macro figures rest on the typical-only views, so they are estimates.
+
 .. list-table::
    :header-rows: 1
 
@@ -230,3 +232,43 @@ The release 1.2 ECO (the batch interrupt on the 1.1 layout) was reviewed after t
      - none
      - The counts differ because the ECO keeps the 1.1 structure outside the changed cones, which is the intent.
      - delta summary, removed.txt and the equivalence check (run)
+   * - C1
+     - Read path with the earlier macro clock. The macros are clocked 18 to 143 ps earlier at SS than in the release 1.2 layout, while their read registers move by at most 14 ps, so the read path gains setup and loses hold. The closest case is u_bin1 rd_out[33] into u_bin1.rdata[33] at FF, where the macro is clocked at 80.9 ps and the register at 148.6 ps, and hold keeps +119.3 ps (+180.8 ps at worst in 1.2). The typical view gives 218 ps from clock to output (196 ps with the early derate), so this hold fails only once a macro leads its read registers by about 185 ps. The worst read setup at SS is +592.1 ps (u_cov rdata_out[61]), against +561.6 ps in 1.2.
+     - none
+     - None needed.
+     - timing session on the routed 1.3 run and on the 1.2 layout (run), sign-off slack check, hold/func/FF and setup/func/SS, whose end points include every read register (not yet run on 1.3)
+   * - C2
+     - Hold at FF into the macros. At the clock tree stage, before any repair, every SRAM input keeps at least +10.5 ps (u_dict0 wd_in[106] from u_core.u_access.last_word_q_n[10]), and the routed worst is +18.4 ps (u_fac wdata_in[55]). Hold buffers at SRAM inputs fall from 1,866 in 1.2 to 182 (u_dict1 123, u_dict0 57, one each at u_bin0 and u_fac), and hold buffers in all from 3,153 to 2,139. What remains is dictionary write data, which the staging and last-word registers drive with no logic between, so hold at FF needs the macro clocked about 10 ps ahead of them. u_dict1 stopped at level 1 on a trial hold of +15.4 ps at placement, took no buffer in tree repair and 122 at global route, where the estimate on the routes reads lower. In the first run u_dict0 stopped at level 1 with 287 buffers. Forced one level higher it took 222, and its enable kept +81.2 ps after routing against +90.6 ps, although its trial had read -33.9 ps at placement.
+     - low
+     - None. The buffers left are on the dictionary banks' write data, which the register port loads, and they cost area only. The setup floor of the trial is judged before repair, which gave u_dict0's enable about 90 ps back in the first run, so it stays a guard and is not read as the final slack.
+     - hold buffers classed by their nearest ends on the final netlist, as flow/additions.py classes them (run, 182 at SRAM inputs), the level trial on the first run's placement (run), sign-off hold at FF (not yet run on 1.3)
+   * - C3
+     - The macro gate's enable at SS. The gate checks its enable against its own CLK pin, which leads the macro pin by the ICGx4's delay (60 to 69 ps at SS in the gate report), with a library setup of 45 to 100 ps against the macro's 50 ps. The same net therefore has less slack at the gate than at the macro. At the clock tree stage u_dict0's enable from u_core.u_power.step_q[0] read +29.3 ps at the gate and +95.0 ps at ce_in. After repair u_dict0's gate keeps +80.2 ps, the worst of the 268 gates (it was also the worst in 1.2, at +75.3 ps), u_dict1's +164.7 ps, the bin banks' at least +170.9 ps and the register files' at least +265.1 ps. Enable hold at FF on the eight gates is at least +112.7 ps, because their clocks now lead the registers that launch the enables.
+     - none
+     - None needed.
+     - the flow's clock gate report (reports/clock_gates.txt, run), sign-off slack check, whose items include every gate's enable as a clock-gating end point (not yet run on 1.3)
+   * - C4
+     - Scan shift with the gates held open. In shift, scan_en holds every gate's SE at 1, so each macro is clocked on every 10 ns edge while its enables, address and data follow the shifting chains, and it is written at random, as before the gates. Nothing reads a macro in shift, since the read registers take SI. The router of the flow now carries the clock through a gate whose SE is held at 1 (S14 records the opposite for 1.1), so hold at FF at every macro input reads the same in shift as in func (worst +18.4 ps), and repair covers both modes. The scan links into and out of the 518 scan flops of the six wrappers keep at least +14.0 ps in shift at FF (+14.2 ps in 1.2), and the latches after them +17.4 ps. No chain passes through a macro, and the reorder keeps 903 lock-up latches (840 in 1.2).
+     - none
+     - None needed.
+     - timing session in the shift mode at FF on the routed run (run), scan shift check on the routed netlist (make scan-shift, not yet run on 1.3), sign-off hold in the shift mode at FF (not yet run on 1.3)
+   * - C5
+     - Unbuffered taps far from their driver. Each gate is placed beside its macro and joined to its tap by a bare wire. In the 1.3 run three gates take the root net clknet_0_clk, whose BUFx24 stands near the middle of the die: u_bin1's gate 118.5 um from it, and the write gates of u_fac and u_cov 86.9 and 86.3 um. On the routed parasitics with the typical libraries their clock pins see 84.4 ps (u_fac.u_wclk_gate), 82.1 ps and 72.9 ps of slew, against sign-off's limit of 60 ps at typical. The next clock pin has 47.1 ps, and the same reading of the 1.2 layout, which passed, gives 60.6 ps at most. SRAM_TAP_REACH (60 um) bounds only the search between levels, not the climb.
+     - high
+     - A tap whose driver lies farther than SRAM_TAP_REACH from the gate drives the gate through a buffer placed halfway, and the trial times the tap with that buffer. Tried on the same placement with a BUFx6f added after the choice, no clock pin is above 47.2 ps, hold buffers at SRAM inputs rise from 182 to 257 and in all from 2,139 to 2,274, and setup at SS keeps +21.0 ps. Refusing such taps instead also meets the limit but leaves 917 hold buffers at SRAM inputs. Done in c945be4 with a BUFx12f timed in the trial: four gates take such a buffer, no clock pin is above 47.2 ps at typical on the flow's parasitics, and 214 of 2,255 hold buffers end at SRAM inputs.
+     - sign-off clocks check, clock pin slew at typical (not yet run on 1.3), timing session at typical on the routed run and on both trial layouts (run)
+   * - C6
+     - Taps hung after the tree is balanced. The tree is built without the eight gates, and each trial times one gate while the gates after it are still off the tree. Hung on their taps, the gates' wires make 17,867 of the 17,962 clock pins later at SS, by 17.0 ps on average and by 26.9 ps at most (around u_core.u_factor.fetch_busy_q). Before repair 646 end points lie below the 10 ps hold margin at FF (7,895 ps short in all), against 538 (6,471 ps) with the gates off their taps. The tap table is also not the timing that the stage leaves. In the first run u_dict0's enable read +2.4 ps in its level 1 trial and -1.5 ps at the end of the stage, once u_fac's read gate had hung 48.5 um of wire on the same BUFx6f, which is below the floor of 0 ps that the trial kept. Repair recovered it (+59.1 ps after tree repair) and the extra hold, and the 1,957 hold buffers outside the SRAMs (1,287 in 1.2) are in part for this reason.
+     - medium
+     - After the last tap every gate is timed again, and those rows close the tap table. A gate whose inputs or enable then fall below the floor steps back one level, and the pass repeats until no gate moves. C5's buffers also keep each tap's extra load to one buffer input. The timing after the last tap is in the tap table since c945be4 (worst enable there +25.7 ps), but no gate steps back: the floor is a guard before repair, and the worst gate enable after routing is +101.9 ps.
+     - the tap table (reports/sram_clock_taps.txt) with its rows after the last tap, a timing session that compares the register clock arrivals with the gates on and off their taps (run on both 1.3 runs)
+   * - C7
+     - The plan's figures and the tap labels. The macro clock moves 18 to 143 ps earlier at SS, not 35 to 90 ps as the plan says. The register files' write clocks on the root net move by 135 and 143 ps, and u_cov's read clock at level 0 by 18 ps. The plan's 605 hold buffers at SRAM inputs at global route are fewer than the 709 that it gives for u_dict0 and u_dict1 alone. In the search between levels the loop assigns level, so each net accepted after the first adds another + to the label, and a trial that accepts eight nets logs level 0++++++++.
+     - low
+     - The plan and its run record take the measured figures, and the search keeps the level reached by the climb with a single +. Both done (run record SRAM clock arrival and hold buffers, c945be4).
+     - the tap table and the clock gate report of the 1.3 run (run)
+   * - C8
+     - Other effects of the earlier macro clock. No port path passes through an SRAM in either mode, so the views' port budgets do not see the change. The 298 port registers lie between -11.4 and +11.2 ps of the mean clock arrival at SS (-8.6 and +15.2 ps in 1.2), against sign-off's 46.9 ps. The macro clock pins, each driven by its ICGx4 alone over 3 to 4 um, see 41.2 to 42.3 ps of slew at typical. The worst setup into an accumulator register at SS is +47.2 ps (lane 1, acc_im_q[42]) against +35.0 ps in 1.2. A register file's write clock now leads its read clock (u_cov's by 124.8 ps at SS). The views hold no check between the two clocks, and no address is read and written in one cycle, so nothing depends on their order.
+     - none
+     - None needed.
+     - timing session on the routed run (run), sign-off clocks check (port skew and slew) and the accumulator report (not yet run on 1.3)
