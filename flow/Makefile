@@ -329,6 +329,12 @@ $(REPORTS_DIR)/sram_paths.txt: $(B)/12_final.odb flow/sram_report.tcl flow/addit
 	if [ -z "$$count" ] || [ "$$count" -gt $(SRAM_HOLD_LIMIT) ]; then \
 	    echo "FLOW FAIL: hold buffers at SRAM inputs: '$$count', at most $(SRAM_HOLD_LIMIT)"; rm -f $@; exit 1; fi
 
+# the workload's power by instance group, from the folder of a sign-off run that ran its power check
+.PHONY: power-shares
+power-shares:
+	@test -n "$(SIGNOFF_OUT)" || { echo "FLOW FAIL: give SIGNOFF_OUT, the folder of a sign-off run"; exit 1; }
+	@python3 runs/power_shares.py $(SIGNOFF_OUT)/power/instances.tsv
+
 $(REPORTS_DIR)/placed_summary.txt: $(B)/7_detail_place.odb
 	@{ echo "setup, functional mode at SS (ps)"; cat $(REPORTS_DIR)/placed_wns.txt; \
 	   echo "area"; cat $(REPORTS_DIR)/placed_area.txt; \
