@@ -65,8 +65,11 @@ bind sram_1rw_128x64 gated_clock_check u_macro_clock_check (
 bind sram_1rw_128x64 gated_clock_check #(.DELAY(1)) u_read_clock_check (
   .clk (clk), .gated_clock (read_clk), .access (ce & ~we), .test_enable (scan_en)
 );
-bind rf_1r1w_128x64 gated_clock_check u_macro_clock_check (
-  .clk (clk), .gated_clock (macro_clk), .access (we | re), .test_enable (scan_en)
+bind rf_1r1w_128x64 gated_clock_check u_wclk_check (
+  .clk (clk), .gated_clock (macro_wclk), .access (we), .test_enable (scan_en)
+);
+bind rf_1r1w_128x64 gated_clock_check u_rclk_check (
+  .clk (clk), .gated_clock (macro_rclk), .access (re), .test_enable (scan_en)
 );
 bind rf_1r1w_128x64 gated_clock_check #(.DELAY(1)) u_read_clock_check (
   .clk (clk), .gated_clock (read_clk), .access (re), .test_enable (scan_en)

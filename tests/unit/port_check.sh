@@ -34,7 +34,7 @@ fi
 sources="$files tb/doa_engine_tb.sv tests/unit/macro_port_check.sv tests/unit/gated_clock_check.sv"
 start=$(date +%s)
 if [ $simulator -eq 0 ]; then
-    verilator --binary --timing -Wno-fatal -j 4 --timescale 1ns/1ps --top-module doa_engine_tb -Mdir "$out/obj" \
+    verilator --binary --timing -Wno-fatal -j 4 --timescale 1ns/1ps --top-module doa_engine_tb -Mdir "$out/obj" -Itb \
         $sources > "$out/build.log" 2>&1 \
         || { tail -n 20 "$out/build.log"; echo "PORT CHECK FAIL: the bench with the checks did not build"; exit 1; }
 fi
@@ -93,6 +93,6 @@ gates=$(cat "$out"/*.log | sed -n 's/^gated clock check: \([^,]*\), \([0-9]*\) e
 echo "$gates" | awk '{ printf "%s: %d gated edges\n", $1, $2 }'
 total=$(echo "$gates" | grep -c . || true)
 idle=$(echo "$gates" | awk '$2 == 0' | wc -l)
-[ "$total" -eq 12 ] && [ "$idle" -eq 0 ] \
-    || { echo "PORT CHECK FAIL: $total gated clock checks reported, $idle of them without an edge, 12 expected"; exit 1; }
-echo "PORT CHECK PASS: $runs runs, one access a cycle on each macro port, and each of the 12 macro and read-register clocks gated to its accesses"
+[ "$total" -eq 14 ] && [ "$idle" -eq 0 ] \
+    || { echo "PORT CHECK FAIL: $total gated clock checks reported, $idle of them without an edge, 14 expected"; exit 1; }
+echo "PORT CHECK PASS: $runs runs, one access a cycle on each macro port, and each of the 14 macro and read-register clocks gated to its accesses"
