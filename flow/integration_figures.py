@@ -7,9 +7,12 @@ import hashlib
 import math
 import os
 import re
+import subprocess
 import sys
 
 build = sys.argv[1].rstrip("/")
+missing = []
+failed = []
 
 # the LEFs that the build's stages read, for the macros' sizes and pin sides and the cells' pin directions
 lefs = sorted({line.split()[1] for path in glob.glob(f"{build}/*.inputs") for line in open(path)
@@ -263,7 +266,7 @@ print("clock arrivals at the registers, ps: mean; mean early and mean late at 0 
 for corner, label in (("slow", "SS"), ("typical", "TT"), ("fast", "FF")):
     path = f"{build}/views_work/arrivals_{corner}.txt"
     if not os.path.exists(path):
-        print(f"  {label}: no {path}")
+        missing.append(path)
         continue
     text = read(path)
     figures = []
@@ -404,6 +407,8 @@ if os.path.exists(ports_log):
         elif corner and not in_compare and len(words) >= 6 and words[1] in ("in", "out"):
             models[(corner, words[0], words[1])] = (float(words[3]), float(words[5]), words[4], words[6])
     print(f"port check: {open(ports_log).read().strip().splitlines()[-1]}")
+else:
+    missing.append(ports_log)
 routed = {}
 if os.path.exists(budgets):
     for line in open(budgets):
@@ -412,6 +417,8 @@ if os.path.exists(budgets):
             routed[(line[25:35].strip(), "in")] = values[0:2]
             routed[(line[25:35].strip(), "out")] = values[2:4]
     reference = re.findall(r"^reference\s+(clk|reg_clk)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", read(budgets), re.M)
+else:
+    missing.append(budgets)
 print("ports     way  model setup SS  model hold FF  routed setup SS  routed hold FF  smallest model hold   model - routed, setup / hold (routed drivers)")
 for group in ("s_axis_*", "m_axis_*", "reg_*", "irq"):
     for way in ("in", "out"):
@@ -432,7 +439,48 @@ for corner in ("slow", "typical", "fast"):
         comment = re.search(r'^\s*comment : "(.*)";', head, re.M)
         print(f"{corner} model: {comment.group(1) if comment and comment.group(1) else 'no comment on derates'}")
 for clock, *arrivals in reference if os.path.exists(budgets) else []:
-    print(f"routed reference register of {clock}: early / late arrival at SS {arrivals[0]} / {arrivals[1]}, at FF {arrivals[2]} / {arrivals[3]} ps")
+    print(f"routed reference register of {clock}: {arrivals[4]}, early / late arrival at SS {arrivals[0]} / {arrivals[1]}, "
+          f"at FF {arrivals[2]} / {arrivals[3]} ps")
+    # the views' output delays are fixed at SS early for setup and FF late for hold
+    print(f"  views' outputs on {clock} read more slack than the block at FF setup by about "
+          f"{float(arrivals[0]) - float(arrivals[2]):.1f} ps and at SS hold by about {float(arrivals[1]) - float(arrivals[3]):.1f} ps")
+
+# constraints of the views
+print()
+for mode in ("func", "shift"):
+    view = f"{build}/views/doa_engine_{mode}.sdc"
+    if not os.path.exists(view):
+        missing.append(view)
+        continue
+    text = read(view)
+    for clock, distance, slow, fast in re.findall(
+            r"^# input delays on (\S+) count from this register, (\S+) ps from the mean arrival of (\S+) ps at SS and (\S+) ps at FF",
+            text, re.M):
+        print(f"{mode} view: inputs on {clock} from a register {distance} ps from the mean arrival ({slow} ps at SS, {fast} ps at FF)")
+    for variable, pin in re.findall(r"^set (core|host) \[get_pins \{(\S+)\}\]", text, re.M):
+        print(f"  ${variable} = {pin}")
+    moved = text.split("# ports moved for OpenSTA", 1)
+    if len(moved) == 2:
+        lines = [line for line in moved[1].splitlines() if line.strip() and not line.startswith("#")]
+        print(f"  moved for OpenSTA: {len(lines)} delay lines")
+    else:
+        print("  no ports moved for OpenSTA")
+moves = f"{build}/logs/view_sdc_sta.log"
+if os.path.exists(moves):
+    moved_rows = re.findall(r"^(func|shift)\s+(\S+)\s+(setup|hold)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+([\d.]+)$", read(moves), re.M)
+    counts = collections.Counter(row[0] for row in moved_rows)
+    largest = sorted(moved_rows, key=lambda row: -float(row[5]))[:3]
+    print(f"port figures moved for OpenSTA: {len(moved_rows)} (func {counts['func']}, shift {counts['shift']}); largest "
+          + ", ".join(f"{row[0]} {row[1]} {row[2]} {row[5]} ps" for row in largest))
+else:
+    missing.append(moves)
+for timer in ("router", "opensta"):
+    log = f"{build}/views_work/view_timing_{timer}.log"
+    if os.path.exists(log):
+        verdict = [line for line in read(log).splitlines() if line.startswith("VIEW")]
+        print(f"view timing, {timer}: {verdict[-1] if verdict else 'no verdict'}")
+    else:
+        missing.append(log)
 
 # internal slack of the flow's final timing
 print()
@@ -441,7 +489,13 @@ for block in re.split(r"\n\s*\n", slack.strip()):
     lines = block.strip().splitlines()
     values = [(float(line.split()[-1]), " ".join(line.split()[:-1])) for line in lines[3:] if line.split()]
     worst = min(values)
-    print(f"final {lines[0]}: worst {worst[0]:+.2f} ps ({worst[1]})")
+    check, scene = [word.strip() for word in lines[0].split(",")]
+    detail = f"{build}/reports/final_{check}_{scene}.txt"
+    endpoint = "-"
+    if os.path.exists(detail):
+        group = re.search(rf"group {re.escape(worst[1])}\n.*?\n-+\n(\S+)", read(detail), re.S)
+        endpoint = group.group(1) if group else "-"
+    print(f"final {lines[0]}: worst {worst[0]:+.2f} ps ({worst[1]}) at {endpoint}")
 
 # accumulator feedback paths
 if os.path.exists(accumulator):
@@ -449,5 +503,56 @@ if os.path.exists(accumulator):
     worst = min(rows_of, key=lambda row: float(row[5]))
     print(f"accumulator registers {len(rows_of)}, paths each {'/'.join(sorted({row[3] for row in rows_of}))}, worst "
           f"{float(worst[5]):+.1f} ps (lane {worst[0]}, {worst[1]}, {worst[6]} to {worst[7]})")
-    exceptions = re.search(r"^none of them.*|^exceptions in force.*", read(accumulator), re.M)
-    print(f"  {exceptions.group() if exceptions else ''}")
+    for line in re.findall(r"^exceptions in force.*|^none of them.*", read(accumulator), re.M):
+        print(f"  {line}")
+else:
+    missing.append(accumulator)
+
+# SRAM clocks: the taps chosen, arrivals against the registers that drive each macro, paths and hold buffers
+print()
+taps = f"{build}/reports/sram_clock_taps.txt"
+paths = f"{build}/reports/sram_paths.txt"
+if os.path.exists(taps):
+    trials = {}
+    print("SRAM clock gate                tap                    level  buffered")
+    for line in open(taps):
+        words = line.split()
+        if len(words) < 9 or not words[0].startswith("u_"):
+            continue
+        if words[2] != "final":
+            trials[(words[0], words[1])] = (words[2], words[3])
+        else:
+            level, buffered = trials.get((words[0], words[1]), ("-", "-"))
+            print(f"{words[0]:30} {words[1]:22} {level:>5}  {buffered}")
+else:
+    missing.append(taps)
+if os.path.exists(paths):
+    text = read(paths)
+    for line in re.findall(r"^worst SRAM .*", text, re.M):
+        print(line)
+    print("SRAM clock pin, FF: late arrival against the earliest early arrival of its drivers (negative: before them)")
+    for pin, ff_late, driver_early in re.findall(
+            r"^(u_\S+/\S+)\s+\d+\s+\S+\s+\S+\s+\S+\s+\S+\s+\S+\s+(\S+)\s+(\S+)\s+\S+$", text, re.M):
+        print(f"  {pin:22} {float(ff_late) - float(driver_early):+6.1f} ps")
+    for line in re.findall(r"^\+ hold buffers.*|^  SRAM inputs.*", text, re.M):
+        print(" ".join(line.split()))
+else:
+    missing.append(paths)
+
+# spare cells: the spare check on the final DEF
+print()
+check = subprocess.run([sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "checks", "spare_distance.py"),
+                        "--lef", *lefs, "--max-distance", "25", "--min-share", "1", "--def", def_path],
+                       capture_output=True, text=True)
+for line in check.stdout.splitlines():
+    if re.match(r"spare cells:|distance from|  p50|SPARE DISTANCE", line):
+        print(line)
+if check.returncode:
+    print(check.stdout + check.stderr)
+    failed.append("the spare check failed on the final DEF")
+
+failed += [f"no {path}" for path in missing]
+for reason in failed:
+    print(f"FIGURES FAIL: {reason}")
+if failed:
+    sys.exit(1)
