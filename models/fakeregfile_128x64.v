@@ -31,9 +31,10 @@ module fakeregfile_128x64 (
       rdata_out <= memory[raddr_in];
   end
 
-  // the design never reads and writes one address in the same cycle
+  // the design never reads and writes one address in the same cycle; at time zero the registers still hold their
+  // power-up values, so an edge there is not judged
   always @(posedge rclk) begin
-    if (ren_in && wen_in)
+    if (ren_in && wen_in && $time > 0)
       assert (raddr_in != waddr_in);
   end
 endmodule
