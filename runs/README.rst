@@ -197,3 +197,43 @@ Each run that decided something has a record in this folder. The table lists eve
      - 0
      - 70,214 placed
      - 12,192
+   * - release 1.3 RTL, SRAM taps by hold at FF, 39 spare groups (``sram_clock_arrival.rst``, working tree after 6a35909's parents): sign-off slack, clocks, electrical, power pass
+     - working tree
+     - GDS
+     - +33.2 (sign-off +33.7)
+     - 0
+     - +12.6 (sign-off +12.1)
+     - not kept
+     - 0
+     - 70,243 placed
+     - 12,223
+   * - 35 spare groups (``spare_cells.rst``): 509 hold buffers at SRAM inputs
+     - 6a35909
+     - final
+     - +32.7
+     - 0
+     - +13.0
+     - not kept
+     - 0
+     - 70,767 placed
+     - not kept
+   * - taps between tree levels (``sram_clock_arrival.rst``): 182 hold buffers at SRAM inputs, full sign-off run SIGNOFF PASS (30 passed)
+     - 49efe83
+     - GDS
+     - +31.0 (sign-off +26.1)
+     - 0
+     - +12.9 (sign-off +10.8)
+     - not kept
+     - 0
+     - 70,377 placed
+     - 12,247
+   * - a buffer halfway on taps over 60 um (design review C5): no gate clock pin over 47.2 ps at typical, 214 hold buffers at SRAM inputs, record run SIGNOFF PASS (29 passed)
+     - c945be4
+     - GDS
+     - +29.4 (sign-off +20.3, at the s_axis inputs)
+     - 0
+     - +12.9 (sign-off +10.7 at an input port)
+     - 1 edge over the adjusted capacity, none over the real one
+     - 0
+     - 70,653 placed
+     - 12,277

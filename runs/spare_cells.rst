@@ -252,10 +252,66 @@ four:
 On the routed DEF of the full run it fails on the same four. It also fails with a missing DEF or LEF and, with
 --min-share 1.5, on the 1.37% of the test copy.
 
+Release layout
+--------------
+
+The release run of 1.3 rebuilt the layout with the committed stage from a clean clone. The spare check on its final
+DEF, as ``make signoff`` runs it:
+
+.. code-block:: text
+
+   spare cells: 910 in 35 groups, 1.29% of 70697 placed standard cells
+   distance from 69787 standard cells to the nearest of 35 complete groups (um):
+     p50 13.1  p90 18.9  p99 20.4  max 23.0
+       0 to   5 um    7357  10.54%
+       5 to  10 um   14932  21.40%
+      10 to  15 um   21550  30.88%
+      15 to  20 um   23795  34.10%
+      20 to  25 um    2153   3.09%
+   SPARE DISTANCE PASS: 910 spares in 35 complete groups, every standard cell within 23.0 um of one (at most 25)
+
+The spares count in the placed cells, the utilization, the leakage and the power, not in the synthesized cells.
+Against release 1.2, from the same run (sign-off figures, own utilization check, ``make power-shares``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+     - of which spares
+   * - synthesized cells
+     - 61,129
+     - 61,241
+     - none
+   * - placed standard cells
+     - 70,214
+     - 70,697
+     - 910
+   * - standard cell area (um2)
+     - 12,192
+     - 12,274
+     - 100
+   * - utilization of the core
+     - 60.9%
+     - 61.2%
+     - 0.4 points
+   * - leakage at TT (mW)
+     - 0.864
+     - 0.879
+     - 0.001
+   * - workload power at TT (mW)
+     - 35.3
+     - 34.8
+     - 0.001
+
+The spares' tied inputs never switch, so their power is their leakage. The layout's full sign-off run passed slack,
+electrical, DRC, LVS and every other check with the spares in place (run record Release 1.3). Power and leakage rest
+on the typical-only SRAM views and are estimates.
+
 Not run
 -------
 
-No sign-off run other than the early one was made with the spares, so sign-off's slack, electrical, DRC and LVS
-checks of a spared layout are still to come. The accumulator report was run at 7_detail_place only. The power figure
-is vectorless, and the timing figures are the flow's own. The two gate and floorplan exclusions were each shown to
+The figures of the test copy above are the flow's own, and its power figure was vectorless; the release layout's are
+sign-off's. The two gate and floorplan exclusions were each shown to
 fail still on a flop renamed away from spare_*. No metal-only change was made on a spare.

@@ -46,11 +46,11 @@ u_dict0's gate enable had 44.4 ps at placement one level up and -15.2 ps two lev
    u_dict0.u_macro_gate         clknet_0_clk               3     175.0     255.8      28.3      18.8     -15.2
    u_dict0.u_macro_gate         clknet_2_0__f_clk         2+     201.9     249.1      10.8      43.7      28.0
 
-The taps chosen in the final layout are level 3 for u_bin0, u_bin1, u_cov wclk and u_fac wclk, a net between
-levels 2 and 3 for u_dict0, level 1 for u_dict1 and u_fac rclk, and level 0 for u_cov rclk, whose read address has
-little setup to give. At FF the late arrivals of u_bin0, u_bin1, u_dict0 and both write clocks now lie 1 to 32 ps
-before the earliest early arrival of their drivers. u_fac rclk, u_dict1 and u_cov rclk lie 17 to 39 ps after them,
-and most of their inputs meet hold through logic, so only u_dict1's write data still takes buffers (118).
+The taps chosen in the release layout are level 3 for u_bin0, u_bin1, u_cov wclk, u_fac wclk and u_dict0, the last
+four on the root net through a buffer halfway, level 1 for u_dict1 and u_fac rclk, and level 0 for u_cov rclk, whose
+read address has little setup to give. At FF the late arrivals of u_bin0, u_bin1, u_dict0 and both write clocks now
+lie 6 to 23 ps before the earliest early arrival of their drivers. u_fac rclk, u_dict1 and u_cov rclk lie 17 to 33 ps
+after them. Most of the 217 buffers left are on write data: 118 at u_dict1, 65 at u_cov and 24 at u_fac.
 
 Results
 -------
@@ -85,8 +85,14 @@ Each row is a full run of the flow to the final stage on the 1.3 RTL, except the
      - 2,139
      - 182
      - final
+   * - a buffer halfway on taps over 60 um (c945be4; the release layout, first release run)
+     - 2,277
+     - 217
+     - final
 
-The first row of the 1.3 runs chose taps by clock arrival at SS. At FF the wire from a high tap to the gate beside
+The buffer of the last row came from the review (design review C5): with bare wires from the root, three gate clock
+pins slewed 73 to 84 ps at typical against sign-off's 60 ps, and with the buffer none is above 47.2 ps. The first row
+of the 1.3 runs chose taps by clock arrival at SS. At FF the wire from a high tap to the gate beside
 the macro does not speed up as the tree buffers do, so a 39 ps lead at SS was about 0 ps at FF, and u_bin1 still
 took 78 buffers. Hold slack at FF in the trials is the right measure. The totals also move with the placement: the
 hold buffers at register inputs (most at u_ingest.beat_data behind the s_axis input budget, 529 in the last run)
@@ -94,29 +100,32 @@ varied by about 450 between runs that did not touch those paths.
 
 ``make sram-report`` (``reports/sram_paths.txt``) gives the SRAM paths of the routed design and stops where more
 than 930 hold buffers end at SRAM inputs. It was seen to stop with the limit set to 100. Before and after, in the
-router's timer with the routed parasitics, func mode:
+router's timer with the routed parasitics, func mode (release 1.3: the layout of its release run):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.2
-     - Release 1.3 (49efe83)
+     - Release 1.3
+   * - hold buffers, all / at SRAM inputs
+     - 3,153 / 1,866
+     - 2,277 / 217
    * - worst SRAM read setup at SS (ps)
      - +561.6 (u_dict1)
-     - +592.1 (u_cov)
+     - +592.2 (u_cov)
    * - worst SRAM write setup at SS (ps)
      - +30.4 (u_cov raddr_in)
-     - +94.4 (u_dict0 addr_in)
+     - +80.0 (u_dict1 addr_in)
    * - worst hold into SRAM inputs at FF (ps)
      - +17.9
-     - +18.4
-   * - worst clock gate enable setup at SS (ps), u_dict0
-     - +75.3
-     - +80.2
+     - +16.3
+   * - worst clock gate enable setup at SS (ps)
+     - +75.3 (u_dict0)
+     - +96.1
    * - worst clock gate enable hold (ps)
      - +54.9
-     - +68.1
+     - +64.6
 
 The write paths came out with more setup than in 1.2 although the macros are clocked earlier, because the repairs
 after the tree now see them as critical and size them. u_cov's read address, whose port stays at level 0, gained
