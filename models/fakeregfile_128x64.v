@@ -31,10 +31,14 @@ module fakeregfile_128x64 (
       rdata_out <= memory[raddr_in];
   end
 
-  // the design never reads and writes one address in the same cycle; at time zero the registers still hold their
-  // power-up values, so an edge there is not judged
+  // the design never reads and writes one address in the same cycle; in simulation an edge at time zero, where the
+  // netlist's registers still hold their power-up values, is not judged
   always @(posedge rclk) begin
-    if (ren_in && wen_in && $time > 0)
+    if (ren_in && wen_in)
+`ifdef SYNTHESIS
       assert (raddr_in != waddr_in);
+`else
+      assert (raddr_in != waddr_in || $time == 0);
+`endif
   end
 endmodule
