@@ -1,6 +1,62 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is a new full layout of the block at release 1.2's function, in the 1.2 outline with the same pins, pin
+order, pin shapes and abstract. The batch interrupt is now in the base RTL, so the block builds from its sources
+alone and ``make signoff`` rebuilds one layout and signs it off with the configuration doa_engine. Release 1.2
+builds from its commit (tag v1.2). Its release run is recorded in the run record Release 1.3.
+
+Changes
+^^^^^^^
+
+* The batch interrupt patch of release 1.2 is part of rtl/, tb/ and the unit benches. Each register file port has its
+  own clock gate (wclk on a write, rclk on a read), and BATCH and the batch count load under clock gates of their own.
+  The changed modules are proved equal to release 1.2's (run records Module equivalence and Register file port gates).
+* The SRAMs' clock gates are ICGx4 cells beside the macros' clock pins, hung higher in the clock tree, at the net
+  where hold into the macro's inputs at FF needs no repair as far as setup allows, with a buffer halfway on long taps.
+  The hold buffers that end at SRAM inputs fall from 1,866 to 217 (2,277 hold buffers in all, against 3,153) (run record SRAM clock arrival and
+  hold buffers). The plan was reviewed with concrete cases (design review C1 to C8).
+* 910 spare cells in 35 groups of 26, from the mix of the 1.2 ECO's logic, stand over the rows so that a later fix
+  can be made in the metal layers alone. Every standard cell lies within 25 um of a complete group (run record Spare
+  cells, and the integration notes).
+* The views' constraints are written in two passes, by the router and by OpenSTA, so that neither timer reads more
+  slack at a port than the block's own constraints, and every clk port of the shift view has a timed path (run record
+  Constraints of the hand-off views).
+* The ECO configuration and stages of release 1.2 leave main. eco/ keeps the patched copy, the patched synthesis and
+  the proved delta as targets for the next ECO on the 1.3 layout (eco/README.rst).
+* New reports and checks: the SRAM report (``make sram-report``), the spare check (``make spare-distance``), and
+  ``make power-shares`` on a sign-off run's folder.
+
+What was run
+^^^^^^^^^^^^
+
+The first release run, of commit 26df994, built the layout and passed every own check and 29 sign-off checks, but the gate-level simulation failed on a model assertion at time zero (run record Release 1.3). The model is fixed and passes gate-level simulation on that layout. The release run of 3305220 was still running when this was written, and until its verdict is recorded, release 1.3 is not signed off.
+
+What is open
+^^^^^^^^^^^^
+
+* The synthesized size is 61,241 cells, above the 1.1 target of 60,000 and 22% above the statement of work's 50,000.
+* Setup at SS is +20.0 ps against release 1.2's +25.1 ps, within the 10 ps allowed. The worst path is an s_axis_*
+  input, whose setup margin fell from +67.0 to +22.1 ps because hold repair pads those inputs to about 32 ps of hold
+  at FF where 10 ps would do. The cause was not traced.
+* The clock tree stage picks each SRAM tap on placement estimates and does not step a gate back after the other taps
+  hang (design review C6); repair recovers the enables it costs.
+* No mutant of the sign-off draw falls in the batch logic. The seven survivors of the draw are those of releases 1.1
+  and 1.2.
+* The view constraints are exact at SS setup and FF hold. At FF setup and SS hold the outputs read more slack than
+  the block's constraints give.
+* No metal-only change was made on a spare, no layout at four lanes, no gate-level simulation with delays and no
+  ATPG.
+
+Estimates
+^^^^^^^^^
+
+The SRAMs have typical views only. Every path that touches an SRAM, the workload power, the static IR drop and the
+SRAM arcs of the timing models rest on those views and are estimates.
+
 Release 1.2
 -----------
 

@@ -6,93 +6,100 @@ doa_engine is an iterative adaptive angle-of-arrival engine for the ASAP7 kit. I
 
 ## Releases
 
-Release 1.2 is release 1.1 with a batch interrupt added by an ECO on the 1.1 layout (BATCH at 0x0009,
-STATUS.batch_done and IRQ_ENABLE[12], in doc/interface.rst). It is signed off: commit f635141 signs off with the sign-off command's release bars from a clean clone, with build
-linked to an empty folder, both configurations ending in SIGNOFF PASS (run record Release 1.2):
+Release 1.3 is a new full layout at release 1.2's function: the batch interrupt is in the base RTL, each register
+file port has its own clock gate, the SRAMs are clocked from taps higher in the clock tree so that few hold buffers
+end at their inputs, 910 spare cells stand in 35 groups for metal-only changes, and the views' constraints time in
+OpenSTA as the block's own. The outline, pins and LEF abstract are those of release 1.2. Its release run is
+`make SIGNOFF_ARGS=--release signoff` from a clean clone of commit 3305220, with build linked to an empty folder (run
+record Release 1.3):
 
-    git clone REPOSITORY doa_engine && cd doa_engine && git checkout f635141
+    git clone REPOSITORY doa_engine && cd doa_engine && git checkout 3305220
     ln -s /path/to/empty/folder build
     make SIGNOFF_ARGS=--release signoff
 
-The 1.1 RTL, constraints and flow scripts are unchanged, so `make signoff` rebuilds the 1.1 layout and runs its
-sign-off (configuration doa_engine), then applies the patch in eco/batch_interrupt to a copy, builds the ECO on the
-routed 1.1 database and runs the ECO's sign-off (configuration doa_engine_eco, with its [frozen] table). The target
-passes only when both end in SIGNOFF PASS and every own check passes on both layouts. The hand-off views of the
-release are those of the ECO layout, in build/eco/flow/views (`make eco`), and their constraints are plain SDC.
+The first release run, of commit 26df994, built the layout and passed every own check and 29 sign-off checks, but the gate-level simulation failed on a model assertion at time zero (run record Release 1.3). The model is fixed and passes gate-level simulation on that layout. The release run of 3305220 was still running when this was written, and until its verdict stands here, release 1.3 is not signed off.
 
-Release 1.1 is commit 3536188 (tag v1.1) and release 1.0 is commit ba33bc8 (tag v1.0, whose signed-off content is
-commit 5770378). Each rebuilds and signs off from a clean clone with the same commands after `git checkout` of its
-commit.
+The target builds every stage from synthesis to GDS and the hand-off views (build/flow/views), runs the sign-off
+command on the layout and then the project's own checks, and passes only when all of them pass.
+
+Earlier releases rebuild and sign off from a clean clone with the same commands after `git checkout` of their commit:
+release 1.2 is commit f635141 (tag v1.2; its `make signoff` builds the 1.1 layout and the batch interrupt ECO on it),
+release 1.1 is commit 3536188 (tag v1.1) and release 1.0 is commit ba33bc8 (tag v1.0, whose signed-off content is
+commit 5770378).
 
 ## Targets and measured results
 
-The 1.2 figures are those of the ECO layout, from the release run of 1.2 (runs/release_1.2.rst) except where a row
-names another source, with release 1.1's figure in brackets. Timing is in the func mode with 5% derate and the clock
-uncertainty unless a row says shift.
+The 1.3 figures come from the release run of 1.3 (runs/release_1.3.rst) except where a row names another source,
+with release 1.2's figure in brackets (its ECO layout, runs/release_1.2.rst). Timing is in the func mode with 5%
+derate and the clock uncertainty unless a row says shift.
 
-| Target of the statement of work | Target | Measured, release 1.2 (release 1.1) | Source |
+| Target of the statement of work | Target | Measured, release 1.3 (release 1.2) | Source |
 |---|---|---|---|
 | Core clock | 938 ps, both modes signed off | 938 ps | sign-off slack check |
-| Setup at SS, func / shift | >= 0 | +25.1 ps / +701.1 ps (+25.2 / +701.0) | sign-off slack check |
-| Hold at FF, func / shift | >= 0 | +9.7 ps / +6.6 ps, both at input ports (+8.7 / +7.7) | sign-off slack check |
-| Hold at SS, func / shift | >= 0 | +32.9 ps / +31.9 ps (+32.6 / +33.1) | sign-off slack check |
-| West port budget, s_axis_* | 610 ps | input +67.0 ps setup, +8.9 ps hold; output +67.3 ps setup, +63.5 ps hold (+66.7, +8.9; +67.6, +63.4) | views/port_budgets.txt |
-| East port budget, m_axis_* | 420 ps | input +134.2 ps setup, +11.1 ps hold; output +267.0 ps setup, +28.0 ps hold (+133.9, +11.5; +267.4, +27.9) | views/port_budgets.txt |
-| South port budget, register port on reg_clk | 2.5 ns | input +2,210.0 ps setup, +12.9 ps hold; output +2,313.2 ps setup, +39.4 ps hold (+2,210.1, +12.9; +2,313.8, +39.4) | views/port_budgets.txt |
-| South port budget, irq | 375 ps | output +310.6 ps setup, +57.5 ps hold (+310.9, +57.4) | views/port_budgets.txt |
+| Setup at SS, func / shift | >= 0, at most 10 ps below 1.2 | +20.0 ps (at the s_axis_* inputs) / +736.0 ps (+25.1 / +701.1) | sign-off slack check |
+| Hold at FF, func / shift | >= 0, at most 10 ps below 1.2 | +10.7 ps / +10.7 ps, at a reg_wdata input (+9.7 / +6.6) | sign-off slack check |
+| Hold at SS, func / shift | >= 0 | +27.9 ps / +27.9 ps (+32.9 / +31.9) | sign-off slack check |
+| West port budget, s_axis_* | 610 ps | input +22.1 ps setup, +32.3 ps hold; output +82.9 ps setup, +61.2 ps hold (+67.0, +8.9; +67.3, +63.5) | views/port_budgets.txt |
+| East port budget, m_axis_* | 420 ps | input +178.6, +31.1; output +231.8, +31.6 (+134.2, +11.1; +267.0, +28.0) | views/port_budgets.txt |
+| South port budget, register port on reg_clk | 2.5 ns | input +2,331.8, +12.0; output +2,271.3, +47.1 (+2,210.0, +12.9; +2,313.2, +39.4) | views/port_budgets.txt |
+| South port budget, irq | 375 ps | output +321.7 ps setup, +45.3 ps hold (+310.6, +57.5) | views/port_budgets.txt |
 | Timing models against the routed design | never more optimistic | within 1 ps at every budgeted port (port check of the views) | runs/model_optimism.rst |
-| Hand-off constraints | readable without the sign-off command | plain SDC; the views alone give the block's 28 port slacks within 0.05 ps | runs/view_constraints.rst |
-| Outline | the 1.1 die, at most 28,207 um2 | die 197.856 x 142.560 um, 28,206 um2, unchanged | sign-off goals, frozen check |
-| Utilization | at most 65% | 60.9% of the core by standard cells and macros (60.8%) | own utilization check |
+| Hand-off constraints in OpenSTA | every port slack within 1 ps of the block's or lower; every shift clk port timed | at most 0.04 ps above the block in OpenSTA and in the router, all 333 shift ports timed (1.2: up to 32 ps higher, 279 shift ports untimed) | views timing check, runs/view_constraints.rst |
+| Outline and abstract | the 1.2 die, pins and pin shapes | die 197.856 x 142.560 um, 28,206 um2; LEF identical to 1.2's | sign-off goals, runs/lef_comparison.rst |
+| Utilization | at most 65% | 61.2% of the core by standard cells, spares and macros (60.9%) | own utilization check |
 | Signal and supply layers | signals to M7, supplies to M9 | no net above M7, grid on M9 | sign-off routing check |
-| IR drop, VDD / VSS | at most 3% | 0.72% / 0.81% (0.72% / 0.81%), static, supplies over the M9 pins | sign-off ir check |
-| SLVT share | at most 32% | 4.3% of the standard cells (4.3%) | own SLVT check |
-| Cells, synthesized | about 50,000 in the statement of work; 60,000 for release 1.1 | 61,129 for the patched RTL (60,859) | sign-off size check |
-| Cells, placed | | 70,214 standard cells without taps and fill, 12,192.4 um2 (70,019) | sign-off figures |
-| ECO: cells added / removed / resized / moved | added at most 284, moved 0 | 271 / 76 / 0 / 0 | sign-off frozen check and goals, runs/batch_interrupt_eco.rst |
-| ECO: nets rerouted | recorded | 579 | sign-off frozen figures |
-| ECO: frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the named exceptions | all seven items pass; 76 removed cells and 18 new clock sinks excepted | sign-off frozen check |
+| IR drop, VDD / VSS | at most 3% | 0.76% / 0.78% (0.72% / 0.81%), static, supplies over the M9 pins | sign-off ir check |
+| SLVT share | at most 32% | 6.3% of the standard cells (4.3%) | own SLVT check |
+| Cells, synthesized | about 50,000 in the statement of work; 60,000 for release 1.1 | 61,241 (61,129 for the patched RTL) | sign-off size check |
+| Cells, placed | | 70,697 standard cells with the spares, 12,273.6 um2 (70,214) | flow/additions.py |
+| Spare cells | at least 1% of the placed cells, every cell within 25 um of a complete group | 910 in 35 groups, 1.29% of the placed cells; farthest cell 23.0 um, median 13.1 um (none) | own spare check |
+| Hold buffers, all / at SRAM inputs | at most 930 at SRAM inputs | 2,277 / 217 (3,153 / 1,866) | flow/additions.py, make sram-report |
+| SRAM read / write setup at SS, gate enable setup | recorded | +592.2 / +80.0 / +96.1 ps (+561.6 / +30.4 / +75.3) | make sram-report, reports/clock_gates.txt |
 | Throughput | iteration cycles x lanes <= 42,000 | 13,187 x 3 = 39,561 | bench FIGURE lines, sign-off goals |
-| Accumulator feedback paths | every lane closes in one cycle, no exception | 6 registers of 48 bits, 1,176 paths each, worst +55.0 ps (+55.1) | views/accumulator_paths.txt, runs/accumulator_report.txt |
-| Power, workload at TT | at most 51.3 mW | 35.3 mW (35.2), an estimate because the SRAM views are typical only | sign-off power check |
+| Accumulator feedback paths | every lane closes in one cycle, no exception | 6 registers of 48 bits, 1,176 paths each, worst +80.1 ps (+55.0) | views/accumulator_paths.txt |
+| Power, workload at TT | at most 51.3 mW | 34.8 mW; register file macros 1.12 mW against 1.95, spares 1 uW (35.3 mW), an estimate because the SRAM views are typical only | sign-off power check, runs/register_file_gates.rst |
 | Router DRC, kit DRC, LVS | clean | clean | sign-off routing, drc and lvs checks |
-| Bench run time | under 40 s together | 30.4 s in four runs alone (58.4 s in twelve); 36.4 s and 42.8 s in the release run on a loaded machine | runs/bench_time.rst |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 on the patched RTL (26 of 30 / 17 of 20) | sign-off mutants check |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS for doa_engine (30 passed) and for doa_engine_eco (31 passed) with the release bars, every own check passed on both layouts | runs/release_1.2.rst, runs/signoff_excerpt.txt |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 (26 of 30 / 17 of 20) | sign-off mutants check |
+| CI | about 20 minutes | 21 passed, 0 failed, in 23 minutes with CI_CORES=4 beside a release run (2bed5f7) | bash .ci/run |
+| Sign-off | SIGNOFF PASS | first release run: 29 passed, gatesim failed on a model assertion at time zero (fixed); the run of 3305220 is pending | runs/release_1.3.rst, runs/signoff_excerpt.txt |
 
 Paths that touch the SRAMs are timed on their typical-only views, so their slack, the power and the timing models are
 estimates.
 
 ## Closed and open
 
-Closed in release 1.2: the batch interrupt, specified in doc/interface.rst and tested by the sign-off bench from
-that text (eco/batch_interrupt/tests.rst), reaches the 1.1 layout by an ECO whose changed logic is proved equal to the
-patched synthesis before placement, with every base cell locked (runs/batch_interrupt_eco.rst). Its plan was
-reviewed with concrete cases (doc/design_review.rst, E1 to E12). Four of the five faults it found were fixed, and the
-fifth, a chain link into a new register's leaf without a lock-up latch, keeps 21.4 ps of hold against the rule's 20 ps. The hand-off
-constraints read on their own (runs/view_constraints.rst), and the sign-off bench runs in 30.4 s (runs/bench_time.rst).
+Closed in release 1.3: the base RTL holds the batch interrupt and a clock gate for each register file port, proved
+equal to release 1.2's modules (runs/module_equivalence.rst, runs/register_file_gates.rst); the SRAM-input hold
+buffers of 1.1 and 1.2 are fixed at their cause, the macros' clock arrival, with an independently reviewed plan
+(runs/sram_clock_arrival.rst, doc/design_review.rst C1 to C8); spare cells for metal-only changes
+(runs/spare_cells.rst, doc/integration.rst); and view constraints that OpenSTA times as the block does
+(runs/view_constraints.rst). eco/ keeps the patched copy, patched synthesis and proved delta for the next ECO on the
+1.3 layout (eco/README.rst).
 
 Open:
 
-- Size. The patched RTL synthesizes to 61,129 cells, 22% above the statement of work's 50,000 and above the 1.1
-  target of 60,000 (runs/register_polarity.rst has the attempts of 1.1).
-- No mutant of the sign-off draw falls in the batch logic, so it rests on the batch tests and 22 hand-made faults,
-  of which one, a count not restarted at rst_n, shows at no port.
-- The ECO's cones keep their synthesized sizes; the new read multiplexer meets timing with +72.6 ps at SS.
-- Plain OpenSTA reads the views' constraints but times -reference_pin outputs differently, and finds no timed path at
-  the clk ports of the shift view (runs/view_constraints.rst).
-- From 1.1: the SRAM-input hold buffers (1,866), one clock gate for both ports of each register file, typical-only
-  SRAM views behind every SRAM path, the power and the IR drop, and no layout at four lanes, gate-level simulation
-  with delays or ATPG.
+- Size. The RTL synthesizes to 61,241 cells, 22% above the statement of work's 50,000 and above the 1.1 target of
+  60,000 (runs/register_polarity.rst has the attempts of 1.1).
+- The s_axis_* input setup margin fell to +22.1 ps from 1.2's +67.0 ps: hold repair pads those inputs to
+  about 33 ps of hold at FF where 10 would do (six hold buffers on a path). The cause was not traced.
+- The clock tree stage picks each SRAM tap on placement estimates and steps no gate back after the others hang
+  (design review C6).
+- No mutant of the sign-off draw falls in the batch logic; it rests on the batch tests (tests/unit/README.rst) and the
+  planted count fault.
+- The view constraints are exact at SS setup and FF hold; at FF setup and SS hold their outputs read more slack than
+  the block's constraints.
+- Typical-only SRAM views behind every SRAM path, the power and the IR drop; no metal-only change made on a spare, no
+  layout at four lanes, no gate-level simulation with delays and no ATPG.
 
 ## Use
 
     bash .ci/run          # test command: model, bench, mutants, coverage, port check, flow through placement, checks
-    make views            # flow to GDS and the 1.1 views in build/flow/views
-    make eco              # the release 1.2 ECO on that layout, and its views in build/eco/flow/views
-    make signoff          # both layouts, both sign-off configurations and the project's own checks
+    make views            # flow to GDS and the views in build/flow/views
+    make sram-report      # SRAM paths, clock arrivals and hold buffers of the routed design
+    make signoff          # the layout, the sign-off command and the project's own checks
+    make ECO_PATCH=FILE eco-delta   # the logic of an RTL change, proved against the base netlist (eco/README.rst)
 
-Required tools: the machine's `signoff` command, which is the project's sign-off, OpenROAD, and the synthesis, router, simulator and equivalence tools named in tools/README.rst with their versions and the step each one runs. Make `build` a link to a folder outside the checkout before a run. A clean `make signoff` took 2 hours 52 minutes on eight threads, both layouts and both sign-offs together, in the release run of 1.2 (runs/release_1.2.rst).
+Required tools: the machine's `signoff` command, which is the project's sign-off, OpenROAD with OpenSTA, and the synthesis, router, simulator and equivalence tools named in tools/README.rst with their versions and the step each one runs. Make `build` a link to a folder outside the checkout before a run. A clean `make signoff` took 69 minutes (the first release run, of 26df994) on eight threads in the release run of 1.3 (runs/release_1.3.rst).
 
 ## Contents
 
@@ -102,8 +109,8 @@ Required tools: the machine's `signoff` command, which is the project's sign-off
 - model/: bit-exact reference model
 - constraints/: SDC for the func and shift modes
 - flow/: floorplan, power grid, placement, scan, clock tree, routing, hold repair on the routes and views
-- checks/: the project's own checks (equivalence, scan shift, reset, Vt share, utilization, accumulator paths, LEF read-back, port budgets of the timing models)
+- checks/: the project's own checks (equivalence, scan shift, reset, Vt share, utilization, accumulator paths, spare cells, LEF read-back, port budgets of the timing models, view timing)
 - tools/: tool-specific scripts, versions and the tool that runs each step
-- eco/: the release 1.2 ECO, its patch, delta, stages and tests
+- eco/: the targets that prepare an ECO's logic: patched copy, patched synthesis and the proved delta
 - signoff/: sign-off configurations, locked limits and the pending list
 - runs/: run records, the runs table and the sign-off figures
