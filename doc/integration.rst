@@ -9,7 +9,7 @@ doa_engine is delivered as a hard macro for the radar subsystem, which places tw
 
    python3 flow/integration_figures.py build/flow
 
-The figures here were read from the main build of the 1.3 sources, whose stage inputs match commit 1afa567, as the script checks. The release run makes the layout again from a clean clone, and its figures are read again with the same script.
+The figures here were read from the release layout of release 1.3, which the release run built from a clean clone. Its stage inputs match commit 26df994, as the script checks, and the later commits of the release change none of the layout's sources.
 
 Hand-off views
 --------------
@@ -44,7 +44,7 @@ Hand-off views
      - accumulator_paths.txt, accumulator_paths_detail.txt
      - every accumulator feedback path of every lane at SS with 5% derate, and the exceptions in force
 
-Three checks run before the target finishes. The abstract is read back against the GDS and the routed DEF: the outline, the name, layer and rectangle of every pin, the GDS labels, the supply layer, and an obstruction over every routing layer that the layout draws on, pins aside. The port arcs of the three timing models are compared with the port budgets below, and each model is read again under the driving cells and reference registers of the routed run and compared with the routed design's own port timing. The port check fails where the slow model's setup or the fast model's hold reads more than 1 ps more optimistic than the routed design. The view timing check reads the two constraint files with only the kit's Liberty at SS and FF, doa_engine.v and doa_engine.spef, and fails on a file that reads anything outside the views, on an error and on a constraint that matches nothing. It then times the views in the router's timer and in OpenSTA, and compares the worst slack of every port group, setup at SS and hold at FF in both modes, with the block's own constraints on the routed design. Neither timer may read more slack than the block's constraints give, by more than 0.1 ps in the router (the rounding of the block's reports) or 1 ps in OpenSTA. Every port that the block's constraints time in the shift mode must also have a timed path in both timers. On the release 1.3 views the largest excess is 0.023 ps in the router and 0.041 ps in OpenSTA, and all 333 ports of the shift view are timed. ``make lef-readback-fails``, ``make liberty-ports-fails`` and ``make view-timing-fails`` run the same checks on faulty copies made by the scripts in tests/cases/check_faults, and pass only when each check finds every fault.
+Three checks run before the target finishes. The abstract is read back against the GDS and the routed DEF: the outline, the name, layer and rectangle of every pin, the GDS labels, the supply layer, and an obstruction over every routing layer that the layout draws on, pins aside. The port arcs of the three timing models are compared with the port budgets below, and each model is read again under the driving cells and reference registers of the routed run and compared with the routed design's own port timing. The port check fails where the slow model's setup or the fast model's hold reads more than 1 ps more optimistic than the routed design. The view timing check reads the two constraint files with only the kit's Liberty at SS and FF, doa_engine.v and doa_engine.spef, and fails on a file that reads anything outside the views, on an error and on a constraint that matches nothing. It then times the views in the router's timer and in OpenSTA, and compares the worst slack of every port group, setup at SS and hold at FF in both modes, with the block's own constraints on the routed design. Neither timer may read more slack than the block's constraints give, by more than 0.1 ps in the router (the rounding of the block's reports) or 1 ps in OpenSTA. Every port that the block's constraints time in the shift mode must also have a timed path in both timers. On the release 1.3 views the largest excess is 0.041 ps in the router and 0.040 ps in OpenSTA, and all 333 ports of the shift view are timed. ``make lef-readback-fails``, ``make liberty-ports-fails`` and ``make view-timing-fails`` run the same checks on faulty copies made by the scripts in tests/cases/check_faults, and pass only when each check finds every fault.
 
 The views leave out the following:
 
@@ -56,10 +56,10 @@ The views leave out the following:
 
 The constraint files are plain SDC. They source no file, define no procedure and propagate every clock, so a timing session reads them on their own with the kit's Liberty, doa_engine.v and doa_engine.spef. They are written from the block's own constraints in two passes, first in the router and then in OpenSTA 3.1.0, so that neither timer reads more slack at a port than those constraints give (run record Constraints of the hand-off views, section Release 1.3).
 
-* Each input delay counts from a reference register on the routed clock tree, named in the file with ``-reference_pin``. The sign-off command's SDC helper chose the register closest to the mean clock arrival: u_core.u_lanes.g_lane[1].u_store.entries_q[1259] for clk (0.46 ps from the mean) and u_reg_frontend.wdata_q[19] for reg_clk (1.54 ps). Both timers time these delays alike.
+* Each input delay counts from a reference register on the routed clock tree, named in the file with ``-reference_pin``. The sign-off command's SDC helper chose the register closest to the mean clock arrival: u_core.u_lanes.g_lane[1].u_store.entries_q[1268] for clk (0.96 ps from the mean) and u_reg_frontend.wdata_q[19] for reg_clk (1.50 ps). Both timers time these delays alike.
 * Each output delay is a plain delay from the clock edge. Its value takes in the reference register's early arrival at SS for setup and its late arrival at FF for hold, with the credit for the clock path that the register shares with the port's own register, so that setup at SS and hold at FF give the block's own slack.
 * The shift view holds the SE pin of every scan flop at 1 instead of scan_en, except the spare flops, whose SE is tied low. A constant on scan_en would reach the SE pins of the clock gates, and OpenSTA then passes no rising edge through the kit's gate. With the gates' SE pins left free, scan_en is timed to the gates against its own port delays.
-* The OpenSTA pass times every port of both modes and moves each port where OpenSTA reads more slack than the block's constraints, by that excess rounded up to 0.01 ps. The moved delays stand in a section of their own at the end of each view. The router times two inputs of one gate that share a net as switching together, while OpenSTA times them one at a time, and the two delay calculations also differ by a fraction of a picosecond. On the release 1.3 layout 438 port figures were moved, 217 in the func view and 221 in the shift view. The largest moves are rst_n setup in the shift view (4.20 ps) and m_axis_tready hold in both modes (2.77 ps), and no other figure moved by more than 0.27 ps. The router therefore reads the m_axis_* input hold of the views 2.8 ps below the block's own (24.3 against 27.1 ps).
+* The OpenSTA pass times every port of both modes and moves each port where OpenSTA reads more slack than the block's constraints, by that excess rounded up to 0.01 ps. The moved delays stand in a section of their own at the end of each view. The router times two inputs of one gate that share a net as switching together, while OpenSTA times them one at a time, and the two delay calculations also differ by a fraction of a picosecond. On the release 1.3 layout 562 port figures were moved, 276 in the func view and 286 in the shift view. The largest moves are rst_n setup in the shift view (5.99 ps) and m_axis_tready hold in both modes (2.35 ps), and no other figure moved by more than 0.42 ps. The router therefore reads the m_axis_* input hold of the views 2.4 ps below the block's own (28.7 against 31.1 ps).
 
 The output values hold only at the corner that each check uses. At FF the clock arrives earlier than at SS, so the outputs of the views read more slack than the block's constraints give for setup at FF and for hold at SS. The excess is roughly the shift of the reference register's arrival between the two corners, about 81 ps for setup and 97 ps for hold on the clk outputs and 27 and 32 ps on the reg_clk outputs of this layout. The run record measured 86 and 96 ps on the clk outputs of the release 1.2 layout. The inputs give the block's figures at both corners. Output setup at FF and output hold at SS must therefore be taken from the block's own reports, not from the views.
 
@@ -130,15 +130,15 @@ Port budgets count from the mean arrival of each clock at the block's registers,
      - TT (ps)
      - FF (ps)
    * - clk
-     - 201.86
-     - 153.05
-     - 126.02
+     - 201.68
+     - 152.86
+     - 125.83
    * - reg_clk
-     - 61.72
-     - 47.66
-     - 39.88
+     - 61.44
+     - 47.46
+     - 39.73
 
-Early and late timing differ in pin capacitance and transition as well as in derate, so at a clock transition of 0 ps the registers' mean early and mean late arrivals of clk at SS are 183.86 ps and 219.85 ps. The port check counts hold from the first and setup from the second.
+Early and late timing differ in pin capacitance and transition as well as in derate, so at a clock transition of 0 ps the registers' mean early and mean late arrivals of clk at SS are 183.70 ps and 219.67 ps. The port check counts hold from the first and setup from the second.
 
 The six SRAMs have eight clock pins, one on each single-port SRAM and a write and a read clock on each register file. Each pin is driven by a clock gate of its own (ICGx4), placed beside the pin. The gate hangs on a net of the clk tree on the path from the root to the wrapper's read strobe, as high as hold into the macro's inputs at FF needs and the setup of those inputs and of the gate's enable allows. The macro is therefore clocked about as early as the registers that drive it, and hold into its inputs needs few buffers. A gate more than 60 um from its tap's driver takes the clock through a BUFx12f halfway. No port path passes through a macro, so the taps do not change the port timing. The taps of the release 1.3 layout are those of ``reports/sram_clock_taps.txt``, with the level counted up from the leaf of the wrapper's read strobe, and the arrivals are from ``reports/sram_paths.txt``:
 
@@ -156,7 +156,7 @@ The six SRAMs have eight clock pins, one on each single-port SRAM and a write an
      - clknet_2_3__f_clk
      - 3
      - no
-     - -6.8
+     - -5.9
    * - u_bin1.u_macro/clk
      - u_bin1.u_macro_gate
      - clknet_0_clk
@@ -168,39 +168,39 @@ The six SRAMs have eight clock pins, one on each single-port SRAM and a write an
      - clknet_0_clk
      - 3
      - yes
-     - -11.5
+     - -11.8
    * - u_cov.u_macro/rclk
      - u_cov.u_rclk_gate
      - clknet_leaf_64_clk
      - 0
      - no
-     - +33.4
+     - +33.1
    * - u_dict0.u_macro/clk
      - u_dict0.u_macro_gate
      - clknet_0_clk
      - 3
      - yes
-     - -6.6
+     - -6.7
    * - u_dict1.u_macro/clk
      - u_dict1.u_macro_gate
      - clknet_3_6__f_clk
      - 1
      - no
-     - +27.6
+     - +27.3
    * - u_fac.u_macro/wclk
      - u_fac.u_wclk_gate
      - clknet_0_clk
      - 3
      - yes
-     - -23.4
+     - -23.3
    * - u_fac.u_macro/rclk
      - u_fac.u_rclk_gate
      - clknet_3_7__f_clk
      - 1
      - no
-     - +16.8
+     - +16.6
 
-The last column is the pin's late arrival less the earliest early arrival of the registers that drive its inputs. Three gates stay low in the tree (u_cov rclk, u_dict1 and u_fac rclk), because the inputs of their macros already meet hold at FF through their logic. Of the layout's 2,255 hold buffers, 214 end at SRAM inputs (1,866 in release 1.2), and ``make sram-report`` fails above 930. These figures rest on the typical-only SRAM views and are estimates.
+The last column is the pin's late arrival less the earliest early arrival of the registers that drive its inputs. Three gates stay low in the tree (u_cov rclk, u_dict1 and u_fac rclk), because the inputs of their macros already meet hold at FF through their logic. Of the layout's 2,277 hold buffers, 217 end at SRAM inputs (1,866 in release 1.2), and ``make sram-report`` fails above 930. These figures rest on the typical-only SRAM views and are estimates.
 
 Resets
 ------
@@ -298,7 +298,7 @@ The lengths and latches below are traced in the final DEF of the release 1.3 lay
 Timing
 ------
 
-Every port is registered at its edge, and no output depends combinationally on an input. The SoC must meet these budgets outside the block, counted from the mean clock arrival at the block's registers, with a minimum of 0 on each, at 28 ps setup and 8 ps hold uncertainty and 5% derate. The model margins are those of the port check on the release 1.3 layout's models, at clock and input transitions of 0 to 40 ps and with each output loaded by 5 fF and its own pin, counted from the registers' mean early and mean late clock arrivals at the same clock transition. The routed margins are the worst slack of each port group on the routed design itself, in the functional mode with its own constraints, derates and uncertainty, propagated clocks and the extracted parasitics. They count from the reference register that the constraints choose on the extracted wires, as sign-off does (u_core.u_lanes.g_lane[1].u_store.entries_q[1259] for clk and u_reg_frontend.wdata_q[19] for reg_clk).
+Every port is registered at its edge, and no output depends combinationally on an input. The SoC must meet these budgets outside the block, counted from the mean clock arrival at the block's registers, with a minimum of 0 on each, at 28 ps setup and 8 ps hold uncertainty and 5% derate. The model margins are those of the port check on the release 1.3 layout's models, at clock and input transitions of 0 to 40 ps and with each output loaded by 5 fF and its own pin, counted from the registers' mean early and mean late clock arrivals at the same clock transition. The routed margins are the worst slack of each port group on the routed design itself, in the functional mode with its own constraints, derates and uncertainty, propagated clocks and the extracted parasitics. They count from the reference register that the constraints choose on the extracted wires, as sign-off does (u_core.u_lanes.g_lane[1].u_store.entries_q[1268] for clk and u_reg_frontend.wdata_q[19] for reg_clk).
 
 .. list-table::
    :header-rows: 1
@@ -315,69 +315,69 @@ Every port is registered at its edge, and no output depends combinationally on a
      - in
      - clk
      - 610
-     - 14.0
-     - 26.0
-     - 21.2
-     - 33.5
+     - 13.7
+     - 24.7
+     - 22.1
+     - 32.3
    * - s_axis_tready
      - out
      - clk
      - 610
-     - 76.4
-     - 57.5
-     - 82.8
+     - 77.0
+     - 57.3
+     - 82.9
      - 61.2
    * - m_axis_tready
      - in
      - clk
      - 420
-     - 172.1
-     - 23.3
-     - 172.0
-     - 27.1
+     - 176.8
+     - 28.3
+     - 178.6
+     - 31.1
    * - m_axis_* outputs
      - out
      - clk
      - 420
-     - 223.3
-     - 26.5
-     - 229.5
-     - 30.2
+     - 226.1
+     - 27.6
+     - 231.8
+     - 31.6
    * - irq
      - out
      - clk
      - 375
-     - 317.8
-     - 40.8
-     - 324.4
-     - 44.2
+     - 315.7
+     - 41.6
+     - 321.7
+     - 45.3
    * - reg_req, reg_we, reg_addr, reg_wdata
      - in
      - reg_clk
      - 2,500
-     - 2,325.3
-     - 8.6
+     - 2,325.2
+     - 8.4
      - 2,331.8
-     - 12.1
+     - 12.0
    * - reg_ack, reg_err, reg_rdata
      - out
      - reg_clk
      - 2,500
-     - 2,266.8
-     - 45.1
-     - 2,272.9
-     - 46.8
+     - 2,265.3
+     - 45.4
+     - 2,271.3
+     - 47.1
 
-Every hold margin is smallest in the fast model, that of the register port's inputs at 8.6 ps. Read under the routed run's driving cells (BUFx4 on every input) and reference registers, the models' input margins agree with the routed design to within 1.0 ps, and their output margins are 3.7 to 8.5 ps below it. The routed run takes a clock reconvergence credit for the clock path that an output register shares with the reference register inside the block. No register of the SoC shares that path, so the models' output margins are the ones to plan with. The sign-off command's port timing is the figure that binds.
+Every hold margin is smallest in the fast model, that of the register port's inputs at 8.4 ps. Read under the routed run's driving cells (BUFx4 on every input) and reference registers, the models' input margins agree with the routed design to within 0.7 ps, and their output margins are 3.7 to 8.5 ps below it. The routed run takes a clock reconvergence credit for the clock path that an output register shares with the reference register inside the block. No register of the SoC shares that path, so the models' output margins are the ones to plan with. The sign-off command's port timing is the figure that binds.
 
 The models carry the block's derates, 0.95 on early and 1.05 on late delays of cells and nets, in their checks, their clock-to-output arcs and their clock tree paths. The SoC must therefore time the instance without a derate of its own, since a second derate on the instance times it 5% pessimistic. The SoC's own cells and wires outside the block keep their derate.
 
-The block's internal figures are estimates wherever they rest on the typical-only SRAM views. In the flow's own final timing of the release 1.3 layout (``reports/final_slack.txt``), the worst setup slack at SS is +29.4 ps, at the snapshot register u_ingest.beat_data_q[80]. The worst hold slack at FF is +12.7 ps in both the func and the shift mode, on the path from reg_wdata[29] into u_reg_frontend.wdata_q[29]. Into and out of the SRAMs (``reports/sram_paths.txt``) the worst read setup at SS is +592.0 ps (u_cov), the worst write setup at SS +79.0 ps (u_dict1 address) and the worst input hold at FF +14.7 ps (u_cov write data). The accumulator feedback paths do not pass through an SRAM. In the release 1.3 layout each of the 1,176 paths of each of the six accumulator registers (acc_re_q and acc_im_q of three lanes) closes in one cycle at SS with the 5% derate, the worst with 51.7 ps of slack (lane 1, acc_re_q), and no exception touches them (``views/accumulator_paths.txt``).
+The block's internal figures are estimates wherever they rest on the typical-only SRAM views. In the flow's own final timing of the release 1.3 layout (``reports/final_slack.txt``), the worst setup slack at SS is +30.2 ps, at the snapshot register u_ingest.beat_data_q[62]. The worst hold slack at FF is +12.6 ps in both the func and the shift mode, on the path from reg_wdata[10] into u_reg_frontend.wdata_q[10]. Into and out of the SRAMs (``reports/sram_paths.txt``) the worst read setup at SS is +592.2 ps (u_cov), the worst write setup at SS +80.0 ps (u_dict1 address) and the worst input hold at FF +16.3 ps (u_dict0 write data). The accumulator feedback paths do not pass through an SRAM. In the release 1.3 layout each of the 1,176 paths of each of the six accumulator registers (acc_re_q and acc_im_q of three lanes) closes in one cycle at SS with the 5% derate, the worst with 80.1 ps of slack (lane 1, acc_re_q), and no exception touches them (``views/accumulator_paths.txt``).
 
 Spare cells
 -----------
 
-The flow places groups of spare cells over the standard-cell rows once the logic has its global placement, so that a later fix can be made in the metal and via layers alone. Every group holds the same 26 LVT cells, and every standard cell lies within 25 um of a complete group, the distance being the Manhattan distance from the cell's centre to the nearest point of the group's bounding box. ``checks/spare_distance.py`` checks that rule, the groups' contents and their ties on a placed DEF, and ``make spare-distance`` runs it on the placed stage. The figure script above also runs it on the final DEF. In the release 1.3 layout the spares are 1.29% of the 70,653 placed standard cells, and every other standard cell lies within 23.0 um of a complete group (13.1 um at the median).
+The flow places groups of spare cells over the standard-cell rows once the logic has its global placement, so that a later fix can be made in the metal and via layers alone. Every group holds the same 26 LVT cells, and every standard cell lies within 25 um of a complete group, the distance being the Manhattan distance from the cell's centre to the nearest point of the group's bounding box. ``checks/spare_distance.py`` checks that rule, the groups' contents and their ties on a placed DEF, and ``make spare-distance`` runs it on the placed stage. The figure script above also runs it on the final DEF. In the release 1.3 layout the spares are 1.29% of the 70,697 placed standard cells, and every other standard cell lies within 23.0 um of a complete group (13.1 um at the median).
 
 The groups stand on seven lines across the core, 22.7 um apart from the south edge of the core to its north edge. Along a line the groups are 44 um apart, and every other line is shifted by 22 um. A group that would fall on a macro or its keep-out stands at the nearest row instead. This gives 35 groups and 910 spare cells. Each group is a block of 2.70 x 1.08 um in four rows, placed and fixed, and its cells and tie nets are under dont_touch, the flops aside.
 
