@@ -72,7 +72,7 @@ The figures of the first run's layout are those of the README's table.
 Not run
 -------
 
-CI ran on a clean clone of commit 2bed5f7 with an empty home folder and CI_CORES=4, beside a release run: "ci: 21 passed, 0 failed" in
-23 minutes. No metal-only change was made on a spare, and no layout at four lanes,
+CI ran on a clean clone of commit 3305220 with an empty home folder and CI_CORES=4, beside its release run: "ci: 21 passed, 0 failed"
+in 22 minutes 45 seconds, so its time on an idle machine was not measured. No metal-only change was made on a spare, and no layout at four lanes,
 gate-level simulation with delays or ATPG was run. The SRAM figures, power and IR drop rest on the typical-only SRAM
 views and are estimates.

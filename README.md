@@ -60,7 +60,7 @@ derate and the clock uncertainty unless a row says shift.
 | Power, workload at TT | at most 51.3 mW | 34.8 mW; register file macros 1.12 mW against 1.95, spares 1 uW (35.3 mW), an estimate because the SRAM views are typical only | sign-off power check, runs/register_file_gates.rst |
 | Router DRC, kit DRC, LVS | clean | clean | sign-off routing, drc and lvs checks |
 | Mutants, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 (26 of 30 / 17 of 20) | sign-off mutants check |
-| CI | about 20 minutes | 21 passed, 0 failed, in 23 minutes with CI_CORES=4 beside a release run (2bed5f7) | bash .ci/run |
+| CI | about 20 minutes | 21 passed, 0 failed, in 22.8 minutes with CI_CORES=4 beside the release run (3305220) | bash .ci/run |
 | Sign-off | SIGNOFF PASS | first release run: 29 passed, gatesim failed on a model assertion at time zero (fixed); the run of 3305220 is pending | runs/release_1.3.rst, runs/signoff_excerpt.txt |
 
 Paths that touch the SRAMs are timed on their typical-only views, so their slack, the power and the timing models are
