@@ -33,7 +33,15 @@ Changes
 What was run
 ^^^^^^^^^^^^
 
-The first release run, of commit 26df994, built the layout and passed every own check and 29 sign-off checks, but the gate-level simulation failed on a model assertion at time zero (run record Release 1.3). The model is fixed and passes gate-level simulation on that layout. The release run of 3305220 was still running when this was written, and until its verdict is recorded, release 1.3 is not signed off.
+The release run, ``make SIGNOFF_ARGS=--release signoff`` on a clean clone of commit 3305220 beside the lock with
+build linked to an empty folder, built the layout, its GDS and views with their checks, and ended in SIGNOFF PASS for
+doa_engine (30 checks passed) with every own check passing, in 69 minutes. An earlier release run, of 26df994, had
+failed the gate-level simulation on the register file model's same-address assertion at time zero, from one random
+start state. The model now leaves time zero out of that assertion in simulation, and the layout's sources did not
+change between the two runs, whose routed DEFs are the same byte for byte. CI passed on 3305220 with an empty home
+folder ("ci: 21 passed, 0 failed", 22 minutes 45 seconds beside the release run). The module equivalence jobs of
+the changed modules, the review of the SRAM clock plan, the view check on the 1.2 view and the LEF comparison were
+run as their records say.
 
 What is open
 ^^^^^^^^^^^^

@@ -237,3 +237,13 @@ Each run that decided something has a record in this folder. The table lists eve
      - 0
      - 70,653 placed
      - 12,277
+   * - release 1.3 from a clean clone (``release_1.3.rst``): SIGNOFF PASS with the release bars, 30 passed, every own check passing; its routed DEF is that of the first release run of 26df994, which failed gatesim on a model assertion at time zero
+     - 3305220
+     - GDS
+     - +30.2 (sign-off +20.0, at the s_axis inputs)
+     - 0
+     - +12.9 (sign-off +10.7 at an input port)
+     - 2 edges over the adjusted capacity, none over the real one
+     - 0
+     - 70,697 placed
+     - 12,274

@@ -1,8 +1,9 @@
 Release 1.3
 ===========
 
-Release 1.3 is not yet signed off. Its release run is ``make signoff`` with the sign-off command's release bars on a clean clone
-of commit 3305220 with build linked to an empty folder:
+Release 1.3 is signed off. Its release run, ``make signoff`` with the sign-off command's release bars on a clean clone
+of commit 3305220 with build linked to an empty folder, ended in SIGNOFF PASS for doa_engine with every own check
+passing and exit status 0:
 
 .. code-block:: text
 
@@ -12,7 +13,9 @@ of commit 3305220 with build linked to an empty folder:
 The clone stood beside the specification's lock, so the lock check compared it. The target built every stage from
 synthesis, the GDS and the hand-off views with the LEF read-back, the port check of the timing models and the view
 timing check in the router and in OpenSTA, then ran ``signoff run signoff/doa_engine.toml -D build=build/flow -j 8
---release``, and then the project's own checks on the routed layout. The run was in progress when this record was written.
+--release``, and then the project's own checks on the routed layout. It ran from 06:36 to 07:45 UTC, 69 minutes of wall time on
+eight threads, while CI and other runs shared the machine. Its routed DEF is byte for byte that of the first run
+below, and its abstract that of release 1.2 (run record LEF abstract of release 1.3 against release 1.2).
 
 Runs before it
 --------------
@@ -43,12 +46,49 @@ the model of dbf0cd9, whose test is the same in simulation (``signoff run signof
 Verdict lines
 -------------
 
-To come from the run of 3305220.
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 63 s
+   PASS  structure    7 of 7 items passed, 70 s
+   PASS  placement    4 of 4 items passed, 108 s
+   PASS  lvs          7 of 7 items passed, 315 s
+   PASS  grid         7 of 7 items passed, 354 s
+   PASS  parasitics   3 of 3 items passed, 360 s
+   PASS  electrical   13 of 13 items passed, 360 s
+   PASS  slack        45 of 45 items passed, 362 s
+   PASS  corners      11 of 11 items passed, 362 s
+   PASS  coverage     3 of 3 items passed, 370 s
+   PASS  crossings    7 of 7 items passed, 518 s
+   PASS  bench        8 of 8 items passed, 1054 s
+   PASS  constrained  19 of 19 items passed, 1170 s
+   PASS  clocks       16 of 16 items passed, 1170 s
+   PASS  exceptions   3 of 3 items passed, 1170 s
+   PASS  sdc          21 of 21 items passed, 1170 s
+   PASS  equiv        6 of 6 items passed, 1286 s
+   PASS  routing      6 of 6 items passed, 1406 s
+   PASS  macros       15 of 15 items passed, 1476 s
+   PASS  drc          3 of 3 items passed, 1646 s
+   PASS  power        4 of 4 items passed, 1780 s
+   PASS  ir           2 of 2 items passed, 1956 s
+   PASS  rtl          7 of 7 items passed, 1961 s
+   PASS  mutants      2 of 2 items passed, 2530 s
+   PASS  gatesim      8 of 8 items passed, 2603 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 110 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS doa_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The seven survivors of the mutant draw are those of releases 1.1 and 1.2. The excerpt with the five worst paths of
+each mode is runs/signoff_excerpt.txt.
 
 Own checks on the layout
 ------------------------
-
-On the first run's layout, which the run of 3305220 rebuilds from the same layout sources, every own check passed:
 
 .. code-block:: text
 
@@ -56,7 +96,7 @@ On the first run's layout, which the run of 3305220 rebuilds from the same layou
    LIBERTY PORTS PASS: every budgeted port meets its budget in 3 models, none more than 1 ps more optimistic than the routed design
    VIEW TIMING PASS: 28 port slacks of the views at most 0.1 ps above the block's constraints (largest excess 0.041 ps), and each of the 333 ports of the shift view timed where the block's constraints time it
    VIEW TIMING PASS: 28 port slacks of the views at most 1.0 ps above the block's constraints (largest excess 0.040 ps), and each of the 333 ports of the shift view timed where the block's constraints time it
-   EQUIV PASS: 12_final_functional.v equals the RTL (23 s)
+   EQUIV PASS: 12_final_functional.v equals the RTL (17 s)
    SCAN SHIFT PASS
    RESET X PASS
    SLVT PASS: 6.3% of the cells are SLVT, at most 32%
@@ -67,7 +107,10 @@ On the first run's layout, which the run of 3305220 rebuilds from the same layou
 Figures
 -------
 
-The figures of the first run's layout are those of the README's table.
+The README's table gives the figures of this layout beside release 1.2's: setup +20.0 ps at SS (func, at the s_axis_*
+inputs) and +736.0 ps (shift), hold +10.7 ps at FF in both modes, 61,241 synthesized and 70,697 placed cells with 910
+spares, 2,277 hold buffers of which 217 end at SRAM inputs, 34.8 mW at the workload and 0.76% / 0.78% IR drop (both
+estimates), 61.2% utilization, accumulator worst +80.1 ps, mutants 26 of 30 and 17 of 20.
 
 Not run
 -------

@@ -17,7 +17,7 @@ record Release 1.3):
     ln -s /path/to/empty/folder build
     make SIGNOFF_ARGS=--release signoff
 
-The first release run, of commit 26df994, built the layout and passed every own check and 29 sign-off checks, but the gate-level simulation failed on a model assertion at time zero (run record Release 1.3). The model is fixed and passes gate-level simulation on that layout. The release run of 3305220 was still running when this was written, and until its verdict stands here, release 1.3 is not signed off.
+Release 1.3 is signed off: the release run of 3305220 ended in "SIGNOFF PASS doa_engine: 30 passed" with every own check passing and exit status 0, in 69 minutes. An earlier release run, of 26df994, had failed gate-level simulation on a model assertion at time zero, which 3305220 fixes without touching the layout's sources (run record Release 1.3).
 
 The target builds every stage from synthesis to GDS and the hand-off views (build/flow/views), runs the sign-off
 command on the layout and then the project's own checks, and passes only when all of them pass.
@@ -61,7 +61,7 @@ derate and the clock uncertainty unless a row says shift.
 | Router DRC, kit DRC, LVS | clean | clean | sign-off routing, drc and lvs checks |
 | Mutants, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 (26 of 30 / 17 of 20) | sign-off mutants check |
 | CI | about 20 minutes | 21 passed, 0 failed, in 22.8 minutes with CI_CORES=4 beside the release run (3305220) | bash .ci/run |
-| Sign-off | SIGNOFF PASS | first release run: 29 passed, gatesim failed on a model assertion at time zero (fixed); the run of 3305220 is pending | runs/release_1.3.rst, runs/signoff_excerpt.txt |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, with the release bars; every own check passed (3305220) | runs/release_1.3.rst, runs/signoff_excerpt.txt |
 
 Paths that touch the SRAMs are timed on their typical-only views, so their slack, the power and the timing models are
 estimates.
@@ -99,7 +99,7 @@ Open:
     make signoff          # the layout, the sign-off command and the project's own checks
     make ECO_PATCH=FILE eco-delta   # the logic of an RTL change, proved against the base netlist (eco/README.rst)
 
-Required tools: the machine's `signoff` command, which is the project's sign-off, OpenROAD with OpenSTA, and the synthesis, router, simulator and equivalence tools named in tools/README.rst with their versions and the step each one runs. Make `build` a link to a folder outside the checkout before a run. A clean `make signoff` took 69 minutes (the first release run, of 26df994) on eight threads in the release run of 1.3 (runs/release_1.3.rst).
+Required tools: the machine's `signoff` command, which is the project's sign-off, OpenROAD with OpenSTA, and the synthesis, router, simulator and equivalence tools named in tools/README.rst with their versions and the step each one runs. Make `build` a link to a folder outside the checkout before a run. A clean `make signoff` took 69 minutes on eight threads in the release run of 1.3 (runs/release_1.3.rst).
 
 ## Contents
 
