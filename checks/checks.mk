@@ -264,3 +264,42 @@ spare-distance-fails: $(B)/$(PLACED_STAGE).odb
 	    grep -q "$$miss" $(CHECKS)/spare_faulty.log || { cat $(CHECKS)/spare_faulty.log; echo "CHECK FAIL: the spare check missed: $$miss"; exit 1; }; done
 	@echo "the spare check fails as it should on $(CHECKS)/spare_faulty.def:"
 	@sed -n '/^SPARE DISTANCE FAIL/,$$p' $(CHECKS)/spare_faulty.log
+
+# the layout of a metal-only change: every spare used is named with its nets, has left its ties and drives a net of
+# its own, every other spare stands as built, and each master gets the farthest standard cell from an unused spare
+# of it; the 25 um rule stays with the base
+SPARE_ECO_DEF ?= $(dir $(FLOW_BUILD))eco/flow/12_final.def
+SPARE_ECO_RUN = python3 checks/spare_distance.py --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --eco
+.PHONY: spare-distance-eco spare-distance-eco-fails
+spare-distance-eco:
+	@mkdir -p $(CHECKS)
+	@$(SPARE_ECO_RUN) --def $(SPARE_ECO_DEF) > $(CHECKS)/spare_eco.log 2>&1 || { cat $(CHECKS)/spare_eco.log; exit 1; }
+	@cat $(CHECKS)/spare_eco.log
+
+# On the release 1.3 final DEF, spare_eco_use.sed builds a small change from group 17, which the ECO mode has to pass
+# and the base rule to refuse, and spare_eco_faults.sed then adds half-used spares that the ECO mode has to report.
+# The names in both scripts are those of the 1.3 layout, so this runs on the final stage alone.
+spare-distance-eco-fails: $(B)/12_final.odb
+	@mkdir -p $(CHECKS)
+	@sed -f $(FAULTS)/spare_eco_use.sed $(B)/12_final.def > $(CHECKS)/spare_eco_used.def
+	@sed -f $(FAULTS)/spare_eco_faults.sed $(CHECKS)/spare_eco_used.def > $(CHECKS)/spare_eco_faulty.def
+	@$(SPARE_ECO_RUN) --def $(CHECKS)/spare_eco_used.def > $(CHECKS)/spare_eco_used.log 2>&1 \
+	    || { cat $(CHECKS)/spare_eco_used.log; echo "CHECK FAIL: the spare check refused the change of spare_eco_use.sed"; exit 1; }
+	@for used in 'spares used: 3,' 'spare_17_nand2_0 NAND2x1.*Y eco_test_nand' 'spare_17_inv_0 INVx1.*Y eco_test_d' \
+	    'spare_17_sdf_0 SDFHx1.*CLK clknet_leaf_258_clk.*SE net7719.*QN eco_test_chain'; do \
+	    grep -q "$$used" $(CHECKS)/spare_eco_used.log || { cat $(CHECKS)/spare_eco_used.log; echo "CHECK FAIL: the spare check missed: $$used"; exit 1; }; done
+	@if $(SPARE_RUN) --def $(CHECKS)/spare_eco_used.def > $(CHECKS)/spare_eco_base.log 2>&1; then \
+	    cat $(CHECKS)/spare_eco_base.log; echo "CHECK FAIL: the base rule passed used spares"; exit 1; fi
+	@if $(SPARE_ECO_RUN) --def $(CHECKS)/spare_eco_faulty.def > $(CHECKS)/spare_eco_faulty.log 2>&1; then \
+	    cat $(CHECKS)/spare_eco_faulty.log; echo "CHECK FAIL: the spare check passed half-used spares"; exit 1; fi
+	@for miss in 'used spare spare_20_nand3_0 has C still on the tie net spare_20_high' \
+	    'used spare spare_17_sdf_1 has SE still on the tie net spare_17_low' 'used spare spare_21_inv_0 drives nothing from Y' \
+	    'used spare output spare_21_inv_1/Y shares _063725_ with the driver _108199_/Y' \
+	    'spare input spare_22_inv_0/A is tied by spare_21_tielo, outside its group' \
+	    'used spare spare_23_sdf_0 has CLK still on the tie net spare_23_low'; do \
+	    grep -q "$$miss" $(CHECKS)/spare_eco_faulty.log || { cat $(CHECKS)/spare_eco_faulty.log; echo "CHECK FAIL: the spare check missed: $$miss"; exit 1; }; done
+	@echo "the spare check passes the change on $(CHECKS)/spare_eco_used.def, which the base rule refuses:"
+	@sed -n '/^spares used/,/^farthest/p' $(CHECKS)/spare_eco_used.log | grep -v '^farthest'
+	@grep '^SPARE DISTANCE' $(CHECKS)/spare_eco_used.log $(CHECKS)/spare_eco_base.log
+	@echo "and fails as it should on $(CHECKS)/spare_eco_faulty.def:"
+	@sed -n '/^SPARE DISTANCE FAIL/,$$p' $(CHECKS)/spare_eco_faulty.log

@@ -4,13 +4,19 @@ Spares are the cells named spare_GROUP_*. A group is complete when it holds the 
 group and at least one cell of each kind that a metal-only change needs. The distance of a cell is the Manhattan
 distance from its centre to the nearest point of the bounding box of a complete group.
 
-    spare_distance.py --def X.def --lef A.lef ... [--max-distance UM] [--min-share PERCENT]
+With --eco the DEF is the layout of a metal-only change. A spare is used when an input is on a net that no tie cell
+drives or an output drives a load. A used spare must be off every tie net and drive its own net, an unused one must
+stand as built, and the distance rule gives way to the farthest standard cell from an unused spare of each master.
+
+    spare_distance.py --def X.def --lef A.lef ... [--max-distance UM] [--min-share PERCENT] [--eco]
 """
 
 import argparse
 import re
 import sys
 from collections import Counter, defaultdict
+
+import numpy
 
 KINDS = [
     ("inverter", r"^INV"),
@@ -100,6 +106,11 @@ def read_def(path):
                 place = (float(words[index + 2]) / units, float(words[index + 3]) / units, words[index + 5])
         components[name] = (master, place)
 
+    ports = {}
+    for words in statements(path, "PINS"):
+        if words[0] == "-" and "DIRECTION" in words:
+            ports[words[1]] = words[words.index("DIRECTION") + 1]
+
     nets = {}
     for words in statements(path, "NETS"):
         if words[0] != "-":
@@ -110,7 +121,7 @@ def read_def(path):
             pins.append((words[index + 1], words[index + 2]))
             index += 4
         nets[words[1]] = pins
-    return components, nets
+    return components, nets, ports
 
 
 def box_of(macros, master, place):
@@ -121,16 +132,132 @@ def box_of(macros, master, place):
     return (x, y, x + width, y + height)
 
 
+def centre(macros, components, name):
+    x0, y0, x1, y1 = box_of(macros, *components[name])
+    return (x0 + x1) / 2, (y0 + y1) / 2
+
+
+def eco(macros, components, nets, ports, on_net, groups, cells, faults):
+    def ties(net):
+        return [pin for pin in nets.get(net, []) if pin[0] in components and TIE.match(components[pin[0]][0])]
+
+    def drivers(net):
+        found = []
+        for inst, pin in nets.get(net, []):
+            if inst == "PIN":
+                if ports.get(pin) == "INPUT":
+                    found.append((inst, pin))
+            elif inst in components and macros[components[inst][0]]["pins"].get(pin, {}).get("direction") == "OUTPUT":
+                found.append((inst, pin))
+        return found
+
+    # used spares: an input on a net of the design or an output with a load
+    used = {}
+    tie_strays = []
+    for group, members in sorted(groups.items()):
+        own = f"spare_{group}_"
+        for name in members:
+            master = components[name][0]
+            pins = [(pin, info["direction"], on_net.get((name, pin))) for pin, info in macros[master]["pins"].items()
+                    if info["use"] not in ("POWER", "GROUND")]
+            if TIE.match(master):
+                for pin, direction, net in pins:
+                    tie_strays += [(net, other) for other in nets.get(net, [])
+                                   if not other[0].startswith("spare_") and other != (name, pin)]
+                continue
+            inputs = [(pin, net) for pin, direction, net in pins if direction != "OUTPUT"]
+            outputs = [(pin, net) for pin, direction, net in pins if direction == "OUTPUT"]
+            loads = {pin: [other for other in nets.get(net, []) if other != (name, pin)] for pin, net in outputs}
+            if not any(net is not None and not ties(net) for pin, net in inputs) and not any(loads.values()):
+                for pin, net in inputs:
+                    if net is None:
+                        faults.append(f"spare input {name}/{pin} is unconnected")
+                    elif not any(tie[0].startswith(own) for tie in ties(net)):
+                        faults.append(f"spare input {name}/{pin} is tied by {ties(net)[0][0]}, outside its group")
+                continue
+
+            used[name] = inputs + outputs
+            for pin, net in inputs:
+                if net is None:
+                    faults.append(f"used spare {name} has {pin} unconnected")
+                elif ties(net):
+                    faults.append(f"used spare {name} has {pin} still on the tie net {net}")
+                elif not drivers(net):
+                    faults.append(f"used spare {name} has {pin} on {net}, which nothing drives")
+            for pin, net in outputs:
+                others = [driver for driver in drivers(net) if driver != (name, pin)]
+                if not loads[pin]:
+                    faults.append(f"used spare {name} drives nothing from {pin}")
+                elif others:
+                    driver = "/".join(others[0])
+                    faults.append(f"used spare output {name}/{pin} shares {net} with the driver {driver}")
+
+    # For each net that a used spare joins, the nearest other cell on it, and the farthest of these nets.
+    print(f"spares used: {len(used)}, with their nets, place and reach (um, from the spare to the nearest other cell "
+          "on the farthest net it joins)")
+    for name in sorted(used, key=lambda name: (components[name][0], name)):
+        x, y = centre(macros, components, name)
+        reach = 0.0
+        for pin, net in used[name]:
+            near = [abs(other_x - x) + abs(other_y - y) for other_x, other_y in
+                    (centre(macros, components, other[0]) for other in nets.get(net, [])
+                     if other[0] != name and other[0] in components and components[other[0]][1] is not None)]
+            reach = max(reach, min(near, default=0.0))
+        joined = ", ".join(f"{pin} {net if net is not None else '-'}" for pin, net in used[name])
+        print(f"  {name} {components[name][0]} at {x:.1f} {y:.1f}, reach {reach:.1f}: {joined}")
+    for net, (inst, pin) in tie_strays:
+        print(f"  tie net {net} also holds {inst}/{pin}")
+
+    # farthest standard cell from an unused spare of each master
+    unused = defaultdict(list)
+    used_count = Counter()
+    for members in groups.values():
+        for name in members:
+            master = components[name][0]
+            if TIE.match(master):
+                continue
+            if name in used:
+                used_count[master] += 1
+            else:
+                unused[master].append(name)
+    measured = cells + sorted(used)
+    points = numpy.array([centre(macros, components, name) for name in measured])
+    print(f"farthest of {len(measured)} standard cells from an unused spare of each master (um):")
+    for master in sorted(set(unused) | set(used_count)):
+        best = numpy.full(len(measured), numpy.inf)
+        for left, bottom, right, top in (box_of(macros, *components[name]) for name in unused[master]):
+            across = numpy.maximum(0.0, numpy.maximum(left - points[:, 0], points[:, 0] - right))
+            along = numpy.maximum(0.0, numpy.maximum(bottom - points[:, 1], points[:, 1] - top))
+            numpy.minimum(best, across + along, out=best)
+        counts = f"{len(unused[master]):4d} unused {used_count[master]:3d} used"
+        if not unused[master]:
+            print(f"  {master:<24} {counts}   none left")
+            continue
+        index = int(best.argmax())
+        print(f"  {master:<24} {counts} {best[index]:6.1f}  {measured[index]}")
+
+    if faults:
+        print(f"SPARE DISTANCE FAIL: {len(faults)} faults")
+        for fault in faults[:40]:
+            print(f"  {fault}")
+        return 1
+    spares = sum(len(members) for members in groups.values())
+    print(f"SPARE DISTANCE PASS: {len(used)} spares used, each off its ties and driving a net of its own, "
+          f"and {spares - len(used)} as built")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--max-distance", type=float, default=25.0)
     parser.add_argument("--min-share", type=float, default=1.0)
+    parser.add_argument("--eco", action="store_true")
     args = parser.parse_args()
 
     macros = read_lef(args.lef)
-    components, nets = read_def(args.def_path)
+    components, nets, ports = read_def(args.def_path)
     faults = []
 
     # standard cells, spares and groups
@@ -187,6 +314,8 @@ def main():
     for net, pins in nets.items():
         for pin in pins:
             on_net[pin] = net
+    if args.eco:
+        return eco(macros, components, nets, ports, on_net, groups, cells, faults)
     for group, members in sorted(groups.items()):
         for name in members:
             master = components[name][0]

@@ -3,14 +3,16 @@ import collections
 import re
 import sys
 
-# kinds of added cells, by the names that the flow's steps give them; the first match wins
+# spare cells by their connections, the other added cells by the names that the flow's steps give them (the first
+# match wins)
+SPARE_KINDS = ['spare cells used by a change', 'spare cells unused']
+TIES = ('TIEHI', 'TIELO')
 KINDS = [
-    ('spare cells', lambda name, master: name.startswith('spare_')),
     ('hold buffers', lambda name, master: re.match(r'hold\d+$', name)),
     ('lock-up latches', lambda name, master: name.startswith('scan_lockup_')),
     ('port buffers', lambda name, master: re.match(r'(input|output)\d+$', name)),
     ('clock tree buffers', lambda name, master: name.startswith('clkbuf_') or re.search(r'_clock_buffer\d*$', name)),
-    ('tie cells', lambda name, master: master.startswith(('TIEHI', 'TIELO'))),
+    ('tie cells', lambda name, master: master.startswith(TIES)),
     ('repair buffers', lambda name, master: re.match(r'(rebuffer|load_slew|split|wire|max_length)\d+$', name)),
     ('logic rebuilt by repair', lambda name, master: re.match(r'remap\d+$', name)),
 ]
@@ -39,12 +41,24 @@ def instances(path):
     return cells
 
 
+def output_ports(path):
+    """names of the output ports of the first module, without their bit ranges"""
+    text = open(path).read()
+    body = text[text.index(';') + 1:text.index('endmodule')]
+    names = set()
+    for declaration in re.findall(r'^\s*output\s+(?:\[[^\]]*\]\s*)?([^;]+);', body, re.M):
+        names.update(name.strip().lstrip('\\') for name in declaration.split(','))
+    return names
+
+
 def standard(cells):
     return {name: cell for name, cell in cells.items()
             if not cell[0].startswith(PHYSICAL) and not cell[0].startswith(MACROS)}
 
 
-def kind_of(name, master):
+def kind_of(name, master, used=frozenset()):
+    if name.startswith('spare_'):
+        return SPARE_KINDS[0] if name in used else SPARE_KINDS[1]
     for kind, rule in KINDS:
         if rule(name, master):
             return kind
@@ -54,6 +68,30 @@ def kind_of(name, master):
 ENDS = ['SRAM inputs', 'scan inputs', 'reset inputs', 'register and clock gate inputs', 'output ports']
 SEQUENTIAL = ('SDF', 'DFF', 'DLL', 'DHL', 'ICG')
 OUTPUTS = ('Y', 'Q', 'QN', 'GCLK', 'CON', 'SN')
+
+
+def used_spares(cells, outputs):
+    """spare cells that a change has joined to the design: an input on a net that no tie cell drives, or an output with
+    a load; a tie cell counts when it holds a pin of a cell that is not a spare"""
+    pins_on = collections.defaultdict(list)
+    for name, (master, pins) in cells.items():
+        for pin, net in pins.items():
+            pins_on[net].append((name, pin))
+    used = set()
+    for name, (master, pins) in cells.items():
+        if not name.startswith('spare_'):
+            continue
+        for pin, net in pins.items():
+            others = [other for other in pins_on[net] if other != (name, pin)]
+            if master.startswith(TIES):
+                joined = any(not other[0].startswith('spare_') for other in others)
+            elif pin in OUTPUTS:
+                joined = bool(others) or re.sub(r'\[\d+\]$', '', net) in outputs
+            else:
+                joined = not any(cells[other[0]][0].startswith(TIES) for other in others)
+            if joined:
+                used.add(name)
+    return used
 
 
 def hold_endpoints(final):
@@ -129,12 +167,13 @@ def main():
     synthesized = standard(instances(sys.argv[1]))
     final = instances(sys.argv[2])
     placed = standard(final)
+    used = used_spares(placed, output_ports(sys.argv[2]))
 
     added = collections.Counter()
     masters = collections.defaultdict(collections.Counter)
     for name, (master, _) in placed.items():
         if name not in synthesized:
-            kind = kind_of(name, master)
+            kind = kind_of(name, master, used)
             added[kind] += 1
             masters[kind][re.sub(r'_ASAP7_75t_\w+$', '', master)] += 1
     removed = collections.Counter()
@@ -144,7 +183,7 @@ def main():
 
     width = 34
     print(f'{"synthesized standard cells":<{width}} {len(synthesized):>7,}')
-    for kind, _ in KINDS + [('other cells new to the netlist', None)]:
+    for kind in SPARE_KINDS + [kind for kind, _ in KINDS] + ['other cells new to the netlist']:
         if added[kind]:
             common = ', '.join(f'{master} {count}' for master, count in masters[kind].most_common(4))
             print(f'{"+ " + kind:<{width}} {added[kind]:>7,}   {common}')

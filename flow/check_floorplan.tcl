@@ -270,6 +270,29 @@ proc scan_loads {net} {
     }
     return $found
 }
+# a spare that no change has used: every input on a tie cell of its own group, every output open
+proc unused_spare {inst} {
+    if {![regexp {^spare_(\d+)_} [$inst getName] -> group]} { return 0 }
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {[$term isOutputSignal]} {
+            if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { return 0 }
+        } elseif {[$term isInputSignal]} {
+            if {$net eq "NULL"} { return 0 }
+            set tied 0
+            foreach other [$net getITerms] {
+                set driver [$other getInst]
+                if {[$other isOutputSignal] && [string match spare_${group}_* [$driver getName]]
+                    && [string match TIE* [[$driver getMaster] getName]]} {
+                    set tied 1
+                }
+            }
+            if {!$tied} { return 0 }
+        }
+    }
+    return 1
+}
+
 set chained {}
 set lengths {}
 for {set chain 0} {$chain < 8} {incr chain} {
@@ -347,6 +370,7 @@ while {$grown} {
 }
 set clocks {clk 0 reg_clk 0}
 set spare_flops 0
+set used_spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^(DFF|SDF)} $master]} continue
@@ -355,17 +379,19 @@ foreach inst [$block getInsts] {
         expect {![dict exists $chained $name]} "reset synchronizer flop $name is in a chain"
         continue
     }
-    # spare flops have their clock tied low and join a chain only when a metal-only change uses them
-    if {[string match spare_* $name]} {
+    # an unused spare flop has its clock tied low and stays out of the chains; a used one is a scan flop like any other
+    if {[unused_spare $inst]} {
         incr spare_flops
         continue
     }
+    if {[string match spare_* $name]} { incr used_spare_flops }
     expect {[dict exists $chained $name]} "flop $name ($master) is in no chain"
     if {[dict exists $chained $name]} { dict incr clocks [clock_of $inst] }
 }
 expect {[dict get $clocks reg_clk] == [lindex $lengths 7]} "chain 7 holds [lindex $lengths 7] of [dict get $clocks reg_clk] reg_clk flops"
 puts "reset synchronizer flops left out: [dict size $synchronizer]"
 puts "spare flops left out: $spare_flops"
+puts "spare flops used, held to the chain rule: $used_spare_flops"
 
 if {[llength $misses]} {
     puts "FLOORPLAN CHECK FAIL: [llength $misses] of $checked checks and more"

@@ -1,6 +1,29 @@
 set block [ord::get_db_block]
 set faults {}
 
+# a spare that no change has used: every input on a tie cell of its own group, every output open
+proc unused_spare {inst} {
+    if {$inst eq "NULL" || ![regexp {^spare_(\d+)_} [$inst getName] -> group]} { return 0 }
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {[$term isOutputSignal]} {
+            if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { return 0 }
+        } elseif {[$term isInputSignal]} {
+            if {$net eq "NULL"} { return 0 }
+            set tied 0
+            foreach other [$net getITerms] {
+                set driver [$other getInst]
+                if {[$other isOutputSignal] && [string match spare_${group}_* [$driver getName]]
+                    && [string match TIE* [[$driver getMaster] getName]]} {
+                    set tied 1
+                }
+            }
+            if {!$tied} { return 0 }
+        }
+    }
+    return 1
+}
+
 # constraints; scan inputs of flops count only once the chains are stitched
 with_output_to_variable setup_report {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops}
 set heading ""
@@ -9,8 +32,9 @@ foreach line [split $setup_report "\n"] {
         set heading $line
     } elseif {[regexp {^\s+(\S+)/SI$} $line -> name] && [[[$block findInst $name] findITerm SI] getNet] eq "NULL"} {
         continue
-    } elseif {[string match "*unclocked*" $heading] && [regexp {^\s+spare_\S+/CLK$} $line]} {
-        # a spare flop has its clock tied low until a metal-only change joins it to a leaf of the tree
+    } elseif {[string match "*unclocked*" $heading] && [regexp {^\s+(spare_\S+)/CLK$} $line -> name]
+              && [unused_spare [$block findInst $name]]} {
+        # an unused spare flop has its clock tied low; one that a metal-only change has used must have a clock
         continue
     } elseif {[string trim $line] ne "" && $heading ne ""} {
         # an endpoint behind an asynchronous input is bounded by its set_max_delay, which check_setup does not count

@@ -138,6 +138,37 @@ proc output_delays {clock options value expression offsets} {
     return $lines
 }
 
+# a spare that no change has used: every input on a tie cell of its own group, every output open
+proc unused_spare {inst} {
+    if {![regexp {^spare_(\d+)_} [$inst getName] -> group]} { return 0 }
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {[$term isOutputSignal]} {
+            if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { return 0 }
+        } elseif {[$term isInputSignal]} {
+            if {$net eq "NULL"} { return 0 }
+            set tied 0
+            foreach other [$net getITerms] {
+                set driver [$other getInst]
+                if {[$other isOutputSignal] && [string match spare_${group}_* [$driver getName]]
+                    && [string match TIE* [[$driver getMaster] getName]]} {
+                    set tied 1
+                }
+            }
+            if {!$tied} { return 0 }
+        }
+    }
+    return 1
+}
+
+set used_spare_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]] && ![unused_spare $inst]} {
+        lappend used_spare_flops [$inst getName]
+    }
+}
+set used_spare_flops [lsort $used_spare_flops]
+
 # The constraints are written out as they apply to the routed block: the clock tree branch as taken, the SDC helper's
 # reference registers by name, outputs from the clock edge, and each loop unrolled. Anything else that needs the SDC
 # helper stops the script.
@@ -175,6 +206,10 @@ proc plain {mode text arrivals offsets} {
                 instead of scan_en"
             lappend out "# (all but the spare flops, whose SE is tied low)"
             lappend out {set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF* && name !~ spare_*"] -filter "name == SE"]}
+            if {[llength $::used_spare_flops]} {
+                lappend out "# spare flops that a metal-only change has joined to the chains"
+                lappend out "set_case_analysis 1 \[get_pins {[lmap name $::used_spare_flops {string cat $name /SE}]}\]"
+            }
             continue
         }
         if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> name clock]} {
@@ -296,7 +331,45 @@ foreach mode {func shift} {
     }
     puts [format "%s view: port slacks within %.3f ps of the block's constraints" $mode $largest]
 }
-if {$failed} {
+
+# In the shift view the SE pin of every scan flop on the scan_en tree must be held at 1, and no other SE pin. A spare
+# flop that a change has joined to a chain counts as a scan flop, and an unused one has its SE tied low.
+set enables {}
+set pending [list [list [[[ord::get_db_block] findBTerm scan_en] getNet] 1]]
+while {[llength $pending]} {
+    lassign [lindex $pending end] net polarity
+    set pending [lrange $pending 0 end-1]
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB|INV)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+            lappend pending [list [[$inst findITerm Y] getNet] [expr {[string match INV* $master] ? !$polarity : $polarity}]]
+        } elseif {$polarity && [string match SDF* $master] && [[$term getMTerm] getName] eq "SE"} {
+            dict set enables [$inst getName] 1
+        }
+    }
+}
+set_mode view_shift
+set held 0
+set strays 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SE"] {
+    set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+    set value [sta::pin_case_logic_value $pin]
+    set enabled [dict exists $enables $name]
+    if {$value eq "1" && $enabled} {
+        incr held
+        continue
+    }
+    if {$value eq "X" && !$enabled} continue
+    if {[incr strays] <= 20} {
+        puts [expr {$enabled ? "VIEW SDC FAIL: $name/SE is on the scan_en tree but not held at 1 in the shift view" :
+            "VIEW SDC FAIL: $name/SE is held at $value in the shift view but lies off the scan_en tree"}]
+    }
+}
+puts "shift view: $held of [dict size $enables] SE pins of scan flops on the scan_en tree held at 1,\
+    used spare flops: [llength $used_spare_flops]"
+if {$failed || $strays} {
     exit 1
 }
 
