@@ -272,3 +272,77 @@ The SRAM clock change of release 1.3 (each macro clock pin with its own ICGx4 be
      - none
      - None needed.
      - timing session on the routed run (run), sign-off clocks check (port skew and slew) and the accumulator report (not yet run on 1.3)
+
+Release 1.4 ECO plan
+--------------------
+
+The plan of the interrupt line test (irq_test at IRQ_ENABLE[15], built from spare cells on the release 1.3 layout) was reviewed independently against the 1.3 layout while its stage script was being written (I1 to I8), and the script follows the fixes below. Timing figures come from a timing session on the 1.3 final netlist and parasitics with the change applied to spares of the nearest groups (11, 12 and 6). New nets carry a wire estimate of 0.173 fF/um over 1.2 times their half perimeter, and the new branches of existing nets are not modeled, so the figures are estimates. With the change applied, the session's worst setup at SS (+17.1 ps) and worst hold at FF (+12.9 ps) in the func mode lie on base paths that the change does not touch. The rows K1 to K4 are the findings of the plan review, which were taken into the plan before it was filed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - Clock net of the new flop. The plan puts its CLK on a leaf of the clk tree without naming one. The answer gate's clock of cross_rdata[15] (``_017026_``) opens only on an answer or on the handshake reset, so with irq_test at 1 a reset of rst_n alone leaves it at 1 and irq stays high after the core reset. The leaves of irq and the enables arrive within 5 ps of each other at FF (clknet_leaf_130_clk 115.1 to 116.7 ps early and 135.8 to 137.8 ps late, clknet_leaf_132_clk 118.1 ps, the command registers' leaves 115.8 to 117.5 ps).
+     - medium
+     - CLK on clknet_leaf_130_clk, which clocks irq, irq_enable_q[0], [1], [3] and [4] and the handshake registers. The plan names the net and gives this reason.
+     - delta proof and sign-off equiv check (the gate is proved as an enable), bench test of rst_n with irq_test set
+   * - I2
+     - Timing of the new paths with the flop as spare_12_sdf_0 on clknet_leaf_130_clk. Hold at FF is +40.8 ps into irq_test D (its own loop) and +51.3 ps from command_wdata_q through the key, +27.1 ps into irq D (+45.9 ps in 1.3) and +24.4 ps into cross_rdata[15] D (+36.7 ps). Setup at SS is +394.2 ps into irq_test D, the worst of its paths with the key decode among them (from the core reset through the write qualifier), +483.5 ps into irq D (+469.8 ps), +247.6 ps into cross_rdata[15] D (+266.9 ps) and +282.4 ps into irq_enable_q[2] D (+304.1 ps, through the new NOR2 on the write select). Every new path stays above the design's worst hold at FF (+12.9 ps) and worst setup at SS (+17.1 ps), so the worst margins that the 5 ps allowance is judged on do not move.
+     - none
+     - None needed. No base net gains more than two loads, so no buffer is added for load.
+     - sign-off timing check of the ECO layout, setup at SS and hold at FF in both modes
+   * - I3
+     - Scan link. The leaf's segment of chain 2 runs from u_core.u_access.dict_err to u_reg_backend.u_req_sync.sync_q (11 flops). The net of irq's QN also drives the irq port through ``_072736_`` and output5495, and it carries the link into cross_ack, so an insertion after irq reroutes the port path. Inserted between dict_req and irq, the links keep +18.8 ps (dict_req into irq_test SI) and +20.9 ps (irq_test into irq SI) of hold at FF in shift, against +18.5 ps for the 1.3 link into irq SI. Chain 2 grows from 2,352 to 2,353 flops, so its number of inversions changes parity and its scan_out is inverted against 1.3 for the same pattern.
+     - low
+     - The flop takes the link between dict_req and irq, and the ECO's scan_chains.txt lists it in chain 2, so that the shift simulation takes the new length and polarity.
+     - scan shift simulation of all eight chains on the ECO layout, netlist trace of chain 2, sign-off hold in the shift mode at FF
+   * - I4
+     - irq's output budget. With the link of I3 the net from irq's QN to the port is not touched, and only irq's D changes (spare_12_oai21_0 in place of ``_086808_``). The port keeps +356.5 ps of setup and +147.6 ps of hold at SS against the output delay of 375 ps, and +459.8 ps and +61.9 ps at FF, as in 1.3.
+     - none
+     - None needed.
+     - sign-off timing check of the ECO layout, irq's output slack in the run record
+   * - I5
+     - Reset and the first access. With irq_test at 1, rst_sync_n falls at the third clk edge after rst_n, and at that edge test_d and irq_d are both 0, because both carry rst_inv. irq_test and irq therefore fall at the same edge as in the RTL. A keyed write executed in the first cycle after the release (execute is captured_q with rst_sync_n) sets irq_test at the end of that cycle and irq one edge later. A reset of reg_rst_n alone clears captured_q, so no write reaches irq_test, and read_n holds cross_rdata[15] at its reset value of 0.
+     - none
+     - None needed.
+     - bench tests of the patch (rst_n in mid-traffic, reg_rst_n alone, an access in the first cycle after each reset), delta proof
+   * - I6
+     - A spare input taken from its tie net. Every used spare leaves its tie net, for example spare_12_high loses five of its eleven cells and spare_12_low the two inverters and the four inputs of the flop. A tie net whose wire is kept still reaches the pin that now belongs to a change net, which is a short between that net and the tie. The used cells, all inputs included, use the only NAND3, NOR3 and OAI21 of group 12 and the NAND3 and NOR3 of groups 11 and 6, so the nearest unused NAND3 to the register back end is then about 42 um from the command registers. ``_086808_`` takes its tied input from a spare tie net, which then drives a base cell.
+     - medium
+     - Every tie net that loses a pin has its wire destroyed and is routed with the change nets, and the nets_rerouted bound counts the six tie nets of groups 6, 11 and 12. The spare check on the ECO layout tells a used spare by its connections and accepts a base cell on a tie net.
+     - frozen check (nets_rerouted), sign-off short and drc checks, spare check on the ECO layout
+   * - I7
+     - The gate table against the RTL. The key gates give 1 for bits 31:24 at 0xA5 and for no other value, test_next_n and test_d give irq_test's next state with its reset, and irq_d gives irq_old or rst_sync_n with irq_test. Every load of the write select ``_093913_/Y`` and of its inverse ``_093914_/Y`` (``_093915_`` to ``_093918_``, ``_096872_`` and rebuffer6643) ends in the data cones of irq_enable_q[4:0]. read_n (``_093939_/Y``) is the inverse of execute with ~dict_hit and the handshake reset, so it holds for every register access outside the dictionary window, writes included, and not only for reads. That matches the RTL, in which cross_rdata takes read_value on every such access, so a keyed write is answered with the old irq_test at bit 15. Each QN net is used with its inverted meaning.
+     - low
+     - The plan calls read_n the inverse of an executed register access outside the dictionary window.
+     - delta proof, sign-off equiv check, bench tests of the patch
+   * - I8
+     - Reach of the spares. Group 11 beside the command registers holds one NAND3, so key_b comes from group 6, 33.6 um away. Its inputs n30 and n28 are the QN nets of command_wdata_q[30] and [28], which carry only an inverter and the next scan link (2.5 to 2.9 fF), and about 33 um of new branch adds an estimated 7 fF to each. The true nets w31 and w15 already drive 13 and 14 loads, which include the dictionary window's write data. The flop's SE is a case to hold, since on its tie the function is unchanged and the proof passes, but the chain is broken in shift.
+     - low
+     - key_b is formed in group 11 as NAND2 (w24, NOR2 (w30, w28)) from the true nets, one level and one cell more. SE goes to net7558, the scan enable branch of captured_q and cross_ack on the same leaf.
+     - sign-off timing check of the ECO layout, scan shift simulation on the ECO layout
+   * - K1
+     - With irq_test as a plain read and write bit at IRQ_ENABLE[15], the locked bench's write of 0xFFFF_FFFF reads back 0x9F00 instead of 0x1F00 (0xFFFF_EFFF gives 0x8F00), and irq rises with every enable off. A host that writes ones to unused bits gets an interrupt that never clears.
+     - high
+     - irq_test is written only when bits 31:24 hold 0xA5. Such a write leaves the enables, and every other write leaves irq_test.
+     - the locked bench's register tests unchanged in the patched copy, bench tests of the patch for keyed and unkeyed writes
+   * - K2
+     - irq and cross_rdata reset synchronously, so a term ORed into irq's data input without the reset captures 1 at the reset edge while irq_test is 1, and irq falls one edge late.
+     - high
+     - Each new term carries its register's own reset (rst_sync_n with irq_test into irq, the handshake reset into the read-back).
+     - delta proof, sign-off equiv check, bench test of rst_n with irq_test set
+   * - K3
+     - The 1.2 ECO touched 423 nets and sign-off counted 579 rerouted, because the router also rewires untouched neighbours and clock trunks. A bound taken from the change's nets alone fails the goal, and a moved trunk shifts the clock arrivals on which the 5 ps allowance rests.
+     - medium
+     - The bound counts the change's nets, the tie nets that the used spares leave and the result of a trial route. Other nets are held where the router would move a clock trunk.
+     - frozen check (nets_rerouted goal), sign-off timing check against the 1.3 margins
+   * - K4
+     - A used spare renamed to ``eco_*`` counts as one cell removed and one added. Kept as ``spare_*``, it is taken for an unused spare by the spare check, the view constraints, the chain check and the additions count, which leave its SE free in the shift view, skip it in the chain and fail on its loaded output.
+     - medium
+     - Spares keep their names, and these scripts tell a used spare by its connections.
+     - frozen check (cells_added and cells_removed), spare check on the ECO layout, chain check, view timing check

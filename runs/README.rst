@@ -247,3 +247,13 @@ Each run that decided something has a record in this folder. The table lists eve
      - 0
      - 70,697 placed
      - 12,274
+   * - s_axis hold padding traced on the release 1.3 layout beside a rebuilt 1.2 base (``s_axis_hold.rst``): the flow counts the port budgets from a register chosen on bare wires, no base change
+     - 3305220
+     - GDS
+     - +30.2 (sign-off's reading +20.7 in OpenSTA, at the s_axis inputs)
+     - 0
+     - +12.9 (s_axis inputs +32.2 in OpenSTA)
+     - 2 edges over the adjusted capacity, none over the real one
+     - 0
+     - 70,697 placed
+     - 12,274
