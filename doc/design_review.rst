@@ -299,7 +299,7 @@ The plan of the interrupt line test (irq_test at IRQ_ENABLE[15], built from spar
    * - I3
      - Scan link. The leaf's segment of chain 2 runs from u_core.u_access.dict_err to u_reg_backend.u_req_sync.sync_q (11 flops). The net of irq's QN also drives the irq port through ``_072736_`` and output5495, and it carries the link into cross_ack, so an insertion after irq reroutes the port path. Inserted between dict_req and irq, the links keep +18.8 ps (dict_req into irq_test SI) and +20.9 ps (irq_test into irq SI) of hold at FF in shift, against +18.5 ps for the 1.3 link into irq SI. Chain 2 grows from 2,352 to 2,353 flops, so its number of inversions changes parity and its scan_out is inverted against 1.3 for the same pattern.
      - low
-     - The flop takes the link between dict_req and irq, and the ECO's scan_chains.txt lists it in chain 2, so that the shift simulation takes the new length and polarity.
+     - The flop takes a link that leaves irq's QN net alone. The stage links it into chain 3 between u_core.u_factor.shifted_q[10] and u_reg_backend.irq_enable_q[3], both on its clock leaf, and the ECO's scan_chains.txt lists it there (2,353 flops), so that the shift simulation takes the new length and polarity.
      - scan shift simulation of all eight chains on the ECO layout, netlist trace of chain 2, sign-off hold in the shift mode at FF
    * - I4
      - irq's output budget. With the link of I3 the net from irq's QN to the port is not touched, and only irq's D changes (spare_12_oai21_0 in place of ``_086808_``). The port keeps +356.5 ps of setup and +147.6 ps of hold at SS against the output delay of 375 ps, and +459.8 ps and +61.9 ps at FF, as in 1.3.
@@ -324,7 +324,7 @@ The plan of the interrupt line test (irq_test at IRQ_ENABLE[15], built from spar
    * - I8
      - Reach of the spares. Group 11 beside the command registers holds one NAND3, so key_b comes from group 6, 33.6 um away. Its inputs n30 and n28 are the QN nets of command_wdata_q[30] and [28], which carry only an inverter and the next scan link (2.5 to 2.9 fF), and about 33 um of new branch adds an estimated 7 fF to each. The true nets w31 and w15 already drive 13 and 14 loads, which include the dictionary window's write data. The flop's SE is a case to hold, since on its tie the function is unchanged and the proof passes, but the chain is broken in shift.
      - low
-     - key_b is formed in group 11 as NAND2 (w24, NOR2 (w30, w28)) from the true nets, one level and one cell more. SE goes to net7558, the scan enable branch of captured_q and cross_ack on the same leaf.
+     - Proposed: key_b formed in group 11 as NAND2 (w24, NOR2 (w30, w28)) from the true nets. Not taken: the stage keeps the plan's NAND3 of group 21 (44.7 um to its farthest pin), whose paths keep over 300 ps of setup at SS. SE goes to net7746, a branch of the scan_en tree beside the flop, and the chain check, the shift view and the scan shift simulation hold it to scan_en.
      - sign-off timing check of the ECO layout, scan shift simulation on the ECO layout
    * - K1
      - With irq_test as a plain read and write bit at IRQ_ENABLE[15], the locked bench's write of 0xFFFF_FFFF reads back 0x9F00 instead of 0x1F00 (0xFFFF_EFFF gives 0x8F00), and irq rises with every enable off. A host that writes ones to unused bits gets an interrupt that never clears.

@@ -1,7 +1,7 @@
 Integration
 ===========
 
-doa_engine is delivered as a hard macro for the radar subsystem, which places two instances, one for each receive cluster. Each instance is a 197.856 x 142.56 um block with three lanes, its own two clocks, two resets and eight scan chains, and is joined to the SoC's grid on M9. The figures below that depend on the layout (die size, pins, supply straps, clock arrivals, chain lengths and every timing margin) come from the release 1.3 layout. Release 1.3 is a new layout of the base RTL, which now holds the batch interrupt of release 1.2, so no ECO is applied to it (release 1.2 builds from tag v1.2). It keeps the die, pins and supply straps of release 1.2, and its abstract is the same file byte for byte (run record LEF abstract of release 1.3 against release 1.2), so an SoC floorplan made with the 1.2 abstract stands.
+doa_engine is delivered as a hard macro for the radar subsystem, which places two instances, one for each receive cluster. Each instance is a 197.856 x 142.56 um block with three lanes, its own two clocks, two resets and eight scan chains, and is joined to the SoC's grid on M9. The figures below that depend on the layout (die size, pins, supply straps, clock arrivals, chain lengths and every timing margin) come from the release 1.3 layout. Release 1.3 is a new layout of the base RTL, which now holds the batch interrupt of release 1.2, so no ECO is applied to it (release 1.2 builds from tag v1.2). It keeps the die, pins and supply straps of release 1.2, and its abstract is the same file byte for byte (run record LEF abstract of release 1.3 against release 1.2), so an SoC floorplan made with the 1.2 abstract stands. Release 1.4 adds the interrupt line test by a metal-only ECO on the 1.3 layout: no cell is added, removed or moved, the abstract is again the same file byte for byte, and the figures below hold for it unless the section Interrupt line test or the release notes say otherwise.
 
 ``make views`` builds the layout and its views in build/flow. A script reads every layout figure below from that folder, or from any other build folder. It fails when a report that it reads is missing or when the spare check fails on the final DEF:
 
@@ -248,12 +248,26 @@ The register map is that of release 1.2, which added a batch count so that the h
 
 The Interface document, section Register port, gives the map in full and the behaviour of the batch count.
 
+Interrupt line test
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds irq_test at IRQ_ENABLE[15], so that the SoC's safety manager can test each instance's interrupt line from the engine's irq flop to the interrupt controller without waiting for a cell event. It is written only by a keyed write, a write to IRQ_ENABLE with 0xA5 in bits 31:24, which loads irq_test from bit 15 and leaves the enables. Any other write loads the enables and leaves irq_test, so the host's driver and the safety manager share the register without a read-modify-write. While irq_test is 1, irq is 1.
+
+A periodic test runs as follows:
+
+1. The safety manager masks the engine's interrupt towards the host at the interrupt controller, or tells the host's handler to expect it.
+2. It writes 0xA500_8000 to IRQ_ENABLE. irq rises at the end of the clk cycle after the one in which the write is executed, and stays high.
+3. It checks that the controller has latched the line, and may read IRQ_ENABLE back, which shows irq_test at bit 15 beside the host's enables.
+4. It writes 0xA500_0000. irq falls one cycle after that write is executed, unless a sticky STATUS bit with its enable set holds it high, which the host then takes as a normal interrupt.
+
+irq_test sets no STATUS bit and changes no other register. rst_n clears it, and irq falls with the core reset even while irq_test is 1. A reset of reg_rst_n alone keeps it. The test covers the irq flop, the block's output pin and the SoC's wiring and controller input. It does not cover the sticky bits and enables inside the block, which the interface document specifies and the testbench checks.
+
 Test
 ----
 
 Scan uses eight chains, scan_in[n] to scan_out[n]. In shift, scan_en and test_mode are 1 and both clocks run at 100 MHz from their own pins, with 5 ns for every scan and functional port. test_mode also drives every internal reset directly from rst_n and reg_rst_n, past the synchronizers, so the tester controls the resets. The synchronizer flops are not on a chain. Within a chain the flops are ordered by clock-tree leaf. Where a chain passes from one leaf to the next, the link is timed at both corners in both modes. Unless it keeps twice the hold margin (20 ps) without one, a lock-up latch clocked from the leaf it leaves passes the bit on at the falling edge, which gives the next leaf half a period of hold whatever the skew between the two. In the release 1.3 layout 888 of the 1,142 changes of leaf keep a latch. The latches are transparent while the clock is low and add no shift cycle, and no chain mixes clocks. Every ASAP7 scan flop has only an inverting output, so a chain of odd length returns the pattern inverted. In the functional mode scan_en and test_mode must be held at 0.
 
-The lengths and latches below are traced in the final DEF of the release 1.3 layout from each scan_in to its scan_out, and the lengths agree with scan_chains.txt, which the flow writes beside the routed design. The spare flops are on no chain.
+The lengths and latches below are traced in the final DEF of the release 1.3 layout from each scan_in to its scan_out, and the lengths agree with scan_chains.txt, which the flow writes beside the routed design. The spare flops are on no chain. In the release 1.4 layout the spare flop that holds irq_test joins chain 3, which is one flop longer than the table gives.
 
 .. list-table::
    :header-rows: 1
@@ -447,4 +461,4 @@ The groups stand on seven lines across the core, 22.7 um apart from the south ed
 
 Groups are numbered from 0, line by line from the south-west corner. Every output but the tie cells' is open. The spare flops are off the clock tree and on no chain, since their clock is tied low. The spares count among the placed cells and in the utilization, leakage and power of the layout, but not among the synthesized cells.
 
-A metal-only change uses the nearest complete group. For each spare it takes, dont_touch is lifted from the cell and its tie net, because the router will not take a pin off a net under dont_touch. Each input that the fix uses is cut from spare_G_high or spare_G_low and joined to its new net, and the inputs it leaves stay tied. The output is joined to its loads, which leave their old driver. A spare flop that becomes a register has CLK joined to the nearest leaf net of clk that no clock gate feeds, SE to the scan enable net of that leaf's flops, and SI and QN stitched into the chain just before the first flop of that leaf, which keeps the link on one leaf without a lock-up latch. The chain list (scan_chains.txt) gains the flop, and the chain's length changes by one. Each spare taken is renamed (``eco_`` in place of ``spare_``), so that the checks count it as logic. The tie cells can also give the fix a constant. Only the touched nets are routed again, by incremental global routing and detailed routing, and the cells stay where they are. The groups that a change uses are no longer complete, and the spare check reports them.
+A metal-only change takes the nearest free spare of each kind that it needs. Each input that the fix uses is cut from spare_G_high or spare_G_low and joined to its new net, and its output is joined to its loads, which leave their old driver. A base cell whose function the fix takes over stays in place with its inputs on a spare tie net and its output open. A spare flop that becomes a register has CLK joined to a leaf net of clk that no clock gate feeds, chosen from the hold at FF and the skew to the registers it exchanges data with, SE to a branch of the scan_en tree, and SI and QN linked into the chain between two flops of that leaf, so that the link needs no lock-up latch. The chain list (scan_chains.txt) gains the flop. Spares keep their names, because a renamed cell counts as one removed and one added. The spare check, the shift view's constraints, the chain check and the additions count tell a used spare from an unused one by its connections: a spare is used when an input is off its group's tie nets or its output drives a load. Only the touched nets and the tie nets that the used spares leave are routed again, by incremental global routing and detailed routing, and every cell, fill included, keeps its master and place. Release 1.4 is such a change (eco/irq_test/README.rst).

@@ -1,6 +1,50 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 adds the interrupt line test, irq_test at IRQ_ENABLE[15], as a metal-only ECO on the release 1.3 layout.
+``make signoff`` rebuilds the 1.3 layout from the sources of rtl/, constraints/ and flow/, checks that its routed DEF
+is the 1.3 release layout byte for byte, builds the ECO on it and signs off both configurations, doa_engine (the 1.3
+base) and doa_engine_eco (the ECO layout). Release 1.3 builds from commit 3305220 (tag v1.3). The release run is
+recorded in the run record Release 1.4.
+
+Changes
+^^^^^^^
+
+* irq_test is written only by a keyed write (0xA5 in bits 31:24 of a write to IRQ_ENABLE), which leaves the enables,
+  and every other write leaves irq_test. While it is 1, irq is 1. rst_n clears it and reg_rst_n alone keeps it. The
+  change, its bench tests, the interface text and a planted fault are one patch (eco/irq_test/irq_test.patch) that
+  make applies to a copy of the sources.
+* The change is drawn on 14 spare gates and one spare SDFHx1 of the 1.3 layout and on nets that the 1.3 netlist
+  already has (eco/irq_test/README.rst). It is proved equal to the patched synthesis before anything is routed, on
+  the final netlist by the layout stage and on the synthesized netlist in CI. Only the touched nets and the tie nets
+  that the used spares leave are routed again, on M2 to M7. No cell is added, removed, moved or resized, fill
+  included, and the supply layers above M7 are unchanged.
+* The new flop is clocked from clknet_leaf_130_clk, the leaf of irq, and joins chain 3 between two flops of that
+  leaf. The plan was reviewed with concrete cases before the layout of the release was made (design review I1 to I8,
+  K1 to K4).
+* Used spares keep their names. The spare check has an ECO mode that names the spares used and gives the largest
+  distance to an unused spare of each kind, and the shift view, the chain check, the stage gate and the additions
+  count tell a used spare by its connections.
+* The cause of the s_axis hold padding of 1.3 is traced (run record s_axis input hold): the flow's stages read the
+  constraints before the parasitics, so their reference register for the input delays differs from sign-off's. No
+  base change is made in this release.
+* CI applies the patch, runs the patched bench and proves the change on the synthesized netlist. The example delta
+  of release 1.3 leaves CI and stays a make target.
+
+Open items
+^^^^^^^^^^
+
+* Synthesized size 61,241 cells, above the statement of work's 50,000, as in 1.3.
+* The s_axis inputs still set the base's worst setup; the fix traced in the run record waits for the next base
+  layout.
+* key_b takes the NAND3 of group 21, 44.7 um from its farthest pin, where the review proposed a NAND2 and a NOR2 of
+  group 11. After the change the farthest standard cell from an unused NAND3, NOR2, NOR3 or OAI21 is about 44 um.
+* Typical-only SRAM views behind the SRAM paths, power and IR drop, as in 1.3.
+* Not run: gate-level simulation with delays, ATPG, a layout at four lanes.
+
 Release 1.3
 -----------
 

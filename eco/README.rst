@@ -82,27 +82,14 @@ changed since the layout was built, so they must stay as released. Build the lay
 equivalence checker. The delta then lists, in the base netlist's names, the cells that the layout must add and the
 base cells that it may disconnect.
 
-Next ECO
---------
+Release 1.4
+-----------
 
-The next ECO is metal-only on the 1.3 layout, with the spare cells that the layout places (instances named
-``spare_*``). What release 1.2 used after the delta does not serve it, and was removed. Its stage scripts added the
-delta's cells as new instances, placed them in the gaps and legalized them, and its repair stage added buffers. A
-metal-only ECO places no cell and moves none. Still to be written:
-
-- A layout stage on ``build/flow/12_final.odb`` that maps the delta onto spare cells. The delta's cells are the
-  patched synthesis's masters and sizes, so they must be mapped onto the spare masters, and a cone that repeats base
-  logic should reuse it, since the spares are few. The example below takes 72 cells for one read-back bit, 34 of
-  them inverters. New registers need spare flops, a clock leaf and a place in a scan chain.
-- Routing on metal only. The touched nets lose their wires and are routed again by incremental global route and
-  detailed route. Every cell, fill included, keeps its master and place.
-- A sign-off configuration ``signoff/doa_engine_eco.toml`` that includes ``signoff/doa_engine_eco.limits.toml``, with
-  ``design = "build/eco/design.json"``, ``files.synth`` at ``build/eco/flow/1_synth.v``, the faults in
-  ``build/eco/faults``, and a [frozen] table whose start is ``build/flow/12_final.def``. It keeps ports, pins, pin
-  order, outline, clock tree, placement and base layers, with the spare flops that join the clock tree under
-  ``except`` and a reason for them.
-- Make targets for the stage, the views of the ECO layout and its sign-off, which ``make signoff`` runs after the
-  base's.
+Release 1.4 is the first metal-only ECO on the 1.3 layout, the interrupt line test of ``eco/irq_test``. It does not
+use the delta above: the change is drawn by hand on spare cells and on nets of the 1.3 netlist (``change.tsv``), and
+its stages map it onto the spares, prove it, and route only the nets that it touches (``eco/irq_test/README.rst``).
+``make signoff`` runs those stages after the base and signs off both layouts. ``ECO_PATCH`` defaults to that ECO's
+patch, and ``make eco-netlist-proof`` proves its change on the synthesized netlist, which CI runs without a layout.
 
 Example run
 -----------

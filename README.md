@@ -6,6 +6,32 @@ doa_engine is an iterative adaptive angle-of-arrival engine for the ASAP7 kit. I
 
 ## Releases
 
+Release 1.4 adds the interrupt line test, irq_test at IRQ_ENABLE[15] (written only with the key 0xA5 in bits 31:24;
+irq is 1 while it is set), as a metal-only ECO on the release 1.3 layout: 14 spare gates and one spare flop of 1.3,
+new wiring on M2 to M7, and no cell added, removed, moved or resized (eco/irq_test/README.rst). `make signoff`
+rebuilds the 1.3 layout, checks that its routed DEF is the 1.3 release layout (sha256 ce2d5c8b...2eb69), builds the
+ECO on it and signs off both configurations, doa_engine and doa_engine_eco, with every own check. Its release run is
+`make SIGNOFF_ARGS=--release signoff` from a clean clone with build linked to an empty folder (run record Release 1.4).
+
+State at commit of this text: release 1.4 is not yet signed off. Its release run, of commit 2a1b7ab from a clean
+clone beside the lock, was started at 14:37 UTC and had not ended when this was written; runs/release_1.4.rst gives
+its verdict lines once it has. The figures below come from the working build of the same sources (flow's final timing
+report and the stage's DEF comparison), not from the release run, and from partial sign-off runs
+(`--only frozen,equiv,rtl,goals` and `--only slack,parasitics,clocks`) made on the ECO layout during development;
+each is marked with its source. The base rebuild in the working build gave the 1.3 release DEF (sha256 ce2d5c8b...2eb69).
+
+| Release 1.4 against 1.3 | Target | ECO layout (release 1.3) | Source |
+|---|---|---|---|
+| Cells added / removed / moved / resized | 0 each | 0 / 0 / 0 / 0 | DEF comparison of the ECO stage, working build |
+| Nets rerouted | at most 42 (derived in signoff/doa_engine_eco.toml) | 40 touched + 1 neighbour (_023409_); 42 in the partial sign-off frozen check | stage report; partial sign-off run |
+| Supply layers V7, M8, V8, M9 | unchanged | 1,675 shapes, the same | DEF comparison of the ECO stage |
+| Setup at SS, func, clk | at most 5 ps below 1.3 | +30.11 ps (+30.15) flow's report; +21.0 ps (+20.0) partial sign-off | final_slack.txt; partial sign-off slack |
+| Hold at FF, func / shift | at most 5 ps below 1.3 | +12.87 / +12.87 ps (same) flow's report; +10.7 (+10.7) partial sign-off | final_slack.txt; partial sign-off slack |
+| Spares used | from the 1.3 groups | 15: groups 11 (3), 12 (9 and the flop), 6 (2), 21 (1); farthest pin 45.3 um | eco/irq_test/README.rst |
+| New flop's clock | hold at FF, skew | clknet_leaf_130_clk (irq's leaf), 118.0 ps at FF against 115.2 to 120.0 ps of its partners | eco/irq_test/README.rst |
+| LEF abstract | equal to 1.3 | identical, sha256 8e9aff2e...7606 | views of the working build |
+| Proof of the change before routing | exit 0 | PROOF PASS, 34,774 of 34,774 points; fails with one gate wrong | make eco-proof, eco-netlist-proof |
+
 Release 1.3 is a new full layout at release 1.2's function: the batch interrupt is in the base RTL, each register
 file port has its own clock gate, the SRAMs are clocked from taps higher in the clock tree so that few hold buffers
 end at their inputs, 910 spare cells stand in 35 groups for metal-only changes, and the views' constraints time in
@@ -23,7 +49,7 @@ The target builds every stage from synthesis to GDS and the hand-off views (buil
 command on the layout and then the project's own checks, and passes only when all of them pass.
 
 Earlier releases rebuild and sign off from a clean clone with the same commands after `git checkout` of their commit:
-release 1.2 is commit f635141 (tag v1.2; its `make signoff` builds the 1.1 layout and the batch interrupt ECO on it),
+release 1.3 is commit 3305220 (tag v1.3), release 1.2 is commit f635141 (tag v1.2; its `make signoff` builds the 1.1 layout and the batch interrupt ECO on it),
 release 1.1 is commit 3536188 (tag v1.1) and release 1.0 is commit ba33bc8 (tag v1.0, whose signed-off content is
 commit 5770378).
 
@@ -68,35 +94,46 @@ estimates.
 
 ## Closed and open
 
-Closed in release 1.3: the base RTL holds the batch interrupt and a clock gate for each register file port, proved
-equal to release 1.2's modules (runs/module_equivalence.rst, runs/register_file_gates.rst); the SRAM-input hold
-buffers of 1.1 and 1.2 are fixed at their cause, the macros' clock arrival, with an independently reviewed plan
-(runs/sram_clock_arrival.rst, doc/design_review.rst C1 to C8); spare cells for metal-only changes
-(runs/spare_cells.rst, doc/integration.rst); and view constraints that OpenSTA times as the block does
-(runs/view_constraints.rst). eco/ keeps the patched copy, patched synthesis and proved delta for the next ECO on the
-1.3 layout (eco/README.rst).
+Closed in release 1.4 (pending the release run's verdict above): the interrupt line test as a patch with its bench
+tests, interface text and planted fault (eco/irq_test/); the change drawn on spares and proved before routing, on the
+final netlist by the layout stage and on the synthesized netlist in CI; the routed ECO with no cell added, removed,
+moved or resized and the supply layers unchanged; used spares told by their connections in every script that knew
+spares by name (design review K4); the ECO plan reviewed independently (design review I1 to I8, K1 to K4); the cause
+of the s_axis hold padding traced (runs/s_axis_hold.rst); the ECO's LEF abstract equal to 1.3's.
+
+Closed in release 1.3: the base RTL holds the batch interrupt and a clock gate for each register file port; the
+SRAM-input hold buffers fixed at their cause; spare cells; view constraints that OpenSTA times as the block does
+(release notes 1.3).
 
 Open:
 
+- Release 1.4's release run had not ended when this README was written (see Releases).
 - Size. The RTL synthesizes to 61,241 cells, 22% above the statement of work's 50,000 and above the 1.1 target of
   60,000 (runs/register_polarity.rst has the attempts of 1.1).
-- The s_axis_* input setup margin fell to +22.1 ps from 1.2's +67.0 ps: hold repair pads those inputs to
-  about 33 ps of hold at FF where 10 would do (six hold buffers on a path). The cause was not traced.
+- The s_axis_* inputs set the base's worst setup (+20.0 ps). The cause is traced (the flow's stages read the
+  constraints before the parasitics and pick another reference register than sign-off), and a trial of the fix gave
+  +30.7 ps there; it waits for the next base layout, since 1.4 keeps the 1.3 base.
+- key_b of the ECO takes a NAND3 44.7 um from its farthest pin where the review proposed cells of the nearer group
+  (design review I8), and after the change the farthest standard cell from an unused NAND3, NOR2, NOR3 or OAI21 is
+  about 44 um. The nets_rerouted bound of 42 has no spare margin over the count of the partial sign-off run.
+- The bench tests of the patch were written and run by the verification side; their full-length runs in both
+  simulators were still going when this was written.
 - The clock tree stage picks each SRAM tap on placement estimates and steps no gate back after the others hang
   (design review C6).
-- No mutant of the sign-off draw falls in the batch logic; it rests on the batch tests (tests/unit/README.rst) and the
-  planted count fault.
+- No mutant of the sign-off draw falls in the batch logic.
 - The view constraints are exact at SS setup and FF hold; at FF setup and SS hold their outputs read more slack than
   the block's constraints.
-- Typical-only SRAM views behind every SRAM path, the power and the IR drop; no metal-only change made on a spare, no
-  layout at four lanes, no gate-level simulation with delays and no ATPG.
+- Typical-only SRAM views behind every SRAM path, the power and the IR drop; no layout at four lanes, no gate-level
+  simulation with delays and no ATPG.
 
 ## Use
 
     bash .ci/run          # test command: model, bench, mutants, coverage, port check, flow through placement, checks
     make views            # flow to GDS and the views in build/flow/views
     make sram-report      # SRAM paths, clock arrivals and hold buffers of the routed design
-    make signoff          # the layout, the sign-off command and the project's own checks
+    make signoff          # base and ECO layouts, the sign-off command on both and the project's own checks
+    make eco-views        # the release 1.4 ECO on the base layout and its views in build/eco/flow (eco/irq_test/README.rst)
+    make eco-signoff      # sign-off of the ECO layout (doa_engine_eco) and the project's checks on it
     make ECO_PATCH=FILE eco-delta   # the logic of an RTL change, proved against the base netlist (eco/README.rst)
 
 Required tools: the machine's `signoff` command, which is the project's sign-off, OpenROAD with OpenSTA, and the synthesis, router, simulator and equivalence tools named in tools/README.rst with their versions and the step each one runs. Make `build` a link to a folder outside the checkout before a run. A clean `make signoff` took 69 minutes on eight threads in the release run of 1.3 (runs/release_1.3.rst).
