@@ -167,14 +167,16 @@ eco: eco-views
 
 # the final netlist against the patched RTL, on the copy with the used spare flop under its register's name: under
 # the spare's own name the register matching that synthesis guides found no relation (exit 2 after 167 s)
+ECO_EQUIV = env RTL_FILES="$(ECO_RTL_FILES)" $(EQUIV_RUN) $(ECO_B)/checks/equiv/12_final $(ECO_FLOW)/12_final_equiv.v \
+    $(ECO_FLOW)/synth/stages
 eco-equiv: $(ECO_FLOW)/12_final.odb
-	@env RTL_FILES="$(ECO_RTL_FILES)" $(EQUIV_RUN) $(ECO_B)/checks/equiv/12_final $(ECO_FLOW)/12_final_equiv.v $(ECO_FLOW)/synth/stages
+	@$(ECO_EQUIV)
 
 # the base's checks, but the spare check in its ECO mode, since used spares break the base's rule; -k runs them all
 ECO_CHECKS = scan-shift reset-x reset-x-netlist slvt utilization accumulator-paths view-timing spare-distance-eco
 eco-checks: $(ECO_FLOW)/12_final.odb
 	@status=0; \
-	$(MAKE) --no-print-directory eco-equiv || status=1; \
+	$(ECO_EQUIV) || status=1; \
 	$(ECO_MAKE) -k $(ECO_BUILT) $(ECO_CHECKS) PLACED_STAGE=12_final ACCUMULATOR_LAYOUT=$(ECO_FLOW)/12_final.odb \
 	    ACCUMULATOR_SPEF=$(ECO_FLOW)/12_final.spef SPARE_ECO_DEF=$(ECO_FLOW)/12_final.def || status=1; \
 	exit $$status

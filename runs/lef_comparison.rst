@@ -25,3 +25,21 @@ GDS and routed DEF.
 The release run's abstract is compared again in the run record Release 1.3.
 
 Not run: the SoC's own floorplan with the 1.3 abstract, which is not part of this project.
+
+LEF abstract of release 1.4 against release 1.3
+------------------------------------------------
+
+Release 1.4 is a metal-only ECO inside the block, so its abstract must be the 1.3 one. The 1.3 abstract is
+``build/flow/views/doa_engine.lef`` of the base rebuilt from the sources of commit 2a1b7ab, whose routed DEF is the
+1.3 release layout (sha256 ce2d5c8b...2eb69), and the 1.4 abstract is ``build/eco/flow/views/doa_engine.lef`` of the
+ECO layout built on it in the same working build:
+
+.. code-block:: text
+
+   $ sha256sum build/eco/flow/views/doa_engine.lef build/flow/views/doa_engine.lef
+   8e9aff2e2639528a2fd87c6bdd84159cd47be056a46fad2b5118b135c7876606  build/eco/flow/views/doa_engine.lef
+   8e9aff2e2639528a2fd87c6bdd84159cd47be056a46fad2b5118b135c7876606  build/flow/views/doa_engine.lef
+
+The files are the same byte for byte, and the same as 1.2's and 1.3's release abstracts. The ECO's wires stay on M2
+to M7 inside the outline, which the abstract obstructs whole. The release run's abstract is compared again in the run
+record Release 1.4.
