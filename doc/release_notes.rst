@@ -8,7 +8,8 @@ Release 1.4 adds the interrupt line test, irq_test at IRQ_ENABLE[15], as a metal
 ``make signoff`` rebuilds the 1.3 layout from the sources of rtl/, constraints/ and flow/, checks that its routed DEF
 is the 1.3 release layout byte for byte, builds the ECO on it and signs off both configurations, doa_engine (the 1.3
 base) and doa_engine_eco (the ECO layout). Release 1.3 builds from commit 3305220 (tag v1.3). The release run is
-recorded in the run record Release 1.4.
+recorded in the run record Release 1.4: the base passes, and the ECO passes every check but the record check, since
+runs/signoff.csv has no row for doa_engine_eco yet, so release 1.4 is not signed off.
 
 Changes
 ^^^^^^^

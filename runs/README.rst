@@ -257,3 +257,23 @@ Each run that decided something has a record in this folder. The table lists eve
      - 0
      - 70,697 placed
      - 12,274
+   * - release 1.4 ECO on the 1.3 layout, working build (``eco/irq_test/README.rst``): 15 spares used, 40 touched nets and one neighbour rerouted, no clock net but the new flop's leaf moved, partial sign-off frozen, equiv, rtl, slack and clocks pass
+     - b0e521c
+     - GDS
+     - +30.1 (sign-off +21.0)
+     - 0
+     - +12.9 (sign-off +10.7)
+     - none, incremental route of the touched nets
+     - 0
+     - 70,697 placed
+     - 12,274
+   * - release 1.4 from clean clones (``release_1.4.rst``): base SIGNOFF PASS, 30 passed, DEF equal to 1.3's; ECO 30 passed with the release bars, record failed for want of its rows in signoff.csv
+     - 2a1b7ab
+     - GDS
+     - +30.1 (sign-off +21.0)
+     - 0
+     - +12.9 (sign-off +10.7)
+     - none, incremental route of the touched nets
+     - 0
+     - 70,697 placed
+     - 12,274

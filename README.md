@@ -13,20 +13,24 @@ rebuilds the 1.3 layout, checks that its routed DEF is the 1.3 release layout (s
 ECO on it and signs off both configurations, doa_engine and doa_engine_eco, with every own check. Its release run is
 `make SIGNOFF_ARGS=--release signoff` from a clean clone with build linked to an empty folder (run record Release 1.4).
 
-State at commit of this text: release 1.4 is not yet signed off. Its release run, of commit 2a1b7ab from a clean
-clone beside the lock, was started at 14:37 UTC and had not ended when this was written; runs/release_1.4.rst gives
-its verdict lines once it has. The figures below come from the working build of the same sources (flow's final timing
-report and the stage's DEF comparison), not from the release run, and from partial sign-off runs
-(`--only frozen,equiv,rtl,goals` and `--only slack,parasitics,clocks`) made on the ECO layout during development;
-each is marked with its source. The base rebuild in the working build gave the 1.3 release DEF (sha256 ce2d5c8b...2eb69).
+Release 1.4 is not signed off. In its release run (run record Release 1.4) the base part, on a clean clone of commit
+2a1b7ab, rebuilt the 1.3 release layout byte for byte and ended in "SIGNOFF PASS doa_engine: 30 passed" with every
+own check passing. The ECO part, run with the release bars in a second clean clone of 2a1b7ab on a copy of that base
+build, passed 30 sign-off checks and every own check, and ended in "SIGNOFF FAIL doa_engine_eco: 30 passed; failed:
+record": runs/signoff.csv has no row for doa_engine_eco, whose rows left with the 1.2 ECO in release 1.3, and the
+`--record` run that writes them was still going when this was written. CI on a clean clone of 2a1b7ab: "ci: 24 passed,
+0 failed" in 24 minutes. The table gives the ECO layout's figures from that ECO run, and from the stage's own reports
+where named.
 
 | Release 1.4 against 1.3 | Target | ECO layout (release 1.3) | Source |
 |---|---|---|---|
 | Cells added / removed / moved / resized | 0 each | 0 / 0 / 0 / 0 | DEF comparison of the ECO stage, working build |
 | Nets rerouted | at most 42 (derived in signoff/doa_engine_eco.toml) | 40 touched + 1 neighbour (_023409_); 42 in the partial sign-off frozen check | stage report; partial sign-off run |
 | Supply layers V7, M8, V8, M9 | unchanged | 1,675 shapes, the same | DEF comparison of the ECO stage |
-| Setup at SS, func, clk | at most 5 ps below 1.3 | +30.11 ps (+30.15) flow's report; +21.0 ps (+20.0) partial sign-off | final_slack.txt; partial sign-off slack |
-| Hold at FF, func / shift | at most 5 ps below 1.3 | +12.87 / +12.87 ps (same) flow's report; +10.7 (+10.7) partial sign-off | final_slack.txt; partial sign-off slack |
+| Setup at SS, func | at most 5 ps below 1.3 | +21.0 ps (+20.0) | sign-off slack, release runs |
+| Hold at FF, func and shift | at most 5 ps below 1.3 | +10.7 ps (+10.7) | sign-off slack, release runs |
+| Power at the workload, estimate | recorded | 34.82 mW (34.82) | sign-off power, release runs |
+| Sign-off | SIGNOFF PASS, both | doa_engine PASS (30); doa_engine_eco 30 passed, record failed | run record Release 1.4 |
 | Spares used | from the 1.3 groups | 15: groups 11 (3), 12 (9 and the flop), 6 (2), 21 (1); farthest pin 45.3 um | eco/irq_test/README.rst |
 | New flop's clock | hold at FF, skew | clknet_leaf_130_clk (irq's leaf), 118.0 ps at FF against 115.2 to 120.0 ps of its partners | eco/irq_test/README.rst |
 | LEF abstract | equal to 1.3 | identical, sha256 8e9aff2e...7606 | views of the working build |
@@ -94,7 +98,7 @@ estimates.
 
 ## Closed and open
 
-Closed in release 1.4 (pending the release run's verdict above): the interrupt line test as a patch with its bench
+Closed in release 1.4, but for the record rows of the ECO configuration: the interrupt line test as a patch with its bench
 tests, interface text and planted fault (eco/irq_test/); the change drawn on spares and proved before routing, on the
 final netlist by the layout stage and on the synthesized netlist in CI; the routed ECO with no cell added, removed,
 moved or resized and the supply layers unchanged; used spares told by their connections in every script that knew
@@ -107,7 +111,8 @@ SRAM-input hold buffers fixed at their cause; spare cells; view constraints that
 
 Open:
 
-- Release 1.4's release run had not ended when this README was written (see Releases).
+- The ECO configuration has no rows in runs/signoff.csv, so its release sign-off fails the record check alone; a
+  `--record` run of doa_engine_eco and a commit of its rows close it (run record Release 1.4).
 - Size. The RTL synthesizes to 61,241 cells, 22% above the statement of work's 50,000 and above the 1.1 target of
   60,000 (runs/register_polarity.rst has the attempts of 1.1).
 - The s_axis_* inputs set the base's worst setup (+20.0 ps). The cause is traced (the flow's stages read the
@@ -116,8 +121,6 @@ Open:
 - key_b of the ECO takes a NAND3 44.7 um from its farthest pin where the review proposed cells of the nearer group
   (design review I8), and after the change the farthest standard cell from an unused NAND3, NOR2, NOR3 or OAI21 is
   about 44 um. The nets_rerouted bound of 42 has no spare margin over the count of the partial sign-off run.
-- The bench tests of the patch were written and run by the verification side; their full-length runs in both
-  simulators were still going when this was written.
 - The clock tree stage picks each SRAM tap on placement estimates and steps no gate back after the others hang
   (design review C6).
 - No mutant of the sign-off draw falls in the batch logic.
