@@ -8,8 +8,10 @@ Release 1.4 adds the interrupt line test, irq_test at IRQ_ENABLE[15], as a metal
 ``make signoff`` rebuilds the 1.3 layout from the sources of rtl/, constraints/ and flow/, checks that its routed DEF
 is the 1.3 release layout byte for byte, builds the ECO on it and signs off both configurations, doa_engine (the 1.3
 base) and doa_engine_eco (the ECO layout). Release 1.3 builds from commit 3305220 (tag v1.3). The release run is
-recorded in the run record Release 1.4: the base passes, and the ECO passes every check but the record check, since
-runs/signoff.csv has no row for doa_engine_eco yet, so release 1.4 is not signed off.
+recorded in the run record Release 1.4: on a clean clone of commit 9bae4a9 it ended in SIGNOFF PASS for doa_engine (30
+passed) and for doa_engine_eco (31 passed) with the release bars and every own check passing, in 2 hours 25 minutes.
+A first release run, of 2a1b7ab, failed the ECO's record check for want of doa_engine_eco rows in runs/signoff.csv,
+which 9bae4a9 adds.
 
 Changes
 ^^^^^^^
@@ -43,6 +45,7 @@ Open items
   layout.
 * key_b takes the NAND3 of group 21, 44.7 um from its farthest pin, where the review proposed a NAND2 and a NOR2 of
   group 11. After the change the farthest standard cell from an unused NAND3, NOR2, NOR3 or OAI21 is about 44 um.
+* The bound of 42 nets rerouted equals the release run's count, so it leaves no margin.
 * Typical-only SRAM views behind the SRAM paths, power and IR drop, as in 1.3.
 * Not run: gate-level simulation with delays, ATPG, a layout at four lanes.
 

@@ -277,3 +277,13 @@ Each run that decided something has a record in this folder. The table lists eve
      - 0
      - 70,697 placed
      - 12,274
+   * - release 1.4, release run from a clean clone (``release_1.4.rst``): one ``make signoff`` through both parts, SIGNOFF PASS doa_engine (30 passed) and doa_engine_eco (31 passed) with the release bars, every own check passed; base DEF equal to 1.3's, ECO DEF equal to the 2a1b7ab run's
+     - 9bae4a9
+     - GDS
+     - +30.1 (sign-off +21.0)
+     - 0
+     - +12.9 (sign-off +10.7)
+     - none, incremental route of the touched nets
+     - 0
+     - 70,697 placed
+     - 12,274

@@ -243,7 +243,9 @@ that gains the flop, so no net had to be held. No hold repair was needed.
 Results
 ~~~~~~~
 
-Figures of the sign-off configuration ``doa_engine_eco`` on the ECO layout beside the 1.3 sign-off record, in ps.
+Figures of the sign-off configuration ``doa_engine_eco`` on the ECO layout beside those of ``doa_engine`` on the
+rebuilt 1.3 layout, in ps, both from the release run of 9bae4a9 (run record Release 1.4). The 1.3 irq figure given
+here before that run, +355.1, came from a development run; the release runs of the base read +353.6.
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +269,7 @@ Figures of the sign-off configuration ``doa_engine_eco`` on the ECO layout besid
      - +27.9
      - +27.9
    * - irq output setup, SS
-     - +355.1
+     - +353.6
      - +350.4
    * - irq_test into its D, hold at FF
      -

@@ -12,28 +12,34 @@ new wiring on M2 to M7, and no cell added, removed, moved or resized (eco/irq_te
 rebuilds the 1.3 layout, checks that its routed DEF is the 1.3 release layout (sha256 ce2d5c8b...2eb69), builds the
 ECO on it and signs off both configurations, doa_engine and doa_engine_eco, with every own check. Its release run is
 `make SIGNOFF_ARGS=--release signoff` from a clean clone with build linked to an empty folder (run record Release 1.4).
+Release 1.4 is commit 9bae4a9 (tag v1.4); later commits hold its records.
 
-Release 1.4 is not signed off. In its release run (run record Release 1.4) the base part, on a clean clone of commit
-2a1b7ab, rebuilt the 1.3 release layout byte for byte and ended in "SIGNOFF PASS doa_engine: 30 passed" with every
-own check passing. The ECO part, run with the release bars in a second clean clone of 2a1b7ab on a copy of that base
-build, passed 30 sign-off checks and every own check, and ended in "SIGNOFF FAIL doa_engine_eco: 30 passed; failed:
-record": runs/signoff.csv has no row for doa_engine_eco, whose rows left with the 1.2 ECO in release 1.3, and the
-`--record` run that writes them was still going when this was written. CI on a clean clone of 2a1b7ab: "ci: 24 passed,
-0 failed" in 24 minutes. The table gives the ECO layout's figures from that ECO run, and from the stage's own reports
-where named.
+Release 1.4 is signed off. Its release run, `make SIGNOFF_ARGS=--release signoff` on a clean clone of commit 9bae4a9
+beside the specification's lock with build linked to an empty folder, rebuilt the 1.3 release layout byte for byte,
+built the ECO on it and ended in "SIGNOFF PASS doa_engine: 30 passed" and "SIGNOFF PASS doa_engine_eco: 31 passed"
+with every own check passing and exit status 0, in 2 hours 25 minutes on eight threads (run record Release 1.4). CI on
+a clean clone of 9bae4a9 with an empty home folder: "ci: 24 passed, 0 failed" in 23 minutes with CI_CORES=4. The
+table gives the figures of that run, the ECO layout's beside the rebuilt 1.3 layout's in brackets, and the ECO stage's
+own reports where named.
 
 | Release 1.4 against 1.3 | Target | ECO layout (release 1.3) | Source |
 |---|---|---|---|
-| Cells added / removed / moved / resized | 0 each | 0 / 0 / 0 / 0 | DEF comparison of the ECO stage, working build |
-| Nets rerouted | at most 42 (derived in signoff/doa_engine_eco.toml) | 40 touched + 1 neighbour (_023409_); 42 in the partial sign-off frozen check | stage report; partial sign-off run |
-| Supply layers V7, M8, V8, M9 | unchanged | 1,675 shapes, the same | DEF comparison of the ECO stage |
-| Setup at SS, func | at most 5 ps below 1.3 | +21.0 ps (+20.0) | sign-off slack, release runs |
-| Hold at FF, func and shift | at most 5 ps below 1.3 | +10.7 ps (+10.7) | sign-off slack, release runs |
-| Power at the workload, estimate | recorded | 34.82 mW (34.82) | sign-off power, release runs |
-| Sign-off | SIGNOFF PASS, both | doa_engine PASS (30); doa_engine_eco 30 passed, record failed | run record Release 1.4 |
+| Cells added / removed / moved / resized | 0 each | 0 / 0 / 0 / 0 | sign-off frozen and goals checks, DEF comparison of the ECO stage, release run |
+| Nets rerouted | at most 42 (derived in signoff/doa_engine_eco.toml) | 42: 15 new nets, 19 base nets that gain or lose a pin, 6 tie nets of the used spares, the tied inverter's output net and one untouched neighbour (_023409_), as the bound's derivation counts them | sign-off frozen check, release run; ECO stage report |
+| Supply layers V7, M8, V8, M9 | unchanged | 0 changes on each; 1,675 shapes, the same | sign-off frozen check, DEF comparison of the ECO stage, release run |
+| Setup at SS, func / shift | at most 5 ps below 1.3 | +21.0 / +736.0 ps (+20.0 / +736.0) | sign-off slack, release run |
+| Setup at FF, func | at most 5 ps below 1.3 | +169.6 ps (+168.8) | sign-off slack, release run |
+| Hold at FF, func / shift | at most 5 ps below 1.3 | +10.7 / +10.7 ps (+10.7 / +10.7) | sign-off slack, release run |
+| Hold at SS, func / shift | at most 5 ps below 1.3 | +27.9 / +27.9 ps (+27.9 / +27.9) | sign-off slack, release run |
+| irq output, setup / hold at SS | budget of 375 ps met | +350.4 / +150.1 ps (+353.6 / +149.3) | sign-off slack, release run |
+| Accumulator feedback paths | unchanged in every lane | every lane one cycle, worst +80.1 ps (+80.1) | views/accumulator_paths.txt, release run |
+| Power at the workload, estimate | recorded | 34.823 mW (34.820) | sign-off power, release run |
+| IR drop, VDD / VSS, estimate | at most 3% | 0.76% / 0.78% (0.76% / 0.78%) | sign-off ir check, release run |
+| Sign-off | SIGNOFF PASS, both | SIGNOFF PASS doa_engine_eco, 31 passed (SIGNOFF PASS doa_engine, 30 passed), release bars, every own check passed (9bae4a9) | runs/release_1.4.rst, runs/signoff_excerpt_eco.txt, runs/signoff_excerpt.txt |
 | Spares used | from the 1.3 groups | 15: groups 11 (3), 12 (9 and the flop), 6 (2), 21 (1); farthest pin 45.3 um | eco/irq_test/README.rst |
 | New flop's clock | hold at FF, skew | clknet_leaf_130_clk (irq's leaf), 118.0 ps at FF against 115.2 to 120.0 ps of its partners | eco/irq_test/README.rst |
-| LEF abstract | equal to 1.3 | identical, sha256 8e9aff2e...7606 | views of the working build |
+| LEF abstract | equal to 1.3 | identical, sha256 8e9aff2e...7606 | views of the release run |
+| Routed DEF of the base | the 1.3 release layout | sha256 ce2d5c8b...2eb69, equal | base layout check, release run |
 | Proof of the change before routing | exit 0 | PROOF PASS, 34,774 of 34,774 points; fails with one gate wrong | make eco-proof, eco-netlist-proof |
 
 Release 1.3 is a new full layout at release 1.2's function: the batch interrupt is in the base RTL, each register
@@ -52,7 +58,8 @@ Release 1.3 is signed off: the release run of 3305220 ended in "SIGNOFF PASS doa
 The target builds every stage from synthesis to GDS and the hand-off views (build/flow/views), runs the sign-off
 command on the layout and then the project's own checks, and passes only when all of them pass.
 
-Earlier releases rebuild and sign off from a clean clone with the same commands after `git checkout` of their commit:
+Releases rebuild and sign off from a clean clone with the same commands after `git checkout` of their commit:
+release 1.4 is commit 9bae4a9 (tag v1.4; its `make signoff` builds the 1.3 layout and the irq_test ECO on it),
 release 1.3 is commit 3305220 (tag v1.3), release 1.2 is commit f635141 (tag v1.2; its `make signoff` builds the 1.1 layout and the batch interrupt ECO on it),
 release 1.1 is commit 3536188 (tag v1.1) and release 1.0 is commit ba33bc8 (tag v1.0, whose signed-off content is
 commit 5770378).
@@ -91,19 +98,19 @@ derate and the clock uncertainty unless a row says shift.
 | Router DRC, kit DRC, LVS | clean | clean | sign-off routing, drc and lvs checks |
 | Mutants, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 (26 of 30 / 17 of 20) | sign-off mutants check |
 | CI | about 20 minutes | 21 passed, 0 failed, in 22.8 minutes with CI_CORES=4 beside the release run (3305220) | bash .ci/run |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, with the release bars; every own check passed (3305220) | runs/release_1.3.rst, runs/signoff_excerpt.txt |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, with the release bars; every own check passed (3305220) | runs/release_1.3.rst (runs/signoff_excerpt.txt now holds the release 1.4 run of the same layout) |
 
 Paths that touch the SRAMs are timed on their typical-only views, so their slack, the power and the timing models are
 estimates.
 
 ## Closed and open
 
-Closed in release 1.4, but for the record rows of the ECO configuration: the interrupt line test as a patch with its bench
+Closed in release 1.4 (release run of 9bae4a9, SIGNOFF PASS for both configurations): the interrupt line test as a patch with its bench
 tests, interface text and planted fault (eco/irq_test/); the change drawn on spares and proved before routing, on the
 final netlist by the layout stage and on the synthesized netlist in CI; the routed ECO with no cell added, removed,
 moved or resized and the supply layers unchanged; used spares told by their connections in every script that knew
 spares by name (design review K4); the ECO plan reviewed independently (design review I1 to I8, K1 to K4); the cause
-of the s_axis hold padding traced (runs/s_axis_hold.rst); the ECO's LEF abstract equal to 1.3's.
+of the s_axis hold padding traced (runs/s_axis_hold.rst); the ECO's LEF abstract equal to 1.3's; the ECO configuration's rows in runs/signoff.csv.
 
 Closed in release 1.3: the base RTL holds the batch interrupt and a clock gate for each register file port; the
 SRAM-input hold buffers fixed at their cause; spare cells; view constraints that OpenSTA times as the block does
@@ -111,8 +118,6 @@ SRAM-input hold buffers fixed at their cause; spare cells; view constraints that
 
 Open:
 
-- The ECO configuration has no rows in runs/signoff.csv, so its release sign-off fails the record check alone; a
-  `--record` run of doa_engine_eco and a commit of its rows close it (run record Release 1.4).
 - Size. The RTL synthesizes to 61,241 cells, 22% above the statement of work's 50,000 and above the 1.1 target of
   60,000 (runs/register_polarity.rst has the attempts of 1.1).
 - The s_axis_* inputs set the base's worst setup (+20.0 ps). The cause is traced (the flow's stages read the
@@ -120,7 +125,8 @@ Open:
   +30.7 ps there; it waits for the next base layout, since 1.4 keeps the 1.3 base.
 - key_b of the ECO takes a NAND3 44.7 um from its farthest pin where the review proposed cells of the nearer group
   (design review I8), and after the change the farthest standard cell from an unused NAND3, NOR2, NOR3 or OAI21 is
-  about 44 um. The nets_rerouted bound of 42 has no spare margin over the count of the partial sign-off run.
+  about 44 um. The nets_rerouted bound of 42 has no margin: the release run counted 42, so a change to the router's choices
+  that moves one more untouched net fails the goal.
 - The clock tree stage picks each SRAM tap on placement estimates and steps no gate back after the others hang
   (design review C6).
 - No mutant of the sign-off draw falls in the batch logic.
