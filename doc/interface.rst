@@ -176,7 +176,7 @@ The port uses a four-phase handshake on reg_clk. The host sets reg_addr, reg_we 
      - IRQ_ENABLE
      - RW
      - 0x0
-     - [12:8] enables for the sticky STATUS bits
+     - [12:8] enables for the sticky STATUS bits; [15] irq_test, written only by a keyed write
    * - 0x0004
      - ITERATIONS
      - RW
@@ -213,7 +213,7 @@ The port uses a four-phase handshake on reg_clk. The host sets reg_addr, reg_we 
      - kept
      - dictionary entry of bin k, channel c at 0x1000 + 16k + c; [15:0] I, [31:16] Q
 
-Release 1.2 adds BATCH, STATUS.batch_done and its enable IRQ_ENABLE[12] to release 1.1 as an ECO on the 1.1 layout. Every other register, port and timing is as in 1.1.
+Release 1.2 adds BATCH, STATUS.batch_done and its enable IRQ_ENABLE[12] to release 1.1 as an ECO on the 1.1 layout, and release 1.4 adds irq_test at IRQ_ENABLE[15] as an ECO on the 1.3 layout. Every other register, port and timing is as in 1.1.
 
 Unused bits read as 0 and ignore writes. Writes to RO registers are ignored without an error. An access to an address outside the table is acknowledged with reg_err = 1, reads 0 and changes nothing.
 
@@ -225,7 +225,11 @@ A cell is done when its result is posted. At the clk edge that posts it, STATUS.
 
 The batch count lets the host take one interrupt for a batch of cells. It counts the cells whose STATUS.cell_done is set while BATCH is not 0. STATUS.batch_done is set in the same cycle as STATUS.cell_done for the cell that completes BATCH cells since the count last restarted, and the count restarts at that cell. The count also restarts at every write to BATCH, whatever the value written, and at rst_n. reg_rst_n alone leaves both BATCH and the count as they are. While BATCH is 0 the count stays at 0 and batch_done is never set. With BATCH at 1 every cell sets batch_done, and with BATCH at 255 every 255th cell does. The count itself cannot be read.
 
-irq is 1 while any of STATUS[12:8] is set together with its bit in IRQ_ENABLE[12:8]. It is registered on clk, so it follows the STATUS bits and IRQ_ENABLE by one cycle, and it falls one cycle after the write that clears the last such bit or enable.
+irq is 1 while irq_test is 1, and while any of STATUS[12:8] is set together with its bit in IRQ_ENABLE[12:8]. It is registered on clk, so it follows the STATUS bits, the enables and irq_test by one cycle, and it falls one cycle after the write that clears the last such bit, enable or irq_test.
+
+irq_test lets the SoC test the interrupt line from the engine's irq flop onwards without waiting for a cell event. It is written only by a keyed write, which is a write to IRQ_ENABLE whose bits 31:24 hold the key 0xA5. A keyed write loads irq_test from bit 15 and leaves the enables as they are. Any other write to IRQ_ENABLE loads the enables from bits 12:8 and leaves irq_test. The enables and irq_test therefore need no read-modify-write, and a write of all ones sets every enable and leaves irq_test at 0. The key has no meaning in a read or in a write to another address. irq_test resets to 0 with rst_n and keeps its value through a reset of reg_rst_n alone. It sets no STATUS bit and changes no other register.
+
+A keyed write executed in clk cycle N loads irq_test at the end of cycle N, and irq takes the new value at the end of cycle N+1. That is the edge at which irq follows a write to the enables or a write-one-to-clear executed in cycle N, and a sticky bit set at the end of cycle N.
 
 Cells and the dictionary
 ------------------------
@@ -258,6 +262,12 @@ Register requests are executed one at a time, so two of them never meet. The tab
      - Refused with reg_err = 1 while STATUS.busy is 1, with or without dict_lock. With ITERATIONS = 0 a finished cell waiting to post its result has STATUS.busy at 0, and a DICT access is then accepted if dict_lock is 1. The waiting cell no longer reads the dictionary, and no cell can start while dict_lock is 1.
    * - write-one-to-clear of a STATUS bit in the cycle of its event
      - The bit stays set.
+   * - keyed write that sets irq_test, executed in the clk cycle at whose end a sticky STATUS bit is set
+     - The bit is set, and irq is 1 from the end of the next cycle, whether the bit is enabled or not.
+   * - keyed write that clears irq_test, executed in the clk cycle at whose end an enabled sticky STATUS bit is set
+     - irq stays 1 without a gap. If the bit is set one cycle later instead, irq is 0 for exactly one cycle.
+   * - keyed write and a write-one-to-clear
+     - They never meet in one cycle, because requests are executed one at a time. A write-one-to-clear while irq_test is 1 clears its bits as usual, in the cycle of their events too, and irq stays 1.
    * - read of STATUS or CELL_COUNT in the cycle of an event
      - The value from before the event.
    * - CELL_COUNT at 0xFFFF when a cell is done
@@ -288,9 +298,9 @@ Resets
    * - Event
      - Behaviour
    * - rst_n alone
-     - The cell in progress is abandoned. Snapshot buffers empty, s_axis_tready and m_axis_tvalid fall, irq falls, and every clk-domain register except the register handshake takes its reset value. CELL_COUNT, BATCH and the batch count return to 0. SRAM contents are kept, but STATUS.dict_loaded falls and DICT_PEAK returns to 0, so the dictionary must be written again under dict_lock before the next cell. A register request that the core had already taken completes with its own acknowledge and data. A request that arrives during the reset waits without an acknowledge until the core's reset has been released.
+     - The cell in progress is abandoned. Snapshot buffers empty, s_axis_tready and m_axis_tvalid fall, irq falls, and every clk-domain register except the register handshake takes its reset value. CELL_COUNT, BATCH, the batch count and irq_test return to 0. irq falls at the third clk edge after rst_n falls, as given below, even while irq_test is 1. SRAM contents are kept, but STATUS.dict_loaded falls and DICT_PEAK returns to 0, so the dictionary must be written again under dict_lock before the next cell. A register request that the core had already taken completes with its own acknowledge and data. A request that arrives during the reset waits without an acknowledge until the core's reset has been released.
    * - reg_rst_n alone
-     - Only the reg_clk front end and the clk-domain half of the handshake reset, and the engine keeps running. BATCH, the batch count and STATUS keep their values. A request already taken by the core completes there and its acknowledge is dropped. A request not yet taken is discarded.
+     - Only the reg_clk front end and the clk-domain half of the handshake reset, and the engine keeps running. BATCH, the batch count, STATUS and IRQ_ENABLE with irq_test keep their values. A request already taken by the core completes there and its acknowledge is dropped. A request not yet taken is discarded.
    * - both
      - Either order of release is legal and ends in the reset state of both domains.
 

@@ -55,6 +55,8 @@ module reg_backend #(
   logic        write;
   logic [1:0]  ctrl_q;
   logic [4:0]  irq_enable_q;
+  logic        irq_test_q;
+  logic        irq_key;
   logic [3:0]  iterations_q;
   logic [15:0] loading_q;
   logic [15:0] pivot_floor_q;
@@ -132,7 +134,7 @@ module reg_backend #(
       ADDR_ID:          read_value = {24'h444F41, LANE_COUNT};
       ADDR_CTRL:        read_value = {30'd0, cfg_dict_lock, cfg_enable};
       ADDR_STATUS:      read_value = status;
-      ADDR_IRQ_ENABLE:  read_value = {19'd0, irq_enable_q, 8'd0};
+      ADDR_IRQ_ENABLE:  read_value = {16'd0, irq_test_q, 2'd0, irq_enable_q, 8'd0};
       ADDR_ITERATIONS:  read_value = {28'd0, cfg_iterations};
       ADDR_LOADING:     read_value = {16'd0, cfg_loading};
       ADDR_PIVOT_FLOOR: read_value = {16'd0, cfg_pivot_floor};
@@ -223,15 +225,26 @@ module reg_backend #(
   assign clear = (write & (command_addr_q == ADDR_STATUS)) ? command_wdata_q[12:8] : 5'd0;
   assign status = {19'd0, sticky_q, 5'd0, result_pending, dict_loaded, core_busy};
 
+  // irq_test has a writer of its own: a write to IRQ_ENABLE with the key 0xA5 in bits 31:24 loads it and leaves the
+  // enables, and any other write loads the enables and leaves it
+  assign irq_key = command_wdata_q[31:24] == 8'hA5;
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       ctrl_q <= 2'd0;
       irq_enable_q <= 5'd0;
+      irq_test_q <= 1'b0;
       iterations_q <= 4'd4;
     end else if (write) begin
       case (command_addr_q)
         ADDR_CTRL:        ctrl_q <= command_wdata_q[1:0];
-        ADDR_IRQ_ENABLE:  irq_enable_q <= command_wdata_q[12:8];
+        ADDR_IRQ_ENABLE: begin
+          if (irq_key) begin
+            irq_test_q <= command_wdata_q[15];
+          end else begin
+            irq_enable_q <= command_wdata_q[12:8];
+          end
+        end
         ADDR_ITERATIONS:  iterations_q <= command_wdata_q[3:0];
         default:          ;
       endcase
@@ -279,7 +292,7 @@ module reg_backend #(
       irq <= 1'b0;
     end else begin
       sticky_q <= (sticky_q & ~clear) | events;
-      irq <= |(sticky_q & irq_enable_q);
+      irq <= |(sticky_q & irq_enable_q) | irq_test_q;
     end
   end
 

@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling on the synthesized size, at twice the planned 50,000 cells
-cells = 100000
+# planned size of the statement of work, about 50,000 cells
+cells = 50000
 
 [limits]
 ir_drop_pct = 3

@@ -933,6 +933,7 @@ module doa_engine_tb;
   endtask
 
   `include "batch_checks.svh"
+  `include "irq_test_checks.svh"
 
   // runs
 
@@ -1374,6 +1375,7 @@ module doa_engine_tb;
     status_bit(STATUS_FRAMING_ERROR, 1'b0);
     reg_expect(ADDR_CELL_COUNT, 1);
     check_batches();
+    check_irq_test();
 
     // test mode with scan_en low: each reset net goes straight to the logic
     test_mode = 1'b1;
