@@ -213,7 +213,7 @@ Each domain has its own active-low reset, rst_n for clk and reg_rst_n for reg_cl
    * - Reset
      - Effect
    * - rst_n alone
-     - The cell in progress is abandoned, the snapshot buffers empty, s_axis_tready, m_axis_tvalid and irq fall, and every clk-domain register outside the handshake takes its reset value. SRAM contents are kept but the dictionary is marked unloaded. A register request that the core had already taken completes with its own acknowledge and data. A request that arrives during the reset waits without an acknowledge until the core's reset is released.
+     - The cell in progress is abandoned, the snapshot buffers empty, s_axis_tready, m_axis_tvalid and irq fall, and every clk-domain register outside the handshake takes its reset value. SRAM contents are kept but the dictionary is marked unloaded. A register request that the core had already taken completes with its own acknowledge and data.
    * - reg_rst_n alone
      - Only the reg_clk front end and the clk-domain half of the handshake reset, and the engine keeps running. A request already taken by the core completes there and its acknowledge is dropped. A request not yet taken is discarded.
    * - both

@@ -135,7 +135,7 @@ Snapshot stream
 
 A snapshot is four beats of 128 bits. Beat b carries channels 4b to 4b+3, and channel c occupies bits 32(c mod 4)+31 down to 32(c mod 4), with the 16-bit I sample in the low half and the 16-bit Q sample in the high half. Samples are two's complement. s_axis_tlast is 1 on the fourth beat and 0 on the others. The cell tag is taken from the first beat.
 
-A tlast on any of the first three beats, or a fourth beat without tlast, is a framing error, and STATUS.framing_error is set. A beat that carries an early tlast ends its packet, which is dropped, and the next beat starts a new snapshot. After a fourth beat without tlast, the ingest drops every beat up to and including the next beat with tlast and then waits for a new first beat. The same rule resynchronizes the ingest after a core reset in the middle of a snapshot.
+A tlast on any of the first three beats, or a fourth beat without tlast, is a framing error, and STATUS.framing_error is set at the second clk edge after the one that transfers the offending beat. A beat that carries an early tlast ends its packet, which is dropped, and the next beat starts a new snapshot. After a fourth beat without tlast, the ingest drops every beat up to and including the next beat with tlast and then waits for a new first beat. The same rule resynchronizes the ingest after a core reset in the middle of a snapshot.
 
 Every s_axis input goes straight into a port register, and s_axis_tready comes from a flop, so it never depends on s_axis_tvalid in the same cycle. The ingest holds two snapshots. Because tready is decided a cycle before the beat it admits is seen, it falls as soon as the buffers have room only for the beat that may already be in flight, and it stays 0 while both buffers are full. With both buffers full and none released, the ingest takes exactly eight beats.
 
@@ -147,7 +147,7 @@ A result is 129 beats of 64 bits, m_axis_tlast on the last, and m_axis_tuser car
 Register port
 -------------
 
-The port uses a four-phase handshake on reg_clk. The host sets reg_addr, reg_we and reg_wdata and raises reg_req, and holds all of them until reg_ack rises. reg_rdata and reg_err are valid while reg_ack is 1. The host then lowers reg_req, and the engine lowers reg_ack. A new request may start once reg_ack is 0, so requests are executed one at a time and in the order they are made. Requests are executed in the clk domain, so a register access takes about five reg_clk cycles from reg_req to reg_ack, and a DICT access takes longer by the core's answer time. For a write, reg_rdata has no defined value.
+The port uses a four-phase handshake on reg_clk. The host sets reg_addr, reg_we and reg_wdata and raises reg_req, and holds all of them until reg_ack rises. reg_rdata and reg_err are valid while reg_ack is 1. The host then lowers reg_req, and the engine lowers reg_ack. A new request may start once reg_ack is 0, so requests are executed one at a time and in the order they are made. Requests are executed in the clk domain. A register access takes about five reg_clk cycles from reg_req to reg_ack and a DICT access about six. While the core is out of reset, reg_ack rises at most 8 reg_clk cycles after reg_req rises and falls at most 3 reg_clk cycles after reg_req falls. For a write, reg_rdata has no defined value.
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +221,7 @@ A register is read and written in the clk cycle in which the request is executed
 
 A sticky STATUS bit is set by its event and cleared by writing 1 to it. CELL_COUNT counts the same event as STATUS.cell_done, and only rst_n clears it.
 
-A cell is done when its result is posted. At the clk edge that posts it, STATUS.result_pending rises and the cell's snapshot leaves the ingest. One cycle later STATUS.cell_done is set, CELL_COUNT counts, and STATUS.pivot_clamped and STATUS.saturated are set if the cell clamped or saturated. A result is posted only once the previous one has been taken, so results leave in the order of their cells. STATUS.result_pending falls one clk cycle after the edge at which the last beat of the result is taken on m_axis. DICT_PEAK holds magnitudes, so a value of -32768 gives 0x8000.
+A cell is done when its result is posted. At the clk edge that posts it, STATUS.result_pending rises and the cell's snapshot leaves the ingest. One cycle later STATUS.cell_done is set, CELL_COUNT counts, and STATUS.pivot_clamped and STATUS.saturated are set if the cell clamped or saturated. The result's header is valid on m_axis from the fifth clk edge after the edge that posts it. A result is posted only once the previous one has been taken, so results leave in the order of their cells. STATUS.result_pending falls one clk cycle after the edge at which the last beat of the result is taken on m_axis. DICT_PEAK holds magnitudes, so a value of -32768 gives 0x8000.
 
 The batch count lets the host take one interrupt for a batch of cells. It counts the cells whose STATUS.cell_done is set while BATCH is not 0. STATUS.batch_done is set in the same cycle as STATUS.cell_done for the cell that completes BATCH cells since the count last restarted, and the count restarts at that cell. The count also restarts at every write to BATCH, whatever the value written, and at rst_n. reg_rst_n alone leaves both BATCH and the count as they are. While BATCH is 0 the count stays at 0 and batch_done is never set. With BATCH at 1 every cell sets batch_done, and with BATCH at 255 every 255th cell does. The count itself cannot be read.
 
@@ -234,7 +234,7 @@ A keyed write executed in clk cycle N loads irq_test at the end of cycle N, and 
 Cells and the dictionary
 ------------------------
 
-A cell starts when a whole snapshot is buffered, CTRL.enable is 1, CTRL.dict_lock is 0, STATUS.dict_loaded is 1 and the previous cell has posted its result. Otherwise snapshots wait in the ingest and s_axis_tready falls once both buffers are full. The snapshot of a cell stays in its buffer until the cell's result is posted, so while a cell runs the ingest has room for one more snapshot. The cell samples ITERATIONS, LOADING, PIVOT_FLOOR, DICT_PEAK and the snapshot's tag at its start and keeps them to its end.
+A cell starts when a whole snapshot is buffered, CTRL.enable is 1, CTRL.dict_lock is 0, STATUS.dict_loaded is 1 and the previous cell has posted its result. It starts at the first clk edge after all of these hold, and a snapshot counts as buffered from the clk edge after the one that transfers its last beat. Otherwise snapshots wait in the ingest and s_axis_tready falls once both buffers are full. The snapshot of a cell stays in its buffer until the cell's result is posted, so while a cell runs the ingest has room for one more snapshot. The cell samples ITERATIONS, LOADING, PIVOT_FLOOR, DICT_PEAK and the snapshot's tag at its start and keeps them to its end.
 
 STATUS.busy is 1 from the start of a cell until its last bin is written. A cell whose result bank is still locked by the previous result computes until it would write that bank, and waits there with STATUS.busy at 1. With ITERATIONS = 1 or more that is before the solve of its first iteration. With ITERATIONS = 0 the cell never writes the locked bank, so it finishes, STATUS.busy falls, and the cell waits with STATUS.busy at 0 until the previous result has been taken and its own can be posted.
 
@@ -267,7 +267,7 @@ Register requests are executed one at a time, so two of them never meet. The tab
    * - keyed write that clears irq_test, executed in the clk cycle at whose end an enabled sticky STATUS bit is set
      - irq stays 1 without a gap. If the bit is set one cycle later instead, irq is 0 for exactly one cycle.
    * - keyed write and a write-one-to-clear
-     - They never meet in one cycle, because requests are executed one at a time. A write-one-to-clear while irq_test is 1 clears its bits as usual, in the cycle of their events too, and irq stays 1.
+     - They never meet in one cycle, because requests are executed one at a time. A write-one-to-clear while irq_test is 1 acts as usual, so a bit whose event comes in the same cycle stays set, and irq stays 1.
    * - read of STATUS or CELL_COUNT in the cycle of an event
      - The value from before the event.
    * - CELL_COUNT at 0xFFFF when a cell is done
@@ -298,14 +298,14 @@ Resets
    * - Event
      - Behaviour
    * - rst_n alone
-     - The cell in progress is abandoned. Snapshot buffers empty, s_axis_tready and m_axis_tvalid fall, irq falls, and every clk-domain register except the register handshake takes its reset value. CELL_COUNT, BATCH, the batch count and irq_test return to 0. irq falls at the third clk edge after rst_n falls, as given below, even while irq_test is 1. SRAM contents are kept, but STATUS.dict_loaded falls and DICT_PEAK returns to 0, so the dictionary must be written again under dict_lock before the next cell. A register request that the core had already taken completes with its own acknowledge and data. A request that arrives during the reset waits without an acknowledge until the core's reset has been released.
+     - The cell in progress is abandoned. Snapshot buffers empty, s_axis_tready and m_axis_tvalid fall, irq falls, and every clk-domain register except the register handshake takes its reset value. CELL_COUNT, BATCH, the batch count and irq_test return to 0. irq falls at the third clk edge after rst_n falls, as given below, even while irq_test is 1. SRAM contents are kept, but STATUS.dict_loaded falls and DICT_PEAK returns to 0, so the dictionary must be written again under dict_lock before the next cell. A register request that the core had already taken completes with its own acknowledge and data. A request that the core has not executed when the reset takes effect waits without an acknowledge until the core's reset has been released.
    * - reg_rst_n alone
-     - Only the reg_clk front end and the clk-domain half of the handshake reset, and the engine keeps running. BATCH, the batch count, STATUS and IRQ_ENABLE with irq_test keep their values. A request already taken by the core completes there and its acknowledge is dropped. A request not yet taken is discarded.
+     - Only the reg_clk front end and the clk-domain half of the handshake reset, and the engine keeps running. BATCH, the batch count, STATUS and IRQ_ENABLE with irq_test keep their values. A request already taken by the core completes there and its acknowledge is dropped. A request not yet taken is discarded. A request that the host still holds on reg_req when reg_rst_n is released is executed as a new request, a second time if the core had already executed it.
    * - both
      - Either order of release is legal and ends in the reset state of both domains.
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer in its domain, followed by two plain flops, so that every register sees both edges of its reset synchronously. The registers of a domain therefore take their reset values at the third edge of its clock after the port falls, and the first edge at which they run again is the fifth after the port rises, or the sixth where the rising port meets the synchronizer's setup window. Each reset port must stay low for at least four cycles of its clock, so that reg_rst_n is low for at least 20 ns. The clk-domain half of the handshake takes reg_rst_n through a third synchronizer in the clk domain. In test_mode the reset ports drive the reset nets directly past the synchronizers.
 
-A register access is taken when the clk-domain half executes it, which happens only while the core is out of reset. A register read returns the value at that cycle and a write takes effect in it, so a write taken before a core reset is then overwritten by the reset value. A DICT access stays in the core until the core answers. If rst_n is asserted before that answer, the access is acknowledged with reg_err = 1 and reads 0, and the dictionary is marked unloaded by the reset in any case. A DICT access in the core across a reset of reg_rst_n alone is completed by the core, and the next request waits until it has been.
+A register access is taken when the clk-domain half executes it, which happens only while the core is out of reset. A register read returns the value at that cycle and a write takes effect in it, so a write taken before a core reset is then overwritten by the reset value. A DICT access stays in the core until the core answers. If rst_n is asserted before that answer, the access is acknowledged with reg_err = 1 and reads 0, and the dictionary is marked unloaded by the reset in any case. A write cut in this way may or may not have changed its entry and the staging register. A DICT access in the core across a reset of reg_rst_n alone is completed by the core, and the next request waits until it has been.
 
 s_axis_tready is 0 and m_axis_tvalid falls from the clk edge at which the core reset takes effect. Every snapshot beat transferred up to and including that edge is lost with the buffers, and the remaining beats of an interrupted packet are dropped as a framing error. A result cut by the reset ends without m_axis_tlast, and the next beat on the stream is the header of a later result.

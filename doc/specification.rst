@@ -31,7 +31,7 @@ Clocks, resets and modes
      - 10 ns
      - register port front end
 
-The two clocks are asynchronous. The only crossing is the register port's four-phase handshake. Request and acknowledge each pass a two-flop synchronizer, and address, write data and read data are held stable while the handshake is in flight, so they are qualified by the synchronized request or acknowledge. Uncertainty is 28 ps for setup and 8 ps for hold on both clocks in both modes.
+The two clocks are asynchronous. reg_clk may run at any period of 5 ns or longer, and it may stop while no register request is in flight. The only crossing is the register port's four-phase handshake. Request and acknowledge each pass a two-flop synchronizer, and address, write data and read data are held stable while the handshake is in flight, so they are qualified by the synchronized request or acknowledge. Uncertainty is 28 ps for setup and 8 ps for hold on both clocks in both modes.
 
 Each domain has its own active-low reset, rst_n for clk and reg_rst_n for reg_clk. A reset is asserted asynchronously at the synchronizer and released through it, and two plain flops follow, so every other register sees both edges of its reset synchronously. The clk-domain half of the register handshake is reset from reg_rst_n through a third synchronizer in the clk domain, never from rst_n, so a register access taken before a core reset completes with its own data. Only the synchronizer flops have an asynchronous reset, because no ASAP7 scan flop has one.
 
