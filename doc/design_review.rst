@@ -21,7 +21,7 @@ The SRAM clock change of release 1.3 (each macro clock pin with its own ICGx4 be
      - A separate diagonal phase needs four scaled operands a cycle from a scale unit that makes one, which takes 2,048 cycles and gives 11,612 cycles an iteration against 10,500.
      - high
      - The diagonals join the covariance pass in 34 groups of four entries that share one row channel, and the exponent comes from a bound taken before the pass.
-     - model tests of the group table and schedule (run, 9,994 cycles at four lanes), workload iteration_cycles (run, passes at commit 7cecf4e)
+     - model tests of the group table and schedule (run, 10,010 cycles at four lanes), workload iteration_cycles (run, passes at commit 7cecf4e)
    * - R2
      - A denominator term has three factors, so two lane operations a term give 168 terms a bin and 10,588 cycles an iteration.
      - high
@@ -45,7 +45,7 @@ The SRAM clock change of release 1.3 (each macro clock pin with its own ICGx4 be
    * - R6
      - At five lanes the factor does not shrink, and the iteration lands at about the limit of 8,400 cycles.
      - medium
-     - The specification gives the schedule for three, four and five lanes (13,205, 9,994 and 8,314 cycles), and a lane count is eligible only if it meets its limit. Five lanes keep only 1% in hand and must also meet it when measured.
+     - The specification gives the schedule for three, four and five lanes (13,221, 10,010 and 8,330 cycles), and a lane count is eligible only if it meets its limit. Five lanes keep only 0.8% in hand and must also meet it when measured.
      - model schedule test (run), workload iteration_cycles at the chosen count (run, passes at commit 7cecf4e)
    * - R7
      - Two Booth products compressed to a carry-save pair take 0.82 to 1.09 ns in LVT against 0.885 ns.
@@ -93,10 +93,10 @@ The SRAM clock change of release 1.3 (each macro clock pin with its own ICGx4 be
      - CTRL.dict_lock holds new cells while the dictionary is written, and clearing it marks the dictionary loaded.
      - bench run of dictionary access while busy or unlocked (run, passes at commit 7cecf4e)
    * - S6
-     - Three-lane schedule worked by phase. The initial power takes 43 rounds of 16 terms and 8 cycles of drain (696, outside the iteration). The covariance takes 46 groups of 128 bins (5,888). The factor takes 15 chains of 6 + 30 + 3 + 4 = 43 cycles and 55 for the last pivot and the quotients (700), and its busiest column (j = 7, 72 terms) needs 24 cycles of three lanes. The solve takes 21 pairs of rounds of 304 cycles and a last round of 152 alone, with 4 idle cycles in the first pair and 3 in the last round (rows 3 and 4 of a single bin wait for their predecessors once the two pending numerators have filled rows 1 and 2), so 6,543. With 10 for the exponent and 8 + 46 + 10 for the phase changes an iteration takes 13,205 cycles against 14,000, which matches the model and keeps 795 cycles (5.7%) in hand.
+     - Three-lane schedule worked by phase. The initial power takes 43 rounds of 16 terms and 8 cycles of drain (696, outside the iteration). The covariance takes 46 groups of 128 bins (5,888). The factor takes 15 chains of 6 + 30 + 3 + 4 = 43 cycles and 71 for the last pivot and the two passes of the quotients (716), and its busiest column (j = 7, 72 terms) needs 24 cycles of three lanes. The solve takes 21 pairs of rounds of 304 cycles and a last round of 152 alone, with 4 idle cycles in the first pair and 3 in the last round (rows 3 and 4 of a single bin wait for their predecessors once the two pending numerators have filled rows 1 and 2), so 6,543. With 10 for the exponent and 8 + 46 + 10 for the phase changes an iteration takes 13,221 cycles against 14,000, which matches the model and keeps 779 cycles (5.6%) in hand.
      - none
      - None needed. The broadcast of one factor entry to every lane and the bank alternation of the covariance do not depend on the lane count.
-     - model schedule test (run, 13,205 at three lanes), workload iteration_cycles at three lanes (run, 13,187 cycles in the full sign-off run at three lanes)
+     - model schedule test (run, 13,221 at three lanes), workload iteration_cycles at three lanes (run, 13,187 cycles in the full sign-off run at three lanes)
    * - S7
      - At three lanes round 42 of the initial power and of the solve gives lane 2 bin 3 x 42 + 2 = 128. Its dictionary address 4 (128 / 2) + g = 256 + g wraps to word g of bin 0 in 8 bits and its bin address wraps to 0 in 7 bits, so the lane recomputes bin 0 and the bin-power unit writes it and counts it a second time. With bin 0 eight exponent steps above the other 127 bins, SUML becomes 639 instead of 383, bexp and e_R rise by one, and every covariance entry of the next iteration is rounded one bit coarser than in the model.
      - high

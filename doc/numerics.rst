@@ -588,24 +588,28 @@ z16 follows the same recurrence with y[i], ez and its own Y and X. The load term
 Quotients
 ^^^^^^^^^
 
-With dmin the smallest pivot and bd = blen(dmin), the scale unit forms
+Each quotient z16_i / d_i keeps 15 bits of its own. With bz_i = blen(max(abs(I), abs(Q)) of z16_i), the exponent of row i is g_i = bz_i + s_i, and with gmax the largest g_i and eq = gmax - 3, the scale unit forms
 
-   q16_i = sat16(rne(z16_i rm_i, 70 - s_i - bd + 1)),
+   q16_i = sat16(rne(z16_i rm_i, max(bz_i + 8, eq - s_i))) and t_i = max(0, g_i + 11 - gmax),
 
-which is z16_i / d_i in units of 2^-(bd - 1), below 2^15 because d_i >= dmin >= 2^(bd - 1). The q16_i are shared by every bin of the iteration.
+so that q16_i 2^t_i = z16_i / d_i in units of 2^(70 - eq), up to the rounding of q16_i. Where g_i lies within 11 of gmax, the round shift is bz_i + 8, and abs(q16_i) lies in [2^13, 2^15) unless z16_i is 0. A row further below gmax is rounded on the scale 2^(eq - s_i) with t_i = 0, so it loses bits only below 2^-11 of the largest row's last place. Because abs(z16_i) < 2^bz_i and rm_i <= 2^23, q16_i stays below 2^15 in magnitude and sat16 never clamps it. t_i is at most 11. The q16_i and t_i are shared by every bin of the iteration.
+
+The factor pass forms them once the last pivot's reciprocal is written, in two passes over the 16 rows: the first finds gmax, and the second reads each z16_i again and issues it to the scale unit with its round shift.
 
 Amplitude and power
 -------------------
 
 For each bin k:
 
-* numerator (lane): num = sum over i of conj(w16_i) q16_i, the exact 48-bit total (below 2^35),
+* numerator (lane): num = sum over i of conj(w16_i) q16_i 2^t_i, the exact 48-bit total. Each term is below 2^31 2^11 in magnitude, so every partial sum stays below 2^46,
 * denominator (denominator unit): den = sum over i of rne((I^2 + Q^2 of w16_i) rm_i, 58 - s_i), unsigned 48 bits, each term rounded and the sum exact (below 2^47),
 * (nI, nQ, nE) = normalize(num, 0) and (rmD, sD) = the reciprocal of den,
 * the complex product P = (nI + j nQ) rmD, exact,
-* bin word = normalize(P, nE + sD + ez - ew - bd - 57), and its p24.
+* bin word = normalize(P, nE + sD + ez - ew + eq - 128), and its p24.
 
-A bin whose num is 0 gets I = Q = 0, E = -128 and p24 = 0. The offset follows from num = a^H C^-1 y 2^-(ew + ez - bd + 1) and den = a^H C^-1 a 2^(12 - 2 ew), so the stored amplitude is s_k = a^H C^-1 y / a^H C^-1 a of the rounded quantities. The power of the bin word feeds the next iteration.
+A bin whose num is 0 gets I = Q = 0, E = -128 and p24 = 0. The offset follows from num = a^H C^-1 y 2^(70 - eq - ew - ez) and den = a^H C^-1 a 2^(12 - 2 ew), so the stored amplitude is s_k = a^H C^-1 y / a^H C^-1 a of the rounded quantities. The offset lies from -110 to -56. The power of the bin word feeds the next iteration.
+
+For a snapshot that holds one source at a dictionary bin, y = s a_k0, s_k0 is exactly s for any invertible C, so the result at bin k0 shows the precision of the formats. With the dictionary of 30000 at every channel and the register defaults, a source at any of the 128 bins at s = 0.5 comes back within 0.5% at three lanes and 0.4% at four, and at s = 0.1 within 1.2% and 1.9%, with the largest power at its bin. The rest of that error comes from the substitution exponents ew and ez, which follow the worst case d_max / lambda_min, so that w16 and z16 keep about 8 of their 16 bits in such a cell.
 
 Saturation points
 -----------------
@@ -627,7 +631,7 @@ Saturation points
      - yes, when the loading does not bound lambda_min
    * - q16
      - sat16
-     - only after w16 or z16 clamps
+     - no, by the round shift
    * - bin exponent E
      - range [-128, 127]
      - only for amplitudes beyond 2^100 or below 2^-100
@@ -659,9 +663,9 @@ The schedule rests on these latencies, which the RTL must not exceed: a dependen
      - 4,352
      - 3,584
    * - factor
-     - 700
-     - 700
-     - 700
+     - 716
+     - 716
+     - 716
    * - solve
      - 6,543
      - 4,868
@@ -671,9 +675,9 @@ The schedule rests on these latencies, which the RTL must not exceed: a dependen
      - 64
      - 64
    * - one iteration
-     - 13,205
-     - 9,994
-     - 8,314
+     - 13,221
+     - 10,010
+     - 8,330
    * - limit
      - 14,000
      - 10,500
@@ -681,10 +685,10 @@ The schedule rests on these latencies, which the RTL must not exceed: a dependen
 
 The initial power takes ceil(128 / LANES) rounds of 16 terms and 8 cycles of drain. The exponent phase forms SUML, bexp, e_R and lam from the counts and fetches the first operands. The covariance takes 128 cycles per group.
 
-The factor is set by its dependence chain, not by the lanes. Column j + 1 can finish its pivot only once L16_(j+1)j is known, which follows the pivot d_j through the lane output and clamp (6 cycles), the reciprocal unit (30), the scale unit (3) and u_fac and the distribution register (4). Fifteen such chains of 43 cycles and the final pivot's reciprocal with the 16 quotients (55 cycles) give 700 cycles at any lane count. The snapshot substitution runs in the idle lane cycles of the factor.
+The factor is set by its dependence chain, not by the lanes. Column j + 1 can finish its pivot only once L16_(j+1)j is known, which follows the pivot d_j through the lane output and clamp (6 cycles), the reciprocal unit (30), the scale unit (3) and u_fac and the distribution register (4). Fifteen such chains of 43 cycles and the final pivot's reciprocal with the two passes of the quotients (71 cycles) give 716 cycles at any lane count. The RTL starts the solve before the quotients are formed, since its first numerator term follows the 16 rows of the first pair of bins. The snapshot substitution runs in the idle lane cycles of the factor.
 
 In the solve every lane takes its own bin, and all lanes take the same factor entry in the same cycle. A bin needs 16 load terms, 120 substitution terms and 16 numerator terms, so ceil(128 / LANES) rounds of 152 terms. Each lane interleaves two bins row by row and runs the numerators of one pair of bins between the early rows of the next pair, which leaves 4 idle cycles at four lanes. The phase changes cover the covariance drain (8 cycles), the drain of the last bin through the numerator, denominator unit, reciprocal unit and normalization (46) and the bin bank swap (10).
 
-Three and four lanes meet their limits with 5.7% and 4.8% in hand. Five lanes meet theirs on this schedule by 86 cycles (1.0%), which is less than the uncertainty of the latencies assumed above, so five lanes are eligible only if their measured figure is at most 8,400.
+Three and four lanes meet their limits with 5.6% and 4.7% in hand. Five lanes meet theirs on this schedule by 70 cycles (0.8%), which is less than the uncertainty of the latencies assumed above, so five lanes are eligible only if their measured figure is at most 8,400.
 
 .. status: arithmetic contract complete

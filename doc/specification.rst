@@ -126,7 +126,7 @@ Lane
    * - S0
      - operand registers: the lane's own operand and its copy of the Booth-encoded shared operand
    * - S1
-     - four 16 x 16 radix-4 Booth products compressed to one carry-save pair for the real part and one for the imaginary part, in two registered stages, then a left shift of 0 to 8 bits
+     - four 16 x 16 radix-4 Booth products compressed to one carry-save pair for the real part and one for the imaginary part, in two registered stages, then a left shift of 0 to 15 bits into a 48-bit term
    * - S2
      - accumulate: each 48-bit total adds its carry-save pair through a 3:2 compressor and a parallel-prefix adder, with first-term load and hold
    * - S3
@@ -154,7 +154,7 @@ Consecutive terms of a sum arrive back to back, so the S2 loop closes in one cyc
 Phases and cycle budget
 -----------------------
 
-An iteration may take at most 42,000 / LANES cycles, which is 14,000 at three lanes and 10,500 at four. The schedule for three, four and five lanes with the model's count of each phase, and the covariance group tables for three and four lanes, are given in the arithmetic section. At three lanes the model's schedule gives 13,205 cycles an iteration, and the testbench measures 13,187 cycles at the ports, which is 39,561 lane-cycles against 42,000. At four lanes the testbench measures 9,942 cycles (39,768 lane-cycles).
+An iteration may take at most 42,000 / LANES cycles, which is 14,000 at three lanes and 10,500 at four. The schedule for three, four and five lanes with the model's count of each phase, and the covariance group tables for three and four lanes, are given in the arithmetic section. At three lanes the model's schedule gives 13,221 cycles an iteration, and the testbench measures 13,187 cycles at the ports, which is 39,561 lane-cycles against 42,000. At four lanes the testbench measures 9,942 cycles (39,768 lane-cycles).
 
 The lane count follows the sizing rule. Among the counts whose iteration stays within 42,000 / LANES cycles, the one whose synthesized cell count comes nearest 50,000 is taken. Three and four lanes meet their limits, and three lanes have fewer cells, so LANES is 3. Five lanes meet their limit on the model's schedule by 1% only, and the RTL has no lane tables for them.
 
@@ -345,11 +345,11 @@ A register group that loads on a condition and holds its value otherwise is cloc
 
 A group with a reset value takes its synchronous reset into the enable (the load condition or the inverted reset of its domain), so that the gate is open while reset is asserted and the group takes its reset value on the first edge of reset, as a free register does. Every gated register with a reset value keeps it in this way. A group without a reset value holds an undefined value from power-up until its first load.
 
-A gate latches its enable while its clock is low and checks it against its own clock pin, which sits at the root of its group's subtree and so arrives before the group's flops (26 to 171 ps before them in the release 1.1 layout at SS, where the worst enable keeps 75.3 ps of setup and 50.5 ps of hold; reports/clock_gates.txt of the flow). Its setup is also longer than a flop's, 55 to 93 ps against 13 ps. An enable therefore has less of the cycle than the same condition has at a load multiplexer. Enables are formed from registers through few gates, and none comes from a macro's read data or an input port. Where a load also depends on data, the comparison stays in the data path where it can, and the gate opens on the wider condition (u_peak_gate opens on every accepted dictionary write, and dict_peak keeps its value unless the new magnitude is larger). The enables of diagonal_maximum_q and pivot_minimum_q are the exceptions, each with a 16-bit comparison of two registers. The macro gates take the macros' access enables and are clocked late in the tree (see Clock tree and threshold voltages). Sign-off's slack check times the enable of every gate as a clock-gating check against the gate's own clock pin.
+A gate latches its enable while its clock is low and checks it against its own clock pin, which sits at the root of its group's subtree and so arrives before the group's flops (26 to 171 ps before them in the release 1.1 layout at SS, where the worst enable keeps 75.3 ps of setup and 50.5 ps of hold; reports/clock_gates.txt of the flow). Its setup is also longer than a flop's, 55 to 93 ps against 13 ps. An enable therefore has less of the cycle than the same condition has at a load multiplexer. Enables are formed from registers through few gates, and none comes from a macro's read data or an input port. Where a load also depends on data, the comparison stays in the data path where it can, and the gate opens on the wider condition (u_peak_gate opens on every accepted dictionary write, and dict_peak keeps its value unless the new magnitude is larger). The enable of diagonal_maximum_q is the exception, with a 16-bit comparison of two registers. The macro gates take the macros' access enables and are clocked late in the tree (see Clock tree and threshold voltages). Sign-off's slack check times the enable of every gate as a clock-gating check against the gate's own clock pin.
 
 The lane gate of each lane clocks the lane's pipeline while a term is in it. The accumulator and the output registers of the lane have gates of their own below it, so those registers are clocked through two gates in series, both open in shift. The accumulator's gate is enabled by the term valid of S2 alone (valid_s1b_q). A first term masks the fed-back total inside the add, so the loop holds no multiplexer and the gate needs no first-term condition.
 
-At three lanes the design has 268 gates, listed below with their counts at three lanes and the bits behind each gate.
+At three lanes the design has 267 gates, listed below with their counts at three lanes and the bits behind each gate.
 
 .. list-table::
    :header-rows: 1
@@ -500,8 +500,8 @@ At three lanes the design has 268 gates, listed below with their counts at three
      - none
    * - u_core.g_quotient[i].u_clock_gate
      - 16
-     - quotients_q[i]
-     - 32
+     - quotients_q[i], quotient_lane_shifts_q[i]
+     - 36
      - quotient_write to entry i
      - none
    * - u_core.u_pivots.g_channel[i].u_diagonal_gate
@@ -522,12 +522,6 @@ At three lanes the design has 268 gates, listed below with their counts at three
      - 16
      - extrema_clear, or diagonal_write of a larger diagonal_value
      - none (extrema_clear loads 0)
-   * - u_core.u_pivot_minimum_gate
-     - 1
-     - pivot_minimum_q
-     - 16
-     - factor_start, or pivot_write of a smaller pivot_value
-     - none (factor_start loads 0xffff)
    * - u_core.u_power_start_gate
      - 1
      - power_start_round_q

@@ -8,6 +8,7 @@ LANE_LATENCY = 6
 RECIP_LATENCY = 30
 SCALE_LATENCY = 3
 FAC_TO_OPERAND = 4
+QUOTIENT_SPAN = 11
 
 
 # rounding primitives
@@ -360,9 +361,13 @@ def iteration(dictionary, snapshot, bins, config, la, ly, groups, flags):
     ew = substitution_exponent(la, diag, floor, config.loading)
     ez = substitution_exponent(ly, diag, floor, config.loading)
     z = substitute(snapshot, ez, f_l, l16, flags, "z")
-    bd = blen(min(d))
-    q = [csat16(crne((z[i][0] * rm[i], z[i][1] * rm[i]), 70 - s[i] - bd + 1), flags, "q") for i in range(CHANNELS)]
-    trace.update(ew=ew, ez=ez, bd=bd, diag=diag)
+    z_bits = [blen(max(abs(v[0]), abs(v[1]))) for v in z]
+    eq = max(z_bits[i] + s[i] for i in range(CHANNELS)) + 8 - QUOTIENT_SPAN
+    q_shift = [max(z_bits[i] + 8, eq - s[i]) for i in range(CHANNELS)]
+    q = [csat16(crne((z[i][0] * rm[i], z[i][1] * rm[i]), q_shift[i]), flags, "q") for i in range(CHANNELS)]
+    t = [q_shift[i] + s[i] - eq for i in range(CHANNELS)]
+    assert all(0 <= v <= QUOTIENT_SPAN for v in t)
+    trace.update(ew=ew, ez=ez, eq=eq, quotient_shifts=t, diag=diag)
     out = []
     for k in range(BINS):
         w = substitute(dictionary[k], ew, f_l, l16, flags, "w")
@@ -370,16 +375,17 @@ def iteration(dictionary, snapshot, bins, config, la, ly, groups, flags):
         den = 0
         for i in range(CHANNELS):
             p = cmul(conj(w[i]), q[i])
-            num_re += p[0]
-            num_im += p[1]
+            num_re += p[0] << t[i]
+            num_im += p[1] << t[i]
             den += rne((w[i][0] ** 2 + w[i][1] ** 2) * rm[i], 58 - s[i])
         assert den < 1 << 48
+        assert abs(num_re) < 1 << 47 and abs(num_im) < 1 << 47
         if num_re == 0 and num_im == 0:
             out.append((0, 0, -128, 0))
             continue
         ni, nq, ne = normalize(num_re, num_im, 0, flags)
         rmd, sd = recip(den)
-        i, qv, e = normalize(ni * rmd, nq * rmd, ne + sd + ez - ew - bd - 57, flags)
+        i, qv, e = normalize(ni * rmd, nq * rmd, ne + sd + ez - ew + eq - 128, flags)
         out.append((i, qv, e, power24(i, qv)))
     return out, trace
 
@@ -454,7 +460,7 @@ def solve_issue_cycles(lanes, latency=LANE_LATENCY):
 
 def schedule(lanes):
     chain = LANE_LATENCY + RECIP_LATENCY + SCALE_LATENCY + FAC_TO_OPERAND
-    last = LANE_LATENCY + RECIP_LATENCY + CHANNELS + SCALE_LATENCY
+    last = LANE_LATENCY + RECIP_LATENCY + 2 * CHANNELS + SCALE_LATENCY
     phases = {
         "initial power": math.ceil(BINS / lanes) * CHANNELS + 8,
         "exponent": 10,

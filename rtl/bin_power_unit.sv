@@ -43,9 +43,9 @@ module bin_power_unit #(
   output logic [8:0][7:0]        track_totals
 );
 
-  // numerator totals, below 2^35 by the arithmetic bounds
-  logic [LANES-1:0][35:0] raw_re_q;
-  logic [LANES-1:0][35:0] raw_im_q;
+  // numerator totals, below 2^46 in magnitude by the arithmetic bounds
+  logic [LANES-1:0][46:0] raw_re_q;
+  logic [LANES-1:0][46:0] raw_im_q;
   logic [LANES-1:0]       raw_full_q;
 
   for (genvar l = 0; l < LANES; l++) begin : g_raw
@@ -59,8 +59,8 @@ module bin_power_unit #(
     );
 
     always_ff @(posedge raw_clk) begin
-      raw_re_q[l] <= capture_re[l][35:0];
-      raw_im_q[l] <= capture_im[l][35:0];
+      raw_re_q[l] <= capture_re[l][46:0];
+      raw_im_q[l] <= capture_im[l][46:0];
     end
 
     always_ff @(posedge clk) begin
@@ -85,8 +85,8 @@ module bin_power_unit #(
   // normalizes its numerators first, and their products return from the
   // scale unit after the burst, so the two uses never meet.
   logic        product;
-  logic [39:0] normalize_re;
-  logic [39:0] normalize_im;
+  logic [46:0] normalize_re;
+  logic [46:0] normalize_im;
   logic [10:0] normalize_offset;
   logic [15:0] normalized_re;
   logic [15:0] normalized_im;
@@ -94,8 +94,8 @@ module bin_power_unit #(
   logic        normalized_saturated;
 
   assign product = product_valid;
-  assign normalize_re = product ? product_re : 40'($signed(raw_re_q[start_lane]));
-  assign normalize_im = product ? product_im : 40'($signed(raw_im_q[start_lane]));
+  assign normalize_re = product ? 47'($signed(product_re)) : raw_re_q[start_lane];
+  assign normalize_im = product ? 47'($signed(product_im)) : raw_im_q[start_lane];
   assign normalize_offset = product ? product_tag[10:0] : 11'd0;
 
   always_ff @(posedge clk) begin
@@ -104,7 +104,7 @@ module bin_power_unit #(
     end
   end
 
-  amplitude_normalizer #(.WIDTH(40)) u_normalizer (
+  amplitude_normalizer #(.WIDTH(47)) u_normalizer (
     .clk           (clk),
     .in_re         (normalize_re),
     .in_im         (normalize_im),

@@ -203,7 +203,6 @@ module engine_core #(
   logic [11:0]     track_maximum;
   logic [8:0][7:0] track_totals;
   logic [15:0]     diagonal_maximum_q;
-  logic [15:0]     pivot_minimum_q;
   logic [5:0]      covariance_shift;
   logic [47:0]     loading_term;
   logic [11:0]     operand_base;
@@ -215,7 +214,7 @@ module engine_core #(
   logic [3:0]      z_load_shift;
   logic [3:0]      z_product_shift;
   logic [5:0]      z_round_shift;
-  logic [5:0]      quotient_bits;
+  logic [5:0]      quotient_maximum;
   logic [10:0]     amplitude_offset;
 
   exponent_unit u_exponent (
@@ -227,7 +226,7 @@ module engine_core #(
     .totals           (track_totals),
     .bound_maximum    (track_maximum),
     .diagonal_maximum (diagonal_maximum_q),
-    .pivot_minimum    (pivot_minimum_q),
+    .quotient_maximum (quotient_maximum),
     .covariance_shift (covariance_shift),
     .loading_term     (loading_term),
     .operand_base     (operand_base),
@@ -239,7 +238,6 @@ module engine_core #(
     .z_load_shift     (z_load_shift),
     .z_product_shift  (z_product_shift),
     .z_round_shift    (z_round_shift),
-    .quotient_bits    (quotient_bits),
     .amplitude_offset (amplitude_offset)
   );
 
@@ -373,9 +371,11 @@ module engine_core #(
   logic             scale_busy;
   logic             last_capture;
   logic [15:0][31:0] quotients_q;
+  logic [15:0][3:0] quotient_lane_shifts_q;
   logic             quotient_write;
   logic [3:0]       quotient_index;
   logic [31:0]      quotient_value;
+  logic [3:0]       quotient_lane_shift;
   logic             quotients_ready;
   logic             factor_saturated;
   logic             factor_pivot_clamped;
@@ -391,7 +391,6 @@ module engine_core #(
     .z_load_shift          (z_load_shift),
     .z_product_shift       (z_product_shift),
     .z_round_shift         (z_round_shift),
-    .quotient_bits         (quotient_bits),
     .term                  (factor_term),
     .fac_re                (factor_fac_re),
     .fac_raddr             (factor_fac_raddr),
@@ -448,7 +447,9 @@ module engine_core #(
     .quotient_write        (quotient_write),
     .quotient_index        (quotient_index),
     .quotient_value        (quotient_value),
+    .quotient_lane_shift   (quotient_lane_shift),
     .quotients_ready       (quotients_ready),
+    .quotient_maximum      (quotient_maximum),
     .saturated             (factor_saturated),
     .pivot_clamped         (factor_pivot_clamped)
   );
@@ -485,6 +486,7 @@ module engine_core #(
     .w_load_shift       (w_load_shift),
     .w_product_shift    (w_product_shift),
     .w_round_shift      (w_round_shift),
+    .quotient_lane_shifts (quotient_lane_shifts_q),
     .term               (solve_term),
     .fac_re             (solve_fac_re),
     .fac_raddr          (solve_fac_raddr),
@@ -719,6 +721,12 @@ module engine_core #(
     last_q <= {scale_out_im, scale_out_re};
   end
 
+  always_ff @(posedge clk) begin
+    if (rst_sync_n) begin
+      assert (!(solve_term.kind == KIND_NUMERATOR && (|solve_term.valid) && !quotients_ready));
+    end
+  end
+
   // z16 and then q16 of the snapshot, one clock gate an entry
   for (genvar i = 0; i < 16; i++) begin : g_quotient
     logic quotient_clk;
@@ -732,6 +740,7 @@ module engine_core #(
 
     always_ff @(posedge quotient_clk) begin
       quotients_q[i] <= quotient_value;
+      quotient_lane_shifts_q[i] <= quotient_lane_shift;
     end
   end
 
@@ -798,9 +807,8 @@ module engine_core #(
     .shifts              (shifts)
   );
 
-  // extrema of the iteration, each behind a gate that opens on a new extreme
+  // largest diagonal of the iteration, behind a gate that opens on a new maximum
   logic diagonal_maximum_clk;
-  logic pivot_minimum_clk;
 
   clock_gate u_diagonal_maximum_gate (
     .clk         (clk),
@@ -811,17 +819,6 @@ module engine_core #(
 
   always_ff @(posedge diagonal_maximum_clk) begin
     diagonal_maximum_q <= extrema_clear ? 16'd0 : diagonal_value;
-  end
-
-  clock_gate u_pivot_minimum_gate (
-    .clk         (clk),
-    .enable      (factor_start | (pivot_write & (pivot_value < pivot_minimum_q))),
-    .test_enable (scan_en),
-    .gclk        (pivot_minimum_clk)
-  );
-
-  always_ff @(posedge pivot_minimum_clk) begin
-    pivot_minimum_q <= factor_start ? 16'hffff : pivot_value;
   end
 
   // denominator unit, whose queue needs three rows because the solve

@@ -8,7 +8,7 @@ module exponent_unit (
   input  logic [8:0][7:0] totals,
   input  logic [11:0]     bound_maximum,
   input  logic [15:0]     diagonal_maximum,
-  input  logic [15:0]     pivot_minimum,
+  input  logic [5:0]      quotient_maximum,
 
   // covariance
   output logic [5:0]      covariance_shift,
@@ -27,8 +27,7 @@ module exponent_unit (
   output logic [3:0]      z_product_shift,
   output logic [5:0]      z_round_shift,
 
-  // quotients and amplitudes
-  output logic [5:0]      quotient_bits,
+  // amplitudes
   output logic [10:0]     amplitude_offset
 );
 
@@ -56,15 +55,12 @@ module exponent_unit (
   logic [5:0]  floor_bits;
   logic [5:0]  diagonal_bits;
   logic [5:0]  eigen_bits;
-  logic [5:0]  pivot_bits;
 
   assign floor_bits = 6'(core_tables::bit_length(64'(floor_value)));
 
   assign diagonal_bits = 6'(core_tables::bit_length(64'(diagonal_bound)));
 
   assign eigen_bits = 6'(core_tables::bit_length(64'(eigen_bound)));
-
-  assign pivot_bits = 6'(core_tables::bit_length(64'(pivot_minimum)));
 
   // A bit length of a 16-bit value is at most 16, so bit 5 is not stored.
   // Bit 15 of the floor is set exactly when its bit length is 16.
@@ -73,7 +69,7 @@ module exponent_unit (
   logic [4:0]  floor_bits_q;
   logic [4:0]  diagonal_bits_q;
   logic [4:0]  eigen_bits_q;
-  logic [4:0]  pivot_bits_q;
+  logic [5:0]  quotient_maximum_q;
   logic [11:0] maximum_q;
 
   always_ff @(posedge clk) begin
@@ -82,7 +78,7 @@ module exponent_unit (
     floor_bits_q <= floor_bits[4:0];
     diagonal_bits_q <= diagonal_bits[4:0];
     eigen_bits_q <= eigen_bits[4:0];
-    pivot_bits_q <= pivot_bits[4:0];
+    quotient_maximum_q <= quotient_maximum;
     maximum_q <= bound_maximum;
   end
 
@@ -107,7 +103,7 @@ module exponent_unit (
   logic [4:0]        w_exponent_q;
   logic [4:0]        z_exponent_q;
   logic [15:0]       floor_s2_n;
-  logic [4:0]        pivot_bits_s2_n;
+  logic [5:0]        quotient_maximum_s2_n;
   logic [11:0]       maximum_s2_n;
 
   // F_L = 15 - max(1, ceil2(16 - blen(floor)))
@@ -117,7 +113,7 @@ module exponent_unit (
     w_exponent_q <= 5'(substitution_exponent(dict_bits, {1'b0, diagonal_bits_q}, {1'b0, eigen_bits_q}));
     z_exponent_q <= 5'(substitution_exponent(snapshot_bits, {1'b0, diagonal_bits_q}, {1'b0, eigen_bits_q}));
     floor_s2_n <= ~{floor_bits_q[4], floor_q};
-    pivot_bits_s2_n <= ~pivot_bits_q;
+    quotient_maximum_s2_n <= ~quotient_maximum_q;
     maximum_s2_n <= ~maximum_q;
   end
 
@@ -138,13 +134,12 @@ module exponent_unit (
   assign z_excess = z_exponent - fraction;
   assign w_product = (w_excess > 9'sd0) ? w_excess : 9'sd0;
   assign z_product = (z_excess > 9'sd0) ? z_excess : 9'sd0;
-  assign offset = 11'(z_exponent) - 11'(w_exponent) - $signed({6'd0, ~pivot_bits_s2_n}) - 11'sd57;
+  assign offset = 11'(z_exponent) - 11'(w_exponent) + $signed({5'd0, ~quotient_maximum_s2_n}) - 11'sd131;
 
   // The round shifts max(F_L, e) stay below 32, and the offset lies from
-  // -100 to -30, so the top bits of these outputs are constants.
+  // -110 to -56, so the top bits of these outputs are constants.
   logic [4:0] w_round_shift_q;
   logic [4:0] z_round_shift_q;
-  logic [4:0] quotient_bits_q;
   logic [6:0] amplitude_offset_q;
 
   always_ff @(posedge clk) begin
@@ -159,13 +154,11 @@ module exponent_unit (
     z_product_shift <= 4'(z_product);
     z_load_shift <= 4'(fraction + z_product - z_exponent);
     z_round_shift_q <= 5'(fraction + z_product);
-    quotient_bits_q <= ~pivot_bits_s2_n;
     amplitude_offset_q <= offset[6:0];
   end
 
   assign w_round_shift = {1'b0, w_round_shift_q};
   assign z_round_shift = {1'b0, z_round_shift_q};
-  assign quotient_bits = {1'b0, quotient_bits_q};
   assign amplitude_offset = {4'b1111, amplitude_offset_q};
 
 endmodule

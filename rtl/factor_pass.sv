@@ -15,7 +15,6 @@ module factor_pass #(
   input  logic [3:0]            z_load_shift,
   input  logic [3:0]            z_product_shift,
   input  logic [5:0]            z_round_shift,
-  input  logic [5:0]            quotient_bits,
 
   // terms, three cycles ahead of the lanes
   output core_tables::term_t    term,
@@ -84,7 +83,9 @@ module factor_pass #(
   output logic                  quotient_write,
   output logic [3:0]            quotient_index,
   output logic [31:0]           quotient_value,
+  output logic [3:0]            quotient_lane_shift,
   output logic                  quotients_ready,
+  output logic [5:0]            quotient_maximum,
 
   output logic                  saturated,
   output logic                  pivot_clamped
@@ -502,6 +503,7 @@ module factor_pass #(
   logic       scaling_q;
   logic [3:0] scaling_column_q;
   logic [3:0] scaling_row_q;
+  logic       maximum_pass_q;
   logic       quotient_pass_q;
   logic [4:0] quotient_row_q;
 
@@ -613,20 +615,24 @@ module factor_pass #(
   assign column_mantissa = scale_pipe_first_q[1] ? reciprocal_mantissa : pipe_mantissa_q;
   assign column_shift = scale_pipe_first_q[1] ? reciprocal_shift : pipe_shift_q;
 
-  // quotients q16_i once the last pivot reciprocal is written
+  // Once the last pivot reciprocal is written, a first pass over the rows finds the largest
+  // exponent g_i = blen(z16_i) + s_i, and a second forms q16_i with 15 bits of its own
+  // wherever g_i lies within 11 of that largest exponent.
   always_ff @(posedge clk) begin
     if (!rst_sync_n || start) begin
+      maximum_pass_q <= 1'b0;
       quotient_pass_q <= 1'b0;
       quotient_row_q <= 5'd0;
       quotients_ready <= 1'b0;
     end else begin
       if (reciprocal_out && reciprocal_out_index == 4'd15) begin
-        quotient_pass_q <= 1'b1;
+        maximum_pass_q <= 1'b1;
         quotient_row_q <= 5'd0;
-      end else if (quotient_pass_q) begin
+      end else if (maximum_pass_q || quotient_pass_q) begin
         quotient_row_q <= quotient_row_q + 5'd1;
-        if (quotient_row_q == 5'd15) begin
-          quotient_pass_q <= 1'b0;
+        if (quotient_row_q[3:0] == 4'd15) begin
+          maximum_pass_q <= 1'b0;
+          quotient_pass_q <= maximum_pass_q;
         end
       end
       if (scale_out_valid && scale_out_tag[8] && scale_out_tag[3:0] == 4'd15) begin
@@ -634,6 +640,36 @@ module factor_pass #(
       end
     end
   end
+
+  // blen of the larger magnitude of z16, and the row's exponent
+  logic [15:0] z_re;
+  logic [15:0] z_im;
+  logic [16:0] z_magnitude_re;
+  logic [16:0] z_magnitude_im;
+  logic [4:0]  z_bits;
+  logic [5:0]  row_exponent;
+
+  assign z_re = quotients[quotient_row_q[3:0]][15:0];
+  assign z_im = quotients[quotient_row_q[3:0]][31:16];
+  assign z_magnitude_re = z_re[15] ? 17'(-$signed({z_re[15], z_re})) : {1'b0, z_re};
+  assign z_magnitude_im = z_im[15] ? 17'(-$signed({z_im[15], z_im})) : {1'b0, z_im};
+  assign z_bits = 5'(core_tables::bit_length(64'(z_magnitude_re | z_magnitude_im)));
+  assign row_exponent = 6'(z_bits) + shifts[quotient_row_q[3:0]];
+
+  always_ff @(posedge clk) begin
+    if (maximum_pass_q && (quotient_row_q[3:0] == 4'd0 || row_exponent > quotient_maximum)) begin
+      quotient_maximum <= row_exponent;
+    end
+  end
+
+  // lane shift t_i = max(0, g_i + 11 - gmax), round shift gmax - 3 - s_i + t_i
+  logic signed [7:0] quotient_excess;
+  logic [3:0]        row_lane_shift;
+  logic [5:0]        quotient_shift;
+
+  assign quotient_excess = $signed({2'd0, row_exponent}) + 8'sd11 - $signed({2'd0, quotient_maximum});
+  assign row_lane_shift = quotient_excess[7] ? 4'd0 : quotient_excess[3:0];
+  assign quotient_shift = quotient_maximum - 6'd3 - shifts[quotient_row_q[3:0]] + 6'(row_lane_shift);
 
   // scale unit inputs, registered here
   logic        input_valid;
@@ -662,8 +698,8 @@ module factor_pass #(
       input_re = quotients[quotient_row_q[3:0]][15:0];
       input_im = quotients[quotient_row_q[3:0]][31:16];
       input_multiplier = mantissas[quotient_row_q[3:0]];
-      input_shift = 6'(7'd71 - {1'b0, shifts[quotient_row_q[3:0]]} - {1'b0, quotient_bits});
-      input_tag = {1'b1, 4'd0, quotient_row_q[3:0]};
+      input_shift = quotient_shift;
+      input_tag = {1'b1, row_lane_shift, quotient_row_q[3:0]};
     end
   end
 
@@ -764,6 +800,7 @@ module factor_pass #(
     quotient_write = snapshot_out | quotient_out;
     quotient_index = snapshot_out ? out_tag[3:0] : scale_out_tag[3:0];
     quotient_value = snapshot_out ? {out_im[0], out_re[0]} : {scale_out_im, scale_out_re};
+    quotient_lane_shift = snapshot_out ? 4'd0 : scale_out_tag[7:4];
   end
 
   // G16 to the lane's own store and to u_cov

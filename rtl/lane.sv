@@ -141,14 +141,14 @@ module lane (
   );
 
   // product shift, closing S1b
-  logic [41:0] aligned_re_sum;
-  logic [39:5] aligned_re_carry;
-  logic [41:0] aligned_im_sum;
-  logic [39:5] aligned_im_carry;
-  logic [41:0] term_re_sum_q;
-  logic [39:5] term_re_carry_q;
-  logic [41:0] term_im_sum_q;
-  logic [39:5] term_im_carry_q;
+  logic [47:0] aligned_re_sum;
+  logic [47:5] aligned_re_carry;
+  logic [47:0] aligned_im_sum;
+  logic [47:5] aligned_im_carry;
+  logic [47:0] term_re_sum_q;
+  logic [47:5] term_re_carry_q;
+  logic [47:0] term_im_sum_q;
+  logic [47:5] term_im_carry_q;
 
   lane_align u_align_re (
     .sum           (product_re_sum),
@@ -182,10 +182,10 @@ module lane (
     .scan_en       (scan_en),
     .term_valid    (valid_s1b_q),
     .term_first    (first_s1b_q),
-    .term_re_sum   ({{6{term_re_sum_q[41]}}, term_re_sum_q}),
-    .term_re_carry ({8'b0, term_re_carry_q, 5'b0}),
-    .term_im_sum   ({{6{term_im_sum_q[41]}}, term_im_sum_q}),
-    .term_im_carry ({8'b0, term_im_carry_q, 5'b0}),
+    .term_re_sum   (term_re_sum_q),
+    .term_re_carry ({term_re_carry_q, 5'b0}),
+    .term_im_sum   (term_im_sum_q),
+    .term_im_carry ({term_im_carry_q, 5'b0}),
     .acc_re_q      (acc_re_q),
     .acc_im_q      (acc_im_q)
   );

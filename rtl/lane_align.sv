@@ -2,26 +2,26 @@ module lane_align (
   input  logic [32:0] sum,
   input  logic [32:5] carry,
   input  logic [3:0]  shift,
-  output logic [41:0] aligned_sum,
-  output logic [39:5] aligned_carry
+  output logic [47:0] aligned_sum,
+  output logic [47:5] aligned_carry
 );
 
   logic        top;
   logic        extension;
-  logic [41:0] signed_sum;
-  logic [39:0] plain_carry;
-  logic [39:0] shifted_carry;
+  logic [47:0] signed_sum;
+  logic [47:0] plain_carry;
+  logic [47:0] shifted_carry;
 
   // The pair holds the product plus 2^32. Bits 32 of both words are
   // recoded into a signed top that takes the 2^32 back out.
   assign top = ~(sum[32] ^ carry[32]);
   assign extension = ~(sum[32] | carry[32]);
-  assign signed_sum = {{9{extension}}, top, sum[31:0]};
-  assign plain_carry = {8'b0, carry[31:5], 5'b0};
+  assign signed_sum = {{15{extension}}, top, sum[31:0]};
+  assign plain_carry = {16'b0, carry[31:5], 5'b0};
 
-  // shifts above 8 overflow the term
+  // a 33-bit term shifted by up to 15 fits 48 bits
   assign aligned_sum = signed_sum << shift;
   assign shifted_carry = plain_carry << shift;
-  assign aligned_carry = shifted_carry[39:5];
+  assign aligned_carry = shifted_carry[47:5];
 
 endmodule

@@ -14,6 +14,7 @@ module solve_pass #(
   input  logic [3:0]            w_load_shift,
   input  logic [3:0]            w_product_shift,
   input  logic [5:0]            w_round_shift,
+  input  logic [15:0][3:0]      quotient_lane_shifts,
 
   // terms, three cycles ahead of the lanes
   output core_tables::term_t    term,
@@ -132,6 +133,7 @@ module solve_pass #(
         term.first = step_q == 4'd0;
         term.last = step_q == 4'd15;
         term.conj_own = 1'b1;
+        term.shift = quotient_lane_shifts[step_q];
         term.shared_source = SHARED_QUOTIENT;
         term.shared_index = step_q;
         term.kind = KIND_NUMERATOR;
