@@ -55,7 +55,7 @@ set_input_delay {*}$core -max 5000 -add_delay [get_ports reg_rst_n]
 set_input_delay {*}$core -min 0 -add_delay [get_ports reg_rst_n]
 
 # register port crossings, as in the functional mode: the clocks stay asynchronous while the chains shift
-# request toggle from reg_clk into the first stage of its clk-domain synchronizer, within one core clock cycle
+# four-phase request level from reg_clk into the first stage of its clk-domain synchronizer, within one core clock cycle
 set_max_delay -ignore_clock_latency 938 -from [get_cells u_reg_frontend.cross_req*] -to [get_cells u_reg_backend.u_req_sync.meta_q*]
 # the synchronizer absorbs the metastable window, so no hold check applies
 set_false_path -hold -from [get_cells u_reg_frontend.cross_req*] -to [get_cells u_reg_backend.u_req_sync.meta_q*]
