@@ -2,4 +2,3 @@ include tools/tools.mk
 include tools/verify.mk
 include flow/Makefile
 include checks/checks.mk
-include eco/eco.mk

@@ -12,7 +12,7 @@ FLOORPLAN = flow/floorplan.tcl flow/derive_outline.tcl $(wildcard flow/outline.t
 LIBRARIES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(MACRO_LIBS)
 
 .PHONY: freeze-outline unit-size check-gate-fails check-floorplan-fails inspect synth floorplan scan_swap global_place scan_stitch spares repair detail_place place \
-    clock_tree tree_repair global_route detail_route hold_eco final gds views picture signoff signoff-base check-floorplan FORCE
+    clock_tree tree_repair global_route detail_route hold_eco final gds views picture signoff check-floorplan FORCE
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
@@ -301,26 +301,13 @@ $(B)/layout.png: $(B)/12_final.odb flow/picture.tcl
 	    openroad -exit -no_init -no_splash flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
 	    || { tail -n 20 $(LOG_DIR)/picture.log; echo "FLOW FAIL: picture, log in $(LOG_DIR)/picture.log"; exit 1; }
 
-# the routed base against the release layout that the ECO starts from, and the same comparison on a changed copy
-BASE_LAYOUT_HASH = eco/irq_test/base_layout.sha256
-.PHONY: base-layout base-layout-fails
-base-layout: $(B)/12_final.odb
-	@checks/base_layout.sh $(B)/12_final.def $(BASE_LAYOUT_HASH)
-base-layout-fails: $(B)/12_final.odb
-	@mkdir -p $(B)/faults
-	@sed '0,/^DIEAREA/s/^DIEAREA ( 0 0 )/DIEAREA ( 0 48 )/' $(B)/12_final.def > $(B)/faults/base_layout.def
-	@if checks/base_layout.sh $(B)/faults/base_layout.def $(BASE_LAYOUT_HASH) > $(B)/faults/base_layout.log 2>&1; then \
-	    cat $(B)/faults/base_layout.log; echo "CHECK FAIL: the base layout check passed a changed DEF"; exit 1; fi
-	@cat $(B)/faults/base_layout.log
-
-# sign-off of the base from the sources: every stage and the hand-off views, the release layout's hash, the sign-off
-# command, then the project's own checks on the routed design; all of it runs, and the target fails if any part failed
+# sign-off from the sources: every stage and the hand-off views, the sign-off command, then the project's own checks
+# on the routed design; all of it runs, and the target fails if any part failed
 # SIGNOFF_ARGS passes --record or --release to the sign-off command
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
-signoff-base: views $(REPORTS_DIR)/sram_paths.txt
+signoff: views $(REPORTS_DIR)/sram_paths.txt
 	@status=0; \
-	checks/base_layout.sh $(B)/12_final.def $(BASE_LAYOUT_HASH) || status=1; \
 	signoff run signoff/$(DESIGN_NAME).toml -D build=$(B) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks PLACED_STAGE=12_final EQUIV_STAGE=12_final \
 	    ACCUMULATOR_LAYOUT=$(B)/12_final.odb ACCUMULATOR_SPEF=$(B)/12_final.spef || status=1; \
