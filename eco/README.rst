@@ -1,6 +1,12 @@
 ECO
 ===
 
+The RTL of release 1.5 holds the functions that releases 1.2 and 1.4 added as metal-only changes, and its layout is
+built from the sources, so the build includes none of the targets below and CI runs none of them. The scripts and
+patches stay here as they ran: the batch interrupt ECO of 1.2 at commit f635141 (tag v1.2) and the interrupt line
+test ECO of 1.4 at commit 9bae4a9 (tag v1.4), where ``make signoff`` builds the base layout and the ECO on it. The
+rest of this page describes them at those commits.
+
 A change to a frozen layout is made as an ECO on the routed database of the release. The release's RTL, constraints
 and flow scripts stay as they are, so that make rebuilds that database. The change itself is a patch to the RTL and
 tests (``eco/NAME/NAME.patch``), which make applies to a copy of the sources. The patched RTL is synthesized by the
