@@ -1,6 +1,7 @@
 import argparse
 import cmath
 import math
+from fractions import Fraction
 import os
 import random
 import sys
@@ -33,6 +34,27 @@ def ula_dictionary(scale, gains=None, bins=None):
             row.append((clip16(v.real), clip16(v.imag)))
         rows.append(row)
     return rows
+
+
+def half_away(x):
+    return int(math.copysign(math.floor(abs(x) + Fraction(1, 2)), x))
+
+
+def offset_dictionary(scale):
+    # bin k looks at sin(theta) = (k + 0.25 - 64) / 64, entries rounded half away from zero
+    rows = []
+    for k in range(model.BINS):
+        row = []
+        for i in range(model.CHANNELS):
+            phase = math.pi * i * (-1 + (2 * k + 0.5) / model.BINS)
+            row.append((half_away(scale * math.cos(phase)), half_away(scale * math.sin(phase))))
+        rows.append(row)
+    return rows
+
+
+def source_snapshot(dictionary, source, scale):
+    # noiseless target on the steering vector of one bin, scaled by a Fraction
+    return [(half_away(scale * v[0]), half_away(scale * v[1])) for v in dictionary[source]]
 
 
 def calibrated_gains(seed):
@@ -101,6 +123,11 @@ def cases():
         (0x1003, snapshot([(8000, 0.10, 0.7), (8000, 0.16, 2.9)], 40, 13)),
         (0x1004, snapshot([(12000, 0.437, 1.3)], 40, 14)),
     ]
+    offset = offset_dictionary(30000)
+    sources = [(23, Fraction(1, 10)), (30, Fraction(1, 10)), (37, Fraction(1, 2)), (70, Fraction(31, 100)),
+               (27, Fraction(31, 100)), (0, Fraction(1, 2)), (100, Fraction(1, 10)), (127, Fraction(1, 2))]
+    clean_cells = [(0xA001 + n, source_snapshot(offset, source, scale)) for n, (source, scale) in enumerate(sources)]
+
     single = [(0x2001, snapshot([(9000, -0.20, 0.3), (4000, 0.31, 1.7)], 30, 21))]
     stream = single + [
         (0x2002, snapshot([(7000, 0.45, 0.8)], 30, 22)),
@@ -123,6 +150,7 @@ def cases():
             (0x9001, snapshot([(9000, -0.40, 0.6), (5000, 0.35, 1.1)], 40, 91)),
             (0x9002, snapshot([(6000, 0.05, 2.2), (6000, -0.12, 0.3)], 40, 92)),
         ], 1, 0x0100, 0x0010),
+        ("clean_source", offset, clean_cells, 4, 0x0040, 0x0004),
     ]
 
 

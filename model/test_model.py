@@ -1,6 +1,8 @@
 import filecmp
+import multiprocessing
 import os
 import random
+from fractions import Fraction
 
 import numpy as np
 import pytest
@@ -281,3 +283,36 @@ def test_tracks_double_precision(iterations, limit):
     assert not flags.saturated and not flags.clamped
     assert error < limit
     assert sorted(np.argsort(-np.abs(fixed))[:2]) == sorted(np.argsort(-np.abs(exact))[:2])
+
+
+# a noiseless source on each bin at the register defaults
+
+CLEAN_SCALES = (Fraction(1, 2), Fraction(1, 10))
+
+
+def clean_source_result(job):
+    lanes, scale, source = job
+    dictionary = gen_cases.offset_dictionary(30000)
+    samples = gen_cases.source_snapshot(dictionary, source, scale)
+    header, bins, flags, _ = model.run_cell(dictionary, samples, 0, model.Config(4, 0x0040, 0x0004, lanes))
+    amplitudes = [model.amplitude(b) for b in bins]
+    powers = [abs(a) ** 2 for a in amplitudes]
+    rival = max((k for k in range(model.BINS) if k != source), key=lambda k: powers[k])
+    error = abs(amplitudes[source] - float(scale)) / float(scale)
+    flagged = bool(header >> 24 & 3) or flags.clamped or flags.saturated
+    return lanes, scale, source, error, powers[source] > powers[rival], rival, flagged
+
+
+def test_clean_source_on_every_bin():
+    jobs = [(lanes, scale, source) for lanes in (3, 4) for scale in CLEAN_SCALES for source in range(model.BINS)]
+    with multiprocessing.Pool(4) as pool:
+        results = pool.map(clean_source_result, jobs)
+    for lanes in (3, 4):
+        for scale in CLEAN_SCALES:
+            worst = max(r[3] for r in results if r[:2] == (lanes, scale))
+            print(f"lanes {lanes} scale {float(scale)}: largest amplitude error {worst:.4f}")
+    failures = [f"lanes {lanes} scale {float(scale)} bin {source}: error {error:.3f}, "
+                f"{'largest power' if largest else f'power not above bin {rival}'}{', flagged' if flagged else ''}"
+                for lanes, scale, source, error, largest, rival, flagged in results
+                if error > 0.03 or not largest or flagged]
+    assert not failures, f"{len(failures)} of {len(results)} cells fail, first {failures[:6]}"

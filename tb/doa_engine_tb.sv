@@ -6,7 +6,7 @@ module doa_engine_tb;
   localparam int MAX_CELLS = 8;
   localparam int RESULT_BEATS = 129;
   localparam int DICT_WORDS = 2048;
-  localparam int SLOTS = 3;
+  localparam int SLOTS = 4;
   localparam int RESET_SETTLE = 4;
   localparam int FIRST_LANES = 3;
   localparam int LANE_SETS = 2;
@@ -1598,15 +1598,15 @@ module doa_engine_tb;
     reg_expect(ADDR_CELL_COUNT, total);
   endtask
 
-  task automatic run_cases(string first, string second = "", string third = "");
-    string names [3];
-    names = '{first, second, third};
-    for (int s = 0; s < 3; s++) begin
+  task automatic run_cases(string first, string second = "", string third = "", string fourth = "");
+    string names [SLOTS];
+    names = '{first, second, third, fourth};
+    for (int s = 0; s < SLOTS; s++) begin
       if (names[s] != "") load_case(s, names[s]);
     end
     if (!case_loaded[0]) return;
     bring_up(0);
-    for (int s = 0; s < 3; s++) begin
+    for (int s = 0; s < SLOTS; s++) begin
       if (names[s] != "") run_case(s);
     end
   endtask
@@ -1671,7 +1671,7 @@ module doa_engine_tb;
       "saturation": run_flag_case("saturation");
       "iter_min": run_iter_min();
       "iter_max": run_cases("iter_max");
-      "scaling": run_cases("weak_bins", "loading", "growth");
+      "scaling": run_cases("clean_source", "weak_bins", "loading", "growth");
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (200) @(negedge clk);
