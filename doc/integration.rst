@@ -1,7 +1,7 @@
 Integration
 ===========
 
-doa_engine is delivered as a hard macro for the radar subsystem, which places two instances, one for each receive cluster. Each instance is a 197.856 x 142.56 um block with three lanes, its own two clocks, two resets and eight scan chains, and is joined to the SoC's grid on M9. The figures below that depend on the layout (die size, pins, supply straps, clock arrivals, chain lengths and every timing margin) come from the release 1.3 layout. Release 1.3 is a new layout of the base RTL, which now holds the batch interrupt of release 1.2, so no ECO is applied to it (release 1.2 builds from tag v1.2). It keeps the die, pins and supply straps of release 1.2, and its abstract is the same file byte for byte (run record LEF abstract of release 1.3 against release 1.2), so an SoC floorplan made with the 1.2 abstract stands. Release 1.4 adds the interrupt line test by a metal-only ECO on the 1.3 layout: no cell is added, removed or moved, the abstract is again the same file byte for byte, and the figures below hold for it unless the section Interrupt line test or the release notes say otherwise.
+doa_engine is delivered as a hard macro for the radar subsystem, which places two instances, one for each receive cluster. Each instance is a 197.856 x 142.56 um block with three lanes, its own two clocks, two resets and eight scan chains, and is joined to the SoC's grid on M9. The figures below that depend on the layout (die size, pins, supply straps, clock arrivals, chain lengths and every timing margin) come from the release 1.5 layout. Release 1.5 is a new layout of the base RTL, which now holds the interrupt line test that release 1.4 added by a metal-only ECO, so no ECO is applied to it. It keeps the die, pins, pin shapes and supply straps of releases 1.2 to 1.4, and its abstract is the same file byte for byte as theirs (sha256 8e9aff2e2639528a2fd87c6bdd84159cd47be056a46fad2b5118b135c7876606), so an SoC floorplan made with the 1.2 abstract stands.
 
 ``make views`` builds the layout and its views in build/flow. A script reads every layout figure below from that folder, or from any other build folder. It fails when a report that it reads is missing or when the spare check fails on the final DEF:
 
@@ -9,7 +9,7 @@ doa_engine is delivered as a hard macro for the radar subsystem, which places tw
 
    python3 flow/integration_figures.py build/flow
 
-The figures here were read from the release layout of release 1.3, which the release run built from a clean clone. Its stage inputs match commit 26df994, as the script checks, and the later commits of the release change none of the layout's sources.
+The figures here were read from the routed build of the release 1.5 layout, whose final DEF has sha256 6c7976132498388d2de779bddf8d40b57dd98802bf37e9b8cf222171ff4460e2. Its stage inputs match commit e579c29, as the script checks.
 
 Hand-off views
 --------------
@@ -44,7 +44,7 @@ Hand-off views
      - accumulator_paths.txt, accumulator_paths_detail.txt
      - every accumulator feedback path of every lane at SS with 5% derate, and the exceptions in force
 
-Three checks run before the target finishes. The abstract is read back against the GDS and the routed DEF: the outline, the name, layer and rectangle of every pin, the GDS labels, the supply layer, and an obstruction over every routing layer that the layout draws on, pins aside. The port arcs of the three timing models are compared with the port budgets below, and each model is read again under the driving cells and reference registers of the routed run and compared with the routed design's own port timing. The port check fails where the slow model's setup or the fast model's hold reads more than 1 ps more optimistic than the routed design. The view timing check reads the two constraint files with only the kit's Liberty at SS and FF, doa_engine.v and doa_engine.spef, and fails on a file that reads anything outside the views, on an error and on a constraint that matches nothing. It then times the views in the router's timer and in OpenSTA, and compares the worst slack of every port group, setup at SS and hold at FF in both modes, with the block's own constraints on the routed design. Neither timer may read more slack than the block's constraints give, by more than 0.1 ps in the router (the rounding of the block's reports) or 1 ps in OpenSTA. Every port that the block's constraints time in the shift mode must also have a timed path in both timers. On the release 1.3 views the largest excess is 0.041 ps in the router and 0.040 ps in OpenSTA, and all 333 ports of the shift view are timed. ``make lef-readback-fails``, ``make liberty-ports-fails`` and ``make view-timing-fails`` run the same checks on faulty copies made by the scripts in tests/cases/check_faults, and pass only when each check finds every fault.
+Three checks run before the target finishes. The abstract is read back against the GDS and the routed DEF: the outline, the name, layer and rectangle of every pin, the GDS labels, the supply layer, and an obstruction over every routing layer that the layout draws on, pins aside. The port arcs of the three timing models are compared with the port budgets below, and each model is read again under the driving cells and reference registers of the routed run and compared with the routed design's own port timing. The port check fails where the slow model's setup or the fast model's hold reads more than 1 ps more optimistic than the routed design. The view timing check reads the two constraint files with only the kit's Liberty at SS and FF, doa_engine.v and doa_engine.spef, and fails on a file that reads anything outside the views, on an error and on a constraint that matches nothing. It then times the views in the router's timer and in OpenSTA, and compares the worst slack of every port group, setup at SS and hold at FF in both modes, with the block's own constraints on the routed design. Neither timer may read more slack than the block's constraints give, by more than 0.1 ps in the router (the rounding of the block's reports) or 1 ps in OpenSTA. Every port that the block's constraints time in the shift mode must also have a timed path in both timers. On the release 1.5 views the largest excess is 0.048 ps in the router and 0.041 ps in OpenSTA, and all 333 ports of the shift view are timed. ``make lef-readback-fails``, ``make liberty-ports-fails`` and ``make view-timing-fails`` run the same checks on faulty copies made by the scripts in tests/cases/check_faults, and pass only when each check finds every fault.
 
 The views leave out the following:
 
@@ -56,12 +56,12 @@ The views leave out the following:
 
 The constraint files are plain SDC. They source no file, define no procedure and propagate every clock, so a timing session reads them on their own with the kit's Liberty, doa_engine.v and doa_engine.spef. They are written from the block's own constraints in two passes, first in the router and then in OpenSTA 3.1.0, so that neither timer reads more slack at a port than those constraints give (run record Constraints of the hand-off views, section Release 1.3).
 
-* Each input delay counts from a reference register on the routed clock tree, named in the file with ``-reference_pin``. The sign-off command's SDC helper chose the register closest to the mean clock arrival: u_core.u_lanes.g_lane[1].u_store.entries_q[1268] for clk (0.96 ps from the mean) and u_reg_frontend.wdata_q[19] for reg_clk (1.50 ps). Both timers time these delays alike.
+* Each input delay counts from a reference register on the routed clock tree, named in the file with ``-reference_pin``. The sign-off command's SDC helper chose the register closest to the mean clock arrival: u_core.u_pivots.g_channel[7].mantissa_q[4] for clk (1.42 ps from the mean) and u_reg_frontend.wdata_q[15] for reg_clk (0.47 ps). Both timers time these delays alike.
 * Each output delay is a plain delay from the clock edge. Its value takes in the reference register's early arrival at SS for setup and its late arrival at FF for hold, with the credit for the clock path that the register shares with the port's own register, so that setup at SS and hold at FF give the block's own slack.
 * The shift view holds the SE pin of every scan flop at 1 instead of scan_en, except the spare flops, whose SE is tied low. A constant on scan_en would reach the SE pins of the clock gates, and OpenSTA then passes no rising edge through the kit's gate. With the gates' SE pins left free, scan_en is timed to the gates against its own port delays.
-* The OpenSTA pass times every port of both modes and moves each port where OpenSTA reads more slack than the block's constraints, by that excess rounded up to 0.01 ps. The moved delays stand in a section of their own at the end of each view. The router times two inputs of one gate that share a net as switching together, while OpenSTA times them one at a time, and the two delay calculations also differ by a fraction of a picosecond. On the release 1.3 layout 562 port figures were moved, 276 in the func view and 286 in the shift view. The largest moves are rst_n setup in the shift view (5.99 ps) and m_axis_tready hold in both modes (2.35 ps), and no other figure moved by more than 0.42 ps. The router therefore reads the m_axis_* input hold of the views 2.4 ps below the block's own (28.7 against 31.1 ps).
+* The OpenSTA pass times every port of both modes and moves each port where OpenSTA reads more slack than the block's constraints, by that excess rounded up to 0.01 ps. The moved delays stand in a section of their own at the end of each view. The router times two inputs of one gate that share a net as switching together, while OpenSTA times them one at a time, and the two delay calculations also differ by a fraction of a picosecond. On the release 1.5 layout 617 port figures were moved, 303 in the func view and 314 in the shift view. The largest moves are m_axis_tready setup in both modes (9.57 ps) and rst_n setup in the shift view (5.60 ps), and no other figure moved by more than 0.13 ps. The router therefore reads the m_axis_* input setup of the views 9.6 ps below the block's own (75.9 against 85.5 ps in the func mode).
 
-The output values hold only at the corner that each check uses. At FF the clock arrives earlier than at SS, so the outputs of the views read more slack than the block's constraints give for setup at FF and for hold at SS. The excess is roughly the shift of the reference register's arrival between the two corners, about 81 ps for setup and 97 ps for hold on the clk outputs and 27 and 32 ps on the reg_clk outputs of this layout. The run record measured 86 and 96 ps on the clk outputs of the release 1.2 layout. The inputs give the block's figures at both corners. Output setup at FF and output hold at SS must therefore be taken from the block's own reports, not from the views.
+The output values hold only at the corner that each check uses. At FF the clock arrives earlier than at SS, so the outputs of the views read more slack than the block's constraints give for setup at FF and for hold at SS. The excess is roughly the shift of the reference register's arrival between the two corners, about 79 ps for setup and 97 ps for hold on the clk outputs and 46 and 54 ps on the reg_clk outputs of this layout. The inputs give the block's figures at both corners. Output setup at FF and output hold at SS must therefore be taken from the block's own reports, not from the views.
 
 OpenSTA drops a ``set_load`` that is read before the mode's scenes are defined, so a script defines the scenes first. Where a timer and the block's reports disagree, the sign-off command's port timing binds.
 
@@ -120,7 +120,7 @@ Clocks
 
 clk is the LPDDR5 controller's 1,066 MHz clock (938 ps, 8,533 MT/s over 8), shared with the cube-buffer reader. reg_clk is the 200 MHz register clock and is asynchronous to clk. The only crossing is the register port's handshake, which the block synchronizes itself. Both clock pins are on the south edge.
 
-Port budgets count from the mean arrival of each clock at the block's registers, so the SoC balances its tree to that latency. The models give the earliest and latest arrival as the clock tree paths of each clock pin, and the mean arrivals of the release 1.3 layout are:
+Port budgets count from the mean arrival of each clock at the block's registers, so the SoC balances its tree to that latency. The models give the earliest and latest arrival as the clock tree paths of each clock pin, and the mean arrivals of the release 1.5 layout are:
 
 .. list-table::
    :header-rows: 1
@@ -130,17 +130,17 @@ Port budgets count from the mean arrival of each clock at the block's registers,
      - TT (ps)
      - FF (ps)
    * - clk
-     - 201.68
-     - 152.86
-     - 125.83
+     - 212.70
+     - 163.12
+     - 136.06
    * - reg_clk
-     - 61.44
-     - 47.46
-     - 39.73
+     - 94.71
+     - 75.63
+     - 64.22
 
-Early and late timing differ in pin capacitance and transition as well as in derate, so at a clock transition of 0 ps the registers' mean early and mean late arrivals of clk at SS are 183.70 ps and 219.67 ps. The port check counts hold from the first and setup from the second.
+Early and late timing differ in pin capacitance and transition as well as in derate, so at a clock transition of 0 ps the registers' mean early and mean late arrivals of clk at SS are 193.24 ps and 232.16 ps. The port check counts hold from the first and setup from the second.
 
-The six SRAMs have eight clock pins, one on each single-port SRAM and a write and a read clock on each register file. Each pin is driven by a clock gate of its own (ICGx4), placed beside the pin. The gate hangs on a net of the clk tree on the path from the root to the wrapper's read strobe, as high as hold into the macro's inputs at FF needs and the setup of those inputs and of the gate's enable allows. The macro is therefore clocked about as early as the registers that drive it, and hold into its inputs needs few buffers. A gate more than 60 um from its tap's driver takes the clock through a BUFx12f halfway. No port path passes through a macro, so the taps do not change the port timing. The taps of the release 1.3 layout are those of ``reports/sram_clock_taps.txt``, with the level counted up from the leaf of the wrapper's read strobe, and the arrivals are from ``reports/sram_paths.txt``:
+The six SRAMs have eight clock pins, one on each single-port SRAM and a write and a read clock on each register file. Each pin is driven by a clock gate of its own (ICGx4), placed beside the pin. The gate hangs on a net of the clk tree on the path from the root to the wrapper's read strobe, as high as hold into the macro's inputs at FF needs and the setup of those inputs and of the gate's enable allows. The macro is therefore clocked about as early as the registers that drive it, and hold into its inputs needs few buffers. A gate more than 60 um from its tap's driver takes the clock through a BUFx12f halfway. No port path passes through a macro, so the taps do not change the port timing. The taps of the release 1.5 layout are those of ``reports/sram_clock_taps.txt``, with the level counted up from the leaf of the wrapper's read strobe, and the arrivals are from ``reports/sram_paths.txt``:
 
 .. list-table::
    :header-rows: 1
@@ -153,54 +153,54 @@ The six SRAMs have eight clock pins, one on each single-port SRAM and a write an
      - Late arrival at FF against its drivers (ps)
    * - u_bin0.u_macro/clk
      - u_bin0.u_macro_gate
-     - clknet_2_3__f_clk
-     - 3
+     - clknet_3_5_0_clk
+     - 2
      - no
-     - -5.9
+     - +14.3
    * - u_bin1.u_macro/clk
      - u_bin1.u_macro_gate
-     - clknet_0_clk
-     - 3
-     - yes
-     - -17.6
+     - clknet_3_5_0_clk
+     - 2
+     - no
+     - +16.4
    * - u_cov.u_macro/wclk
      - u_cov.u_wclk_gate
      - clknet_0_clk
      - 3
      - yes
-     - -11.8
+     - -11.4
    * - u_cov.u_macro/rclk
      - u_cov.u_rclk_gate
-     - clknet_leaf_64_clk
-     - 0
-     - no
-     - +33.1
-   * - u_dict0.u_macro/clk
-     - u_dict0.u_macro_gate
-     - clknet_0_clk
-     - 3
-     - yes
-     - -6.7
-   * - u_dict1.u_macro/clk
-     - u_dict1.u_macro_gate
-     - clknet_3_6__f_clk
+     - clknet_leaf_2_clk
      - 1
      - no
-     - +27.3
+     - +37.7
+   * - u_dict0.u_macro/clk
+     - u_dict0.u_macro_gate
+     - clknet_leaf_0_clk
+     - 2
+     - yes
+     - -0.6
+   * - u_dict1.u_macro/clk
+     - u_dict1.u_macro_gate
+     - clknet_leaf_6_clk
+     - 1
+     - no
+     - +17.4
    * - u_fac.u_macro/wclk
      - u_fac.u_wclk_gate
      - clknet_0_clk
      - 3
      - yes
-     - -23.3
+     - -26.6
    * - u_fac.u_macro/rclk
      - u_fac.u_rclk_gate
-     - clknet_3_7__f_clk
+     - clknet_leaf_2_clk
      - 1
-     - no
-     - +16.6
+     - yes
+     - +33.9
 
-The last column is the pin's late arrival less the earliest early arrival of the registers that drive its inputs. Three gates stay low in the tree (u_cov rclk, u_dict1 and u_fac rclk), because the inputs of their macros already meet hold at FF through their logic. Of the layout's 2,277 hold buffers, 217 end at SRAM inputs (1,866 in release 1.2), and ``make sram-report`` fails above 930. These figures rest on the typical-only SRAM views and are estimates.
+The last column is the pin's late arrival less the earliest early arrival of the registers that drive its inputs. Three gates stay at level 1 (u_cov rclk, u_dict1 and u_fac rclk), because the inputs of their macros already meet hold at FF there through their logic. Of the layout's 2,391 hold buffers, 197 end at SRAM inputs, and ``make sram-report`` fails above 930. These figures rest on the typical-only SRAM views and are estimates.
 
 Resets
 ------
@@ -224,7 +224,7 @@ The two resets need no order. A host that starts register accesses before rst_n 
 Registers
 ---------
 
-The register map is that of release 1.2, which added a batch count so that the host can take one interrupt for a batch of cells. Release 1.3 holds the batch count in the base RTL and changes no register, port or pin. Against release 1.1 the map differs in three places.
+The register map is that of release 1.2, which added a batch count so that the host can take one interrupt for a batch of cells, with irq_test at IRQ_ENABLE[15] from release 1.4 (section Interrupt line test). Release 1.5 changes no register, port or pin. Against release 1.1 the map differs in three places.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +232,7 @@ The register map is that of release 1.2, which added a batch count so that the h
    * - Address
      - Register
      - Release 1.1
-     - Releases 1.2 and 1.3
+     - Releases 1.2 to 1.5
    * - 0x0002
      - STATUS
      - sticky bits [11:8]
@@ -240,7 +240,7 @@ The register map is that of release 1.2, which added a batch count so that the h
    * - 0x0003
      - IRQ_ENABLE
      - [11:8]
-     - [12:8], with [12] the enable of batch_done
+     - [12:8], with [12] the enable of batch_done, and [15] irq_test from release 1.4
    * - 0x0009
      - BATCH
      - not present, access ends with reg_err = 1
@@ -251,7 +251,7 @@ The Interface document, section Register port, gives the map in full and the beh
 Interrupt line test
 ~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 adds irq_test at IRQ_ENABLE[15], so that the SoC's safety manager can test each instance's interrupt line from the engine's irq flop to the interrupt controller without waiting for a cell event. It is written only by a keyed write, a write to IRQ_ENABLE with 0xA5 in bits 31:24, which loads irq_test from bit 15 and leaves the enables. Any other write loads the enables and leaves irq_test, so the host's driver and the safety manager share the register without a read-modify-write. While irq_test is 1, irq is 1.
+irq_test at IRQ_ENABLE[15] lets the SoC's safety manager test each instance's interrupt line from the engine's irq flop to the interrupt controller without waiting for a cell event. Release 1.4 added it by a metal-only ECO, and release 1.5 holds it in the RTL with no ECO applied. It is written only by a keyed write, a write to IRQ_ENABLE with 0xA5 in bits 31:24, which loads irq_test from bit 15 and leaves the enables. Any other write loads the enables and leaves irq_test, so the host's driver and the safety manager share the register without a read-modify-write. While irq_test is 1, irq is 1.
 
 A periodic test runs as follows:
 
@@ -265,9 +265,9 @@ irq_test sets no STATUS bit and changes no other register. rst_n clears it, and 
 Test
 ----
 
-Scan uses eight chains, scan_in[n] to scan_out[n]. In shift, scan_en and test_mode are 1 and both clocks run at 100 MHz from their own pins, with 5 ns for every scan and functional port. test_mode also drives every internal reset directly from rst_n and reg_rst_n, past the synchronizers, so the tester controls the resets. The synchronizer flops are not on a chain. Within a chain the flops are ordered by clock-tree leaf. Where a chain passes from one leaf to the next, the link is timed at both corners in both modes. Unless it keeps twice the hold margin (20 ps) without one, a lock-up latch clocked from the leaf it leaves passes the bit on at the falling edge, which gives the next leaf half a period of hold whatever the skew between the two. In the release 1.3 layout 888 of the 1,142 changes of leaf keep a latch. The latches are transparent while the clock is low and add no shift cycle, and no chain mixes clocks. Every ASAP7 scan flop has only an inverting output, so a chain of odd length returns the pattern inverted. In the functional mode scan_en and test_mode must be held at 0.
+Scan uses eight chains, scan_in[n] to scan_out[n]. In shift, scan_en and test_mode are 1 and both clocks run at 100 MHz from their own pins, with 5 ns for every scan and functional port. test_mode also drives every internal reset directly from rst_n and reg_rst_n, past the synchronizers, so the tester controls the resets. The synchronizer flops are not on a chain. Within a chain the flops are ordered by clock-tree leaf. Where a chain passes from one leaf to the next, the link is timed at both corners in both modes. Unless it keeps twice the hold margin (20 ps) without one, a lock-up latch clocked from the leaf it leaves passes the bit on at the falling edge, which gives the next leaf half a period of hold whatever the skew between the two. In the release 1.5 layout 847 of the 1,066 changes of leaf keep a latch. The latches are transparent while the clock is low and add no shift cycle, and no chain mixes clocks. Every ASAP7 scan flop has only an inverting output, so a chain of odd length returns the pattern inverted. In the functional mode scan_en and test_mode must be held at 0.
 
-The lengths and latches below are traced in the final DEF of the release 1.3 layout from each scan_in to its scan_out, and the lengths agree with scan_chains.txt, which the flow writes beside the routed design. The spare flops are on no chain. In the release 1.4 layout the spare flop that holds irq_test joins chain 3, which is one flop longer than the table gives.
+The lengths and latches below are traced in the final DEF of the release 1.5 layout from each scan_in to its scan_out, and the lengths agree with scan_chains.txt, which the flow writes beside the routed design. The spare flops are on no chain.
 
 .. list-table::
    :header-rows: 1
@@ -278,41 +278,41 @@ The lengths and latches below are traced in the final DEF of the release 1.3 lay
      - Lock-up latches
    * - 0
      - clk
-     - 2,351
-     - 106
+     - 2,387
+     - 73
    * - 1
      - clk
-     - 2,352
-     - 123
+     - 2,387
+     - 130
    * - 2
      - clk
-     - 2,352
-     - 163
+     - 2,388
+     - 182
    * - 3
      - clk
-     - 2,352
-     - 123
+     - 2,387
+     - 132
    * - 4
      - clk
-     - 2,352
-     - 158
+     - 2,388
+     - 132
    * - 5
      - clk
-     - 2,352
-     - 142
+     - 2,387
+     - 122
    * - 6
      - clk
-     - 2,352
-     - 73
+     - 2,388
+     - 74
    * - 7
      - reg_clk
      - 85
-     - 0
+     - 2
 
 Timing
 ------
 
-Every port is registered at its edge, and no output depends combinationally on an input. The SoC must meet these budgets outside the block, counted from the mean clock arrival at the block's registers, with a minimum of 0 on each, at 28 ps setup and 8 ps hold uncertainty and 5% derate. The model margins are those of the port check on the release 1.3 layout's models, at clock and input transitions of 0 to 40 ps and with each output loaded by 5 fF and its own pin, counted from the registers' mean early and mean late clock arrivals at the same clock transition. The routed margins are the worst slack of each port group on the routed design itself, in the functional mode with its own constraints, derates and uncertainty, propagated clocks and the extracted parasitics. They count from the reference register that the constraints choose on the extracted wires, as sign-off does (u_core.u_lanes.g_lane[1].u_store.entries_q[1268] for clk and u_reg_frontend.wdata_q[19] for reg_clk).
+Every port is registered at its edge, and no output depends combinationally on an input. The SoC must meet these budgets outside the block, counted from the mean clock arrival at the block's registers, with a minimum of 0 on each, at 28 ps setup and 8 ps hold uncertainty and 5% derate. The model margins are those of the port check on the release 1.5 layout's models, at clock and input transitions of 0 to 40 ps and with each output loaded by 5 fF and its own pin, counted from the registers' mean early and mean late clock arrivals at the same clock transition. The routed margins are the worst slack of each port group on the routed design itself, in the functional mode with its own constraints, derates and uncertainty, propagated clocks and the extracted parasitics. They count from the reference register that the constraints choose on the extracted wires, as sign-off does (u_core.u_pivots.g_channel[7].mantissa_q[4] for clk and u_reg_frontend.wdata_q[15] for reg_clk).
 
 .. list-table::
    :header-rows: 1
@@ -329,69 +329,69 @@ Every port is registered at its edge, and no output depends combinationally on a
      - in
      - clk
      - 610
-     - 13.7
-     - 24.7
-     - 22.1
-     - 32.3
+     - 31.2
+     - 16.9
+     - 35.7
+     - 18.8
    * - s_axis_tready
      - out
      - clk
      - 610
-     - 77.0
-     - 57.3
-     - 82.9
-     - 61.2
+     - 110.5
+     - 38.2
+     - 116.1
+     - 40.9
    * - m_axis_tready
      - in
      - clk
      - 420
-     - 176.8
-     - 28.3
-     - 178.6
-     - 31.1
+     - 85.8
+     - 23.5
+     - 85.5
+     - 25.1
    * - m_axis_* outputs
      - out
      - clk
      - 420
-     - 226.1
-     - 27.6
-     - 231.8
-     - 31.6
+     - 254.1
+     - 25.3
+     - 269.0
+     - 34.7
    * - irq
      - out
      - clk
      - 375
-     - 315.7
-     - 41.6
-     - 321.7
-     - 45.3
+     - 214.6
+     - 87.3
+     - 220.5
+     - 90.0
    * - reg_req, reg_we, reg_addr, reg_wdata
      - in
      - reg_clk
      - 2,500
-     - 2,325.2
-     - 8.4
-     - 2,331.8
-     - 12.0
+     - 2,221.6
+     - 13.5
+     - 2,226.1
+     - 15.9
    * - reg_ack, reg_err, reg_rdata
      - out
      - reg_clk
      - 2,500
-     - 2,265.3
-     - 45.4
-     - 2,271.3
-     - 47.1
+     - 2,139.5
+     - 93.1
+     - 2,146.9
+     - 98.2
 
-Every hold margin is smallest in the fast model, that of the register port's inputs at 8.4 ps. Read under the routed run's driving cells (BUFx4 on every input) and reference registers, the models' input margins agree with the routed design to within 0.7 ps, and their output margins are 3.7 to 8.5 ps below it. The routed run takes a clock reconvergence credit for the clock path that an output register shares with the reference register inside the block. No register of the SoC shares that path, so the models' output margins are the ones to plan with. The sign-off command's port timing is the figure that binds.
+Every hold margin is smallest in the fast model, that of the register port's inputs at 13.5 ps. Read under the routed run's driving cells (BUFx4 on every input) and reference registers, the models' input margins agree with the routed design to within 1.2 ps, and their output margins are 3.7 to 15.5 ps below it. The routed run takes a clock reconvergence credit for the clock path that an output register shares with the reference register inside the block. No register of the SoC shares that path, so the models' output margins are the ones to plan with. The sign-off command's port timing is the figure that binds.
 
 The models carry the block's derates, 0.95 on early and 1.05 on late delays of cells and nets, in their checks, their clock-to-output arcs and their clock tree paths. The SoC must therefore time the instance without a derate of its own, since a second derate on the instance times it 5% pessimistic. The SoC's own cells and wires outside the block keep their derate.
 
-The block's internal figures are estimates wherever they rest on the typical-only SRAM views. In the flow's own final timing of the release 1.3 layout (``reports/final_slack.txt``), the worst setup slack at SS is +30.2 ps, at the snapshot register u_ingest.beat_data_q[62]. The worst hold slack at FF is +12.6 ps in both the func and the shift mode, on the path from reg_wdata[10] into u_reg_frontend.wdata_q[10]. Into and out of the SRAMs (``reports/sram_paths.txt``) the worst read setup at SS is +592.2 ps (u_cov), the worst write setup at SS +80.0 ps (u_dict1 address) and the worst input hold at FF +16.3 ps (u_dict0 write data). The accumulator feedback paths do not pass through an SRAM. In the release 1.3 layout each of the 1,176 paths of each of the six accumulator registers (acc_re_q and acc_im_q of three lanes) closes in one cycle at SS with the 5% derate, the worst with 80.1 ps of slack (lane 1, acc_re_q), and no exception touches them (``views/accumulator_paths.txt``).
+The block's internal figures are estimates wherever they rest on the typical-only SRAM views. In the flow's own final timing of the release 1.5 layout (``reports/final_slack.txt``), the worst setup slack at SS is +27.2 ps, at u_core.u_bin_power.u_normalizer.out_exponent_n[0]. The worst hold slack at FF is +13.0 ps in both the func and the shift mode, at the scan input of u_core.u_lanes.g_lane[0].u_store.entries_q[785]. Into and out of the SRAMs (``reports/sram_paths.txt``) the worst read setup at SS is +591.6 ps (u_dict1), the worst setup into an SRAM input at SS +88.6 ps (u_cov read address) and the worst input hold at FF +15.7 ps (u_bin0 write data). The accumulator feedback paths do not pass through an SRAM. In the release 1.5 layout each of the 1,176 paths of each of the six accumulator registers (acc_re_q and acc_im_q of three lanes) closes in one cycle at SS with the 5% derate, the worst with 55.8 ps of slack (lane 0, acc_re_q), and no exception touches them (``views/accumulator_paths.txt``).
 
 Spare cells
 -----------
 
-The flow places groups of spare cells over the standard-cell rows once the logic has its global placement, so that a later fix can be made in the metal and via layers alone. Every group holds the same 26 LVT cells, and every standard cell lies within 25 um of a complete group, the distance being the Manhattan distance from the cell's centre to the nearest point of the group's bounding box. ``checks/spare_distance.py`` checks that rule, the groups' contents and their ties on a placed DEF, and ``make spare-distance`` runs it on the placed stage. The figure script above also runs it on the final DEF. In the release 1.3 layout the spares are 1.29% of the 70,697 placed standard cells, and every other standard cell lies within 23.0 um of a complete group (13.1 um at the median).
+The flow places groups of spare cells over the standard-cell rows once the logic has its global placement, so that a later fix can be made in the metal and via layers alone. Every group holds the same 26 LVT cells, and every standard cell lies within 25 um of a complete group, the distance being the Manhattan distance from the cell's centre to the nearest point of the group's bounding box. ``checks/spare_distance.py`` checks that rule, the groups' contents and their ties on a placed DEF, and ``make spare-distance`` runs it on the placed stage. The figure script above also runs it on the final DEF. In the release 1.5 layout the spares are 1.27% of the 71,556 placed standard cells, and every other standard cell lies within 23.0 um of a complete group (13.0 um at the median).
 
 The groups stand on seven lines across the core, 22.7 um apart from the south edge of the core to its north edge. Along a line the groups are 44 um apart, and every other line is shifted by 22 um. A group that would fall on a macro or its keep-out stands at the nearest row instead. This gives 35 groups and 910 spare cells. Each group is a block of 2.70 x 1.08 um in four rows, placed and fixed, and its cells and tie nets are under dont_touch, the flops aside.
 
@@ -461,4 +461,4 @@ The groups stand on seven lines across the core, 22.7 um apart from the south ed
 
 Groups are numbered from 0, line by line from the south-west corner. Every output but the tie cells' is open. The spare flops are off the clock tree and on no chain, since their clock is tied low. The spares count among the placed cells and in the utilization, leakage and power of the layout, but not among the synthesized cells.
 
-A metal-only change takes the nearest free spare of each kind that it needs. Each input that the fix uses is cut from spare_G_high or spare_G_low and joined to its new net, and its output is joined to its loads, which leave their old driver. A base cell whose function the fix takes over stays in place with its inputs on a spare tie net and its output open. A spare flop that becomes a register has CLK joined to a leaf net of clk that no clock gate feeds, chosen from the hold at FF and the skew to the registers it exchanges data with, SE to a branch of the scan_en tree, and SI and QN linked into the chain between two flops of that leaf, so that the link needs no lock-up latch. The chain list (scan_chains.txt) gains the flop. Spares keep their names, because a renamed cell counts as one removed and one added. The spare check, the shift view's constraints, the chain check and the additions count tell a used spare from an unused one by its connections: a spare is used when an input is off its group's tie nets or its output drives a load. Only the touched nets and the tie nets that the used spares leave are routed again, by incremental global routing and detailed routing, and every cell, fill included, keeps its master and place. Release 1.4 is such a change (eco/irq_test/README.rst).
+A metal-only change takes the nearest free spare of each kind that it needs. Each input that the fix uses is cut from spare_G_high or spare_G_low and joined to its new net, and its output is joined to its loads, which leave their old driver. A base cell whose function the fix takes over stays in place with its inputs on a spare tie net and its output open. A spare flop that becomes a register has CLK joined to a leaf net of clk that no clock gate feeds, chosen from the hold at FF and the skew to the registers it exchanges data with, SE to a branch of the scan_en tree, and SI and QN linked into the chain between two flops of that leaf, so that the link needs no lock-up latch. The chain list (scan_chains.txt) gains the flop. Spares keep their names, because a renamed cell counts as one removed and one added. The spare check, the shift view's constraints, the chain check and the additions count tell a used spare from an unused one by its connections: a spare is used when an input is off its group's tie nets or its output drives a load. Only the touched nets and the tie nets that the used spares leave are routed again, by incremental global routing and detailed routing, and every cell, fill included, keeps its master and place. Release 1.4 added irq_test to the release 1.3 layout by such a change (Interrupt line test ECO).
