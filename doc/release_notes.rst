@@ -1,6 +1,49 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 mends the scaling of the solve's quotients and is a new full layout of the block, in the outline, pins
+and abstract of releases 1.2 to 1.4. The RTL now holds the interrupt line test that release 1.4 added as a
+metal-only change, so ``make signoff`` builds one layout from the sources and signs it off with the configuration
+doa_engine, and no ECO is applied. Releases 1.4 and 1.2 build their ECOs from their commits (tags v1.4 and v1.2). The
+release run is recorded in the run record Release 1.5.
+
+Changes
+^^^^^^^
+
+* Every quotient of the solve keeps 15 bits of its own. Before, each q16_i was put on the scale of the smallest pivot,
+  so the quotient that carries a strong source kept one or two bits, and a clean source at the register defaults came
+  back 25 to 31% off its amplitude, or was lost with every bin word zero and no flag. q16_i is now rounded at its own
+  exponent and each numerator term is shifted in its lane by up to 11 bits, so that the numerator carries the
+  precision of the 16-bit formats (arithmetic section, Quotients). In the reference model a source at any bin comes
+  back within 0.5% of its amplitude at s = 0.5 and within 1.9% at s = 0.1, at three and four lanes and the register
+  defaults. Every bin word of an iteration changes, and the expected results of every case are regenerated.
+* The factor pass finds the largest row exponent in a pass over the rows before it forms the quotients, the lane's
+  aligned term widens to 48 bits, and the numerator registers and normalizer of the bin power unit to 47 bits. The
+  pivot minimum and its clock gate go (267 gates). The measured iteration stays at 13,187 cycles, because the solve
+  starts before the quotients are formed.
+* irq_test, its bench tests and its interface text are part of rtl/, tb/ and the interface document, and the locked
+  irq_test checks run in the bench. The build and CI no longer include the ECO targets.
+* New tests: the model test of a clean source at every bin, and the case clean_source in the bench, whose cells also
+  catch the reciprocal unit's divisor fault that the case reset_reg/backpressure no longer shows.
+* The interface document states when a cell starts, the framing error's cycle, the register port's acknowledge
+  bounds, the header's cycle after a result is posted, and how requests meet the resets; the specification gives
+  reg_clk's range.
+* The size limit plans the statement of work's 50,000 cells, so the size check allows 75,000.
+
+Open items
+^^^^^^^^^^
+
+* Synthesized size 62,145 cells, above the statement of work's 50,000.
+* The substitution exponents ew and ez follow the worst case d_max / lambda_min, which costs up to about 2% of a
+  clean source's amplitude at s = 0.1.
+* The bench sees the reciprocal divisor fault through one bin of one cell of clean_source.
+* The reference register fix for the flow's input delays (run record s_axis input hold) is not applied.
+* Typical-only SRAM views behind the SRAM paths, power and IR drop.
+* Not run: gate-level simulation with delays, ATPG, a layout at four lanes.
+
 Release 1.4
 -----------
 

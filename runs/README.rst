@@ -287,3 +287,13 @@ Each run that decided something has a record in this folder. The table lists eve
      - 0
      - 70,697 placed
      - 12,274
+   * - release 1.5, development build (``release_1.5.rst``): repaired quotient scaling and irq_test in the RTL, new layout in the 1.2 outline; sign-off 28 passed, mutants (divisor fault no longer seen by reset_reg) and record failed; the --record run of e579c29 on the same build SIGNOFF PASS, 29 passed
+     - afcfc1c
+     - GDS
+     - +27.2 (sign-off +27.6)
+     - 0
+     - +13.0 (sign-off +13.0)
+     - 0
+     - 0
+     - 62,145 synthesized, 71,556 placed
+     - 12,409
