@@ -9,7 +9,7 @@ doa_engine is delivered as a hard macro for the radar subsystem, which places tw
 
    python3 flow/integration_figures.py build/flow
 
-The figures here were read from the routed build of the release 1.5 layout, whose final DEF has sha256 6c7976132498388d2de779bddf8d40b57dd98802bf37e9b8cf222171ff4460e2. Its stage inputs match commit e579c29, as the script checks.
+The figures here were read from a routed build of the release 1.5 layout, whose final DEF has sha256 6c7976132498388d2de779bddf8d40b57dd98802bf37e9b8cf222171ff4460e2, the same file as the release run of commit 48033d9 built. Its stage inputs match commit e579c29, as the script checks, and no later commit of the release changes them.
 
 Hand-off views
 --------------

@@ -8,7 +8,8 @@ Release 1.5 mends the scaling of the solve's quotients and is a new full layout 
 and abstract of releases 1.2 to 1.4. The RTL now holds the interrupt line test that release 1.4 added as a
 metal-only change, so ``make signoff`` builds one layout from the sources and signs it off with the configuration
 doa_engine, and no ECO is applied. Releases 1.4 and 1.2 build their ECOs from their commits (tags v1.4 and v1.2). The
-release run is recorded in the run record Release 1.5.
+release run is recorded in the run record Release 1.5: on a clean clone of commit 48033d9 it ended in SIGNOFF PASS
+for doa_engine (30 passed) with the release bars and every own check passing, in 56 minutes.
 
 Changes
 ^^^^^^^

@@ -297,3 +297,13 @@ Each run that decided something has a record in this folder. The table lists eve
      - 0
      - 62,145 synthesized, 71,556 placed
      - 12,409
+   * - release 1.5, release run from a clean clone (``release_1.5.rst``): SIGNOFF PASS, 30 passed, with the release bars, every own check passed; DEF equal to the development build's
+     - 48033d9
+     - GDS
+     - +27.2 (sign-off +27.6)
+     - 0
+     - +13.0 (sign-off +13.0)
+     - 0
+     - 0
+     - 62,145 synthesized, 71,556 placed
+     - 12,409

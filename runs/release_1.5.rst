@@ -1,7 +1,54 @@
 Release 1.5
 ===========
 
-RELEASE_RUN
+Release 1.5 is signed off. Its release run, ``make signoff`` with the sign-off command's release bars on a clean clone
+of commit 48033d9 with build linked to an empty folder, ended in SIGNOFF PASS for doa_engine with every own check
+passing and exit status 0:
+
+.. code-block:: text
+
+   git clone REPOSITORY release && cd release && git checkout 48033d9 && ln -s EMPTY_FOLDER build
+   make SIGNOFF_ARGS=--release signoff
+
+The clone stood beside the specification's lock, so the lock check compared it. The target built every stage from
+synthesis, the GDS and the hand-off views with the LEF read-back, the port check of the timing models and the view
+timing check in the router and in OpenSTA, the SRAM report, then ran ``signoff run signoff/doa_engine.toml -D
+build=build/flow -j 8 --release``, and then the project's own checks on the routed layout. It ran from 09:21:23 to
+10:17:35 UTC, 56 minutes of wall time on eight threads, with CI sharing the machine for its first 20 minutes.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2246 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_iteration_cycles=13187 bench_lanes=3 synth_cells=62145 die_area_um2=28206 core_area_um2=26754
+     cell_area_um2=12409 wire_length_um=5.1062e+05 power_mw=34.824 period_ns=0.938 setup_slack_ns=0.02755
+     hold_slack_ns=0.013028 timed_endpoints=70825 exceptions=26 excepted_endpoints=378 max_delays_ns=0.938
+     iteration_lane_cycles=39561
+   SIGNOFF PASS doa_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+runs/signoff_excerpt.txt holds every verdict line of this run and its five worst paths of each mode. The own checks
+printed:
+
+.. code-block:: text
+
+   LEF READBACK PASS: build/flow/views/doa_engine.lef agrees with the GDS and the DEF
+   LIBERTY PORTS PASS: every budgeted port meets its budget in 3 models, none more than 1 ps more optimistic than the routed design
+   EQUIV PASS: 12_final_functional.v equals the RTL (16 s)
+   SIM PASS: scan_shift_tb (15 s)
+   SLVT PASS: 7.1% of the cells are SLVT, at most 32%
+   UTILIZATION PASS: standard cells and macros fill 61.7% of the core, at most 65%
+   ACCUMULATOR PASS: every feedback path closes in one cycle
+   VIEW TIMING PASS: 28 port slacks of the views at most 0.1 ps above the block's constraints (largest excess 0.048 ps), ...
+   VIEW TIMING PASS: 28 port slacks of the views at most 1.0 ps above the block's constraints (largest excess 0.041 ps), ...
+   SPARE DISTANCE PASS: 910 spares in 35 complete groups, every standard cell within 23.0 um of one (at most 25)
+
+The reset check passed on the RTL and on the netlist (``SIM PASS: reset_x_tb``, twice). The routed DEF has the
+sha256 of the development build below, 6c7976132498388d2de779bddf8d40b57dd98802bf37e9b8cf222171ff4460e2, and the LEF
+abstract that of releases 1.2 to 1.4, so every figure of the development run and the ``--record`` run holds for the
+release layout; the figures of this run's report equal them.
+
+CI on a clean clone of 48033d9 with an empty home folder and CI_CORES=4, beside the release run: "ci: 20 passed, 0
+failed", exit 0, 09:21:43 to 09:42:07 UTC (20 minutes).
 
 Development run
 ---------------

@@ -16,13 +16,15 @@ hand-off views (build/flow/views), runs the sign-off command on the layout and t
 passes only when all of them pass. Its release run is `make SIGNOFF_ARGS=--release signoff` from a clean clone with
 build linked to an empty folder:
 
-    git clone REPOSITORY doa_engine && cd doa_engine && git checkout COMMIT
+    git clone REPOSITORY doa_engine && cd doa_engine && git checkout 48033d9
     ln -s /path/to/empty/folder build
     make SIGNOFF_ARGS=--release signoff
 
-The release run of release 1.5 is recorded in the run record Release 1.5 (runs/release_1.5.rst). Until it is, the
-figures below come from the development run of the same layout sources and the `--record` sign-off run on its build,
-which ended in "SIGNOFF PASS doa_engine: 29 passed" (run record Release 1.5, section Development run).
+Release 1.5 is commit 48033d9 (tag v1.5), and it is signed off. Its release run, `make SIGNOFF_ARGS=--release
+signoff` on a clean clone of 48033d9 beside the specification's lock with build linked to an empty folder, ended in
+"SIGNOFF PASS doa_engine: 30 passed" with every own check passing and exit status 0, in 56 minutes on eight threads
+(run record Release 1.5). Its routed DEF equals that of the development run. CI on a clean clone of 48033d9 with an
+empty home folder: "ci: 20 passed, 0 failed" in 20 minutes with CI_CORES=4. Later commits hold its records.
 
 Earlier releases rebuild and sign off from a clean clone with the same commands after `git checkout` of their commit:
 release 1.4 is commit 9bae4a9 (tag v1.4; its `make signoff` builds the 1.3 layout and the irq_test ECO on it, with
@@ -33,7 +35,7 @@ what each release changed.
 
 ## Targets and measured results
 
-The figures come from the development run of the release 1.5 layout and the `--record` sign-off run on its build (run record Release 1.5) except where a row names another source. Timing is in the func mode with 5% derate and the clock uncertainty unless a row says shift, and the
+The figures come from the release run of 48033d9 (runs/release_1.5.rst, runs/signoff_excerpt.txt) except where a row names another source. Timing is in the func mode with 5% derate and the clock uncertainty unless a row says shift, and the
 release 1.4 figure (its ECO layout, runs/release_1.4.rst) is in brackets where it helps to compare.
 
 | Target of the statement of work | Target | Measured, release 1.5 (release 1.4) | Source |
@@ -66,8 +68,8 @@ release 1.4 figure (its ECO layout, runs/release_1.4.rst) is in brackets where i
 | Router DRC, kit DRC, LVS | clean | clean | sign-off routing, drc and lvs checks |
 | Mutants, all modules / control | at least 85% / 70% | 26 of 30 / 18 of 20 | sign-off mutants check |
 | Coverage, lines / branches | recorded | 99.1% / 98.4% | sign-off coverage check |
-| CI | about 20 minutes | 20 passed, 0 failed, in 20.2 minutes with CI_CORES=4 on a clean clone of e579c29 | bash .ci/run |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, record not applicable, in the `--record` run on the development build; every own check passed in the development run | runs/release_1.5.rst |
+| CI | about 20 minutes | 20 passed, 0 failed, in 20.4 minutes with CI_CORES=4 beside the release run (48033d9) | bash .ci/run |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, with the release bars; every own check passed (48033d9) | runs/release_1.5.rst, runs/signoff_excerpt.txt |
 
 Paths that touch the SRAMs are timed on their typical-only views, so their slack, the power, the IR drop and the
 timing models are estimates.
@@ -108,7 +110,7 @@ Open:
     make sram-report      # SRAM paths, clock arrivals and hold buffers of the routed design
     make signoff          # the layout, the sign-off command on it and the project's own checks
 
-Required tools: the machine's `signoff` command, which is the project's sign-off, OpenROAD with OpenSTA, and the synthesis, router, simulator and equivalence tools named in tools/README.rst with their versions and the step each one runs. Make `build` a link to a folder outside the checkout before a run. The development run of `make signoff` took 64 minutes on eight threads (runs/release_1.5.rst).
+Required tools: the machine's `signoff` command, which is the project's sign-off, OpenROAD with OpenSTA, and the synthesis, router, simulator and equivalence tools named in tools/README.rst with their versions and the step each one runs. Make `build` a link to a folder outside the checkout before a run. A clean `make signoff` took 56 minutes on eight threads in the release run of 1.5 (runs/release_1.5.rst).
 
 ## Contents
 
