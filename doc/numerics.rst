@@ -592,7 +592,7 @@ Each quotient z16_i / d_i keeps 15 bits of its own. With bz_i = blen(max(abs(I),
 
    q16_i = sat16(rne(z16_i rm_i, max(bz_i + 8, eq - s_i))) and t_i = max(0, g_i + 11 - gmax),
 
-so that q16_i 2^t_i = z16_i / d_i in units of 2^(70 - eq), up to the rounding of q16_i. Where g_i lies within 11 of gmax, the round shift is bz_i + 8, and abs(q16_i) lies in [2^13, 2^15) unless z16_i is 0. A row further below gmax is rounded on the scale 2^(eq - s_i) with t_i = 0, so it loses bits only below 2^-11 of the largest row's last place. Because abs(z16_i) < 2^bz_i and rm_i <= 2^23, q16_i stays below 2^15 in magnitude and sat16 never clamps it. t_i is at most 11. The q16_i and t_i are shared by every bin of the iteration.
+so that q16_i 2^t_i = z16_i / d_i in units of 2^(eq - 70), up to the rounding of q16_i. Where g_i lies within 11 of gmax, the round shift is bz_i + 8, and abs(q16_i) lies in [2^13, 2^15) unless z16_i is 0. A row further below gmax is rounded on the scale 2^(eq - s_i) with t_i = 0, so it loses bits only below 2^-11 of the largest row's last place. Because abs(z16_i) < 2^bz_i and rm_i <= 2^23, q16_i stays below 2^15 in magnitude and sat16 never clamps it. t_i is at most 11. The q16_i and t_i are shared by every bin of the iteration.
 
 The factor pass forms them once the last pivot's reciprocal is written, in two passes over the 16 rows: the first finds gmax, and the second reads each z16_i again and issues it to the scale unit with its round shift.
 
@@ -609,7 +609,7 @@ For each bin k:
 
 A bin whose num is 0 gets I = Q = 0, E = -128 and p24 = 0. The offset follows from num = a^H C^-1 y 2^(70 - eq - ew - ez) and den = a^H C^-1 a 2^(12 - 2 ew), so the stored amplitude is s_k = a^H C^-1 y / a^H C^-1 a of the rounded quantities. The offset lies from -110 to -56. The power of the bin word feeds the next iteration.
 
-For a snapshot that holds one source at a dictionary bin, y = s a_k0, s_k0 is exactly s for any invertible C, so the result at bin k0 shows the precision of the formats. With the dictionary of 30000 at every channel and the register defaults, a source at any of the 128 bins at s = 0.5 comes back within 0.5% at three lanes and 0.4% at four, and at s = 0.1 within 1.2% and 1.9%, with the largest power at its bin. The rest of that error comes from the substitution exponents ew and ez, which follow the worst case d_max / lambda_min, so that w16 and z16 keep about 8 of their 16 bits in such a cell.
+For a snapshot that holds one source at a dictionary bin, y = s a_k0, s_k0 is exactly s for any invertible C, so the result at bin k0 shows the precision of the formats. With the dictionary of 30000 at every channel and the register defaults, a source at any of the 128 bins at s = 0.5 comes back within 0.7% at three lanes and 0.5% at four, and at s = 0.1 within 1.2% and 2.0%, as the magnitude of the complex error, with the largest power at its bin. The rest of that error comes from the substitution exponents ew and ez, which follow the worst case d_max / lambda_min, so that w16 and z16 keep about 8 of their 16 bits in such a cell.
 
 Saturation points
 -----------------
