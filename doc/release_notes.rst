@@ -19,8 +19,9 @@ Changes
   back 25 to 31% off its amplitude, or was lost with every bin word zero and no flag. q16_i is now rounded at its own
   exponent and each numerator term is shifted in its lane by up to 11 bits, so that the numerator carries the
   precision of the 16-bit formats (arithmetic section, Quotients). In the reference model a source at any bin comes
-  back within 0.5% of its amplitude at s = 0.5 and within 1.9% at s = 0.1, at three and four lanes and the register
-  defaults. Every bin word of an iteration changes, and the expected results of every case are regenerated.
+  back within 0.7% of its amplitude at s = 0.5 and within 2.0% at s = 0.1, at three and four lanes and the register
+  defaults, as the magnitude of the complex error. Every bin word of an iteration changes, and the expected results
+  of every case are regenerated.
 * The factor pass finds the largest row exponent in a pass over the rows before it forms the quotients, the lane's
   aligned term widens to 48 bits, and the numerator registers and normalizer of the bin power unit to 47 bits. The
   pivot minimum and its clock gate go (267 gates). The measured iteration stays at 13,187 cycles, because the solve

@@ -9,7 +9,8 @@ doa_engine is an iterative adaptive angle-of-arrival engine for the ASAP7 kit. I
 Release 1.5 mends the scaling of the solve's quotients, which had put every quotient on the scale of the smallest
 pivot, so that a clean source at the register defaults came back 25 to 31% off its amplitude or was lost. Each
 quotient now keeps 15 bits of its own (arithmetic section, Quotients), and in the reference model a source at any
-bin comes back within 0.5% (s = 0.5) and 1.9% (s = 0.1) at three and four lanes. The RTL holds the interrupt line
+bin comes back within 0.7% (s = 0.5) and 2.0% (s = 0.1) at three and four lanes, as the magnitude of the complex error.
+The RTL holds the interrupt line
 test that release 1.4 added by a metal-only change, and release 1.5 is a new full layout in the outline, pins and
 abstract of releases 1.2 to 1.4, with no ECO. `make signoff` builds every stage from synthesis to GDS and the
 hand-off views (build/flow/views), runs the sign-off command on the layout and then the project's own checks, and
